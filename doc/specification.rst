@@ -1,0 +1,499 @@
+Nakuru-HCS specification
+========================
+
+Nakuru-HCS is the HBM cache controller of one GPU memory partition. It serves
+one HBM3 channel, which is two pseudo-channels (PC0 and PC1), as a
+direct-mapped memory-side cache in front of the LPDDR5X pool. The L2 slice
+sends requests, the controller answers hits from HBM, and it fetches misses
+and writes back dirty sectors over an AXI4 manager port. Tag and data are
+read in parallel, and each pseudo-channel schedules its commands for row
+locality. The block is implemented flat in ASAP7 at a 1.1 GHz core clock.
+
+What is seen at the ports and registers is in the interface document. This
+document gives the structure behind it: the address map and formats, the
+units, the pipeline, the memories, the clocks and resets, and the
+floorplan.
+
+Address map and formats
+-----------------------
+
+A sector is 32 bytes and every request is for one sector. The 43-bit sector
+address ``a`` splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - a[0]
+     - pseudo-channel
+   * - a[2:1]
+     - bank group
+   * - a[7:3]
+     - column
+   * - a[9:8]
+     - bank
+   * - a[24:10]
+     - row
+   * - a[38:25]
+     - tag
+   * - a[42:39]
+     - zero in the cached range
+
+The bank-group bits sit directly above the pseudo-channel bit, so that a
+row-local stream rotates over the four bank groups of each pseudo-channel.
+Consecutive reads in one bank group must wait tCCDL (two DFI cycles), and
+between bank groups only tCCDS (one). With the bank group above the column,
+a stream would read 32 sectors from one bank at tCCDL and peak at
+2 x 0.909 / 2.5 = 0.73 sectors per core cycle, below the 0.75 that the
+fast mode needs.
+
+Bits a[24:0] are the set and the sector's HBM location. Within one
+pseudo-channel the location is 24 bits, ``{row, bank, column, bank group}``,
+and the hazard key of a queue entry is this location.
+
+Tag bursts
+~~~~~~~~~~
+
+Rows 30720 to 32767 of every bank (row bits [14:11] all ones) hold tag
+bursts. A set whose row lies there is not cached, and a request to it is
+served over AXI4.
+
+A tag burst is 256 bits and holds sixteen 16-bit entries, entry j in bits
+[16j+15:16j]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15]
+     - valid
+   * - [14]
+     - dirty
+   * - [13:0]
+     - sector tag a[38:25]
+
+One burst covers sixteen consecutive sets of one pseudo-channel, whose sector
+addresses step by two. With ``p`` = a[0], the entry is ``j`` = a[4:1] and the
+burst index is ``b`` = a[24:5] (20 bits). The burst of data in ``p`` is stored
+in pseudo-channel ``1 - p``, so a request's tag probe and its speculative data
+read always go to different pseudo-channels. Its location there is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - location field
+     - value
+   * - row
+     - ``{4'b1111, b[19:9]}``
+   * - bank
+     - ``b[8:7]``
+   * - bank group
+     - ``b[6:5]``
+   * - column
+     - ``b[4:0]``
+
+Consecutive bursts of a stream thus fall into one open tag row. The tag rows
+of a pseudo-channel hold 2^20 bursts, of which data needs 15/16.
+
+Tag cache
+~~~~~~~~~
+
+The tag cache holds 256 bursts in slots indexed by ``s = {b[6:0], p}``. Each
+slot has registers for its 13-bit burst tag ``b[19:7]``, valid, dirty and
+filling. The 256 bits of a slot are spread over four tag RAMs of 256 x 64: RAM
+k holds burst bits [64k+63:64k] at address ``s``, so one entry lives in RAM
+``j[3:2]``, field ``j[1:0]``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (instance)
+     - clock
+     - content
+   * - ingress (``u_ingress``)
+     - core
+     - port registers (C0), request ready rule, write-data pipeline to C3
+   * - tag path (``u_tag_path``)
+     - core
+     - C1 to C3, slot registers, four tag RAMs, waiter list, tag initializer
+   * - transaction queue (``u_queue0``, ``u_queue1``)
+     - core
+     - ``TQ_DEPTH`` entries, scheduling fields in registers, payload RAM, age and hazard matrices
+   * - scheduler (``u_sched0``, ``u_sched1``)
+     - core
+     - bank table, pick, command issue, read-data credits
+   * - write buffer (``u_write_buffer``)
+     - core
+     - one sector per queue entry in two data RAMs, byte masks in one mask RAM, port arbiters
+   * - response (``u_response``)
+     - core
+     - read-data return from both pseudo-channels, L2 response
+   * - AXI4 manager (``u_axi``)
+     - core
+     - evictions, fills, writes around the cache, uncached requests, same-sector order
+   * - DFI path (``u_dfi0``, ``u_dfi1``)
+     - core and DFI
+     - command FIFO, write-data and read-data FIFOs, DFI sequencer with timing, refresh and initialization, DFI port registers
+   * - rate controller (``u_rate``)
+     - core and DFI
+     - drain, frequency-change handshake, clock mux select, timing set select
+   * - APB registers (``u_apb``)
+     - APB
+     - registers, four-phase update to the core and DFI domains
+   * - clocking (``u_clocks``)
+     - all
+     - glitch-free DFI clock mux, scan clock muxes, reset synchronizers
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through the
+wrappers ``nk_ram_*``, ``nk_clock_gate``, ``nk_clock_mux``,
+``nk_glitch_free_mux`` and ``nk_sync``.
+
+Queue entries and their work
+----------------------------
+
+Each queue entry is one HBM location access of its pseudo-channel, or an
+access that ends on AXI4. Entry ``e`` of pseudo-channel ``p`` owns write
+buffer entry ``{p, e}`` for its whole life, so no separate write-buffer
+allocation exists. ``TQ_DEPTH`` is at most 56, and entry indices are 6 bits.
+
+.. list-table:: Entry kinds
+   :header-rows: 1
+
+   * - kind
+     - made for
+     - hazard key
+   * - READ
+     - a cached read
+     - data location
+   * - WRITE
+     - a cached write
+     - data location
+   * - PROBE
+     - the tag burst of a tag-cache miss, in the other pseudo-channel
+     - tag burst location
+   * - TAG_WB
+     - a dirty tag burst that leaves its slot, and each burst that the tag initializer clears
+     - tag burst location
+   * - UNCACHED
+     - a request outside the cached range (read or write)
+     - data location
+
+A data entry is resolved when its hit or miss is known. The outcome is one
+of HIT, MISS_CLEAN (victim invalid or clean) or MISS_DIRTY, together with
+the victim tag. The work that follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - HBM commands, in order
+     - AXI4
+     - L2 response after
+   * - READ, any outcome
+     - RD (speculative, issued before resolution; data lands in the entry's write-buffer sector)
+     -
+     -
+   * - READ, HIT
+     - 
+     -
+     - RD data landed
+   * - READ, MISS_CLEAN, allocate
+     - WR fill
+     - AR fill, after the RD data landed
+     - fill landed
+   * - READ, MISS_DIRTY, allocate
+     - WR fill
+     - AW and W eviction from the landed victim, then AR fill after W is sent
+     - fill landed
+   * - READ, miss, allocate = 0
+     -
+     - AR, after the RD data landed
+     - R landed
+   * - WRITE, HIT, full mask
+     - WR
+     -
+     - WR done on DFI
+   * - WRITE, HIT, partial mask
+     - RD, merge in the write buffer, WR
+     -
+     - WR done on DFI
+   * - WRITE, MISS_CLEAN, full mask, allocate
+     - WR
+     -
+     - WR done on DFI
+   * - WRITE, other misses
+     -
+     - AW and W with the request's strobes (all set for a full mask)
+     - B
+   * - PROBE
+     - RD; data goes to the tag path, not to the write buffer
+     -
+     - none
+   * - TAG_WB
+     - WR of the burst stored in the entry's sector
+     -
+     - none
+   * - UNCACHED read
+     -
+     - AR
+     - R landed
+   * - UNCACHED write
+     -
+     - AW and W with the request's strobes
+     - B
+
+A write issues no command before it is resolved. A read issues its RD at
+once. A write miss against a dirty victim is written around rather than
+allocated, because its entry has one write-buffer sector, which already holds
+the new data.
+
+An entry is freed when all its work is done: its last HBM command completed
+on DFI (RD data returned, WR data sent), its AXI4 responses received, and its
+L2 response sent. It stays allocated until then, so that a DFI reset can
+issue its lost commands again.
+
+Hazards and order
+-----------------
+
+Each new entry sets a hazard bit against every valid older entry of its queue
+with the same hazard key, including one allocated in the same cycle, and its
+new row is masked with any column cleared in that cycle. An entry may issue
+an HBM command only when its hazard row is empty. The column of an entry is
+cleared:
+
+- when its last HBM command is picked and the entry is resolved, or at
+  resolution if that comes later (READ HIT: the RD; a fill: the WR fill;
+  WRITE: the WR; PROBE: the RD; TAG_WB: the WR);
+- for an entry that caused an eviction, not before the eviction's B response;
+- for an entry that ends on AXI4 (UNCACHED, a write served around the cache,
+  a read with allocate = 0 that misses), when the entry is freed.
+
+The AXI4 manager keeps a table of outstanding transfers and holds any
+transfer whose sector matches an outstanding one, in either direction.
+
+Scheduling
+----------
+
+Each scheduler keeps a bank table of 16 banks (open flag and row). Every
+cycle it picks one command for its pseudo-channel:
+
+#. the oldest ready entry whose next command is RD or WR to an open bank on
+   its row (a row hit);
+#. else the oldest ready entry that needs an ACT (bank closed) or a PRE
+   (bank open on another row, and no ready entry hits the open row).
+
+Ready means: valid, hazard row empty, next command known, a command-FIFO
+place free, and for an RD a read-data credit. Each pseudo-channel has 64
+read-data credits, one per place in its read FIFO; eight are reserved for
+PROBE reads, so a data read needs more than eight free. The picked entry's
+hazard column is cleared in the same cycle when the rule above says so.
+
+Refresh is asked for by the DFI sequencer. The scheduler then stops picking,
+puts PREA and REFab into the command FIFO, marks every bank closed and goes
+on.
+
+Request pipeline
+----------------
+
+A tag-cache hit is eligible for pick four cycles after the request is
+registered at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - C0
+     - request, write data and mask registered at the port
+   * - C1
+     - address map, slot compare, tag RAM read issued
+   * - C2
+     - tag RAM data with forwarding of the last two updates, entry compare, outcome
+   * - C3
+     - allocation in the queues with hazard compare, payload RAM write, write-buffer store, tag update write
+   * - C4
+     - entry valid, eligible for pick
+
+At C1 the request is classed by its slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot state
+     - action
+   * - valid for the request's burst, no unresolved request of the slot in C2, C3 or the waiter list
+     - lookup: read the entry's tag RAM word; resolved at C2
+   * - valid for the burst, but unresolved requests of the slot exist
+     - waiter
+   * - filling with the request's burst
+     - waiter
+   * - invalid, or valid for another burst with no unresolved request and no fill
+     - start fill: the slot becomes filling for this burst; a PROBE entry is allocated; if the old burst is dirty all four RAMs are read and a TAG_WB entry gets the old burst; the request is a waiter
+   * - filling for another burst, or valid for another burst with unresolved requests
+     - held in C1 until the slot is free of them
+   * - any, with a tag RAM write in this cycle to the RAM that C1 must read
+     - held in C1 for one cycle
+   * - uncached request
+     - no lookup; resolved as UNCACHED
+
+A waiter is allocated in its queue unresolved and is appended to the waiter
+list (32 places; C1 is held while it is full). The list is resolved in order:
+when the head's slot is valid for the head's burst, the head is looked up
+again through C1 to C3 ahead of new requests. Each resolution updates the
+tag entry before the next one reads it, through the forwarding of C2, so
+waiters of one set are resolved in age order, each against the state that
+the one before left (a second read of the same sector sees the first one's
+fill as a hit).
+
+A returning tag burst is written into all four tag RAMs with a one-cycle hold
+of C1, and its slot becomes valid and clean.
+
+Tag updates at resolution:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - entry afterwards
+   * - read HIT
+     - unchanged
+   * - write HIT
+     - dirty
+   * - read miss, allocate
+     - valid, clean, new tag
+   * - full-mask write MISS_CLEAN, allocate
+     - valid, dirty, new tag
+   * - other misses
+     - unchanged
+
+Each update marks the slot dirty when the stored burst changes.
+
+Ready rule
+~~~~~~~~~~
+
+``l2_req_ready`` is high when the tag initializer is done, the core is out of
+reset, C1 is not held, and for each queue the free entries exceed the
+entries that requests in C0 to C3 can still claim plus three. A cached
+request claims one entry in its own queue and, until C1 has classed it, two
+in the other.
+
+Tag initializer
+~~~~~~~~~~~~~~~
+
+After a core reset the initializer allocates one TAG_WB entry with an
+all-zero burst for each burst index from INIT_BASE in each pseudo-channel,
+INIT_COUNT times, then clears the tag cache slots. The L2 port is not ready
+until its last write has been picked.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - wrapper
+   * - tag cache
+     - ``fakeram_256x64``
+     - 4
+     - ``nk_ram_256x64``
+   * - queue payload, one per pseudo-channel
+     - ``fakeram7_128x64``
+     - 2
+     - ``nk_ram_128x64``
+   * - write buffer data, one per pseudo-channel
+     - ``fakeram7_64x256``
+     - 2
+     - ``nk_ram_64x256``
+   * - write buffer byte masks
+     - ``fakeram7_128x64``
+     - 1
+     - ``nk_ram_128x64``
+   * - DFI FIFOs, per pseudo-channel four for write data and four for read data
+     - ``fakeregfile_64x64``
+     - 16
+     - ``nk_ram_2clk_64x64``
+
+The payload RAM holds, at row ``e``, the request ID [19:0], the sector address
+bits [42:25] in [37:20] and the attributes in [53:38]; row ``64 + e`` holds the
+victim tag in [13:0]. The mask RAM holds the byte mask of write-buffer entry
+``i`` at row ``i`` in bits [31:0].
+
+Write buffer
+~~~~~~~~~~~~
+
+Data RAM ``p`` holds the sectors of pseudo-channel ``p``'s entries. Its users,
+from the highest priority:
+
+#. C3 store of L2 write data and mask (the mask RAM is written in the same cycle);
+#. C3 store of an old tag burst for a TAG_WB entry;
+#. landing of read data from the DFI path, with a merge for a partial write hit;
+#. read for a DFI write;
+#. landing of AXI4 read data;
+#. read for AXI4 write data;
+#. read for an L2 response.
+
+A merge reads the entry's new bytes and mask, keeps the landed bytes where the
+mask is clear, and writes the result back. The C3 stores never wait.
+
+Read data return
+~~~~~~~~~~~~~~~~
+
+Each DFI path returns read data in issue order, tagged with the entry index,
+a probe flag and, for a probe, the slot. The response unit sends a probe's
+burst to the tag path and every other burst to the write buffer. The read
+FIFOs therefore always drain: no head waits for a tag.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - domain
+   * - ``core_clk``
+     - 909 ps
+     - 27 / 10 ps
+     - every core unit and the core side of the DFI FIFOs
+   * - ``dfi_clk`` (mux output)
+     - 1250 ps fast, 2500 ps slow
+     - 38 / 10 ps fast, 75 / 10 ps slow
+     - DFI sequencers and port registers, DFI side of the FIFOs
+   * - ``dfi_clk_fast``, ``dfi_clk_slow``
+     - 1250, 2500 ps
+     - as ``dfi_clk``
+     - the mux's own enable synchronizers
+   * - ``apb_clk``
+     - 10 ns
+     - 300 / 10 ps
+     - APB registers
+   * - ``scan_clk``
+     - 10 ns
+     - 27 / 10 ps
+     - every domain in shift
+
+The glitch-free mux sits in front of the DFI tree. Each source has an enable
+synchronizer clocked on its falling edge, and an enable rises only after the
+other source's enable has fallen and its clock has stopped low, so no output
+phase is shorter than the shorter source half period. A scan mux at the root
+of each domain tree (after the glitch-free mux for DFI) selects ``scan_clk``
+when ``scan_mode`` is 1. The reset synchronizers' outputs are bypassed by the
+reset pins in scan mode.
+
+The modes are fast (main), slow and shift, all on one layout.
+
+Resets of one domain alone are described in the interface document. Inside,
+both sides of every core and DFI FIFO are reset together by a two-way
+handshake: each side is in reset before either leaves it. After a DFI reset
+the core side marks every bank closed once the sequencer has precharged all
+banks, and every entry whose command was in flight is made to issue it again.
