@@ -1,0 +1,649 @@
+// AXI4 manager
+module nk_axi
+  import nk_pkg::*;
+#(
+  parameter int TQ_DEPTH = 40
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // queue state
+  input  logic [1:0][TQ_DEPTH-1:0]            evict_pending,
+  input  logic [1:0][TQ_DEPTH-1:0]            read_pending,
+  input  logic [1:0][TQ_DEPTH-1:0]            write_pending,
+  input  logic [1:0][TQ_DEPTH-1:0][KEY_W-1:0] entry_key,
+  input  logic [1:0][TQ_DEPTH-1:0][TAG_W-1:0] entry_victim_tag,
+  output logic [1:0]                          payload_request,
+  output logic [IDX_W-1:0]                    payload_idx,
+  input  logic [1:0]                          payload_grant,
+  input  payload_t [1:0]                      payload_rdata,
+
+  // events to the queues
+  output logic [1:0]                          issue_valid,
+  output logic [IDX_W-1:0]                    issue_idx,
+  output logic                                issue_write,
+  output logic [1:0]                          wsent_valid,
+  output logic [IDX_W-1:0]                    wsent_idx,
+  output logic [1:0]                          b_valid,
+  output logic [IDX_W-1:0]                    b_idx,
+  output logic [1:0]                          b_resp,
+  output logic [1:0]                          r_valid,
+  output logic [IDX_W-1:0]                    r_idx,
+  output logic [1:0]                          r_resp,
+
+  // write buffer
+  output logic                                wb_read_valid,
+  input  logic                                wb_read_ready,
+  output logic [WBIDX_W-1:0]                  wb_read_idx,
+  input  logic                                wb_rdata_valid,
+  input  logic [SECTOR_W-1:0]                 wb_rdata,
+  input  logic [MASK_W-1:0]                   wb_rmask,
+  output logic                                land_valid,
+  input  logic                                land_ready,
+  output logic [WBIDX_W-1:0]                  land_idx,
+  output logic [SECTOR_W-1:0]                 land_data,
+  input  logic                                land_done,
+
+  // AXI4 manager port
+  output logic                                axi_awvalid,
+  input  logic                                axi_awready,
+  output logic [3:0]                          axi_awid,
+  output logic [47:0]                         axi_awaddr,
+  output logic [7:0]                          axi_awlen,
+  output logic [2:0]                          axi_awsize,
+  output logic [1:0]                          axi_awburst,
+  output logic                                axi_awlock,
+  output logic [3:0]                          axi_awcache,
+  output logic [2:0]                          axi_awprot,
+  output logic [3:0]                          axi_awqos,
+  output logic [3:0]                          axi_awregion,
+  output logic                                axi_wvalid,
+  input  logic                                axi_wready,
+  output logic [255:0]                        axi_wdata,
+  output logic [31:0]                         axi_wstrb,
+  output logic                                axi_wlast,
+  input  logic                                axi_bvalid,
+  output logic                                axi_bready,
+  input  logic [3:0]                          axi_bid,
+  input  logic [1:0]                          axi_bresp,
+  output logic                                axi_arvalid,
+  input  logic                                axi_arready,
+  output logic [3:0]                          axi_arid,
+  output logic [47:0]                         axi_araddr,
+  output logic [7:0]                          axi_arlen,
+  output logic [2:0]                          axi_arsize,
+  output logic [1:0]                          axi_arburst,
+  output logic                                axi_arlock,
+  output logic [3:0]                          axi_arcache,
+  output logic [2:0]                          axi_arprot,
+  output logic [3:0]                          axi_arqos,
+  output logic [3:0]                          axi_arregion,
+  input  logic                                axi_rvalid,
+  output logic                                axi_rready,
+  input  logic [3:0]                          axi_rid,
+  input  logic [255:0]                        axi_rdata,
+  input  logic [1:0]                          axi_rresp,
+  input  logic                                axi_rlast
+);
+
+  localparam int SLOTS   = 16;
+  localparam int SLOT_IW = 4;
+  localparam int ATTR_USED = 15;
+  localparam int W_DEPTH = 2;
+
+  // Work kinds are evict (0), write (1) and read (2), served round robin in
+  // that order within each pseudo-channel.
+  localparam logic [1:0] WORK_EVICT = 2'd0;
+  localparam logic [1:0] WORK_READ  = 2'd2;
+
+  // ---------------------------------------------------------------
+  // outstanding table, indexed by AXI ID
+
+  logic [SLOTS-1:0]                  slot_busy;
+  logic [SLOTS-1:0]                  slot_valid;
+  logic [SLOTS-1:0]                  slot_sent;
+  logic [SLOTS-1:0]                  slot_write;
+  logic [SLOTS-1:0]                  slot_evict;
+  logic [SLOTS-1:0]                  slot_pc;
+  logic [SLOTS-1:0][IDX_W-1:0]       slot_idx;
+  logic [SLOTS-1:0][ADDR_W-1:0]      slot_addr;
+  logic [SLOTS-1:0][ATTR_USED-1:0]   slot_attr;
+  logic [SLOTS-1:0][SLOTS-1:0]       slot_blocked;
+  logic [SLOTS-1:0]                  slot_free;
+
+  // ---------------------------------------------------------------
+  // pick one pending item
+
+  logic [7:0][TQ_DEPTH-1:0]          work;
+  logic [7:0]                        work_any;
+  logic [7:0][TQ_DEPTH-1:0]          work_first;
+  logic [TQ_DEPTH-1:0]               pick_vector;
+  logic [IDX_W-1:0]                  pick_vector_idx;
+  logic [1:0][TQ_DEPTH-1:0]          held_write;
+  logic [1:0][TQ_DEPTH-1:0]          held_read;
+  logic [2:0]                        last_category;
+  logic [2:0]                        pick_category;
+  logic                              pick_found;
+  logic [3:0]                        category;
+  logic                              slot_open_any;
+  logic [SLOT_IW-1:0]                slot_open;
+  logic                              pick_load;
+
+  logic                              pick_valid;
+  logic                              pick_pc;
+  logic [IDX_W-1:0]                  pick_idx;
+  logic [1:0]                        pick_kind;
+  logic [SLOT_IW-1:0]                pick_slot;
+  logic                              pick_grant;
+
+  logic                              load_valid;
+  logic                              load_pc;
+  logic [IDX_W-1:0]                  load_idx;
+  logic [1:0]                        load_kind;
+  logic [SLOT_IW-1:0]                load_slot;
+  logic [KEY_W-1:0]                  load_key;
+  logic [TAG_W-1:0]                  load_victim_tag;
+  payload_t                          load_payload;
+
+  logic                              enter_valid;
+  logic                              enter_pc;
+  logic [IDX_W-1:0]                  enter_idx;
+  logic [1:0]                        enter_kind;
+  logic [SLOT_IW-1:0]                enter_slot;
+  logic [ADDR_W-1:0]                 enter_addr;
+  logic [ATTR_USED-1:0]              enter_attr;
+  logic [SLOTS-1:0]                  enter_match;
+
+  logic                              issued_valid;
+  logic                              issued_pc;
+  logic [IDX_W-1:0]                  issued_idx;
+  logic                              issued_write;
+  logic                              issued_old_valid;
+  logic                              issued_old_pc;
+  logic [IDX_W-1:0]                  issued_old_idx;
+  logic                              issued_old_write;
+
+  // Categories 6 and 7 are never used. They pad the vectors to a power of
+  // two so that a category index can never read past the end.
+  always_comb begin
+    work[7:6] = '0;
+    for (int p = 0; p < 2; p++) begin
+      work[3*p]     = evict_pending[p] & ~held_write[p];
+      work[3*p + 1] = write_pending[p] & ~held_write[p];
+      work[3*p + 2] = read_pending[p] & ~held_read[p];
+    end
+    for (int c = 0; c < 8; c++) begin
+      work_any[c]   = |work[c];
+      work_first[c] = work[c] & (~work[c] + TQ_DEPTH'(1));
+    end
+
+    // next category after the last one served
+    pick_found    = 1'b0;
+    pick_category = '0;
+    for (int step = 1; step <= 6; step++) begin
+      category = {1'b0, last_category} + 4'(step);
+      if (category >= 4'd6) begin
+        category = category - 4'd6;
+      end
+      if (!pick_found && work_any[category[2:0]]) begin
+        pick_found    = 1'b1;
+        pick_category = category[2:0];
+      end
+    end
+
+    // lowest slot not in use
+    slot_open_any = 1'b0;
+    slot_open     = '0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (!slot_busy[k]) begin
+        slot_open_any = 1'b1;
+        slot_open     = SLOT_IW'(k);
+      end
+    end
+
+    pick_load = rst_n && pick_found && slot_open_any && (!pick_valid || pick_grant);
+
+    // lowest entry of the category, one-hot and as an index
+    pick_vector     = work_first[pick_category];
+    pick_vector_idx = '0;
+    for (int i = 0; i < TQ_DEPTH; i++) begin
+      if (pick_vector[i]) begin
+        pick_vector_idx = pick_vector_idx | IDX_W'(i);
+      end
+    end
+  end
+
+  // An entry stays masked from its pick until two cycles after its issue,
+  // because the queue may clear the pending bit one cycle late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_write <= '0;
+      held_read  <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < TQ_DEPTH; i++) begin
+          if (pick_load && (pick_category == 3'(3*p + 2)) && pick_vector[i]) begin
+            held_read[p][i] <= 1'b1;
+          end else if (issued_old_valid && !issued_old_write && issued_old_pc == p[0]
+                       && issued_old_idx == IDX_W'(i)) begin
+            held_read[p][i] <= 1'b0;
+          end
+          if (pick_load && (pick_category == 3'(3*p) || pick_category == 3'(3*p + 1))
+              && pick_vector[i]) begin
+            held_write[p][i] <= 1'b1;
+          end else if (issued_old_valid && issued_old_write && issued_old_pc == p[0]
+                       && issued_old_idx == IDX_W'(i)) begin
+            held_write[p][i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // picked item, reading its payload
+  assign payload_idx        = pick_idx;
+  assign payload_request[0] = rst_n && pick_valid && !pick_pc;
+  assign payload_request[1] = rst_n && pick_valid && pick_pc;
+  assign pick_grant         = |(payload_request & payload_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid    <= 1'b0;
+      last_category <= 3'd5;
+      load_valid    <= 1'b0;
+      enter_valid   <= 1'b0;
+    end else begin
+      if (pick_load) begin
+        pick_valid    <= 1'b1;
+        last_category <= pick_category;
+      end else if (pick_grant) begin
+        pick_valid <= 1'b0;
+      end
+      load_valid  <= pick_grant;
+      enter_valid <= load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_pc   <= pick_category >= 3'd3;
+      pick_idx  <= pick_vector_idx;
+      pick_kind <= (pick_category >= 3'd3) ? 2'(pick_category - 3'd3) : pick_category[1:0];
+      pick_slot <= slot_open;
+    end
+    load_pc         <= pick_pc;
+    load_idx        <= pick_idx;
+    load_kind       <= pick_kind;
+    load_slot       <= pick_slot;
+    load_key        <= entry_key[pick_pc][pick_idx];
+    load_victim_tag <= entry_victim_tag[pick_pc][pick_idx];
+  end
+
+  // Form the sector address from the payload. An eviction goes to the
+  // victim's tag in the same set.
+  assign load_payload = payload_rdata[load_pc];
+
+  always_ff @(posedge clk) begin
+    enter_pc   <= load_pc;
+    enter_idx  <= load_idx;
+    enter_kind <= load_kind;
+    enter_slot <= load_slot;
+    enter_attr <= load_payload.attr[ATTR_USED-1:0];
+    if (load_kind == WORK_EVICT) begin
+      enter_addr <= {4'b0000, load_victim_tag, load_key, load_pc};
+    end else begin
+      enter_addr <= {load_payload.addr_high, load_key, load_pc};
+    end
+  end
+
+  // The payload ID and the allocate attribute are not needed here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ID_W:0] payload_spare;
+  assign payload_spare = {load_payload.id, load_payload.attr[ATTR_ALLOCATE]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Hold a transfer behind every outstanding one to the same sector. A slot
+  // freed in this cycle no longer counts.
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      enter_match[k] = slot_valid[k] && !slot_free[k] && (slot_addr[k] == enter_addr);
+    end
+  end
+
+  assign issue_valid[0] = rst_n && enter_valid && !enter_pc;
+  assign issue_valid[1] = rst_n && enter_valid && enter_pc;
+  assign issue_idx      = enter_idx;
+  assign issue_write    = enter_kind != WORK_READ;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_valid     <= 1'b0;
+      issued_old_valid <= 1'b0;
+    end else begin
+      issued_valid     <= enter_valid;
+      issued_old_valid <= issued_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_pc        <= enter_pc;
+    issued_idx       <= enter_idx;
+    issued_write     <= issue_write;
+    issued_old_pc    <= issued_pc;
+    issued_old_idx   <= issued_idx;
+    issued_old_write <= issued_write;
+  end
+
+  // ---------------------------------------------------------------
+  // address channels
+
+  logic [SLOTS-1:0]                  aw_candidate;
+  logic [SLOTS-1:0]                  ar_candidate;
+  logic [SLOTS-1:0]                  aw_first;
+  logic [SLOTS-1:0]                  ar_first;
+  logic [SLOT_IW-1:0]                aw_slot;
+  logic [SLOT_IW-1:0]                ar_slot;
+  logic [ADDR_W-1:0]                 aw_addr_next;
+  logic [ADDR_W-1:0]                 ar_addr_next;
+  logic [ATTR_USED-1:0]              aw_attr_next;
+  logic [ATTR_USED-1:0]              ar_attr_next;
+  logic                              aw_load;
+  logic                              ar_load;
+  logic                              aw_valid_q;
+  logic                              ar_valid_q;
+  logic [ADDR_W-1:0]                 aw_addr_q;
+  logic [ADDR_W-1:0]                 ar_addr_q;
+  logic [ATTR_USED-1:0]              aw_attr_q;
+  logic [ATTR_USED-1:0]              ar_attr_q;
+
+  // Send the lowest unblocked slot of each direction
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      aw_candidate[k] = slot_valid[k] && slot_write[k] && !slot_sent[k] && (slot_blocked[k] == '0);
+      ar_candidate[k] = slot_valid[k] && !slot_write[k] && !slot_sent[k] && (slot_blocked[k] == '0);
+    end
+    aw_first = aw_candidate & (~aw_candidate + SLOTS'(1));
+    ar_first = ar_candidate & (~ar_candidate + SLOTS'(1));
+    aw_load  = rst_n && (aw_candidate != '0) && !aw_valid_q;
+    ar_load  = rst_n && (ar_candidate != '0) && !ar_valid_q;
+
+    aw_slot      = '0;
+    ar_slot      = '0;
+    aw_addr_next = '0;
+    ar_addr_next = '0;
+    aw_attr_next = '0;
+    ar_attr_next = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (aw_first[k]) begin
+        aw_slot = aw_slot | SLOT_IW'(k);
+      end
+      if (ar_first[k]) begin
+        ar_slot = ar_slot | SLOT_IW'(k);
+      end
+      aw_addr_next = aw_addr_next | ({ADDR_W{aw_first[k]}} & slot_addr[k]);
+      ar_addr_next = ar_addr_next | ({ADDR_W{ar_first[k]}} & slot_addr[k]);
+      aw_attr_next = aw_attr_next | ({ATTR_USED{aw_first[k]}} & slot_attr[k]);
+      ar_attr_next = ar_attr_next | ({ATTR_USED{ar_first[k]}} & slot_attr[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_valid_q <= 1'b0;
+      ar_valid_q <= 1'b0;
+    end else begin
+      if (aw_load) begin
+        aw_valid_q <= 1'b1;
+      end else if (axi_awready) begin
+        aw_valid_q <= 1'b0;
+      end
+      if (ar_load) begin
+        ar_valid_q <= 1'b1;
+      end else if (axi_arready) begin
+        ar_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_load) begin
+      axi_awid  <= aw_slot;
+      aw_addr_q <= aw_addr_next;
+      aw_attr_q <= aw_attr_next;
+    end
+    if (ar_load) begin
+      axi_arid  <= ar_slot;
+      ar_addr_q <= ar_addr_next;
+      ar_attr_q <= ar_attr_next;
+    end
+  end
+
+  assign axi_awvalid  = aw_valid_q && rst_n;
+  assign axi_awaddr   = {aw_addr_q, 5'b00000};
+  assign axi_awlen    = 8'd0;
+  assign axi_awsize   = 3'd5;
+  assign axi_awburst  = 2'b01;
+  assign axi_awlock   = 1'b0;
+  assign axi_awcache  = aw_attr_q[ATTR_CACHE_LO +: 4];
+  assign axi_awprot   = aw_attr_q[ATTR_PROT_LO +: 3];
+  assign axi_awqos    = aw_attr_q[ATTR_QOS_LO +: 4];
+  assign axi_awregion = aw_attr_q[ATTR_REGION_LO +: 4];
+
+  assign axi_arvalid  = ar_valid_q && rst_n;
+  assign axi_araddr   = {ar_addr_q, 5'b00000};
+  assign axi_arlen    = 8'd0;
+  assign axi_arsize   = 3'd5;
+  assign axi_arburst  = 2'b01;
+  assign axi_arlock   = 1'b0;
+  assign axi_arcache  = ar_attr_q[ATTR_CACHE_LO +: 4];
+  assign axi_arprot   = ar_attr_q[ATTR_PROT_LO +: 3];
+  assign axi_arqos    = ar_attr_q[ATTR_QOS_LO +: 4];
+  assign axi_arregion = ar_attr_q[ATTR_REGION_LO +: 4];
+
+  // ---------------------------------------------------------------
+  // write data, in AW order
+
+  logic                              order_push;
+  logic                              order_pop;
+  logic                              order_head_valid;
+  logic [SLOT_IW-1:0]                order_head;
+  logic [4:0]                        order_count;
+  logic                              w_room;
+  logic                              w_read_valid;
+  logic [SLOT_IW-1:0]                w_read_slot;
+  logic                              w_data_valid;
+  logic [SLOT_IW-1:0]                w_data_slot;
+  logic [MASK_W-1:0]                 w_strobe;
+  logic                              w_pop;
+  logic [1:0]                        w_count;
+  logic                              axi_wvalid_q;
+
+  assign order_push = axi_awvalid && axi_awready;
+
+  nk_wb_fifo #(
+    .WIDTH (SLOT_IW),
+    .DEPTH (SLOTS)
+  ) u_order (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (order_push),
+    .push_data  (axi_awid),
+    .pop        (order_pop),
+    .head_valid (order_head_valid),
+    .head_data  (order_head),
+    .count      (order_count)
+  );
+
+  // The count is implied by the table size.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] order_spare;
+  assign order_spare = order_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Read the sector only when a place in the W queue is sure. Data comes
+  // back from the write buffer two cycles after the handshake.
+  assign w_room        = ({1'b0, w_count} + {2'b00, w_read_valid} + {2'b00, w_data_valid}) < 3'(W_DEPTH);
+  assign wb_read_valid = rst_n && order_head_valid && w_room;
+  assign wb_read_idx   = {slot_pc[order_head], slot_idx[order_head]};
+  assign order_pop     = wb_read_valid && wb_read_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_read_valid <= 1'b0;
+      w_data_valid <= 1'b0;
+    end else begin
+      w_read_valid <= order_pop;
+      w_data_valid <= w_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_read_slot <= order_head;
+    w_data_slot <= w_read_slot;
+  end
+
+  assign w_strobe       = slot_evict[w_data_slot] ? '1 : wb_rmask;
+  assign wsent_valid[0] = rst_n && w_data_valid && !slot_pc[w_data_slot];
+  assign wsent_valid[1] = rst_n && w_data_valid && slot_pc[w_data_slot];
+  assign wsent_idx      = slot_idx[w_data_slot];
+  assign w_pop          = axi_wvalid && axi_wready;
+
+  nk_wb_fifo #(
+    .WIDTH (SECTOR_W + MASK_W),
+    .DEPTH (W_DEPTH)
+  ) u_wdata (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (wb_rdata_valid),
+    .push_data  ({wb_rdata, w_strobe}),
+    .pop        (w_pop),
+    .head_valid (axi_wvalid_q),
+    .head_data  ({axi_wdata, axi_wstrb}),
+    .count      (w_count)
+  );
+
+  assign axi_wvalid = axi_wvalid_q && rst_n;
+  assign axi_wlast  = 1'b1;
+
+  // ---------------------------------------------------------------
+  // responses
+
+  logic                              b_hold_valid;
+  logic [SLOT_IW-1:0]                b_hold_slot;
+  logic [1:0]                        b_hold_resp;
+  logic                              r_full;
+  logic [SLOT_IW-1:0]                r_slot;
+  logic [1:0]                        r_hold_resp;
+  logic                              landing_valid;
+  logic [SLOT_IW-1:0]                landing_slot;
+  logic [1:0]                        landing_resp;
+  logic                              r_done;
+
+  assign axi_bready = rst_n;
+  assign axi_rready = rst_n && !r_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_hold_valid  <= 1'b0;
+      r_full        <= 1'b0;
+      landing_valid <= 1'b0;
+    end else begin
+      b_hold_valid <= axi_bvalid;
+      if (axi_rvalid && axi_rready) begin
+        r_full <= 1'b1;
+      end else if (land_valid && land_ready) begin
+        r_full <= 1'b0;
+      end
+      if (land_valid && land_ready) begin
+        landing_valid <= 1'b1;
+      end else if (land_done) begin
+        landing_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_hold_slot <= axi_bid;
+    b_hold_resp <= axi_bresp;
+    if (axi_rvalid && axi_rready) begin
+      r_slot      <= axi_rid;
+      r_hold_resp <= axi_rresp;
+      land_data   <= axi_rdata;
+    end
+    if (land_valid && land_ready) begin
+      landing_slot <= r_slot;
+      landing_resp <= r_hold_resp;
+    end
+  end
+
+  // A single beat always carries rlast.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic rlast_spare;
+  assign rlast_spare = axi_rlast;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign land_valid = rst_n && r_full;
+  assign land_idx   = {slot_pc[r_slot], slot_idx[r_slot]};
+
+  assign b_valid[0] = rst_n && b_hold_valid && !slot_pc[b_hold_slot];
+  assign b_valid[1] = rst_n && b_hold_valid && slot_pc[b_hold_slot];
+  assign b_idx      = slot_idx[b_hold_slot];
+  assign b_resp     = b_hold_resp;
+
+  assign r_done     = landing_valid && land_done;
+  assign r_valid[0] = rst_n && r_done && !slot_pc[landing_slot];
+  assign r_valid[1] = rst_n && r_done && slot_pc[landing_slot];
+  assign r_idx      = slot_idx[landing_slot];
+  assign r_resp     = landing_resp;
+
+  // ---------------------------------------------------------------
+  // table update
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_free[k] = (b_hold_valid && b_hold_slot == SLOT_IW'(k))
+                     || (r_done && landing_slot == SLOT_IW'(k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy  <= '0;
+      slot_valid <= '0;
+      slot_sent  <= '0;
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (pick_load && slot_open == SLOT_IW'(k)) begin
+          slot_busy[k] <= 1'b1;
+        end else if (slot_free[k]) begin
+          slot_busy[k] <= 1'b0;
+        end
+        if (enter_valid && enter_slot == SLOT_IW'(k)) begin
+          slot_valid[k] <= 1'b1;
+          slot_sent[k]  <= 1'b0;
+        end else if (slot_free[k]) begin
+          slot_valid[k] <= 1'b0;
+        end else if ((aw_load && aw_first[k]) || (ar_load && ar_first[k])) begin
+          slot_sent[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (enter_valid && enter_slot == SLOT_IW'(k)) begin
+        slot_write[k]   <= enter_kind != WORK_READ;
+        slot_evict[k]   <= enter_kind == WORK_EVICT;
+        slot_pc[k]      <= enter_pc;
+        slot_idx[k]     <= enter_idx;
+        slot_addr[k]    <= enter_addr;
+        slot_attr[k]    <= enter_attr;
+        slot_blocked[k] <= enter_match;
+      end else begin
+        slot_blocked[k] <= slot_blocked[k] & ~slot_free;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,365 @@
+// Read data return and L2 response
+module nk_response
+  import nk_pkg::*;
+#(
+  parameter int TQ_DEPTH = 40
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // read data from the DFI paths
+  input  logic [1:0]                    rd_valid,
+  output logic [1:0]                    rd_ready,
+  input  logic [1:0][SECTOR_W-1:0]      rd_data,
+  input  read_tag_t [1:0]               rd_tag,
+
+  // landing in the write buffer
+  output logic [1:0]                    land_valid,
+  input  logic [1:0]                    land_ready,
+  output logic [1:0][IDX_W-1:0]         land_idx,
+  output logic [1:0][SECTOR_W-1:0]      land_data,
+  output logic [1:0]                    land_merge,
+
+  // tag bursts
+  output logic [1:0]                    probe_done_valid,
+  output logic [1:0][IDX_W-1:0]         probe_done_idx,
+  output logic                          fill_valid,
+  output logic [SLOT_W-1:0]             fill_slot,
+  output logic [SECTOR_W-1:0]           fill_data,
+
+  // queue state
+  input  logic [1:0][TQ_DEPTH-1:0]      rsp_pending,
+  input  logic [1:0][TQ_DEPTH-1:0]      rsp_has_data,
+  input  logic [1:0][TQ_DEPTH-1:0][1:0] rsp_status,
+  output logic [1:0]                    payload_request,
+  output logic [IDX_W-1:0]              payload_idx,
+  input  logic [1:0]                    payload_grant,
+  input  payload_t [1:0]                payload_rdata,
+
+  // write buffer read
+  output logic                          wb_read_valid,
+  input  logic                          wb_read_ready,
+  output logic [WBIDX_W-1:0]            wb_read_idx,
+  input  logic                          wb_rdata_valid,
+  input  logic [SECTOR_W-1:0]           wb_rdata,
+
+  output logic [1:0]                    rsp_sent_valid,
+  output logic [IDX_W-1:0]              rsp_sent_idx,
+
+  // L2 response port
+  output logic                          l2_rsp_valid,
+  input  logic                          l2_rsp_ready,
+  output logic [SECTOR_W-1:0]           l2_rsp_data,
+  output logic [ID_W-1:0]               l2_rsp_id,
+  output logic [1:0]                    l2_rsp_status
+);
+
+  localparam int WAIT_DEPTH = 3;
+  localparam int OUT_DEPTH  = 4;
+  localparam int WAIT_W     = 1 + IDX_W + 1 + 2 + ID_W;
+  localparam int OUT_W      = SECTOR_W + ID_W + 2;
+
+  // ---------------------------------------------------------------
+  // read data return
+
+  logic [1:0]                  held_valid;
+  logic [1:0][SECTOR_W-1:0]    held_data;
+  read_tag_t [1:0]             held_tag;
+  logic [1:0]                  probe_wait;
+  logic [1:0]                  fill_grant;
+  logic [1:0]                  held_leave;
+  logic                        fill_turn;
+
+  // Hold one burst per pseudo-channel. A probe waits only for the other
+  // pseudo-channel's probe and data only for the write buffer, so the read
+  // FIFOs keep draining.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      probe_wait[p] = held_valid[p] && held_tag[p].probe;
+    end
+    fill_grant[0] = rst_n && probe_wait[0] && !(probe_wait[1] && fill_turn);
+    fill_grant[1] = rst_n && probe_wait[1] && !(probe_wait[0] && !fill_turn);
+
+    for (int p = 0; p < 2; p++) begin
+      land_valid[p] = rst_n && held_valid[p] && !held_tag[p].probe;
+      land_idx[p]   = held_tag[p].idx;
+      land_data[p]  = held_data[p];
+      land_merge[p] = held_tag[p].merge;
+      held_leave[p] = fill_grant[p] || (land_valid[p] && land_ready[p]);
+      rd_ready[p]   = rst_n && (!held_valid[p] || held_leave[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      fill_turn  <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (rd_valid[p] && rd_ready[p]) begin
+          held_valid[p] <= 1'b1;
+        end else if (held_leave[p]) begin
+          held_valid[p] <= 1'b0;
+        end
+      end
+      if (fill_grant[0]) begin
+        fill_turn <= 1'b1;
+      end else if (fill_grant[1]) begin
+        fill_turn <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rd_valid[p] && rd_ready[p]) begin
+        held_data[p] <= rd_data[p];
+        held_tag[p]  <= rd_tag[p];
+      end
+    end
+  end
+
+  // tag bursts to the tag path
+  assign fill_valid       = fill_grant[0] || fill_grant[1];
+  assign fill_slot        = fill_grant[1] ? held_tag[1].slot : held_tag[0].slot;
+  assign fill_data        = fill_grant[1] ? held_data[1] : held_data[0];
+  assign probe_done_valid = fill_grant;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      probe_done_idx[p] = held_tag[p].idx;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // L2 responses
+
+  logic [1:0][TQ_DEPTH-1:0]    in_flight;
+  logic [1:0][TQ_DEPTH-1:0]    candidate;
+  logic [1:0]                  candidate_any;
+  logic [1:0][TQ_DEPTH-1:0]    candidate_first;
+  logic [TQ_DEPTH-1:0]         pick_vector;
+  logic [IDX_W-1:0]            pick_idx;
+  logic                        pick_has_data;
+  logic [1:0]                  pick_status;
+  logic                        pick_turn;
+  logic                        pick_pc;
+  logic                        pick_load;
+
+  logic                        pick_valid;
+  logic                        pick_q_pc;
+  logic [IDX_W-1:0]            pick_q_idx;
+  logic                        pick_q_has_data;
+  logic [1:0]                  pick_q_status;
+  logic                        pick_grant;
+
+  logic                        fetch_valid;
+  logic                        fetch_pc;
+  logic [IDX_W-1:0]            fetch_idx;
+  logic                        fetch_has_data;
+  logic [1:0]                  fetch_status;
+
+  logic                        wait_push;
+  logic                        wait_pop;
+  logic                        wait_head_valid;
+  logic [WAIT_W-1:0]           wait_head;
+  logic [1:0]                  wait_count;
+  logic                        wait_pc;
+  logic [IDX_W-1:0]            wait_idx;
+  logic                        wait_has_data;
+  logic [1:0]                  wait_status;
+  logic [ID_W-1:0]             wait_id;
+  logic                        wait_room;
+
+  logic                        data_valid;
+  logic                        data_pc;
+  logic [IDX_W-1:0]            data_idx;
+  logic [ID_W-1:0]             data_id;
+  logic [1:0]                  data_status;
+  logic                        push_valid;
+  logic                        push_pc;
+  logic [IDX_W-1:0]            push_idx;
+  logic [ID_W-1:0]             push_id;
+  logic [1:0]                  push_status;
+  logic                        sent_valid;
+  logic                        sent_pc;
+  logic [IDX_W-1:0]            sent_idx;
+  logic                        sent_old_valid;
+  logic                        sent_old_pc;
+  logic [IDX_W-1:0]            sent_old_idx;
+
+  logic                        out_push;
+  logic [OUT_W-1:0]            out_push_data;
+  logic                        out_pop;
+  logic                        out_head_valid;
+  logic [OUT_W-1:0]            out_head;
+  logic [2:0]                  out_count;
+  logic                        out_room;
+
+  // Take the lowest candidate of each pseudo-channel as a one-hot vector,
+  // so that the in-flight mask is set without an encode and decode.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      candidate[p]       = rsp_pending[p] & ~in_flight[p];
+      candidate_any[p]   = |candidate[p];
+      candidate_first[p] = candidate[p] & (~candidate[p] + TQ_DEPTH'(1));
+    end
+    pick_pc     = (candidate_any[0] && candidate_any[1]) ? pick_turn : candidate_any[1];
+    pick_load   = rst_n && (candidate_any[0] || candidate_any[1]) && (!pick_valid || pick_grant);
+    pick_vector = candidate_first[pick_pc];
+
+    pick_idx      = '0;
+    pick_has_data = 1'b0;
+    pick_status   = '0;
+    for (int i = 0; i < TQ_DEPTH; i++) begin
+      if (pick_vector[i]) begin
+        pick_idx = pick_idx | IDX_W'(i);
+      end
+      pick_has_data = pick_has_data | (pick_vector[i] & rsp_has_data[pick_pc][i]);
+      pick_status   = pick_status | ({2{pick_vector[i]}} & rsp_status[pick_pc][i]);
+    end
+  end
+
+  // An entry stays masked from its pick until two cycles after its
+  // rsp_sent, because the queue may drop rsp_pending a cycle late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < TQ_DEPTH; i++) begin
+          if (pick_load && pick_pc == p[0] && candidate_first[p][i]) begin
+            in_flight[p][i] <= 1'b1;
+          end else if (sent_old_valid && sent_old_pc == p[0] && sent_old_idx == IDX_W'(i)) begin
+            in_flight[p][i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // picked entry, reading its payload
+  assign wait_room          = ({1'b0, wait_count} + {2'b00, fetch_valid}) < 3'(WAIT_DEPTH);
+  assign payload_idx        = pick_q_idx;
+  assign payload_request[0] = rst_n && pick_valid && !pick_q_pc && wait_room;
+  assign payload_request[1] = rst_n && pick_valid && pick_q_pc && wait_room;
+  assign pick_grant         = |(payload_request & payload_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid  <= 1'b0;
+      pick_turn   <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      if (pick_load) begin
+        pick_valid <= 1'b1;
+        pick_turn  <= !pick_pc;
+      end else if (pick_grant) begin
+        pick_valid <= 1'b0;
+      end
+      fetch_valid <= pick_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_q_pc       <= pick_pc;
+      pick_q_idx      <= pick_idx;
+      pick_q_has_data <= pick_has_data;
+      pick_q_status   <= pick_status;
+    end
+    fetch_pc       <= pick_q_pc;
+    fetch_idx      <= pick_q_idx;
+    fetch_has_data <= pick_q_has_data;
+    fetch_status   <= pick_q_status;
+  end
+
+  // entries with their ID, waiting for the sector read
+  assign wait_push = fetch_valid;
+
+  nk_wb_fifo #(
+    .WIDTH (WAIT_W),
+    .DEPTH (WAIT_DEPTH)
+  ) u_wait (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (wait_push),
+    .push_data  ({fetch_pc, fetch_idx, fetch_has_data, fetch_status, payload_rdata[fetch_pc].id}),
+    .pop        (wait_pop),
+    .head_valid (wait_head_valid),
+    .head_data  (wait_head),
+    .count      (wait_count)
+  );
+
+  // The payload row also carries the address and attributes.
+  /* verilator lint_off UNUSEDSIGNAL */
+  payload_t payload_spare;
+  assign payload_spare = payload_rdata[fetch_pc];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign {wait_pc, wait_idx, wait_has_data, wait_status, wait_id} = wait_head;
+
+  // Read the sector when a place in the output queue is sure. Data comes
+  // back from the write buffer two cycles after the handshake.
+  assign out_room      = ({1'b0, out_count} + {3'b000, data_valid} + {3'b000, push_valid}) < 4'(OUT_DEPTH);
+  assign wb_read_valid = rst_n && wait_head_valid && wait_has_data && out_room;
+  assign wb_read_idx   = {wait_pc, wait_idx};
+  assign wait_pop      = rst_n && wait_head_valid && out_room && (!wait_has_data || wb_read_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_valid     <= 1'b0;
+      push_valid     <= 1'b0;
+      sent_valid     <= 1'b0;
+      sent_old_valid <= 1'b0;
+    end else begin
+      data_valid     <= wait_pop;
+      push_valid     <= data_valid;
+      sent_valid     <= push_valid;
+      sent_old_valid <= sent_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_pc      <= wait_pc;
+    data_idx     <= wait_idx;
+    data_id      <= wait_id;
+    data_status  <= wait_status;
+    push_pc      <= data_pc;
+    push_idx     <= data_idx;
+    push_id      <= data_id;
+    push_status  <= data_status;
+    sent_pc      <= push_pc;
+    sent_idx     <= push_idx;
+    sent_old_pc  <= sent_pc;
+    sent_old_idx <= sent_idx;
+  end
+
+  // The sector is captured here, so the entry may be freed at once.
+  assign out_push          = push_valid;
+  assign out_push_data     = {(wb_rdata_valid ? wb_rdata : SECTOR_W'(0)), push_id, push_status};
+  assign rsp_sent_valid[0] = rst_n && push_valid && !push_pc;
+  assign rsp_sent_valid[1] = rst_n && push_valid && push_pc;
+  assign rsp_sent_idx      = push_idx;
+
+  // output queue
+  assign out_pop = out_head_valid && l2_rsp_ready;
+
+  nk_wb_fifo #(
+    .WIDTH (OUT_W),
+    .DEPTH (OUT_DEPTH)
+  ) u_out (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (out_push),
+    .push_data  (out_push_data),
+    .pop        (out_pop),
+    .head_valid (out_head_valid),
+    .head_data  (out_head),
+    .count      (out_count)
+  );
+
+  assign l2_rsp_valid = out_head_valid && rst_n;
+  assign {l2_rsp_data, l2_rsp_id, l2_rsp_status} = out_head;
+
+endmodule
