@@ -152,8 +152,8 @@ module nakuru_hcs
   logic rst_core_n;
   logic rst_dfi_n;
   logic rst_apb_n;
-  logic dfi_select_slow;
-  logic dfi_select_done;
+  logic dfi_switch;
+  logic dfi_slow_active;
 
   nk_clocks u_clocks (
     .core_clk          (core_clk),
@@ -165,8 +165,8 @@ module nakuru_hcs
     .dfi_rst_n         (dfi_rst_n),
     .apb_rst_n         (apb_rst_n),
     .scan_mode         (scan_mode),
-    .dfi_select_slow   (dfi_select_slow),
-    .dfi_select_done   (dfi_select_done),
+    .dfi_switch        (dfi_switch),
+    .dfi_slow_active   (dfi_slow_active),
     .clk_core          (clk_core),
     .clk_dfi           (clk_dfi),
     .clk_apb           (clk_apb),
@@ -225,12 +225,14 @@ module nakuru_hcs
   logic         wdata_pop;
   logic [255:0] wdata_head;
   logic [31:0]  wstrb_head;
+  logic [1:0]   queue_room;
   logic [1:0][6:0] queue_free;
   logic [1:0][6:0] tag_claim;
 
   nk_ingress u_ingress (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .l2_req_valid   (l2_req_valid),
     .l2_req_ready   (l2_req_ready),
     .l2_req_opcode  (l2_req_opcode),
@@ -245,6 +247,7 @@ module nakuru_hcs
     .wdata_pop      (wdata_pop),
     .wdata_head     (wdata_head),
     .wstrb_head     (wstrb_head),
+    .queue_room     (queue_room),
     .queue_free     (queue_free),
     .tag_claim      (tag_claim),
     .init_done      (init_done)
@@ -285,6 +288,7 @@ module nakuru_hcs
     .wdata_pop          (wdata_pop),
     .wdata_head         (wdata_head),
     .wstrb_head         (wstrb_head),
+    .queue_room         (queue_room),
     .tag_claim          (tag_claim),
     .alloc_a_valid      (alloc_a_valid),
     .alloc_a            (alloc_a),
@@ -756,8 +760,8 @@ module nakuru_hcs
     .freq_target       (rate_target),
     .freq_stopped      (freq_stopped),
     .freq_done         (freq_done),
-    .dfi_select_slow   (dfi_select_slow),
-    .dfi_select_done   (dfi_select_done),
+    .dfi_switch        (dfi_switch),
+    .dfi_slow_active   (dfi_slow_active),
     .rate_current      (rate_current),
     .rate_busy         (rate_busy),
     .rate_count        (rate_count)

@@ -1,0 +1,805 @@
+// Tag path, C1 to C3
+module nk_tag_path
+  import nk_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  core_config_t           core_config,
+  output logic                   init_done,
+
+  // from ingress
+  input  logic                   c0_valid,
+  input  request_t               c0_request,
+  output logic                   c0_take,
+  output logic                   wdata_pop,
+  input  logic [255:0]           wdata_head,
+  input  logic [31:0]            wstrb_head,
+  input  logic [1:0]             queue_room,
+  output logic [1:0][6:0]        tag_claim,
+
+  // to the queues
+  output logic [1:0]             alloc_a_valid,
+  output alloc_t [1:0]           alloc_a,
+  output payload_t               alloc_payload,
+  output logic [1:0]             alloc_b_valid,
+  output alloc_t [1:0]           alloc_b,
+  input  logic [1:0][IDX_W-1:0]  free_idx_a,
+  input  logic [1:0][IDX_W-1:0]  free_idx_b,
+  output logic [1:0]             resolve_valid,
+  output logic [IDX_W-1:0]       resolve_idx,
+  output outcome_t               resolve_outcome,
+  output logic [TAG_W-1:0]       resolve_victim_tag,
+
+  // to the write buffer
+  output logic                   store_a_valid,
+  output logic [WBIDX_W-1:0]     store_a_idx,
+  output logic [255:0]           store_a_data,
+  output logic [31:0]            store_a_mask,
+  output logic                   store_b_valid,
+  output logic [WBIDX_W-1:0]     store_b_idx,
+  output logic [255:0]           store_b_data,
+
+  // returning tag bursts
+  input  logic                   fill_valid,
+  input  logic [SLOT_W-1:0]      fill_slot,
+  input  logic [255:0]           fill_data
+);
+
+  localparam int SLOTS   = 256;
+  localparam int WAITERS = 32;
+
+  typedef enum logic [2:0] {
+    OP_LOOKUP   = 3'd0,
+    OP_RELOOKUP = 3'd1,
+    OP_WAITER   = 3'd2,
+    OP_UNCACHED = 3'd3,
+    OP_INIT     = 3'd4
+  } op_t;
+
+  typedef struct packed {
+    logic              valid;
+    op_t               op;
+    logic              start_fill;
+    logic              evict;
+    logic              ready;
+    request_t          request;
+    logic [IDX_W-1:0]  idx;
+    logic [BTAG_W-1:0] old_tag;
+  } stage_t;
+
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic [1:0]        ram;
+    logic [63:0]       word;
+  } update_t;
+
+  function automatic logic is_data(input op_t op);
+    return op == OP_LOOKUP || op == OP_WAITER || op == OP_UNCACHED;
+  endfunction
+
+  function automatic logic is_tagged(input op_t op);
+    return op == OP_LOOKUP || op == OP_WAITER || op == OP_RELOOKUP;
+  endfunction
+
+  function automatic logic is_unresolved(input op_t op);
+    return op == OP_WAITER || op == OP_RELOOKUP;
+  endfunction
+
+  // entries that a stage can still claim in queue q
+  function automatic logic [2:0] stage_claim(input logic valid, input op_t op, input logic pc,
+                                             input logic start_fill, input logic evict,
+                                             input logic q);
+    logic [2:0] claim;
+    claim = '0;
+    if (valid && is_data(op) && pc == q) begin
+      claim = claim + 3'd1;
+    end
+    if (valid && pc != q) begin
+      claim = claim + 3'(start_fill) + 3'(evict);
+    end
+    return claim;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // state
+  logic [SLOTS-1:0]  slot_valid;
+  logic [SLOTS-1:0]  slot_dirty;
+  logic [SLOTS-1:0]  slot_filling;
+  logic [BTAG_W-1:0] slot_tag [SLOTS];
+
+  logic              c1_valid;
+  request_t          c1_request;
+  stage_t            c2;
+  stage_t            c3;
+  outcome_t          c3_outcome;
+  logic [TAG_W-1:0]  c3_victim_tag;
+  logic              c3_update_valid;
+  logic [63:0]       c3_update_word;
+  logic [255:0]      evict_burst;
+
+  update_t           pending [2];
+  logic [1:0]        pending_count;
+  logic              last_write_valid;
+  update_t           last_write;
+
+  logic [3:0][63:0]  ram_read_data;
+
+  // Register the returning burst before use, because its valid bit would
+  // otherwise fan out to every slot, the waiter list and the RAM inputs.
+  logic              burst_valid;
+  logic [SLOT_W-1:0] burst_slot;
+  logic [255:0]      burst_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_valid <= 1'b0;
+    end else begin
+      burst_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      burst_slot <= fill_slot;
+      burst_data <= fill_data;
+    end
+  end
+
+  logic [SLOT_W-1:0] c2_slot;
+  logic [SLOT_W-1:0] c3_slot;
+
+  assign c3_slot = {c3.request.addr[11:5], c3.request.addr[0]};
+
+  // ---------------------------------------------------------------
+  // C1: choose between the waiter head and the new request
+  logic              head_ready;
+  logic [38:0]       head_address;
+  logic              head_write;
+  logic              head_mask_full;
+  logic              head_allocate;
+  logic [IDX_W-1:0]  head_idx;
+  logic              waiter_match;
+  logic [5:0]        waiter_count;
+
+  request_t          head_request;
+  request_t          pick_request;
+  logic [SLOT_W-1:0] pick_slot;
+  logic [1:0]        pick_ram;
+  logic [SLOT_W-1:0] head_slot;
+  logic [1:0]        head_ram;
+  logic [SLOT_W-1:0] new_slot;
+  logic [1:0]        new_ram;
+  logic [BTAG_W-1:0] new_burst_tag;
+
+  always_comb begin
+    head_request           = '0;
+    head_request.write     = head_write;
+    head_request.addr      = {4'd0, head_address};
+    head_request.attr[ATTR_ALLOCATE] = head_allocate;
+    head_request.mask_full = head_mask_full;
+  end
+
+  assign pick_request   = head_ready ? head_request : c1_request;
+  assign head_slot      = {head_address[11:5], head_address[0]};
+  assign head_ram       = head_address[4:3];
+  assign new_slot       = {c1_request.addr[11:5], c1_request.addr[0]};
+  assign new_ram        = c1_request.addr[4:3];
+  assign new_burst_tag  = c1_request.addr[24:12];
+  assign pick_slot      = head_ready ? head_slot : new_slot;
+  assign pick_ram       = head_ready ? head_ram : new_ram;
+
+  // look at the slot
+  logic              start_done;
+  logic [SLOT_W-1:0] start_slot;
+  logic [BTAG_W-1:0] start_tag;
+  logic              started_here;
+  logic [BTAG_W-1:0] state_tag;
+  logic              state_valid;
+  logic              state_dirty;
+  logic              state_filling;
+  logic              same_burst;
+  logic              c2_on_slot;
+  logic              c3_on_slot;
+  logic              unresolved;
+  logic              busy;
+
+  // A fill started in the last cycle is not yet in the slot registers.
+  assign started_here  = start_done && start_slot == new_slot;
+  assign state_tag     = started_here ? start_tag : slot_tag[new_slot];
+  assign state_valid   = slot_valid[new_slot] && !started_here;
+  assign state_dirty   = slot_dirty[new_slot] && !started_here;
+  assign state_filling = slot_filling[new_slot] || started_here;
+  assign same_burst    = state_tag == new_burst_tag;
+
+  assign c2_on_slot = c2.valid && is_tagged(c2.op) && c2_slot == new_slot;
+  assign c3_on_slot = c3.valid && is_tagged(c3.op) && c3_slot == new_slot;
+  assign unresolved = waiter_match
+                   || (c2_on_slot && is_unresolved(c2.op))
+                   || (c3_on_slot && is_unresolved(c3.op));
+  assign busy       = waiter_match || c2_on_slot || c3_on_slot;
+
+  // check the tag RAM port
+  logic              blocked;
+  logic              direct_write;
+  logic              head_same_word;
+  logic              head_conflict;
+  logic              new_same_word;
+  logic              new_conflict;
+
+  assign blocked        = burst_valid || pending_count != 2'd0;
+  assign direct_write   = c3_update_valid && !blocked;
+  assign head_same_word = direct_write && c3.request.addr[4:3] == head_ram && c3_slot == head_slot;
+  assign head_conflict  = direct_write && c3.request.addr[4:3] == head_ram && c3_slot != head_slot;
+  assign new_same_word  = direct_write && c3.request.addr[4:3] == new_ram && c3_slot == new_slot;
+  assign new_conflict   = direct_write && c3.request.addr[4:3] == new_ram && c3_slot != new_slot;
+
+  // class the new request
+  logic              list_room;
+  logic              new_cached;
+  logic              new_lookup;
+  logic              new_waiter;
+  logic              new_start;
+  logic              new_evict;
+  logic              new_go;
+  logic              relookup_go;
+  logic              c1_go;
+  logic              start_go;
+  logic              read_one;
+  logic              read_all;
+
+  assign list_room  = (waiter_count + (c2.valid && c2.op == OP_WAITER)
+                       + (c3.valid && c3.op == OP_WAITER)) < 7'(WAITERS);
+  assign new_cached = c1_request.addr[42:39] == 4'd0 && c1_request.addr[24:21] != 4'hf;
+  assign new_lookup = new_cached && state_valid && same_burst && !unresolved;
+  assign new_waiter = new_cached && same_burst && (state_valid || state_filling) && !new_lookup;
+  assign new_start  = new_cached && !state_filling && !(state_valid && same_burst) && !busy;
+  assign new_evict  = new_start && state_valid && state_dirty;
+
+  always_comb begin
+    new_go = 1'b0;
+    if (c1_valid && !head_ready && !blocked) begin
+      if (!new_cached) begin
+        new_go = 1'b1;
+      end else if (new_lookup) begin
+        new_go = !new_conflict;
+      end else if (new_waiter) begin
+        new_go = list_room;
+      end else if (new_start) begin
+        new_go = list_room && !(new_evict && c3_update_valid);
+      end
+    end
+  end
+
+  assign relookup_go = head_ready && !blocked && !head_conflict;
+  assign c1_go       = relookup_go || new_go;
+  assign start_go    = new_go && new_start;
+  assign c0_take     = rst_n && c0_valid && (!c1_valid || new_go);
+
+  // A lookup that needs the word being written this cycle skips its read and
+  // takes the word from the last-write register in C2.
+  assign read_one = (relookup_go && !head_same_word) || (new_go && new_lookup && !new_same_word);
+  assign read_all = new_go && new_evict;
+
+  // hold the new request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+    end else begin
+      c1_valid <= c0_take || (c1_valid && !new_go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c0_take) begin
+      c1_request <= c0_request;
+    end
+  end
+
+  // load C2
+  stage_t c2_next;
+
+  always_comb begin
+    c2_next            = '0;
+    c2_next.valid      = c1_go;
+    c2_next.request    = pick_request;
+    c2_next.idx        = head_idx;
+    c2_next.old_tag    = state_tag;
+    c2_next.start_fill = !head_ready && new_start;
+    c2_next.evict      = !head_ready && new_evict;
+    c2_next.ready      = state_valid && same_burst;
+    if (relookup_go) begin
+      c2_next.op = OP_RELOOKUP;
+    end else if (!new_cached) begin
+      c2_next.op = OP_UNCACHED;
+    end else if (new_lookup) begin
+      c2_next.op = OP_LOOKUP;
+    end else begin
+      c2_next.op = OP_WAITER;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c2.valid <= 1'b0;
+    end else begin
+      c2.valid <= c2_next.valid;
+    end
+  end
+
+  // The C2 fields load every cycle without the late c1_go, because nothing
+  // reads them while c2.valid is low.
+  always_ff @(posedge clk) begin
+    c2.op         <= c2_next.op;
+    c2.start_fill <= c2_next.start_fill;
+    c2.evict      <= c2_next.evict;
+    c2.ready      <= c2_next.ready;
+    c2.request    <= c2_next.request;
+    c2.idx        <= c2_next.idx;
+    c2.old_tag    <= c2_next.old_tag;
+  end
+
+  // ---------------------------------------------------------------
+  // C2: entry compare and update
+  logic [1:0]        c2_ram;
+  logic [1:0]        c2_field;
+  logic [TAG_W-1:0]  c2_sector_tag;
+  logic              c2_looked_up;
+  logic              forward_c3;
+  logic              forward_last;
+  logic [63:0]       c2_word;
+  logic [15:0]       c2_entry;
+  logic [15:0]       c2_new_entry;
+  logic              c2_hit;
+  outcome_t          c2_outcome;
+  logic [TAG_W-1:0]  c2_victim_tag;
+  logic [63:0]       c2_update_word;
+  logic              c2_update_valid;
+  logic              c2_filled;
+
+  assign c2_slot       = {c2.request.addr[11:5], c2.request.addr[0]};
+  assign c2_ram        = c2.request.addr[4:3];
+  assign c2_field      = c2.request.addr[2:1];
+  assign c2_sector_tag = c2.request.addr[38:25];
+  assign c2_looked_up  = c2.valid && (c2.op == OP_LOOKUP || c2.op == OP_RELOOKUP);
+
+  // forward the last two updates
+  assign forward_c3   = c3_update_valid && c3_slot == c2_slot
+                     && c3.request.addr[4:3] == c2_ram;
+  assign forward_last = last_write_valid && last_write.slot == c2_slot
+                     && last_write.ram == c2_ram;
+
+  always_comb begin
+    if (forward_c3) begin
+      c2_word = c3_update_word;
+    end else if (forward_last) begin
+      c2_word = last_write.word;
+    end else begin
+      c2_word = ram_read_data[c2_ram];
+    end
+  end
+
+  assign c2_entry = c2_word[16*c2_field +: 16];
+
+  // compare the entry
+  always_comb begin
+    c2_hit        = c2_entry[15] && c2_entry[13:0] == c2_sector_tag;
+    c2_outcome    = OUT_HIT;
+    c2_victim_tag = '0;
+    if (c2_looked_up) begin
+      c2_victim_tag = c2_entry[13:0];
+      if (!c2_hit) begin
+        c2_outcome = (c2_entry[15] && c2_entry[14]) ? OUT_MISS_DIRTY : OUT_MISS_CLEAN;
+      end
+    end
+  end
+
+  // work out the entry afterwards
+  always_comb begin
+    c2_new_entry = c2_entry;
+    if (c2.request.write && c2_hit) begin
+      c2_new_entry[14] = 1'b1;
+    end else if (!c2.request.write && !c2_hit && c2.request.attr[ATTR_ALLOCATE]) begin
+      c2_new_entry = {2'b10, c2_sector_tag};
+    end else if (c2.request.write && c2.request.mask_full && c2_outcome == OUT_MISS_CLEAN
+                 && c2.request.attr[ATTR_ALLOCATE]) begin
+      c2_new_entry = {2'b11, c2_sector_tag};
+    end
+  end
+
+  always_comb begin
+    c2_update_word = c2_word;
+    c2_update_word[16*c2_field +: 16] = c2_new_entry;
+  end
+
+  assign c2_update_valid = c2_looked_up && c2_new_entry != c2_entry;
+  assign c2_filled       = burst_valid && burst_slot == c2_slot;
+
+  // ---------------------------------------------------------------
+  // tag initializer
+  typedef enum logic [1:0] {
+    INIT_WAIT,
+    INIT_RUN,
+    INIT_LAST,
+    INIT_DONE
+  } init_state_t;
+
+  init_state_t init_state;
+  logic [19:0] init_burst;
+  logic [20:0] init_remaining;
+  logic        init_pc;
+  logic        init_issue;
+  logic [1:0]  init_room;
+
+  // room in each queue, from the ingress's ready rule
+  assign init_room  = queue_room;
+  assign init_issue = init_state == INIT_RUN && init_room[init_pc];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_state <= INIT_WAIT;
+      init_done  <= 1'b0;
+      init_pc    <= 1'b0;
+    end else begin
+      case (init_state)
+        INIT_WAIT: begin
+          if (core_config.loaded) begin
+            init_state <= core_config.init_count == '0 ? INIT_DONE : INIT_RUN;
+            init_done  <= core_config.init_count == '0;
+          end
+        end
+        INIT_RUN: begin
+          if (init_issue) begin
+            init_pc <= !init_pc;
+            if (init_pc && init_remaining == 21'd1) begin
+              init_state <= INIT_LAST;
+            end
+          end
+        end
+        INIT_LAST: begin
+          init_state <= INIT_DONE;
+          init_done  <= 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_state == INIT_WAIT) begin
+      init_burst     <= core_config.init_base;
+      init_remaining <= core_config.init_count;
+    end else if (init_issue && init_pc) begin
+      init_burst     <= init_burst + 1'b1;
+      init_remaining <= init_remaining - 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // C3 registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c3.valid        <= 1'b0;
+      c3_update_valid <= 1'b0;
+    end else begin
+      c3.valid        <= c2.valid || init_issue;
+      c3_update_valid <= c2_update_valid;
+    end
+  end
+
+  // An initializer burst enters C3 as an eviction from a slot of the other
+  // pseudo-channel, so the TAG_WB outputs serve it unchanged.
+  always_ff @(posedge clk) begin
+    if (!init_done) begin
+      c3.op                 <= OP_INIT;
+      c3.start_fill         <= 1'b0;
+      c3.evict              <= 1'b1;
+      c3.request.addr[0]    <= !init_pc;
+      c3.request.addr[11:5] <= init_burst[6:0];
+      c3.old_tag            <= init_burst[19:7];
+    end else if (c2.valid) begin
+      c3.op         <= c2.op;
+      c3.start_fill <= c2.start_fill;
+      c3.evict      <= c2.evict;
+      c3.ready      <= c2.ready || c2_filled;
+      c3.request    <= c2.request;
+      c3.idx        <= c2.idx;
+      c3.old_tag    <= c2.old_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c2.valid) begin
+      c3_outcome     <= c2_outcome;
+      c3_victim_tag  <= c2_victim_tag;
+      c3_update_word <= c2_update_word;
+    end
+  end
+
+  // The burst register is zero after reset and is loaded only by an
+  // eviction, so the initializer stores zero bursts from it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_burst <= '0;
+    end else if (c2.valid && c2.evict) begin
+      evict_burst <= ram_read_data;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // C3: allocation
+  logic              c3_pc;
+  logic              c3_data;
+  logic              c3_relookup;
+  alloc_t            data_entry;
+  alloc_t            tag_wb_entry;
+  alloc_t            probe_entry;
+
+  assign c3_pc       = c3.request.addr[0];
+  assign c3_data     = c3.valid && is_data(c3.op);
+  assign c3_relookup = c3.valid && c3.op == OP_RELOOKUP;
+
+  always_comb begin
+    data_entry            = '0;
+    data_entry.write      = c3.request.write;
+    data_entry.mask_full  = c3.request.mask_full;
+    data_entry.allocate   = c3.request.attr[ATTR_ALLOCATE];
+    data_entry.key        = c3.request.addr[24:1];
+    data_entry.resolved   = c3.op != OP_WAITER;
+    data_entry.outcome    = c3_outcome;
+    data_entry.victim_tag = c3_victim_tag;
+    data_entry.slot       = c3_slot;
+    if (c3.op == OP_UNCACHED) begin
+      data_entry.kind = KIND_UNCACHED;
+    end else if (c3.request.write) begin
+      data_entry.kind = KIND_WRITE;
+    end else begin
+      data_entry.kind = KIND_READ;
+    end
+  end
+
+  always_comb begin
+    tag_wb_entry           = '0;
+    tag_wb_entry.kind      = KIND_TAG_WB;
+    tag_wb_entry.write     = 1'b1;
+    tag_wb_entry.mask_full = 1'b1;
+    tag_wb_entry.key       = burst_key({c3.old_tag, c3.request.addr[11:5]});
+    tag_wb_entry.resolved  = 1'b1;
+    tag_wb_entry.slot      = c3_slot;
+  end
+
+  always_comb begin
+    probe_entry          = '0;
+    probe_entry.kind     = KIND_PROBE;
+    probe_entry.key      = burst_key(c3.request.addr[24:5]);
+    probe_entry.resolved = 1'b1;
+    probe_entry.slot     = c3_slot;
+  end
+
+  // drive both queues, nothing valid while in reset
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      if (c3_pc == q[0]) begin
+        alloc_a_valid[q] = rst_n && c3_data;
+        alloc_a[q]       = data_entry;
+        alloc_b_valid[q] = 1'b0;
+        resolve_valid[q] = rst_n && c3_relookup;
+      end else begin
+        alloc_a_valid[q] = rst_n && c3.valid && c3.evict;
+        alloc_a[q]       = tag_wb_entry;
+        alloc_b_valid[q] = rst_n && c3.valid && c3.start_fill;
+        resolve_valid[q] = 1'b0;
+      end
+      alloc_b[q] = probe_entry;
+    end
+  end
+
+  assign alloc_payload.addr_high = c3.request.addr[42:25];
+  assign alloc_payload.attr      = c3.request.attr;
+  assign alloc_payload.id        = c3.request.id;
+
+  assign resolve_idx        = c3.idx;
+  assign resolve_outcome    = c3_outcome;
+  assign resolve_victim_tag = c3_victim_tag;
+
+  // store write data and evicted bursts
+  assign store_a_valid = rst_n && c3_data && c3.request.write;
+  assign store_a_idx   = {c3_pc, free_idx_a[c3_pc]};
+  assign store_a_data  = wdata_head;
+  assign store_a_mask  = wstrb_head;
+  assign wdata_pop     = store_a_valid;
+
+  assign store_b_valid = rst_n && c3.valid && c3.evict;
+  assign store_b_idx   = {!c3_pc, free_idx_a[!c3_pc]};
+  assign store_b_data  = evict_burst;
+
+  // ---------------------------------------------------------------
+  // waiter list
+  nk_tag_waiters #(.DEPTH(WAITERS)) u_waiters (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .push           (c3.valid && c3.op == OP_WAITER),
+    .push_address   (c3.request.addr[38:0]),
+    .push_write     (c3.request.write),
+    .push_mask_full (c3.request.mask_full),
+    .push_allocate  (c3.request.attr[ATTR_ALLOCATE]),
+    .push_idx       (free_idx_a[c3_pc]),
+    .push_ready     (c3.ready),
+    .head_ready     (head_ready),
+    .head_address   (head_address),
+    .head_write     (head_write),
+    .head_mask_full (head_mask_full),
+    .head_allocate  (head_allocate),
+    .head_idx       (head_idx),
+    .pop            (relookup_go),
+    .search_slot    (new_slot),
+    .search_match   (waiter_match),
+    .fill_valid     (burst_valid),
+    .fill_slot      (burst_slot),
+    .count          (waiter_count)
+  );
+
+  // ---------------------------------------------------------------
+  // tag RAM writes
+  logic              pending_write;
+  logic              pending_push;
+  logic              update_write;
+  update_t           update_new;
+  update_t           write_update;
+  logic              count_after_pop;
+
+  assign update_new.slot = c3_slot;
+  assign update_new.ram  = c3.request.addr[4:3];
+  assign update_new.word = c3_update_word;
+
+  // An update that meets a fill or older pending updates waits in the
+  // pending buffer. C1 stops while the buffer is not empty, so two places
+  // are enough.
+  assign pending_write   = !burst_valid && pending_count != 2'd0;
+  assign pending_push    = c3_update_valid && blocked;
+  assign update_write    = pending_write || direct_write;
+  assign write_update    = pending_write ? pending[0] : update_new;
+  assign count_after_pop = pending_count[0] ^ pending_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+    end else begin
+      pending_count <= pending_count - pending_write + pending_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_write) begin
+      pending[0] <= pending[1];
+    end
+    if (pending_push) begin
+      pending[count_after_pop] <= update_new;
+    end
+  end
+
+  // remember the last update write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_write_valid <= 1'b0;
+    end else begin
+      last_write_valid <= update_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_write) begin
+      last_write <= write_update;
+    end
+  end
+
+  // four tag RAMs
+  for (genvar k = 0; k < 4; k++) begin : g_ram
+    logic        enable;
+    logic        write;
+    logic [7:0]  address;
+    logic [63:0] write_data;
+    logic        update_here;
+
+    assign update_here = update_write && write_update.ram == k[1:0];
+
+    always_comb begin
+      enable     = 1'b0;
+      write      = 1'b0;
+      address    = pick_slot;
+      write_data = write_update.word;
+      if (burst_valid) begin
+        enable     = 1'b1;
+        write      = 1'b1;
+        address    = burst_slot;
+        write_data = burst_data[64*k +: 64];
+      end else if (update_here) begin
+        enable  = 1'b1;
+        write   = 1'b1;
+        address = write_update.slot;
+      end else if (read_all || (read_one && pick_ram == k[1:0])) begin
+        enable = 1'b1;
+      end
+    end
+
+    nk_ram_256x64 u_ram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data),
+      .read_data  (ram_read_data[k])
+    );
+  end
+
+  // ---------------------------------------------------------------
+  // slot registers
+
+  // Register the start of a fill and write the slot one cycle later, to keep
+  // the late start decision off the enables of 256 slots. C1 bypasses it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_done <= 1'b0;
+    end else begin
+      start_done <= start_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_go) begin
+      start_slot <= new_slot;
+      start_tag  <= new_burst_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid   <= '0;
+      slot_dirty   <= '0;
+      slot_filling <= '0;
+    end else begin
+      if (burst_valid) begin
+        slot_valid[burst_slot]   <= 1'b1;
+        slot_dirty[burst_slot]   <= 1'b0;
+        slot_filling[burst_slot] <= 1'b0;
+      end
+      if (start_done) begin
+        slot_valid[start_slot]   <= 1'b0;
+        slot_dirty[start_slot]   <= 1'b0;
+        slot_filling[start_slot] <= 1'b1;
+      end
+      if (c3_update_valid) begin
+        slot_dirty[c3_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_done) begin
+      slot_tag[start_slot] <= start_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // claims of C1 to C3
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      tag_claim[q] = 7'(stage_claim(c2.valid, c2.op, c2.request.addr[0], c2.start_fill,
+                                    c2.evict, q[0]))
+                   + 7'(stage_claim(c3.valid, c3.op, c3.request.addr[0], c3.start_fill,
+                                    c3.evict, q[0]));
+      if (c1_valid) begin
+        if (c1_request.addr[0] == q[0]) begin
+          tag_claim[q] = tag_claim[q] + 7'd1;
+        end else if (new_cached) begin
+          tag_claim[q] = tag_claim[q] + 7'd2;
+        end
+      end
+    end
+  end
+
+  // The queue takes free_idx_b itself, and the rate setting is not needed here.
+  logic unused;
+  assign unused = ^{free_idx_b, core_config.rate};
+
+endmodule
