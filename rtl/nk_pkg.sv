@@ -135,6 +135,7 @@ package nk_pkg;
 
   // configuration copied into the core domain
   typedef struct packed {
+    logic        loaded;
     logic        rate;
     logic [19:0] init_base;
     logic [20:0] init_count;

@@ -1,0 +1,102 @@
+# Nakuru-HCS functional modes
+
+source [file join [file dirname [info script]] common.sdc]
+
+# DFI clock
+set_clock_gating_check -setup 0 -hold 0 $dfi_mux_gates
+# The mode picks the mux source through the master of dfi_clk, not by case analysis on the mux enables, so that the gating checks on both mux gates stay timed.
+create_generated_clock -name dfi_clk -source [get_ports $dfi_source] -master_clock $dfi_source -divide_by 1 $dfi_mux_output
+set_clock_uncertainty -setup $dfi_uncertainty [get_clocks dfi_clk]
+set_clock_uncertainty -hold  10 [get_clocks dfi_clk]
+
+# Functional clocks on every domain
+# The scan muxes pass the functional clocks and the reset synchronizers drive the resets.
+set_case_analysis 0 [get_ports scan_mode]
+
+# L2 port
+set core_arrival [at_mean_arrival core_clk]
+set l2_inputs  [get_ports l2_* -filter "direction == input"]
+set l2_outputs [get_ports l2_* -filter "direction == output"]
+set_input_delay  {*}$core_arrival -max 455 $l2_inputs
+set_input_delay  {*}$core_arrival -min 0   $l2_inputs
+set_output_delay {*}$core_arrival -max 455 $l2_outputs
+set_output_delay {*}$core_arrival -min 0   $l2_outputs
+
+# AXI4 manager
+set axi_inputs  [get_ports axi_* -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay  {*}$core_arrival -max 410 $axi_inputs
+set_input_delay  {*}$core_arrival -min 0   $axi_inputs
+set_output_delay {*}$core_arrival -max 410 $axi_outputs
+set_output_delay {*}$core_arrival -min 0   $axi_outputs
+
+# DFI groups
+set dfi_arrival [at_mean_arrival dfi_clk]
+set dfi_inputs  [get_ports {dfi0_* dfi1_*} -filter "direction == input"]
+set dfi_outputs [get_ports {dfi0_* dfi1_*} -filter "direction == output"]
+set_input_delay  {*}$dfi_arrival -max $dfi_budget $dfi_inputs
+set_input_delay  {*}$dfi_arrival -min 0           $dfi_inputs
+set_output_delay {*}$dfi_arrival -max $dfi_budget $dfi_outputs
+set_output_delay {*}$dfi_arrival -min 0           $dfi_outputs
+
+# APB port
+set apb_arrival [at_mean_arrival apb_clk]
+set apb_inputs  [get_ports {apb_p* apb_rst_n} -filter "direction == input"]
+set apb_outputs [get_ports apb_p* -filter "direction == output"]
+set_input_delay  {*}$apb_arrival -max 5500 $apb_inputs
+set_input_delay  {*}$apb_arrival -min 0    $apb_inputs
+set_output_delay {*}$apb_arrival -max 5500 $apb_outputs
+set_output_delay {*}$apb_arrival -min 0    $apb_outputs
+
+# Core and DFI resets
+# core_rst_n is also ARESETn of the AXI4 interface, so it takes the AXI4 budget. apb_rst_n is timed with the APB port above.
+set_input_delay {*}$core_arrival -max 410 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0   [get_ports core_rst_n]
+set_input_delay {*}$dfi_arrival  -max $dfi_budget [get_ports dfi_rst_n]
+set_input_delay {*}$dfi_arrival  -min 0           [get_ports dfi_rst_n]
+
+# Scan ports, held by the tester in these modes
+set scan_arrival [at_mean_arrival scan_clk]
+set scan_inputs  [get_ports {scan_mode scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay  {*}$scan_arrival -max 5500 $scan_inputs
+set_input_delay  {*}$scan_arrival -min 0    $scan_inputs
+set_output_delay {*}$scan_arrival -max 5500 $scan_outputs
+set_output_delay {*}$scan_arrival -min 0    $scan_outputs
+
+# Core and DFI crossings
+# The FIFO pointers, rate handshake and reset handshakes cross through two-flop synchronizers, so their setup is bounded by one core period and hold is not checked.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfi_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks core_clk]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dfi_clk]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks core_clk]
+
+# APB crossings
+# Register updates use a four-phase handshake on held data, so the data and request are bounded by the faster period of each pair and hold is not checked.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $dfi_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks dfi_clk]
+set_max_delay $dfi_period -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks apb_clk]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks {core_clk dfi_clk}]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks {core_clk dfi_clk}] -to [get_clocks apb_clk]
+
+# Clock mux enables
+# Each mux enable is synchronized on the falling edge of its own source, so the select and the other source's enable are bounded by one core period and hold is not checked.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks [list core_clk $dfi_other]] -to [get_clocks $dfi_source]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks [list core_clk dfi_clk $dfi_source]] -to [get_clocks $dfi_other]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks {dfi_clk_fast dfi_clk_slow}] -to [get_clocks core_clk]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks [list core_clk $dfi_other]] -to [get_clocks $dfi_source]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks [list core_clk dfi_clk $dfi_source]] -to [get_clocks $dfi_other]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks {dfi_clk_fast dfi_clk_slow}] -to [get_clocks core_clk]
+
+# Scan port paths
+# The tester holds scan_en and the chain ports still in these modes, so their paths into and out of the functional domains only keep the scan clock period as a bound. Hold stays checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {core_clk dfi_clk apb_clk}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks {core_clk dfi_clk apb_clk}] -to [get_clocks scan_clk]

@@ -1,0 +1,29 @@
+# Nakuru-HCS scan shift
+
+source [file join [file dirname [info script]] common.sdc]
+
+# Scan clock on every domain
+set_case_analysis 1 [get_ports scan_mode]
+set_clock_gating_check -setup 0 -hold 0 $dfi_mux_gates
+
+# Every port against the tester
+set scan_arrival [at_mean_arrival scan_clk]
+set clock_ports  [get_ports {core_clk dfi_clk_fast dfi_clk_slow apb_clk scan_clk}]
+set data_inputs  [get_ports * -filter "direction == input"]
+set data_inputs  [lsearch -all -inline -not -regexp [lmap port $data_inputs {get_full_name $port}] {^(core_clk|dfi_clk_fast|dfi_clk_slow|apb_clk|scan_clk)$}]
+set_input_delay  {*}$scan_arrival -max 5500 [get_ports $data_inputs]
+set_input_delay  {*}$scan_arrival -min 0    [get_ports $data_inputs]
+set_output_delay {*}$scan_arrival -max 5500 [all_outputs]
+set_output_delay {*}$scan_arrival -min 0    [all_outputs]
+
+# Clock mux enables
+# The mux enable synchronizers keep their own clocks in shift. Their inputs from the scanned domains and from each other are synchronized on the falling edge, so setup is bounded by the faster source period and hold is not checked.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks {scan_clk dfi_clk_slow}] -to [get_clocks dfi_clk_fast]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks {scan_clk dfi_clk_fast}] -to [get_clocks dfi_clk_slow]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks {dfi_clk_fast dfi_clk_slow}] -to [get_clocks scan_clk]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks {scan_clk dfi_clk_slow}] -to [get_clocks dfi_clk_fast]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks {scan_clk dfi_clk_fast}] -to [get_clocks dfi_clk_slow]
+# Synchronized crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks {dfi_clk_fast dfi_clk_slow}] -to [get_clocks scan_clk]

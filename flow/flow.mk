@@ -1,0 +1,45 @@
+# Nakuru-HCS layout flow through placement
+
+DESIGN    ?= nakuru_hcs
+BUILD     ?= build/$(DESIGN)
+THREADS   ?= 8
+TQ_DEPTH  ?= 40
+RTL_FILES ?= rtl/nk_pkg.sv $(filter-out rtl/nk_pkg.sv rtl/$(DESIGN).sv,$(wildcard rtl/*.sv)) rtl/$(DESIGN).sv
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+ifndef SYNTHESIS
+include tools/tools.mk
+endif
+
+.PHONY: synth floorplan place timing check
+
+synth: $(BUILD)/synth/synth.v
+floorplan: $(BUILD)/floorplan/floorplan.odb
+place: $(BUILD)/place/place.odb
+timing: $(BUILD)/place/timing_fast.rpt $(BUILD)/place/timing_slow.rpt $(BUILD)/place/timing_shift.rpt
+
+$(BUILD)/synth/synth.v: $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl
+	mkdir -p $(@D)
+	$(call synthesize,$(@D))
+
+flow/pin_order.txt: rtl/$(DESIGN).sv flow/pins.py
+	python3 flow/pins.py
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/synth/synth.v $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl \
+		flow/macros.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl
+	mkdir -p $(@D)
+	$(call layout,flow/floorplan.tcl,$(@D),floorplan,NETLIST=$<)
+
+$(BUILD)/place/place.odb: $(BUILD)/floorplan/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+	mkdir -p $(@D)
+	$(call layout,flow/place.tcl,$(@D),place,FLOORPLAN=$<)
+
+$(BUILD)/place/timing_%.rpt: $(BUILD)/place/place.odb flow/report_timing.tcl
+	$(call layout,flow/report_timing.tcl,$(@D),timing_$*,MODE=$*)
+
+$(BUILD)/place/place.png: $(BUILD)/place/place.odb flow/picture.tcl
+	DEF=$(BUILD)/place/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+		> $(@D)/picture.log 2>&1
+
+check: $(BUILD)/place/place.odb
+	python3 scripts/check_floorplan.py $(BUILD)/place/place.def $(BUILD)/place/scan_chains.txt flow
