@@ -1,0 +1,39 @@
+# Nakuru-HCS build
+TOP        ?= nakuru_hcs
+TQ_DEPTH   ?= 40
+THREADS    ?= 8
+BUILD      ?= build/$(TOP)
+CONFIG     := signoff/$(TOP).toml
+
+.PHONY: all bench phase xcheck model signoff ci clean
+
+all: place
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# testbench on the RTL, every run
+bench:
+	python3 scripts/run_bench.py --build $(BUILD)/bench
+
+# mux output phases during the rate switch
+phase:
+	bash tests/phase/run.sh $(BUILD)/phase
+
+# four-state check of control outputs after reset
+xcheck:
+	bash scripts/xcheck.sh $(BUILD)/xcheck
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+# full rebuild and sign-off
+signoff: final
+	signoff run $(CONFIG)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)

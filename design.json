@@ -1,0 +1,133 @@
+{
+ "top": "nakuru_hcs",
+ "files": [
+  "rtl/nk_pkg.sv",
+  "rtl/nk_apb.sv",
+  "rtl/nk_axi.sv",
+  "rtl/nk_clock_gate.sv",
+  "rtl/nk_clock_mux.sv",
+  "rtl/nk_clocks.sv",
+  "rtl/nk_dfi.sv",
+  "rtl/nk_dfi_core_side.sv",
+  "rtl/nk_dfi_delay.sv",
+  "rtl/nk_dfi_gray_sync.sv",
+  "rtl/nk_dfi_lanes.sv",
+  "rtl/nk_dfi_outstanding.sv",
+  "rtl/nk_dfi_sequencer.sv",
+  "rtl/nk_dfi_timing.sv",
+  "rtl/nk_glitch_free_mux.sv",
+  "rtl/nk_ingress.sv",
+  "rtl/nk_queue.sv",
+  "rtl/nk_ram_128x64.sv",
+  "rtl/nk_ram_256x64.sv",
+  "rtl/nk_ram_2clk_64x64.sv",
+  "rtl/nk_ram_64x256.sv",
+  "rtl/nk_rate.sv",
+  "rtl/nk_reset_sync.sv",
+  "rtl/nk_response.sv",
+  "rtl/nk_sched.sv",
+  "rtl/nk_sync.sv",
+  "rtl/nk_tag_path.sv",
+  "rtl/nk_tag_waiters.sv",
+  "rtl/nk_wb_fifo.sv",
+  "rtl/nk_write_buffer.sv",
+  "rtl/nakuru_hcs.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "dfi_clk_fast",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "dfi_clk_slow",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  },
+  {
+   "port": "apb_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "dfi_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "apb_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "nakuru_tb",
+  "files": [
+   "tb/nk_tb_pkg.sv",
+   "tb/nk_tb_apb_driver.sv",
+   "tb/nk_tb_axi_memory.sv",
+   "tb/nk_tb_hbm.sv",
+   "tb/nk_tb_scoreboard.sv",
+   "tb/nakuru_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload_fast +seed=1",
+   "+test=workload_slow +seed=2",
+   "+test=random_mixed +seed=3",
+   "+test=same_address +seed=4",
+   "+test=core_reset +seed=5",
+   "+test=dfi_reset +seed=6",
+   "+test=apb_reset +seed=7",
+   "+test=rate_switch +seed=8",
+   "+test=stall_errors +seed=9",
+   "+test=soak +seed=10"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/nakuru_reference.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeram7_128x64",
+  "fakeram7_64x256",
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/fast.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_hits_per_cycle_fast",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
