@@ -71,7 +71,7 @@ module nk_dfi
   output logic             dfi_dram_clk_disable
 );
 
-  logic [7:0][26:0] cmd_words;
+  logic [7:0][21:0] cmd_words;
   logic [3:0]       cmd_wptr_gray;
   logic [3:0]       cmd_rptr_gray;
 

@@ -31,7 +31,7 @@ module nk_dfi_core_side
   output logic                  freq_done,
 
   // command FIFO
-  output logic [7:0][26:0]      cmd_words,
+  output logic [7:0][21:0]      cmd_words,
   output logic [3:0]            cmd_wptr_gray,
   input  logic [3:0]            cmd_rptr_gray,
 
@@ -100,6 +100,9 @@ module nk_dfi_core_side
   logic        rf_out_valid;
 
   logic        cmd_push;
+  logic        cmd_full;
+  logic [14:0] cmd_address;
+  logic        wd_full;
   logic        cmd_is_read;
   logic        cmd_is_write;
   logic        list_accept;
@@ -269,9 +272,14 @@ module nk_dfi_core_side
   end
 
   // command FIFO write side
+  //
+  // The row of an ACT and the column of a RD or WR share one field, because
+  // no command needs both.
+  assign cmd_address  = (cmd.op == CMD_ACT) ? cmd.row : {cmd.row[14:5], cmd.col};
   assign cmd_is_read  = (cmd.op == CMD_RD);
   assign cmd_is_write = (cmd.op == CMD_WR);
-  assign cmd_ready    = rst_core_n && link_run && list_accept && ((cmd_wptr - cmd_rptr_sync) != 4'd8);
+  assign cmd_full     = (cmd_wptr[2:0] == cmd_rptr_sync[2:0]) && (cmd_wptr[3] != cmd_rptr_sync[3]);
+  assign cmd_ready    = rst_core_n && link_run && list_accept && !cmd_full;
   assign cmd_push     = cmd_valid && cmd_ready;
 
   always_ff @(posedge clk_core) begin
@@ -286,14 +294,15 @@ module nk_dfi_core_side
 
   always_ff @(posedge clk_core) begin
     if (cmd_push) begin
-      cmd_words[cmd_wptr[2:0]] <= {cmd.op, cmd.bank, cmd.row, cmd.col};
+      cmd_words[cmd_wptr[2:0]] <= {cmd.op, cmd.bank, cmd_address};
     end
   end
 
   // write-data FIFO write side
   // Accept and drop data while the link is held, because the writes that it
   // belongs to are reported lost and issued again with fresh data.
-  assign wdata_ready = rst_core_n && (!link_run || ((wd_wptr - wd_done_count) != 7'd64));
+  assign wd_full     = (wd_wptr[5:0] == wd_done_count[5:0]) && (wd_wptr[6] != wd_done_count[6]);
+  assign wdata_ready = rst_core_n && (!link_run || !wd_full);
   assign wd_write    = wdata_valid && wdata_ready && link_run;
   assign wd_waddr    = wd_wptr[5:0];
 

@@ -14,7 +14,7 @@ module nk_dfi_sequencer
   input  logic             dram_self_refresh,
 
   // command FIFO
-  input  logic [7:0][26:0] cmd_words,
+  input  logic [7:0][21:0] cmd_words,
   input  logic [3:0]       cmd_wptr_gray,
   output logic [3:0]       cmd_rptr_gray,
 
@@ -122,9 +122,8 @@ module nk_dfi_sequencer
   logic        cur_valid;
   cmd_op_t     cur_op;
   logic [3:0]  cur_bank;
-  logic [14:0] cur_row;
-  logic [4:0]  cur_col;
-  logic [26:0] head_word;
+  logic [14:0] cur_address;
+  logic [21:0] head_word;
   logic        cmd_available;
   logic        wd_available;
   logic        stopping;
@@ -160,6 +159,7 @@ module nk_dfi_sequencer
   logic        wr_pipe_empty;
   logic        wr_fire;
   logic        wr_fire_q;
+  logic        wr_taken;
   logic [6:0]  reads_open;
   logic        rd_full;
   logic        rd_return;
@@ -252,7 +252,8 @@ module nk_dfi_sequencer
   assign cmd_available = (cmd_rptr != cmd_wptr_sync);
   assign wd_available  = (wd_claim != wd_wptr_sync);
   assign stopping      = hold_core_sync || freq_request_sync || phyupd_req_q;
-  assign quiet         = !cur_valid && wr_pipe_empty && !wr_fire_q && rd_pipe_empty && (reads_open == 7'd0);
+  assign quiet         = !cur_valid && wr_pipe_empty && !wr_fire_q && !wr_taken && rd_pipe_empty
+                         && (reads_open == 7'd0);
 
   always_comb begin
     cur_known = 1'b1;
@@ -290,10 +291,9 @@ module nk_dfi_sequencer
 
   always_ff @(posedge clk_dfi) begin
     if (cur_load) begin
-      cur_op   <= cmd_op_t'(head_word[26:24]);
-      cur_bank <= head_word[23:20];
-      cur_row  <= head_word[19:5];
-      cur_col  <= head_word[4:0];
+      cur_op      <= cmd_op_t'(head_word[21:19]);
+      cur_bank    <= head_word[18:15];
+      cur_address <= head_word[14:0];
     end
   end
 
@@ -511,7 +511,7 @@ module nk_dfi_sequencer
       if (wd_read) begin
         wd_rptr <= wd_rptr + 7'd1;
       end
-      if (rst_dfi_n && wr_fire_q) begin
+      if (rst_dfi_n && wr_taken) begin
         wd_sent      <= wd_sent + 7'd1;
         wd_sent_gray <= gray7(wd_sent + 7'd1);
       end
@@ -554,6 +554,8 @@ module nk_dfi_sequencer
   //
   // Leaving the FIFO hold asks for one refresh at once, to make up for the
   // interval that fell due while the core side could not take the request.
+  // The interval restarts at SRX, because the count left from before a rate
+  // change is in cycles of the old clock.
   assign refresh_running = (state != ST_HOLD) && (state != ST_INIT) && !self_refresh_dfi;
 
   always_ff @(posedge clk_dfi) begin
@@ -561,14 +563,16 @@ module nk_dfi_sequencer
       refresh_count      <= '0;
       refresh_toggle_dfi <= 1'b0;
     end else if ((state == ST_HOLD) && (state_next != ST_HOLD)) begin
-      refresh_count      <= '0;
+      refresh_count      <= timing.t_refi;
       refresh_toggle_dfi <= !refresh_toggle_dfi;
+    end else if (do_srx) begin
+      refresh_count <= timing.t_refi;
     end else if (refresh_running) begin
-      if (refresh_count >= timing.t_refi - 16'd1) begin
-        refresh_count      <= '0;
+      if (refresh_count[15:1] == 15'd0) begin
+        refresh_count      <= timing.t_refi;
         refresh_toggle_dfi <= !refresh_toggle_dfi;
       end else begin
-        refresh_count <= refresh_count + 16'd1;
+        refresh_count <= refresh_count - 16'd1;
       end
     end
   end
@@ -642,7 +646,7 @@ module nk_dfi_sequencer
         dfi_row_bank <= cur_bank;
       end
       if (do_act) begin
-        dfi_row_addr <= cur_row;
+        dfi_row_addr <= cur_address;
       end
 
       if (do_rd) begin
@@ -654,7 +658,7 @@ module nk_dfi_sequencer
       end
       if (do_rd || do_wr) begin
         dfi_col_bank <= cur_bank;
-        dfi_col_addr <= cur_col;
+        dfi_col_addr <= cur_address[4:0];
       end
 
       dfi_rddata_en <= {8{rd_fire}};
@@ -674,11 +678,16 @@ module nk_dfi_sequencer
     end
   end
 
+  // A burst counts as sent only after the PHY has taken it from the port
+  // registers, one cycle after they show it. A DFI reset in that cycle then
+  // reports the WR lost instead of done.
   always_ff @(posedge clk_dfi) begin
     if (!rst_dfi_n) begin
       wr_fire_q <= 1'b0;
+      wr_taken  <= 1'b0;
     end else begin
       wr_fire_q <= wd_read;
+      wr_taken  <= wr_fire_q;
     end
   end
 
