@@ -86,29 +86,36 @@ module nk_axi
   input  logic                                axi_rlast
 );
 
-  localparam int SLOTS   = 16;
-  localparam int SLOT_IW = 4;
-  localparam int ATTR_USED = 15;
-  localparam int W_DEPTH = 2;
+  localparam int SLOTS       = 16;
+  localparam int SLOT_IW     = 4;
+  localparam int ATTR_USED   = 15;
+  localparam int HASH_W      = 18;
+  localparam int ORDER_DEPTH = 4;
+  localparam int REQUEST_W   = SLOT_IW + ADDR_W + ATTR_USED;
 
   // Work kinds are evict (0), write (1) and read (2), served round robin in
   // that order within each pseudo-channel.
   localparam logic [1:0] WORK_EVICT = 2'd0;
   localparam logic [1:0] WORK_READ  = 2'd2;
 
+  // Each sector address is kept in the table as an 18-bit fold. Equal
+  // sectors give equal folds, so the same-sector hold is never missed, and
+  // two sectors of one set differ in the fold because the tag bits land on
+  // distinct fold bits. A rare false match only delays a transfer until the
+  // other one has its response.
+  function automatic logic [HASH_W-1:0] sector_fold(input logic [ADDR_W-1:0] addr);
+    return addr[17:0] ^ addr[35:18] ^ {11'b0, addr[42:36]};
+  endfunction
+
   // ---------------------------------------------------------------
   // outstanding table, indexed by AXI ID
 
   logic [SLOTS-1:0]                  slot_busy;
   logic [SLOTS-1:0]                  slot_valid;
-  logic [SLOTS-1:0]                  slot_sent;
-  logic [SLOTS-1:0]                  slot_write;
   logic [SLOTS-1:0]                  slot_evict;
   logic [SLOTS-1:0]                  slot_pc;
   logic [SLOTS-1:0][IDX_W-1:0]       slot_idx;
-  logic [SLOTS-1:0][ADDR_W-1:0]      slot_addr;
-  logic [SLOTS-1:0][ATTR_USED-1:0]   slot_attr;
-  logic [SLOTS-1:0][SLOTS-1:0]       slot_blocked;
+  logic [SLOTS-1:0][HASH_W-1:0]      slot_fold;
   logic [SLOTS-1:0]                  slot_free;
 
   // ---------------------------------------------------------------
@@ -135,6 +142,13 @@ module nk_axi
   logic [1:0]                        pick_kind;
   logic [SLOT_IW-1:0]                pick_slot;
   logic                              pick_grant;
+  logic                              pick_write;
+  logic [1:0]                        aw_count;
+  logic [1:0]                        ar_count;
+  logic [1:0]                        aw_reserved;
+  logic [1:0]                        ar_reserved;
+  logic                              aw_open;
+  logic                              ar_open;
 
   logic                              load_valid;
   logic                              load_pc;
@@ -144,15 +158,10 @@ module nk_axi
   logic [KEY_W-1:0]                  load_key;
   logic [TAG_W-1:0]                  load_victim_tag;
   payload_t                          load_payload;
-
-  logic                              enter_valid;
-  logic                              enter_pc;
-  logic [IDX_W-1:0]                  enter_idx;
-  logic [1:0]                        enter_kind;
-  logic [SLOT_IW-1:0]                enter_slot;
-  logic [ADDR_W-1:0]                 enter_addr;
-  logic [ATTR_USED-1:0]              enter_attr;
-  logic [SLOTS-1:0]                  enter_match;
+  logic [ADDR_W-1:0]                 load_addr;
+  logic                              load_write;
+  logic [HASH_W-1:0]                 load_fold;
+  logic [SLOTS-1:0]                  load_match;
 
   logic                              issued_valid;
   logic                              issued_pc;
@@ -168,9 +177,9 @@ module nk_axi
   always_comb begin
     work[7:6] = '0;
     for (int p = 0; p < 2; p++) begin
-      work[3*p]     = evict_pending[p] & ~held_write[p];
-      work[3*p + 1] = write_pending[p] & ~held_write[p];
-      work[3*p + 2] = read_pending[p] & ~held_read[p];
+      work[3*p]     = evict_pending[p] & ~held_write[p] & {TQ_DEPTH{aw_open}};
+      work[3*p + 1] = write_pending[p] & ~held_write[p] & {TQ_DEPTH{aw_open}};
+      work[3*p + 2] = read_pending[p] & ~held_read[p] & {TQ_DEPTH{ar_open}};
     end
     for (int c = 0; c < 8; c++) begin
       work_any[c]   = |work[c];
@@ -240,7 +249,16 @@ module nk_axi
     end
   end
 
-  // picked item, reading its payload
+  // A transfer takes its place in an address queue when it is picked, so
+  // that the payload read never waits and a full queue of one direction
+  // does not stop the other.
+  assign pick_write  = pick_kind != WORK_READ;
+  assign load_write  = load_kind != WORK_READ;
+  assign aw_reserved = aw_count + {1'b0, load_valid && load_write} + {1'b0, pick_valid && pick_write};
+  assign ar_reserved = ar_count + {1'b0, load_valid && !load_write} + {1'b0, pick_valid && !pick_write};
+  assign aw_open     = aw_reserved < 2'd2;
+  assign ar_open     = ar_reserved < 2'd2;
+
   assign payload_idx        = pick_idx;
   assign payload_request[0] = rst_n && pick_valid && !pick_pc;
   assign payload_request[1] = rst_n && pick_valid && pick_pc;
@@ -251,7 +269,6 @@ module nk_axi
       pick_valid    <= 1'b0;
       last_category <= 3'd5;
       load_valid    <= 1'b0;
-      enter_valid   <= 1'b0;
     end else begin
       if (pick_load) begin
         pick_valid    <= 1'b1;
@@ -259,8 +276,7 @@ module nk_axi
       end else if (pick_grant) begin
         pick_valid <= 1'b0;
       end
-      load_valid  <= pick_grant;
-      enter_valid <= load_valid;
+      load_valid <= pick_grant;
     end
   end
 
@@ -283,16 +299,11 @@ module nk_axi
   // victim's tag in the same set.
   assign load_payload = payload_rdata[load_pc];
 
-  always_ff @(posedge clk) begin
-    enter_pc   <= load_pc;
-    enter_idx  <= load_idx;
-    enter_kind <= load_kind;
-    enter_slot <= load_slot;
-    enter_attr <= load_payload.attr[ATTR_USED-1:0];
+  always_comb begin
     if (load_kind == WORK_EVICT) begin
-      enter_addr <= {4'b0000, load_victim_tag, load_key, load_pc};
+      load_addr = {4'b0000, load_victim_tag, load_key, load_pc};
     end else begin
-      enter_addr <= {load_payload.addr_high, load_key, load_pc};
+      load_addr = {load_payload.addr_high, load_key, load_pc};
     end
   end
 
@@ -302,33 +313,36 @@ module nk_axi
   assign payload_spare = {load_payload.id, load_payload.attr[ATTR_ALLOCATE]};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Hold a transfer behind every outstanding one to the same sector. A slot
+  // Enter the transfer into the table and its address queue. It is held
+  // there behind every outstanding transfer to the same sector. A slot
   // freed in this cycle no longer counts.
+  assign load_fold = sector_fold(load_addr);
+
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      enter_match[k] = slot_valid[k] && !slot_free[k] && (slot_addr[k] == enter_addr);
+      load_match[k] = slot_valid[k] && !slot_free[k] && (slot_fold[k] == load_fold);
     end
   end
 
-  assign issue_valid[0] = rst_n && enter_valid && !enter_pc;
-  assign issue_valid[1] = rst_n && enter_valid && enter_pc;
-  assign issue_idx      = enter_idx;
-  assign issue_write    = enter_kind != WORK_READ;
+  assign issue_valid[0] = rst_n && load_valid && !load_pc;
+  assign issue_valid[1] = rst_n && load_valid && load_pc;
+  assign issue_idx      = load_idx;
+  assign issue_write    = load_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_valid     <= 1'b0;
       issued_old_valid <= 1'b0;
     end else begin
-      issued_valid     <= enter_valid;
+      issued_valid     <= load_valid;
       issued_old_valid <= issued_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    issued_pc        <= enter_pc;
-    issued_idx       <= enter_idx;
-    issued_write     <= issue_write;
+    issued_pc        <= load_pc;
+    issued_idx       <= load_idx;
+    issued_write     <= load_write;
     issued_old_pc    <= issued_pc;
     issued_old_idx   <= issued_idx;
     issued_old_write <= issued_write;
@@ -337,108 +351,70 @@ module nk_axi
   // ---------------------------------------------------------------
   // address channels
 
-  logic [SLOTS-1:0]                  aw_candidate;
-  logic [SLOTS-1:0]                  ar_candidate;
-  logic [SLOTS-1:0]                  aw_first;
-  logic [SLOTS-1:0]                  ar_first;
   logic [SLOT_IW-1:0]                aw_slot;
   logic [SLOT_IW-1:0]                ar_slot;
-  logic [ADDR_W-1:0]                 aw_addr_next;
-  logic [ADDR_W-1:0]                 ar_addr_next;
-  logic [ATTR_USED-1:0]              aw_attr_next;
-  logic [ATTR_USED-1:0]              ar_attr_next;
-  logic                              aw_load;
-  logic                              ar_load;
-  logic                              aw_valid_q;
-  logic                              ar_valid_q;
-  logic [ADDR_W-1:0]                 aw_addr_q;
-  logic [ADDR_W-1:0]                 ar_addr_q;
-  logic [ATTR_USED-1:0]              aw_attr_q;
-  logic [ATTR_USED-1:0]              ar_attr_q;
+  logic [ADDR_W-1:0]                 aw_addr;
+  logic [ADDR_W-1:0]                 ar_addr;
+  logic [ATTR_USED-1:0]              aw_attr;
+  logic [ATTR_USED-1:0]              ar_attr;
+  logic                              aw_head_valid;
+  logic                              ar_head_valid;
 
-  // Send the lowest unblocked slot of each direction
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      aw_candidate[k] = slot_valid[k] && slot_write[k] && !slot_sent[k] && (slot_blocked[k] == '0);
-      ar_candidate[k] = slot_valid[k] && !slot_write[k] && !slot_sent[k] && (slot_blocked[k] == '0);
-    end
-    aw_first = aw_candidate & (~aw_candidate + SLOTS'(1));
-    ar_first = ar_candidate & (~ar_candidate + SLOTS'(1));
-    aw_load  = rst_n && (aw_candidate != '0) && !aw_valid_q;
-    ar_load  = rst_n && (ar_candidate != '0) && !ar_valid_q;
+  nk_axi_queue #(
+    .WIDTH (REQUEST_W),
+    .SLOTS (SLOTS)
+  ) u_aw (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (load_valid && load_write),
+    .push_data    ({load_slot, load_addr, load_payload.attr[ATTR_USED-1:0]}),
+    .push_blocked (load_match),
+    .slot_free    (slot_free),
+    .pop          (axi_awvalid && axi_awready),
+    .head_valid   (aw_head_valid),
+    .head_data    ({aw_slot, aw_addr, aw_attr}),
+    .count        (aw_count)
+  );
 
-    aw_slot      = '0;
-    ar_slot      = '0;
-    aw_addr_next = '0;
-    ar_addr_next = '0;
-    aw_attr_next = '0;
-    ar_attr_next = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (aw_first[k]) begin
-        aw_slot = aw_slot | SLOT_IW'(k);
-      end
-      if (ar_first[k]) begin
-        ar_slot = ar_slot | SLOT_IW'(k);
-      end
-      aw_addr_next = aw_addr_next | ({ADDR_W{aw_first[k]}} & slot_addr[k]);
-      ar_addr_next = ar_addr_next | ({ADDR_W{ar_first[k]}} & slot_addr[k]);
-      aw_attr_next = aw_attr_next | ({ATTR_USED{aw_first[k]}} & slot_attr[k]);
-      ar_attr_next = ar_attr_next | ({ATTR_USED{ar_first[k]}} & slot_attr[k]);
-    end
-  end
+  nk_axi_queue #(
+    .WIDTH (REQUEST_W),
+    .SLOTS (SLOTS)
+  ) u_ar (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (load_valid && !load_write),
+    .push_data    ({load_slot, load_addr, load_payload.attr[ATTR_USED-1:0]}),
+    .push_blocked (load_match),
+    .slot_free    (slot_free),
+    .pop          (axi_arvalid && axi_arready),
+    .head_valid   (ar_head_valid),
+    .head_data    ({ar_slot, ar_addr, ar_attr}),
+    .count        (ar_count)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_valid_q <= 1'b0;
-      ar_valid_q <= 1'b0;
-    end else begin
-      if (aw_load) begin
-        aw_valid_q <= 1'b1;
-      end else if (axi_awready) begin
-        aw_valid_q <= 1'b0;
-      end
-      if (ar_load) begin
-        ar_valid_q <= 1'b1;
-      end else if (axi_arready) begin
-        ar_valid_q <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
-      axi_awid  <= aw_slot;
-      aw_addr_q <= aw_addr_next;
-      aw_attr_q <= aw_attr_next;
-    end
-    if (ar_load) begin
-      axi_arid  <= ar_slot;
-      ar_addr_q <= ar_addr_next;
-      ar_attr_q <= ar_attr_next;
-    end
-  end
-
-  assign axi_awvalid  = aw_valid_q && rst_n;
-  assign axi_awaddr   = {aw_addr_q, 5'b00000};
+  assign axi_awid     = aw_slot;
+  assign axi_arid     = ar_slot;
+  assign axi_awvalid  = aw_head_valid && order_room && rst_n;
+  assign axi_awaddr   = {aw_addr, 5'b00000};
   assign axi_awlen    = 8'd0;
   assign axi_awsize   = 3'd5;
   assign axi_awburst  = 2'b01;
   assign axi_awlock   = 1'b0;
-  assign axi_awcache  = aw_attr_q[ATTR_CACHE_LO +: 4];
-  assign axi_awprot   = aw_attr_q[ATTR_PROT_LO +: 3];
-  assign axi_awqos    = aw_attr_q[ATTR_QOS_LO +: 4];
-  assign axi_awregion = aw_attr_q[ATTR_REGION_LO +: 4];
+  assign axi_awcache  = aw_attr[ATTR_CACHE_LO +: 4];
+  assign axi_awprot   = aw_attr[ATTR_PROT_LO +: 3];
+  assign axi_awqos    = aw_attr[ATTR_QOS_LO +: 4];
+  assign axi_awregion = aw_attr[ATTR_REGION_LO +: 4];
 
-  assign axi_arvalid  = ar_valid_q && rst_n;
-  assign axi_araddr   = {ar_addr_q, 5'b00000};
+  assign axi_arvalid  = ar_head_valid && rst_n;
+  assign axi_araddr   = {ar_addr, 5'b00000};
   assign axi_arlen    = 8'd0;
   assign axi_arsize   = 3'd5;
   assign axi_arburst  = 2'b01;
   assign axi_arlock   = 1'b0;
-  assign axi_arcache  = ar_attr_q[ATTR_CACHE_LO +: 4];
-  assign axi_arprot   = ar_attr_q[ATTR_PROT_LO +: 3];
-  assign axi_arqos    = ar_attr_q[ATTR_QOS_LO +: 4];
-  assign axi_arregion = ar_attr_q[ATTR_REGION_LO +: 4];
+  assign axi_arcache  = ar_attr[ATTR_CACHE_LO +: 4];
+  assign axi_arprot   = ar_attr[ATTR_PROT_LO +: 3];
+  assign axi_arqos    = ar_attr[ATTR_QOS_LO +: 4];
+  assign axi_arregion = ar_attr[ATTR_REGION_LO +: 4];
 
   // ---------------------------------------------------------------
   // write data, in AW order
@@ -447,22 +423,22 @@ module nk_axi
   logic                              order_pop;
   logic                              order_head_valid;
   logic [SLOT_IW-1:0]                order_head;
-  logic [4:0]                        order_count;
+  logic [2:0]                        order_count;
+  logic                              order_room;
   logic                              w_room;
   logic                              w_read_valid;
-  logic [SLOT_IW-1:0]                w_read_slot;
-  logic                              w_data_valid;
-  logic [SLOT_IW-1:0]                w_data_slot;
+  logic                              w_read_pc;
+  logic [IDX_W-1:0]                  w_read_idx;
+  logic                              w_read_evict;
   logic [MASK_W-1:0]                 w_strobe;
   logic                              w_pop;
-  logic [1:0]                        w_count;
   logic                              axi_wvalid_q;
 
   assign order_push = axi_awvalid && axi_awready;
 
   nk_wb_fifo #(
     .WIDTH (SLOT_IW),
-    .DEPTH (SLOTS)
+    .DEPTH (ORDER_DEPTH)
   ) u_order (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -474,15 +450,14 @@ module nk_axi
     .count      (order_count)
   );
 
-  // The count is implied by the table size.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [4:0] order_spare;
-  assign order_spare = order_count;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // AW waits while four writes wait for their W. W carries at most a beat
+  // every second cycle, so AW running further ahead would gain nothing.
+  assign order_room = order_count != 3'(ORDER_DEPTH);
 
-  // Read the sector only when a place in the W queue is sure. Data comes
-  // back from the write buffer two cycles after the handshake.
-  assign w_room        = ({1'b0, w_count} + {2'b00, w_read_valid} + {2'b00, w_data_valid}) < 3'(W_DEPTH);
+  // Read the sector only when the W register is free and no read is on its
+  // way. Data comes back from the write buffer one cycle after the
+  // handshake.
+  assign w_room        = !axi_wvalid_q && !w_read_valid;
   assign wb_read_valid = rst_n && order_head_valid && w_room;
   assign wb_read_idx   = {slot_pc[order_head], slot_idx[order_head]};
   assign order_pop     = wb_read_valid && wb_read_ready;
@@ -490,37 +465,39 @@ module nk_axi
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_read_valid <= 1'b0;
-      w_data_valid <= 1'b0;
     end else begin
       w_read_valid <= order_pop;
-      w_data_valid <= w_read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    w_read_slot <= order_head;
-    w_data_slot <= w_read_slot;
+    w_read_pc    <= wb_read_idx[IDX_W];
+    w_read_idx   <= wb_read_idx[IDX_W-1:0];
+    w_read_evict <= slot_evict[order_head];
   end
 
-  assign w_strobe       = slot_evict[w_data_slot] ? '1 : wb_rmask;
-  assign wsent_valid[0] = rst_n && w_data_valid && !slot_pc[w_data_slot];
-  assign wsent_valid[1] = rst_n && w_data_valid && slot_pc[w_data_slot];
-  assign wsent_idx      = slot_idx[w_data_slot];
+  assign w_strobe       = w_read_evict ? '1 : wb_rmask;
+  assign wsent_valid[0] = rst_n && w_read_valid && !w_read_pc;
+  assign wsent_valid[1] = rst_n && w_read_valid && w_read_pc;
+  assign wsent_idx      = w_read_idx;
   assign w_pop          = axi_wvalid && axi_wready;
 
-  nk_wb_fifo #(
-    .WIDTH (SECTOR_W + MASK_W),
-    .DEPTH (W_DEPTH)
-  ) u_wdata (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (wb_rdata_valid),
-    .push_data  ({wb_rdata, w_strobe}),
-    .pop        (w_pop),
-    .head_valid (axi_wvalid_q),
-    .head_data  ({axi_wdata, axi_wstrb}),
-    .count      (w_count)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wvalid_q <= 1'b0;
+    end else if (wb_rdata_valid) begin
+      axi_wvalid_q <= 1'b1;
+    end else if (w_pop) begin
+      axi_wvalid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_rdata_valid) begin
+      axi_wdata <= wb_rdata;
+      axi_wstrb <= w_strobe;
+    end
+  end
 
   assign axi_wvalid = axi_wvalid_q && rst_n;
   assign axi_wlast  = 1'b1;
@@ -536,6 +513,8 @@ module nk_axi
   logic [1:0]                        r_hold_resp;
   logic                              landing_valid;
   logic [SLOT_IW-1:0]                landing_slot;
+  logic                              landing_pc;
+  logic [IDX_W-1:0]                  landing_idx;
   logic [1:0]                        landing_resp;
   logic                              r_done;
 
@@ -572,6 +551,8 @@ module nk_axi
     end
     if (land_valid && land_ready) begin
       landing_slot <= r_slot;
+      landing_pc   <= land_idx[IDX_W];
+      landing_idx  <= land_idx[IDX_W-1:0];
       landing_resp <= r_hold_resp;
     end
   end
@@ -591,9 +572,9 @@ module nk_axi
   assign b_resp     = b_hold_resp;
 
   assign r_done     = landing_valid && land_done;
-  assign r_valid[0] = rst_n && r_done && !slot_pc[landing_slot];
-  assign r_valid[1] = rst_n && r_done && slot_pc[landing_slot];
-  assign r_idx      = slot_idx[landing_slot];
+  assign r_valid[0] = rst_n && r_done && !landing_pc;
+  assign r_valid[1] = rst_n && r_done && landing_pc;
+  assign r_idx      = landing_idx;
   assign r_resp     = landing_resp;
 
   // ---------------------------------------------------------------
@@ -610,7 +591,6 @@ module nk_axi
     if (!rst_n) begin
       slot_busy  <= '0;
       slot_valid <= '0;
-      slot_sent  <= '0;
     end else begin
       for (int k = 0; k < SLOTS; k++) begin
         if (pick_load && slot_open == SLOT_IW'(k)) begin
@@ -618,13 +598,10 @@ module nk_axi
         end else if (slot_free[k]) begin
           slot_busy[k] <= 1'b0;
         end
-        if (enter_valid && enter_slot == SLOT_IW'(k)) begin
+        if (load_valid && load_slot == SLOT_IW'(k)) begin
           slot_valid[k] <= 1'b1;
-          slot_sent[k]  <= 1'b0;
         end else if (slot_free[k]) begin
           slot_valid[k] <= 1'b0;
-        end else if ((aw_load && aw_first[k]) || (ar_load && ar_first[k])) begin
-          slot_sent[k] <= 1'b1;
         end
       end
     end
@@ -632,16 +609,11 @@ module nk_axi
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      if (enter_valid && enter_slot == SLOT_IW'(k)) begin
-        slot_write[k]   <= enter_kind != WORK_READ;
-        slot_evict[k]   <= enter_kind == WORK_EVICT;
-        slot_pc[k]      <= enter_pc;
-        slot_idx[k]     <= enter_idx;
-        slot_addr[k]    <= enter_addr;
-        slot_attr[k]    <= enter_attr;
-        slot_blocked[k] <= enter_match;
-      end else begin
-        slot_blocked[k] <= slot_blocked[k] & ~slot_free;
+      if (load_valid && load_slot == SLOT_IW'(k)) begin
+        slot_evict[k] <= load_kind == WORK_EVICT;
+        slot_pc[k]    <= load_pc;
+        slot_idx[k]   <= load_idx;
+        slot_fold[k]  <= load_fold;
       end
     end
   end

@@ -55,7 +55,7 @@ module nk_response
 );
 
   localparam int WAIT_DEPTH = 3;
-  localparam int OUT_DEPTH  = 4;
+  localparam int OUT_DEPTH  = 3;
   localparam int WAIT_W     = 1 + IDX_W + 1 + 2 + ID_W;
   localparam int OUT_W      = SECTOR_W + ID_W + 2;
 
@@ -171,11 +171,6 @@ module nk_response
   logic [ID_W-1:0]             wait_id;
   logic                        wait_room;
 
-  logic                        data_valid;
-  logic                        data_pc;
-  logic [IDX_W-1:0]            data_idx;
-  logic [ID_W-1:0]             data_id;
-  logic [1:0]                  data_status;
   logic                        push_valid;
   logic                        push_pc;
   logic [IDX_W-1:0]            push_idx;
@@ -193,7 +188,7 @@ module nk_response
   logic                        out_pop;
   logic                        out_head_valid;
   logic [OUT_W-1:0]            out_head;
-  logic [2:0]                  out_count;
+  logic [1:0]                  out_count;
   logic                        out_room;
 
   // Take the lowest candidate of each pseudo-channel as a one-hot vector,
@@ -300,35 +295,30 @@ module nk_response
   assign {wait_pc, wait_idx, wait_has_data, wait_status, wait_id} = wait_head;
 
   // Read the sector when a place in the output queue is sure. Data comes
-  // back from the write buffer two cycles after the handshake.
-  assign out_room      = ({1'b0, out_count} + {3'b000, data_valid} + {3'b000, push_valid}) < 4'(OUT_DEPTH);
+  // back from the write buffer one cycle after the handshake, so three
+  // places keep up with one response a cycle.
+  assign out_room      = ({1'b0, out_count} + {2'b00, push_valid}) < 3'(OUT_DEPTH);
   assign wb_read_valid = rst_n && wait_head_valid && wait_has_data && out_room;
   assign wb_read_idx   = {wait_pc, wait_idx};
   assign wait_pop      = rst_n && wait_head_valid && out_room && (!wait_has_data || wb_read_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_valid     <= 1'b0;
       push_valid     <= 1'b0;
       sent_valid     <= 1'b0;
       sent_old_valid <= 1'b0;
     end else begin
-      data_valid     <= wait_pop;
-      push_valid     <= data_valid;
+      push_valid     <= wait_pop;
       sent_valid     <= push_valid;
       sent_old_valid <= sent_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_pc      <= wait_pc;
-    data_idx     <= wait_idx;
-    data_id      <= wait_id;
-    data_status  <= wait_status;
-    push_pc      <= data_pc;
-    push_idx     <= data_idx;
-    push_id      <= data_id;
-    push_status  <= data_status;
+    push_pc      <= wait_pc;
+    push_idx     <= wait_idx;
+    push_id      <= wait_id;
+    push_status  <= wait_status;
     sent_pc      <= push_pc;
     sent_idx     <= push_idx;
     sent_old_pc  <= sent_pc;

@@ -54,16 +54,15 @@ module nk_write_buffer
   output logic [SECTOR_W-1:0]      rsp_rdata
 );
 
-  localparam int FIFO_DEPTH = 2;
+  // A response or AXI4 read that has waited 2^(AGE_W-1) cycles outranks
+  // landings and DFI reads on its RAM.
+  localparam int AGE_W = 5;
 
-  typedef enum logic [1:0] {
-    MERGE_IDLE  = 2'd0,
-    MERGE_WAIT  = 2'd1,
-    MERGE_WRITE = 2'd2
-  } merge_state_t;
-
-  merge_state_t [1:0]          merge_state;
+  logic [1:0]                  merge_held;
   logic                        merge_turn;
+  logic [1:0]                  dfi_held;
+  logic [1:0]                  dfi_move;
+  logic [1:0]                  dfi_out_valid;
 
   logic [1:0]                  store_a_here;
   logic [1:0]                  store_b_here;
@@ -71,7 +70,15 @@ module nk_write_buffer
   logic [1:0]                  axi_read_here;
   logic [1:0]                  rsp_read_here;
 
+  logic [AGE_W-1:0]            axi_read_age;
+  logic [AGE_W-1:0]            rsp_read_age;
+  logic                        axi_read_old;
+  logic                        rsp_read_old;
+  logic [1:0]                  old_read_here;
+  logic [1:0]                  old_read_first;
+
   logic [1:0]                  port_busy;
+  logic [1:0]                  output_free;
   logic [1:0]                  merge_candidate;
   logic [1:0]                  merge_read_grant;
   logic [1:0]                  merge_write_grant;
@@ -82,6 +89,7 @@ module nk_write_buffer
   logic                        axi_read_grant;
   logic                        rsp_read_grant;
   logic                        mask_busy;
+  logic                        mask_output_free;
 
   logic [1:0]                  ram_enable;
   logic [1:0]                  ram_write;
@@ -94,23 +102,8 @@ module nk_write_buffer
   logic [WBIDX_W-1:0]          mask_address;
   logic [63:0]                 mask_read_data;
 
-  logic [1:0]                  read_to_fifo;
-  logic [1:0]                  read_to_capture;
-  logic [1:0]                  mask_to_capture;
-  logic [1:0][SECTOR_W-1:0]    capture;
-  logic [1:0][MASK_W-1:0]      capture_mask;
-
-  logic                        axi_read_sent;
-  logic                        axi_read_pc;
   logic                        axi_out_pc;
-  logic                        rsp_read_sent;
-  logic                        rsp_read_pc;
   logic                        rsp_out_pc;
-
-  logic [1:0]                  fifo_head_valid;
-  logic [1:0][1:0]             fifo_count;
-  logic [1:0]                  fifo_pop;
-  logic [1:0]                  fifo_room;
 
   // requests by data RAM
   always_comb begin
@@ -120,93 +113,118 @@ module nk_write_buffer
       axi_land_here[p] = axi_land_valid && (axi_land_idx[IDX_W] == p[0]);
       axi_read_here[p] = axi_read_idx[IDX_W] == p[0];
       rsp_read_here[p] = rsp_read_idx[IDX_W] == p[0];
-      fifo_pop[p]      = fifo_head_valid[p] && dfi_wdata_ready[p];
-      fifo_room[p]     = ({1'b0, fifo_count[p]} + {2'b00, read_to_fifo[p]} - {2'b00, fifo_pop[p]}) < 3'(FIFO_DEPTH);
+      old_read_here[p] = (axi_read_old && axi_read_here[p]) || (rsp_read_old && rsp_read_here[p]);
+      dfi_move[p]      = dfi_held[p] && (!dfi_out_valid[p] || dfi_wdata_ready[p]);
+    end
+  end
+
+  // A RAM output that still holds a merge's stored sector or DFI data not
+  // yet moved out must not be overwritten by another read. The mask RAM
+  // output likewise holds the mask of each waiting merge. Writes leave a
+  // RAM output unchanged, so stores go on meanwhile.
+  always_comb begin
+    mask_output_free = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      output_free[p]   = !merge_held[p] && !(dfi_held[p] && !dfi_move[p]);
+      mask_output_free = mask_output_free && !merge_held[p];
+    end
+  end
+
+  // An aged read goes ahead of landings and DFI reads on its RAM. It holds
+  // back a write only while nothing else stops it, so that a landing still
+  // goes ahead while the RAM output waits for the DFI side. A waiting merge
+  // likewise keeps DFI reads off its RAM until the RAM output is free.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      old_read_first[p] = output_free[p]
+                          && ((axi_read_old && axi_read_here[p] && mask_output_free && !store_a_valid)
+                              || (rsp_read_old && rsp_read_here[p]));
     end
   end
 
   // Arbitrate each data RAM and the mask RAM in priority order. A merge
-  // needs its data RAM and the mask RAM in one cycle. While a merge holds
-  // its capture register, reads that return through it are not granted.
-  // Only dfi_read_ready is given without a request, because the scheduler
-  // picks with it.
+  // needs its data RAM and the mask RAM in one cycle, then writes back as
+  // soon as its data RAM is free. Only dfi_read_ready is given without a
+  // request, because the scheduler picks with it.
   always_comb begin
     mask_busy = !rst_n || store_a_valid;
     for (int p = 0; p < 2; p++) begin
       port_busy[p]         = !rst_n || store_a_here[p] || store_b_here[p];
-      merge_write_grant[p] = land_valid[p] && (merge_state[p] == MERGE_WRITE) && !port_busy[p];
+      merge_write_grant[p] = land_valid[p] && merge_held[p] && !port_busy[p];
       land_ready[p]        = land_valid[p]
                              && (merge_write_grant[p]
-                                 || ((merge_state[p] == MERGE_IDLE) && !land_merge[p] && !port_busy[p]));
+                                 || (!merge_held[p] && !land_merge[p] && !port_busy[p]
+                                     && !old_read_first[p]));
       land_write_grant[p]  = land_valid[p] && !land_merge[p] && land_ready[p];
-      merge_candidate[p]   = land_valid[p] && land_merge[p]
-                             && (merge_state[p] == MERGE_IDLE) && !port_busy[p];
-      port_busy[p]         = port_busy[p] || (merge_state[p] == MERGE_WRITE) || land_write_grant[p];
+      merge_candidate[p]   = land_valid[p] && land_merge[p] && !merge_held[p] && !port_busy[p]
+                             && output_free[p] && !old_read_here[p] && !axi_read_old;
+      port_busy[p]         = port_busy[p] || merge_write_grant[p] || land_write_grant[p];
     end
 
-    merge_read_grant[0] = merge_candidate[0] && !mask_busy && !(merge_candidate[1] && merge_turn);
-    merge_read_grant[1] = merge_candidate[1] && !mask_busy && !(merge_candidate[0] && !merge_turn);
+    merge_read_grant[0] = merge_candidate[0] && !mask_busy && mask_output_free
+                          && !(merge_candidate[1] && merge_turn);
+    merge_read_grant[1] = merge_candidate[1] && !mask_busy && mask_output_free
+                          && !(merge_candidate[0] && !merge_turn);
     mask_busy           = mask_busy || merge_read_grant[0] || merge_read_grant[1];
 
     for (int p = 0; p < 2; p++) begin
       port_busy[p]      = port_busy[p] || merge_read_grant[p];
-      dfi_read_ready[p] = !port_busy[p] && fifo_room[p];
+      dfi_read_ready[p] = !port_busy[p] && output_free[p] && !old_read_here[p]
+                          && !(land_valid[p] && land_merge[p]);
       dfi_read_grant[p] = dfi_read_valid[p] && dfi_read_ready[p];
       port_busy[p]      = port_busy[p] || dfi_read_grant[p];
     end
 
-    axi_land_ready = axi_land_valid && !port_busy[axi_land_idx[IDX_W]];
+    axi_land_ready = axi_land_valid && !port_busy[axi_land_idx[IDX_W]] && !old_read_first[axi_land_idx[IDX_W]];
     axi_land_grant = axi_land_valid && axi_land_ready;
     for (int p = 0; p < 2; p++) begin
       axi_land_write[p] = axi_land_grant && axi_land_here[p];
       port_busy[p]      = port_busy[p] || axi_land_write[p];
     end
 
-    axi_read_ready = axi_read_valid && !port_busy[axi_read_idx[IDX_W]] && !mask_busy
-                     && (merge_state[axi_read_idx[IDX_W]] == MERGE_IDLE);
+    axi_read_ready = axi_read_valid && !port_busy[axi_read_idx[IDX_W]] && output_free[axi_read_idx[IDX_W]]
+                     && !mask_busy && mask_output_free;
     axi_read_grant = axi_read_valid && axi_read_ready;
     for (int p = 0; p < 2; p++) begin
       port_busy[p] = port_busy[p] || (axi_read_grant && axi_read_here[p]);
     end
 
-    rsp_read_ready = rsp_read_valid && !port_busy[rsp_read_idx[IDX_W]]
-                     && (merge_state[rsp_read_idx[IDX_W]] == MERGE_IDLE);
+    rsp_read_ready = rsp_read_valid && !port_busy[rsp_read_idx[IDX_W]] && output_free[rsp_read_idx[IDX_W]];
     rsp_read_grant = rsp_read_valid && rsp_read_ready;
   end
 
-  // Drive the data RAMs. A merge keeps the stored bytes where the mask bit is
-  // set and writes the landed bytes elsewhere, so a plain landing is a merge
-  // with an empty mask.
+  // Drive the data RAMs. A merge keeps the stored bytes, still held at the
+  // RAM output, where the mask bit is set and writes the landed bytes
+  // elsewhere, so a plain landing is a merge with an empty mask.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int b = 0; b < MASK_W; b++) begin
-        keep_stored[p][8*b +: 8] = {8{merge_write_grant[p] && capture_mask[p][b]}};
+        keep_stored[p][8*b +: 8] = {8{land_merge[p] && mask_read_data[b]}};
       end
 
       ram_enable[p] = port_busy[p] || (rsp_read_grant && rsp_read_here[p]);
       ram_write[p]  = store_a_here[p] || store_b_here[p] || merge_write_grant[p]
                       || land_write_grant[p] || axi_land_write[p];
 
+      // At most one access is granted per RAM, so the address is an OR of
+      // the granted sources. A landing that can write on this RAM always
+      // wins over an AXI4 landing, so its request selects the write data.
+      // Read cycles ignore the write data.
+      ram_address[p] = ({IDX_W{store_a_here[p]}} & store_a_idx[IDX_W-1:0])
+                       | ({IDX_W{store_b_here[p]}} & store_b_idx[IDX_W-1:0])
+                       | ({IDX_W{merge_write_grant[p] || land_write_grant[p] || merge_read_grant[p]}} & land_idx[p])
+                       | ({IDX_W{dfi_read_grant[p]}} & dfi_read_idx[p])
+                       | ({IDX_W{axi_land_write[p]}} & axi_land_idx[IDX_W-1:0])
+                       | ({IDX_W{axi_read_grant && axi_read_here[p]}} & axi_read_idx[IDX_W-1:0])
+                       | ({IDX_W{rsp_read_grant && rsp_read_here[p]}} & rsp_read_idx[IDX_W-1:0]);
+
       if (store_a_here[p]) begin
-        ram_address[p]    = store_a_idx[IDX_W-1:0];
         ram_write_data[p] = store_a_data;
       end else if (store_b_here[p]) begin
-        ram_address[p]    = store_b_idx[IDX_W-1:0];
         ram_write_data[p] = store_b_data;
-      end else if (merge_write_grant[p] || land_write_grant[p] || merge_read_grant[p]) begin
-        ram_address[p]    = land_idx[p];
-        ram_write_data[p] = (land_data[p] & ~keep_stored[p]) | (capture[p] & keep_stored[p]);
-      end else if (dfi_read_grant[p]) begin
-        ram_address[p]    = dfi_read_idx[p];
-        ram_write_data[p] = axi_land_data;
-      end else if (axi_land_write[p]) begin
-        ram_address[p]    = axi_land_idx[IDX_W-1:0];
-        ram_write_data[p] = axi_land_data;
-      end else if (axi_read_grant && axi_read_here[p]) begin
-        ram_address[p]    = axi_read_idx[IDX_W-1:0];
-        ram_write_data[p] = axi_land_data;
+      end else if (land_valid[p] && (merge_held[p] || !land_merge[p])) begin
+        ram_write_data[p] = (land_data[p] & ~keep_stored[p]) | (ram_read_data[p] & keep_stored[p]);
       end else begin
-        ram_address[p]    = rsp_read_idx[IDX_W-1:0];
         ram_write_data[p] = axi_land_data;
       end
     end
@@ -252,79 +270,71 @@ module nk_write_buffer
   assign mask_spare = mask_read_data[63:MASK_W];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // track where each read returns
+  // Age of waiting response and AXI4 reads. The age restarts in the cycle
+  // after a grant, when the read data returns, which keeps the grant out of
+  // the counter's input. The old flag is masked in that cycle, because the
+  // count still belongs to the read that was served.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_to_fifo    <= '0;
-      read_to_capture <= '0;
-      mask_to_capture <= '0;
-      axi_read_sent   <= 1'b0;
-      rsp_read_sent   <= 1'b0;
+      axi_read_age <= '0;
+      rsp_read_age <= '0;
+    end else begin
+      if (!axi_read_valid) begin
+        axi_read_age <= '0;
+      end else if (axi_rdata_valid) begin
+        axi_read_age <= AGE_W'(1);
+      end else if (!axi_read_age[AGE_W-1]) begin
+        axi_read_age <= axi_read_age + AGE_W'(1);
+      end
+      if (!rsp_read_valid) begin
+        rsp_read_age <= '0;
+      end else if (rsp_rdata_valid) begin
+        rsp_read_age <= AGE_W'(1);
+      end else if (!rsp_read_age[AGE_W-1]) begin
+        rsp_read_age <= rsp_read_age + AGE_W'(1);
+      end
+    end
+  end
+
+  assign axi_read_old = axi_read_valid && axi_read_age[AGE_W-1] && !axi_rdata_valid;
+  assign rsp_read_old = rsp_read_valid && rsp_read_age[AGE_W-1] && !rsp_rdata_valid;
+
+  // AXI4 and response reads return one cycle after the handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       axi_rdata_valid <= 1'b0;
       rsp_rdata_valid <= 1'b0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        read_to_fifo[p]    <= dfi_read_grant[p];
-        read_to_capture[p] <= merge_read_grant[p] || (axi_read_grant && axi_read_here[p])
-                              || (rsp_read_grant && rsp_read_here[p]);
-        mask_to_capture[p] <= merge_read_grant[p] || (axi_read_grant && axi_read_here[p]);
-      end
-      axi_read_sent   <= axi_read_grant;
-      rsp_read_sent   <= rsp_read_grant;
-      axi_rdata_valid <= axi_read_sent;
-      rsp_rdata_valid <= rsp_read_sent;
+      axi_rdata_valid <= axi_read_grant;
+      rsp_rdata_valid <= rsp_read_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    axi_read_pc <= axi_read_idx[IDX_W];
-    rsp_read_pc <= rsp_read_idx[IDX_W];
-    axi_out_pc  <= axi_read_pc;
-    rsp_out_pc  <= rsp_read_pc;
-  end
-
-  // capture RAM outputs
-  for (genvar p = 0; p < 2; p++) begin : g_capture
-    always_ff @(posedge clk) begin
-      if (read_to_capture[p]) begin
-        capture[p] <= ram_read_data[p];
-      end
-      if (mask_to_capture[p]) begin
-        capture_mask[p] <= mask_read_data[MASK_W-1:0];
-      end
+    if (axi_read_grant) begin
+      axi_out_pc <= axi_read_idx[IDX_W];
+    end
+    if (rsp_read_grant) begin
+      rsp_out_pc <= rsp_read_idx[IDX_W];
     end
   end
 
-  // AXI4 and response reads return two cycles after the handshake
-  assign axi_rdata = capture[axi_out_pc];
-  assign axi_rmask = capture_mask[axi_out_pc];
-  assign rsp_rdata = capture[rsp_out_pc];
+  assign axi_rdata = ram_read_data[axi_out_pc];
+  assign axi_rmask = mask_read_data[MASK_W-1:0];
+  assign rsp_rdata = ram_read_data[rsp_out_pc];
 
-  // merge sequence
+  // merges waiting to write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      merge_state <= {MERGE_IDLE, MERGE_IDLE};
-      merge_turn  <= 1'b0;
+      merge_held <= '0;
+      merge_turn <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        case (merge_state[p])
-          MERGE_IDLE: begin
-            if (merge_read_grant[p]) begin
-              merge_state[p] <= MERGE_WAIT;
-            end
-          end
-          MERGE_WAIT: begin
-            merge_state[p] <= MERGE_WRITE;
-          end
-          MERGE_WRITE: begin
-            if (merge_write_grant[p]) begin
-              merge_state[p] <= MERGE_IDLE;
-            end
-          end
-          default: begin
-            merge_state[p] <= MERGE_IDLE;
-          end
-        endcase
+        if (merge_read_grant[p]) begin
+          merge_held[p] <= 1'b1;
+        end else if (merge_write_grant[p]) begin
+          merge_held[p] <= 1'b0;
+        end
       end
       if (merge_read_grant[0]) begin
         merge_turn <= 1'b1;
@@ -349,24 +359,37 @@ module nk_write_buffer
     land_done_idx <= land_idx;
   end
 
-  // DFI write data queues. A place freed by this cycle's pop counts at
-  // once, so two places keep up with one read a cycle.
-  for (genvar p = 0; p < 2; p++) begin : g_dfi
-    nk_wb_fifo #(
-      .WIDTH (SECTOR_W),
-      .DEPTH (FIFO_DEPTH)
-    ) u_fifo (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (read_to_fifo[p]),
-      .push_data  (ram_read_data[p]),
-      .pop        (fifo_pop[p]),
-      .head_valid (fifo_head_valid[p]),
-      .head_data  (dfi_wdata[p]),
-      .count      (fifo_count[p])
-    );
+  // DFI write data. A read leaves its sector at the RAM output, from where
+  // it moves into the output register once that is free. The RAM output is
+  // the second place of the queue, so reads keep up with one a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dfi_held      <= '0;
+      dfi_out_valid <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (dfi_read_grant[p]) begin
+          dfi_held[p] <= 1'b1;
+        end else if (dfi_move[p]) begin
+          dfi_held[p] <= 1'b0;
+        end
+        if (dfi_move[p]) begin
+          dfi_out_valid[p] <= 1'b1;
+        end else if (dfi_wdata_ready[p]) begin
+          dfi_out_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
 
-    assign dfi_wdata_valid[p] = fifo_head_valid[p] && rst_n;
+  for (genvar p = 0; p < 2; p++) begin : g_dfi
+    always_ff @(posedge clk) begin
+      if (dfi_move[p]) begin
+        dfi_wdata[p] <= ram_read_data[p];
+      end
+    end
+
+    assign dfi_wdata_valid[p] = dfi_out_valid[p] && rst_n;
   end
 
 endmodule
