@@ -212,7 +212,6 @@ module nakuru_hcs
     .rate_count           (rate_count),
     .init_done            (init_done),
     .dfi_init_complete    (dfi_init_complete_core),
-    .dfi_in_reset         (dfi_in_reset_core),
     .phyupd_type          (phyupd_type_core),
     .rddata_partial       (rddata_partial_core)
   );
@@ -280,6 +279,7 @@ module nakuru_hcs
   nk_tag_path u_tag_path (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
     .core_config        (core_config),
     .init_done          (init_done),
     .c0_valid           (c0_valid),

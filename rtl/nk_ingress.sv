@@ -31,8 +31,11 @@ module nk_ingress
   input  logic            init_done
 );
 
-  // skid, C0, C1, C2 and C3 can each hold one write
-  localparam int WDATA_DEPTH = 5;
+  // Four places are enough. The skid fills only while C1 holds, and then
+  // C2 gets no new write, so at most four of skid, C0, C1, C2 and C3 hold a
+  // write at a clock edge, and a push into four held writes meets the pop
+  // of the write in C3.
+  localparam int WDATA_DEPTH = 4;
 
   // entries that a request in C0 can claim in queue q
   function automatic logic [7:0] request_claim(input logic [3:0] high, input logic [3:0] row_top,
@@ -87,18 +90,34 @@ module nk_ingress
 
   // Load the request registers whenever ready is high, valid or not, to keep
   // the late l2_req_valid off their enables. The skid is empty while ready.
-  always_ff @(posedge clk) begin
-    if (head_free && skid_valid) begin
-      c0_request <= skid_request;
-    end else if (head_free && ready) begin
-      c0_request <= port_request;
-    end
+  logic head_load;
+  logic skid_load;
+  logic head_clk;
+  logic skid_clk;
+
+  assign head_load = head_free && (skid_valid || ready);
+  assign skid_load = ready && !head_free;
+
+  nk_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  nk_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    c0_request <= skid_valid ? skid_request : port_request;
   end
 
-  always_ff @(posedge clk) begin
-    if (ready && !head_free) begin
-      skid_request <= port_request;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_request <= port_request;
   end
 
   // count the claims on each queue
@@ -189,7 +208,9 @@ module nk_ingress
   always_comb begin
     head = '0;
     for (int i = 0; i < WDATA_DEPTH; i++) begin
-      head = head | (entry[i] & {288{read_slot[i]}});
+      if (read_slot[i]) begin
+        head = entry[i];
+      end
     end
   end
 

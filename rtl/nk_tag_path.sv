@@ -4,6 +4,7 @@ module nk_tag_path
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  core_config_t           core_config,
   output logic                   init_done,
 
@@ -61,7 +62,6 @@ module nk_tag_path
     op_t               op;
     logic              start_fill;
     logic              evict;
-    logic              ready;
     request_t          request;
     logic [IDX_W-1:0]  idx;
     logic [BTAG_W-1:0] old_tag;
@@ -102,9 +102,10 @@ module nk_tag_path
 
   // ---------------------------------------------------------------
   // state
+  // The second state bit means dirty while the slot is valid and filling
+  // while it is not.
   logic [SLOTS-1:0]  slot_valid;
-  logic [SLOTS-1:0]  slot_dirty;
-  logic [SLOTS-1:0]  slot_filling;
+  logic [SLOTS-1:0]  slot_mark;
   logic [BTAG_W-1:0] slot_tag [SLOTS];
 
   logic              c1_valid;
@@ -124,11 +125,12 @@ module nk_tag_path
 
   logic [3:0][63:0]  ram_read_data;
 
-  // Register the returning burst before use, because its valid bit would
-  // otherwise fan out to every slot, the waiter list and the RAM inputs.
+  // Write a returning burst into the tag RAMs at once, and register its slot
+  // for the slot registers, to keep the valid bit off their enables. C1 may
+  // class a request as a waiter in the cycle after, which is safe because
+  // the waiter list takes its heads from the slot valid bits.
   logic              burst_valid;
   logic [SLOT_W-1:0] burst_slot;
-  logic [255:0]      burst_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,10 +141,7 @@ module nk_tag_path
   end
 
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      burst_slot <= fill_slot;
-      burst_data <= fill_data;
-    end
+    burst_slot <= fill_slot;
   end
 
   logic [SLOT_W-1:0] c2_slot;
@@ -150,10 +149,18 @@ module nk_tag_path
 
   assign c3_slot = {c3.request.addr[11:5], c3.request.addr[0]};
 
+  // Keep a second copy of the C3 slot and RAM for the checks in C1 and C2,
+  // because the C3 address bits also drive both queues and the slot
+  // register decoder.
+  logic [SLOT_W-1:0] c3_check_slot;
+  logic [1:0]        c3_check_ram;
+
   // ---------------------------------------------------------------
   // C1: choose between the waiter head and the new request
   logic              head_ready;
-  logic [38:0]       head_address;
+  logic [TAG_W-1:0]  head_tag;
+  logic [SLOT_W-1:0] head_slot;
+  logic [3:0]        head_entry;
   logic              head_write;
   logic              head_mask_full;
   logic              head_allocate;
@@ -165,23 +172,26 @@ module nk_tag_path
   request_t          pick_request;
   logic [SLOT_W-1:0] pick_slot;
   logic [1:0]        pick_ram;
-  logic [SLOT_W-1:0] head_slot;
   logic [1:0]        head_ram;
   logic [SLOT_W-1:0] new_slot;
   logic [1:0]        new_ram;
   logic [BTAG_W-1:0] new_burst_tag;
 
+  // A relookup allocates nothing, so the fields that the waiter list does
+  // not keep are taken from C1 as they are.
   always_comb begin
-    head_request           = '0;
-    head_request.write     = head_write;
-    head_request.addr      = {4'd0, head_address};
+    head_request                     = c1_request;
+    head_request.write               = head_write;
+    head_request.addr[38:25]         = head_tag;
+    head_request.addr[11:5]          = head_slot[7:1];
+    head_request.addr[4:1]           = head_entry;
+    head_request.addr[0]             = head_slot[0];
     head_request.attr[ATTR_ALLOCATE] = head_allocate;
-    head_request.mask_full = head_mask_full;
+    head_request.mask_full           = head_mask_full;
   end
 
   assign pick_request   = head_ready ? head_request : c1_request;
-  assign head_slot      = {head_address[11:5], head_address[0]};
-  assign head_ram       = head_address[4:3];
+  assign head_ram       = head_entry[3:2];
   assign new_slot       = {c1_request.addr[11:5], c1_request.addr[0]};
   assign new_ram        = c1_request.addr[4:3];
   assign new_burst_tag  = c1_request.addr[24:12];
@@ -193,6 +203,8 @@ module nk_tag_path
   logic [SLOT_W-1:0] start_slot;
   logic [BTAG_W-1:0] start_tag;
   logic              started_here;
+  logic              stored_valid;
+  logic              stored_mark;
   logic [BTAG_W-1:0] state_tag;
   logic              state_valid;
   logic              state_dirty;
@@ -205,20 +217,25 @@ module nk_tag_path
 
   // A fill started in the last cycle is not yet in the slot registers.
   assign started_here  = start_done && start_slot == new_slot;
+  assign stored_valid  = slot_valid[new_slot];
+  assign stored_mark   = slot_mark[new_slot];
   assign state_tag     = started_here ? start_tag : slot_tag[new_slot];
-  assign state_valid   = slot_valid[new_slot] && !started_here;
-  assign state_dirty   = slot_dirty[new_slot] && !started_here;
-  assign state_filling = slot_filling[new_slot] || started_here;
+  assign state_valid   = stored_valid && !started_here;
+  assign state_dirty   = stored_valid && stored_mark && !started_here;
+  assign state_filling = started_here || (!stored_valid && stored_mark);
   assign same_burst    = state_tag == new_burst_tag;
 
   assign c2_on_slot = c2.valid && is_tagged(c2.op) && c2_slot == new_slot;
-  assign c3_on_slot = c3.valid && is_tagged(c3.op) && c3_slot == new_slot;
+  assign c3_on_slot = c3.valid && is_tagged(c3.op) && c3_check_slot == new_slot;
   assign unresolved = waiter_match
                    || (c2_on_slot && is_unresolved(c2.op))
                    || (c3_on_slot && is_unresolved(c3.op));
   assign busy       = waiter_match || c2_on_slot || c3_on_slot;
 
-  // check the tag RAM port
+  // Check the tag RAM port. The checks leave out fill_valid, which arrives
+  // from the response unit and is applied last: a returning burst takes the
+  // port and holds C1, whatever the checks say.
+  logic              pending_busy;
   logic              blocked;
   logic              direct_write;
   logic              head_same_word;
@@ -226,12 +243,13 @@ module nk_tag_path
   logic              new_same_word;
   logic              new_conflict;
 
-  assign blocked        = burst_valid || pending_count != 2'd0;
-  assign direct_write   = c3_update_valid && !blocked;
-  assign head_same_word = direct_write && c3.request.addr[4:3] == head_ram && c3_slot == head_slot;
-  assign head_conflict  = direct_write && c3.request.addr[4:3] == head_ram && c3_slot != head_slot;
-  assign new_same_word  = direct_write && c3.request.addr[4:3] == new_ram && c3_slot == new_slot;
-  assign new_conflict   = direct_write && c3.request.addr[4:3] == new_ram && c3_slot != new_slot;
+  assign pending_busy   = pending_count != 2'd0;
+  assign blocked        = fill_valid || pending_busy;
+  assign direct_write   = c3_update_valid && !pending_busy;
+  assign head_same_word = direct_write && c3_check_ram == head_ram && c3_check_slot == head_slot;
+  assign head_conflict  = direct_write && c3_check_ram == head_ram && c3_check_slot != head_slot;
+  assign new_same_word  = direct_write && c3_check_ram == new_ram && c3_check_slot == new_slot;
+  assign new_conflict   = direct_write && c3_check_ram == new_ram && c3_check_slot != new_slot;
 
   // class the new request
   logic              list_room;
@@ -240,7 +258,9 @@ module nk_tag_path
   logic              new_waiter;
   logic              new_start;
   logic              new_evict;
+  logic              new_pass;
   logic              new_go;
+  logic              relookup_pass;
   logic              relookup_go;
   logic              c1_go;
   logic              start_go;
@@ -256,29 +276,31 @@ module nk_tag_path
   assign new_evict  = new_start && state_valid && state_dirty;
 
   always_comb begin
-    new_go = 1'b0;
-    if (c1_valid && !head_ready && !blocked) begin
+    new_pass = 1'b0;
+    if (c1_valid && !head_ready && !pending_busy) begin
       if (!new_cached) begin
-        new_go = 1'b1;
+        new_pass = 1'b1;
       end else if (new_lookup) begin
-        new_go = !new_conflict;
+        new_pass = !new_conflict;
       end else if (new_waiter) begin
-        new_go = list_room;
+        new_pass = list_room;
       end else if (new_start) begin
-        new_go = list_room && !(new_evict && c3_update_valid);
+        new_pass = list_room && !(new_evict && c3_update_valid);
       end
     end
   end
 
-  assign relookup_go = head_ready && !blocked && !head_conflict;
-  assign c1_go       = relookup_go || new_go;
-  assign start_go    = new_go && new_start;
-  assign c0_take     = rst_n && c0_valid && (!c1_valid || new_go);
+  assign relookup_pass = head_ready && !pending_busy && !head_conflict;
+  assign new_go        = new_pass && !fill_valid;
+  assign relookup_go   = relookup_pass && !fill_valid;
+  assign c1_go         = relookup_go || new_go;
+  assign start_go      = new_go && new_start;
+  assign c0_take       = rst_n && c0_valid && (!c1_valid || new_go);
 
   // A lookup that needs the word being written this cycle skips its read and
   // takes the word from the last-write register in C2.
-  assign read_one = (relookup_go && !head_same_word) || (new_go && new_lookup && !new_same_word);
-  assign read_all = new_go && new_evict;
+  assign read_one = (relookup_pass && !head_same_word) || (new_pass && new_lookup && !new_same_word);
+  assign read_all = new_pass && new_evict;
 
   // hold the new request
   always_ff @(posedge clk) begin
@@ -289,10 +311,15 @@ module nk_tag_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c0_take) begin
-      c1_request <= c0_request;
-    end
+  logic c1_clk;
+  nk_clock_gate u_c1_gate (
+    .clk         (clk),
+    .enable      (c0_take),
+    .test_enable (scan_en),
+    .gated_clk   (c1_clk)
+  );
+  always_ff @(posedge c1_clk) begin
+    c1_request <= c0_request;
   end
 
   // load C2
@@ -306,7 +333,6 @@ module nk_tag_path
     c2_next.old_tag    = state_tag;
     c2_next.start_fill = !head_ready && new_start;
     c2_next.evict      = !head_ready && new_evict;
-    c2_next.ready      = state_valid && same_burst;
     if (relookup_go) begin
       c2_next.op = OP_RELOOKUP;
     end else if (!new_cached) begin
@@ -332,7 +358,6 @@ module nk_tag_path
     c2.op         <= c2_next.op;
     c2.start_fill <= c2_next.start_fill;
     c2.evict      <= c2_next.evict;
-    c2.ready      <= c2_next.ready;
     c2.request    <= c2_next.request;
     c2.idx        <= c2_next.idx;
     c2.old_tag    <= c2_next.old_tag;
@@ -354,7 +379,6 @@ module nk_tag_path
   logic [TAG_W-1:0]  c2_victim_tag;
   logic [63:0]       c2_update_word;
   logic              c2_update_valid;
-  logic              c2_filled;
 
   assign c2_slot       = {c2.request.addr[11:5], c2.request.addr[0]};
   assign c2_ram        = c2.request.addr[4:3];
@@ -363,8 +387,7 @@ module nk_tag_path
   assign c2_looked_up  = c2.valid && (c2.op == OP_LOOKUP || c2.op == OP_RELOOKUP);
 
   // forward the last two updates
-  assign forward_c3   = c3_update_valid && c3_slot == c2_slot
-                     && c3.request.addr[4:3] == c2_ram;
+  assign forward_c3   = c3_update_valid && c3_check_slot == c2_slot && c3_check_ram == c2_ram;
   assign forward_last = last_write_valid && last_write.slot == c2_slot
                      && last_write.ram == c2_ram;
 
@@ -412,66 +435,94 @@ module nk_tag_path
   end
 
   assign c2_update_valid = c2_looked_up && c2_new_entry != c2_entry;
-  assign c2_filled       = burst_valid && burst_slot == c2_slot;
 
   // ---------------------------------------------------------------
   // tag initializer
-  typedef enum logic [1:0] {
-    INIT_WAIT,
-    INIT_RUN,
-    INIT_LAST,
-    INIT_DONE
-  } init_state_t;
-
-  init_state_t init_state;
+  logic        init_waiting;
+  logic        init_load_burst;
+  logic        init_load_count;
+  logic        init_running;
+  logic        init_closing;
   logic [19:0] init_burst;
   logic [20:0] init_remaining;
   logic        init_pc;
   logic        init_issue;
+  logic        init_step;
+  logic        init_end;
+  logic        init_burst_carry;
+  logic        init_count_borrow;
   logic [1:0]  init_room;
 
   // room in each queue, from the ingress's ready rule
   assign init_room  = queue_room;
-  assign init_issue = init_state == INIT_RUN && init_room[init_pc];
+  assign init_issue = init_running && init_room[init_pc];
+  assign init_step  = init_issue && init_pc;
+  assign init_end   = init_remaining == 21'd1;
 
+  assign init_burst_carry  = &init_burst[9:0];
+  assign init_count_borrow = init_remaining[9:0] == '0;
+
+  // Keep the states one-hot, because the state bits fan out to every
+  // counter bit. The two load bits are copies of init_waiting, one for each
+  // counter, to split that load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      init_state <= INIT_WAIT;
-      init_done  <= 1'b0;
-      init_pc    <= 1'b0;
-    end else begin
-      case (init_state)
-        INIT_WAIT: begin
-          if (core_config.loaded) begin
-            init_state <= core_config.init_count == '0 ? INIT_DONE : INIT_RUN;
-            init_done  <= core_config.init_count == '0;
-          end
-        end
-        INIT_RUN: begin
-          if (init_issue) begin
-            init_pc <= !init_pc;
-            if (init_pc && init_remaining == 21'd1) begin
-              init_state <= INIT_LAST;
-            end
-          end
-        end
-        INIT_LAST: begin
-          init_state <= INIT_DONE;
-          init_done  <= 1'b1;
-        end
-        default: begin
-        end
-      endcase
+      init_load_burst <= 1'b1;
+      init_load_count <= 1'b1;
+    end else if (init_waiting && core_config.loaded) begin
+      init_load_burst <= 1'b0;
+      init_load_count <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (init_state == INIT_WAIT) begin
-      init_burst     <= core_config.init_base;
+    if (!rst_n) begin
+      init_waiting <= 1'b1;
+      init_running <= 1'b0;
+      init_closing <= 1'b0;
+      init_done    <= 1'b0;
+      init_pc      <= 1'b0;
+    end else begin
+      if (init_waiting && core_config.loaded) begin
+        init_waiting <= 1'b0;
+        init_running <= core_config.init_count != '0;
+        init_done    <= core_config.init_count == '0;
+      end
+      if (init_issue) begin
+        init_pc <= !init_pc;
+      end
+      if (init_step && init_end) begin
+        init_running <= 1'b0;
+        init_closing <= 1'b1;
+      end
+      if (init_closing) begin
+        init_closing <= 1'b0;
+        init_done    <= 1'b1;
+      end
+    end
+  end
+
+  // Step both counters in two halves, with the carry taken from the low
+  // half's own bits, to keep a 20-bit ripple off the clock period.
+  always_ff @(posedge clk) begin
+    if (init_load_burst) begin
+      init_burst <= core_config.init_base;
+    end else if (init_step) begin
+      init_burst[9:0] <= init_burst[9:0] + 1'b1;
+      if (init_burst_carry) begin
+        init_burst[19:10] <= init_burst[19:10] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_load_count) begin
       init_remaining <= core_config.init_count;
-    end else if (init_issue && init_pc) begin
-      init_burst     <= init_burst + 1'b1;
-      init_remaining <= init_remaining - 1'b1;
+    end else if (init_step) begin
+      init_remaining[9:0] <= init_remaining[9:0] - 1'b1;
+      if (init_count_borrow) begin
+        init_remaining[20:10] <= init_remaining[20:10] - 1'b1;
+      end
     end
   end
 
@@ -487,9 +538,18 @@ module nk_tag_path
     end
   end
 
-  // An initializer burst enters C3 as an eviction from a slot of the other
-  // pseudo-channel, so the TAG_WB outputs serve it unchanged.
+  // The C3 fields load every cycle, because nothing reads them while
+  // c3.valid is low. An initializer burst enters C3 as an eviction from a
+  // slot of the other pseudo-channel, so the TAG_WB outputs serve it
+  // unchanged.
   always_ff @(posedge clk) begin
+    c3.request     <= c2.request;
+    c3.idx         <= c2.idx;
+    c3_outcome     <= c2_outcome;
+    c3_victim_tag  <= c2_victim_tag;
+    c3_update_word <= c2_update_word;
+    c3_check_slot  <= c2_slot;
+    c3_check_ram   <= c2_ram;
     if (!init_done) begin
       c3.op                 <= OP_INIT;
       c3.start_fill         <= 1'b0;
@@ -497,33 +557,18 @@ module nk_tag_path
       c3.request.addr[0]    <= !init_pc;
       c3.request.addr[11:5] <= init_burst[6:0];
       c3.old_tag            <= init_burst[19:7];
-    end else if (c2.valid) begin
+    end else begin
       c3.op         <= c2.op;
       c3.start_fill <= c2.start_fill;
       c3.evict      <= c2.evict;
-      c3.ready      <= c2.ready || c2_filled;
-      c3.request    <= c2.request;
-      c3.idx        <= c2.idx;
       c3.old_tag    <= c2.old_tag;
     end
   end
 
+  // Take the RAM outputs every cycle without an enable. Only C3 of an
+  // eviction reads this register, and that eviction read all four RAMs in C1.
   always_ff @(posedge clk) begin
-    if (c2.valid) begin
-      c3_outcome     <= c2_outcome;
-      c3_victim_tag  <= c2_victim_tag;
-      c3_update_word <= c2_update_word;
-    end
-  end
-
-  // The burst register is zero after reset and is loaded only by an
-  // eviction, so the initializer stores zero bursts from it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      evict_burst <= '0;
-    end else if (c2.valid && c2.evict) begin
-      evict_burst <= ram_read_data;
-    end
+    evict_burst <= ram_read_data;
   end
 
   // ---------------------------------------------------------------
@@ -609,24 +654,32 @@ module nk_tag_path
   assign store_a_mask  = wstrb_head;
   assign wdata_pop     = store_a_valid;
 
+  // The initializer stores zero bursts.
   assign store_b_valid = rst_n && c3.valid && c3.evict;
   assign store_b_idx   = {!c3_pc, free_idx_a[!c3_pc]};
-  assign store_b_data  = evict_burst;
+  assign store_b_data  = init_done ? evict_burst : '0;
 
   // ---------------------------------------------------------------
   // waiter list
-  nk_tag_waiters #(.DEPTH(WAITERS)) u_waiters (
+  nk_tag_waiters #(
+    .DEPTH (WAITERS),
+    .SLOTS (SLOTS)
+  ) u_waiters (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .push           (c3.valid && c3.op == OP_WAITER),
-    .push_address   (c3.request.addr[38:0]),
+    .push_tag       (c3.request.addr[38:25]),
+    .push_slot      (c3_slot),
+    .push_entry     (c3.request.addr[4:1]),
     .push_write     (c3.request.write),
     .push_mask_full (c3.request.mask_full),
     .push_allocate  (c3.request.attr[ATTR_ALLOCATE]),
     .push_idx       (free_idx_a[c3_pc]),
-    .push_ready     (c3.ready),
     .head_ready     (head_ready),
-    .head_address   (head_address),
+    .head_tag       (head_tag),
+    .head_slot      (head_slot),
+    .head_entry     (head_entry),
     .head_write     (head_write),
     .head_mask_full (head_mask_full),
     .head_allocate  (head_allocate),
@@ -634,8 +687,7 @@ module nk_tag_path
     .pop            (relookup_go),
     .search_slot    (new_slot),
     .search_match   (waiter_match),
-    .fill_valid     (burst_valid),
-    .fill_slot      (burst_slot),
+    .slot_valid     (slot_valid),
     .count          (waiter_count)
   );
 
@@ -643,6 +695,7 @@ module nk_tag_path
   // tag RAM writes
   logic              pending_write;
   logic              pending_push;
+  logic              update_wanted;
   logic              update_write;
   update_t           update_new;
   update_t           write_update;
@@ -655,10 +708,11 @@ module nk_tag_path
   // An update that meets a fill or older pending updates waits in the
   // pending buffer. C1 stops while the buffer is not empty, so two places
   // are enough.
-  assign pending_write   = !burst_valid && pending_count != 2'd0;
+  assign pending_write   = !fill_valid && pending_busy;
   assign pending_push    = c3_update_valid && blocked;
-  assign update_write    = pending_write || direct_write;
-  assign write_update    = pending_write ? pending[0] : update_new;
+  assign update_wanted   = pending_busy || c3_update_valid;
+  assign update_write    = update_wanted && !fill_valid;
+  assign write_update    = pending_busy ? pending[0] : update_new;
   assign count_after_pop = pending_count[0] ^ pending_write;
 
   always_ff @(posedge clk) begin
@@ -688,9 +742,7 @@ module nk_tag_path
   end
 
   always_ff @(posedge clk) begin
-    if (update_write) begin
-      last_write <= write_update;
-    end
+    last_write <= write_update;
   end
 
   // four tag RAMs
@@ -701,26 +753,28 @@ module nk_tag_path
     logic [63:0] write_data;
     logic        update_here;
 
-    assign update_here = update_write && write_update.ram == k[1:0];
+    logic        port_enable;
+    logic [7:0]  port_address;
 
+    assign update_here = update_wanted && write_update.ram == k[1:0];
+
+    // work out the port without the returning burst
     always_comb begin
-      enable     = 1'b0;
-      write      = 1'b0;
-      address    = pick_slot;
-      write_data = write_update.word;
-      if (burst_valid) begin
-        enable     = 1'b1;
-        write      = 1'b1;
-        address    = burst_slot;
-        write_data = burst_data[64*k +: 64];
-      end else if (update_here) begin
-        enable  = 1'b1;
-        write   = 1'b1;
-        address = write_update.slot;
+      port_enable  = 1'b0;
+      port_address = pick_slot;
+      if (update_here) begin
+        port_enable  = 1'b1;
+        port_address = write_update.slot;
       end else if (read_all || (read_one && pick_ram == k[1:0])) begin
-        enable = 1'b1;
+        port_enable = 1'b1;
       end
     end
+
+    // give the port to a returning burst
+    assign enable     = fill_valid || port_enable;
+    assign write      = fill_valid || update_here;
+    assign address    = fill_valid ? fill_slot : port_address;
+    assign write_data = fill_valid ? fill_data[64*k +: 64] : write_update.word;
 
     nk_ram_256x64 u_ram (
       .clk        (clk),
@@ -746,37 +800,39 @@ module nk_tag_path
   end
 
   always_ff @(posedge clk) begin
-    if (start_go) begin
-      start_slot <= new_slot;
-      start_tag  <= new_burst_tag;
-    end
+    start_slot <= new_slot;
+    start_tag  <= new_burst_tag;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid   <= '0;
-      slot_dirty   <= '0;
-      slot_filling <= '0;
+      slot_valid <= '0;
+      slot_mark  <= '0;
     end else begin
       if (burst_valid) begin
-        slot_valid[burst_slot]   <= 1'b1;
-        slot_dirty[burst_slot]   <= 1'b0;
-        slot_filling[burst_slot] <= 1'b0;
+        slot_valid[burst_slot] <= 1'b1;
+        slot_mark[burst_slot]  <= 1'b0;
       end
       if (start_done) begin
-        slot_valid[start_slot]   <= 1'b0;
-        slot_dirty[start_slot]   <= 1'b0;
-        slot_filling[start_slot] <= 1'b1;
+        slot_valid[start_slot] <= 1'b0;
+        slot_mark[start_slot]  <= 1'b1;
       end
       if (c3_update_valid) begin
-        slot_dirty[c3_slot] <= 1'b1;
+        slot_mark[c3_slot] <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_done) begin
-      slot_tag[start_slot] <= start_tag;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic slot_clk;
+    nk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start_done && start_slot == s),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+    always_ff @(posedge slot_clk) begin
+      slot_tag[s] <= start_tag;
     end
   end
 
