@@ -446,7 +446,9 @@ counted in DFI cycles:
      - RD to the cycle of ``rddata_en``
 
 REFab is sent with all banks precharged: the controller sends PREA first
-where a bank is open. The PHY must return read data in the order of the
+where a bank is open. tWL must be at least 2 and tRDEN at least 1; smaller
+values are taken as these. After SRX the controller waits tRFC before the
+next command. The PHY must return read data in the order of the
 reads, with all eight ``rddata_valid`` bits set in the cycle that carries a
 burst. A cycle in which only some bits are set sets a sticky status bit and
 is taken as no data.
@@ -587,7 +589,9 @@ INIT_BASE and INIT_COUNT in both pseudo-channels, and ``l2_req_ready`` stays
 low until it has finished. Dirty data in HBM is lost: flush through the L2
 before you assert it.
 
-``dfi_rst_n`` resets the DFI side of both groups. The core side stops issuing
+``dfi_rst_n`` resets the DFI side of both groups and returns ``dfi_clk`` to
+``dfi_clk_fast``. If CTRL.rate asks for slow, a rate change follows once the
+initialization handshake has completed. The core side stops issuing
 and marks every bank state unknown. After the initialization handshake the
 controller leaves self-refresh if it was entered and precharges all banks,
 and every request whose command or data was lost is issued again. No request

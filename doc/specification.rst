@@ -261,10 +261,13 @@ Hazards and order
 -----------------
 
 Each new entry sets a hazard bit against every valid older entry of its queue
-with the same hazard key, including one allocated in the same cycle, and its
-new row is masked with any column cleared in that cycle. An entry may issue
-an HBM command only when its hazard row is empty. The column of an entry is
-cleared:
+with the same hazard key that still holds its column, including one allocated
+in the same cycle, and its new row is masked with any column cleared in that
+cycle. A bit set against an entry whose column is already clear would never
+be cleared. An entry may issue an HBM command, and may start its AXI4 work,
+only when its hazard row is empty. Without the second rule an uncached read
+overtakes an older uncached write to the same sector. The column of an entry
+is cleared:
 
 - when its last HBM command is picked and the entry is resolved, or at
   resolution if that comes later (READ HIT: the RD; a fill: the WR fill;
@@ -342,9 +345,11 @@ At C1 the request is classed by its slot:
      - no lookup; resolved as UNCACHED
 
 A waiter is allocated in its queue unresolved and is appended to the waiter
-list (32 places; C1 is held while it is full). The list is resolved in order:
+list (32 places; C1 is held while it is full, counting the waiters still in C2
+and C3). The list is resolved in order:
 when the head's slot is valid for the head's burst, the head is looked up
-again through C1 to C3 ahead of new requests. Each resolution updates the
+again through C1 to C3 ahead of new requests, also ahead of a request that is
+held in C1, which would otherwise stop the pipeline. Each resolution updates the
 tag entry before the next one reads it, through the forwarding of C2, so
 waiters of one set are resolved in age order, each against the state that
 the one before left (a second read of the same sector sees the first one's
@@ -385,10 +390,13 @@ in the other.
 Tag initializer
 ~~~~~~~~~~~~~~~
 
-After a core reset the initializer allocates one TAG_WB entry with an
-all-zero burst for each burst index from INIT_BASE in each pseudo-channel,
-INIT_COUNT times, then clears the tag cache slots. The L2 port is not ready
-until its last write has been picked.
+After a core reset, once the registers have been copied into the core
+domain, the initializer allocates one TAG_WB entry with an all-zero burst for
+each burst index from INIT_BASE in each pseudo-channel, INIT_COUNT times. The
+tag cache slots are invalid after the reset. The L2 port becomes ready once
+the last of these entries has been allocated. A later probe of a cleared
+burst has the same hazard key as its TAG_WB entry and is therefore ordered
+behind it.
 
 Memories
 --------
@@ -494,6 +502,15 @@ The modes are fast (main), slow and shift, all on one layout.
 
 Resets of one domain alone are described in the interface document. Inside,
 both sides of every core and DFI FIFO are reset together by a two-way
-handshake: each side is in reset before either leaves it. After a DFI reset
-the core side marks every bank closed once the sequencer has precharged all
-banks, and every entry whose command was in flight is made to issue it again.
+handshake: each side is in reset before either leaves it. Neither side clears
+its crossing pointers until the other side is known to be held. After every
+such hold, a core reset alone included, the sequencer sends PREA before any
+other command and asks for one refresh, to make up for an interval that fell
+due during the reset. After a DFI reset the core side marks every bank closed,
+and every RD and WR that was in flight is reported lost in issue order and
+issued again in that order. Write data offered to the DFI path while it is
+held is dropped, since its write is issued again.
+
+The DFI clock selection is held in a register of its own, reset only by
+``dfi_rst_n``. A core reset alone keeps the rate; a DFI reset returns it to
+fast.
