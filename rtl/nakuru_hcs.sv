@@ -380,6 +380,7 @@ module nakuru_hcs
   nk_queue #(.TQ_DEPTH(TQ_DEPTH), .PC(0)) u_queue0 (
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
+    .scan_en              (scan_en),
     .alloc_a_valid        (alloc_a_valid[0]),
     .alloc_a              (alloc_a[0]),
     .alloc_payload        (alloc_payload),
@@ -466,6 +467,7 @@ module nakuru_hcs
   nk_queue #(.TQ_DEPTH(TQ_DEPTH), .PC(1)) u_queue1 (
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
+    .scan_en              (scan_en),
     .alloc_a_valid        (alloc_a_valid[1]),
     .alloc_a              (alloc_a[1]),
     .alloc_payload        (alloc_payload),

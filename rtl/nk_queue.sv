@@ -3,15 +3,14 @@ module nk_queue
   import nk_pkg::*;
 #(
   parameter int TQ_DEPTH = 40,
-  /* verilator lint_off UNUSEDPARAM */
   parameter int PC       = 0
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
-  // The slot of alloc_a and everything of alloc_b but key and slot are unused,
-  // because alloc_b only ever carries a PROBE and alloc_a never does.
+  // The slot of both allocations and everything of alloc_b but the key are
+  // unused, because alloc_b only ever carries a PROBE and alloc_a never does.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                              alloc_a_valid,
   input  alloc_t                            alloc_a,
@@ -125,17 +124,19 @@ module nk_queue
   endfunction
 
   // ---------------------------------------------------------------
-  // entry state
-  logic [N-1:0]              valid_q;
+  // entry fields, written only at allocation or resolution
   logic [N-1:0][2:0]         kind_q;
   logic [N-1:0]              mask_full_q;
   logic [N-1:0]              allocate_q;
+  logic [N-1:0]              write_q;
   logic [N-1:0][KEY_W-1:0]   key_q;
-  logic [N-1:0]              resolved_q;
+  logic [N-1:0][IDX_W-1:0]   pred_q;
   logic [N-1:0][1:0]         outcome_q;
   logic [N-1:0][TAG_W-1:0]   victim_tag_q;
-  logic [N-1:0][SLOT_W-1:0]  slot_q;
 
+  // entry state
+  logic [N-1:0]              valid_q;
+  logic [N-1:0]              resolved_q;
   logic [N-1:0]              need_read_q;
   logic [N-1:0]              need_write_q;
   logic [N-1:0]              read_flight_q;
@@ -143,20 +144,16 @@ module nk_queue
   logic [N-1:0]              read_picked_q;
   logic [N-1:0]              write_picked_q;
   logic [N-1:0]              landed_q;
-  logic [N-1:0]              evict_q;
+  logic [N-1:0]              send_q;
   logic [N-1:0]              evict_wsent_q;
-  logic [N-1:0]              evict_b_q;
+  logic [N-1:0]              send_b_q;
   logic [N-1:0]              axi_read_q;
   logic [N-1:0]              axi_read_wait_q;
-  logic [N-1:0]              axi_write_q;
-  logic [N-1:0]              axi_write_wait_q;
   logic [N-1:0]              rsp_q;
-  logic [N-1:0]              rsp_data_q;
   logic [N-1:0][1:0]         rsp_status_q;
-
   logic [N-1:0]              column_live_q;
-  logic [N-1:0][N-1:0]       hazard_q;
-  logic [N-1:0]              row_empty_q;
+  logic [N-1:0]              tail_q;
+  logic [N-1:0]              waiting_q;
   logic [TRIANGLE-1:0]       age_q;
 
   logic [N-1:0]              free_a_q;
@@ -167,15 +164,7 @@ module nk_queue
 
   // next state
   logic [N-1:0]              valid_d;
-  logic [N-1:0][2:0]         kind_d;
-  logic [N-1:0]              mask_full_d;
-  logic [N-1:0]              allocate_d;
-  logic [N-1:0][KEY_W-1:0]   key_d;
   logic [N-1:0]              resolved_d;
-  logic [N-1:0][1:0]         outcome_d;
-  logic [N-1:0][TAG_W-1:0]   victim_tag_d;
-  logic [N-1:0][SLOT_W-1:0]  slot_d;
-
   logic [N-1:0]              need_read_d;
   logic [N-1:0]              need_write_d;
   logic [N-1:0]              read_flight_d;
@@ -183,20 +172,16 @@ module nk_queue
   logic [N-1:0]              read_picked_d;
   logic [N-1:0]              write_picked_d;
   logic [N-1:0]              landed_d;
-  logic [N-1:0]              evict_d;
+  logic [N-1:0]              send_d;
   logic [N-1:0]              evict_wsent_d;
-  logic [N-1:0]              evict_b_d;
+  logic [N-1:0]              send_b_d;
   logic [N-1:0]              axi_read_d;
   logic [N-1:0]              axi_read_wait_d;
-  logic [N-1:0]              axi_write_d;
-  logic [N-1:0]              axi_write_wait_d;
   logic [N-1:0]              rsp_d;
-  logic [N-1:0]              rsp_data_d;
   logic [N-1:0][1:0]         rsp_status_d;
-
   logic [N-1:0]              column_live_d;
-  logic [N-1:0][N-1:0]       hazard_d;
-  logic [N-1:0]              row_empty_d;
+  logic [N-1:0]              tail_d;
+  logic [N-1:0]              waiting_d;
   logic [TRIANGLE-1:0]       age_d;
 
   // ---------------------------------------------------------------
@@ -263,35 +248,59 @@ module nk_queue
 
   // ---------------------------------------------------------------
   // hazard compare of the new entries
-  logic [N-1:0] clear;
-  logic [N-1:0] live_columns;
-  logic [N-1:0] match_a;
-  logic [N-1:0] match_b;
-  logic [N-1:0] row_a;
-  logic [N-1:0] row_b;
-  logic         same_key_ab;
+  // Columns clear in allocation order within one key, because an entry needs
+  // an empty row before any of its work. Each entry therefore waits only for
+  // the youngest older entry of its key (the tail) that still holds its column.
+  logic [N-1:0]       clear;
+  logic [N-1:0]       live_columns;
+  logic [N-1:0]       match_a;
+  logic [N-1:0]       match_b;
+  logic [N-1:0]       tag_row;
+  logic [N-1:0]       pred_a;
+  logic [N-1:0]       pred_b;
+  logic               same_key_ab;
+  logic               wait_a;
+  logic               wait_b;
+  logic [IDX_W-1:0]   pred_a_idx;
+  logic [IDX_W-1:0]   pred_b_idx;
 
+  // A PROBE's key is a tag burst location, whose row bits [14:11] are all ones.
   always_comb begin
     for (int j = 0; j < N; j++) begin
+      tag_row[j] = &key_q[j][23:20];
       match_a[j] = key_q[j] == alloc_a.key;
-      match_b[j] = key_q[j] == alloc_b.key;
+      match_b[j] = tag_row[j] && key_q[j][19:0] == alloc_b.key[19:0];
     end
   end
 
-  // A column cleared by this cycle's pick is still set in a new row. It is
-  // masked through column_live_q from the next cycle on, which keeps the late
-  // pick index away from the hazard bits without delaying any entry.
-  assign same_key_ab  = alloc_a.key == alloc_b.key;
+  // A column cleared by this cycle's pick is still counted for a new entry.
+  // The waiter sees it clear one cycle later, which keeps the late pick index
+  // away from the allocation path without delaying any entry.
+  assign same_key_ab  = alloc_a_valid && alloc_a.key == alloc_b.key;
   assign live_columns = column_live_q & ~clear;
-  assign row_a        = match_a & live_columns;
-  assign row_b        = (match_b & live_columns) | (same_key_ab ? alloc_a_hit : '0);
+  assign pred_a       = match_a & live_columns & tail_q;
+  assign pred_b       = match_b & live_columns & tail_q;
+  assign wait_a       = |pred_a;
+  assign wait_b       = same_key_ab || (|pred_b);
+  assign pred_a_idx   = encode(pred_a);
+  assign pred_b_idx   = same_key_ab ? free_idx_a_q : encode(pred_b);
+
+  // column state by entry index
+  logic [(1 << IDX_W)-1:0] live_lookup;
+
+  assign live_lookup = {{((1 << IDX_W) - N){1'b0}}, live_columns};
 
   // ---------------------------------------------------------------
   // per-entry work
   logic [N-1:0] done;
   logic [N-1:0] keep;
+  logic [N-1:0] evict_b;
+  logic [N-1:0] written;
+  logic [N-1:0] updated;
 
-  assign keep = valid_q & ~done;
+  assign keep    = valid_q & ~done;
+  assign written = alloc_a_hit | alloc_b_hit;
+  assign updated = alloc_a_hit | resolve_hit;
 
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic       is_read;
@@ -325,7 +334,16 @@ module nk_queue
     logic       pick_clears;
     logic       level_clears;
     logic       busy;
-    logic       kill;
+    logic       entry_clk;
+    logic       result_clk;
+    logic [2:0]         kind_r;
+    logic               mask_full_r;
+    logic               allocate_r;
+    logic               write_r;
+    logic [KEY_W-1:0]   key_r;
+    logic [IDX_W-1:0]   pred_r;
+    logic [1:0]         outcome_r;
+    logic [TAG_W-1:0]   victim_tag_r;
 
     assign is_read   = kind_q[i] == KIND_READ;
     assign is_write  = kind_q[i] == KIND_WRITE;
@@ -353,16 +371,17 @@ module nk_queue
     // AXI4 steps
     assign issue_read  = issue_hit[i] && !axi_issue_write;
     assign issue_write = issue_hit[i] && axi_issue_write;
-    assign fill_go     = is_read && wsent_hit[i] && (evict_wsent_q[i] || (evict_q[i] && issue_write));
+    assign fill_go     = is_read && wsent_hit[i] && (evict_wsent_q[i] || (send_q[i] && issue_write));
 
-    assign evict_d[i]          = (evict_q[i] || start_evict) && !issue_write;
-    assign evict_wsent_d[i]    = (evict_wsent_q[i] || (evict_q[i] && issue_write)) && !wsent_hit[i];
-    assign evict_b_d[i]        = (evict_b_q[i] || (evict_q[i] && issue_write)) && !b_hit[i];
-    assign axi_read_d[i]       = (axi_read_q[i] || start_axi_read || fill_go) && !issue_read;
-    assign axi_read_wait_d[i]  = (axi_read_wait_q[i] || (axi_read_q[i] && issue_read)) && !r_hit[i];
-    assign axi_write_d[i]      = (axi_write_q[i] || (write_resolve && !write_full_hit && !write_merge && !write_fill))
-                               && !issue_write;
-    assign axi_write_wait_d[i] = (axi_write_wait_q[i] || (axi_write_q[i] && issue_write)) && !b_hit[i];
+    // A READ's AXI4 write is its eviction, any other kind's is its own data.
+    assign send_d[i]          = (send_q[i] || start_evict
+                                 || (write_resolve && !write_full_hit && !write_merge && !write_fill))
+                              && !issue_write;
+    assign evict_wsent_d[i]   = (evict_wsent_q[i] || (is_read && send_q[i] && issue_write)) && !wsent_hit[i];
+    assign send_b_d[i]        = (send_b_q[i] || (send_q[i] && issue_write)) && !b_hit[i];
+    assign axi_read_d[i]      = (axi_read_q[i] || start_axi_read || fill_go) && !issue_read;
+    assign axi_read_wait_d[i] = (axi_read_wait_q[i] || (axi_read_q[i] && issue_read)) && !r_hit[i];
+    assign evict_b[i]         = is_read && send_b_q[i];
 
     // HBM steps
     assign pick_read  = pick_hit[i] && need_read_q[i];
@@ -387,8 +406,7 @@ module nk_queue
     assign rsp_after_r     = r_hit[i];
     assign rsp_set         = start_rsp || rsp_after_write || rsp_after_b || rsp_after_r;
 
-    assign rsp_d[i]      = (rsp_q[i] || rsp_set) && !rsp_sent_hit[i];
-    assign rsp_data_d[i] = rsp_set ? (start_rsp || rsp_after_r) : rsp_data_q[i];
+    assign rsp_d[i] = (rsp_q[i] || rsp_set) && !rsp_sent_hit[i];
 
     always_comb begin
       rsp_status_d[i] = rsp_status_q[i];
@@ -404,11 +422,11 @@ module nk_queue
     // hazard column clear: at the pick of the last command, or later by level
     assign pick_clears  = column_live_q[i]
                         && ((need_read_q[i] && (is_probe || (is_read && resolved_q[i] && outcome_q[i] == OUT_HIT)))
-                            || (need_write_q[i] && !(is_read && evict_b_q[i])));
+                            || (need_write_q[i] && !evict_b[i]));
     assign level_clears = column_live_q[i]
                         && ((is_read && resolved_q[i] && outcome_q[i] == OUT_HIT && read_picked_q[i])
                             || (is_read && resolved_q[i] && outcome_q[i] != OUT_HIT && allocate_q[i]
-                                && write_picked_q[i] && !evict_b_q[i])
+                                && write_picked_q[i] && !evict_b[i])
                             || ((is_write || is_tag_wb) && write_picked_q[i])
                             || (is_probe && read_picked_q[i])
                             || done[i]);
@@ -416,73 +434,101 @@ module nk_queue
 
     // free when every step is done
     assign busy    = need_read_q[i] || need_write_q[i] || read_flight_q[i] || write_flight_q[i] || landed_q[i]
-                   || evict_q[i] || evict_wsent_q[i] || evict_b_q[i] || axi_read_q[i] || axi_read_wait_q[i]
-                   || axi_write_q[i] || axi_write_wait_q[i] || rsp_q[i];
+                   || send_q[i] || evict_wsent_q[i] || send_b_q[i] || axi_read_q[i] || axi_read_wait_q[i]
+                   || rsp_q[i];
     assign done[i] = valid_q[i] && resolved_q[i] && !busy;
-    assign kill    = done[i] || !rst_n;
 
-    // Load the fields into the next free entries every cycle, used or not,
-    // because a free entry's fields are never read. This keeps alloc_a_valid
-    // off the key, which the scheduler looks up in the same cycle.
-    assign valid_d[i]     = alloc_a_hit[i] || alloc_b_hit[i] || keep[i];
-    assign kind_d[i]      = free_a_q[i] ? alloc_a.kind : (free_b_q[i] ? KIND_PROBE : kind_q[i]);
-    assign mask_full_d[i] = free_a_q[i] ? alloc_a.mask_full : mask_full_q[i];
-    assign allocate_d[i]  = free_a_q[i] ? alloc_a.allocate : allocate_q[i];
-    assign key_d[i]       = free_a_q[i] ? alloc_a.key : (free_b_q[i] ? alloc_b.key : key_q[i]);
-    assign resolved_d[i]  = alloc_a_hit[i] ? alloc_a_resolved : (alloc_b_hit[i] || resolved_now);
-    assign outcome_d[i]   = free_a_q[i] ? alloc_a.outcome : outcome_now;
-    assign slot_d[i]      = free_b_q[i] ? alloc_b.slot : slot_q[i];
+    assign valid_d[i]    = written[i] || keep[i];
+    assign resolved_d[i] = alloc_a_hit[i] ? alloc_a_resolved : (alloc_b_hit[i] || resolved_now);
 
-    always_comb begin
-      victim_tag_d[i] = victim_tag_q[i];
-      if (free_a_q[i]) begin
-        victim_tag_d[i] = alloc_a.victim_tag;
-      end else if (resolve_hit[i]) begin
-        victim_tag_d[i] = resolve_victim_tag;
-      end
-    end
-
-    // hazard row and column
-    assign column_live_d[i] = alloc_a_hit[i] || alloc_b_hit[i]
-                            || (column_live_q[i] && !clear[i] && !(pick_hit[i] && pick_clears));
+    // hazard column, tail and wait
+    assign column_live_d[i] = written[i] || (column_live_q[i] && !clear[i] && !(pick_hit[i] && pick_clears));
 
     always_comb begin
       if (alloc_a_hit[i]) begin
-        hazard_d[i]    = row_a;
-        row_empty_d[i] = !(|row_a);
+        tail_d[i]    = !(alloc_b_valid && same_key_ab);
+        waiting_d[i] = wait_a;
       end else if (alloc_b_hit[i]) begin
-        hazard_d[i]    = row_b;
-        row_empty_d[i] = !(|row_b);
+        tail_d[i]    = 1'b1;
+        waiting_d[i] = wait_b;
       end else begin
-        hazard_d[i]    = kill ? '0 : (hazard_q[i] & live_columns);
-        row_empty_d[i] = !(|(hazard_q[i] & live_columns));
+        tail_d[i]    = tail_q[i] && !(alloc_a_valid && match_a[i]) && !(alloc_b_valid && match_b[i]);
+        waiting_d[i] = keep[i] && waiting_q[i] && live_lookup[pred_q[i]];
       end
     end
 
-    // age triangle: bit (i, j) with j < i is set when j is older than i
+    // fields written at allocation
+    nk_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (written[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      kind_r      <= free_b_q[i] ? KIND_PROBE : alloc_a.kind;
+      mask_full_r <= alloc_a.mask_full;
+      allocate_r  <= alloc_a.allocate;
+      write_r     <= alloc_a.write;
+      key_r       <= entry_key[i];
+      pred_r      <= free_b_q[i] ? pred_b_idx : pred_a_idx;
+    end
+
+    assign kind_q[i]      = kind_r;
+    assign mask_full_q[i] = mask_full_r;
+    assign allocate_q[i]  = allocate_r;
+    assign write_q[i]     = write_r;
+    assign key_q[i]       = key_r;
+    assign pred_q[i]      = pred_r;
+
+    // fields written at allocation or resolution
+    nk_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (updated[i]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      outcome_r    <= free_a_q[i] ? alloc_a.outcome : resolve_outcome;
+      victim_tag_r <= free_a_q[i] ? alloc_a.victim_tag : resolve_victim_tag;
+    end
+
+    assign outcome_q[i]    = outcome_r;
+    assign victim_tag_q[i] = victim_tag_r;
+
+    // The key runs one cycle ahead at allocation, so that the scheduler's
+    // row-hit state of a new entry is ready in the first cycle it may be
+    // picked. A free entry shows the key offered to it.
+    always_comb begin
+      if (free_a_q[i]) begin
+        entry_key[i] = alloc_a.key;
+      end else if (free_b_q[i]) begin
+        entry_key[i] = alloc_b.key;
+      end else begin
+        entry_key[i] = key_q[i];
+      end
+    end
+
+    // age triangle: bit (i, j) with j < i is set when i was offered after j
+    // The offered entries are rewritten every cycle, taken or not, and the
+    // lower free index always goes to alloc_a, so a row written in the same
+    // cycle as a lower column belongs to alloc_b, the younger one. The order
+    // holds between valid entries only, which is all the scheduler compares.
     for (genvar j = 0; j < N; j++) begin : g_age
       if (j < i) begin : g_lower
         localparam int P = i * (i - 1) / 2 + j;
 
-        always_comb begin
-          if (alloc_a_hit[i]) begin
-            age_d[P] = keep[j];
-          end else if (alloc_b_hit[i]) begin
-            age_d[P] = keep[j] || alloc_a_hit[j];
-          end else if (alloc_a_hit[j] || alloc_b_hit[j]) begin
-            age_d[P] = 1'b0;
-          end else begin
-            age_d[P] = age_q[P];
-          end
-        end
-
-        assign older[i][j] = valid_q[i] && valid_q[j] && age_q[P];
+        assign age_d[P]    = free_a_q[i] || free_b_q[i] || (age_q[P] && !free_a_q[j] && !free_b_q[j]);
+        assign older[i][j] = age_q[P];
       end else if (j > i) begin : g_upper
         localparam int P = j * (j - 1) / 2 + i;
 
-        assign older[i][j] = valid_q[i] && valid_q[j] && !age_q[P];
+        assign older[i][j] = !age_q[P];
       end else begin : g_diagonal
-        assign older[i][j] = 1'b0;
+        // The diagonal carries no age. It marks the two entries offered to
+        // the allocations, for the scheduler's bank lookup of their keys.
+        assign older[i][j] = free_a_q[i] || free_b_q[i];
       end
     end
   end
@@ -490,15 +536,22 @@ module nk_queue
   // ---------------------------------------------------------------
   // replay list after a DFI reset
   logic [N-1:0][IDX_W-1:0] replay_q;
+  logic [IDX_W-1:0]        replay_head_ptr_q;
+  logic [IDX_W-1:0]        replay_tail_ptr_q;
   logic [6:0]              replay_count_q;
   logic [N-1:0]            replay_head_q;
   logic                    replay_empty_q;
   logic                    replay_picked_q;
-  logic [N-1:0][IDX_W-1:0] replay_d;
+  logic [IDX_W-1:0]        replay_head_ptr_d;
+  logic [IDX_W-1:0]        replay_tail_ptr_d;
   logic [6:0]              replay_count_d;
+  logic                    replay_kept;
+  logic [N-1:0]            replay_next;
+  logic [N-1:0]            replay_head_d;
   logic                    replay_push;
   logic                    replay_pop;
   logic [N-1:0]            in_flight;
+  logic [N-1:0]            replay_write;
 
   assign in_flight   = read_flight_q | write_flight_q;
   assign replay_push = |(lost_hit & in_flight);
@@ -507,23 +560,54 @@ module nk_queue
   // off the list.
   assign replay_pop  = replay_picked_q && !replay_empty_q;
 
+  // step the pointers and the count from the registers, then select
+  logic [IDX_W-1:0] replay_head_step;
+  logic [IDX_W-1:0] replay_tail_step;
+  logic [6:0]       replay_count_up;
+  logic [6:0]       replay_count_down;
+
+  assign replay_head_step  = (replay_head_ptr_q == IDX_W'(N - 1)) ? '0 : replay_head_ptr_q + IDX_W'(1);
+  assign replay_tail_step  = (replay_tail_ptr_q == IDX_W'(N - 1)) ? '0 : replay_tail_ptr_q + IDX_W'(1);
+  assign replay_count_up   = replay_count_q + 7'd1;
+  assign replay_count_down = replay_count_q - 7'd1;
+  assign replay_head_ptr_d = replay_pop ? replay_head_step : replay_head_ptr_q;
+  assign replay_tail_ptr_d = replay_push ? replay_tail_step : replay_tail_ptr_q;
+
   always_comb begin
-    replay_d       = replay_q;
-    replay_count_d = replay_count_q;
-    if (replay_pop) begin
-      for (int k = 0; k < N - 1; k++) begin
-        replay_d[k] = replay_q[k + 1];
-      end
-      replay_count_d = replay_count_d - 7'd1;
+    if (replay_push && !replay_pop) begin
+      replay_count_d = replay_count_up;
+    end else if (replay_pop && !replay_push) begin
+      replay_count_d = replay_count_down;
+    end else begin
+      replay_count_d = replay_count_q;
     end
-    if (replay_push) begin
-      for (int k = 0; k < N; k++) begin
-        if (replay_count_d == 7'(k)) begin
-          replay_d[k] = lost_idx;
-        end
-      end
-      replay_count_d = replay_count_d + 7'd1;
+  end
+
+  // Bypass a push into the place that becomes the head. The late push only
+  // meets the last select, so the head is decoded from the stored index and
+  // taken from the lost event's own one-hot.
+  assign replay_write = decode(replay_push, replay_tail_ptr_q);
+  assign replay_kept  = replay_count_q > 7'd1 || (replay_count_q == 7'd1 && !replay_pop);
+  assign replay_next  = replay_kept ? decode(1'b1, replay_q[replay_head_ptr_d]) : '0;
+  assign replay_head_d = (replay_push && replay_tail_ptr_q == replay_head_ptr_d) ? lost_hit : replay_next;
+
+  for (genvar k = 0; k < N; k++) begin : g_replay
+    logic replay_clk;
+
+    nk_clock_gate u_replay_gate (
+      .clk         (clk),
+      .enable      (replay_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (replay_clk)
+    );
+
+    logic [IDX_W-1:0] replay_r;
+
+    always_ff @(posedge replay_clk) begin
+      replay_r <= lost_idx;
     end
+
+    assign replay_q[k] = replay_r;
   end
 
   // ---------------------------------------------------------------
@@ -583,102 +667,96 @@ module nk_queue
   // ---------------------------------------------------------------
   // registers
   always_ff @(posedge clk) begin
-    kind_q       <= kind_d;
-    mask_full_q  <= mask_full_d;
-    allocate_q   <= allocate_d;
-    key_q        <= key_d;
-    outcome_q    <= outcome_d;
-    victim_tag_q <= victim_tag_d;
-    slot_q       <= slot_d;
-    hazard_q     <= hazard_d;
-    age_q        <= age_d;
-    rsp_data_q   <= rsp_data_d;
     rsp_status_q <= rsp_status_d;
-    replay_q     <= replay_d;
+    age_q        <= age_d;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q          <= '0;
-      resolved_q       <= '0;
-      need_read_q      <= '0;
-      need_write_q     <= '0;
-      read_flight_q    <= '0;
-      write_flight_q   <= '0;
-      read_picked_q    <= '0;
-      write_picked_q   <= '0;
-      landed_q         <= '0;
-      evict_q          <= '0;
-      evict_wsent_q    <= '0;
-      evict_b_q        <= '0;
-      axi_read_q       <= '0;
-      axi_read_wait_q  <= '0;
-      axi_write_q      <= '0;
-      axi_write_wait_q <= '0;
-      rsp_q            <= '0;
-      column_live_q    <= '0;
-      row_empty_q      <= '1;
-      free_a_q         <= N'(1);
-      free_b_q         <= N'(2);
-      free_idx_a_q     <= IDX_W'(0);
-      free_idx_b_q     <= IDX_W'(1);
-      free_count_q     <= 7'(N);
-      replay_count_q   <= '0;
-      replay_head_q    <= '0;
-      replay_empty_q   <= 1'b1;
-      replay_picked_q  <= 1'b0;
+      valid_q           <= '0;
+      resolved_q        <= '0;
+      need_read_q       <= '0;
+      need_write_q      <= '0;
+      read_flight_q     <= '0;
+      write_flight_q    <= '0;
+      read_picked_q     <= '0;
+      write_picked_q    <= '0;
+      landed_q          <= '0;
+      send_q            <= '0;
+      evict_wsent_q     <= '0;
+      send_b_q          <= '0;
+      axi_read_q        <= '0;
+      axi_read_wait_q   <= '0;
+      rsp_q             <= '0;
+      column_live_q     <= '0;
+      tail_q            <= '0;
+      waiting_q         <= '0;
+      free_a_q          <= N'(1);
+      free_b_q          <= N'(2);
+      free_idx_a_q      <= IDX_W'(0);
+      free_idx_b_q      <= IDX_W'(1);
+      free_count_q      <= 7'(N);
+      replay_head_ptr_q <= '0;
+      replay_tail_ptr_q <= '0;
+      replay_count_q    <= '0;
+      replay_head_q     <= '0;
+      replay_empty_q    <= 1'b1;
+      replay_picked_q   <= 1'b0;
     end else begin
-      valid_q          <= valid_d;
-      resolved_q       <= resolved_d;
-      need_read_q      <= need_read_d    | (alloc_a_need_read ? alloc_a_hit : '0) | alloc_b_hit;
-      need_write_q     <= need_write_d   | (alloc_a_need_write ? alloc_a_hit : '0);
-      read_flight_q    <= read_flight_d;
-      write_flight_q   <= write_flight_d;
-      read_picked_q    <= read_picked_d  & ~alloc_a_hit & ~alloc_b_hit;
-      write_picked_q   <= write_picked_d & ~alloc_a_hit & ~alloc_b_hit;
-      landed_q         <= landed_d;
-      evict_q          <= evict_d;
-      evict_wsent_q    <= evict_wsent_d;
-      evict_b_q        <= evict_b_d;
-      axi_read_q       <= axi_read_d     | (alloc_a_axi_read ? alloc_a_hit : '0);
-      axi_read_wait_q  <= axi_read_wait_d;
-      axi_write_q      <= axi_write_d    | (alloc_a_axi_write ? alloc_a_hit : '0);
-      axi_write_wait_q <= axi_write_wait_d;
-      rsp_q            <= rsp_d;
-      column_live_q    <= column_live_d;
-      row_empty_q      <= row_empty_d;
-      free_a_q         <= free_a_next;
-      free_b_q         <= free_b_next;
-      free_idx_a_q     <= encode(free_a_next);
-      free_idx_b_q     <= encode(free_b_next);
-      free_count_q     <= free_count_next;
-      replay_count_q   <= replay_count_d;
-      replay_head_q    <= decode(replay_count_d != '0, replay_d[0]);
-      replay_empty_q   <= replay_count_d == '0;
-      replay_picked_q  <= pick_valid && !replay_empty_q && !replay_pop;
+      valid_q           <= valid_d;
+      resolved_q        <= resolved_d;
+      need_read_q       <= need_read_d    | (alloc_a_need_read ? alloc_a_hit : '0) | alloc_b_hit;
+      need_write_q      <= need_write_d   | (alloc_a_need_write ? alloc_a_hit : '0);
+      read_flight_q     <= read_flight_d;
+      write_flight_q    <= write_flight_d;
+      read_picked_q     <= read_picked_d  & ~written;
+      write_picked_q    <= write_picked_d & ~written;
+      landed_q          <= landed_d;
+      send_q            <= send_d         | (alloc_a_axi_write ? alloc_a_hit : '0);
+      evict_wsent_q     <= evict_wsent_d;
+      send_b_q          <= send_b_d;
+      axi_read_q        <= axi_read_d     | (alloc_a_axi_read ? alloc_a_hit : '0);
+      axi_read_wait_q   <= axi_read_wait_d;
+      rsp_q             <= rsp_d;
+      column_live_q     <= column_live_d;
+      tail_q            <= tail_d;
+      waiting_q         <= waiting_d;
+      free_a_q          <= free_a_next;
+      free_b_q          <= free_b_next;
+      free_idx_a_q      <= encode(free_a_next);
+      free_idx_b_q      <= encode(free_b_next);
+      free_count_q      <= free_count_next;
+      replay_head_ptr_q <= replay_head_ptr_d;
+      replay_tail_ptr_q <= replay_tail_ptr_d;
+      replay_count_q    <= replay_count_d;
+      replay_head_q     <= replay_head_d;
+      replay_empty_q    <= !replay_kept && !replay_push;
+      replay_picked_q   <= pick_valid && !replay_empty_q && !replay_pop;
     end
   end
 
   // ---------------------------------------------------------------
   // outputs to the scheduler
+  // A PROBE's slot is its tag burst's slot, held in the key, in the other
+  // pseudo-channel. A free entry never shows a merge, so the merge flag marks
+  // the entry offered to alloc_b, which tells the scheduler the two offered
+  // keys apart.
   logic [N-1:0] replay_allow;
+  logic         slot_pc;
 
   assign replay_allow = replay_empty_q ? '1 : replay_head_q;
+  assign slot_pc      = PC == 0;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
       ready_probe[k] = kind_q[k] == KIND_PROBE;
-      ready_merge[k] = need_read_q[k] && kind_q[k] == KIND_WRITE;
+      ready_merge[k] = free_b_q[k] || (need_read_q[k] && kind_q[k] == KIND_WRITE);
+      ready_slot[k]  = {key_q[k][1:0], key_q[k][6:2], slot_pc};
     end
   end
 
-  // The key runs one cycle ahead at allocation, so that the scheduler's row-hit
-  // state of a new entry is ready in the first cycle it may be picked. A free
-  // entry shows the key offered to it.
-  assign ready_cmd   = (need_read_q | need_write_q) & row_empty_q & replay_allow;
+  assign ready_cmd   = (need_read_q | need_write_q) & ~waiting_q & replay_allow;
   assign ready_write = need_write_q;
-  assign ready_slot  = slot_q;
-  assign entry_key   = key_d;
 
   assign free_idx_a = free_idx_a_q;
   assign free_idx_b = free_idx_b_q;
@@ -687,12 +765,20 @@ module nk_queue
   // outputs to the response and AXI4 units
   // Hold AXI4 work until the hazard row is empty, so that a transfer never
   // overtakes an older entry of the same location.
+  logic [N-1:0] is_read_entry;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      is_read_entry[k] = kind_q[k] == KIND_READ;
+      rsp_has_data[k]  = is_read_entry[k] || (kind_q[k] == KIND_UNCACHED && !write_q[k]);
+    end
+  end
+
   assign rsp_pending       = rsp_q;
-  assign rsp_has_data      = rsp_data_q;
   assign rsp_status        = rsp_status_q;
-  assign evict_pending     = evict_q & row_empty_q;
-  assign axi_read_pending  = axi_read_q & row_empty_q;
-  assign axi_write_pending = axi_write_q & row_empty_q;
+  assign evict_pending     = send_q & is_read_entry & ~waiting_q;
+  assign axi_read_pending  = axi_read_q & ~waiting_q;
+  assign axi_write_pending = send_q & ~is_read_entry & ~waiting_q;
   assign entry_victim_tag  = victim_tag_q;
 
   // ---------------------------------------------------------------

@@ -10,11 +10,14 @@ module nk_sched
   input  logic                              clk,
   input  logic                              rst_n,
 
+  // The slot is taken from the key, which holds the PROBE's tag burst.
   input  logic [TQ_DEPTH-1:0]               ready_cmd,
   input  logic [TQ_DEPTH-1:0]               ready_write,
   input  logic [TQ_DEPTH-1:0]               ready_merge,
   input  logic [TQ_DEPTH-1:0]               ready_probe,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TQ_DEPTH-1:0][SLOT_W-1:0]   ready_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [TQ_DEPTH-1:0][KEY_W-1:0]    entry_key,
   input  logic [TQ_DEPTH-1:0][TQ_DEPTH-1:0] older,
   output logic                              pick_valid,
@@ -38,11 +41,17 @@ module nk_sched
   localparam int N = TQ_DEPTH;
 
   // oldest candidate: no other candidate is older
-  function automatic logic [N-1:0] oldest(input logic [N-1:0] candidate,
-                                          input logic [N-1:0][N-1:0] age);
+  function automatic logic [N-1:0] oldest(input logic [N-1:0] candidate);
     logic [N-1:0] pick;
     for (int i = 0; i < N; i++) begin
-      pick[i] = candidate[i] && !(|(candidate & age[i]));
+      logic beaten;
+      beaten = 1'b0;
+      for (int j = 0; j < N; j++) begin
+        if (j != i) begin
+          beaten = beaten | (candidate[j] & older[i][j]);
+        end
+      end
+      pick[i] = candidate[i] && !beaten;
     end
     return pick;
   endfunction
@@ -59,20 +68,16 @@ module nk_sched
   endfunction
 
   // ---------------------------------------------------------------
-  // bank table and per-entry state, one cycle old
+  // bank table and per-entry state
   logic [15:0]             bank_open_q;
   logic [15:0][14:0]       bank_row_q;
   logic [N-1:0]            hit_q;
   logic [N-1:0]            open_q;
-  logic [N-1:0]            blocked_q;
-  logic [N-1:0][3:0]       bank_q;
-  logic                    changed_all_q;
+  logic                    blocked_q;
   logic                    update_q;
   logic                    update_open_q;
   logic [3:0]              update_bank_q;
   logic [14:0]             update_row_q;
-  logic                    applied_q;
-  logic [3:0]              applied_bank_q;
 
   typedef enum logic [1:0] {
     REFRESH_IDLE  = 2'd0,
@@ -81,6 +86,18 @@ module nk_sched
   } refresh_state_t;
 
   refresh_state_t refresh_q;
+
+  // ---------------------------------------------------------------
+  // per-entry bank match against the last ACT or PRE
+  logic [N-1:0] same_bank;
+  logic [N-1:0] same_row;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      same_bank[i] = key_bank(entry_key[i]) == update_bank_q;
+      same_row[i]  = key_row(entry_key[i]) == update_row_q;
+    end
+  end
 
   // ---------------------------------------------------------------
   // candidates
@@ -109,24 +126,18 @@ module nk_sched
     end
   end
 
-  // Skip every entry of a bank from its ACT or PRE until the row-hit bits
-  // show the new state: the table is written one cycle after the command and
-  // the bits one cycle after the table.
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      changed[i] = changed_all_q
-                || (update_q && bank_q[i] == update_bank_q)
-                || (applied_q && bank_q[i] == applied_bank_q);
-    end
-  end
-
+  // Skip every entry of a bank in the cycle after its ACT or PRE, while its
+  // row-hit bits take the new state.
+  assign changed        = update_q ? same_bank : '0;
   assign base           = ready_cmd & ~changed;
   assign read_ok        = (ready_probe & {N{credit_probe_q}}) | (~ready_probe & {N{credit_data_q}});
   assign hit_candidate  = base & hit_q & ((ready_write & {N{wb_read_ready}}) | (~ready_write & read_ok));
-  assign miss_candidate = base & ~hit_q & (ready_write | read_ok) & ~(open_q & blocked_q);
+  assign miss_candidate = base & ~hit_q & (ready_write | read_ok) & ~(open_q & {N{blocked_q}});
 
-  assign hit_pick  = oldest(hit_candidate, older);
-  assign miss_pick = oldest(miss_candidate, older);
+  // Pick the oldest row hit and the oldest miss side by side, so that the
+  // choice between them is the last step before the command.
+  assign hit_pick  = oldest(hit_candidate);
+  assign miss_pick = oldest(miss_candidate);
   assign any_hit   = |hit_candidate;
   assign any_miss  = |miss_candidate;
   assign select    = any_hit ? hit_pick : miss_pick;
@@ -142,16 +153,13 @@ module nk_sched
   logic              open_pick;
   logic              probe_pick;
   logic              merge_pick;
-  logic [SLOT_W-1:0] slot_pick;
   logic [IDX_W-1:0]  hit_idx;
   cmd_op_t           op;
 
   always_comb begin
-    key       = '0;
-    slot_pick = '0;
+    key = '0;
     for (int i = 0; i < N; i++) begin
-      key       = key | (select[i] ? entry_key[i] : '0);
-      slot_pick = slot_pick | (hit_pick[i] ? ready_slot[i] : '0);
+      key = key | (select[i] ? entry_key[i] : '0);
     end
   end
 
@@ -186,8 +194,10 @@ module nk_sched
     cmd.op        = op;
     cmd.tag.probe = probe_pick;
     cmd.tag.merge = merge_pick;
-    cmd.tag.slot  = slot_pick;
     cmd.tag.idx   = hit_idx;
+    if (probe_pick) begin
+      cmd.tag.slot = {key[1:0], key[6:2], PC == 0};
+    end
     if (!refresh_valid) begin
       cmd.bank = key_bank(key);
       cmd.row  = key_row(key);
@@ -233,15 +243,9 @@ module nk_sched
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      changed_all_q  <= 1'b1;
-      update_q       <= 1'b0;
-      applied_q      <= 1'b0;
-      applied_bank_q <= '0;
+      update_q <= 1'b0;
     end else begin
-      changed_all_q  <= all_close;
-      update_q       <= row_fire;
-      applied_q      <= update_q;
-      applied_bank_q <= update_bank_q;
+      update_q <= row_fire;
     end
   end
 
@@ -257,32 +261,89 @@ module nk_sched
   end
 
   // ---------------------------------------------------------------
-  // row-hit state for the next cycle
-  logic [N-1:0][3:0] bank_next;
-  logic [15:0]       bank_has_hit;
+  // bank lookup of the new keys
+  // Take an ACT or PRE that the table has not stored yet from the update.
+  function automatic logic [1:0] lookup(input logic [KEY_W-1:0] new_key);
+    logic [3:0] bank;
+    logic       open;
+    logic       hit;
+    bank = key_bank(new_key);
+    if (update_q && bank == update_bank_q) begin
+      open = update_open_q;
+      hit  = update_open_q && key_row(new_key) == update_row_q;
+    end else begin
+      open = bank_open_q[bank];
+      hit  = bank_open_q[bank] && key_row(new_key) == bank_row_q[bank];
+    end
+    return {open, hit};
+  endfunction
+
+  // The queue marks the two entries offered to its allocations on the
+  // diagonal of the age matrix, alloc_b's also by the merge flag. Only their
+  // keys are looked up in the table, in every cycle whether taken or not.
+  // Every other entry keeps its bits and follows the ACT and PRE.
+  logic [N-1:0]     new_entry;
+  logic [N-1:0]     new_a;
+  logic [N-1:0]     new_b;
+  logic [KEY_W-1:0] new_key_a;
+  logic [KEY_W-1:0] new_key_b;
+  logic             new_open_a;
+  logic             new_open_b;
+  logic             new_hit_a;
+  logic             new_hit_b;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      bank_next[i] = key_bank(entry_key[i]);
+      new_entry[i] = older[i][i];
     end
   end
 
-  // find banks with a waiting row hit, so that no PRE closes them
+  assign new_a = new_entry & ~ready_merge;
+  assign new_b = new_entry & ready_merge;
+
   always_comb begin
-    bank_has_hit = '0;
+    new_key_a = '0;
+    new_key_b = '0;
     for (int i = 0; i < N; i++) begin
-      if (ready_cmd[i] && hit_q[i]) begin
-        bank_has_hit[bank_q[i]] = 1'b1;
-      end
+      new_key_a = new_key_a | (new_a[i] ? entry_key[i] : '0);
+      new_key_b = new_key_b | (new_b[i] ? entry_key[i] : '0);
+    end
+  end
+
+  assign {new_open_a, new_hit_a} = lookup(new_key_a);
+  assign {new_open_b, new_hit_b} = lookup(new_key_b);
+
+  // ---------------------------------------------------------------
+  // row-hit state for the next cycle
+  // Hold back every PRE while a ready entry hits an open row but cannot be
+  // picked for want of a read credit or write-buffer room, so that no PRE
+  // closes the row it waits for. One flag for all banks is far smaller than
+  // a flag per bank and only delays a PRE while such a hit waits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked_q <= 1'b0;
+    end else begin
+      blocked_q <= |(ready_cmd & hit_q);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      bank_q[i]    <= bank_next[i];
-      open_q[i]    <= bank_open_q[bank_next[i]];
-      hit_q[i]     <= bank_open_q[bank_next[i]] && bank_row_q[bank_next[i]] == key_row(entry_key[i]);
-      blocked_q[i] <= bank_has_hit[bank_next[i]];
+    if (!rst_n || all_close) begin
+      hit_q  <= '0;
+      open_q <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        if (new_a[i]) begin
+          hit_q[i]  <= new_hit_a;
+          open_q[i] <= new_open_a;
+        end else if (new_b[i]) begin
+          hit_q[i]  <= new_hit_b;
+          open_q[i] <= new_open_b;
+        end else if (update_q && same_bank[i]) begin
+          hit_q[i]  <= update_open_q && same_row[i];
+          open_q[i] <= update_open_q;
+        end
+      end
     end
   end
 
