@@ -442,14 +442,18 @@ from the highest priority:
 
 #. C3 store of L2 write data and mask (the mask RAM is written in the same cycle);
 #. C3 store of an old tag burst for a TAG_WB entry;
+#. read for an L2 response;
 #. landing of read data from the DFI path, with a merge for a partial write hit;
 #. read for a DFI write;
 #. landing of AXI4 read data;
-#. read for AXI4 write data;
-#. read for an L2 response.
+#. read for AXI4 write data, which moves ahead of the landings once it has waited 16 cycles.
 
 A merge reads the entry's new bytes and mask, keeps the landed bytes where the
-mask is clear, and writes the result back. The C3 stores never wait.
+mask is clear, and writes the result back. The C3 stores never wait. The
+response read comes before the landings because each response frees a queue
+entry: with the landings first, the response path served only about two
+thirds of a response per cycle, the queues filled and the sustained read
+stream stayed at 0.68 hits per cycle.
 
 Read data return
 ~~~~~~~~~~~~~~~~

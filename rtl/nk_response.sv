@@ -190,14 +190,31 @@ module nk_response
   logic [OUT_W-1:0]            out_head;
   logic [1:0]                  out_count;
   logic                        out_room;
+  logic [1:0][TQ_DEPTH-1:0]    candidate_upper;
+  logic [1:0][IDX_W-1:0]       rotate_from;
 
-  // Take the lowest candidate of each pseudo-channel as a one-hot vector,
-  // so that the in-flight mask is set without an encode and decode.
+  // restart each search just past the last pick
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_from <= '0;
+    end else if (pick_load) begin
+      rotate_from[pick_pc] <= (pick_idx == IDX_W'(TQ_DEPTH - 1)) ? '0 : pick_idx + IDX_W'(1);
+    end
+  end
+
+  // Take the first candidate at or above the restart point, else the lowest,
+  // as a one-hot vector, so that the in-flight mask is set without an encode
+  // and decode. The rotation keeps high entries from waiting for ever.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       candidate[p]       = rsp_pending[p] & ~in_flight[p];
       candidate_any[p]   = |candidate[p];
-      candidate_first[p] = candidate[p] & (~candidate[p] + TQ_DEPTH'(1));
+      candidate_upper[p] = candidate[p] & ~((TQ_DEPTH'(1) << rotate_from[p]) - TQ_DEPTH'(1));
+      if (|candidate_upper[p]) begin
+        candidate_first[p] = candidate_upper[p] & (~candidate_upper[p] + TQ_DEPTH'(1));
+      end else begin
+        candidate_first[p] = candidate[p] & (~candidate[p] + TQ_DEPTH'(1));
+      end
     end
     pick_pc     = (candidate_any[0] && candidate_any[1]) ? pick_turn : candidate_any[1];
     pick_load   = rst_n && (candidate_any[0] || candidate_any[1]) && (!pick_valid || pick_grant);

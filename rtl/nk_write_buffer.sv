@@ -54,8 +54,8 @@ module nk_write_buffer
   output logic [SECTOR_W-1:0]      rsp_rdata
 );
 
-  // A response or AXI4 read that has waited 2^(AGE_W-1) cycles outranks
-  // landings and DFI reads on its RAM.
+  // An AXI4 read that has waited 2^(AGE_W-1) cycles outranks landings and
+  // DFI reads on its RAM.
   localparam int AGE_W = 5;
 
   logic [1:0]                  merge_held;
@@ -71,7 +71,6 @@ module nk_write_buffer
   logic [1:0]                  rsp_read_here;
 
   logic [AGE_W-1:0]            axi_read_age;
-  logic [AGE_W-1:0]            rsp_read_age;
   logic                        axi_read_old;
   logic                        rsp_read_old;
   logic [1:0]                  old_read_here;
@@ -270,14 +269,13 @@ module nk_write_buffer
   assign mask_spare = mask_read_data[63:MASK_W];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Age of waiting response and AXI4 reads. The age restarts in the cycle
-  // after a grant, when the read data returns, which keeps the grant out of
-  // the counter's input. The old flag is masked in that cycle, because the
-  // count still belongs to the read that was served.
+  // Age of waiting AXI4 reads. The age restarts in the cycle after a grant,
+  // when the read data returns, which keeps the grant out of the counter's
+  // input. The old flag is masked in that cycle, because the count still
+  // belongs to the read that was served.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_read_age <= '0;
-      rsp_read_age <= '0;
     end else begin
       if (!axi_read_valid) begin
         axi_read_age <= '0;
@@ -286,18 +284,14 @@ module nk_write_buffer
       end else if (!axi_read_age[AGE_W-1]) begin
         axi_read_age <= axi_read_age + AGE_W'(1);
       end
-      if (!rsp_read_valid) begin
-        rsp_read_age <= '0;
-      end else if (rsp_rdata_valid) begin
-        rsp_read_age <= AGE_W'(1);
-      end else if (!rsp_read_age[AGE_W-1]) begin
-        rsp_read_age <= rsp_read_age + AGE_W'(1);
-      end
     end
   end
 
   assign axi_read_old = axi_read_valid && axi_read_age[AGE_W-1] && !axi_rdata_valid;
-  assign rsp_read_old = rsp_read_valid && rsp_read_age[AGE_W-1] && !rsp_rdata_valid;
+  // A response read always goes ahead of landings, because a response frees
+  // a queue entry and landings would otherwise hold the response path to two
+  // thirds of a response per cycle.
+  assign rsp_read_old = rsp_read_valid;
 
   // AXI4 and response reads return one cycle after the handshake
   always_ff @(posedge clk) begin
