@@ -919,7 +919,14 @@ module nakuru_tb;
     #($urandom_range(1000, 9000) * 1ps);
     core_rst_n = 1;
     wait_ready();
-    status_read(status);
+
+    // allow for the synchronizers between the core and APB domains
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      status_read(status);
+      if (status[6:0] == 7'b0011100) begin
+        break;
+      end
+    end
     if (status[6:0] != 7'b0011100) begin
       report_error($sformatf("STATUS %h after bring-up, expected init done and both groups complete", status));
     end

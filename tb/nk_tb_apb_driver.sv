@@ -21,6 +21,16 @@ module nk_tb_apb_driver
 
   int unsigned write_count = 0;
   int unsigned wait_state_count = 0;
+  int unsigned cycles_out_of_reset = 0;
+
+  // count cycles since the reset pin was released
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cycles_out_of_reset <= 0;
+    end else if (cycles_out_of_reset < 100) begin
+      cycles_out_of_reset <= cycles_out_of_reset + 1;
+    end
+  end
 
   initial begin
     psel = 0;
@@ -37,7 +47,14 @@ module nk_tb_apb_driver
                           input logic [3:0] strobe, input logic [2:0] protection,
                           output logic [31:0] read_data, output logic error);
     int waited;
+    logic ready_seen;
+    logic in_reset;
+
+    // drive just after the edge and sample at the falling edge, so that the
+    // design's own clock tree never races the bench
     @(posedge clk);
+    #0.5;
+    in_reset = !rst_n || cycles_out_of_reset < 4;
     psel <= 1;
     penable <= 0;
     pwrite <= write;
@@ -46,21 +63,27 @@ module nk_tb_apb_driver
     pstrb <= write ? strobe : 4'h0;
     pprot <= protection;
     @(posedge clk);
+    #0.5;
     penable <= 1;
     waited = 0;
     do begin
+      @(negedge clk);
+      ready_seen = pready;
+      read_data = prdata;
+      error = pslverr;
       @(posedge clk);
       waited++;
-    end while (!pready && waited < TIMEOUT);
-    if (!pready) begin
+    end while (!ready_seen && waited < TIMEOUT);
+    if (!ready_seen) begin
       report_error($sformatf("APB %s at %h: no pready in %0d cycles", write ? "write" : "read", address, TIMEOUT));
     end
-    if (!write && waited > 1) begin
+    // pready is held low until the reset synchronizer has released, so a read
+    // started in reset or just after it may wait
+    if (!write && waited > 1 && !in_reset) begin
       report_error($sformatf("APB read at %h took %0d wait states", address, waited - 1));
     end
     wait_state_count += waited - 1;
-    read_data = prdata;
-    error = pslverr;
+    #0.5;
     psel <= 0;
     penable <= 0;
     if (write) begin
