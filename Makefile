@@ -1,6 +1,6 @@
 # Nakuru-HCS build
 TOP        ?= nakuru_hcs
-TQ_DEPTH   ?= 40
+TQ_DEPTH   ?= 28
 THREADS    ?= 8
 BUILD      ?= build/$(TOP)
 CONFIG     := signoff/$(TOP).toml
@@ -33,7 +33,7 @@ signoff: final
 	signoff run $(CONFIG)
 
 ci:
-	bash .ci/run
+	python3 scripts/ci.py
 
 clean:
 	rm -rf $(BUILD)
