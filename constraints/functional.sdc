@@ -41,19 +41,24 @@ set_output_delay {*}$dfi_arrival -min 0           $dfi_outputs
 
 # APB port
 set apb_arrival [at_mean_arrival apb_clk]
-set apb_inputs  [get_ports {apb_p* apb_rst_n} -filter "direction == input"]
+set apb_inputs  [get_ports apb_p* -filter "direction == input"]
 set apb_outputs [get_ports apb_p* -filter "direction == output"]
 set_input_delay  {*}$apb_arrival -max 5500 $apb_inputs
 set_input_delay  {*}$apb_arrival -min 0    $apb_inputs
 set_output_delay {*}$apb_arrival -max 5500 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0    $apb_outputs
 
-# Core and DFI resets
-# core_rst_n is also ARESETn of the AXI4 interface, so it takes the AXI4 budget. apb_rst_n is timed with the APB port above.
-set_input_delay {*}$core_arrival -max 410 [get_ports core_rst_n]
-set_input_delay {*}$core_arrival -min 0   [get_ports core_rst_n]
-set_input_delay {*}$dfi_arrival  -max $dfi_budget [get_ports dfi_rst_n]
-set_input_delay {*}$dfi_arrival  -min 0           [get_ports dfi_rst_n]
+# Resets
+# Every reset is asserted asynchronously and released by its synchronizer, whose release is timed as an ordinary path from the last stage. The assertion only has to reach every flop and the gated valid and ready ports within three cycles of its domain, so it keeps that bound and no hold check.
+set_max_delay 30000 -ignore_clock_latency -from [get_ports apb_rst_n]
+# Asynchronous assertion has no hold relation to any clock.
+set_false_path -hold -from [get_ports apb_rst_n]
+set_max_delay 2727 -ignore_clock_latency -from [get_ports core_rst_n]
+# Asynchronous assertion has no hold relation to any clock.
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay [expr {3 * $dfi_period}] -ignore_clock_latency -from [get_ports dfi_rst_n]
+# Asynchronous assertion has no hold relation to any clock.
+set_false_path -hold -from [get_ports dfi_rst_n]
 
 # Scan ports, held by the tester in these modes
 set scan_arrival [at_mean_arrival scan_clk]

@@ -27,3 +27,15 @@ set_false_path -hold -from [get_clocks {scan_clk dfi_clk_slow}] -to [get_clocks 
 set_false_path -hold -from [get_clocks {scan_clk dfi_clk_fast}] -to [get_clocks dfi_clk_slow]
 # Synchronized crossings have no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks {dfi_clk_fast dfi_clk_slow}] -to [get_clocks scan_clk]
+
+# DFI reset of the mux enables
+# dfi_rst_n clears the mux enable synchronizers, which keep their source clocks in shift; the reset is asserted asynchronously and held for many cycles, so it keeps the scan clock period as a bound and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports dfi_rst_n] -to [get_clocks {dfi_clk_fast dfi_clk_slow}]
+# Asynchronous assertion has no hold relation to the source clocks.
+set_false_path -hold -from [get_ports dfi_rst_n] -to [get_clocks {dfi_clk_fast dfi_clk_slow}]
+
+# Resets into the gated valid and ready ports
+# In shift the reset synchronizers pass the reset pins, which assert asynchronously and gate the valid and ready outputs, so a path from a reset pin to such a port keeps the scan clock period as a bound and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n dfi_rst_n apb_rst_n}] -to [all_outputs]
+# Asynchronous assertion has no hold relation to the scan clock.
+set_false_path -hold -from [get_ports {core_rst_n dfi_rst_n apb_rst_n}] -to [all_outputs]

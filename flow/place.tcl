@@ -22,6 +22,11 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup in the main mode, then legalize again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 write_db  $::env(STAGE_DIR)/place.odb

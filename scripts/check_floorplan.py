@@ -131,14 +131,23 @@ for net, members in nets.items():
 
 
 def through_buffers(net):
+    """The net behind buffers and pairs of inverters, or None when an odd
+    number of inverters lies on the way. Timing repair may reconnect a load
+    to an existing inverter and add one of its own."""
     seen = 0
+    inverted = False
     while net in drivers and seen < 64:
         inst, pin = drivers[net]
-        if not re.match(r"BUF", components.get(inst, ("",))[0]):
+        master = components.get(inst, ("",))[0]
+        if re.match(r"BUF", master):
+            pass
+        elif re.match(r"INV", master):
+            inverted = not inverted
+        else:
             break
         net = pin_net.get((inst, "A"))
         seen += 1
-    return net
+    return None if inverted else net
 
 
 def clock_root(net):
