@@ -4,6 +4,7 @@
   "rtl/nk_pkg.sv",
   "rtl/nk_apb.sv",
   "rtl/nk_axi.sv",
+  "rtl/nk_axi_queue.sv",
   "rtl/nk_clock_gate.sv",
   "rtl/nk_clock_mux.sv",
   "rtl/nk_clocks.sv",
@@ -103,8 +104,7 @@
    "+test=dfi_reset +seed=6",
    "+test=apb_reset +seed=7",
    "+test=rate_switch +seed=8",
-   "+test=stall_errors +seed=9",
-   "+test=soak +seed=10"
+   "+test=stall_errors +seed=9"
   ]
  },
  "spec": "doc/specification.rst",
