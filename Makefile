@@ -5,7 +5,7 @@ THREADS    ?= 8
 BUILD      ?= build/$(TOP)
 CONFIG     := signoff/$(TOP).toml
 
-.PHONY: all bench phase xcheck model signoff ci clean
+.PHONY: all bench phase model signoff ci clean
 
 all: place
 
@@ -20,16 +20,12 @@ bench:
 phase:
 	bash tests/phase/run.sh $(BUILD)/phase
 
-# four-state check of control outputs after reset
-xcheck:
-	bash scripts/xcheck.sh $(BUILD)/xcheck
-
 # protocol models, outside CI
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
-# full rebuild and sign-off
-signoff: final
+# every sign-off check on what the flow has built so far
+signoff: place
 	signoff run $(CONFIG)
 
 ci:

@@ -23,42 +23,42 @@ Ordinary operation
      - A partial write picked for its old-data read clears its hazard column, and a younger read of the sector is picked next and returns the old value.
      - serious
      - The column clears only when the entry's last HBM command is picked (specification, Hazards and order).
-     - @SAME_ADDRESS@
+     - ``same_address``
    * - O2
      - A write to a resident dirty sector and a younger read miss of another sector in the same set both read the old data, and the fill overwrites the write.
      - serious
      - The hazard key is the HBM location, held until the older entry's write and its eviction's B response; the AXI4 manager holds any transfer behind an outstanding one to the same sector.
-     - @SAME_ADDRESS@
+     - ``same_address``
    * - O3
      - A request that saw its slot filling in C1 is allocated after the burst has resolved the waiters, and nothing resolves it.
      - serious
      - Waiters are kept in an ordered list and resolved once the slot is valid, whenever they arrived; a fill holds C1 for one cycle.
-     - @SAME_ADDRESS@
+     - ``same_address``
    * - O4
      - Each read FIFO head waits for a tag burst behind the other pseudo-channel's head.
      - serious
      - Read data always lands in the entry's own write-buffer sector and tag bursts go straight to the tag path, so no head waits for a tag.
-     - @RSP_STALL@, protocol model (messages)
+     - ``stall_errors``, protocol model (messages)
    * - O5
      - A partial write miss merges its bytes into the victim's data under the new tag.
      - serious
      - A partial write miss is written around the cache to AXI4 with its strobes; the set is unchanged.
-     - @SAME_ADDRESS@, @RANDOM@
+     - ``same_address``, ``random_mixed``
    * - O6
      - A dirty tag burst leaves its slot, and a later probe of the same burst overtakes its write-back.
      - serious
      - The write-back is a queue entry keyed by the burst's HBM location, so a later probe of that burst is ordered behind it.
-     - @SAME_ADDRESS@
+     - ``same_address``
    * - O7
      - Two updates of one tag word close together, the second read before the first is written.
      - minor
      - A tag write stage forwards the last two updates into C2; one arbiter serves the tag RAM port.
-     - @RANDOM@
+     - ``random_mixed``
    * - O8
      - A new entry's hazard bit is set in the cycle in which the older entry's column clears, and never clears.
      - minor
      - The new row is masked with the column cleared in that cycle.
-     - @RANDOM@
+     - ``random_mixed``
 
 Limits, errors and mode changes
 -------------------------------
@@ -76,52 +76,52 @@ Limits, errors and mode changes
      - After a one-sided reset the two-clock FIFOs hold stale reads or see a pointer jump.
      - serious
      - Both sides of each FIFO are reset together by a two-way handshake; after a core reset the DFI side discards reads until none is outstanding.
-     - @CORE_RESET@, @DFI_RESET@
+     - ``core_reset``, ``dfi_reset``
    * - L2
      - After a DFI reset the bank table is stale and a replayed read goes to a closed bank.
      - serious
      - A DFI reset closes every bank in the table; initialization leaves self-refresh if needed and precharges all banks; lost commands are issued again in their issue order.
-     - @DFI_RESET@
+     - ``dfi_reset``
    * - L3
      - After a core reset an old AW is paired with a new W beat, or an old R answers a new AR.
      - serious
      - ``core_rst_n`` is ARESETn of the AXI4 interface; the subordinate resets with it.
-     - @CORE_RESET@
+     - ``core_reset``
    * - L4
      - An APB reset after an odd number of updates looks like a new update.
      - serious
      - Four-phase request and acknowledge; each receiver asks for a fresh copy after its own reset.
-     - @APB_RESET@
+     - ``apb_reset``
    * - L5
      - Hazard released at the first pick of a two-command write during a rate switch.
      - serious
      - As O1.
-     - @RATE_SWITCH@
+     - ``rate_switch``
    * - L6
      - A rate request pending at the end of a reset enters self-refresh while the tag initializer still writes, or hangs during a DFI reset.
      - serious
      - A rate request is held until no domain is in reset, initialization has completed and the initializer has finished.
-     - @RATE_SWITCH@, @DFI_RESET@
+     - ``rate_switch``, ``dfi_reset``
    * - L7
      - With the L2 response held not ready, both read FIFOs fill with data waiting for tags.
      - serious
      - Read data never waits for a tag (O4), and eight read credits of each pseudo-channel are kept for tag probes.
-     - @RSP_STALL@
+     - ``stall_errors``
    * - L8
      - A transfer completes on the edge where its domain's reset takes effect.
      - minor
      - Every valid and ready port output is gated by its domain's reset.
-     - @CORE_RESET@
+     - ``core_reset``
    * - L9
      - A full queue overflows at allocation three cycles after the port.
      - minor
      - ``l2_req_ready`` counts the entries that requests in C0 to C3 can still claim.
-     - @SAME_ADDRESS@
+     - ``same_address``
    * - L10
      - 625 ps is the half period of a 50% duty source only.
      - minor
      - The integration notes give the duty-cycle limit; the rate-switch simulation measures every mux output phase.
-     - phase check (rate switch)
+     - clock-mux phase test (make phase)
 
 Budgets
 -------
@@ -139,17 +139,17 @@ Budgets
      - An 18-bit tag does not fit a 16-bit entry, so the tag rows fall short.
      - serious
      - The cached range is the low 2^39 sectors; above it requests are uncached.
-     - @RANDOM@, reference model address map
+     - ``random_mixed``, reference model address map
    * - B2
      - Cell area under-estimated.
      - minor
      - The outline is set from the first synthesis.
-     - first synthesis run record
+     - run record, trial synthesis and queue depth
    * - B3
      - Capacity fallback triggered on the wrong count.
      - minor
      - ``TQ_DEPTH`` is set from the synthesized cell count.
-     - first synthesis run record
+     - run record, trial synthesis and queue depth
    * - B4
      - A tag burst's sixteen sectors spanned both pseudo-channels.
      - minor
@@ -172,27 +172,27 @@ Second reading
      - Several requests wait on one tag burst and are all resolved against the old tags, so a later read of the victim hits on the new sector's data.
      - serious
      - Waiters are resolved one at a time in arrival order, each against the tag state that the previous one left; younger requests to a slot with unresolved waiters become waiters.
-     - @SAME_ADDRESS@, protocol model (pipeline)
+     - ``same_address``, protocol model (pipeline)
    * - R2
      - A request for a second burst that shares a busy slot is resolved with the first burst's tags.
      - serious
      - The full burst index is compared; a request for another burst is held in C1 until the slot is free of fills and waiters.
-     - @SAME_ADDRESS@
+     - ``same_address``
    * - R3
      - With the bank group above the column, a row-local stream stays in one bank group and tCCDL caps it at 0.73 sectors per cycle.
      - serious
      - The bank-group bits sit above the pseudo-channel bit; the DRAM model checks tCCDL and tCCDS.
-     - @WORKLOAD_FAST@, @WORKLOAD_SLOW@
+     - ``workload_fast``, ``workload_slow``
    * - R4
      - Tag probes and write-backs have no reserved queue entries, so both queues can fill with waiting data entries.
      - serious
      - The ready rule counts two entries in the other queue for every cached request until C1 has classed it.
-     - @SAME_ADDRESS@, protocol model (messages)
+     - ``same_address``, protocol model (messages)
    * - R5
      - An uncached write overtakes an older uncached read of the same sector on AXI4.
      - serious
      - The AXI4 manager holds a transfer behind any outstanding transfer to the same sector, in both directions.
-     - @RANDOM@
+     - ``random_mixed``
    * - R6
      - With case analysis on the clock mux enables, the clock-gating checks on the mux gates disappear.
      - serious

@@ -37,9 +37,9 @@ $(BUILD)/place/place.odb: $(BUILD)/floorplan/floorplan.odb $(SDC_FILES) flow/set
 $(BUILD)/place/timing_%.rpt: $(BUILD)/place/place.odb flow/report_timing.tcl
 	$(call layout,flow/report_timing.tcl,$(@D),timing_$*,MODE=$*)
 
-$(BUILD)/place/place.png: $(BUILD)/place/place.odb flow/picture.tcl
-	DEF=$(BUILD)/place/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
-		> $(@D)/picture.log 2>&1
+$(BUILD)/place/place.png: $(BUILD)/place/place.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(BUILD)/place/place.def $@ \
+		$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_128x64.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
 
 check: $(BUILD)/place/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place/place.def $(BUILD)/place/scan_chains.txt flow
