@@ -1,0 +1,64 @@
+Placement timing
+================
+
+The first placements of the full RTL missed the core clock far more than
+its logic depth would suggest. The worst paths were not logic paths.
+
+The APB read data came combinationally from ``apb_paddr``, and the
+specification's APB budgets (5.5 ns in, 5.5 ns out, 10 ns period) leave no
+time for that: -1,593 ps. Every APB output now comes from a flop captured in
+the setup phase. The APB reset was timed as an APB input into the gated
+``apb_pready`` output (-1,580 ps); every reset pin is now bounded as an
+asynchronous input, three cycles of its domain, instead of taking a port
+budget. The flow had no setup repair after placement.
+
+With setup repair (``repair_timing -setup`` after ``repair_design``), the
+run at ``TQ_DEPTH`` 28 (RTL of ``f12666c``) reached -336 ps with 3,470
+failing endpoints, all on ``core_clk``; the DFI clock had none.
+
+.. list-table:: Failing endpoints after setup repair, by unit
+   :header-rows: 1
+
+   * - unit
+     - endpoints
+     - worst (ps)
+     - cause
+   * - ``u_dfi0``, ``u_dfi1`` core side
+     - 2,731
+     - -184
+     - read tags written from the scheduler's pick through the command push
+   * - ``u_axi``
+     - 184
+     - -336
+     - ``axi_awready`` (410 ps budget) through the AW handshake into the order queue
+   * - ``u_response``
+     - 107
+     - -243
+     - response wait queue loaded from the pick
+   * - ``u_sched0``, ``u_sched1``
+     - 161
+     - -255
+     - per-entry row-hit bits behind the allocation marker's fan-out
+   * - ``u_queue0``, ``u_queue1``
+     - 240
+     - -116
+     - allocation and pick paths
+   * - ``u_write_buffer``
+     - 24
+     - -168
+     - RAM port arbitration
+   * - ``u_tag_path``, ``u_ingress``
+     - 20
+     - -270
+     - tag RAM enables from the C1 decision; clock-gate enables from deep logic
+
+.. code-block:: text
+
+   timing: fast worst setup -335.8 ps, hold -8.5 ps, TNS -272369.1 ps
+   timing: slow worst setup -335.8 ps, hold -8.5 ps, TNS -272369.1 ps
+   timing: shift worst setup -1595.7 ps, hold -8.5 ps, TNS -11778.7 ps
+
+The shift figure came from the reset pins reaching the gated valid ports in
+scan mode, where the reset synchronizers pass the pins; those paths now keep
+the scan period as a bound. The remaining misses are logic depth in the RTL,
+and they are the next work.

@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are at
+the slow corner in fast mode with estimated parasitics after placement, and
+rest on the SRAMs' typical-only views, so they are estimates. No run has been
+routed yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - utilization
+     - record
+   * - flow bring-up on stand-in units
+     - stand-in units with the real RAM wrappers
+     - placement
+     - 92,654
+     - -2,170
+     - not kept
+     - -8.8
+     - 0.10
+     - 69.3%
+     - none; the stand-in folds its inputs across the die
+   * - first synthesis, ``TQ_DEPTH`` 40
+     - first full RTL
+     - synthesis
+     - 176,121
+     -
+     -
+     -
+     -
+     -
+     - trial synthesis and queue depth
+   * - first placement, ``TQ_DEPTH`` 40
+     - after the first area reductions
+     - placement
+     - 147,080
+     - -1,593
+     - -6,995
+     - -8.5
+     - 0.10
+     - 73.6%
+     - placement timing
+   * - placement, ``TQ_DEPTH`` 28, no setup repair
+     - ``f12666c``
+     - placement
+     - 101,523
+     - -1,580
+     - -3,129
+     - -8.5
+     - 0.10
+     - 67.6%
+     - placement timing
+   * - placement, ``TQ_DEPTH`` 28, setup repair
+     - ``f12666c``
+     - placement
+     - 101,523
+     - -336
+     - -272
+     - -8.5
+     - 0.10
+     - 68.3%
+     - placement timing
