@@ -276,6 +276,8 @@ module nk_apb
   logic [3:0]  phyupd_last;
   logic [3:0]  phyupd_held;
   logic [15:0] count_binary;
+  logic        busy_last;
+  logic        busy_shown;
   logic        core_in_reset;
   logic        dfi_in_reset_apb;
 
@@ -294,8 +296,10 @@ module nk_apb
       count_gray      <= 16'd0;
       phyupd_last     <= 4'd0;
       phyupd_held     <= 4'd0;
+      busy_last       <= 1'b0;
     end else begin
       count_gray_last <= count_gray_sync;
+      busy_last       <= status_sync[1];
       phyupd_last     <= phyupd_sync;
       if (count_gray_sync == count_gray_last) begin
         count_gray <= count_gray_sync;
@@ -308,6 +312,12 @@ module nk_apb
       end
     end
   end
+
+  // The count takes two cycles more than the busy bit to pass the agreement
+  // stage, and its bits may cross a cycle apart from busy. Keep busy shown
+  // until the count has settled, so a reader that sees busy low also sees
+  // the completed change counted.
+  assign busy_shown = status_sync[1] || busy_last || (count_gray != count_gray_sync);
 
   // convert the count back to binary
   always_comb begin
@@ -324,7 +334,9 @@ module nk_apb
     1'b0,
     dfi_in_reset_apb,
     core_in_reset,
-    status_sync[4:0]
+    status_sync[4:2],
+    busy_shown,
+    status_sync[0]
   };
 
   // ---------------------------------------------------------------

@@ -156,6 +156,34 @@ module nk_tb_hbm
     last_write_end = NEVER;
   endfunction
 
+  // Restate every history stamp in cycles of the new rate, as if the new
+  // clock had always run. A DFI reset returns the PHY to the fast rate with
+  // the DRAM timings still running, so stamps in slow cycles would otherwise
+  // be compared with fast limits. Partial cycles are dropped, which keeps
+  // every gap on the short side.
+  function automatic longint restate(longint stamp, logic old_rate, logic new_rate);
+    longint elapsed_ps;
+    if (stamp == NEVER) begin
+      return NEVER;
+    end
+    elapsed_ps = (cycle - stamp) * (old_rate ? SLOW_PS : FAST_PS);
+    return cycle - elapsed_ps / (new_rate ? SLOW_PS : FAST_PS);
+  endfunction
+
+  function automatic void restate_history(logic old_rate, logic new_rate);
+    for (int b = 0; b < 16; b++) begin
+      banks[b].activate  = restate(banks[b].activate, old_rate, new_rate);
+      banks[b].precharge = restate(banks[b].precharge, old_rate, new_rate);
+      banks[b].read      = restate(banks[b].read, old_rate, new_rate);
+      banks[b].write_end = restate(banks[b].write_end, old_rate, new_rate);
+    end
+    last_activate  = restate(last_activate, old_rate, new_rate);
+    last_refresh   = restate(last_refresh, old_rate, new_rate);
+    last_read      = restate(last_read, old_rate, new_rate);
+    last_write     = restate(last_write, old_rate, new_rate);
+    last_write_end = restate(last_write_end, old_rate, new_rate);
+  endfunction
+
   function automatic void check_gap(longint since, int unsigned limit, string rule);
     if (cycle - since < longint'(limit)) begin
       report_error($sformatf("%s: %s violated, %0d cycles, needs %0d", name, rule, cycle - since, limit));
@@ -488,6 +516,9 @@ module nk_tb_hbm
       end
       if (frequency > 5'd1) begin
         report_error($sformatf("%s: init_start with frequency %0d", name, frequency));
+      end
+      if (frequency[0] != rate) begin
+        restate_history(rate, frequency[0]);
       end
       rate = frequency[0];
       read_queue.delete();
