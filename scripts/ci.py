@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Continuous-integration steps of Nakuru-HCS."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CONFIG = "signoff/nakuru_hcs.toml"
+PLACED = "build/nakuru_hcs/place/place.def"
+
+
+def pending_keys():
+    """Own keys (no colon) listed in signoff/pending."""
+    keys = set()
+    path = os.path.join(ROOT, "signoff/pending")
+    if not os.path.exists(path):
+        return keys
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
+
+
+def run(name, command, log):
+    print(f"ci: {name}: {command}", flush=True)
+    start = time.time()
+    with open(log, "w") as out:
+        code = subprocess.call(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
+    tail = open(log).read().splitlines()[-6:]
+    for line in tail:
+        print(f"    {line}")
+    print(f"ci: {name}: exit {code} after {time.time() - start:.0f} s", flush=True)
+    return code
+
+
+def verdict_ok(log):
+    """A sign-off run passes CI when its verdict is PASS, OPEN or PARTIAL."""
+    text = open(log).read()
+    return re.search(r"^SIGNOFF (PASS|OPEN|PARTIAL)", text, re.M) is not None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", help="comma-separated steps")
+    args = parser.parse_args()
+    logs = os.path.join(ROOT, "build/ci")
+    os.makedirs(logs, exist_ok=True)
+    threads = os.environ.get("THREADS", "8")
+    only = os.environ.get("CI_SIGNOFF_CHECKS", "lock,design,bench,mutants")
+    steps = [
+        ("signoff_function", f"signoff run {CONFIG} --only {only} --out build/signoff/ci_function", True),
+        ("flow_place", f"make place timing THREADS={threads}", False),
+        ("flow_route", f"make route THREADS={threads}", False),
+        ("floorplan_check", "make check", False),
+        ("signoff_early", f"signoff run {CONFIG} --early {PLACED} --out build/signoff/ci_early", True),
+    ]
+    if args.only:
+        wanted = args.only.split(",")
+        steps = [step for step in steps if step[0] in wanted]
+    listed = pending_keys()
+    passed = failed = 0
+    missed = []
+    for name, command, is_signoff in steps:
+        log = os.path.join(logs, f"{name}.log")
+        code = run(name, command, log)
+        ok = code == 0 and (not is_signoff or verdict_ok(log))
+        if ok:
+            passed += 1
+        elif name in listed:
+            print(f"ci: {name}: failed, listed in signoff/pending")
+            missed.append(name)
+        else:
+            print(f"ci: {name}: FAILED")
+            failed += 1
+    if missed:
+        print(f"ci: {len(missed)} step(s) missed as listed in signoff/pending: " + ", ".join(missed))
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
