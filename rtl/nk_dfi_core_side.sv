@@ -100,7 +100,13 @@ module nk_dfi_core_side
   logic        rf_out_valid;
 
   logic        cmd_push;
+  logic        push_valid;
+  logic        push_fresh;
+  logic        push_drain;
+  dfi_cmd_t    push_cmd;
+  logic        cmd_write;
   logic        cmd_full;
+  logic [6:0]  list_credits;
   logic [14:0] cmd_address;
   logic        wd_full;
   logic        cmd_is_read;
@@ -233,7 +239,7 @@ module nk_dfi_core_side
   assign link_run       = (link_state == LINK_RUN);
   assign link_hold_core = !link_state[1];
   assign dfi_restart    = hold_dfi_sync && !seen_dfi_sync;
-  assign fifo_clear     = (link_state == LINK_ASK) && seen_dfi_sync && order_empty;
+  assign fifo_clear     = (link_state == LINK_ASK) && seen_dfi_sync && order_empty && !push_valid;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -271,30 +277,61 @@ module nk_dfi_core_side
     end
   end
 
+  // command push register
+  //
+  // The scheduler's pick arrives late in the cycle, so the command is taken
+  // into a one-entry register ahead of the FIFO and the outstanding list.
+  // The register loads whenever it empties and is not part of the FIFO depth,
+  // so a stream of commands still moves one per cycle. A RD or WR left in it
+  // when the link drops goes into the outstanding list alone and is reported
+  // lost with the others.
+  assign push_drain = push_valid && list_accept && (!link_run || !cmd_full);
+  assign cmd_ready  = rst_core_n && link_run && (!push_valid || push_drain);
+  assign cmd_push   = cmd_valid && cmd_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      push_valid <= 1'b0;
+      push_fresh <= 1'b0;
+    end else begin
+      push_fresh <= cmd_push;
+      if (cmd_ready) begin
+        push_valid <= cmd_valid;
+      end else if (push_drain) begin
+        push_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (cmd_ready) begin
+      push_cmd <= cmd;
+    end
+  end
+
   // command FIFO write side
   //
   // The row of an ACT and the column of a RD or WR share one field, because
   // no command needs both.
-  assign cmd_address  = (cmd.op == CMD_ACT) ? cmd.row : {cmd.row[14:5], cmd.col};
-  assign cmd_is_read  = (cmd.op == CMD_RD);
-  assign cmd_is_write = (cmd.op == CMD_WR);
+  assign cmd_address  = (push_cmd.op == CMD_ACT) ? push_cmd.row : {push_cmd.row[14:5], push_cmd.col};
+  assign cmd_is_read  = push_drain && (push_cmd.op == CMD_RD);
+  assign cmd_is_write = push_drain && (push_cmd.op == CMD_WR);
+  assign cmd_write    = push_drain && link_run;
   assign cmd_full     = (cmd_wptr[2:0] == cmd_rptr_sync[2:0]) && (cmd_wptr[3] != cmd_rptr_sync[3]);
-  assign cmd_ready    = rst_core_n && link_run && list_accept && !cmd_full;
-  assign cmd_push     = cmd_valid && cmd_ready;
 
   always_ff @(posedge clk_core) begin
     if (fifo_clear) begin
       cmd_wptr      <= '0;
       cmd_wptr_gray <= '0;
-    end else if (cmd_push) begin
+    end else if (cmd_write) begin
       cmd_wptr      <= cmd_wptr + 4'd1;
       cmd_wptr_gray <= gray4(cmd_wptr + 4'd1);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (cmd_push) begin
-      cmd_words[cmd_wptr[2:0]] <= {cmd.op, cmd.bank, cmd_address};
+    if (cmd_write) begin
+      cmd_words[cmd_wptr[2:0]] <= {push_cmd.op, push_cmd.bank, cmd_address};
     end
   end
 
@@ -363,9 +400,9 @@ module nk_dfi_core_side
   nk_dfi_outstanding u_outstanding (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
-    .push_read    (cmd_push && cmd_is_read),
-    .push_write   (cmd_push && cmd_is_write),
-    .push_tag     (cmd.tag),
+    .push_read    (cmd_is_read),
+    .push_write   (cmd_is_write),
+    .push_tag     (push_cmd.tag),
     .read_done    (rd_pop),
     .write_done   (write_done),
     .walk         (link_state == LINK_ASK),
@@ -377,12 +414,15 @@ module nk_dfi_core_side
     .reads_empty  (reads_empty),
     .writes_empty (writes_empty),
     .accept       (list_accept),
-    .read_credits (read_credits)
+    .read_credits (list_credits)
   );
+
+  // A RD waiting in the push register holds its credit already.
+  assign read_credits = list_credits - 7'(push_valid && (push_cmd.op == CMD_RD));
 
   // status toward the scheduler and rate controller
   assign dfi_ready    = ready_dfi_sync && link_run;
-  assign dfi_idle     = link_run && (cmd_wptr == cmd_rptr_sync) && reads_empty && writes_empty;
+  assign dfi_idle     = link_run && !push_valid && (cmd_wptr == cmd_rptr_sync) && reads_empty && writes_empty;
   assign dfi_in_reset = in_reset_sync;
 
   always_ff @(posedge clk_core) begin
@@ -410,7 +450,7 @@ module nk_dfi_core_side
 
   // refresh requests, one owed per tREFI interval
   assign refresh_event  = (refresh_toggle_sync != refresh_toggle_q);
-  assign refresh_served = cmd_push && (cmd.op == CMD_REF);
+  assign refresh_served = push_fresh && (push_cmd.op == CMD_REF);
 
   always_comb begin
     refresh_owed_next = refresh_owed;
@@ -426,13 +466,16 @@ module nk_dfi_core_side
     if (!rst_core_n) begin
       refresh_toggle_q <= 1'b0;
       refresh_owed     <= '0;
-      refresh_request  <= 1'b0;
     end else begin
       refresh_toggle_q <= refresh_toggle_sync;
       refresh_owed     <= refresh_owed_next;
-      refresh_request  <= (refresh_owed_next != 4'd0);
     end
   end
+
+  // A REF is counted one cycle after the push, so the request leaves it out
+  // at once and falls in the cycle after the push, where the scheduler
+  // expects it.
+  assign refresh_request = (refresh_owed > 4'(refresh_served));
 
   // The type is held on the DFI side from one grant to the next, which is
   // far longer than the toggle takes to cross.

@@ -50,6 +50,10 @@ module nk_dfi_outstanding
   logic [7:0]             writes_retired;
   logic                   retire_read;
   logic                   retire_write;
+  logic [7:0]             reads_retired_up;
+  logic [7:0]             reads_retired_down;
+  logic [7:0]             writes_retired_up;
+  logic [7:0]             writes_retired_down;
   logic                   report;
 
   assign order_empty  = (order_wptr == order_rptr);
@@ -66,6 +70,13 @@ module nk_dfi_outstanding
   // retire the head once its kind has a completion waiting
   assign retire_read  = !order_empty && !order_head && (reads_retired != 8'd0);
   assign retire_write = !order_empty && order_head && (writes_retired != 8'd0);
+
+  // Prepare both counts ahead, because the head kind comes late out of the
+  // 128-entry order list.
+  assign reads_retired_up    = reads_retired + 8'd1;
+  assign reads_retired_down  = reads_retired - 8'd1;
+  assign writes_retired_up   = writes_retired + 8'd1;
+  assign writes_retired_down = writes_retired - 8'd1;
 
   // After a DFI reset every open command at the head is reported lost.
   assign report    = walk && !order_empty && !retire_read && !retire_write;
@@ -107,8 +118,16 @@ module nk_dfi_outstanding
         write_rptr <= write_rptr + 6'd1;
       end
 
-      reads_retired  <= reads_retired + 8'(read_done) - 8'(retire_read);
-      writes_retired <= writes_retired + 8'(write_done) - 8'(retire_write);
+      if (read_done && !retire_read) begin
+        reads_retired <= reads_retired_up;
+      end else if (!read_done && retire_read) begin
+        reads_retired <= reads_retired_down;
+      end
+      if (write_done && !retire_write) begin
+        writes_retired <= writes_retired_up;
+      end else if (!write_done && retire_write) begin
+        writes_retired <= writes_retired_down;
+      end
 
       lost_valid <= report;
       lost_idx   <= order_head ? write_head : read_head.idx;
