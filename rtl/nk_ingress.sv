@@ -89,31 +89,26 @@ module nk_ingress
   end
 
   // Load the request registers whenever ready is high, valid or not, to keep
-  // the late l2_req_valid off their enables. The skid is empty while ready.
+  // the late l2_req_valid off their enables. The skid is empty while ready,
+  // so its gate takes the ready register alone. The head loads through an
+  // enable and not a clock gate, because the take from C1 comes too late for
+  // a gate's enable.
   logic head_load;
-  logic skid_load;
-  logic head_clk;
   logic skid_clk;
 
   assign head_load = head_free && (skid_valid || ready);
-  assign skid_load = ready && !head_free;
-
-  nk_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
 
   nk_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (ready),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    c0_request <= skid_valid ? skid_request : port_request;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      c0_request <= skid_valid ? skid_request : port_request;
+    end
   end
 
   always_ff @(posedge skid_clk) begin

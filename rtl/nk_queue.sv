@@ -158,6 +158,8 @@ module nk_queue
 
   logic [N-1:0]              free_a_q;
   logic [N-1:0]              free_b_q;
+  logic [N-1:0]              offer_a_q;
+  logic [N-1:0]              offer_b_q;
   logic [IDX_W-1:0]          free_idx_a_q;
   logic [IDX_W-1:0]          free_idx_b_q;
   logic [6:0]                free_count_q;
@@ -285,10 +287,12 @@ module nk_queue
   assign pred_a_idx   = encode(pred_a);
   assign pred_b_idx   = same_key_ab ? free_idx_a_q : encode(pred_b);
 
-  // column state by entry index
+  // Release a waiter from the stored column state, so that the column clear
+  // logic stays off the wide select by predecessor index. The waiter then
+  // sees a clear one cycle later.
   logic [(1 << IDX_W)-1:0] live_lookup;
 
-  assign live_lookup = {{((1 << IDX_W) - N){1'b0}}, live_columns};
+  assign live_lookup = {{((1 << IDX_W) - N){1'b0}}, column_live_q};
 
   // ---------------------------------------------------------------
   // per-entry work
@@ -527,8 +531,9 @@ module nk_queue
         assign older[i][j] = !age_q[P];
       end else begin : g_diagonal
         // The diagonal carries no age. It marks the two entries offered to
-        // the allocations, for the scheduler's bank lookup of their keys.
-        assign older[i][j] = free_a_q[i] || free_b_q[i];
+        // the allocations, for the scheduler's bank lookup of their keys,
+        // from copies of the free one-hots that drive nothing else.
+        assign older[i][j] = offer_a_q[i] || offer_b_q[i];
       end
     end
   end
@@ -614,7 +619,9 @@ module nk_queue
   // free entries for the next cycle
   // Search the free entries without this cycle's two candidates first, and
   // add back a candidate that was not taken at the end, so that the
-  // allocation strobes only meet the last select.
+  // allocation strobes only meet the last select. An entry freed in this
+  // cycle joins the search one cycle later, to keep the done logic off the
+  // search and the count, which then never exceeds the truth.
   logic [N-1:0]     free_rest;
   logic [N-1:0]     rest_below;
   logic [N-1:0]     rest_below_two;
@@ -628,7 +635,7 @@ module nk_queue
   logic [N-1:0]     free_b_next;
   logic [6:0]       free_count_next;
 
-  assign free_rest       = (~valid_q | done) & ~free_a_q & ~free_b_q;
+  assign free_rest       = ~valid_q & ~free_a_q & ~free_b_q;
   assign rest_below      = any_below(free_rest);
   assign rest_below_two  = any_below(free_rest & rest_below);
   assign rest_first      = free_rest & ~rest_below;
@@ -693,6 +700,8 @@ module nk_queue
       waiting_q         <= '0;
       free_a_q          <= N'(1);
       free_b_q          <= N'(2);
+      offer_a_q         <= N'(1);
+      offer_b_q         <= N'(2);
       free_idx_a_q      <= IDX_W'(0);
       free_idx_b_q      <= IDX_W'(1);
       free_count_q      <= 7'(N);
@@ -723,6 +732,8 @@ module nk_queue
       waiting_q         <= waiting_d;
       free_a_q          <= free_a_next;
       free_b_q          <= free_b_next;
+      offer_a_q         <= free_a_next;
+      offer_b_q         <= free_b_next;
       free_idx_a_q      <= encode(free_a_next);
       free_idx_b_q      <= encode(free_b_next);
       free_count_q      <= free_count_next;
@@ -750,7 +761,7 @@ module nk_queue
   always_comb begin
     for (int k = 0; k < N; k++) begin
       ready_probe[k] = kind_q[k] == KIND_PROBE;
-      ready_merge[k] = free_b_q[k] || (need_read_q[k] && kind_q[k] == KIND_WRITE);
+      ready_merge[k] = offer_b_q[k] || (need_read_q[k] && kind_q[k] == KIND_WRITE);
       ready_slot[k]  = {key_q[k][1:0], key_q[k][6:2], slot_pc};
     end
   end

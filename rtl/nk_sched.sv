@@ -156,10 +156,14 @@ module nk_sched
   logic [IDX_W-1:0]  hit_idx;
   cmd_op_t           op;
 
+  logic [KEY_W-1:0]  miss_key;
+
   always_comb begin
-    key = '0;
+    key      = '0;
+    miss_key = '0;
     for (int i = 0; i < N; i++) begin
-      key = key | (select[i] ? entry_key[i] : '0);
+      key      = key | (select[i] ? entry_key[i] : '0);
+      miss_key = miss_key | (miss_pick[i] ? entry_key[i] : '0);
     end
   end
 
@@ -213,6 +217,8 @@ module nk_sched
 
   // ---------------------------------------------------------------
   // bank table, written one cycle after the ACT or PRE
+  // The update takes the oldest miss alone, to keep the hit-or-miss choice
+  // off its registers. It is only used after an ACT or PRE.
   logic row_fire;
   logic all_close;
 
@@ -221,8 +227,8 @@ module nk_sched
 
   always_ff @(posedge clk) begin
     update_open_q <= !open_pick;
-    update_bank_q <= key_bank(key);
-    update_row_q  <= key_row(key);
+    update_bank_q <= key_bank(miss_key);
+    update_row_q  <= key_row(miss_key);
   end
 
   always_ff @(posedge clk) begin

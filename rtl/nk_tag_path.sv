@@ -113,6 +113,8 @@ module nk_tag_path
   stage_t            c2;
   stage_t            c3;
   outcome_t          c3_outcome;
+  kind_t             c3_kind;
+  logic              c3_resolved;
   logic [TAG_W-1:0]  c3_victim_tag;
   logic              c3_update_valid;
   logic [63:0]       c3_update_word;
@@ -198,10 +200,78 @@ module nk_tag_path
   assign pick_slot      = head_ready ? head_slot : new_slot;
   assign pick_ram       = head_ready ? head_ram : new_ram;
 
-  // look at the slot
   logic              start_done;
   logic [SLOT_W-1:0] start_slot;
   logic [BTAG_W-1:0] start_tag;
+
+  // Read the slot of the C0 request one cycle early, so that C1 starts from
+  // registers and not from the wide select over 256 slots. The copy takes
+  // the slot register writes of each clock edge, both when it loads and
+  // while C1 holds.
+  typedef struct packed {
+    logic              valid;
+    logic              mark;
+    logic [BTAG_W-1:0] tag;
+  } slot_state_t;
+
+  logic [SLOT_W-1:0] c0_slot;
+  slot_state_t       c0_state;
+  slot_state_t       c0_written;
+  slot_state_t       c1_state;
+  slot_state_t       c1_written;
+  logic              c1_stored_valid;
+  logic              c1_stored_mark;
+  logic [BTAG_W-1:0] c1_stored_tag;
+
+  assign c0_slot        = {c0_request.addr[11:5], c0_request.addr[0]};
+  assign c0_state.valid = slot_valid[c0_slot];
+  assign c0_state.mark  = slot_mark[c0_slot];
+  assign c0_state.tag   = slot_tag[c0_slot];
+
+  // apply this edge's slot writes to the C0 slot
+  always_comb begin
+    c0_written = c0_state;
+    if (burst_valid && burst_slot == c0_slot) begin
+      c0_written.valid = 1'b1;
+      c0_written.mark  = 1'b0;
+    end
+    if (start_done && start_slot == c0_slot) begin
+      c0_written.valid = 1'b0;
+      c0_written.mark  = 1'b1;
+      c0_written.tag   = start_tag;
+    end
+    if (c3_update_valid && c3_slot == c0_slot) begin
+      c0_written.mark = 1'b1;
+    end
+  end
+
+  // apply this edge's slot writes to the C1 slot
+  always_comb begin
+    c1_written = c1_state;
+    if (burst_valid && burst_slot == new_slot) begin
+      c1_written.valid = 1'b1;
+      c1_written.mark  = 1'b0;
+    end
+    if (start_done && start_slot == new_slot) begin
+      c1_written.valid = 1'b0;
+      c1_written.mark  = 1'b1;
+      c1_written.tag   = start_tag;
+    end
+    if (c3_update_valid && c3_slot == new_slot) begin
+      c1_written.mark = 1'b1;
+    end
+  end
+
+  // Select with the late take last.
+  always_ff @(posedge clk) begin
+    c1_state <= c0_take ? c0_written : c1_written;
+  end
+
+  assign c1_stored_valid = c1_state.valid;
+  assign c1_stored_mark  = c1_state.mark;
+  assign c1_stored_tag   = c1_state.tag;
+
+  // look at the slot
   logic              started_here;
   logic              stored_valid;
   logic              stored_mark;
@@ -217,9 +287,9 @@ module nk_tag_path
 
   // A fill started in the last cycle is not yet in the slot registers.
   assign started_here  = start_done && start_slot == new_slot;
-  assign stored_valid  = slot_valid[new_slot];
-  assign stored_mark   = slot_mark[new_slot];
-  assign state_tag     = started_here ? start_tag : slot_tag[new_slot];
+  assign stored_valid  = c1_stored_valid;
+  assign stored_mark   = c1_stored_mark;
+  assign state_tag     = started_here ? start_tag : c1_stored_tag;
   assign state_valid   = stored_valid && !started_here;
   assign state_dirty   = stored_valid && stored_mark && !started_here;
   assign state_filling = started_here || (!stored_valid && stored_mark);
@@ -311,15 +381,12 @@ module nk_tag_path
     end
   end
 
-  logic c1_clk;
-  nk_clock_gate u_c1_gate (
-    .clk         (clk),
-    .enable      (c0_take),
-    .test_enable (scan_en),
-    .gated_clk   (c1_clk)
-  );
-  always_ff @(posedge c1_clk) begin
-    c1_request <= c0_request;
+  // Load the C1 request through an enable and not a clock gate, because the
+  // take decision comes too late for a gate's enable.
+  always_ff @(posedge clk) begin
+    if (c0_take) begin
+      c1_request <= c0_request;
+    end
   end
 
   // load C2
@@ -436,6 +503,19 @@ module nk_tag_path
 
   assign c2_update_valid = c2_looked_up && c2_new_entry != c2_entry;
 
+  // Class the data entry in C2, so that the queues decode it from registers.
+  kind_t c2_kind;
+
+  always_comb begin
+    if (c2.op == OP_UNCACHED) begin
+      c2_kind = KIND_UNCACHED;
+    end else if (c2.request.write) begin
+      c2_kind = KIND_WRITE;
+    end else begin
+      c2_kind = KIND_READ;
+    end
+  end
+
   // ---------------------------------------------------------------
   // tag initializer
   logic        init_waiting;
@@ -546,6 +626,8 @@ module nk_tag_path
     c3.request     <= c2.request;
     c3.idx         <= c2.idx;
     c3_outcome     <= c2_outcome;
+    c3_kind        <= c2_kind;
+    c3_resolved    <= c2.op != OP_WAITER;
     c3_victim_tag  <= c2_victim_tag;
     c3_update_word <= c2_update_word;
     c3_check_slot  <= c2_slot;
@@ -586,21 +668,15 @@ module nk_tag_path
 
   always_comb begin
     data_entry            = '0;
+    data_entry.kind       = c3_kind;
     data_entry.write      = c3.request.write;
     data_entry.mask_full  = c3.request.mask_full;
     data_entry.allocate   = c3.request.attr[ATTR_ALLOCATE];
     data_entry.key        = c3.request.addr[24:1];
-    data_entry.resolved   = c3.op != OP_WAITER;
+    data_entry.resolved   = c3_resolved;
     data_entry.outcome    = c3_outcome;
     data_entry.victim_tag = c3_victim_tag;
     data_entry.slot       = c3_slot;
-    if (c3.op == OP_UNCACHED) begin
-      data_entry.kind = KIND_UNCACHED;
-    end else if (c3.request.write) begin
-      data_entry.kind = KIND_WRITE;
-    end else begin
-      data_entry.kind = KIND_READ;
-    end
   end
 
   always_comb begin
