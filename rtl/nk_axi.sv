@@ -92,6 +92,7 @@ module nk_axi
   localparam int HASH_W      = 18;
   localparam int ORDER_DEPTH = 4;
   localparam int REQUEST_W   = SLOT_IW + ADDR_W + ATTR_USED;
+  localparam int ORDER_W     = 1 + WBIDX_W;
 
   // Work kinds are evict (0), write (1) and read (2), served round robin in
   // that order within each pseudo-channel.
@@ -124,6 +125,8 @@ module nk_axi
   logic [7:0][TQ_DEPTH-1:0]          work;
   logic [7:0]                        work_any;
   logic [7:0][TQ_DEPTH-1:0]          work_first;
+  logic [7:0][IDX_W-1:0]             work_first_idx;
+  logic [7:0]                        work_open;
   logic [TQ_DEPTH-1:0]               pick_vector;
   logic [IDX_W-1:0]                  pick_vector_idx;
   logic [1:0][TQ_DEPTH-1:0]          held_write;
@@ -145,10 +148,12 @@ module nk_axi
   logic                              pick_write;
   logic [1:0]                        aw_count;
   logic [1:0]                        ar_count;
-  logic [1:0]                        aw_reserved;
-  logic [1:0]                        ar_reserved;
+  logic [2:0]                        aw_reserved;
+  logic [2:0]                        ar_reserved;
   logic                              aw_open;
   logic                              ar_open;
+
+  logic [1:0][TQ_DEPTH-1:0]          pick_onehot;
 
   logic                              load_valid;
   logic                              load_pc;
@@ -161,7 +166,17 @@ module nk_axi
   logic [ADDR_W-1:0]                 load_addr;
   logic                              load_write;
   logic [HASH_W-1:0]                 load_fold;
-  logic [SLOTS-1:0]                  load_match;
+
+  logic                              enter_valid;
+  logic                              enter_pc;
+  logic [IDX_W-1:0]                  enter_idx;
+  logic [1:0]                        enter_kind;
+  logic                              enter_write;
+  logic [SLOT_IW-1:0]                enter_slot;
+  logic [ADDR_W-1:0]                 enter_addr;
+  logic [ATTR_USED-1:0]              enter_attr;
+  logic [HASH_W-1:0]                 enter_fold;
+  logic [SLOTS-1:0]                  enter_match;
 
   logic                              issued_valid;
   logic                              issued_pc;
@@ -173,17 +188,29 @@ module nk_axi
   logic                              issued_old_write;
 
   // Categories 6 and 7 are never used. They pad the vectors to a power of
-  // two so that a category index can never read past the end.
+  // two so that a category index can never read past the end. Room in the
+  // address queues only gates the category, so that the counts stay off the
+  // wide vectors.
   always_comb begin
-    work[7:6] = '0;
+    work[7:6]      = '0;
+    work_open[7:6] = '0;
     for (int p = 0; p < 2; p++) begin
-      work[3*p]     = evict_pending[p] & ~held_write[p] & {TQ_DEPTH{aw_open}};
-      work[3*p + 1] = write_pending[p] & ~held_write[p] & {TQ_DEPTH{aw_open}};
-      work[3*p + 2] = read_pending[p] & ~held_read[p] & {TQ_DEPTH{ar_open}};
+      work[3*p]          = evict_pending[p] & ~held_write[p];
+      work[3*p + 1]      = write_pending[p] & ~held_write[p];
+      work[3*p + 2]      = read_pending[p] & ~held_read[p];
+      work_open[3*p]     = aw_open;
+      work_open[3*p + 1] = aw_open;
+      work_open[3*p + 2] = ar_open;
     end
     for (int c = 0; c < 8; c++) begin
-      work_any[c]   = |work[c];
-      work_first[c] = work[c] & (~work[c] + TQ_DEPTH'(1));
+      work_any[c]       = |work[c] && work_open[c];
+      work_first[c]     = work[c] & (~work[c] + TQ_DEPTH'(1));
+      work_first_idx[c] = '0;
+      for (int i = 0; i < TQ_DEPTH; i++) begin
+        if (work_first[c][i]) begin
+          work_first_idx[c] = work_first_idx[c] | IDX_W'(i);
+        end
+      end
     end
 
     // next category after the last one served
@@ -210,16 +237,9 @@ module nk_axi
       end
     end
 
-    pick_load = rst_n && pick_found && slot_open_any && (!pick_valid || pick_grant);
-
-    // lowest entry of the category, one-hot and as an index
+    pick_load       = rst_n && pick_found && slot_open_any && (!pick_valid || pick_grant);
     pick_vector     = work_first[pick_category];
-    pick_vector_idx = '0;
-    for (int i = 0; i < TQ_DEPTH; i++) begin
-      if (pick_vector[i]) begin
-        pick_vector_idx = pick_vector_idx | IDX_W'(i);
-      end
-    end
+    pick_vector_idx = work_first_idx[pick_category];
   end
 
   // An entry stays masked from its pick until two cycles after its issue,
@@ -231,14 +251,14 @@ module nk_axi
     end else begin
       for (int p = 0; p < 2; p++) begin
         for (int i = 0; i < TQ_DEPTH; i++) begin
-          if (pick_load && (pick_category == 3'(3*p + 2)) && pick_vector[i]) begin
+          if (pick_load && (pick_category == 3'(3*p + 2)) && work_first[3*p + 2][i]) begin
             held_read[p][i] <= 1'b1;
           end else if (issued_old_valid && !issued_old_write && issued_old_pc == p[0]
                        && issued_old_idx == IDX_W'(i)) begin
             held_read[p][i] <= 1'b0;
           end
-          if (pick_load && (pick_category == 3'(3*p) || pick_category == 3'(3*p + 1))
-              && pick_vector[i]) begin
+          if (pick_load && ((pick_category == 3'(3*p) && work_first[3*p][i])
+                            || (pick_category == 3'(3*p + 1) && work_first[3*p + 1][i]))) begin
             held_write[p][i] <= 1'b1;
           end else if (issued_old_valid && issued_old_write && issued_old_pc == p[0]
                        && issued_old_idx == IDX_W'(i)) begin
@@ -254,10 +274,12 @@ module nk_axi
   // does not stop the other.
   assign pick_write  = pick_kind != WORK_READ;
   assign load_write  = load_kind != WORK_READ;
-  assign aw_reserved = aw_count + {1'b0, load_valid && load_write} + {1'b0, pick_valid && pick_write};
-  assign ar_reserved = ar_count + {1'b0, load_valid && !load_write} + {1'b0, pick_valid && !pick_write};
-  assign aw_open     = aw_reserved < 2'd2;
-  assign ar_open     = ar_reserved < 2'd2;
+  assign aw_reserved = {1'b0, aw_count} + {2'b00, enter_valid && enter_write}
+                       + {2'b00, load_valid && load_write} + {2'b00, pick_valid && pick_write};
+  assign ar_reserved = {1'b0, ar_count} + {2'b00, enter_valid && !enter_write}
+                       + {2'b00, load_valid && !load_write} + {2'b00, pick_valid && !pick_write};
+  assign aw_open     = aw_reserved < 3'd2;
+  assign ar_open     = ar_reserved < 3'd2;
 
   assign payload_idx        = pick_idx;
   assign payload_request[0] = rst_n && pick_valid && !pick_pc;
@@ -269,6 +291,7 @@ module nk_axi
       pick_valid    <= 1'b0;
       last_category <= 3'd5;
       load_valid    <= 1'b0;
+      enter_valid   <= 1'b0;
     end else begin
       if (pick_load) begin
         pick_valid    <= 1'b1;
@@ -276,23 +299,38 @@ module nk_axi
       end else if (pick_grant) begin
         pick_valid <= 1'b0;
       end
-      load_valid <= pick_grant;
+      load_valid  <= pick_grant;
+      enter_valid <= load_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_load) begin
-      pick_pc   <= pick_category >= 3'd3;
-      pick_idx  <= pick_vector_idx;
-      pick_kind <= (pick_category >= 3'd3) ? 2'(pick_category - 3'd3) : pick_category[1:0];
-      pick_slot <= slot_open;
+      pick_pc     <= pick_category >= 3'd3;
+      pick_idx    <= pick_vector_idx;
+      pick_kind   <= (pick_category >= 3'd3) ? 2'(pick_category - 3'd3) : pick_category[1:0];
+      pick_slot   <= slot_open;
+      pick_onehot <= {{TQ_DEPTH{pick_category >= 3'd3}} & pick_vector,
+                      {TQ_DEPTH{pick_category < 3'd3}} & pick_vector};
     end
     load_pc         <= pick_pc;
     load_idx        <= pick_idx;
     load_kind       <= pick_kind;
     load_slot       <= pick_slot;
-    load_key        <= entry_key[pick_pc][pick_idx];
     load_victim_tag <= entry_victim_tag[pick_pc][pick_idx];
+  end
+
+  // Select the key with the one-hot pick. The key of a free entry comes
+  // late from the allocation path, and an AND-OR keeps that short.
+  always_ff @(posedge clk) begin
+    logic [KEY_W-1:0] key;
+    key = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < TQ_DEPTH; i++) begin
+        key = key | ({KEY_W{pick_onehot[p][i]}} & entry_key[p][i]);
+      end
+    end
+    load_key <= key;
   end
 
   // Form the sector address from the payload. An eviction goes to the
@@ -313,36 +351,49 @@ module nk_axi
   assign payload_spare = {load_payload.id, load_payload.attr[ATTR_ALLOCATE]};
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Register the address and its fold after the payload RAM, then compare
+  // with the table in the next cycle.
+  assign load_fold = sector_fold(load_addr);
+
+  always_ff @(posedge clk) begin
+    enter_pc    <= load_pc;
+    enter_idx   <= load_idx;
+    enter_kind  <= load_kind;
+    enter_write <= load_write;
+    enter_slot  <= load_slot;
+    enter_addr  <= load_addr;
+    enter_attr  <= load_payload.attr[ATTR_USED-1:0];
+    enter_fold  <= load_fold;
+  end
+
   // Enter the transfer into the table and its address queue. It is held
   // there behind every outstanding transfer to the same sector. A slot
   // freed in this cycle no longer counts.
-  assign load_fold = sector_fold(load_addr);
-
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      load_match[k] = slot_valid[k] && !slot_free[k] && (slot_fold[k] == load_fold);
+      enter_match[k] = slot_valid[k] && !slot_free[k] && (slot_fold[k] == enter_fold);
     end
   end
 
-  assign issue_valid[0] = rst_n && load_valid && !load_pc;
-  assign issue_valid[1] = rst_n && load_valid && load_pc;
-  assign issue_idx      = load_idx;
-  assign issue_write    = load_write;
+  assign issue_valid[0] = rst_n && enter_valid && !enter_pc;
+  assign issue_valid[1] = rst_n && enter_valid && enter_pc;
+  assign issue_idx      = enter_idx;
+  assign issue_write    = enter_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_valid     <= 1'b0;
       issued_old_valid <= 1'b0;
     end else begin
-      issued_valid     <= load_valid;
+      issued_valid     <= enter_valid;
       issued_old_valid <= issued_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    issued_pc        <= load_pc;
-    issued_idx       <= load_idx;
-    issued_write     <= load_write;
+    issued_pc        <= enter_pc;
+    issued_idx       <= enter_idx;
+    issued_write     <= enter_write;
     issued_old_pc    <= issued_pc;
     issued_old_idx   <= issued_idx;
     issued_old_write <= issued_write;
@@ -357,8 +408,11 @@ module nk_axi
   logic [ADDR_W-1:0]                 ar_addr;
   logic [ATTR_USED-1:0]              aw_attr;
   logic [ATTR_USED-1:0]              ar_attr;
-  logic                              aw_head_valid;
-  logic                              ar_head_valid;
+  logic                              aw_valid;
+  logic                              ar_valid;
+  logic                              aw_allow;
+  logic                              aw_done;
+  logic [SLOT_IW-1:0]                aw_done_slot;
 
   nk_axi_queue #(
     .WIDTH (REQUEST_W),
@@ -366,13 +420,14 @@ module nk_axi
   ) u_aw (
     .clk          (clk),
     .rst_n        (rst_n),
-    .push         (load_valid && load_write),
-    .push_data    ({load_slot, load_addr, load_payload.attr[ATTR_USED-1:0]}),
-    .push_blocked (load_match),
+    .push         (enter_valid && enter_write),
+    .push_data    ({enter_slot, enter_addr, enter_attr}),
+    .push_blocked (enter_match),
     .slot_free    (slot_free),
-    .pop          (axi_awvalid && axi_awready),
-    .head_valid   (aw_head_valid),
-    .head_data    ({aw_slot, aw_addr, aw_attr}),
+    .allow        (aw_allow),
+    .ready        (axi_awready),
+    .valid        (aw_valid),
+    .data         ({aw_slot, aw_addr, aw_attr}),
     .count        (aw_count)
   );
 
@@ -382,19 +437,20 @@ module nk_axi
   ) u_ar (
     .clk          (clk),
     .rst_n        (rst_n),
-    .push         (load_valid && !load_write),
-    .push_data    ({load_slot, load_addr, load_payload.attr[ATTR_USED-1:0]}),
-    .push_blocked (load_match),
+    .push         (enter_valid && !enter_write),
+    .push_data    ({enter_slot, enter_addr, enter_attr}),
+    .push_blocked (enter_match),
     .slot_free    (slot_free),
-    .pop          (axi_arvalid && axi_arready),
-    .head_valid   (ar_head_valid),
-    .head_data    ({ar_slot, ar_addr, ar_attr}),
+    .allow        (1'b1),
+    .ready        (axi_arready),
+    .valid        (ar_valid),
+    .data         ({ar_slot, ar_addr, ar_attr}),
     .count        (ar_count)
   );
 
   assign axi_awid     = aw_slot;
   assign axi_arid     = ar_slot;
-  assign axi_awvalid  = aw_head_valid && order_room && rst_n;
+  assign axi_awvalid  = aw_valid && rst_n;
   assign axi_awaddr   = {aw_addr, 5'b00000};
   assign axi_awlen    = 8'd0;
   assign axi_awsize   = 3'd5;
@@ -405,7 +461,7 @@ module nk_axi
   assign axi_awqos    = aw_attr[ATTR_QOS_LO +: 4];
   assign axi_awregion = aw_attr[ATTR_REGION_LO +: 4];
 
-  assign axi_arvalid  = ar_head_valid && rst_n;
+  assign axi_arvalid  = ar_valid && rst_n;
   assign axi_araddr   = {ar_addr, 5'b00000};
   assign axi_arlen    = 8'd0;
   assign axi_arsize   = 3'd5;
@@ -416,15 +472,31 @@ module nk_axi
   assign axi_arqos    = ar_attr[ATTR_QOS_LO +: 4];
   assign axi_arregion = ar_attr[ATTR_REGION_LO +: 4];
 
+  // Register the AW handshake. Its write enters the W order one cycle
+  // later, so awready only sets a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_done <= 1'b0;
+    end else begin
+      aw_done <= aw_valid && axi_awready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aw_done_slot <= aw_slot;
+  end
+
   // ---------------------------------------------------------------
   // write data, in AW order
 
   logic                              order_push;
+  logic [ORDER_W-1:0]                order_push_data;
   logic                              order_pop;
   logic                              order_head_valid;
-  logic [SLOT_IW-1:0]                order_head;
+  logic [ORDER_W-1:0]                order_head;
+  logic                              order_head_evict;
+  logic [WBIDX_W-1:0]                order_head_sector;
   logic [2:0]                        order_count;
-  logic                              order_room;
   logic                              w_room;
   logic                              w_read_valid;
   logic                              w_read_pc;
@@ -434,46 +506,53 @@ module nk_axi
   logic                              w_pop;
   logic                              axi_wvalid_q;
 
-  assign order_push = axi_awvalid && axi_awready;
+  // The order queue holds the write-buffer index itself, so that the
+  // sector read starts from flops.
+  assign order_push      = aw_done;
+  assign order_push_data = {slot_evict[aw_done_slot], slot_pc[aw_done_slot], slot_idx[aw_done_slot]};
 
   nk_wb_fifo #(
-    .WIDTH (SLOT_IW),
+    .WIDTH (ORDER_W),
     .DEPTH (ORDER_DEPTH)
   ) u_order (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (order_push),
-    .push_data  (axi_awid),
+    .push_data  (order_push_data),
     .pop        (order_pop),
     .head_valid (order_head_valid),
     .head_data  (order_head),
     .count      (order_count)
   );
 
-  // AW waits while four writes wait for their W. W carries at most a beat
+  assign {order_head_evict, order_head_sector} = order_head;
+
+  // AW waits while four writes wait for their W, counting the one in the
+  // channel register and the one just accepted. W carries at most a beat
   // every second cycle, so AW running further ahead would gain nothing.
-  assign order_room = order_count != 3'(ORDER_DEPTH);
+  assign aw_allow = (order_count + {2'b00, aw_done} + {2'b00, aw_valid}) < 3'(ORDER_DEPTH);
 
   // Read the sector only when the W register is free and no read is on its
   // way. Data comes back from the write buffer one cycle after the
-  // handshake.
+  // handshake, and the order queue pops then, so the read ready only sets
+  // a flop.
   assign w_room        = !axi_wvalid_q && !w_read_valid;
   assign wb_read_valid = rst_n && order_head_valid && w_room;
-  assign wb_read_idx   = {slot_pc[order_head], slot_idx[order_head]};
-  assign order_pop     = wb_read_valid && wb_read_ready;
+  assign wb_read_idx   = order_head_sector;
+  assign order_pop     = w_read_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_read_valid <= 1'b0;
     end else begin
-      w_read_valid <= order_pop;
+      w_read_valid <= wb_read_valid && wb_read_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     w_read_pc    <= wb_read_idx[IDX_W];
     w_read_idx   <= wb_read_idx[IDX_W-1:0];
-    w_read_evict <= slot_evict[order_head];
+    w_read_evict <= order_head_evict;
   end
 
   assign w_strobe       = w_read_evict ? '1 : wb_rmask;
@@ -509,10 +588,10 @@ module nk_axi
   logic [SLOT_IW-1:0]                b_hold_slot;
   logic [1:0]                        b_hold_resp;
   logic                              r_full;
-  logic [SLOT_IW-1:0]                r_slot;
+  logic [SLOTS-1:0]                  r_select;
   logic [1:0]                        r_hold_resp;
   logic                              landing_valid;
-  logic [SLOT_IW-1:0]                landing_slot;
+  logic [SLOTS-1:0]                  landing_select;
   logic                              landing_pc;
   logic [IDX_W-1:0]                  landing_idx;
   logic [1:0]                        landing_resp;
@@ -545,15 +624,20 @@ module nk_axi
     b_hold_slot <= axi_bid;
     b_hold_resp <= axi_bresp;
     if (axi_rvalid && axi_rready) begin
-      r_slot      <= axi_rid;
+      r_select    <= SLOTS'(1) << axi_rid;
       r_hold_resp <= axi_rresp;
       land_data   <= axi_rdata;
     end
-    if (land_valid && land_ready) begin
-      landing_slot <= r_slot;
-      landing_pc   <= land_idx[IDX_W];
-      landing_idx  <= land_idx[IDX_W-1:0];
-      landing_resp <= r_hold_resp;
+  end
+
+  // Follow the R register until its beat has landed. A new beat can only
+  // land after land_done, so the landing ready never reaches these flops.
+  always_ff @(posedge clk) begin
+    if (!landing_valid || r_done) begin
+      landing_select <= r_select;
+      landing_pc     <= land_idx[IDX_W];
+      landing_idx    <= land_idx[IDX_W-1:0];
+      landing_resp   <= r_hold_resp;
     end
   end
 
@@ -563,8 +647,16 @@ module nk_axi
   assign rlast_spare = axi_rlast;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Look up the sector with the one-hot ID, which is shorter than a mux
+  // tree in front of the write-buffer arbiter.
   assign land_valid = rst_n && r_full;
-  assign land_idx   = {slot_pc[r_slot], slot_idx[r_slot]};
+
+  always_comb begin
+    land_idx = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      land_idx = land_idx | ({WBIDX_W{r_select[k]}} & {slot_pc[k], slot_idx[k]});
+    end
+  end
 
   assign b_valid[0] = rst_n && b_hold_valid && !slot_pc[b_hold_slot];
   assign b_valid[1] = rst_n && b_hold_valid && slot_pc[b_hold_slot];
@@ -583,7 +675,7 @@ module nk_axi
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       slot_free[k] = (b_hold_valid && b_hold_slot == SLOT_IW'(k))
-                     || (r_done && landing_slot == SLOT_IW'(k));
+                     || (r_done && landing_select[k]);
     end
   end
 
@@ -598,7 +690,7 @@ module nk_axi
         end else if (slot_free[k]) begin
           slot_busy[k] <= 1'b0;
         end
-        if (load_valid && load_slot == SLOT_IW'(k)) begin
+        if (enter_valid && enter_slot == SLOT_IW'(k)) begin
           slot_valid[k] <= 1'b1;
         end else if (slot_free[k]) begin
           slot_valid[k] <= 1'b0;
@@ -609,11 +701,11 @@ module nk_axi
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      if (load_valid && load_slot == SLOT_IW'(k)) begin
-        slot_evict[k] <= load_kind == WORK_EVICT;
-        slot_pc[k]    <= load_pc;
-        slot_idx[k]   <= load_idx;
-        slot_fold[k]  <= load_fold;
+      if (enter_valid && enter_slot == SLOT_IW'(k)) begin
+        slot_evict[k] <= enter_kind == WORK_EVICT;
+        slot_pc[k]    <= enter_pc;
+        slot_idx[k]   <= enter_idx;
+        slot_fold[k]  <= enter_fold;
       end
     end
   end

@@ -9,39 +9,66 @@ module nk_axi_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic [SLOTS-1:0] push_blocked,
   input  logic [SLOTS-1:0] slot_free,
-  input  logic             pop,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data,
+  input  logic             allow,
+  input  logic             ready,
+  output logic             valid,
+  output logic [WIDTH-1:0] data,
   output logic [1:0]       count
 );
 
   logic [1:0][WIDTH-1:0] entry;
   logic [1:0][SLOTS-1:0] blocked;
-  logic                  write_slot;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic                  head_open;
+  logic                  move;
 
-  // The head is the address channel register itself. Its blocking bits only
-  // ever clear, so valid stays up once raised and the fields never change
-  // while valid is waiting for ready.
-  assign head_valid = (count != 2'd0) && (blocked[0] == '0);
-  assign head_data  = entry[0];
-  assign write_slot = (pop ? count - 2'd1 : count) != 2'd0;
+  // The channel register is loaded from the head once its blocking bits
+  // have cleared. Valid and the fields come straight from flops, and ready
+  // only selects the load. The two places are a ring, so that ready never
+  // reaches them.
+  assign head_open = (count != 2'd0) && (blocked[read_pointer] == '0) && allow;
+  assign move      = head_open && (!valid || ready);
 
-  // Callers push only when a place is reserved and pop only a valid head.
   always_ff @(posedge clk) begin
-    if (push && !write_slot) begin
-      entry[0]   <= push_data;
-      blocked[0] <= push_blocked;
-    end else if (pop) begin
-      entry[0]   <= entry[1];
-      blocked[0] <= blocked[1] & ~slot_free;
-    end else begin
-      blocked[0] <= blocked[0] & ~slot_free;
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else if (move) begin
+      valid <= 1'b1;
+    end else if (ready) begin
+      valid <= 1'b0;
     end
-    if (push && write_slot) begin
-      entry[1]   <= push_data;
-      blocked[1] <= push_blocked;
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      data <= entry[read_pointer];
+    end
+  end
+
+  // Callers push only when a place is reserved.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (push && write_pointer == i[0]) begin
+        entry[i]   <= push_data;
+        blocked[i] <= push_blocked;
+      end else begin
+        blocked[i] <= blocked[i] & ~slot_free;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
     end else begin
-      blocked[1] <= blocked[1] & ~slot_free;
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (move) begin
+        read_pointer <= !read_pointer;
+      end
     end
   end
 
@@ -49,9 +76,9 @@ module nk_axi_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (push && !pop) begin
+    end else if (push && !move) begin
       count <= count + 2'd1;
-    end else if (pop && !push) begin
+    end else if (move && !push) begin
       count <= count - 2'd1;
     end
   end

@@ -138,10 +138,9 @@ module nk_response
   logic [1:0][TQ_DEPTH-1:0]    candidate;
   logic [1:0]                  candidate_any;
   logic [1:0][TQ_DEPTH-1:0]    candidate_first;
+  logic [1:0][IDX_W-1:0]       candidate_first_idx;
   logic [TQ_DEPTH-1:0]         pick_vector;
   logic [IDX_W-1:0]            pick_idx;
-  logic                        pick_has_data;
-  logic [1:0]                  pick_status;
   logic                        pick_turn;
   logic                        pick_pc;
   logic                        pick_load;
@@ -149,8 +148,7 @@ module nk_response
   logic                        pick_valid;
   logic                        pick_q_pc;
   logic [IDX_W-1:0]            pick_q_idx;
-  logic                        pick_q_has_data;
-  logic [1:0]                  pick_q_status;
+  logic [TQ_DEPTH-1:0]         pick_q_vector;
   logic                        pick_grant;
 
   logic                        fetch_valid;
@@ -161,15 +159,15 @@ module nk_response
 
   logic                        wait_push;
   logic                        wait_pop;
-  logic                        wait_head_valid;
-  logic [WAIT_W-1:0]           wait_head;
+  logic [WAIT_DEPTH-1:0][WAIT_W-1:0] wait_entry;
   logic [1:0]                  wait_count;
+  logic                        wait_valid;
+  logic [IDX_W+1:0]            wait_head;
   logic                        wait_pc;
   logic [IDX_W-1:0]            wait_idx;
   logic                        wait_has_data;
-  logic [1:0]                  wait_status;
-  logic [ID_W-1:0]             wait_id;
   logic                        wait_room;
+  logic                        wait_take;
 
   logic                        push_valid;
   logic                        push_pc;
@@ -191,14 +189,22 @@ module nk_response
   logic [1:0]                  out_count;
   logic                        out_room;
   logic [1:0][TQ_DEPTH-1:0]    candidate_upper;
-  logic [1:0][IDX_W-1:0]       rotate_from;
+  logic [1:0][TQ_DEPTH-1:0]    last_pick;
+  logic [1:0][TQ_DEPTH-1:0]    rotate_mask;
 
-  // restart each search just past the last pick
+  // Restart each search just past the last pick. The pick is kept one-hot
+  // and the mask of the places above it is formed in the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotate_from <= '0;
+      last_pick <= '0;
     end else if (pick_load) begin
-      rotate_from[pick_pc] <= (pick_idx == IDX_W'(TQ_DEPTH - 1)) ? '0 : pick_idx + IDX_W'(1);
+      last_pick[pick_pc] <= pick_vector;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      rotate_mask[p] = ~(last_pick[p] | (last_pick[p] - TQ_DEPTH'(1)));
     end
   end
 
@@ -209,27 +215,23 @@ module nk_response
     for (int p = 0; p < 2; p++) begin
       candidate[p]       = rsp_pending[p] & ~in_flight[p];
       candidate_any[p]   = |candidate[p];
-      candidate_upper[p] = candidate[p] & ~((TQ_DEPTH'(1) << rotate_from[p]) - TQ_DEPTH'(1));
+      candidate_upper[p] = candidate[p] & rotate_mask[p];
       if (|candidate_upper[p]) begin
         candidate_first[p] = candidate_upper[p] & (~candidate_upper[p] + TQ_DEPTH'(1));
       end else begin
         candidate_first[p] = candidate[p] & (~candidate[p] + TQ_DEPTH'(1));
       end
+      candidate_first_idx[p] = '0;
+      for (int i = 0; i < TQ_DEPTH; i++) begin
+        if (candidate_first[p][i]) begin
+          candidate_first_idx[p] = candidate_first_idx[p] | IDX_W'(i);
+        end
+      end
     end
     pick_pc     = (candidate_any[0] && candidate_any[1]) ? pick_turn : candidate_any[1];
     pick_load   = rst_n && (candidate_any[0] || candidate_any[1]) && (!pick_valid || pick_grant);
     pick_vector = candidate_first[pick_pc];
-
-    pick_idx      = '0;
-    pick_has_data = 1'b0;
-    pick_status   = '0;
-    for (int i = 0; i < TQ_DEPTH; i++) begin
-      if (pick_vector[i]) begin
-        pick_idx = pick_idx | IDX_W'(i);
-      end
-      pick_has_data = pick_has_data | (pick_vector[i] & rsp_has_data[pick_pc][i]);
-      pick_status   = pick_status | ({2{pick_vector[i]}} & rsp_status[pick_pc][i]);
-    end
+    pick_idx    = candidate_first_idx[pick_pc];
   end
 
   // An entry stays masked from its pick until two cycles after its
@@ -251,7 +253,6 @@ module nk_response
   end
 
   // picked entry, reading its payload
-  assign wait_room          = ({1'b0, wait_count} + {2'b00, fetch_valid}) < 3'(WAIT_DEPTH);
   assign payload_idx        = pick_q_idx;
   assign payload_request[0] = rst_n && pick_valid && !pick_q_pc && wait_room;
   assign payload_request[1] = rst_n && pick_valid && pick_q_pc && wait_room;
@@ -275,33 +276,54 @@ module nk_response
 
   always_ff @(posedge clk) begin
     if (pick_load) begin
-      pick_q_pc       <= pick_pc;
-      pick_q_idx      <= pick_idx;
-      pick_q_has_data <= pick_has_data;
-      pick_q_status   <= pick_status;
+      pick_q_pc     <= pick_pc;
+      pick_q_idx    <= pick_idx;
+      pick_q_vector <= pick_vector;
     end
-    fetch_pc       <= pick_q_pc;
-    fetch_idx      <= pick_q_idx;
-    fetch_has_data <= pick_q_has_data;
-    fetch_status   <= pick_q_status;
+    fetch_pc  <= pick_q_pc;
+    fetch_idx <= pick_q_idx;
   end
 
-  // entries with their ID, waiting for the sector read
-  assign wait_push = fetch_valid;
+  // Read the data flag and status of the picked entry one cycle after the
+  // pick. Both are fixed while the response is pending.
+  always_ff @(posedge clk) begin
+    logic       has_data;
+    logic [1:0] status;
+    has_data = 1'b0;
+    status   = '0;
+    for (int i = 0; i < TQ_DEPTH; i++) begin
+      has_data = has_data | (pick_q_vector[i] & rsp_has_data[pick_q_pc][i]);
+      status   = status | ({2{pick_q_vector[i]}} & rsp_status[pick_q_pc][i]);
+    end
+    fetch_has_data <= has_data;
+    fetch_status   <= status;
+  end
 
-  nk_wb_fifo #(
-    .WIDTH (WAIT_W),
-    .DEPTH (WAIT_DEPTH)
-  ) u_wait (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (wait_push),
-    .push_data  ({fetch_pc, fetch_idx, fetch_has_data, fetch_status, payload_rdata[fetch_pc].id}),
-    .pop        (wait_pop),
-    .head_valid (wait_head_valid),
-    .head_data  (wait_head),
-    .count      (wait_count)
-  );
+  // Entries with their ID wait here for the sector read. An entry taken
+  // for the read leaves the queue one cycle later, with its data, so the
+  // read ready only sets a flop. Meanwhile the next entry is offered.
+  assign wait_push = fetch_valid;
+  assign wait_pop  = push_valid;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WAIT_DEPTH; i++) begin
+      if (wait_push && (wait_pop ? wait_count - 2'd1 : wait_count) == 2'(i)) begin
+        wait_entry[i] <= {fetch_pc, fetch_idx, fetch_has_data, fetch_status, payload_rdata[fetch_pc].id};
+      end else if (wait_pop && i < WAIT_DEPTH - 1) begin
+        wait_entry[i] <= wait_entry[i+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (wait_push && !wait_pop) begin
+      wait_count <= wait_count + 2'd1;
+    end else if (wait_pop && !wait_push) begin
+      wait_count <= wait_count - 2'd1;
+    end
+  end
 
   // The payload row also carries the address and attributes.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -309,15 +331,20 @@ module nk_response
   assign payload_spare = payload_rdata[fetch_pc];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign {wait_pc, wait_idx, wait_has_data, wait_status, wait_id} = wait_head;
+  // The entry leaving in this cycle frees its place for the payload read.
+  assign wait_room  = ({1'b0, wait_count} - {2'b00, wait_pop} + {2'b00, fetch_valid}) < 3'(WAIT_DEPTH);
+  assign wait_valid = wait_count > {1'b0, wait_pop};
+  assign wait_head  = wait_pop ? wait_entry[1][WAIT_W-1 -: IDX_W+2] : wait_entry[0][WAIT_W-1 -: IDX_W+2];
+
+  assign {wait_pc, wait_idx, wait_has_data} = wait_head;
 
   // Read the sector when a place in the output queue is sure. Data comes
   // back from the write buffer one cycle after the handshake, so three
   // places keep up with one response a cycle.
   assign out_room      = ({1'b0, out_count} + {2'b00, push_valid}) < 3'(OUT_DEPTH);
-  assign wb_read_valid = rst_n && wait_head_valid && wait_has_data && out_room;
+  assign wb_read_valid = rst_n && wait_valid && wait_has_data && out_room;
   assign wb_read_idx   = {wait_pc, wait_idx};
-  assign wait_pop      = rst_n && wait_head_valid && out_room && (!wait_has_data || wb_read_ready);
+  assign wait_take     = rst_n && wait_valid && out_room && (!wait_has_data || wb_read_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,17 +352,18 @@ module nk_response
       sent_valid     <= 1'b0;
       sent_old_valid <= 1'b0;
     end else begin
-      push_valid     <= wait_pop;
+      push_valid     <= wait_take;
       sent_valid     <= push_valid;
       sent_old_valid <= sent_valid;
     end
   end
 
+  // The entry taken in the last cycle is the head of the wait queue.
+  assign {push_pc, push_idx} = wait_entry[0][WAIT_W-1 -: 1 + IDX_W];
+  assign push_status         = wait_entry[0][ID_W +: 2];
+  assign push_id             = wait_entry[0][ID_W-1:0];
+
   always_ff @(posedge clk) begin
-    push_pc      <= wait_pc;
-    push_idx     <= wait_idx;
-    push_id      <= wait_id;
-    push_status  <= wait_status;
     sent_pc      <= push_pc;
     sent_idx     <= push_idx;
     sent_old_pc  <= sent_pc;
@@ -349,22 +377,50 @@ module nk_response
   assign rsp_sent_valid[1] = rst_n && push_valid && push_pc;
   assign rsp_sent_idx      = push_idx;
 
-  // output queue
-  assign out_pop = out_head_valid && l2_rsp_ready;
+  // Output queue. It is a ring with a one-hot read pointer, so that
+  // l2_rsp_ready only moves the pointer and the count and never reaches the
+  // wide entries.
+  logic [OUT_DEPTH-1:0][OUT_W-1:0] out_entry;
+  logic [OUT_DEPTH-1:0]            out_write_at;
+  logic [OUT_DEPTH-1:0]            out_read_at;
 
-  nk_wb_fifo #(
-    .WIDTH (OUT_W),
-    .DEPTH (OUT_DEPTH)
-  ) u_out (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (out_push),
-    .push_data  (out_push_data),
-    .pop        (out_pop),
-    .head_valid (out_head_valid),
-    .head_data  (out_head),
-    .count      (out_count)
-  );
+  assign out_head_valid = out_count != 2'd0;
+  assign out_pop        = out_head_valid && l2_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      if (out_push && out_write_at[i]) begin
+        out_entry[i] <= out_push_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_write_at <= OUT_DEPTH'(1);
+      out_read_at  <= OUT_DEPTH'(1);
+      out_count    <= '0;
+    end else begin
+      if (out_push) begin
+        out_write_at <= {out_write_at[OUT_DEPTH-2:0], out_write_at[OUT_DEPTH-1]};
+      end
+      if (out_pop) begin
+        out_read_at <= {out_read_at[OUT_DEPTH-2:0], out_read_at[OUT_DEPTH-1]};
+      end
+      if (out_push && !out_pop) begin
+        out_count <= out_count + 2'd1;
+      end else if (out_pop && !out_push) begin
+        out_count <= out_count - 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    out_head = '0;
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      out_head = out_head | ({OUT_W{out_read_at[i]}} & out_entry[i]);
+    end
+  end
 
   assign l2_rsp_valid = out_head_valid && rst_n;
   assign {l2_rsp_data, l2_rsp_id, l2_rsp_status} = out_head;

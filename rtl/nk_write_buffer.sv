@@ -188,7 +188,13 @@ module nk_write_buffer
       port_busy[p] = port_busy[p] || (axi_read_grant && axi_read_here[p]);
     end
 
-    rsp_read_ready = rsp_read_valid && !port_busy[rsp_read_idx[IDX_W]] && output_free[rsp_read_idx[IDX_W]];
+    // A response read outranks everything on its RAM but the stores and an
+    // AXI4 read. It is written out flat, because the chain of grants above
+    // is far deeper than the few terms that can stop it.
+    rsp_read_ready = rsp_read_valid && rst_n && output_free[rsp_read_idx[IDX_W]]
+                     && !store_a_here[rsp_read_idx[IDX_W]] && !store_b_here[rsp_read_idx[IDX_W]]
+                     && !(axi_read_valid && axi_read_here[rsp_read_idx[IDX_W]] && !store_a_valid
+                          && mask_output_free && !merge_candidate[!rsp_read_idx[IDX_W]]);
     rsp_read_grant = rsp_read_valid && rsp_read_ready;
   end
 
