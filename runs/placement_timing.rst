@@ -62,3 +62,44 @@ The shift figure came from the reset pins reaching the gated valid ports in
 scan mode, where the reset synchronizers pass the pins; those paths now keep
 the scan period as a bound. The remaining misses are logic depth in the RTL,
 and they are the next work.
+
+After the first round of path fixes (commit ``10055f2``: the command push
+registered in the DFI path, slot state read in C0, the allocation marker on
+its own flops, the AXI4 ready inputs behind channel registers, the response
+wait queue taking one flop per ready), the same flow reached -162 ps with
+600 failing endpoints and a TNS of -33 ns.
+
+.. list-table:: Failing endpoints after the first round, by unit
+   :header-rows: 1
+
+   * - unit
+     - endpoints
+     - worst (ps)
+   * - ``u_queue0``, ``u_queue1``
+     - 391
+     - -87
+   * - ``u_sched0``, ``u_sched1``
+     - 103
+     - -128
+   * - ``u_dfi0``, ``u_dfi1`` core side
+     - 73
+     - -130
+   * - ``u_write_buffer``
+     - 22
+     - -162
+   * - ``u_axi``
+     - 6
+     - -160
+   * - ``u_ingress``, ``u_tag_path``
+     - 4
+     - -29
+
+.. code-block:: text
+
+   timing: fast worst setup -161.6 ps, hold -8.5 ps, TNS -32805.7 ps
+   timing: slow worst setup -161.6 ps, hold -8.5 ps, TNS -32805.7 ps
+   timing: shift worst setup -1491.6 ps, hold -12.6 ps, TNS -11314.5 ps
+
+The shift figure is the reset pins reaching the gated valid ports in scan
+mode through both port budgets (5.5 ns in and 5.5 ns out of a 10 ns period);
+the bound given to those paths was too short to cover the two budgets.

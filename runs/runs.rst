@@ -69,3 +69,13 @@ routed yet, so no DRC count exists.
      - 0.10
      - 68.3%
      - placement timing
+   * - placement after the first round of path fixes
+     - ``10055f2``
+     - placement
+     - 99,854
+     - -162
+     - -33
+     - -8.5
+     - 0.10
+     - 68.5%
+     - placement timing
