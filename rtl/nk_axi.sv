@@ -161,6 +161,7 @@ module nk_axi
   logic [1:0]                        load_kind;
   logic [SLOT_IW-1:0]                load_slot;
   logic [KEY_W-1:0]                  load_key;
+  logic [1:0][KEY_W-1:0]             load_key_half;
   logic [TAG_W-1:0]                  load_victim_tag;
   payload_t                          load_payload;
   logic [ADDR_W-1:0]                 load_addr;
@@ -321,17 +322,21 @@ module nk_axi
   end
 
   // Select the key with the one-hot pick. The key of a free entry comes
-  // late from the allocation path, and an AND-OR keeps that short.
+  // late from the allocation path, and an AND-OR keeps that short. Each
+  // pseudo-channel's half is registered apart and the halves are joined
+  // after the flops, which takes the last OR off that path.
   always_ff @(posedge clk) begin
-    logic [KEY_W-1:0] key;
-    key = '0;
     for (int p = 0; p < 2; p++) begin
+      logic [KEY_W-1:0] key;
+      key = '0;
       for (int i = 0; i < TQ_DEPTH; i++) begin
         key = key | ({KEY_W{pick_onehot[p][i]}} & entry_key[p][i]);
       end
+      load_key_half[p] <= key;
     end
-    load_key <= key;
   end
+
+  assign load_key = load_key_half[0] | load_key_half[1];
 
   // Form the sector address from the payload. An eviction goes to the
   // victim's tag in the same set.

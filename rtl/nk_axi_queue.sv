@@ -40,8 +40,10 @@ module nk_axi_queue #(
     end
   end
 
+  // Load the fields whenever the register is free, open head or not, so
+  // that ready drives the wide enable alone and stays off the count.
   always_ff @(posedge clk) begin
-    if (move) begin
+    if (!valid || ready) begin
       data <= entry[read_pointer];
     end
   end
