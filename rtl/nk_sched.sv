@@ -73,6 +73,8 @@ module nk_sched
   logic [15:0][14:0]       bank_row_q;
   logic [N-1:0]            hit_q;
   logic [N-1:0]            open_q;
+  logic [N-1:0]            hit_now;
+  logic [N-1:0]            open_now;
   logic                    blocked_q;
   logic                    update_q;
   logic                    update_open_q;
@@ -89,12 +91,22 @@ module nk_sched
 
   // ---------------------------------------------------------------
   // per-entry bank match against the last ACT or PRE
-  logic [N-1:0] same_bank;
-  logic [N-1:0] same_row;
+  // Compare a copy of each entry's bank, taken from the key one cycle
+  // earlier, so that the allocation's key bypass stays off the pick. A valid
+  // entry holds the key that it showed in the cycle before, taken or not.
+  logic [N-1:0][3:0] entry_bank_q;
+  logic [N-1:0]      same_bank;
+  logic [N-1:0]      same_row;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      entry_bank_q[i] <= key_bank(entry_key[i]);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      same_bank[i] = key_bank(entry_key[i]) == update_bank_q;
+      same_bank[i] = entry_bank_q[i] == update_bank_q;
       same_row[i]  = key_row(entry_key[i]) == update_row_q;
     end
   end
@@ -131,8 +143,8 @@ module nk_sched
   assign changed        = update_q ? same_bank : '0;
   assign base           = ready_cmd & ~changed;
   assign read_ok        = (ready_probe & {N{credit_probe_q}}) | (~ready_probe & {N{credit_data_q}});
-  assign hit_candidate  = base & hit_q & ((ready_write & {N{wb_read_ready}}) | (~ready_write & read_ok));
-  assign miss_candidate = base & ~hit_q & (ready_write | read_ok) & ~(open_q & {N{blocked_q}});
+  assign hit_candidate  = base & hit_now & ((ready_write & {N{wb_read_ready}}) | (~ready_write & read_ok));
+  assign miss_candidate = base & ~hit_now & (ready_write | read_ok) & ~(open_now & {N{blocked_q}});
 
   // Pick the oldest row hit and the oldest miss side by side, so that the
   // choice between them is the last step before the command.
@@ -170,7 +182,7 @@ module nk_sched
   assign write_pick = |(hit_pick & ready_write);
   assign probe_pick = |(hit_pick & ready_probe);
   assign merge_pick = |(hit_pick & ready_merge);
-  assign open_pick  = |(miss_pick & open_q);
+  assign open_pick  = |(miss_pick & open_now);
   assign hit_idx    = encode(hit_pick);
 
   // refresh: PREA, then REF, ahead of any other command
@@ -209,7 +221,7 @@ module nk_sched
     end
   end
 
-  assign pick_valid    = fire && normal && any_hit;
+  assign pick_valid    = cmd_ready && normal && any_hit;
   assign pick_idx      = hit_idx;
   assign wb_read_valid = pick_valid && write_pick;
   assign wb_read_idx   = hit_idx;
@@ -268,18 +280,26 @@ module nk_sched
 
   // ---------------------------------------------------------------
   // bank lookup of the new keys
-  // Take an ACT or PRE that the table has not stored yet from the update.
+  // Compare the row with every bank's row first and select by bank last,
+  // because the key arrives late. Take an ACT or PRE that the table has not
+  // stored yet from the update.
   function automatic logic [1:0] lookup(input logic [KEY_W-1:0] new_key);
-    logic [3:0] bank;
-    logic       open;
-    logic       hit;
+    logic [3:0]  bank;
+    logic [14:0] row;
+    logic [15:0] row_hit;
+    logic        open;
+    logic        hit;
     bank = key_bank(new_key);
+    row  = key_row(new_key);
+    for (int b = 0; b < 16; b++) begin
+      row_hit[b] = bank_open_q[b] && row == bank_row_q[b];
+    end
     if (update_q && bank == update_bank_q) begin
       open = update_open_q;
-      hit  = update_open_q && key_row(new_key) == update_row_q;
+      hit  = update_open_q && row == update_row_q;
     end else begin
       open = bank_open_q[bank];
-      hit  = bank_open_q[bank] && key_row(new_key) == bank_row_q[bank];
+      hit  = row_hit[bank];
     end
     return {open, hit};
   endfunction
@@ -329,7 +349,49 @@ module nk_sched
     if (!rst_n) begin
       blocked_q <= 1'b0;
     end else begin
-      blocked_q <= |(ready_cmd & hit_q);
+      blocked_q <= |(ready_cmd & hit_now);
+    end
+  end
+
+  // The lookup of a new key goes into one register, and the entry takes it
+  // from there one cycle later, which keeps the fan-out to every entry off
+  // the late key. The entry is still eligible in the cycle after its offer.
+  logic [N-1:0] new_a_q;
+  logic [N-1:0] new_b_q;
+  logic         new_open_a_q;
+  logic         new_open_b_q;
+  logic         new_hit_a_q;
+  logic         new_hit_b_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || all_close) begin
+      new_a_q <= '0;
+      new_b_q <= '0;
+    end else begin
+      new_a_q <= new_a;
+      new_b_q <= new_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_open_a_q <= new_open_a;
+    new_open_b_q <= new_open_b;
+    new_hit_a_q  <= new_hit_a;
+    new_hit_b_q  <= new_hit_b;
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      if (new_a_q[i]) begin
+        hit_now[i]  = new_hit_a_q;
+        open_now[i] = new_open_a_q;
+      end else if (new_b_q[i]) begin
+        hit_now[i]  = new_hit_b_q;
+        open_now[i] = new_open_b_q;
+      end else begin
+        hit_now[i]  = hit_q[i];
+        open_now[i] = open_q[i];
+      end
     end
   end
 
@@ -339,15 +401,12 @@ module nk_sched
       open_q <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
-        if (new_a[i]) begin
-          hit_q[i]  <= new_hit_a;
-          open_q[i] <= new_open_a;
-        end else if (new_b[i]) begin
-          hit_q[i]  <= new_hit_b;
-          open_q[i] <= new_open_b;
-        end else if (update_q && same_bank[i]) begin
+        if (update_q && same_bank[i]) begin
           hit_q[i]  <= update_open_q && same_row[i];
           open_q[i] <= update_open_q;
+        end else begin
+          hit_q[i]  <= hit_now[i];
+          open_q[i] <= open_now[i];
         end
       end
     end
