@@ -108,7 +108,7 @@ module nk_dfi_core_side
   logic        cmd_full;
   logic [6:0]  list_credits;
   logic [14:0] cmd_address;
-  logic        wd_full;
+  logic        wd_room;
   logic        cmd_is_read;
   logic        cmd_is_write;
   logic        list_accept;
@@ -338,8 +338,14 @@ module nk_dfi_core_side
   // write-data FIFO write side
   // Accept and drop data while the link is held, because the writes that it
   // belongs to are reported lost and issued again with fresh data.
-  assign wd_full     = (wd_wptr[5:0] == wd_done_count[5:0]) && (wd_wptr[6] != wd_done_count[6]);
-  assign wdata_ready = rst_core_n && (!link_run || !wd_full);
+  // Ready comes from a flop and leaves one place spare, so that the write
+  // buffer's arbiter sees it early. It is set while at most 62 places are
+  // taken, which leaves a place for the burst that may be pushed meanwhile.
+  always_ff @(posedge clk_core) begin
+    wd_room <= !link_run || (7'(wd_wptr - wd_done_count) < 7'd63);
+  end
+
+  assign wdata_ready = rst_core_n && wd_room;
   assign wd_write    = wdata_valid && wdata_ready && link_run;
   assign wd_waddr    = wd_wptr[5:0];
 
