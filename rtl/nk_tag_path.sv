@@ -496,9 +496,16 @@ module nk_tag_path
     end
   end
 
+  // Write the entry through constant selects. A variable select here
+  // becomes a shift by a negative amount in the flattened netlist, which
+  // the simulator takes as no shift.
   always_comb begin
     c2_update_word = c2_word;
-    c2_update_word[16*c2_field +: 16] = c2_new_entry;
+    for (int f = 0; f < 4; f++) begin
+      if (c2_field == f[1:0]) begin
+        c2_update_word[16*f +: 16] = c2_new_entry;
+      end
+    end
   end
 
   assign c2_update_valid = c2_looked_up && c2_new_entry != c2_entry;
