@@ -276,6 +276,12 @@ is cleared:
 - for an entry that ends on AXI4 (UNCACHED, a write served around the cache,
   a read with allocate = 0 that misses), when the entry is freed.
 
+A WRITE, TAG_WB or UNCACHED entry also waits while the youngest older entry
+of its key still has an RD whose data has not landed. A read's column clears
+at its RD pick, so without this rule a younger write could complete in HBM
+before the read's data returns; a DFI reset that drops that data then issues
+the RD again behind the write, and the read returns the younger data.
+
 The AXI4 manager keeps a table of outstanding transfers and holds any
 transfer whose sector matches an outstanding one, in either direction.
 

@@ -265,6 +265,13 @@ module nk_queue
   logic               wait_b;
   logic [IDX_W-1:0]   pred_a_idx;
   logic [IDX_W-1:0]   pred_b_idx;
+  logic [N-1:0]       read_open;
+
+  // A RD lost to a DFI reset is issued again behind any younger WR to its
+  // location that completed, and would then return the younger data. An
+  // entry that does not begin with its own RD therefore also waits for the
+  // tail's RD data to land.
+  assign read_open = need_read_q | read_flight_q;
 
   // A PROBE's key is a tag burst location, whose row bits [14:11] are all ones.
   always_comb begin
@@ -280,7 +287,7 @@ module nk_queue
   // away from the allocation path without delaying any entry.
   assign same_key_ab  = alloc_a_valid && alloc_a.key == alloc_b.key;
   assign live_columns = column_live_q & ~clear;
-  assign pred_a       = match_a & live_columns & tail_q;
+  assign pred_a       = match_a & (live_columns | (alloc_a_read ? '0 : read_open)) & tail_q;
   assign pred_b       = match_b & live_columns & tail_q;
   assign wait_a       = |pred_a;
   assign wait_b       = same_key_ab || (|pred_b);
@@ -291,8 +298,10 @@ module nk_queue
   // logic stays off the wide select by predecessor index. The waiter then
   // sees a clear one cycle later.
   logic [(1 << IDX_W)-1:0] live_lookup;
+  logic [(1 << IDX_W)-1:0] read_open_lookup;
 
-  assign live_lookup = {{((1 << IDX_W) - N){1'b0}}, column_live_q};
+  assign live_lookup      = {{((1 << IDX_W) - N){1'b0}}, column_live_q};
+  assign read_open_lookup = {{((1 << IDX_W) - N){1'b0}}, read_open};
 
   // ---------------------------------------------------------------
   // per-entry work
@@ -457,7 +466,8 @@ module nk_queue
         waiting_d[i] = wait_b;
       end else begin
         tail_d[i]    = tail_q[i] && !(alloc_a_valid && match_a[i]) && !(alloc_b_valid && match_b[i]);
-        waiting_d[i] = keep[i] && waiting_q[i] && live_lookup[pred_q[i]];
+        waiting_d[i] = keep[i] && waiting_q[i]
+                       && (live_lookup[pred_q[i]] || (!is_read && !is_probe && read_open_lookup[pred_q[i]]));
       end
     end
 
