@@ -436,6 +436,39 @@ module nk_tb_hbm
     end
   end
 
+  // Check that the command fields hold their value between the commands that
+  // use them, so the DRAM command and address pins do not toggle while idle.
+  logic          held_valid;
+  logic [3:0]    held_row_bank;
+  logic [14:0]   held_row_addr;
+  logic [3:0]    held_col_bank;
+  logic [4:0]    held_col_addr;
+  logic [255:0]  held_wrdata;
+
+  always @(posedge phy_clk) begin
+    if (dfi_rst_n && held_valid) begin
+      if (row_bank != held_row_bank && row_cmd != 3'd1 && row_cmd != 3'd2) begin
+        report_error($sformatf("%s: row_bank moved from %h to %h without an ACT or PRE", name, held_row_bank,
+                               row_bank));
+      end
+      if (row_addr != held_row_addr && row_cmd != 3'd1) begin
+        report_error($sformatf("%s: row_addr moved without an ACT", name));
+      end
+      if ((col_bank != held_col_bank || col_addr != held_col_addr) && col_cmd == 2'd0) begin
+        report_error($sformatf("%s: col_bank or col_addr moved without a RD or WR", name));
+      end
+      if (wrdata != held_wrdata && wrdata_en == 8'h00) begin
+        report_error($sformatf("%s: wrdata moved without wrdata_en", name));
+      end
+    end
+    held_valid    <= dfi_rst_n;
+    held_row_bank <= row_bank;
+    held_row_addr <= row_addr;
+    held_col_bank <= col_bank;
+    held_col_addr <= col_addr;
+    held_wrdata   <= wrdata;
+  end
+
   // partial rddata_valid request from the bench
   always @(posedge phy_clk) begin
     partial_request_seen <= partial_valid_request;
@@ -486,6 +519,7 @@ module nk_tb_hbm
     rddata = '0;
     partial_pending = 0;
     reset_assert_ps = -1;
+    held_valid = 0;
     refresh_count = 0;
     activate_count = 0;
     read_count = 0;
