@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] common.sdc]
 # DFI clock
 set_clock_gating_check -setup 0 -hold 0 $dfi_mux_gates
 # The mode picks the mux source through the master of dfi_clk, not by case analysis on the mux enables, so that the gating checks on both mux gates stay timed.
-create_generated_clock -name dfi_clk -source [get_ports $dfi_source] -master_clock $dfi_source -divide_by 1 $dfi_mux_output
+# The clock is combinational, because the timer otherwise traces its late source latency through the enable flops and adds about 400 ps.
+create_generated_clock -name dfi_clk -source [get_ports $dfi_source] -master_clock $dfi_source -combinational $dfi_mux_output
 set_clock_uncertainty -setup $dfi_uncertainty [get_clocks dfi_clk]
 set_clock_uncertainty -hold  10 [get_clocks dfi_clk]
 

@@ -36,6 +36,7 @@ set_false_path -hold -from [get_ports dfi_rst_n] -to [get_clocks {dfi_clk_fast d
 
 # Resets into the gated valid and ready ports
 # In shift the reset synchronizers pass the reset pins, which assert asynchronously and gate the valid and ready outputs, so a path from a reset pin to such a port keeps the scan clock period as a bound and no hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n dfi_rst_n apb_rst_n}] -to [all_outputs]
+# The timer adds both port budgets (5.5 ns each) to such a path, so the bound is one scan period on top of them.
+set_max_delay 21000 -ignore_clock_latency -from [get_ports {core_rst_n dfi_rst_n apb_rst_n}] -to [all_outputs]
 # Asynchronous assertion has no hold relation to the scan clock.
 set_false_path -hold -from [get_ports {core_rst_n dfi_rst_n apb_rst_n}] -to [all_outputs]
