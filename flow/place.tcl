@@ -27,6 +27,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
+
+# Spread cells out of crowded places, judged by global routes
+# The L2 and AXI4 data ports run east to west to their logic past the middle FIFO RAMs, where global routing overflowed after the first placement.
+set_routing_margins
+global_placement -incremental -routability_driven -routability_target_rc_metric 0.85 \
+    -routability_inflation_ratio_coef 3 -routability_max_inflation_ratio 4 -density 0.68 -pad_left 1 -pad_right 1
+detailed_placement
 check_placement -verbose
 
 write_db  $::env(STAGE_DIR)/place.odb

@@ -1,22 +1,43 @@
-# Timing of the placed design in one mode at the slow corner
+# Timing of one stage in one mode at the slow and fast corners
 
 source flow/setup.tcl
-read_views
-read_db $::env(STAGE_DIR)/place.odb
-read_sdc constraints/$::env(MODE).sdc
+set mode  $::env(MODE)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_corner_views
+read_db $::env(STAGE_DIR)/$stage.odb
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
+read_modes $mode
 source $platform/setRC.tcl
-estimate_parasitics -placement
 
-# Write the worst endpoints of each group, the worst path and the totals
-set report [open $::env(STAGE_DIR)/timing_$::env(MODE).rpt w]
-with_output_to_variable ends {report_checks -path_delay max -group_path_count 3 -format end}
-with_output_to_variable path {report_checks -path_delay max}
-puts $report $ends
-puts $report $path
-set setup [sta::worst_slack_cmd max]
-set hold  [sta::worst_slack_cmd min]
-set tns   [sta::total_negative_slack_cmd max]
-puts $report [format "worst setup slack %.1f ps\nworst hold slack %.1f ps\ntotal negative setup slack %.1f ps" \
-    [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {$tns * 1e12}]]
+# Extract the routed wires, or estimate them from the placement
+if {$stage eq "route"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(STAGE_DIR)/route_$mode.spef
+    read_spef $::env(STAGE_DIR)/route_$mode.spef
+    report_parasitic_annotation
+} else {
+    estimate_parasitics -placement
+}
+
+# Write the worst endpoints of each group, the worst paths and the totals of each corner
+set report [open $::env(STAGE_DIR)/timing_$mode.rpt w]
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    with_output_to_variable ends {report_checks -path_delay max -scenes $name -group_path_count 3 -format end}
+    with_output_to_variable setup_path {report_checks -path_delay max -scenes $name}
+    with_output_to_variable hold_ends {report_checks -path_delay min -scenes $name -group_path_count 3 -format end}
+    with_output_to_variable hold_path {report_checks -path_delay min -scenes $name}
+    puts $report "Scene $name\n$ends\n$setup_path\n$hold_ends\n$hold_path"
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set hold  [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    set tns   [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+    set line [format "timing: %s %s %s worst setup %.1f ps, hold %.1f ps, TNS %.1f ps" $stage $mode $name $setup $hold $tns]
+    puts $report $line
+    puts $line
+}
 close $report
-puts [format "timing: %s worst setup %.1f ps, hold %.1f ps, TNS %.1f ps" $::env(MODE) [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {$tns * 1e12}]]
+if {$stage ne "place"} {
+    report_clock_trees $::env(STAGE_DIR)/clock_tree_$mode.rpt {core_clk dfi_clk apb_clk scan_clk}
+}

@@ -43,31 +43,33 @@ def verdict_ok(log):
     return re.search(r"^SIGNOFF (PASS|OPEN|PARTIAL)", text, re.M) is not None
 
 
-def placed_slack():
-    """Fail on negative setup or hold slack after placement in any mode."""
+def stage_slack(stage, hold):
+    """Fail on negative setup slack (and hold, if asked) in any mode and corner of a stage."""
     bad = 0
+    lines = 0
     for mode in ("fast", "slow", "shift"):
-        path = os.path.join(ROOT, f"build/nakuru_hcs/place/timing_{mode}.log")
+        path = os.path.join(ROOT, f"build/nakuru_hcs/{stage}/timing_{mode}.log")
         text = open(path).read() if os.path.exists(path) else ""
-        match = re.search(r"timing: \S+ worst setup (-?[\d.]+) ps, hold (-?[\d.]+) ps", text)
-        if not match:
+        found = re.findall(r"timing: \S+ (\S+) (\S+) worst setup (-?[\d.]+) ps, hold (-?[\d.]+) ps", text)
+        if not found:
             print(f"ci: no timing line for {mode} in {path}")
             bad += 1
             continue
-        setup, hold = float(match.group(1)), float(match.group(2))
-        print(f"ci: placed {mode}: worst setup {setup:.1f} ps, hold {hold:.1f} ps")
-        if setup < 0 or hold < 0:
-            bad += 1
-    return 1 if bad else 0
+        for _, scene, setup, hold_slack in found:
+            lines += 1
+            print(f"ci: {stage} {scene}: worst setup {float(setup):.1f} ps, hold {float(hold_slack):.1f} ps")
+            if float(setup) < 0 or (hold and float(hold_slack) < 0):
+                bad += 1
+    return 1 if bad or not lines else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", help="comma-separated steps")
-    parser.add_argument("--slack", action="store_true", help="only check the placed slack")
+    parser.add_argument("--slack", help="only check the slack of this stage (place: setup alone)")
     args = parser.parse_args()
     if args.slack:
-        return placed_slack()
+        return stage_slack(args.slack, hold=args.slack != "place")
     logs = os.path.join(ROOT, "build/ci")
     os.makedirs(logs, exist_ok=True)
     threads = os.environ.get("THREADS", "8")
@@ -75,7 +77,9 @@ def main():
     steps = [
         ("signoff_function", f"signoff run {CONFIG} --only {only} --out build/signoff/ci_function", True),
         ("flow_place", f"make place timing THREADS={threads}", False),
-        ("placed_slack", "python3 scripts/ci.py --slack", False),
+        ("placed_slack", "python3 scripts/ci.py --slack place", False),
+        ("flow_cts", f"make cts cts_timing THREADS={threads}", False),
+        ("cts_slack", "python3 scripts/ci.py --slack cts", False),
         ("flow_route", f"make route THREADS={threads}", False),
         ("floorplan_check", "make check", False),
         ("signoff_early", f"signoff run {CONFIG} --early {PLACED} --out build/signoff/ci_early", True),

@@ -1,0 +1,144 @@
+Clock tree and first routing
+============================
+
+The clock tree and routing stages were first run on the placed database at
+``TQ_DEPTH`` 28 (about 108,000 cells, worst setup -336 ps after placement).
+Figures are at the slow corner unless a fast one is named, with estimated
+parasitics. No run has reached detailed routing yet, so no routed timing or
+router DRC count exists.
+
+Clock trees
+-----------
+
+The trees were built in the fast mode with a 60 ps skew bound and M5 wire
+values for the clock. The SRAM clock pins hang on ordinary leaf buffers of the
+register tree, and each lies within 10 ps of its clock's mean register arrival,
+so no separate macro tree was built. Register spread includes the 5% early and
+late derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival, slow (ps)
+     - mean arrival, fast (ps)
+     - register spread, slow (ps)
+     - target insertion (ps)
+   * - ``core_clk``
+     - 300
+     - 195
+     - 59
+     - 380
+   * - ``dfi_clk`` (from ``dfi_clk_fast`` through the mux)
+     - 278
+     - 183
+     - 48
+     - 450
+   * - ``apb_clk``
+     - 123
+     - 75
+     - 22
+     - 380
+
+Without derates the tree builder reported 14 ps of skew on ``core_clk``,
+7 ps on the DFI tree and 2 ps on ``apb_clk``. The clock gates sit about 100 ps
+ahead of the registers on ``core_clk``, which the worst pair skew of the core
+tree (121 ps, gate against register) shows. ``scan_clk`` is balanced at the
+three scan muxes (38 to 215 ps), so that every domain sees it at the same time
+in shift: its registers arrive at 324 ps on average at the slow corner and
+208 ps at the fast one, with a spread of 62 ps including derates. Every insertion delay is below its target. The APB tree is short
+because it has 721 registers, and no delay was added to reach the target.
+
+Two constraint faults showed up once the tree stood. The DFI generated clock
+took its late source latency through the mux enable flops, which made the DFI
+registers look 400 ps apart; it is now a combinational generated clock. In
+shift, the bound from the reset pins to the outputs left no room for the two
+5.5 ns port budgets that the timer adds, so every such path failed by 1.5 ns;
+the bound now covers both budgets and one scan period. The flow also read the
+slow and shift constraints before their timing scenes existed, so their port
+budgets were taken from an ideal clock. The scenes are now defined first.
+
+.. list-table:: Slack after the tree and repair (routability placement, see below)
+   :header-rows: 1
+
+   * - mode
+     - setup, slow (ps)
+     - setup, fast (ps)
+     - hold, slow (ps)
+     - hold, fast (ps)
+   * - fast, before repair
+     - -412
+     - -93
+     - -314
+     - -210
+   * - fast, after repair
+     - -157
+     - 122
+     - 14
+     - 2
+   * - slow, after repair
+     - -157
+     - 123
+     - 14
+     - 2
+   * - shift, after repair
+     - 210
+     - 409
+     - 14
+     - 2
+
+The hold misses before repair were mostly the scan inputs and the scan enable,
+which are budgeted against an ideal ``scan_clk`` in the functional modes while
+their registers sit behind a 300 ps tree.
+
+Global routing
+--------------
+
+Global routing overflowed in a band of horizontal edges east of the middle DFI
+FIFO pair, from the top of the second write-buffer data RAM up to the north
+RAM band (x 180 to 215 um, y 50 to 130 um). The nets there are mostly the L2
+and AXI4 data ports (``axi_rdata``, ``axi_wdata``, ``l2_req_wdata``,
+``l2_rsp_data``), whose pins are spread along the north edge while their logic
+sits near the middle of the block. A routability-driven incremental placement
+after setup repair took most of it away, at a cost of about 35 ps of setup
+before the tree.
+
+.. list-table:: Global routing overflow
+   :header-rows: 1
+
+   * - placement
+     - margins M2 / M3 / M4-M7
+     - overflow (tracks)
+   * - as placed
+     - 0.5 / 0.35 / 0.2
+     - 16,062
+   * - as placed
+     - 0.3 / 0.2 / 0.1
+     - 676
+   * - as placed
+     - 0.2 / 0.1 / 0.05
+     - 162
+   * - with the routability pass
+     - 0.3 / 0.2 / 0.1
+     - 31
+   * - with the routability pass
+     - 0.25 / 0.15 / 0.05
+     - 17
+   * - with the routability pass, after timing repair
+     - 0.25 / 0.15 / 0.05
+     - 10
+
+The rows with the routability pass were routed on the built tree, the last
+one after setup and hold repair. What is left are single-track overflows,
+mostly on one column of edges at x = 201.8 um between y 49 and 80 um, and 100
+global routing rounds instead of the default did not remove them. The routing stage stops there, as it must, so detailed routing has not
+run. The cause is the placement of the L2 and AXI4 data logic against its pins,
+and the fix belongs in the floorplan or placement.
+
+What was not run
+----------------
+
+The routability pass was tried as an incremental step on the placed database,
+not through a full placement run. Detailed routing, antenna repair on real
+wires, the routed timing report with extracted parasitics and the router's DRC
+count have not run. Hold repair was not repeated on global-route parasitics.
