@@ -103,3 +103,37 @@ wait queue taking one flop per ready), the same flow reached -162 ps with
 The shift figure is the reset pins reaching the gated valid ports in scan
 mode through both port budgets (5.5 ns in and 5.5 ns out of a 10 ns period);
 the bound given to those paths was too short to cover the two budgets.
+
+The second round (commits ``4852123`` to ``bc6f3b2``) gave each scheduler
+entry its own bank register, so the timer no longer followed a free entry's
+incoming key into the pick, looked the offered key's row up before its bank,
+and drove the DFI write-data ready from a flop. After placement one endpoint
+misses by 1.4 ps in fast and slow mode, on the release of the core reset into
+a queue register, which is within 5% of the period (45 ps). Hold is not
+repaired before the clock tree.
+
+.. code-block:: text
+
+   timing: fast worst setup -1.4 ps, hold -8.5 ps, TNS -1.4 ps
+   timing: slow worst setup -1.4 ps, hold -8.5 ps, TNS -1.4 ps
+   timing: shift worst setup -1574.7 ps, hold -8.5 ps, TNS -12096.0 ps
+
+.. list-table:: Worst setup slack after placement, fast mode
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - failing endpoints
+   * - setup repair added, ``f12666c``
+     - -336
+     - 3,470
+   * - first round of path fixes, ``10055f2``
+     - -162
+     - 600
+   * - second round, ``bc6f3b2``
+     - -1.4
+     - 1
+
+The shift figure is still the reset pins reaching the gated valid ports
+through both port budgets; its bound was raised to cover them after this
+run.

@@ -79,3 +79,13 @@ routed yet, so no DRC count exists.
      - 0.10
      - 68.5%
      - placement timing
+   * - placement after the second round of path fixes
+     - ``bc6f3b2``
+     - placement
+     - 102,684
+     - -1.4
+     - -0.001
+     - -8.5
+     - 0.10
+     - 68.8%
+     - placement timing
