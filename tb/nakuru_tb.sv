@@ -1131,6 +1131,99 @@ module nakuru_tb;
     $display("[%0.1f us] %0d requests dropped by the core resets", now_ns() / 1000.0, dropped_count);
   endtask
 
+  // one PC0 sector per bank, each bank on its own row
+  function automatic logic [42:0] dense_sector(int i, int column);
+    logic [42:0] addr;
+    addr = '0;
+    addr[2:1] = 2'(i % 4);
+    addr[7:3] = 5'(column);
+    addr[9:8] = 2'((i / 4 + i) % 4);
+    addr[24:10] = 15'(200 + 5 * i);
+    return addr;
+  endfunction
+
+  // Hold groups of four PC0 queue entries with slow uncached reads and let the
+  // burst take the groups between them, so that the RDs and WRs lost to the
+  // reset belong to entries far apart in the queue. A replay of the wrong entry
+  // then hangs the queue or returns wrong data. The grouping assumes that free
+  // entries are taken lowest first, which the test cannot see.
+  task automatic test_dense_dfi_reset();
+    logic [42:0] uncached;
+    logic [31:0] status;
+    int unsigned base_responses;
+    int unsigned base_commands;
+    int unsigned burst_commands;
+    longint start;
+
+    // warm the tag bursts and the rows
+    for (int i = 0; i < 12; i++) begin
+      send_read(dense_sector(i, 0));
+      send_read(dense_sector(i, 1));
+    end
+    wait_drain();
+
+    // Run the burst at the slow rate, where the scheduler picks faster than
+    // the DFI sends, so that most of the burst is in flight at the reset.
+    rate_change(1);
+
+    // hold groups of entries with uncached reads, interleaved with short hits
+    axi_latency_min = 1000;
+    axi_latency_max = 1200;
+    base_responses = response_count;
+    for (int group = 0; group < 3; group++) begin
+      for (int k = 0; k < 4; k++) begin
+        uncached = {$urandom, $urandom};
+        uncached[42:39] = 4'(1 + 4 * group + k);
+        uncached[0] = 0;
+        send_read(uncached);
+      end
+      for (int k = 0; k < 4; k++) begin
+        send_read(dense_sector(4 * group + k, 1));
+      end
+    end
+    start = core_cycle;
+    while (response_count < base_responses + 12 && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    if (response_count < base_responses + 12) begin
+      report_error("short reads of the dense burst not answered");
+    end
+
+    // dense burst over twelve banks, reset while it is in flight
+    base_commands = phy_read_count[0] + phy_write_count[0];
+    for (int i = 0; i < 12; i++) begin
+      if (i % 4 == 2) begin
+        send_write(dense_sector(i, 0), random_mask());
+      end else begin
+        send_read(dense_sector(i, 0));
+      end
+    end
+    start = core_cycle;
+    while (phy_read_count[0] + phy_write_count[0] < base_commands + 6 && core_cycle - start < 400) begin
+      @(posedge core_clk);
+    end
+    burst_commands = phy_read_count[0] + phy_write_count[0] - base_commands;
+    if (burst_commands < 6) begin
+      report_error($sformatf("only %0d RD and WR of the dense burst sent in 400 core cycles", burst_commands));
+    end
+    $display("[%0.1f us] DFI reset with %0d RD and WR of the dense burst sent to PC0, %0d requests outstanding",
+             now_ns() / 1000.0, burst_commands, outstanding);
+    assert_reset(dfi_rst_n);
+
+    // ask for the fast rate during the reset, which the reset selects anyway
+    #20;
+    register_write(REG_CTRL, {register_value[0][31:1], 1'b0});
+    #($urandom_range(20000, 40000) * 1ps);
+    @(negedge core_clk);
+    dfi_rst_n = 1;
+    wait_drain();
+    status_read(status);
+    if (status[1:0] != 2'b00 || phy_rate != 2'b00) begin
+      report_error($sformatf("rate not fast after the DFI reset at the slow rate, STATUS %h", status));
+    end
+    $display("[%0.1f us] dense burst recovered, %0d responses so far", now_ns() / 1000.0, response_count);
+  endtask
+
   task automatic test_dfi_reset();
     logic [31:0] status;
     int unsigned activates;
@@ -1140,10 +1233,13 @@ module nakuru_tb;
     rsp_ready_percent = 90;
     make_hot_sets(64);
     bring_up();
+    test_dense_dfi_reset();
+    axi_latency_min = 10;
+    axi_latency_max = 60;
 
     for (int round = 0; round < 3; round++) begin
       fork
-        random_traffic(300, 5, 40, 3);
+        random_traffic(250, 5, 40, 3);
         begin
           repeat (400) @(posedge core_clk);
           if (round == 1) begin
