@@ -142,3 +142,85 @@ The routability pass was tried as an incremental step on the placed database,
 not through a full placement run. Detailed routing, antenna repair on real
 wires, the routed timing report with extracted parasitics and the router's DRC
 count have not run. Hold repair was not repeated on global-route parasitics.
+
+Full flow at commit ``1f64b60``
+-------------------------------
+
+The whole flow was then run from synthesis with the RTL of the second round
+of path fixes and the routability pass after setup repair
+(``make place timing check cts cts_timing route``, 8 threads). The
+routability pass costs setup after placement: -68.2 ps against -1.4 ps
+without it. Setup and hold repair after the tree recover most of it.
+
+.. list-table:: Slack per mode and corner (ps)
+   :header-rows: 1
+
+   * - stage
+     - mode
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - placement
+     - fast
+     - -68.2
+     - 192.4
+     - -8.5
+     - -10.2
+   * - placement
+     - shift
+     - 516.4
+     - 549.0
+     - -8.5
+     - -10.2
+   * - clock tree
+     - fast
+     - -36.9
+     - 200.3
+     - 18.9
+     - 9.0
+   * - clock tree
+     - slow
+     - -36.9
+     - 200.3
+     - 18.9
+     - 9.2
+   * - clock tree
+     - shift
+     - 219.1
+     - 413.2
+     - 13.3
+     - 10.0
+
+.. list-table:: Clock trees, slow corner
+   :header-rows: 1
+
+   * - clock
+     - mean arrival (ps)
+     - skew with derates (ps)
+     - target insertion (ps)
+   * - ``core_clk``
+     - 282
+     - 61 (rise), 71 (fall)
+     - 380
+   * - ``dfi_clk``
+     - 279
+     - 51 (rise), 61 (fall)
+     - 450
+   * - ``apb_clk``
+     - 131
+     - 23 (rise), 28 (fall)
+     - 380
+
+Global routing of that tree again left 10 overflowing gcell edges, this time
+along the south edge near x = 144 um, beside the SRAMs there, and the route
+stage stopped before detailed routing:
+
+.. code-block:: text
+
+   [INFO GRT-9011] Tightest area (142.5, 20.5) (144.8, 22.8) um: 124% of what detailed routing can fill; 6.4% of the die is above 100%.
+   route: global routing left 10 overflowing gcell edges, listed in build/nakuru_hcs/route/congestion.rpt; stopping before detailed routing
+
+The insertion delays lie below the specification's targets and the core
+skew, with derates and counted to the SRAM clock pins, lies just above
+60 ps; both stand open.
