@@ -89,3 +89,13 @@ routed yet, so no DRC count exists.
      - 0.10
      - 68.8%
      - placement timing
+   * - full flow to global routing
+     - ``1f64b60``
+     - global routing, 10 edges over
+     - 102,684
+     - -36.9 after the tree (-68.2 placed)
+     - -0.35
+     - 9.0 (fast corner)
+     - 10 edges
+     - 68.8%
+     - clock tree and first routing

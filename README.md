@@ -11,55 +11,62 @@ macros, in three modes on one layout: fast, slow and shift.
 
 ![Placed design, cells coloured by unit](runs/place.png)
 
-The picture shows the placed design of the placement run below: the sixteen
+The picture shows the placed design of commit `bc6f3b2`: the sixteen
 two-clock FIFO RAMs under the north edge, the nine single-port RAMs on the
 south edge, and the cells coloured by unit (grey where a spot holds only
 gates).
 
-**This design is not signed off.** It has been taken through placement; clock
-trees, routing and the full sign-off run are still to come.
+**This design is not signed off.** It has been taken through placement and
+the clock tree; global routing still overflows, so detailed routing, GDS and
+the whole sign-off run are still to come.
 
 ## Targets and results
 
-Figures come from commit `f12666c` (RTL, `TQ_DEPTH` 28) unless a row says
-otherwise. Timing and power figures rest on the SRAMs' typical-only Liberty
-views, derated by 10%, and are estimates.
+Timing and power figures rest on the SRAMs' typical-only Liberty views,
+derated by 10%, and are estimates. Each row names the commit that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | worst setup slack -336 ps after placement (fast mode), 3,470 endpoints failing | placement with setup repair, `make place timing` |
-| DFI clock | 1250 ps fast, 2500 ps slow | no failing endpoint after placement | same |
-| sustained read hits, fast | at least 0.75 per core cycle | 0.856 | `signoff run --only lock,design,bench` |
-| sustained read hits, slow | at least 0.4 per core cycle | 0.474 | same |
-| rate switch | 8 switches each way under traffic within 40,000 core cycles | passes, 16,971 cycles | same, `+test=rate_switch` |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | setup -1.4 ps after placement (`bc6f3b2`, one endpoint); -68.2 ps placed and -36.9 ps after the clock tree with the routability pass (`1f64b60`) | `make place timing`, `make cts cts_timing` |
+| DFI clock | 1250 ps fast, 2500 ps slow | no failing endpoint after placement or the tree | same |
+| hold | met at the slow and fast corners | +18.9 ps slow, +9.0 ps fast after the tree (`1f64b60`) | `make cts_timing` |
+| shift mode | scan clock 10 ns | setup +219 ps, hold +10 ps after the tree (`1f64b60`) | same |
+| sustained read hits, fast | at least 0.75 per core cycle | 0.826 (`bc6f3b2`) | `signoff run --only lock,design,bench` |
+| sustained read hits, slow | at least 0.4 per core cycle | 0.464 (`bc6f3b2`) | same |
+| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | passes, 16,400 cycles (`bc6f3b2`) | same, `+test=rate_switch` |
 | DFI clock mux output phase | at least 600 ps | 625 ps shortest (RTL, 50% duty sources) | `make phase` |
-| cell count | about 80,000 (estimate) | 101,523 synthesized | trial synthesis, `runs/trial_synthesis.rst` |
-| SLVT share | at most 28% of cells | 13.9% at synthesis | same |
+| cell count | about 80,000 (estimate) | 102,684 synthesized at `TQ_DEPTH` 28 (`bc6f3b2`) | `runs/trial_synthesis.rst` |
+| SLVT share | at most 28% of cells | 6.6% at synthesis (`bc6f3b2`) | same |
 | SRAM macros | 25 | 25 | placement |
-| starting utilization | 62%, outline about 5:2 | 62% at floorplan, 68.3% after placement, core 321 x 129 um | placement, `make check` |
-| skew, insertion delay | 60 ps; 380 ps core and APB, 450 ps DFI | not measured: no clock tree yet | |
-| static IR drop | 3% per rail | not measured | |
-| DRC, LVS | no class of error beyond a stock block's | not run | |
+| starting utilization | 62%, outline about 5:2 | 62% at floorplan, 68.8% after placement, core 324 x 130 um (`bc6f3b2`) | `make check` |
+| insertion delay | 380 ps core and APB, 450 ps DFI | 282 ps core, 279 ps DFI, 131 ps APB, slow corner (`1f64b60`) | `make cts` |
+| skew within a domain | 60 ps | core 61 ps, DFI 51 ps, APB 23 ps with the OCV derates, SRAM clock pins included (`1f64b60`) | same |
+| static IR drop | 3% per rail | not measured: no routed database | |
+| DRC, LVS | no class of error beyond a stock block's | not run: no GDS | |
 
 ## Status
 
 Closed:
 
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  design review table (`doc/design_review.rst`) and protocol models
-  (`doc/protocol_model.rst`, `make model`).
-- Full RTL of every unit at full size, with all 25 macros.
+  integration notes, design review table (`doc/design_review.rst`) and
+  protocol models (`doc/protocol_model.rst`, `make model`).
+- Full RTL of every unit at full size, with all 25 macros; `TQ_DEPTH` is 28.
 - Self-checking testbench of nine runs that passes in the sign-off command's
   bench check, with the sustained workloads above both goals.
-- Constraints for fast, slow and shift, synthesis, floorplan, pin order, power
-  grid, scan insertion (32 chains) and placement.
+- Constraints for fast, slow and shift; synthesis, floorplan, pin order, power
+  grid, scan insertion (32 chains), placement within 5% of the core period
+  without the routability pass, and clock trees with hold met.
 
 Open (each stands in `signoff/pending`):
 
-- Placed setup timing misses the core clock by 336 ps.
-- Clock trees, routing, ECO, GDS and the whole sign-off run.
-- Coverage, gate-level simulation, equivalence, crossings and the checks
-  that need a routed layout.
+- Global routing overflows by 10 gcell edges; detailed routing, ECO, GDS and
+  the whole sign-off run are not reached.
+- Setup slack after the tree is -36.9 ps; insertion delays lie below their
+  targets and the core skew is 1 ps over its limit with derates.
+- The mutant check catches 25 of 30 mutants over all modules against a bar of
+  26; coverage, gate-level simulation, equivalence and crossings wait for a
+  routed netlist or RTL freeze.
 - RTL freeze has not been declared; the north-edge pin order in
   `flow/pin_order.txt` and the outline follow the current RTL.
 
@@ -72,12 +79,12 @@ each one runs. `make model` also needs rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow through placement, floorplan check and the early sign-off run, ending in `N passed, N failed` |
+| `make ci` | the test command: bench and mutants through the sign-off command, the flow at full size as far as it goes, the slack and floorplan checks and the early sign-off run, ending in `N passed, N failed` |
 | `make bench` | every testbench run on the RTL |
 | `make phase` | the DFI clock mux phase test |
 | `make model` | the Murphi models |
-| `make synth`, `make floorplan`, `make place` | the flow up to that stage, in `build/nakuru_hcs/` |
-| `make timing`, `make check` | placed timing in each mode, and the floorplan and scan check |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | the flow up to that stage, in `build/nakuru_hcs/` |
+| `make timing`, `make cts_timing`, `make check` | timing in each mode and corner after placement or the tree, and the floorplan and scan check |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
 
@@ -90,7 +97,7 @@ each one runs. `make model` also needs rumur.
 | `model/` | the reference model, the throughput model and the Murphi models |
 | `tests/` | vectors and directed cases in `tests/cases/`, the phase test in `tests/phase/` |
 | `constraints/` | SDC for each mode |
-| `flow/` | floorplan, pins, power grid, scan and placement scripts |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock-tree and routing scripts |
 | `tools/` | everything that names a team tool |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, review, models and throughput |
