@@ -53,7 +53,9 @@ Closed:
   protocol models (`doc/protocol_model.rst`, `make model`).
 - Full RTL of every unit at full size, with all 25 macros; `TQ_DEPTH` is 28.
 - Self-checking testbench of nine runs that passes in the sign-off command's
-  bench check, with the sustained workloads above both goals.
+  bench check, with the sustained workloads above both goals, and whose runs
+  catch 26 of 30 mutants over all modules and 18 of 20 in control logic
+  (`b504bd8`, `runs/mutants.rst`).
 - Constraints for fast, slow and shift; synthesis, floorplan, pin order, power
   grid, scan insertion (32 chains), placement within 5% of the core period
   without the routability pass, and clock trees with hold met.
@@ -64,8 +66,7 @@ Open (each stands in `signoff/pending`):
   the whole sign-off run are not reached.
 - Setup slack after the tree is -36.9 ps; insertion delays lie below their
   targets and the core skew is 1 ps over its limit with derates.
-- The mutant check catches 25 of 30 mutants over all modules against a bar of
-  26; coverage, gate-level simulation, equivalence and crossings wait for a
+- Coverage, gate-level simulation, equivalence and crossings wait for a
   routed netlist or RTL freeze.
 - RTL freeze has not been declared; the north-edge pin order in
   `flow/pin_order.txt` and the outline follow the current RTL.
