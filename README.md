@@ -68,6 +68,12 @@ Open (each stands in `signoff/pending`):
   targets and the core skew is 1 ps over its limit with derates.
 - Coverage, gate-level simulation, equivalence and crossings wait for a
   routed netlist or RTL freeze.
+- Known weaknesses, not yet covered by a run: a DFI reset within about 20
+  DFI cycles after an SRX makes the controller send SRX again and not wait
+  tRFC (seen in a scratch run); the rule that a write waits for an older
+  read's data at the same location has no bench assertion of its own; the
+  bench runs in the simulator that the sign-off command uses, and only one
+  run was tried in the four-state simulator.
 - RTL freeze has not been declared; the north-edge pin order in
   `flow/pin_order.txt` and the outline follow the current RTL.
 
