@@ -224,3 +224,44 @@ stage stopped before detailed routing:
 The insertion delays lie below the specification's targets and the core
 skew, with derates and counted to the SRAM clock pins, lies just above
 60 ps; both stand open.
+
+Attempts on the overflow
+------------------------
+
+The overflow was then studied on the databases of ``1f64b60`` and of the
+earlier run. Judged at global route on the clock-tree database, with layer
+margins 0.25, 0.15 and 0.05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - change
+     - overflow (tracks / edges)
+   * - earlier run, rerun unchanged
+     - none
+     - 10 / 10
+   * - earlier run
+     - M6 straps at 10.8 um pitch instead of 5.4 um
+     - 40 / 40
+   * - earlier run
+     - M2 margin 0.20 instead of 0.25
+     - 57 / 55
+   * - ``1f64b60``
+     - none
+     - 11 / 10
+   * - ``1f64b60``
+     - DFI lane pins centred over their FIFO RAM pairs, 8 um channels between the north RAMs
+     - 8 / 8
+
+Near zero the count follows how the router converges more than the change,
+so none of these counts as a fix, and the last one cost 28 ps of setup after
+placement; none was kept. About 1,900 nets cross the crowded column of the
+earlier run; 35% of them are queue-entry logic of PC0 spread across the
+middle of the die and only 3% attach directly to L2 or AXI4 pins. In the
+current flow six of the ten edges lie in one gcell column just outside the
+pin edge of a write-buffer data RAM (about 520 pins on one side), where the
+M6 straps take part of the few tracks. Narrower straps over the south RAM
+row, a soft blockage beyond the RAM's pin-edge keep-out and a density cap on
+the middle corridor are the next ideas; each should be judged on two or
+three databases because of the router's noise.
