@@ -34,6 +34,11 @@ set_routing_margins
 global_placement -incremental -routability_driven -routability_target_rc_metric 0.85 \
     -routability_inflation_ratio_coef 3 -routability_max_inflation_ratio 4 -density 0.68 -pad_left 1 -pad_right 1
 detailed_placement
+
+# Repair the setup that the spreading cost
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 write_db  $::env(STAGE_DIR)/place.odb
