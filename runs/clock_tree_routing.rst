@@ -265,3 +265,23 @@ M6 straps take part of the few tracks. Narrower straps over the south RAM
 row, a soft blockage beyond the RAM's pin-edge keep-out and a density cap on
 the middle corridor are the next ideas; each should be judged on two or
 three databases because of the router's noise.
+
+Second setup repair after the routability pass
+----------------------------------------------
+
+A second ``repair_timing -setup`` after the routability pass (commit
+``810bdb4``) brought the placed worst slack from -68.2 ps to -26.2 ps, and
+after the tree every mode meets setup and hold at both corners with
+estimated parasitics. The run gave the same figures at 6 and at 8 threads.
+
+.. code-block:: text
+
+   timing: cts fast fast_slow worst setup 1.1 ps, hold 23.9 ps, TNS 0.0 ps
+   timing: cts fast fast_fast worst setup 187.8 ps, hold 6.9 ps, TNS 0.0 ps
+   timing: cts shift shift_slow worst setup 216.3 ps, hold 18.9 ps, TNS 0.0 ps
+   timing: cts shift shift_fast worst setup 411.2 ps, hold 9.8 ps, TNS 0.0 ps
+   timing: cts slow slow_slow worst setup 1.1 ps, hold 23.9 ps, TNS 0.0 ps
+   timing: cts slow slow_fast worst setup 187.8 ps, hold 7.1 ps, TNS 0.0 ps
+
+Global routing of this tree left 15 overflowing gcell edges, so routing
+stays open.

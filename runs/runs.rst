@@ -99,3 +99,13 @@ routed yet, so no DRC count exists.
      - 10 edges
      - 68.8%
      - clock tree and first routing
+   * - full flow with a second setup repair after the routability pass
+     - ``810bdb4``
+     - global routing, 15 edges over
+     - 102,684
+     - +1.1 after the tree (-26.2 placed)
+     - 0
+     - 6.9 (fast corner)
+     - 15 edges
+     - 68.7%
+     - clock tree and first routing

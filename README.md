@@ -11,7 +11,7 @@ macros, in three modes on one layout: fast, slow and shift.
 
 ![Placed design, cells coloured by unit](runs/place.png)
 
-The picture shows the placed design of commit `bc6f3b2`: the sixteen
+The picture shows the placed design of commit `810bdb4`: the sixteen
 two-clock FIFO RAMs under the north edge, the nine single-port RAMs on the
 south edge, and the cells coloured by unit (grey where a spot holds only
 gates).
@@ -27,10 +27,10 @@ derated by 10%, and are estimates. Each row names the commit that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | setup -1.4 ps after placement (`bc6f3b2`, one endpoint); -68.2 ps placed and -36.9 ps after the clock tree with the routability pass (`1f64b60`) | `make place timing`, `make cts cts_timing` |
-| DFI clock | 1250 ps fast, 2500 ps slow | no failing endpoint after placement or the tree | same |
-| hold | met at the slow and fast corners | +18.9 ps slow, +9.0 ps fast after the tree (`1f64b60`) | `make cts_timing` |
-| shift mode | scan clock 10 ns | setup +219 ps, hold +10 ps after the tree (`1f64b60`) | same |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | setup -26.2 ps after placement (2.9% of the period), +1.1 ps after the clock tree (`810bdb4`, estimated parasitics) | `make place timing`, `make cts cts_timing` |
+| DFI clock | 1250 ps fast, 2500 ps slow | no failing endpoint after placement or the tree (`810bdb4`) | same |
+| hold | met at the slow and fast corners | +23.9 ps slow, +6.9 ps fast after the tree (`810bdb4`) | `make cts_timing` |
+| shift mode | scan clock 10 ns | setup +216 ps, hold +9.8 ps after the tree (`810bdb4`) | same |
 | sustained read hits, fast | at least 0.75 per core cycle | 0.826 (`bc6f3b2`) | `signoff run --only lock,design,bench` |
 | sustained read hits, slow | at least 0.4 per core cycle | 0.464 (`bc6f3b2`) | same |
 | rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | passes, 16,400 cycles (`bc6f3b2`) | same, `+test=rate_switch` |
@@ -38,9 +38,9 @@ derated by 10%, and are estimates. Each row names the commit that gave it.
 | cell count | about 80,000 (estimate) | 102,684 synthesized at `TQ_DEPTH` 28 (`bc6f3b2`) | `runs/trial_synthesis.rst` |
 | SLVT share | at most 28% of cells | 6.6% at synthesis (`bc6f3b2`) | same |
 | SRAM macros | 25 | 25 | placement |
-| starting utilization | 62%, outline about 5:2 | 62% at floorplan, 68.8% after placement, core 324 x 130 um (`bc6f3b2`) | `make check` |
-| insertion delay | 380 ps core and APB, 450 ps DFI | 282 ps core, 279 ps DFI, 131 ps APB, slow corner (`1f64b60`) | `make cts` |
-| skew within a domain | 60 ps | core 61 ps, DFI 51 ps, APB 23 ps with the OCV derates, SRAM clock pins included (`1f64b60`) | same |
+| starting utilization | 62%, outline about 5:2 | 62% at floorplan, 68.7% after placement, core 324 x 130 um (`810bdb4`) | `make check` |
+| insertion delay | 380 ps core and APB, 450 ps DFI | 293 ps core, 283 ps DFI, 131 ps APB, slow corner (`810bdb4`) | `make cts` |
+| skew within a domain | 60 ps | core 58 ps (66 ps on falling edges), DFI 51 ps (60 ps), APB 23 ps, with the OCV derates and the SRAM clock pins (`810bdb4`) | same |
 | static IR drop | 3% per rail | not measured: no routed database | |
 | DRC, LVS | no class of error beyond a stock block's | not run: no GDS | |
 
@@ -57,15 +57,16 @@ Closed:
   catch 26 of 30 mutants over all modules and 18 of 20 in control logic
   (`b504bd8`, `runs/mutants.rst`).
 - Constraints for fast, slow and shift; synthesis, floorplan, pin order, power
-  grid, scan insertion (32 chains), placement within 5% of the core period
-  without the routability pass, and clock trees with hold met.
+  grid, scan insertion (32 chains), placement within 5% of the core period,
+  and clock trees after which setup and hold are met in every mode at both
+  corners with estimated parasitics.
 
 Open (each stands in `signoff/pending`):
 
-- Global routing overflows by 10 gcell edges; detailed routing, ECO, GDS and
+- Global routing overflows by 15 gcell edges; detailed routing, ECO, GDS and
   the whole sign-off run are not reached.
-- Setup slack after the tree is -36.9 ps; insertion delays lie below their
-  targets and the core skew is 1 ps over its limit with derates.
+- Insertion delays lie below their targets, and the falling-edge skew of the
+  core and DFI trees counted with derates lies just above 60 ps.
 - Coverage, gate-level simulation, equivalence and crossings wait for a
   routed netlist or RTL freeze.
 - Known weaknesses, not yet covered by a run: a DFI reset within about 20
