@@ -116,25 +116,33 @@ set channel 4.0
 place_sram [lindex $payload0 0] [expr {$core_x + 1.0}] $core_y MY
 place_sram [lindex $payload1 0] [expr {$core_x + $core_w - 1.0 - [width_of [lindex $payload1 0]]}] $core_y R0
 
-# Centre row, west half facing east and east half facing west
-set centre_row [list [lindex $tags 0] [lindex $tags 1] [lindex $wb_data 0] [lindex $wb_mask 0] [lindex $wb_data 1] [lindex $tags 2] [lindex $tags 3]]
-set row_width 0.0
-foreach inst $centre_row {
-    set row_width [expr {$row_width + [width_of $inst] + [pin_keepout [$inst getMaster]] + $channel}]
+# Centre row: the two data RAMs face each other across the write-buffer channel
+# Facing the data RAMs' 512 pins each at a narrow gap, or at the mask RAM's pins, overflowed global routing there.
+set west_row [list [lindex $tags 0] [lindex $tags 1] [lindex $wb_mask 0] [lindex $wb_data 0]]
+set east_row [list [lindex $wb_data 1] [lindex $tags 2] [lindex $tags 3]]
+set data_channel 40.0
+set centre [expr {$core_x + $core_w / 2.0}]
+
+# Pack the west half leftwards from the channel, pins facing east
+set x [expr {$centre - $data_channel / 2.0}]
+foreach inst [lreverse $west_row] {
+    set x [expr {$x - [pin_keepout [$inst getMaster]] - [width_of $inst]}]
+    place_sram $inst $x $core_y MY
+    set x [expr {$x - $channel}]
 }
-set x [expr {$core_x + ($core_w - $row_width) / 2.0}]
-set index 0
-foreach inst $centre_row {
-    set keepout [pin_keepout [$inst getMaster]]
-    if {$index < 3} {
-        place_sram $inst $x $core_y MY
-        set x [expr {$x + [width_of $inst] + $keepout + $channel}]
-    } else {
-        place_sram $inst [expr {$x + $keepout + $channel}] $core_y R0
-        set x [expr {$x + [width_of $inst] + $keepout + $channel}]
-    }
-    incr index
+set payload_edge [expr {$core_x + 1.0 + [width_of [lindex $payload0 0]] + [pin_keepout [[lindex $payload0 0] getMaster]] + $channel}]
+if {$x < $payload_edge} {
+    error "macros: the west half of the south row runs into the payload RAM by [format %.1f [expr {$payload_edge - $x}]] um"
 }
-if {$x > $core_x + $core_w - [width_of [lindex $payload1 0]] - 1.0} {
-    error "macros: the south row is [format %.1f $row_width] um wide and runs into the payload RAM"
+
+# Pack the east half rightwards from the channel, pins facing west
+set x [expr {$centre + $data_channel / 2.0}]
+foreach inst $east_row {
+    set x [expr {$x + [pin_keepout [$inst getMaster]]}]
+    place_sram $inst $x $core_y R0
+    set x [expr {$x + [width_of $inst] + $channel}]
+}
+set payload_edge [expr {$core_x + $core_w - 1.0 - [width_of [lindex $payload1 0]] - [pin_keepout [[lindex $payload1 0] getMaster]]}]
+if {$x > $payload_edge} {
+    error "macros: the east half of the south row runs into the payload RAM by [format %.1f [expr {$x - $payload_edge}]] um"
 }
