@@ -1,0 +1,11 @@
+# Simulation steps of the scan and reset benches
+
+include tools/simulation.mk
+
+.PHONY: rtl_sim gate_sim
+
+rtl_sim:
+	$(call simulate_rtl,$(SIM_DIR),$(SIM_TOP),$(SIM_ARGS))
+
+gate_sim:
+	$(call simulate_gates,$(SIM_DIR),$(SIM_TOP),$(SIM_ARGS))
