@@ -104,7 +104,10 @@
    "+test=dfi_reset +seed=6",
    "+test=apb_reset +seed=7",
    "+test=rate_switch +seed=8",
-   "+test=stall_errors +seed=9"
+   "+test=stall_errors +seed=9",
+   "+test=soak +seed=10",
+   "+test=init_range +seed=11",
+   "+test=replay_pressure +seed=12"
   ]
  },
  "spec": "doc/specification.rst",

@@ -21,6 +21,9 @@ RUNS = [
     "+test=apb_reset +seed=7",
     "+test=rate_switch +seed=8",
     "+test=stall_errors +seed=9",
+    "+test=soak +seed=10",
+    "+test=init_range +seed=11",
+    "+test=replay_pressure +seed=12",
 ]
 
 CORE_PERIOD_NS = "0.909"

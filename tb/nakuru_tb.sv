@@ -1511,6 +1511,177 @@ module nakuru_tb;
     end
   endtask
 
+  // HBM location of tag burst b, in the pseudo-channel that stores it
+  function automatic logic [23:0] burst_location(logic [19:0] burst);
+    return {4'b1111, burst[19:9], burst[8:7], burst[4:0], burst[6:5]};
+  endfunction
+
+  function automatic bit burst_written(int pc, logic [19:0] burst);
+    logic [23:0] location;
+    location = burst_location(burst);
+    if (pc == 0) begin
+      if (u_hbm1.memory.exists(location)) begin
+        return 1;
+      end
+    end else begin
+      if (u_hbm0.memory.exists(location)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Test the key and each model in statements of their own. Folded into one
+  // expression, the simulator returned true for bursts never written.
+  function automatic bit burst_cleared(int pc, logic [19:0] burst);
+    logic [23:0] location;
+    location = burst_location(burst);
+    if (!burst_written(pc, burst)) begin
+      return 0;
+    end
+    if (pc == 0) begin
+      return u_hbm1.memory[location] == '0;
+    end
+    return u_hbm0.memory[location] == '0;
+  endfunction
+
+  // Move the initializer range across a 1024-burst boundary with a count of
+  // exactly 1024, so that both halves of its counters step.
+  task automatic test_init_range();
+    localparam logic [19:0] BASE = 20'h003F8;
+    localparam int COUNT = 1024;
+    logic [31:0] status;
+    int unsigned writes_before [2];
+    int unsigned missing;
+    logic [42:0] set;
+    axi_latency_min = 6;
+    axi_latency_max = 30;
+    axi_ready_percent = 90;
+    rsp_ready_percent = 90;
+    make_hot_sets(16);
+    bring_up();
+
+    // register fields and their widths
+    register_write(REG_INIT_COUNT, 32'hFFFF_FFFF);
+    u_apb.read_expect(REG_INIT_COUNT, 32'hFFFF_FFFF, 32'h001F_FFFF);
+    register_write(REG_INIT_BASE, 32'hFFFF_FFFF);
+    u_apb.read_expect(REG_INIT_BASE, 32'hFFFF_FFFF, 32'h000F_FFFF);
+    register_write(REG_INIT_BASE, {12'hABC, BASE});
+    register_write(REG_INIT_COUNT, 32'hFFE0_0000 | COUNT);
+    u_apb.read_expect(REG_INIT_BASE, 32'hFFFF_FFFF, {12'h0, BASE});
+    u_apb.read_expect(REG_INIT_COUNT, 32'hFFFF_FFFF, COUNT);
+    random_traffic(100, 10, 0);
+    wait_drain();
+    wait_dram_idle();
+
+    // core reset, then the initializer clears the new range only
+    writes_before[0] = phy_write_count[0];
+    writes_before[1] = phy_write_count[1];
+    assert_reset(core_rst_n);
+    #200;
+    core_rst_n = 1;
+    wait_ready();
+    wait_dram_idle();
+    for (int p = 0; p < 2; p++) begin
+      if (phy_write_count[p] - writes_before[p] != COUNT) begin
+        report_error($sformatf("PC%0d took %0d WR after the core reset, the initializer range holds %0d bursts", p,
+                               phy_write_count[p] - writes_before[p], COUNT));
+      end
+      missing = 0;
+      for (int b = 0; b < COUNT; b++) begin
+        if (!burst_cleared(p, BASE + 20'(b))) begin
+          missing++;
+        end
+      end
+      if (missing != 0) begin
+        report_error($sformatf("%0d tag bursts of PC%0d in the initializer range not cleared", missing, p));
+      end
+      if (burst_written(p, BASE - 20'd1) || burst_written(p, BASE + 20'(COUNT))) begin
+        report_error($sformatf("PC%0d tag burst next to the initializer range was written", p));
+      end
+    end
+    status_read(status);
+    $display("[%0.1f us] initializer cleared bursts %h to %h, STATUS %h", now_ns() / 1000.0, BASE,
+             BASE + 20'(COUNT - 1), status);
+
+    // traffic on sets whose bursts lie on both sides of the boundary
+    hot_sets.delete();
+    for (int i = 0; i < 24; i++) begin
+      set = '0;
+      set[4:0] = 5'($urandom);
+      set[24:5] = BASE + 20'($urandom_range(0, COUNT - 1));
+      hot_sets.push_back(set);
+    end
+    random_traffic(400, 10, 40, 4);
+    wait_drain();
+  endtask
+
+  // DFI resets under traffic until the lost-command lists of both queues have
+  // wrapped, then bursts of writes around the cache and of reads that land
+  // from AXI4 while hits keep the write buffer busy.
+  task automatic test_replay_pressure();
+    logic [31:0] status;
+    logic [42:0] addr;
+    logic [42:0] written [$];
+    axi_latency_min = 10;
+    axi_latency_max = 60;
+    axi_ready_percent = 90;
+    rsp_ready_percent = 90;
+    make_hot_sets(48);
+    bring_up();
+
+    for (int round = 0; round < 6; round++) begin
+      fork
+        random_traffic(250, 5, 40, 3);
+        begin
+          repeat (300 + 40 * round) @(posedge core_clk);
+          assert_reset(dfi_rst_n);
+          #60;
+          #($urandom_range(5000, 20000) * 1ps);
+          @(negedge core_clk);
+          dfi_rst_n = 1;
+        end
+      join
+      wait_drain();
+      status_read(status);
+      if (status[6:3] != 4'b0011) begin
+        report_error($sformatf("STATUS %h after DFI reset %0d", status, round));
+      end
+      $display("[%0.1f us] DFI reset %0d recovered, %0d responses so far", now_ns() / 1000.0, round,
+               response_count);
+    end
+
+    // writes around the cache, back to back, then read back
+    axi_latency_min = 2;
+    axi_latency_max = 8;
+    axi_ready_percent = 100;
+    rsp_ready_percent = 100;
+    for (int i = 0; i < 120; i++) begin
+      addr = random_uncached();
+      written.push_back(addr);
+      send_write(addr, random_mask());
+    end
+    foreach (written[i]) begin
+      send_read(written[i]);
+    end
+    wait_drain();
+
+    // AXI4 landings against a stream of hits
+    for (int i = 0; i < 256; i++) begin
+      send_read(43'(2 * i));
+    end
+    wait_drain();
+    fork
+      for (int i = 0; i < 1024; i++) begin
+        send_read(43'(2 * (i % 256)));
+      end
+      for (int i = 0; i < 200; i++) begin
+        send(make_request(0, random_uncached(), 32'h0, 1));
+      end
+    join
+    wait_drain();
+  endtask
+
   // ---------------------------------------------------------------
   // run
 
@@ -1636,6 +1807,8 @@ module nakuru_tb;
       "rate_switch":   test_rate_switch();
       "stall_errors":  test_stall_errors();
       "soak":          test_soak();
+      "init_range":    test_init_range();
+      "replay_pressure": test_replay_pressure();
       default:         report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
