@@ -43,7 +43,8 @@ if {[llength $clock_gates]} {
 }
 puts "synthesis: [llength $clock_gates] clock gates kept"
 
-synthesize -effort medium
+# Write the inner stages as hints for the equivalence check, which leaves the netlist as it is
+synthesize -effort medium -stages $out_dir/stages
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 5 > $out_dir/timing.rpt
