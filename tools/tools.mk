@@ -8,5 +8,5 @@ synthesize = SYNTH_OUT=$(1) RTL_FILES="$(RTL_FILES)" TQ_DEPTH=$(TQ_DEPTH) SYNTH_
 	THREADS=$(THREADS) $(SYNTHESIS) tools/synthesis.tcl > $(1)/synthesis.log 2>&1
 
 # Run a layout script: $(1) script, $(2) stage folder, $(3) log name, $(4) settings
-layout = $(4) STAGE_DIR=$(2) THREADS=$(THREADS) $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) \
+layout = $(4) STAGE_DIR=$(2) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) \
 	> $(2)/$(3).log 2>&1

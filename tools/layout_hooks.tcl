@@ -1,0 +1,31 @@
+# Layout tool's own steps for the flow's scripts
+
+# Mend the markers that detailed routing left; returns the count still there
+proc layout_mend_route {} {
+    return [finish_route]
+}
+
+# Count the router's markers on a routed design and write them to a report
+proc layout_check_route {report} {
+    file delete -force $report
+    detailed_route -check_only -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7
+    set count 0
+    if {[file exists $report]} {
+        set drc [open $report]
+        set count [regexp -all -line {^violation type} [read $drc]]
+        close $drc
+    }
+    return $count
+}
+
+# Repair setup and hold on extracted parasitics, routing and extracting again after each round
+proc layout_repair_routed {rules setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 900}
+}
+
+# Extract the routed wires, keeping the result where the router left shorts or opens, which the violation count reports
+proc layout_extract {rules} {
+    extract_parasitics -allow_connection_faults -ext_model_file $rules
+}
