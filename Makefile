@@ -24,9 +24,9 @@ phase:
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
-# every sign-off check on what the flow has built so far
-signoff: place
-	signoff run $(CONFIG)
+# the flow to GDS, every sign-off check, then the targets that sign-off does not measure
+signoff: gds final_timing
+	status=0; signoff run $(CONFIG) || status=1; python3 scripts/own_checks.py || status=1; exit $$status
 
 ci:
 	python3 scripts/ci.py

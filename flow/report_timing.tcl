@@ -12,10 +12,11 @@ read_modes $mode
 source $platform/setRC.tcl
 
 # Extract the routed wires, or estimate them from the placement
-if {$stage eq "route"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(STAGE_DIR)/route_$mode.spef
-    read_spef $::env(STAGE_DIR)/route_$mode.spef
+if {$stage in {route eco final}} {
+    source $::env(LAYOUT_HOOKS)
+    layout_extract $platform/rcx_patterns.rules
+    write_spef $::env(STAGE_DIR)/${stage}_$mode.spef
+    read_spef $::env(STAGE_DIR)/${stage}_$mode.spef
     report_parasitic_annotation
 } else {
     estimate_parasitics -placement
