@@ -23,6 +23,44 @@ write_db $::env(STAGE_DIR)/tree.odb
 set ::clock_tree_built 1
 read_sdc -mode fast constraints/fast.sdc
 estimate_parasitics -placement
+
+# Delay each tree's root up to its planned insertion delay
+# The built trees are shorter than the insertion delays that the block's neighbours balance against, so buffers are chained after each scan mux until one more buffer would take the register mean past the target.
+proc root_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene fast_slow -digits 3 $pin}
+    if {![regexp {\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "cts: no arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+set block [ord::get_db_block]
+foreach {clock mux target} {core_clk u_clocks.u_core_scan_mux.u_mux 380 dfi_clk u_clocks.u_dfi_scan_mux.u_mux 450 apb_clk u_clocks.u_apb_scan_mux.u_mux 380} {
+    set mean [mean_clock_arrival $clock fast_slow]
+    set root_net [get_nets -of_objects [get_pins $mux/Y]]
+    set root_loads [get_pins -of_objects $root_net -filter "direction == input"]
+    set end_pin [lindex $root_loads 0]
+    set start [root_arrival $end_pin]
+    set location [[$block findInst $mux] getLocation]
+    set x [expr {[lindex $location 0] / 1000.0}]
+    set y [expr {[lindex $location 1] / 1000.0}]
+    set added 0.0
+    set count 0
+    while {$count < 24} {
+        set step [expr {$count ? $added / $count : 15.0}]
+        if {$mean + $added + $step > $target} {
+            break
+        }
+        incr count
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $root_net] -location [list $x $y] \
+            -buffer_name root_delay_${clock}_$count -net_name root_delay_${clock}_$count
+        estimate_parasitics -placement
+        set added [expr {[root_arrival $end_pin] - $start}]
+    }
+    puts [format "cts: %s mean arrival %.1f ps, %d root buffers add %.1f ps for a target of %d ps" $clock $mean $count $added $target]
+}
+detailed_placement
+read_sdc -mode fast constraints/fast.sdc
+estimate_parasitics -placement
 report_clock_trees $::env(STAGE_DIR)/clock_tree.rpt {core_clk dfi_clk apb_clk}
 report_scene_slack tree
 
