@@ -12,13 +12,23 @@ set buffer_area [expr {[$buffer getWidth] * [$buffer getHeight] / double($dbu * 
 proc pin_keepout {master} {
     global buffer_area dbu
     set inputs 0
+    set pins 0
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-            incr inputs
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            incr pins
+            if {[$mterm getIoType] eq "INPUT"} {
+                incr inputs
+            }
         }
     }
     set height [expr {[$master getHeight] / double($dbu)}]
     set depth [expr {5 * $inputs * $buffer_area / ($height * 0.6)}]
+
+    # Double it where the pins take every M4 track
+    # The router left shorts on M6 at the data RAMs' pin edges, where the nets have no room to stagger their vias.
+    if {$pins * 0.048 > 0.5 * $height} {
+        set depth [expr {2 * $depth}]
+    }
     return [expr {max(2.0, ceil($depth / 0.216) * 0.216)}]
 }
 
