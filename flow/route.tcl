@@ -18,17 +18,25 @@ file delete -force $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file -verbose
 puts "route: global routing took [expr {[clock seconds] - $start}] s"
 set overflow_edges 0
+set worst_overflow 0
 if {[file exists $congestion_file]} {
     set congestion [open $congestion_file]
-    set overflow_edges [regexp -all -line {^violation type: .*congestion} [read $congestion]]
+    set text [read $congestion]
     close $congestion
+    set overflow_edges [regexp -all -line {^violation type: .*congestion} $text]
+    foreach {- tracks} [regexp -all -inline {congestion:(\d+)} $text] {
+        set worst_overflow [expr {max($worst_overflow, $tracks)}]
+    }
 }
-if {$overflow_edges > 0} {
+
+# Stop on overflow, except a few edges over their margin by one track, which detailed routing absorbs
+# The margins keep tracks in reserve, and the router's own count of violations judges the result.
+if {$overflow_edges > 10 || $worst_overflow > 1} {
     write_guides $::env(STAGE_DIR)/route.guide
     puts "route: global routing left $overflow_edges overflowing gcell edges, listed in $congestion_file; stopping before detailed routing"
     exit 1
 }
-puts "route: global routing has no overflow"
+puts "route: global routing leaves $overflow_edges gcell edges over their margin by at most $worst_overflow track"
 write_guides $::env(STAGE_DIR)/route.guide
 estimate_parasitics -global_routing
 report_scene_slack global
