@@ -60,8 +60,9 @@ domain; the chain list is written by the flow next to the placed database.
 Pins
 ----
 
-All L2, AXI4 and DFI pins lie on the north edge in the order given by
-``flow/pin_order.txt``: PC0 byte lanes 0 to 3 from west to east, then PC1 byte
-lanes 0 to 3, each pseudo-channel's command group beside its lanes, and the
-L2 and AXI4 words interleaved between the lanes. APB, clocks, resets and scan
-lie on the west edge.
+All L2, AXI4 and DFI pins lie on the north edge in the order that the Pin
+order document gives: PC0 byte lanes 0 to 3 from west to
+east, then PC1 byte lanes 0 to 3, each pseudo-channel's command group beside
+its lanes, and the L2 and AXI4 words interleaved between the lanes. APB,
+clocks, resets and scan lie on the west edge. The order and the outline are
+fixed from RTL freeze on.
