@@ -63,36 +63,79 @@ def stage_slack(stage, hold):
     return 1 if bad or not lines else 0
 
 
+def router_drc():
+    """Fail on any violation that the router left, after the ECO's reroute if it made one."""
+    counts = []
+    for stage, pattern in (("route", r"^route: (\d+) router violations"), ("eco", r"^eco: (\d+) router violations")):
+        path = os.path.join(ROOT, f"build/nakuru_hcs/{stage}/{stage}.log")
+        text = open(path).read() if os.path.exists(path) else ""
+        found = re.findall(pattern, text, re.M)
+        if found:
+            counts.append((stage, int(found[-1])))
+        else:
+            print(f"ci: no router violation count in {path}")
+            return 1
+    stage, count = counts[-1]
+    print(f"ci: {count} router violations after {stage}")
+    return 1 if count else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", help="comma-separated steps")
     parser.add_argument("--slack", help="only check the slack of this stage (place: setup alone)")
+    parser.add_argument("--drc", action="store_true", help="only check the router's violation count")
     args = parser.parse_args()
+    if args.drc:
+        return router_drc()
     if args.slack:
         return stage_slack(args.slack, hold=args.slack != "place")
     logs = os.path.join(ROOT, "build/ci")
     os.makedirs(logs, exist_ok=True)
     threads = os.environ.get("THREADS", "8")
-    only = os.environ.get("CI_SIGNOFF_CHECKS", "lock,design,bench,mutants")
+    only = os.environ.get("CI_SIGNOFF_CHECKS", "lock,design,bench,coverage,mutants")
     steps = [
-        ("signoff_function", f"signoff run {CONFIG} --only {only} --out build/signoff/ci_function", True),
-        ("flow_place", f"make place timing THREADS={threads}", False),
-        ("placed_slack", "python3 scripts/ci.py --slack place", False),
-        ("flow_cts", f"make cts cts_timing THREADS={threads}", False),
-        ("cts_slack", "python3 scripts/ci.py --slack cts", False),
+        ("flow_place", f"make place THREADS={threads}", False),
+        ("flow_cts", f"make cts THREADS={threads}", False),
         ("flow_route", f"make route THREADS={threads}", False),
+        ("flow_final", f"make final gds THREADS={threads} && make -j 3 final_timing THREADS={threads}", False),
+        ("router_drc", "python3 scripts/ci.py --drc", False),
+        ("final_slack", "python3 scripts/ci.py --slack final", False),
         ("floorplan_check", "make check", False),
+        ("scan_shift", "python3 scripts/scan_shift.py", False),
+        ("scan_broken_chain", "bash tests/scan/broken_chain.sh", False),
+        ("reset_xcheck_rtl", "python3 scripts/reset_xcheck.py", False),
+        ("reset_xcheck_netlist", "python3 scripts/reset_xcheck.py --netlist", False),
+        ("reset_skipped", "bash tests/xcheck/skipped_reset.sh", False),
+        ("equivalence", "python3 scripts/equivalence.py", False),
         ("signoff_early", f"signoff run {CONFIG} --early {PLACED} --out build/signoff/ci_early", True),
+        ("signoff_layout", f"signoff run {CONFIG} --only placement,macros,grid,routing,antenna --out build/signoff/ci_layout", True),
     ]
+    # The function checks share no files with the flow, so they run beside it.
+    background = ("signoff_function", f"signoff run {CONFIG} --only {only} --out build/signoff/ci_function", True)
     if args.only:
         wanted = args.only.split(",")
         steps = [step for step in steps if step[0] in wanted]
     listed = pending_keys()
     passed = failed = 0
     missed = []
+    started = None
+    if not args.only or background[0] in args.only.split(","):
+        log = os.path.join(logs, f"{background[0]}.log")
+        print(f"ci: {background[0]}: {background[1]} (in the background)", flush=True)
+        started = (time.time(), subprocess.Popen(background[1], shell=True, cwd=ROOT, stdout=open(log, "w"), stderr=subprocess.STDOUT))
+        # Only one sign-off run goes at a time, so the next one waits for it.
+        first_signoff = next((i for i, step in enumerate(steps) if step[2]), len(steps))
+        steps.insert(first_signoff, background)
     for name, command, is_signoff in steps:
         log = os.path.join(logs, f"{name}.log")
-        code = run(name, command, log)
+        if name == background[0]:
+            code = started[1].wait()
+            for line in open(log).read().splitlines()[-6:]:
+                print(f"    {line}")
+            print(f"ci: {name}: exit {code} after {time.time() - started[0]:.0f} s", flush=True)
+        else:
+            code = run(name, command, log)
         ok = code == 0 and (not is_signoff or verdict_ok(log))
         if ok:
             passed += 1
