@@ -41,4 +41,9 @@ foreach scene [sta::scenes] {
 close $report
 if {$stage ne "place"} {
     report_clock_trees $::env(STAGE_DIR)/clock_tree_$mode.rpt {core_clk dfi_clk apb_clk scan_clk}
+
+    # Report the trees again without the OCV derates, as a tree's own skew is quoted
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    report_clock_trees $::env(STAGE_DIR)/clock_tree_nominal_$mode.rpt {core_clk dfi_clk apb_clk scan_clk}
 }

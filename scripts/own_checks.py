@@ -30,29 +30,34 @@ def read(path):
 
 
 def clock_trees(stage):
-    """Insertion delay (mean register arrival) and register spread of each domain at the slow corner,
-    with the OCV derates, on rising and falling edges."""
-    text = read(f"build/nakuru_hcs/{stage}/clock_tree_fast.rpt")
-    if text is None:
-        record("clock_tree", False, f"no clock report in build/nakuru_hcs/{stage}")
-        return
+    """Insertion delay (mean register arrival) of each domain at the slow corner, and the spread of register
+    arrivals on rising and falling edges, without the OCV derates (the tree's skew) and with them."""
+    reports = {}
+    for kind, name in (("derated", "clock_tree_fast.rpt"), ("nominal", "clock_tree_nominal_fast.rpt")):
+        reports[kind] = read(f"build/nakuru_hcs/{stage}/{name}")
+        if reports[kind] is None:
+            record("clock_tree", False, f"no {name} in build/nakuru_hcs/{stage}")
+            return
     for clock, target in INSERTION_PS.items():
-        block = re.search(rf"^Scene fast_slow, clock {clock}\n(.*?)(?=^Scene |\Z)", text, re.S | re.M)
-        if not block:
-            record(f"insertion_{clock}", False, "no section in the clock report")
-            continue
-        body = block.group(1)
-        mean = re.search(r"^mean arrival ([-\d.]+) ps", body, re.M)
-        spreads = re.findall(r"^(rise|fall) -> \1.*?^\s+([-\d.]+) skew", body, re.S | re.M)
-        if not mean or len(spreads) != 2:
-            record(f"insertion_{clock}", False, "mean arrival or edge skews not found")
-            continue
-        mean = float(mean.group(1))
-        record(f"insertion_{clock}", mean >= target - SKEW_PS and mean <= target,
-               f"{mean:.1f} ps mean register arrival, target {target:.0f} ps (within {SKEW_PS:.0f} ps below it)")
-        worst = max(float(value) for _, value in spreads)
-        detail = ", ".join(f"{edge} {float(value):.1f}" for edge, value in spreads)
-        record(f"skew_{clock}", worst <= SKEW_PS, f"register spread with OCV derates {detail} ps, limit {SKEW_PS:.0f} ps")
+        found = {}
+        for kind, text in reports.items():
+            block = re.search(rf"^Scene fast_slow, clock {clock}\n(.*?)(?=^Scene |\Z)", text, re.S | re.M)
+            body = block.group(1) if block else ""
+            mean = re.search(r"^mean arrival ([-\d.]+) ps", body, re.M)
+            spreads = re.findall(r"^(rise|fall) -> \1.*?^\s+([-\d.]+) skew", body, re.S | re.M)
+            if not mean or len(spreads) != 2:
+                record(f"insertion_{clock}", False, f"mean arrival or edge skews not found in the {kind} report")
+                break
+            found[kind] = (float(mean.group(1)), {edge: float(value) for edge, value in spreads})
+        else:
+            mean = found["derated"][0]
+            record(f"insertion_{clock}", target - SKEW_PS <= mean <= target,
+                   f"{mean:.1f} ps mean register arrival, target {target:.0f} ps (within {SKEW_PS:.0f} ps below it)")
+            nominal = found["nominal"][1]
+            derated = found["derated"][1]
+            record(f"skew_{clock}", max(nominal.values()) <= SKEW_PS,
+                   f"register spread rise {nominal['rise']:.1f}, fall {nominal['fall']:.1f} ps, limit {SKEW_PS:.0f} ps; "
+                   f"with OCV derates rise {derated['rise']:.1f}, fall {derated['fall']:.1f} ps")
 
 
 def slvt_share():
