@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack figures are at
-the slow corner in fast mode with estimated parasitics after placement, and
-rest on the SRAMs' typical-only views, so they are estimates. No run has been
-routed yet, so no DRC count exists.
+the slow corner in fast mode, with estimated parasitics after placement unless
+the row says extracted, and rest on the SRAMs' typical-only views, so they are
+estimates. The last row is the first routed database, whose DRC and LVS
+results stand in the sign-off record.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,13 @@ routed yet, so no DRC count exists.
      - 15 edges
      - 68.7%
      - clock tree and first routing
+   * - full flow to GDS with the root delays and the data RAM keep-out, ECO on extracted wires
+     - ``0fff036``
+     - GDS and the whole sign-off run
+     - 124,429 in the final database
+     - +3.9 extracted (-41.9 after the tree)
+     - 0
+     - 7.7 (fast corner, shift)
+     - 4 edges one track over their margin, no router violation after the ECO
+     - 71.8%
+     - routing, ECO and the first whole sign-off run
