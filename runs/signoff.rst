@@ -102,8 +102,10 @@ Findings
 --------
 
 The structure and crossing entries were then written into the sign-off
-configuration from the run's drafts, but have not been run since. Four items
-cannot be listed, because the design breaks them:
+configuration from the run's drafts, and the two checks were run again on the
+same database (``--only crossings`` and ``--only structure``). Structure then
+passed 6 of 7 items and crossings 22 of 25, the misses being the first three
+items below. Four items cannot be listed, because the design breaks them:
 
 - The APB update requests reach their synchronizers' first stages through a
   decode of the handshake state (``core_state``, ``dfi_state`` in

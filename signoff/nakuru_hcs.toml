@@ -43,3 +43,153 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Scan chain ends in the functional modes
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["fast", "slow"]
+reason = "The last flop of each scan chain drives its scan_out pin directly, so the pin shows a functional flop against scan_clk. The tester reads scan_out only in shift mode, where every chain runs on scan_clk, and ignores it in the functional modes."
+
+# Reset pins
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n", "dfi_rst_n"]
+modes = ["shift"]
+reason = "In scan shift the reset synchronizers pass their reset pins straight through, so the tester holds every reset and no synchronization applies."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["fast", "slow"]
+reason = "core_rst_n is released through u_clocks.u_core_reset_sync. The pin itself reaches the core domain only through the synchronizer's test mux, which passes it when scan_mode is 1."
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+modes = ["fast", "slow"]
+reason = "apb_rst_n is released through u_clocks.u_apb_reset_sync. The pin itself reaches the APB domain only through the synchronizer's test mux, which passes it when scan_mode is 1."
+
+[[crossing]]
+scheme = "static"
+from = ["dfi_rst_n"]
+to = ["u_clocks.select_slow"]
+reason = "dfi_rst_n clears the DFI clock mux select asynchronously. At release the flop's next state equals its reset value, because the rate controller pulses dfi_switch only while neither DFI group reports reset (dfi_in_reset), so the release cannot change it."
+
+[[crossing]]
+scheme = "reset"
+from = ["dfi_rst_n"]
+modes = ["fast", "slow"]
+reason = "dfi_rst_n is released through u_clocks.u_dfi_reset_sync and also clears the first slow stage of the DFI clock mux, which is the start of that enable's own two-flop chain."
+
+# Reset levels reported in other domains
+[[crossing]]
+scheme = "reset"
+from = ["u_clocks.u_core_reset_sync.stage2", "u_clocks.u_dfi_reset_sync.stage2", "u_dfi0.u_sequencer.in_reset_dfi", "u_dfi1.u_sequencer.in_reset_dfi"]
+reason = "The synchronized core and DFI resets are sampled as STATUS bits 5 and 6 through two-flop synchronizers in the APB domain. in_reset_dfi marks a DFI group in reset and reaches the core domain through u_sync_in_reset, which resets to 1."
+
+# DFI clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.select_slow", "u_clocks.u_dfi_mux.enable_fast", "u_clocks.u_dfi_mux.enable_slow"]
+to = ["u_clocks.u_dfi_mux.fast_stage1", "u_clocks.u_dfi_mux.slow_stage1", "u_clocks.u_fast_enable_sync.stage1", "u_clocks.u_slow_enable_sync.stage1"]
+gated_by = ["u_clocks.select_slow"]
+reason = "Each source enable of the glitch-free mux passes two falling-edge flops of its own clock, gated by the mux select and interlocked with the other enable. Both enables reach the core domain through u_fast_enable_sync and u_slow_enable_sync, which set dfi_slow_active."
+
+# APB to core and DFI, register updates
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_state", "u_apb.dfi_state"]
+to = ["u_apb.u_core_request_sync.stage1", "u_apb.u_dfi_request_sync.stage1"]
+reason = "The update request of each four-phase handshake crosses through u_core_request_sync or u_dfi_request_sync. The request is the decode of the sender state (UPDATE_REQUEST)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_rate", "u_apb.held_init_base", "u_apb.held_init_count"]
+to = ["u_apb.core_config"]
+reason = "The held words are loaded when the core update starts and stay unchanged until the handshake is back in UPDATE_IDLE. core_config takes them on the rising edge of the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.dfi_held"]
+to = ["u_apb.dfi_config"]
+reason = "The held timing sets and lp_wakeup are loaded when the DFI update starts and stay unchanged until the handshake is back in UPDATE_IDLE. dfi_config takes them on the rising edge of the synchronized request."
+
+# Core and DFI to APB, handshakes and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_ack", "u_apb.core_need", "u_apb.dfi_ack", "u_apb.dfi_need"]
+reason = "Acknowledge and need levels of the update handshakes, each through its own two-flop synchronizer in the APB domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.count_gray_core", "u_dfi0.u_core_side.phyupd_type_core", "u_dfi1.u_core_side.phyupd_type_core", "u_dfi0.u_core_side.u_sync_init_complete.q", "u_dfi1.u_core_side.u_sync_init_complete.q", "u_dfi0.u_core_side.u_sync_partial.q", "u_dfi1.u_core_side.u_sync_partial.q", "u_rate.rate_busy", "u_rate.rate_current", "u_tag_path.init_done"]
+to = ["u_apb.g_status_sync[*].u_sync.stage1"]
+reason = "STATUS bits, one two-flop synchronizer each. The rate change count is Gray coded, and it and the phyupd types are taken only when two samples in a row agree."
+
+# Core to DFI, per group
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate.freq_request", "u_rate.freq_target", "u_rate.rate_current", "u_dfi0.u_core_side.dram_self_refresh", "u_dfi1.u_core_side.dram_self_refresh", "u_dfi0.u_core_side.link_state[1]", "u_dfi1.u_core_side.link_state[1]"]
+reason = "Rate change request, target and current rate, the self-refresh request and the FIFO link hold, each a level through its own two-flop synchronizer in the DFI domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dfi0.u_core_side.cmd_wptr_gray", "u_dfi1.u_core_side.cmd_wptr_gray", "u_dfi0.u_core_side.wd_wptr_gray", "u_dfi1.u_core_side.wd_wptr_gray"]
+reason = "Gray write pointers of the command and write-data FIFOs. They jump to zero only when the FIFO is cleared while the link holds the DFI side."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dfi0.u_core_side.cmd_words", "u_dfi1.u_core_side.cmd_words"]
+to = ["u_dfi0.u_sequencer.cur_op", "u_dfi0.u_sequencer.cur_bank", "u_dfi0.u_sequencer.cur_address", "u_dfi1.u_sequencer.cur_op", "u_dfi1.u_sequencer.cur_bank", "u_dfi1.u_sequencer.cur_address"]
+reason = "Command FIFO words. The sequencer loads the head word only while its read pointer differs from the synchronized write pointer (u_sync_cmd_wptr), so the word was written at least two DFI cycles before."
+
+# DFI to core, per group
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dfi0.u_sequencer.ready_dfi", "u_dfi1.u_sequencer.ready_dfi", "u_dfi0.u_sequencer.init_complete_dfi", "u_dfi1.u_sequencer.init_complete_dfi", "u_dfi0.u_sequencer.self_refresh_dfi", "u_dfi1.u_sequencer.self_refresh_dfi", "u_dfi0.u_sequencer.link_hold_dfi", "u_dfi1.u_sequencer.link_hold_dfi", "u_dfi0.u_sequencer.link_seen_dfi", "u_dfi1.u_sequencer.link_seen_dfi", "u_dfi0.u_sequencer.freq_stopped_dfi", "u_dfi1.u_sequencer.freq_stopped_dfi", "u_dfi0.u_sequencer.freq_done_dfi", "u_dfi1.u_sequencer.freq_done_dfi", "u_dfi0.u_sequencer.rddata_partial_dfi", "u_dfi1.u_sequencer.rddata_partial_dfi", "u_dfi0.u_sequencer.refresh_toggle_dfi", "u_dfi1.u_sequencer.refresh_toggle_dfi", "u_dfi0.u_sequencer.phyupd_toggle_dfi", "u_dfi1.u_sequencer.phyupd_toggle_dfi"]
+reason = "Status levels and event toggles of the sequencer, each through its own two-flop synchronizer in the core domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dfi0.u_sequencer.cmd_rptr_gray", "u_dfi1.u_sequencer.cmd_rptr_gray", "u_dfi0.u_sequencer.wd_sent_gray", "u_dfi1.u_sequencer.wd_sent_gray", "u_dfi0.u_sequencer.rf_wptr_gray", "u_dfi1.u_sequencer.rf_wptr_gray"]
+reason = "Gray read pointer of the command FIFO, Gray count of write bursts sent and Gray write pointer of the read-data FIFO, one synchronizer per bit. They jump to zero only when the FIFOs are cleared while the link holds the core side."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dfi0.u_sequencer.phyupd_type_dfi", "u_dfi1.u_sequencer.phyupd_type_dfi"]
+to = ["u_dfi0.u_core_side.phyupd_type_core", "u_dfi1.u_core_side.phyupd_type_core"]
+reason = "The PHY update type is held from one grant to the next. The core side takes it when the synchronized phyupd toggle (u_sync_phyupd) changes."
+
+# Outputs fixed by the AXI4 transfer format
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "Every AXI4 transfer is one 32-byte sector, and the byte address is the sector address followed by five zero bits."
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_awlen", "axi_arsize", "axi_awsize", "axi_arburst", "axi_awburst", "axi_arlock", "axi_awlock"]
+reason = "Every AXI4 transfer has length 0, size 5 (32 bytes), burst INCR and lock 0."
+
+[[allow]]
+what = "constant_output"
+names = ["axi_wlast"]
+reason = "Every write has a single data beat, which is always the last."
+
+# Inputs that the interface does not use
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "Every read has a single data beat, so each R beat is the last and the response is complete without axi_rlast."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "The registers are 32-bit words at word addresses and apb_pstrb selects the bytes written, so only apb_paddr[11:2] is decoded."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot[1]", "apb_pprot[2]"]
+reason = "Only the privilege bit apb_pprot[0] is checked. The register file makes no secure or instruction access distinction."

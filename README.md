@@ -88,9 +88,10 @@ Open (each stands in `signoff/pending` with its figure):
   front of their synchronizers, and the reset synchronizers' test mux is built
   from gates through which the raw resets reach about 6,700 flops in the
   functional modes. Both need an RTL change (`runs/signoff.rst`).
-- Structure: `dfi0_lp_ctrl_ack` and `dfi1_lp_ctrl_ack` are never read. The
-  crossing and structure entries of the sign-off configuration were written
-  from the run's drafts and have not been run yet.
+- Structure: `dfi0_lp_ctrl_ack` and `dfi1_lp_ctrl_ack` are never read. With
+  the crossing and structure entries now in the sign-off configuration,
+  structure misses only these and crossings only the two RTL structures
+  above (22 of 25 items).
 - The `rtl` check cannot read the RTL (tool: its reader leaves the register
   arrays as `$mem_v2` cells). The equivalence tool proves the final netlist
   equal to the RTL instead.
