@@ -6,9 +6,9 @@ sign-off command in the modes fast, slow and shift, at the slow, typical and
 fast corners, with the command's own extraction. It ran at four cores
 (``signoff run signoff/nakuru_hcs.toml -j 4 --record``). Its timing audit of
 the slow and fast corners, which serves the checks ``clocks``, ``sdc``,
-``constrained`` and ``exceptions``, had not ended after 95 minutes, and the
-run was stopped there, 2 h 45 min after its start, so it gave no verdict and
-wrote no ``runs/signoff.csv``. Timing, power and IR drop rest on the
+``constrained`` and ``exceptions``, had not ended after two hours, a third of the way through its pass over the
+2,667 ports, and the run was stopped there, 3 h 8 min after its start, so it
+gave no verdict and wrote no ``runs/signoff.csv``. Timing, power and IR drop rest on the
 SRAMs' typical-only views and are estimates.
 
 The pending list at the start of the run still had a row for every layout

@@ -80,7 +80,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - The whole sign-off run of `0fff036` was stopped in its timing audit after
-  2 h 45 min, so `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and
+  3 h 8 min (two hours of it in the audit's pass over the 2,667 ports), so `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and
   `record` were not reported by it, and `runs/signoff.csv` was not written.
   The early run on the placed design passes `sdc`, `constrained` and
   `exceptions` in CI.
