@@ -82,8 +82,9 @@ Open (each stands in `signoff/pending` with its figure):
 - The whole sign-off run of `0fff036` was stopped in its timing audit after
   3 h 8 min (two hours of it in the audit's pass over the 2,667 ports), so `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and
   `record` were not reported by it, and `runs/signoff.csv` was not written.
-  The early run on the placed design passes `sdc`, `constrained` and
-  `exceptions` in CI.
+  The early run passed `sdc`, `constrained` and `exceptions` on the placement
+  of `810bdb4`; on the placement of `0fff036` it had not ended after 25
+  minutes, in the same audit.
 - Crossings: the APB update requests are decoded from the handshake state in
   front of their synchronizers, and the reset synchronizers' test mux is built
   from gates through which the raw resets reach about 6,700 flops in the
