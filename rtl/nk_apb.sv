@@ -369,14 +369,17 @@ module nk_apb
   assign dfi_sender_free  = dfi_in_reset_apb || ((dfi_state == UPDATE_IDLE) && !dfi_pending);
   assign write_allowed    = core_sender_free && dfi_sender_free;
 
-  assign core_request = core_state == UPDATE_REQUEST;
-  assign dfi_request  = dfi_state == UPDATE_REQUEST;
+  // Each request is a flop of its own, so that only a register output
+  // enters the synchronizer; it is set with the move to UPDATE_REQUEST and
+  // cleared with the move out of it, so it equals (state == UPDATE_REQUEST).
 
   // run the four-phase handshakes
   always_ff @(posedge clk_apb) begin
     if (!rst_apb_n) begin
       core_state   <= UPDATE_IDLE;
       dfi_state    <= UPDATE_IDLE;
+      core_request <= 1'b0;
+      dfi_request  <= 1'b0;
       core_pending <= 1'b0;
       dfi_pending  <= 1'b0;
     end else begin
@@ -393,15 +396,27 @@ module nk_apb
       end
 
       case (core_state)
-        UPDATE_IDLE:    if (core_start) core_state <= UPDATE_REQUEST;
-        UPDATE_REQUEST: if (core_ack_sync) core_state <= UPDATE_RELEASE;
-        default:        if (!core_ack_sync) core_state <= UPDATE_IDLE;
+        UPDATE_IDLE: if (core_start) begin
+          core_state   <= UPDATE_REQUEST;
+          core_request <= 1'b1;
+        end
+        UPDATE_REQUEST: if (core_ack_sync) begin
+          core_state   <= UPDATE_RELEASE;
+          core_request <= 1'b0;
+        end
+        default: if (!core_ack_sync) core_state <= UPDATE_IDLE;
       endcase
 
       case (dfi_state)
-        UPDATE_IDLE:    if (dfi_start) dfi_state <= UPDATE_REQUEST;
-        UPDATE_REQUEST: if (dfi_ack_sync) dfi_state <= UPDATE_RELEASE;
-        default:        if (!dfi_ack_sync) dfi_state <= UPDATE_IDLE;
+        UPDATE_IDLE: if (dfi_start) begin
+          dfi_state   <= UPDATE_REQUEST;
+          dfi_request <= 1'b1;
+        end
+        UPDATE_REQUEST: if (dfi_ack_sync) begin
+          dfi_state   <= UPDATE_RELEASE;
+          dfi_request <= 1'b0;
+        end
+        default: if (!dfi_ack_sync) dfi_state <= UPDATE_IDLE;
       endcase
     end
   end

@@ -20,7 +20,22 @@ module nk_reset_sync (
     end
   end
 
-  // give the tester the reset pin
-  assign rst_n = scan_mode ? async_rst_n : stage2;
+  // Give the tester the reset pin. The mux is one AO22 from the kit, like
+  // the clock muxes, so that synthesis adds no consensus term through which
+  // async_rst_n would reach the flops while scan_mode is 0.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (stage2),
+    .A2 (scan_mode_n),
+    .B1 (async_rst_n),
+    .B2 (scan_mode),
+    .Y  (rst_n)
+  );
 
 endmodule

@@ -100,9 +100,9 @@ reason = "Each source enable of the glitch-free mux passes two falling-edge flop
 # APB to core and DFI, register updates
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.core_state", "u_apb.dfi_state"]
+from = ["u_apb.core_request", "u_apb.dfi_request"]
 to = ["u_apb.u_core_request_sync.stage1", "u_apb.u_dfi_request_sync.stage1"]
-reason = "The update request of each four-phase handshake crosses through u_core_request_sync or u_dfi_request_sync. The request is the decode of the sender state (UPDATE_REQUEST)."
+reason = "The update request of each four-phase handshake crosses through u_core_request_sync or u_dfi_request_sync. The request is a flop of its own, set with the move to UPDATE_REQUEST and cleared with the move out of it."
 
 [[crossing]]
 scheme = "qualified"
