@@ -107,6 +107,7 @@ module nk_dfi_sequencer
   logic [7:0]   rddata_valid_q;
   logic [255:0] rddata_q;
   logic         ctrlupd_ack_q;
+  logic         lp_ctrl_ack_q;
   logic         phyupd_req_q;
   logic [1:0]   phyupd_type_q;
 
@@ -232,12 +233,14 @@ module nk_dfi_sequencer
       rddata_valid_q    <= '0;
       init_complete_dfi <= 1'b0;
       ctrlupd_ack_q     <= 1'b0;
+      lp_ctrl_ack_q     <= 1'b0;
       phyupd_req_q      <= 1'b0;
       phyupd_type_q     <= '0;
     end else begin
       rddata_valid_q    <= dfi_rddata_valid;
       init_complete_dfi <= dfi_init_complete;
       ctrlupd_ack_q     <= dfi_ctrlupd_ack;
+      lp_ctrl_ack_q     <= dfi_lp_ctrl_ack;
       phyupd_req_q      <= dfi_phyupd_req;
       phyupd_type_q     <= dfi_phyupd_type;
     end
@@ -374,8 +377,12 @@ module nk_dfi_sequencer
           state_next = ST_FREQ_LP;
         end
       end
+      // The low-power request is up from here; the PHY's acknowledge, or
+      // 15 cycles without one, lets the frequency change go on.
       ST_FREQ_LP: begin
-        state_next = ST_FREQ_START;
+        if (lp_ctrl_ack_q || (update_count == 4'd15)) begin
+          state_next = ST_FREQ_START;
+        end
       end
       ST_FREQ_START: begin
         state_next = ST_FREQ_STOP;
@@ -420,7 +427,7 @@ module nk_dfi_sequencer
       if (state == ST_INIT) begin
         need_init <= 1'b0;
       end
-      if (state == ST_FREQ_UPD) begin
+      if ((state == ST_FREQ_UPD) || (state == ST_FREQ_LP)) begin
         update_count <= update_count + 4'd1;
       end else begin
         update_count <= '0;
@@ -669,7 +676,7 @@ module nk_dfi_sequencer
 
       dfi_init_start       <= (state_next == ST_INIT) || (state_next == ST_FREQ_STOP)
                               || (state_next == ST_FREQ_HALT);
-      dfi_lp_ctrl_req      <= (state_next >= ST_FREQ_START) && (state_next <= ST_FREQ_WAKE);
+      dfi_lp_ctrl_req      <= (state_next >= ST_FREQ_LP) && (state_next <= ST_FREQ_WAKE);
       dfi_dram_clk_disable <= (state_next >= ST_FREQ_START) && (state_next <= ST_FREQ_WAKE);
       dfi_ctrlupd_req      <= (state_next == ST_FREQ_UPD);
       dfi_phyupd_ack       <= (state_next == ST_PHYUPD);

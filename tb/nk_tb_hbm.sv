@@ -577,8 +577,8 @@ module nk_tb_hbm
         if (!dfi_rst_n || !init_start) begin
           continue;
         end
-        if (!lp_ctrl_req || !dram_clk_disable || !self_refresh) begin
-          report_error($sformatf("%s: init_start without self-refresh, lp_ctrl_req and dram_clk_disable",
+        if (!lp_ctrl_req || !lp_ctrl_ack || !dram_clk_disable || !self_refresh) begin
+          report_error($sformatf("%s: init_start without self-refresh, lp_ctrl_req, lp_ctrl_ack and dram_clk_disable",
                                  name));
         end
         if (frequency > 5'd1) begin
