@@ -21,3 +21,41 @@ define_pdn_grid -name sram -macro -orient {R0 MY} -halo {0.5 0.5 0.5 0.5} -defau
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# M2 end-caps on the M1-M2 cuts of the grid. Each cut array of the M1 to M5
+# stacks gets M2 20 nm beyond its ends, so that its cuts have the kit's 5 nm
+# M2 end-cap: without it, V1 cuts of cells or of the router one M2 track away
+# broke the 30 nm corner spacing of two V1 cuts without end-caps (V1.S.3).
+proc add_v1_end_caps {extension} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set m1    [$tech findLayer M1]
+    set m2    [$tech findLayer M2]
+    set ext   [expr {round($extension * [$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            set caps {}
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                if {[$via getBottomLayer] ne $m1} continue
+                foreach box [$sbox getViaBoxes] {
+                    if {[$box getTechLayer] ne $m2} continue
+                    lappend caps [list [expr {[$box xMin] - $ext}] [$box yMin] [expr {[$box xMax] + $ext}] [$box yMax]]
+                }
+            }
+            foreach cap $caps {
+                odb::dbSBox_create $swire $m2 {*}$cap STRIPE
+                incr count
+            }
+        }
+    }
+    return $count
+}
+puts "pdn: [add_v1_end_caps 0.020] M2 end-caps on the grid's V1 cuts"
+

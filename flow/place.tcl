@@ -18,6 +18,16 @@ write_db $::env(STAGE_DIR)/global.odb
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# Put a buffer between each switching port and its logic. buffer_ports
+# leaves out inputs under case analysis, so scan_mode gets its own.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set scan_mode_term [$block findBTerm scan_mode]
+set scan_mode_box  [lindex [[lindex [$scan_mode_term getBPins] 0] getBoxes] 0]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$scan_mode_term getNet] getName] \
+    -buffer_name scan_mode_port_buffer \
+    -location [list [expr {([$scan_mode_box xMin] + [$scan_mode_box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$scan_mode_box yMin] + [$scan_mode_box yMax]) / 2.0 / $dbu}]]
+
 # Repair drive and fanout, scan_en included, then legalize
 estimate_parasitics -placement
 repair_design
