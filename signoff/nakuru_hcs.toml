@@ -1,6 +1,6 @@
 include = "signoff/nakuru_hcs.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/nakuru_hcs/synth/synth.v"

@@ -82,7 +82,7 @@ module nk_tb_hbm
     longint offset;
     period = clock_rate ? SLOW_PS : FAST_PS;
     offset = clock_rate ? SLOW_OFFSET : FAST_OFFSET;
-    return ((t - offset) % period) == 0;
+    return ((t - offset) % period) <= output_delay_ps;
   endfunction
 
   // DRAM state
@@ -113,6 +113,9 @@ module nk_tb_hbm
   read_t        return_queue [$];
 
   longint cycle;
+  // how long after its clock edge a DFI output may move: 0 for the RTL; a
+  // netlist run gives its flops' output delay (+dfi_output_delay_ps)
+  longint output_delay_ps;
   longint last_activate;
   longint last_refresh;
   longint last_read;
@@ -506,6 +509,9 @@ module nk_tb_hbm
     logic   next_rate;
     name = $sformatf("PC%0d", PC);
     trace = $test$plusargs("dfi_trace");
+    if (!$value$plusargs("dfi_output_delay_ps=%d", output_delay_ps)) begin
+      output_delay_ps = 0;
+    end
     rate = 0;
     self_refresh = 0;
     running = 0;
