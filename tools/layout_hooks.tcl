@@ -18,9 +18,10 @@ proc layout_check_route {report} {
     return $count
 }
 
-# Repair setup and hold on extracted parasitics, routing and extracting again after each round
+# Repair setup and hold on extracted parasitics, routing and extracting again after each round;
+# more rounds, and any gain routed, for a narrow miss
 proc layout_repair_routed {rules setup_margin hold_margin} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds -all_gains \
         -extract_args [list -ext_model_file $rules] \
         -route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 900}
 }
@@ -28,4 +29,11 @@ proc layout_repair_routed {rules setup_margin hold_margin} {
 # Extract the routed wires, keeping the result where the router left shorts or opens, which the violation count reports
 proc layout_extract {rules} {
     extract_parasitics -allow_connection_faults -ext_model_file $rules
+}
+
+# Let setup repair trade area for period: the core has room, and by default
+# the repair stops where a step gains less period than it costs in area.
+# Stored in the design, so later stages keep it.
+proc layout_timing_first {} {
+    set_opt_config -area_per_period 20 -close_reachable 1
 }
