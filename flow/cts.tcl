@@ -69,7 +69,14 @@ read_modes {slow shift}
 estimate_parasitics -placement
 report_scene_slack modes
 
-# Repair setup, then hold at both corners, keeping 10 ps of hold for the routed wires
+# Repair setup, then hold at both corners, keeping 10 ps of hold for the routed wires.
+# Setup repair may spend area: after the tree of e06887f it stopped 86 ps short,
+# with a third of the core free, where a step gained less period than its area.
+if {![info exists ::env(LAYOUT_HOOKS)]} {
+    error "cts: no layout hooks given"
+}
+source $::env(LAYOUT_HOOKS)
+layout_timing_first
 repair_timing -setup -setup_margin 0
 report_scene_slack setup
 repair_timing -hold -hold_margin 10

@@ -12,6 +12,7 @@ if {![info exists ::env(LAYOUT_HOOKS)]} {
     error "eco: no layout hooks given; the ECO needs the layout tool's mending and routed repair steps"
 }
 source $::env(LAYOUT_HOOKS)
+layout_timing_first
 
 # Mend the router's last violations
 # Unrouting the nets of a violation and routing them again left them open at the data RAM pins.

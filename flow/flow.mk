@@ -58,7 +58,7 @@ $(BUILD)/place/place.odb: $(BUILD)/floorplan/floorplan.odb $(call stamped,$(SDC_
 $(BUILD)/place/timing_%.rpt: $(BUILD)/place/place.odb $(call stamped,flow/report_timing.tcl tools/layout_hooks.tcl)
 	$(call layout,flow/report_timing.tcl,$(@D),timing_$*,MODE=$* STAGE=place)
 
-$(BUILD)/cts/cts.odb: $(PLACED) $(call stamped,$(SDC_FILES) flow/setup.tcl flow/cts.tcl)
+$(BUILD)/cts/cts.odb: $(PLACED) $(call stamped,$(SDC_FILES) flow/setup.tcl flow/cts.tcl tools/layout_hooks.tcl)
 	mkdir -p $(@D)
 	$(call layout,flow/cts.tcl,$(@D),cts,PLACED=$(PLACED))
 
