@@ -116,6 +116,7 @@ def main():
     script("scan_shift", "python3 scripts/scan_shift.py")
     script("reset_xcheck", "python3 scripts/reset_xcheck.py && python3 scripts/reset_xcheck.py --netlist")
     script("mux_phase", "make phase")
+    script("mux_phase_netlist", "python3 scripts/phase_netlist.py")
     missed = [key for key, ok, _ in results if not ok]
     listed = pending_keys()
     unlisted = [key for key in missed if key not in listed]
