@@ -10,7 +10,8 @@ import gate_sim
 from gate_sim import ROOT, log
 
 TAG = "scan"
-BUFFER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
+# CKINVDC is the kit's clock inverter, which timing repair also uses as an inverter on data nets
+BUFFER = re.compile(r"^(BUF|INV|HB|CKINVDC)\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_(R|L|SL)$")
 
 
@@ -38,7 +39,7 @@ def walk_back(net, source, drivers):
         name, cell, upstream = drivers.get(net, ("nothing", "", None))
         if upstream is None:
             return inverters, f"reached {name} ({cell or 'no driver'})"
-        if cell.startswith("INV"):
+        if cell.startswith(("INV", "CKINVDC")):
             inverters += 1
         net = upstream
     return inverters, "loop of buffers"
