@@ -63,15 +63,17 @@ foreach {clock mux target} {core_clk u_clocks.u_core_scan_mux.u_mux 380 dfi_clk 
 # Its ce_in ends the core domain's longest path (from u_tag_path.c3 through the
 # hit and merge decision), which the ECO of c0d207e left 29 ps short, while the
 # RAM is clocked 41 ps before the registers that launch it. Its read paths had
-# 149 ps and its inputs 17 ps of hold in hand there, so two buffers on its
-# clock pin take about 40 ps of setup from the outputs, and hold repair
-# covers the inputs.
+# 149 ps and its inputs 17 ps of hold in hand there, so buffers on its clock
+# pin take about 60 ps of setup from the outputs, and hold repair covers the
+# inputs. Each buffer goes in next to the pin, so the last one drives it: a
+# BUFx2 there gave 147 ps of slew on the RAM's 25 fF at the slow corner
+# (1a29d1a), over the 60 ps clock-pin limit at typical, so it is a BUFx6f.
 set mask_clock_pin u_write_buffer.u_mask.u_macro/clk
 set mask_start [root_arrival [get_pins $mask_clock_pin]]
 set mask_box [[[$block findInst u_write_buffer.u_mask.u_macro] findITerm clk] getBBox]
 set mask_xy [list [expr {[$mask_box xMin] / 1000.0 - 2.0}] [expr {[$mask_box yMin] / 1000.0}]]
-foreach index {1 2} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $mask_clock_pin] -location $mask_xy \
+foreach {index cell} {1 BUFx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 3 BUFx6f_ASAP7_75t_R} {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $mask_clock_pin] -location $mask_xy \
         -buffer_name mask_clock_delay_$index -net_name mask_clock_delay_$index
 }
 estimate_parasitics -placement
