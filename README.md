@@ -14,43 +14,46 @@ macros, in three modes on one layout: fast, slow and shift.
 The picture shows the routed design of commit `0fff036`: the sixteen
 two-clock FIFO RAMs under the north edge, the nine single-port RAMs on the
 south edge with the two write-buffer data RAMs facing each other across the
-middle channel, and the metal of M1 to M7 over the standard cells.
+middle channel, and the metal of M1 to M7 over the standard cells. The
+databases after the RTL freeze keep this floorplan.
 
-**This design is not signed off.** The first routed database (commit
-`0fff036`) has been through the sign-off run in fast, slow and shift. Setup
-and hold are met in every mode at the slow, typical and fast corners on
-extracted parasitics, the router left no violation, and routing, LVS, IR
-drop, power, the gate-level bench and equivalence pass. DRC, crossings,
-structure, port buffers and the RTL comparison are open, and the run was
-stopped before its timing audit ended (see Open). RTL freeze has not been
-declared.
+**This design is not signed off.** The RTL is frozen at `85212da`. Its
+routed database of commit `1a29d1a` is in the whole sign-off run in fast,
+slow and shift; the run had not reached its timing audit when these figures
+were written, and no whole run has yet reached its verdict (see Open). On
+that database, and on the next one (`68935f8`), setup and hold are met in
+every mode at both corners on the flow's extraction, the router left no
+violation, and the checks that the run has reported so far pass, except the
+`rtl` check, which cannot read the RTL (tool).
 
 ## Targets and results
 
 Timing and power figures rest on the SRAMs' typical-only Liberty views,
-derated by 10%, and are estimates. Each row names the commit that gave it;
-`0fff036` is the routed database of the whole sign-off run in
-`runs/signoff.rst`.
+derated by 10%, and are estimates. Each row names the commit that gave it.
+`1a29d1a` is the database of the whole sign-off run under way
+(`runs/signoff.rst`); `68935f8` differs from it only from the clock tree on,
+in the buffers at the write-buffer mask RAM's clock pin; `0fff036` is the
+database of the trial netlist, before the RTL freeze.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met, worst setup +3.9 ps (`0fff036`, extracted) | `make final_timing`, sign-off `slack` |
-| DFI clock | 1250 ps fast, 2500 ps slow | met (`0fff036`) | same |
-| hold | met at the slow and fast corners | met, worst +7.7 ps at the fast corner (`0fff036`) | same |
-| shift mode | scan clock 10 ns | setup +211 ps, hold +7.7 ps (`0fff036`) | same |
-| sustained read hits, fast | at least 0.75 per core cycle | 0.826 (`0fff036`) | sign-off `bench` |
-| sustained read hits, slow | at least 0.4 per core cycle | 0.464 (`0fff036`) | same |
-| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | passes, 16,400 cycles (`0fff036`) | same, `+test=rate_switch` |
-| DFI clock mux output phase | at least 600 ps | 625 ps shortest (RTL, 50% duty sources) | `make phase` |
-| cell count | about 80,000 (estimate) | 102,684 synthesized at `TQ_DEPTH` 28, 124,429 in the final database (`0fff036`) | `runs/trial_synthesis.rst` |
-| SLVT share | at most 28% of cells | 9.1% in the final database (`0fff036`) | `scripts/own_checks.py` |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met, worst setup +8.5 ps (`1a29d1a`), +2.7 ps (`68935f8`), extracted by the flow | `make final_timing` |
+| DFI clock | 1250 ps fast, 2500 ps slow | met (`1a29d1a`, `68935f8`) | same |
+| hold | met at the slow and fast corners | met, worst +5.4 ps (`1a29d1a`), +2.9 ps (`68935f8`) at the fast corner | same |
+| shift mode | scan clock 10 ns | setup +207 ps, hold +5.6 ps (`68935f8`) | same |
+| sustained read hits, fast | at least 0.75 per core cycle | 0.826 (`0fff036`; the bench passes on `85212da` in the sign-off run of `1a29d1a`) | sign-off `bench` |
+| sustained read hits, slow | at least 0.4 per core cycle | 0.464 (`0fff036`, as above) | same |
+| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | passes, 17,196 cycles on the RTL, 17,113 on the final netlist (`68935f8`) | `make phase`, `scripts/phase_netlist.py` |
+| DFI clock mux output phase | at least 600 ps | 625 ps shortest, on the RTL and on the final netlist at zero delay (`68935f8`) | same |
+| cell count | about 80,000 (estimate) | 103,380 synthesized at `TQ_DEPTH` 28, 129,380 in the final database (`68935f8`) | `runs/trial_synthesis.rst` |
+| SLVT share | at most 28% of cells | 9.2% (`68935f8`), 12.2% (`1a29d1a`) | `scripts/own_checks.py` |
 | SRAM macros | 25 | 25 | sign-off `macros` |
-| starting utilization | 62%, outline about 5:2 | 61.9% at floorplan, 71.8% after the ECO, core 323.6 x 129.6 um (`0fff036`) | `make check`, `scripts/own_checks.py` |
-| insertion delay | 380 ps core and APB, 450 ps DFI | 357 ps core, 427 ps DFI, 345 ps APB, slow corner (`0fff036`) | `scripts/own_checks.py` |
-| skew within a domain | 60 ps | core 44 ps, DFI 29 ps, APB 17 ps (83, 77 and 57 ps with the OCV derates) (`0fff036`) | same |
+| starting utilization | 62%, outline about 5:2 | 62.0% at floorplan, 72.4% after the ECO, core 323.6 x 129.6 um (`68935f8`) | `make check`, `scripts/own_checks.py` |
+| insertion delay | 380 ps core and APB, 450 ps DFI | 359 ps core, 433 ps DFI, 344 ps APB, slow corner (`68935f8`) | `scripts/own_checks.py` |
+| skew within a domain | 60 ps | core 117.7 ps, missed: the mask RAM's clock is delayed 88 ps on purpose as useful skew; DFI 26 ps, APB 14 ps (`68935f8`) | same |
 | static IR drop | 3% per rail | 2.60% on VDD, 2.56% on VSS at 208 mW (`0fff036`) | sign-off `ir` |
-| DRC, LVS | no class of error beyond a stock block's | LVS clean; DRC 115 markers of V1.S.3 that stock blocks do not have, in the 93 windows checked (`0fff036`) | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches (`5f2402d`) | sign-off `coverage` |
+| DRC, LVS | no class of error beyond a stock block's | LVS clean (`1a29d1a`); DRC: 115 markers of V1.S.3 on `0fff036`, which the grid's M2 end-caps address; not yet judged on `1a29d1a` | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | met on `85212da` (sign-off run of `1a29d1a`) | sign-off `coverage` |
 
 ## Status
 
@@ -61,46 +64,48 @@ Closed:
   (`doc/design_review.rst`) and protocol models (`doc/protocol_model.rst`,
   `make model`).
 - Full RTL of every unit at full size, with all 25 macros; `TQ_DEPTH` is 28.
+  RTL freeze at `85212da` (below).
 - Self-checking testbench of twelve runs that passes in the sign-off
   command's bench check, with the sustained workloads above both goals, line
-  and branch coverage above 99%, and mutant scores in `runs/mutants.rst`.
-- The flow from synthesis to GDS: floorplan, pins, power grid, 32 scan
-  chains, placement, clock trees built to their insertion delays, global and
-  detailed routing, an ECO stage that repairs hold and setup on the extracted
-  wires, fill, the final DEF and netlist, and the GDS merge
-  (`runs/routing.rst`).
-- The whole sign-off run on that database (`runs/signoff.rst`).
+  and branch coverage above 99% (`0fff036`) and met again on the frozen RTL,
+  and mutant scores in `runs/mutants.rst`.
+- The flow from synthesis to GDS: floorplan, pins, power grid with M2
+  end-caps on its V1 cuts, 32 scan chains, placement with a buffer at every
+  port, clock trees built to their insertion delays, useful skew at the
+  write-buffer mask RAM, global and detailed routing, an ECO stage that
+  repairs hold and setup on the extracted wires, fill, the final DEF and
+  netlist, and the GDS merge (`runs/routing.rst`).
+- Crossings (25 of 25 items) and structure pass on the frozen RTL, in the
+  sign-off run of `1a29d1a`.
 - Own checks for what sign-off does not measure (`scripts/own_checks.py`,
-  all met at `0fff036`): insertion delay and skew per domain, SLVT share,
-  starting utilization, the scan shift simulation through all 32 chains of the
-  final netlist, the four-state reset simulation of the RTL and the final
-  netlist, and the mux phase test. The final netlist is also proved equal to
-  the RTL by the equivalence tool (`scripts/equivalence.py`).
+  on `68935f8`): insertion delay per domain, SLVT share, starting
+  utilization, the scan shift simulation through all 32 chains of the final
+  netlist, the four-state reset simulation of the RTL and the final netlist,
+  and the rate-switch phase check on the RTL and on the final netlist; all
+  met but the core clock's skew (listed). The final netlist is also proved
+  equal to the RTL by the equivalence tool (`scripts/equivalence.py`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The whole sign-off run of `0fff036` was stopped in its timing audit after
-  3 h 8 min (two hours of it in the audit's pass over the 2,667 ports), so `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and
-  `record` were not reported by it, and `runs/signoff.csv` was not written.
-  The early run passed `sdc`, `constrained` and `exceptions` on the placement
-  of `810bdb4`; on the placement of `0fff036` it had not ended after 25
-  minutes, in the same audit.
-- Crossings: the APB update requests are decoded from the handshake state in
-  front of their synchronizers, and the reset synchronizers' test mux is built
-  from gates through which the raw resets reach about 6,700 flops in the
-  functional modes. Both need an RTL change (`runs/signoff.rst`).
-- Structure: `dfi0_lp_ctrl_ack` and `dfi1_lp_ctrl_ack` are never read. With
-  the crossing and structure entries now in the sign-off configuration,
-  structure misses only these and crossings only the two RTL structures
-  above (22 of 25 items).
+- No whole sign-off run has reached its verdict. The run of `0fff036` was
+  stopped in its timing audit after 3 h 8 min; a second run on that database
+  was stopped after 1 h 55 min, with its audit of the fast and slow modes 16%
+  and 29% through its first pass over the 2,667 ports, to make way for the
+  run of `1a29d1a`, which was
+  still running when these figures were written. The audit searches the
+  paths of each port one by one and takes hours at this size, so `clocks`,
+  `sdc`, `constrained`, `exceptions`, `goals` and `record` have not been
+  reported on a routed database, and `runs/signoff.csv` does not exist.
 - The `rtl` check cannot read the RTL (tool: its reader leaves the register
-  arrays as `$mem_v2` cells). The equivalence tool proves the final netlist
-  equal to the RTL instead.
-- Electrical: 593 ports reach logic with no buffer; the flow inserts no port
-  buffers yet.
-- DRC: 115 markers of V1.S.3 from the router's M1 to M2 vias.
-- The rate-switch simulation checks the mux output phase on the RTL only; no
-  netlist run of it exists.
+  arrays as `$mem_v2` cells, seen again with signoff 1.6d). The equivalence
+  tool proves the final netlist equal to the RTL instead.
+- Clock-pin slew at the mask RAM on `1a29d1a`: 147 ps at the slow corner
+  behind a BUFx2, over the 60 ps limit at typical. `68935f8` drives the pin
+  from a BUFx6f; the sign-off `clocks` check has not yet run on it.
+- Skew of the core clock: 117.7 ps (`68935f8`) against the plan's 60 ps,
+  from the useful skew at the mask RAM, which closes the path from the tag
+  pipeline to its `ce_in`.
+- DRC on the routed databases after `0fff036` is not yet reported.
 - CI takes well over its 30-minute aim, since it runs the flow to GDS.
 
 Known weaknesses, not yet covered by a run:
@@ -114,16 +119,28 @@ Known weaknesses, not yet covered by a run:
 - The equivalence check reported two AND-to-OR mutants of the netlist as "no
   answer" rather than as a difference; the check fails on them, but only an
   inverted output was seen as a located difference.
-- The bench was run in the simulator that the sign-off command uses; the
-  four-state simulator runs the reset and scan benches only.
+- The sign-off bench runs in the sign-off command's simulator; the
+  four-state simulator runs the reset and scan benches and the netlist rate
+  switch.
+- The netlist rate switch runs at zero cell delay (flop outputs 10 ps), so
+  it covers the mux as built and its sequencing, not glitches that delays
+  could make; static timing of the mux enables stands for those.
 
 ## RTL freeze
 
-RTL freeze has not been declared. The crossing check calls for two RTL
-changes first (see Open). The north-edge pin order is written in the Pin order
-document and in `flow/pin_order.txt`, both generated by `flow/pins.py`, and
-the outline is set from a 62% starting utilization at about 5:2; both follow
-the current RTL, whose last change is `bc6f3b2`.
+RTL freeze is declared at commit `85212da`. Its last changes had reasons
+from the sign-off reports on `0fff036`: the APB update requests are flops of
+their own in front of their synchronizers, the reset synchronizers' test mux
+is one kit cell, and the frequency change waits for the PHY's low-power
+acknowledge (crossings and structure). From here an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
+
+The north-edge pin order (DFI byte lanes in PHY order, L2 and AXI4 words
+interleaved between them) is written in the Pin order document and in
+`flow/pin_order.txt`, both generated by `flow/pins.py`; the ports did not
+change in the last RTL changes. The outline is set from a 62% starting
+utilization at about 5:2: the core is 323.6 x 129.6 um (2.5:1), and the
+floorplan of `68935f8` starts at 62.0%.
 
 ## Using the repository
 
@@ -134,10 +151,11 @@ their versions and the step each one runs. `make model` also needs rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow to GDS at full size, the router violation and slack checks, the floorplan and scan check, the gate-level scan and reset simulations, the equivalence check, and the sign-off function, early and layout groups, ending in `N passed, N failed` |
+| `make ci` | the test command: the flow to GDS at full size, the router violation and slack checks, the floorplan and scan check, the gate-level scan and reset simulations, the rate-switch phase checks on the RTL and the netlist with their negative run, the equivalence check, and the sign-off function, early and layout groups, ending in `N passed, N failed` |
 | `make signoff` | the flow to GDS, the whole sign-off run and `scripts/own_checks.py` |
 | `make bench` | every testbench run on the RTL |
-| `make phase` | the DFI clock mux phase test |
+| `make phase` | the DFI clock mux phase test on the RTL |
+| `python3 scripts/phase_netlist.py` | the rate switch on the flow's last netlist, with the mux phases measured |
 | `make model` | the Murphi models |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage, in `build/nakuru_hcs/` |
 | `make timing`, `make cts_timing`, `make final_timing`, `make check` | timing in each mode and corner after placement, the tree or the ECO, and the floorplan and scan check |
