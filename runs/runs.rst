@@ -120,3 +120,34 @@ results stand in the sign-off record.
      - 4 edges one track over their margin, no router violation after the ECO
      - 71.8%
      - routing, ECO and the first whole sign-off run
+   * - frozen RTL, port buffers, grid end-caps, area-for-period repair
+     - ``c0d207e``
+     - GDS
+     - 103,380 synthesized
+     - -29.3 extracted (-91.1 after the tree)
+     - -0.03
+     - 2.2 (fast corner)
+     - 1 edge one track over, no router violation after the ECO
+     - 72.7%
+     - databases after the RTL freeze
+   * - as above, with useful skew at the mask RAM
+     - ``1a29d1a``
+     - GDS and a whole sign-off run
+     - 130,017 in the final database
+     - +8.5 extracted (+3.0 after the tree)
+     - 0
+     - 5.4 (fast corner)
+     - 1 edge one track over, no router violation after the ECO
+     - 72.7%
+     - databases after the RTL freeze, sign-off record
+   * - as above, with a BUFx6f driving the mask RAM's clock pin
+     - ``68935f8``
+     - GDS
+     - 129,380 in the final database
+     - +2.7 extracted
+     - 0
+     - 2.9 (fast corner)
+     - 3 edges one track over, no router violation
+     - 72.4%
+     - databases after the RTL freeze
+
