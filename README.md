@@ -11,11 +11,11 @@ macros, in three modes on one layout: fast, slow and shift.
 
 ![Routed design, metal layers M1 to M7](runs/final.png)
 
-The picture shows the routed design of commit `0fff036`: the sixteen
-two-clock FIFO RAMs under the north edge, the nine single-port RAMs on the
-south edge with the two write-buffer data RAMs facing each other across the
-middle channel, and the metal of M1 to M7 over the standard cells. The
-databases after the RTL freeze keep this floorplan.
+The picture shows the routed design of commit `68935f8`, on the frozen
+RTL: the sixteen two-clock FIFO RAMs under the north edge, the nine
+single-port RAMs on the south edge with the two write-buffer data RAMs facing
+each other across the middle channel, and the metal of M1 to M7 over the
+standard cells.
 
 **This design is not signed off.** The RTL is frozen at `85212da`. Its
 routed database of commit `1a29d1a` is in the whole sign-off run in fast,
@@ -74,7 +74,8 @@ Closed:
   port, clock trees built to their insertion delays, useful skew at the
   write-buffer mask RAM, global and detailed routing, an ECO stage that
   repairs hold and setup on the extracted wires, fill, the final DEF and
-  netlist, and the GDS merge (`runs/routing.rst`).
+  netlist, and the GDS merge (`runs/routing.rst`, and for the databases of
+  the frozen RTL `runs/freeze_databases.rst`).
 - Crossings (25 of 25 items) and structure pass on the frozen RTL, in the
   sign-off run of `1a29d1a`.
 - Own checks for what sign-off does not measure (`scripts/own_checks.py`,
