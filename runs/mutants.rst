@@ -57,3 +57,27 @@ memories and loops that its prover cannot model):
    * - 103 (control)
      - one bit of a read-timing counter's constant
      - reads wait longer; no rule bounds the delay
+
+After the RTL freeze
+--------------------
+
+The whole sign-off run of ``1a29d1a`` (RTL ``85212da``) drew one mutant in
+the new kit-cell mux of the reset synchronizers, and the set over all
+modules fell to 25 of 30 caught (83.3%, bar 85%); the control set is
+unchanged. The earlier survivors keep their numbers but one: the waiter
+search mutant is now 18, and acts on slot bit 0 (address bit 0), not bit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - effect
+   * - 17
+     - ``scan_mode`` stuck at 0 at the select inverter of the DFI reset synchronizer's mux
+     - in the functional modes nothing changes; with ``scan_mode`` at 1 the mux gives ``stage2 | dfi_rst_n``, and ``stage2`` is cleared whenever ``dfi_rst_n`` is low, so the output equals ``dfi_rst_n`` as before: equivalent, argued and not proved
+   * - 18
+     - one waiter entry's slot bit 0 stuck at 1 in the search
+     - a directed run of 600 reads and writes to two words of slot 88 (slot bit 0 clear), three tags and refills of 30 to 120 cycles, did not catch it on a hand-made copy of the mutant; the run was not kept, since it caught nothing that the bench misses
+
+The miss stands in the pending list.
