@@ -2,7 +2,7 @@ Databases after the RTL freeze
 ==============================
 
 Four flow runs took the frozen RTL (``85212da``) from synthesis, or from the
-clock tree, to GDS, at 8 threads (4 for ``68935f8`` from the tree on).
+clock tree, to GDS, at 8 threads; ``68935f8`` from the tree on gave the same figures at 4 and at 8 threads.
 Figures are the flow's own (``make final_timing``, extracted), at the slow
 corner unless the fast one is named, and rest on the SRAMs' typical-only
 views, so they are estimates.

@@ -1,5 +1,102 @@
-Whole sign-off run
-==================
+Sign-off runs
+=============
+
+Whole run on the frozen RTL (``1a29d1a``)
+-----------------------------------------
+
+The routed database of commit ``1a29d1a`` (RTL ``85212da``) went into the
+whole sign-off run at 8 cores (``signoff run signoff/nakuru_hcs.toml -j 8
+--record``, configuration of ``ebc81c9``), started at 07:04. Its timing
+audit, which serves ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
+the port budgets, started 45 minutes in, one session per mode, and searches
+the paths of each of the 2,667 ports twice, once before and once after the
+exceptions. After 31 minutes it had passed 826, 792 and 452 ports of its first
+pass in fast, slow and shift, so it needs hours more, and the shift session
+the longest. The table holds what the run had reported when this record was
+written; the run's verdict and ``runs/signoff.csv`` are not here. Timing,
+power and IR drop rest on the SRAMs' typical-only views and are estimates.
+
+.. list-table:: Checks reported by the run on ``1a29d1a``
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or failing item
+   * - lock, size, design, placement, grid, macros
+     - met
+     -
+   * - bench, coverage
+     - met
+     - 12 bench runs on the frozen RTL (48 s)
+   * - gatesim, equiv
+     - met
+     - the bench on the synthesized and final netlists; final netlist against the synthesized one
+   * - structure
+     - met
+     - 7 of 7 items; 39 constant outputs and 5 unread inputs listed with reasons
+   * - crossings
+     - met
+     - 25 of 25 items
+   * - lvs
+     - met
+     - metal and vias traced to every pin; SRAMs as LEF black boxes
+   * - drc
+     - met
+     - no marker of a judged rule in the 93 of 462 windows drawn, V1.S.3 included (115 markers on ``0fff036``); 52,002 markers of 14 rules that stock blocks also break are not judged
+   * - electrical
+     - met
+     - 19 of 19 items, port buffers included (593 ports without one on ``0fff036``)
+   * - slack, corners, parasitics
+     - met
+     - worst setup +12.5 ps (slow corner), worst hold +1.7 ps (fast corner), in every mode
+   * - power, ir
+     - met
+     - static drop 2.66% on VDD and 2.61% on VSS against 3%
+   * - rtl
+     - open, tool
+     - the check's RTL reader stops on the register arrays (``$mem_v2``); the equivalence tool stands in
+   * - mutants
+     - failed
+     - 25 of 30 caught over all modules (83.3%, bar 85%); not listed in the pending list of ``ebc81c9``, listed since (``runs/mutants.rst``)
+   * - clocks, sdc, constrained, exceptions, goals, record
+     - not yet reported
+     - in the timing audit
+
+The smallest slack among the paths of the run's timing reports, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - fast, slow
+     - 12.5
+     - 127.6
+     - 182.7
+     - 25.0
+     - 15.9
+     - 1.7
+   * - shift
+     - 217.8
+     - 342.8
+     - 410.9
+     - 25.0
+     - 15.9
+     - 3.9
+
+The flow's own extracted timing of the same database gave +8.5 ps of setup
+and +5.4 ps of hold at worst. The clock pin of the write-buffer mask RAM has
+147 ps of slew at the slow corner on this database (flow's report), which the
+``clocks`` check should find over its 60 ps at typical; ``68935f8`` drives it
+from a BUFx6f.
+
+Whole run on the trial netlist (``0fff036``)
+--------------------------------------------
 
 The routed database of commit ``0fff036`` went through every check of the
 sign-off command in the modes fast, slow and shift, at the slow, typical and
@@ -97,6 +194,14 @@ for each mode and corner, the worst of each path group), in ps:
 
 The flow's own extracted timing of the same database gave 3.9 ps of setup
 and 7.7 ps of hold at worst.
+
+A second whole run on ``0fff036``, with signoff 1.6d and a patience of 6
+(``e5f9719``, 05:09 to 07:03), was stopped to make way for the run of
+``1a29d1a``, with its timing audit of the fast and slow modes 16% and 29%
+through its first pass. Up to then it had reported the same results as the
+first, and ``slack``, ``corners``, ``parasitics``, ``routing``, ``ir``,
+``macros``, ``power`` and ``gatesim`` met; ``electrical`` (port buffers),
+``structure``, ``crossings`` and ``rtl`` were open as below.
 
 Findings
 --------

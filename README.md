@@ -19,12 +19,15 @@ standard cells.
 
 **This design is not signed off.** The RTL is frozen at `85212da`. Its
 routed database of commit `1a29d1a` is in the whole sign-off run in fast,
-slow and shift; the run had not reached its timing audit when these figures
-were written, and no whole run has yet reached its verdict (see Open). On
-that database, and on the next one (`68935f8`), setup and hold are met in
-every mode at both corners on the flow's extraction, the router left no
-violation, and the checks that the run has reported so far pass, except the
-`rtl` check, which cannot read the RTL (tool).
+slow and shift. When these figures were written the run had reported every
+check but those of its timing audit (`clocks`, `sdc`, `constrained`,
+`exceptions`, `goals`, `record`), which was still running: all passed,
+DRC, LVS, electrical, crossings, structure, slack, IR drop and power
+included, except `mutants` (25 of 30 caught, bar 85%) and `rtl` (tool: the
+check cannot read the RTL). No whole run has yet reached its verdict (see
+Open). Setup and hold are met in every mode at every corner on the
+sign-off extraction of `1a29d1a`, and on the flow's extraction of the next
+database (`68935f8`).
 
 ## Targets and results
 
@@ -37,9 +40,9 @@ database of the trial netlist, before the RTL freeze.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met, worst setup +8.5 ps (`1a29d1a`), +2.7 ps (`68935f8`), extracted by the flow | `make final_timing` |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met, worst setup +12.5 ps in sign-off (`1a29d1a`); +8.5 ps (`1a29d1a`) and +2.7 ps (`68935f8`) on the flow's extraction | sign-off `slack`, `make final_timing` |
 | DFI clock | 1250 ps fast, 2500 ps slow | met (`1a29d1a`, `68935f8`) | same |
-| hold | met at the slow and fast corners | met, worst +5.4 ps (`1a29d1a`), +2.9 ps (`68935f8`) at the fast corner | same |
+| hold | met at the slow and fast corners | met, worst +1.7 ps in sign-off at the fast corner (`1a29d1a`); +5.4 ps (`1a29d1a`) and +2.9 ps (`68935f8`) on the flow's extraction | same |
 | shift mode | scan clock 10 ns | setup +207 ps, hold +5.6 ps (`68935f8`) | same |
 | sustained read hits, fast | at least 0.75 per core cycle | 0.826 (`0fff036`; the bench passes on `85212da` in the sign-off run of `1a29d1a`) | sign-off `bench` |
 | sustained read hits, slow | at least 0.4 per core cycle | 0.464 (`0fff036`, as above) | same |
@@ -51,8 +54,8 @@ database of the trial netlist, before the RTL freeze.
 | starting utilization | 62%, outline about 5:2 | 62.0% at floorplan, 72.4% after the ECO, core 323.6 x 129.6 um (`68935f8`) | `make check`, `scripts/own_checks.py` |
 | insertion delay | 380 ps core and APB, 450 ps DFI | 359 ps core, 433 ps DFI, 344 ps APB, slow corner (`68935f8`) | `scripts/own_checks.py` |
 | skew within a domain | 60 ps | core 117.7 ps, missed: the mask RAM's clock is delayed 88 ps on purpose as useful skew; DFI 26 ps, APB 14 ps (`68935f8`) | same |
-| static IR drop | 3% per rail | 2.60% on VDD, 2.56% on VSS at 208 mW (`0fff036`) | sign-off `ir` |
-| DRC, LVS | no class of error beyond a stock block's | LVS clean (`1a29d1a`); DRC: 115 markers of V1.S.3 on `0fff036`, which the grid's M2 end-caps address; not yet judged on `1a29d1a` | sign-off `drc`, `lvs` |
+| static IR drop | 3% per rail | 2.66% on VDD, 2.61% on VSS (`1a29d1a`) | sign-off `ir`, `power` |
+| DRC, LVS | no class of error beyond a stock block's | both met (`1a29d1a`): no marker of a judged rule in the 93 windows drawn, after the grid's M2 end-caps removed the 115 V1.S.3 markers of `0fff036` | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | met on `85212da` (sign-off run of `1a29d1a`) | sign-off `coverage` |
 
 ## Status
@@ -68,7 +71,8 @@ Closed:
 - Self-checking testbench of twelve runs that passes in the sign-off
   command's bench check, with the sustained workloads above both goals, line
   and branch coverage above 99% (`0fff036`) and met again on the frozen RTL,
-  and mutant scores in `runs/mutants.rst`.
+  and mutant scores in `runs/mutants.rst` (met before the freeze, missed by
+  one mutant after it; see Open).
 - The flow from synthesis to GDS: floorplan, pins, power grid with M2
   end-caps on its V1 cuts, 32 scan chains, placement with a buffer at every
   port, clock trees built to their insertion delays, useful skew at the
@@ -76,8 +80,10 @@ Closed:
   repairs hold and setup on the extracted wires, fill, the final DEF and
   netlist, and the GDS merge (`runs/routing.rst`, and for the databases of
   the frozen RTL `runs/freeze_databases.rst`).
-- Crossings (25 of 25 items) and structure pass on the frozen RTL, in the
-  sign-off run of `1a29d1a`.
+- In the sign-off run of `1a29d1a`: crossings (25 of 25 items), structure,
+  DRC, LVS, electrical (a buffer at every port), slack and corners in every
+  mode, parasitics, power and IR drop, the gate-level bench and equivalence
+  (`runs/signoff.rst`, `runs/signoff_excerpt.txt`).
 - Own checks for what sign-off does not measure (`scripts/own_checks.py`,
   on `68935f8`): insertion delay per domain, SLVT share, starting
   utilization, the scan shift simulation through all 32 chains of the final
@@ -106,7 +112,10 @@ Open (each stands in `signoff/pending` with its figure):
 - Skew of the core clock: 117.7 ps (`68935f8`) against the plan's 60 ps,
   from the useful skew at the mask RAM, which closes the path from the tag
   pipeline to its `ce_in`.
-- DRC on the routed databases after `0fff036` is not yet reported.
+- Mutants: 25 of 30 caught over all modules on the frozen RTL (83.3%, bar
+  85%). The new survivor in the reset synchronizer's kit-cell mux is
+  equivalent by argument; a directed run did not catch the waiter-search
+  survivor (`runs/mutants.rst`).
 - CI takes well over its 30-minute aim, since it runs the flow to GDS.
 
 Known weaknesses, not yet covered by a run:
