@@ -141,7 +141,8 @@ def through_buffers(net):
         master = components.get(inst, ("",))[0]
         if re.match(r"BUF", master):
             pass
-        elif re.match(r"INV", master):
+        elif re.match(r"(INV|CKINVDC)", master):
+            # CKINVDC is the kit's clock inverter, which timing repair also uses on data nets
             inverted = not inverted
         else:
             break
