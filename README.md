@@ -44,9 +44,9 @@ database of the trial netlist, before the RTL freeze.
 | DFI clock | 1250 ps fast, 2500 ps slow | met (`1a29d1a`, `68935f8`) | same |
 | hold | met at the slow and fast corners | met, worst +1.7 ps in sign-off at the fast corner (`1a29d1a`); +5.4 ps (`1a29d1a`) and +2.9 ps (`68935f8`) on the flow's extraction | same |
 | shift mode | scan clock 10 ns | setup +207 ps, hold +5.6 ps (`68935f8`) | same |
-| sustained read hits, fast | at least 0.75 per core cycle | 0.826 (`0fff036`; the bench passes on `85212da` in the sign-off run of `1a29d1a`) | sign-off `bench` |
-| sustained read hits, slow | at least 0.4 per core cycle | 0.464 (`0fff036`, as above) | same |
-| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | passes, 17,196 cycles on the RTL, 17,113 on the final netlist (`68935f8`) | `make phase`, `scripts/phase_netlist.py` |
+| sustained read hits, fast | at least 0.75 per core cycle | 0.826 on the frozen RTL (sign-off run of `1a29d1a`) | sign-off `bench` |
+| sustained read hits, slow | at least 0.4 per core cycle | 0.457 on the frozen RTL (as above; 0.464 on `0fff036`) | same |
+| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | passes, 17,196 cycles on the frozen RTL (sign-off bench and `make phase`), 17,113 on the final netlist (`68935f8`) | `make phase`, `scripts/phase_netlist.py` |
 | DFI clock mux output phase | at least 600 ps | 625 ps shortest, on the RTL and on the final netlist at zero delay (`68935f8`) | same |
 | cell count | about 80,000 (estimate) | 103,380 synthesized at `TQ_DEPTH` 28, 129,380 in the final database (`68935f8`) | `runs/trial_synthesis.rst` |
 | SLVT share | at most 28% of cells | 9.2% (`68935f8`), 12.2% (`1a29d1a`) | `scripts/own_checks.py` |
