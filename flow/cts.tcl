@@ -66,8 +66,9 @@ foreach {clock mux target} {core_clk u_clocks.u_core_scan_mux.u_mux 380 dfi_clk 
 # 149 ps and its inputs 17 ps of hold in hand there, so buffers on its clock
 # pin take about 60 ps of setup from the outputs, and hold repair covers the
 # inputs. Each buffer goes in next to the pin, so the last one drives it: a
-# BUFx2 there gave 147 ps of slew on the RAM's 25 fF at the slow corner
-# (1a29d1a), over the 60 ps clock-pin limit at typical, so it is a BUFx6f.
+# BUFx2 there gave 147 ps of slew on the RAM's 25 fF at the slow corner and
+# 63 ps at the fast one (1a29d1a), so it is a BUFx6f. (Sign-off's clock-pin
+# limit, 60 ps at typical, passed on 1a29d1a all the same.)
 set mask_clock_pin u_write_buffer.u_mask.u_macro/clk
 set mask_start [root_arrival [get_pins $mask_clock_pin]]
 set mask_box [[[$block findInst u_write_buffer.u_mask.u_macro] findITerm clk] getBBox]

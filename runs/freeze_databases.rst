@@ -71,7 +71,8 @@ launching register, with 149 ps in hand on its read paths and 17 ps of hold
 on its inputs. ``1a29d1a`` puts two BUFx2 on the RAM's clock pin after the
 tree (114 ps later by the placement estimate), which closed setup; the
 second BUFx2 on the RAM's 25 fF pin gave 147 ps of clock slew at the slow
-corner and 63 ps at the fast one, over the 60 ps limit at typical.
+corner and 63 ps at the fast one; the sign-off ``clocks`` check, whose limit
+is 60 ps at typical, passed on it all the same.
 ``68935f8`` drives the pin from a BUFx6f behind the two BUFx2 (84 ps later by
 the estimate, 88 ps after the register mean on the final database, with the
 other 24 RAMs within 15 ps of it).
