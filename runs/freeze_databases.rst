@@ -99,5 +99,5 @@ Final database ``68935f8``
   the core skew.
 - The equivalence tool proves the final netlist equal to the RTL (102 s).
 
-The sign-off run of ``1a29d1a`` is in the sign-off record
-(``runs/signoff.rst``).
+The whole sign-off run of ``1a29d1a`` is in the sign-off record
+(``runs/signoff.rst``); ``runs/final.png`` pictures that database.

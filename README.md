@@ -11,8 +11,8 @@ macros, in three modes on one layout: fast, slow and shift.
 
 ![Routed design, metal layers M1 to M7](runs/final.png)
 
-The picture shows the routed design of commit `68935f8`, on the frozen
-RTL: the sixteen two-clock FIFO RAMs under the north edge, the nine
+The picture shows the routed design of commit `1a29d1a`, on the frozen
+RTL, which went through the whole sign-off run: the sixteen two-clock FIFO RAMs under the north edge, the nine
 single-port RAMs on the south edge with the two write-buffer data RAMs facing
 each other across the middle channel, and the metal of M1 to M7 over the
 standard cells.
