@@ -246,9 +246,14 @@ module nk_write_buffer
     );
   end
 
-  // Drive the mask RAM
+  // Drive the mask RAM. Its enable waits for no data RAM arbitration: a
+  // waiting AXI4 read reads its mask whenever the mask RAM is free, granted
+  // or not. Such a read only refreshes the RAM output, which nothing reads
+  // while no merge is held there; a granted read finds its own mask there
+  // in the cycle after its grant, as axi_rmask is sampled only then.
   always_comb begin
-    mask_enable = store_a_valid || merge_read_grant[0] || merge_read_grant[1] || axi_read_grant;
+    mask_enable = store_a_valid || merge_read_grant[0] || merge_read_grant[1]
+                  || (axi_read_valid && !mask_busy && mask_output_free);
     if (store_a_valid) begin
       mask_address = store_a_idx;
     end else if (merge_read_grant[0]) begin
