@@ -106,7 +106,7 @@ module nk_tag_path
   // while it is not.
   logic [SLOTS-1:0]  slot_valid;
   logic [SLOTS-1:0]  slot_mark;
-  logic [BTAG_W-1:0] slot_tag [SLOTS];
+  logic [SLOTS-1:0][BTAG_W-1:0] slot_tag;
 
   logic              c1_valid;
   request_t          c1_request;
@@ -914,9 +914,13 @@ module nk_tag_path
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
+    // Each slot's tag is a register of its own, read through a mux, so that
+    // no memory is inferred from an array written on one clock per slot.
+    logic [BTAG_W-1:0] tag_q;
     always_ff @(posedge slot_clk) begin
-      slot_tag[s] <= start_tag;
+      tag_q <= start_tag;
     end
+    assign slot_tag[s] = tag_q;
   end
 
   // ---------------------------------------------------------------

@@ -55,7 +55,7 @@ module nk_tag_waiters
   } waiter_t;
 
   logic [DEPTH-1:0] entry_valid;
-  waiter_t          entry [DEPTH];
+  waiter_t [DEPTH-1:0] entry;
   waiter_t          push_data;
   waiter_t          head_data;
   waiter_t          third_data;
@@ -146,9 +146,13 @@ module nk_tag_waiters
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
+    // Each entry is a register of its own, read through a mux, so that no
+    // memory is inferred from an array written on one clock per entry.
+    waiter_t entry_q;
     always_ff @(posedge entry_clk) begin
-      entry[i] <= push_data;
+      entry_q <= push_data;
     end
+    assign entry[i] = entry_q;
   end
 
   // Keep copies of the slot and RAM of the head and of the entry behind it,
