@@ -59,26 +59,7 @@ foreach {clock mux target} {core_clk u_clocks.u_core_scan_mux.u_mux 380 dfi_clk 
     puts [format "cts: %s mean arrival %.1f ps, %d root buffers add %.1f ps for a target of %d ps" $clock $mean $count $added $target]
 }
 
-# Useful skew for the write-buffer mask RAM
-# Its ce_in ends the core domain's longest path (from u_tag_path.c3 through the
-# hit and merge decision), which the ECO of c0d207e left 29 ps short, while the
-# RAM is clocked 41 ps before the registers that launch it. Its read paths had
-# 149 ps and its inputs 17 ps of hold in hand there, so buffers on its clock
-# pin take about 60 ps of setup from the outputs, and hold repair covers the
-# inputs. Each buffer goes in next to the pin, so the last one drives it: a
-# BUFx2 there gave 147 ps of slew on the RAM's 25 fF at the slow corner and
-# 63 ps at the fast one (1a29d1a), so it is a BUFx6f. (Sign-off's clock-pin
-# limit, 60 ps at typical, passed on 1a29d1a all the same.)
-set mask_clock_pin u_write_buffer.u_mask.u_macro/clk
-set mask_start [root_arrival [get_pins $mask_clock_pin]]
-set mask_box [[[$block findInst u_write_buffer.u_mask.u_macro] findITerm clk] getBBox]
-set mask_xy [list [expr {[$mask_box xMin] / 1000.0 - 2.0}] [expr {[$mask_box yMin] / 1000.0}]]
-foreach {index cell} {1 BUFx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 3 BUFx6f_ASAP7_75t_R} {
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $mask_clock_pin] -location $mask_xy \
-        -buffer_name mask_clock_delay_$index -net_name mask_clock_delay_$index
-}
-estimate_parasitics -placement
-puts [format "cts: the mask RAM's clock arrives %.1f ps later" [expr {[root_arrival [get_pins $mask_clock_pin]] - $mask_start}]]
+# Legalize the root buffers
 detailed_placement
 read_sdc -mode fast constraints/fast.sdc
 estimate_parasitics -placement
