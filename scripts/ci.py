@@ -94,28 +94,27 @@ def main():
     os.makedirs(logs, exist_ok=True)
     threads = os.environ.get("THREADS", "8")
     only = os.environ.get("CI_SIGNOFF_CHECKS", "lock,design,bench,coverage,mutants")
+    # The flow stops after the ECO's final timing: GDS, the layout checks and
+    # the netlist simulations are left to make signoff and its own checks.
     steps = [
         ("flow_place", f"make place THREADS={threads}", False),
+        ("floorplan_check", "make check", False),
         ("flow_cts", f"make cts THREADS={threads}", False),
         ("flow_route", f"make route THREADS={threads}", False),
-        ("flow_final", f"make final gds THREADS={threads} && make -j 3 final_timing THREADS={threads}", False),
+        ("flow_final", f"make final THREADS={threads} && make -j 3 final_timing THREADS={threads}", False),
         ("router_drc", "python3 scripts/ci.py --drc", False),
         ("final_slack", "python3 scripts/ci.py --slack final", False),
-        ("floorplan_check", "make check", False),
-        ("scan_shift", "python3 scripts/scan_shift.py", False),
+        ("equivalence", "python3 scripts/equivalence.py", False),
         ("scan_broken_chain", "bash tests/scan/broken_chain.sh", False),
         ("reset_xcheck_rtl", "python3 scripts/reset_xcheck.py", False),
-        ("reset_xcheck_netlist", "python3 scripts/reset_xcheck.py --netlist", False),
         ("reset_skipped", "bash tests/xcheck/skipped_reset.sh", False),
         ("phase_rtl", "make phase", False),
-        ("phase_netlist", "python3 scripts/phase_netlist.py", False),
         ("phase_short_limit", "bash tests/phase/short_limit.sh", False),
-        ("equivalence", "python3 scripts/equivalence.py", False),
-        ("signoff_early", f"signoff run {CONFIG} --early {PLACED} --out build/signoff/ci_early", True),
-        ("signoff_layout", f"signoff run {CONFIG} --only placement,macros,grid,routing,antenna --out build/signoff/ci_layout", True),
     ]
-    # The function checks share no files with the flow, so they run beside it.
-    background = ("signoff_function", f"signoff run {CONFIG} --only {only} --out build/signoff/ci_function", True)
+    # The function checks share no files with the flow, so they run beside it,
+    # and the early run starts beside them once the placement is saved.
+    background = ("signoff_function", f"signoff run {CONFIG} --only {only} -j {threads} --out build/signoff/ci_function", True)
+    early = ("signoff_early", f"signoff run {CONFIG} --early {PLACED} -j 4 --out build/signoff/ci_early", True)
     if args.only:
         wanted = args.only.split(",")
         steps = [step for step in steps if step[0] in wanted]
@@ -127,18 +126,26 @@ def main():
         log = os.path.join(logs, f"{background[0]}.log")
         print(f"ci: {background[0]}: {background[1]} (in the background)", flush=True)
         started = (time.time(), subprocess.Popen(background[1], shell=True, cwd=ROOT, stdout=open(log, "w"), stderr=subprocess.STDOUT))
-        # Only one sign-off run goes at a time, so the next one waits for it.
-        first_signoff = next((i for i, step in enumerate(steps) if step[2]), len(steps))
-        steps.insert(first_signoff, background)
+        steps.append(background)
+    jobs = {}
+    if started:
+        jobs[background[0]] = started
+    if not args.only or early[0] in args.only.split(","):
+        steps.append(early)
     for name, command, is_signoff in steps:
         log = os.path.join(logs, f"{name}.log")
-        if name == background[0]:
-            code = started[1].wait()
+        if name in jobs:
+            code = jobs[name][1].wait()
             for line in open(log).read().splitlines()[-6:]:
                 print(f"    {line}")
-            print(f"ci: {name}: exit {code} after {time.time() - started[0]:.0f} s", flush=True)
+            print(f"ci: {name}: exit {code} after {time.time() - jobs[name][0]:.0f} s", flush=True)
         else:
             code = run(name, command, log)
+            if name == "flow_place" and code == 0 and (not args.only or early[0] in args.only.split(",")):
+                early_log = os.path.join(logs, f"{early[0]}.log")
+                print(f"ci: {early[0]}: {early[1]} (in the background)", flush=True)
+                jobs[early[0]] = (time.time(), subprocess.Popen(early[1], shell=True, cwd=ROOT,
+                                                                stdout=open(early_log, "w"), stderr=subprocess.STDOUT))
         ok = code == 0 and (not is_signoff or verdict_ok(log))
         if ok:
             passed += 1
