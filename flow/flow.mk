@@ -92,3 +92,17 @@ $(BUILD)/place/place.png: $(BUILD)/place/place.odb $(call stamped,scripts/layout
 
 check: $(BUILD)/place/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place/place.def $(BUILD)/place/scan_chains.txt flow
+
+# Cells added by each stage, from the saved databases
+CELL_STAGES := floorplan/floorplan place/place cts/tree cts/cts route/route eco/eco final/final
+
+.PHONY: cells
+cells: $(BUILD)/cells/origin.txt
+
+$(BUILD)/cells/origin.txt: $(foreach stage,$(CELL_STAGES),$(BUILD)/cells/$(subst /,_,$(stage)).txt) scripts/cell_origin.py
+	python3 scripts/cell_origin.py --build $(BUILD) > $@ || { cat $@; rm -f $@; exit 1; }
+	cat $@
+
+$(BUILD)/cells/%.txt: $(BUILD)/final/final.odb $(call stamped,flow/cell_list.tcl)
+	mkdir -p $(@D)
+	$(call layout,flow/cell_list.tcl,$(@D),$*,STAGE_DB=$(BUILD)/$(subst _,/,$*).odb CELL_LIST=$@)
