@@ -97,6 +97,7 @@ module nk_dfi
   logic             in_reset_dfi;
   logic             ready_dfi;
   logic             self_refresh_dfi;
+  logic             srx_done_dfi;
   logic             refresh_toggle_dfi;
   logic             init_complete_dfi;
   logic             phyupd_toggle_dfi;
@@ -148,6 +149,7 @@ module nk_dfi
     .in_reset_dfi        (in_reset_dfi),
     .ready_dfi           (ready_dfi),
     .self_refresh_dfi    (self_refresh_dfi),
+    .srx_done_dfi        (srx_done_dfi),
     .refresh_toggle_dfi  (refresh_toggle_dfi),
     .init_complete_dfi   (init_complete_dfi),
     .phyupd_toggle_dfi   (phyupd_toggle_dfi),
@@ -207,6 +209,7 @@ module nk_dfi
     .in_reset_dfi         (in_reset_dfi),
     .ready_dfi            (ready_dfi),
     .self_refresh_dfi     (self_refresh_dfi),
+    .srx_done_dfi         (srx_done_dfi),
     .refresh_toggle_dfi   (refresh_toggle_dfi),
     .init_complete_dfi    (init_complete_dfi),
     .phyupd_toggle_dfi    (phyupd_toggle_dfi),

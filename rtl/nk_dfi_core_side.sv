@@ -54,6 +54,7 @@ module nk_dfi_core_side
   input  logic                  in_reset_dfi,
   input  logic                  ready_dfi,
   input  logic                  self_refresh_dfi,
+  input  logic                  srx_done_dfi,
   input  logic                  refresh_toggle_dfi,
   input  logic                  init_complete_dfi,
   input  logic                  phyupd_toggle_dfi,
@@ -82,6 +83,7 @@ module nk_dfi_core_side
   logic        seen_dfi_sync;
   logic        ready_dfi_sync;
   logic        self_refresh_sync;
+  logic        srx_done_sync;
   logic        refresh_toggle_sync;
   logic        refresh_toggle_q;
   logic        phyupd_toggle_sync;
@@ -165,6 +167,13 @@ module nk_dfi_core_side
     .rst_n (rst_core_n),
     .d     (self_refresh_dfi),
     .q     (self_refresh_sync)
+  );
+
+  nk_sync u_sync_srx_done (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (srx_done_dfi),
+    .q     (srx_done_sync)
   );
 
   nk_sync u_sync_refresh (
@@ -441,11 +450,14 @@ module nk_dfi_core_side
     end
   end
 
-  // Self-refresh state survives a DFI reset here. It is cleared only when the
-  // DFI side is ready again with self-refresh left, which covers both the
-  // end of a rate change and the SRX after a DFI reset.
+  // Self-refresh state survives a DFI reset here. It is cleared once the DFI
+  // side reports an SRX, which a DFI reset right after the SRX can shorten to
+  // one DFI cycle, so the clear goes ahead of the set. The DFI side's ready
+  // level clears it as well.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
+      dram_self_refresh <= 1'b0;
+    end else if (srx_done_sync) begin
       dram_self_refresh <= 1'b0;
     end else if (self_refresh_sync) begin
       dram_self_refresh <= 1'b1;

@@ -37,6 +37,7 @@ module nk_dfi_sequencer
   output logic             in_reset_dfi,
   output logic             ready_dfi,
   output logic             self_refresh_dfi,
+  output logic             srx_done_dfi,
   output logic             refresh_toggle_dfi,
   output logic             init_complete_dfi,
   output logic             phyupd_toggle_dfi,
@@ -589,6 +590,7 @@ module nk_dfi_sequencer
     if (!rst_dfi_n) begin
       ready_dfi         <= 1'b0;
       self_refresh_dfi  <= 1'b0;
+      srx_done_dfi      <= 1'b0;
       freq_stopped_dfi  <= 1'b0;
       freq_done_dfi     <= 1'b0;
       phyupd_toggle_dfi <= 1'b0;
@@ -599,8 +601,10 @@ module nk_dfi_sequencer
       freq_stopped_dfi <= (state_next == ST_FREQ_HALT);
       if (do_sre) begin
         self_refresh_dfi <= 1'b1;
+        srx_done_dfi     <= 1'b0;
       end else if (do_srx) begin
         self_refresh_dfi <= 1'b0;
+        srx_done_dfi     <= 1'b1;
       end
       if ((state == ST_FREQ_UPD) && (state_next == ST_RUN)) begin
         freq_done_dfi <= 1'b1;

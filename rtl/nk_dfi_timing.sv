@@ -86,7 +86,9 @@ module nk_dfi_timing
       rd_wait   <= '0;
       wr_wait   <= '0;
       rrd_wait  <= '0;
-      rfc_wait  <= '0;
+      // Hold tRFC through a DFI reset, since an SRX or REF just before it
+      // still runs in the DRAM.
+      rfc_wait  <= timing.t_rfc;
     end else begin
       for (int b = 0; b < 16; b++) begin
         if (do_prea || (do_pre && bank_hit[b])) begin

@@ -148,7 +148,7 @@ reason = "Command FIFO words. The sequencer loads the head word only while its r
 # DFI to core, per group
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dfi0.u_sequencer.ready_dfi", "u_dfi1.u_sequencer.ready_dfi", "u_dfi0.u_sequencer.init_complete_dfi", "u_dfi1.u_sequencer.init_complete_dfi", "u_dfi0.u_sequencer.self_refresh_dfi", "u_dfi1.u_sequencer.self_refresh_dfi", "u_dfi0.u_sequencer.link_hold_dfi", "u_dfi1.u_sequencer.link_hold_dfi", "u_dfi0.u_sequencer.link_seen_dfi", "u_dfi1.u_sequencer.link_seen_dfi", "u_dfi0.u_sequencer.freq_stopped_dfi", "u_dfi1.u_sequencer.freq_stopped_dfi", "u_dfi0.u_sequencer.freq_done_dfi", "u_dfi1.u_sequencer.freq_done_dfi", "u_dfi0.u_sequencer.rddata_partial_dfi", "u_dfi1.u_sequencer.rddata_partial_dfi", "u_dfi0.u_sequencer.refresh_toggle_dfi", "u_dfi1.u_sequencer.refresh_toggle_dfi", "u_dfi0.u_sequencer.phyupd_toggle_dfi", "u_dfi1.u_sequencer.phyupd_toggle_dfi"]
+from = ["u_dfi0.u_sequencer.ready_dfi", "u_dfi1.u_sequencer.ready_dfi", "u_dfi0.u_sequencer.init_complete_dfi", "u_dfi1.u_sequencer.init_complete_dfi", "u_dfi0.u_sequencer.self_refresh_dfi", "u_dfi1.u_sequencer.self_refresh_dfi", "u_dfi0.u_sequencer.srx_done_dfi", "u_dfi1.u_sequencer.srx_done_dfi", "u_dfi0.u_sequencer.link_hold_dfi", "u_dfi1.u_sequencer.link_hold_dfi", "u_dfi0.u_sequencer.link_seen_dfi", "u_dfi1.u_sequencer.link_seen_dfi", "u_dfi0.u_sequencer.freq_stopped_dfi", "u_dfi1.u_sequencer.freq_stopped_dfi", "u_dfi0.u_sequencer.freq_done_dfi", "u_dfi1.u_sequencer.freq_done_dfi", "u_dfi0.u_sequencer.rddata_partial_dfi", "u_dfi1.u_sequencer.rddata_partial_dfi", "u_dfi0.u_sequencer.refresh_toggle_dfi", "u_dfi1.u_sequencer.refresh_toggle_dfi", "u_dfi0.u_sequencer.phyupd_toggle_dfi", "u_dfi1.u_sequencer.phyupd_toggle_dfi"]
 reason = "Status levels and event toggles of the sequencer, each through its own two-flop synchronizer in the core domain."
 
 [[crossing]]
