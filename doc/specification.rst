@@ -524,3 +524,23 @@ held is dropped, since its write is issued again.
 The DFI clock selection is held in a register of its own, reset only by
 ``dfi_rst_n``. A core reset alone keeps the rate; a DFI reset returns it to
 fast.
+
+DRAM state across a DFI reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DRAM is not reset with the DFI side, so the controller keeps a record of
+its state through a DFI reset, and the SoC may assert ``dfi_rst_n`` at any
+time, also in the cycles right after a rate change. A command counts as
+taken by the PHY in the cycle after the port drives it. The DRAM counts as in
+self-refresh from the taking of an SRE to the taking of the next SRX, and
+``dfi_rst_n`` does not clear this record. After the initialization handshake
+the sequencer sends SRX only if the record shows self-refresh.
+
+The sequencer loses its timing counters in the reset. Its first command after
+the handshake (SRX or PREA) therefore waits tRFC of the fast set, counted in
+cycles of ``dfi_clk_fast`` from the release of ``dfi_rst_n``. No command is
+sent while the reset is asserted, so every REFab and SRX before it lies at
+least that far back. This also covers an SRX at the slow rate, as long as the
+fast set's tRFC is no shorter in time than the slow set's, which holds for the
+reset values and for two sets written for one device. The exit time from
+self-refresh (tXS) is taken as tRFC.

@@ -26,6 +26,12 @@ RUNS = [
     "+test=replay_pressure +seed=12",
 ]
 
+# Directed runs that fail on the current RTL. They stay out of RUNS and the
+# sign-off list until the RTL is fixed, and --misses runs them.
+KNOWN_MISSES = [
+    "+test=srx_reset +seed=13",
+]
+
 CORE_PERIOD_NS = "0.909"
 CELL_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
@@ -92,6 +98,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--runs", nargs="*", help="plusargs strings, default every run")
+    parser.add_argument("--misses", action="store_true", help="run the known misses instead")
     arguments = parser.parse_args()
 
     directory = os.path.abspath(arguments.build)
@@ -99,7 +106,7 @@ def main():
     if binary is None:
         return 1
 
-    runs = arguments.runs or RUNS
+    runs = arguments.runs or (KNOWN_MISSES if arguments.misses else RUNS)
     failures = 0
     total = 0.0
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -115,6 +122,8 @@ def main():
     print(f"bench: {len(runs) - failures} passed, {failures} failed, {total:.1f} s of simulation in all")
     if total > 40.0:
         print("bench: the runs take more than the 40 s that the sign-off allows")
+    if not arguments.runs and not arguments.misses and KNOWN_MISSES:
+        print(f"bench: {len(KNOWN_MISSES)} known misses not run, --misses runs them")
     return 1 if failures else 0
 
 

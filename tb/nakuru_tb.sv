@@ -1682,6 +1682,62 @@ module nakuru_tb;
     wait_drain();
   endtask
 
+  // DFI reset shortly after the SRX that ends a rate change
+  //
+  // The DRAM keeps its state through a DFI reset, so an SRX that the PHY has
+  // taken must not be sent again, and the first command after the reset must
+  // still keep tRFC from that SRX. The DRAM model checks both. The third
+  // delay lies beyond the window in which the controller still counts the
+  // DRAM as in self-refresh, but inside tRFC.
+  task automatic test_srx_reset();
+    int unsigned delays [3] = '{2, 14, 60};
+    bit          target;
+    logic [31:0] status;
+    longint      start;
+    axi_latency_min = 10;
+    axi_latency_max = 60;
+    axi_ready_percent = 90;
+    rsp_ready_percent = 90;
+    make_hot_sets(32);
+    bring_up();
+
+    for (int round = 0; round < 3; round++) begin
+      target = !register_value[0][0];
+      fork
+        random_traffic(150, 5, 40, 3);
+        begin
+          repeat (200) @(posedge core_clk);
+          register_write(REG_CTRL, {register_value[0][31:1], target});
+
+          // reset a set number of DFI cycles after PC0 has taken the SRX
+          wait (phy_self_refresh[0]);
+          wait (!phy_self_refresh[0]);
+          repeat (delays[round]) @(posedge u_hbm0.phy_clk);
+          $display("[%0.1f us] DFI reset %0d, %0d DFI cycles after the SRX of the change to %s", now_ns() / 1000.0,
+                   round, delays[round], target ? "slow" : "fast");
+          assert_reset(dfi_rst_n);
+          #($urandom_range(20000, 40000) * 1ps);
+          @(negedge core_clk);
+          dfi_rst_n = 1;
+        end
+      join
+      wait_drain();
+
+      // the rate that CTRL asks for, after any change that follows the reset
+      start = core_cycle;
+      do begin
+        #200;
+        status_read(status);
+      end while ((status[0] != target || status[1] || status[6:3] != 4'b0011) && core_cycle - start < 30000);
+      if (status[0] != target || status[1] || status[6:3] != 4'b0011 || phy_rate != {2{target}}) begin
+        report_error($sformatf("STATUS %h and PHY rate %b after DFI reset %0d, CTRL asks for rate %0d", status,
+                               phy_rate, round, target));
+      end
+      $display("[%0.1f us] DFI reset %0d recovered, %0d responses so far", now_ns() / 1000.0, round,
+               response_count);
+    end
+  endtask
+
   // ---------------------------------------------------------------
   // run
 
@@ -1809,6 +1865,7 @@ module nakuru_tb;
       "soak":          test_soak();
       "init_range":    test_init_range();
       "replay_pressure": test_replay_pressure();
+      "srx_reset":     test_srx_reset();
       default:         report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -118,6 +118,7 @@ module nk_tb_hbm
   longint output_delay_ps;
   longint last_activate;
   longint last_refresh;
+  string  refresh_source;
   longint last_read;
   logic [1:0] last_read_group;
   longint last_write;
@@ -235,7 +236,7 @@ module nk_tb_hbm
       report_error($sformatf("%s: row command %0d in self-refresh", name, row_cmd));
       return;
     end
-    check_gap(last_refresh, t.rfc, "tRFC");
+    check_gap(last_refresh, t.rfc, {"tRFC after ", refresh_source});
     if (need_precharge_all && row_cmd != 3'd3 && row_cmd != 3'd6) begin
       report_error($sformatf("%s: row command %0d before the PREA of initialization", name, row_cmd));
     end
@@ -270,6 +271,7 @@ module nk_tb_hbm
           check_gap(banks[k].precharge, t.rp, $sformatf("tRP to REFab bank %0d", k));
         end
         last_refresh = cycle;
+        refresh_source = "REFab";
         refresh_debt_ps -= longint'(t.refi) * (rate ? SLOW_PS : FAST_PS);
         if (refresh_debt_ps < -longint'(t.refi) * (rate ? SLOW_PS : FAST_PS)) begin
           refresh_debt_ps = -longint'(t.refi) * (rate ? SLOW_PS : FAST_PS);
@@ -292,6 +294,7 @@ module nk_tb_hbm
         self_refresh = 0;
         refresh_debt_ps = 0;
         last_refresh = cycle;
+        refresh_source = "SRX";
       end
       default: begin
         report_error($sformatf("%s: unexpected row command %0d", name, row_cmd));
@@ -316,7 +319,7 @@ module nk_tb_hbm
     if (in_update) begin
       report_error($sformatf("%s: column command %0d during a PHY update", name, col_cmd));
     end
-    check_gap(last_refresh, t.rfc, "tRFC");
+    check_gap(last_refresh, t.rfc, {"tRFC after ", refresh_source});
     if (!banks[b].open) begin
       report_error($sformatf("%s: column command %0d to closed bank %0d", name, col_cmd, b));
       return;
@@ -508,6 +511,7 @@ module nk_tb_hbm
     longint fall_ps;
     logic   next_rate;
     name = $sformatf("PC%0d", PC);
+    refresh_source = "REFab";
     trace = $test$plusargs("dfi_trace");
     if (!$value$plusargs("dfi_output_delay_ps=%d", output_delay_ps)) begin
       output_delay_ps = 0;
