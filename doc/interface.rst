@@ -453,6 +453,11 @@ reads, with all eight ``rddata_valid`` bits set in the cycle that carries a
 burst. A cycle in which only some bits are set sets a sticky status bit and
 is taken as no data.
 
+A WR to one location (bank, row and column) is sent only after the data of
+every earlier RD of that location has returned. After a DFI reset that
+dropped the data of such a RD, the RD is sent again before any WR to its
+location.
+
 Initialization and frequency change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -104,6 +104,7 @@ module nk_tb_hbm
   typedef struct {
     logic [255:0] data;
     longint       due;
+    logic [23:0]  location;
   } read_t;
 
   bank_t        banks [16];
@@ -111,6 +112,9 @@ module nk_tb_hbm
   write_t       write_queue [$];
   read_t        read_queue [$];
   read_t        return_queue [$];
+
+  // RDs whose data a DFI reset dropped, by location, until they are sent again
+  int unsigned  dropped_reads [logic [23:0]];
 
   longint cycle;
   // how long after its clock edge a DFI output may move: 0 for the RTL; a
@@ -336,6 +340,13 @@ module nk_tb_hbm
         end
         r.data = memory.exists(location) ? memory[location] : '0;
         r.due = cycle + t.rden;
+        r.location = location;
+        if (dropped_reads.exists(location)) begin
+          dropped_reads[location]--;
+          if (dropped_reads[location] == 0) begin
+            dropped_reads.delete(location);
+          end
+        end
         read_queue.push_back(r);
         banks[b].read = cycle;
         last_read = cycle;
@@ -346,6 +357,7 @@ module nk_tb_hbm
         check_gap(last_write, last_write_group == col_bank[3:2] ? t.ccdl : t.ccds,
                   last_write_group == col_bank[3:2] ? "tCCDL" : "tCCDS");
         check_gap(last_read, t.rtw, "tRTW");
+        check_write_after_read(location);
         w.location = location;
         w.due = cycle + t.wl;
         w.bank = col_bank;
@@ -358,6 +370,27 @@ module nk_tb_hbm
         report_error($sformatf("%s: unexpected column command %0d", name, col_cmd));
       end
     endcase
+  endfunction
+
+  // A WR must not overtake the data of an older RD of its location, or a
+  // replay of that RD after a DFI reset would return the younger data.
+  function automatic void check_write_after_read(logic [23:0] location);
+    foreach (read_queue[i]) begin
+      if (read_queue[i].location == location) begin
+        report_error($sformatf("%s: WR to location %h before the data of an older RD there", name, location));
+        return;
+      end
+    end
+    foreach (return_queue[i]) begin
+      if (return_queue[i].location == location) begin
+        report_error($sformatf("%s: WR to location %h before the data of an older RD there", name, location));
+        return;
+      end
+    end
+    if (dropped_reads.exists(location)) begin
+      report_error($sformatf("%s: WR to location %h before the RD that the DFI reset dropped there was sent again",
+                             name, location));
+    end
   endfunction
 
   // write and read data enables
@@ -497,6 +530,12 @@ module nk_tb_hbm
   // the PHY resets with the controller and drops data in flight
   always @(negedge dfi_rst_n) begin
     reset_assert_ps = now_ps();
+    foreach (read_queue[i]) begin
+      dropped_reads[read_queue[i].location]++;
+    end
+    foreach (return_queue[i]) begin
+      dropped_reads[return_queue[i].location]++;
+    end
     write_queue.delete();
     read_queue.delete();
     return_queue.delete();
@@ -746,6 +785,9 @@ module nk_tb_hbm
     end
     if (!is_idle()) begin
       report_error($sformatf("%s: column data outstanding at the end", name));
+    end
+    foreach (dropped_reads[location]) begin
+      report_error($sformatf("%s: RD to location %h dropped by a DFI reset and never sent again", name, location));
     end
   endfunction
 
