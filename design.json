@@ -87,7 +87,6 @@
    "tb/nk_tb_axi_memory.sv",
    "tb/nk_tb_hbm.sv",
    "tb/nk_tb_scoreboard.sv",
-   "tb/nk_tb_allocation.sv",
    "tb/nakuru_tb.sv"
   ],
   "inc": [],

@@ -161,14 +161,6 @@ access that ends on AXI4. Entry ``e`` of pseudo-channel ``p`` owns write
 buffer entry ``{p, e}`` for its whole life, so no separate write-buffer
 allocation exists. ``TQ_DEPTH`` is at most 56, and entry indices are 6 bits.
 
-Each queue keeps two free entries ready for the next cycle: the lowest and the
-second-lowest index among the entries that are free and not taken in the
-current cycle. A new request entry takes the first and a PROBE the second,
-also in a cycle without a request entry. An entry whose work completes in
-cycle t is free from cycle t + 1 and can be allocated from cycle t + 2. The
-age matrix relies on this order, because it takes the higher index of two
-entries allocated together as the younger.
-
 .. list-table:: Entry kinds
    :header-rows: 1
 

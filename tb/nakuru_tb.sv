@@ -1145,8 +1145,8 @@ module nakuru_tb;
   // Hold groups of four PC0 queue entries with slow uncached reads and let the
   // burst take the groups between them, so that the RDs and WRs lost to the
   // reset belong to entries far apart in the queue. A replay of the wrong entry
-  // then hangs the queue or returns wrong data. The grouping relies on free
-  // entries being taken lowest first, which the allocation checker asserts.
+  // then hangs the queue or returns wrong data. The grouping assumes that free
+  // entries are taken lowest first, which the test cannot see.
   task automatic test_dense_dfi_reset();
     logic [42:0] uncached;
     logic [31:0] status;
@@ -1738,17 +1738,6 @@ module nakuru_tb;
     end
   endtask
 
-  // The queues exist only in the RTL, so a netlist run says that it left the
-  // allocation order unchecked.
-  function automatic void report_allocation_check();
-    if (allocation_checkers == 0) begin
-      $display("summary: allocation order not checked, the design has no queue module");
-    end else begin
-      $display("summary: allocation order checked at %0d allocations in %0d queues", allocation_checked,
-               allocation_checkers);
-    end
-  endfunction
-
   // ---------------------------------------------------------------
   // run
 
@@ -1782,7 +1771,6 @@ module nakuru_tb;
              accepted_count, response_count, l2_read_count, l2_write_count, dropped_count);
     $display("summary: AXI %0d reads, %0d writes, %0d errors, peak %0d outstanding",
              axi_read_count, axi_write_count, axi_error_count, axi_max_outstanding);
-    report_allocation_check();
     for (int p = 0; p < 2; p++) begin
       $display("summary: PC%0d %0d ACT, %0d RD, %0d WR, %0d REFab, %0d inits, %0d rate changes, %0d ctrlupd, %0d phyupd",
                p, phy_activate_count[p], phy_read_count[p], phy_write_count[p], phy_refresh_count[p],

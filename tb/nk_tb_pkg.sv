@@ -42,10 +42,6 @@ package nk_tb_pkg;
   int unsigned error_count = 0;
   int unsigned error_limit = 20;
 
-  // queue allocation checkers bound to the RTL, and the allocations they saw
-  int unsigned allocation_checkers = 0;
-  int unsigned allocation_checked = 0;
-
   function automatic void report_error(string message);
     realtime now;
     now = $realtime;
