@@ -1145,9 +1145,15 @@ module nakuru_tb;
   // Hold groups of four PC0 queue entries with slow uncached reads and let the
   // burst take the groups between them, so that the RDs and WRs lost to the
   // reset belong to entries far apart in the queue. A replay of the wrong entry
-  // then hangs the queue or returns wrong data. The grouping assumes that free
-  // entries are taken lowest first, which the test cannot see.
-  task automatic test_dense_dfi_reset();
+  // then hangs the queue or returns wrong data. Which entries the burst takes
+  // depends on the order in which the queue hands out free entries, which the
+  // test cannot see. Each round therefore follows a core reset, which empties
+  // the replay lists, and holds a different number of entries ahead of the
+  // groups. Under any allocation order that is fixed from reset, every place
+  // of PC0's list then takes other entries in each round.
+  task automatic test_dense_dfi_reset(int round);
+    int unsigned lead [2] = '{0, 3};
+    int          column;
     logic [42:0] uncached;
     logic [31:0] status;
     int unsigned base_responses;
@@ -1155,10 +1161,11 @@ module nakuru_tb;
     int unsigned burst_commands;
     longint start;
 
-    // warm the tag bursts and the rows
+    // warm the tag bursts and the rows, in bursts of their own for each round
+    column = 8 * round;
     for (int i = 0; i < 12; i++) begin
-      send_read(dense_sector(i, 0));
-      send_read(dense_sector(i, 1));
+      send_read(dense_sector(i, column));
+      send_read(dense_sector(i, column + 1));
     end
     wait_drain();
 
@@ -1170,6 +1177,12 @@ module nakuru_tb;
     axi_latency_min = 1000;
     axi_latency_max = 1200;
     base_responses = response_count;
+    for (int k = 0; k < lead[round]; k++) begin
+      uncached = {$urandom, $urandom};
+      uncached[42:39] = 4'(13 + k % 3);
+      uncached[0] = 0;
+      send_read(uncached);
+    end
     for (int group = 0; group < 3; group++) begin
       for (int k = 0; k < 4; k++) begin
         uncached = {$urandom, $urandom};
@@ -1178,7 +1191,7 @@ module nakuru_tb;
         send_read(uncached);
       end
       for (int k = 0; k < 4; k++) begin
-        send_read(dense_sector(4 * group + k, 1));
+        send_read(dense_sector(4 * group + k, column + 1));
       end
     end
     start = core_cycle;
@@ -1193,9 +1206,15 @@ module nakuru_tb;
     base_commands = phy_read_count[0] + phy_write_count[0];
     for (int i = 0; i < 12; i++) begin
       if (i % 4 == 2) begin
-        send_write(dense_sector(i, 0), random_mask());
+        send_write(dense_sector(i, column), random_mask());
       end else begin
-        send_read(dense_sector(i, 0));
+        send_read(dense_sector(i, column));
+      end
+
+      // Add a second read in each bank in the second round, which without it
+      // lost only eight commands to the reset.
+      if (round != 0) begin
+        send_read(dense_sector(i, column + 1));
       end
     end
     start = core_cycle;
@@ -1206,8 +1225,8 @@ module nakuru_tb;
     if (burst_commands < 6) begin
       report_error($sformatf("only %0d RD and WR of the dense burst sent in 400 core cycles", burst_commands));
     end
-    $display("[%0.1f us] DFI reset with %0d RD and WR of the dense burst sent to PC0, %0d requests outstanding",
-             now_ns() / 1000.0, burst_commands, outstanding);
+    $display("[%0.1f us] DFI reset %0d with %0d RD and WR of the dense burst sent to PC0, %0d entries held ahead",
+             now_ns() / 1000.0, round, burst_commands, lead[round]);
     assert_reset(dfi_rst_n);
 
     // ask for the fast rate during the reset, which the reset selects anyway
@@ -1233,7 +1252,15 @@ module nakuru_tb;
     rsp_ready_percent = 90;
     make_hot_sets(64);
     bring_up();
-    test_dense_dfi_reset();
+    for (int round = 0; round < 2; round++) begin
+      if (round != 0) begin
+        assert_reset(core_rst_n);
+        #50;
+        core_rst_n = 1;
+        wait_ready();
+      end
+      test_dense_dfi_reset(round);
+    end
     axi_latency_min = 10;
     axi_latency_max = 60;
 
