@@ -453,6 +453,11 @@ reads, with all eight ``rddata_valid`` bits set in the cycle that carries a
 burst. A cycle in which only some bits are set sets a sticky status bit and
 is taken as no data.
 
+A WR to one location (bank, row and column) is sent only after the data of
+every earlier RD of that location has returned. After a DFI reset that
+dropped the data of such a RD, the RD is sent again before any WR to its
+location.
+
 Initialization and frequency change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -596,6 +601,11 @@ and marks every bank state unknown. After the initialization handshake the
 controller leaves self-refresh if it was entered and precharges all banks,
 and every request whose command or data was lost is issued again. No request
 is lost and the L2 port stays usable, although it may stall.
+
+The DRAM keeps its state through a DFI reset, which you may assert at any
+time. The controller sends SRX after the reset only if no SRX was taken by
+the PHY since the last SRE, and its first command after the reset waits tRFC
+from the release of ``dfi_rst_n``.
 
 ``apb_rst_n`` returns the APB registers to their reset values. The copies in
 the core and DFI domains keep their values until the next write, so traffic

@@ -104,6 +104,7 @@ module nk_tb_hbm
   typedef struct {
     logic [255:0] data;
     longint       due;
+    logic [23:0]  location;
   } read_t;
 
   bank_t        banks [16];
@@ -112,12 +113,16 @@ module nk_tb_hbm
   read_t        read_queue [$];
   read_t        return_queue [$];
 
+  // RDs whose data a DFI reset dropped, by location, until they are sent again
+  int unsigned  dropped_reads [logic [23:0]];
+
   longint cycle;
   // how long after its clock edge a DFI output may move: 0 for the RTL; a
   // netlist run gives its flops' output delay (+dfi_output_delay_ps)
   longint output_delay_ps;
   longint last_activate;
   longint last_refresh;
+  string  refresh_source;
   longint last_read;
   logic [1:0] last_read_group;
   longint last_write;
@@ -235,7 +240,7 @@ module nk_tb_hbm
       report_error($sformatf("%s: row command %0d in self-refresh", name, row_cmd));
       return;
     end
-    check_gap(last_refresh, t.rfc, "tRFC");
+    check_gap(last_refresh, t.rfc, {"tRFC after ", refresh_source});
     if (need_precharge_all && row_cmd != 3'd3 && row_cmd != 3'd6) begin
       report_error($sformatf("%s: row command %0d before the PREA of initialization", name, row_cmd));
     end
@@ -270,6 +275,7 @@ module nk_tb_hbm
           check_gap(banks[k].precharge, t.rp, $sformatf("tRP to REFab bank %0d", k));
         end
         last_refresh = cycle;
+        refresh_source = "REFab";
         refresh_debt_ps -= longint'(t.refi) * (rate ? SLOW_PS : FAST_PS);
         if (refresh_debt_ps < -longint'(t.refi) * (rate ? SLOW_PS : FAST_PS)) begin
           refresh_debt_ps = -longint'(t.refi) * (rate ? SLOW_PS : FAST_PS);
@@ -292,6 +298,7 @@ module nk_tb_hbm
         self_refresh = 0;
         refresh_debt_ps = 0;
         last_refresh = cycle;
+        refresh_source = "SRX";
       end
       default: begin
         report_error($sformatf("%s: unexpected row command %0d", name, row_cmd));
@@ -316,7 +323,7 @@ module nk_tb_hbm
     if (in_update) begin
       report_error($sformatf("%s: column command %0d during a PHY update", name, col_cmd));
     end
-    check_gap(last_refresh, t.rfc, "tRFC");
+    check_gap(last_refresh, t.rfc, {"tRFC after ", refresh_source});
     if (!banks[b].open) begin
       report_error($sformatf("%s: column command %0d to closed bank %0d", name, col_cmd, b));
       return;
@@ -333,6 +340,13 @@ module nk_tb_hbm
         end
         r.data = memory.exists(location) ? memory[location] : '0;
         r.due = cycle + t.rden;
+        r.location = location;
+        if (dropped_reads.exists(location)) begin
+          dropped_reads[location]--;
+          if (dropped_reads[location] == 0) begin
+            dropped_reads.delete(location);
+          end
+        end
         read_queue.push_back(r);
         banks[b].read = cycle;
         last_read = cycle;
@@ -343,6 +357,7 @@ module nk_tb_hbm
         check_gap(last_write, last_write_group == col_bank[3:2] ? t.ccdl : t.ccds,
                   last_write_group == col_bank[3:2] ? "tCCDL" : "tCCDS");
         check_gap(last_read, t.rtw, "tRTW");
+        check_write_after_read(location);
         w.location = location;
         w.due = cycle + t.wl;
         w.bank = col_bank;
@@ -355,6 +370,27 @@ module nk_tb_hbm
         report_error($sformatf("%s: unexpected column command %0d", name, col_cmd));
       end
     endcase
+  endfunction
+
+  // A WR must not overtake the data of an older RD of its location, or a
+  // replay of that RD after a DFI reset would return the younger data.
+  function automatic void check_write_after_read(logic [23:0] location);
+    foreach (read_queue[i]) begin
+      if (read_queue[i].location == location) begin
+        report_error($sformatf("%s: WR to location %h before the data of an older RD there", name, location));
+        return;
+      end
+    end
+    foreach (return_queue[i]) begin
+      if (return_queue[i].location == location) begin
+        report_error($sformatf("%s: WR to location %h before the data of an older RD there", name, location));
+        return;
+      end
+    end
+    if (dropped_reads.exists(location)) begin
+      report_error($sformatf("%s: WR to location %h before the RD that the DFI reset dropped there was sent again",
+                             name, location));
+    end
   endfunction
 
   // write and read data enables
@@ -494,6 +530,12 @@ module nk_tb_hbm
   // the PHY resets with the controller and drops data in flight
   always @(negedge dfi_rst_n) begin
     reset_assert_ps = now_ps();
+    foreach (read_queue[i]) begin
+      dropped_reads[read_queue[i].location]++;
+    end
+    foreach (return_queue[i]) begin
+      dropped_reads[return_queue[i].location]++;
+    end
     write_queue.delete();
     read_queue.delete();
     return_queue.delete();
@@ -508,6 +550,7 @@ module nk_tb_hbm
     longint fall_ps;
     logic   next_rate;
     name = $sformatf("PC%0d", PC);
+    refresh_source = "REFab";
     trace = $test$plusargs("dfi_trace");
     if (!$value$plusargs("dfi_output_delay_ps=%d", output_delay_ps)) begin
       output_delay_ps = 0;
@@ -742,6 +785,9 @@ module nk_tb_hbm
     end
     if (!is_idle()) begin
       report_error($sformatf("%s: column data outstanding at the end", name));
+    end
+    foreach (dropped_reads[location]) begin
+      report_error($sformatf("%s: RD to location %h dropped by a DFI reset and never sent again", name, location));
     end
   endfunction
 
