@@ -24,12 +24,12 @@ RUNS = [
     "+test=soak +seed=10",
     "+test=init_range +seed=11",
     "+test=replay_pressure +seed=12",
+    "+test=srx_reset +seed=13",
 ]
 
 # Directed runs that fail on the current RTL. They stay out of RUNS and the
 # sign-off list until the RTL is fixed, and --misses runs them.
 KNOWN_MISSES = [
-    "+test=srx_reset +seed=13",
 ]
 
 CORE_PERIOD_NS = "0.909"
