@@ -56,6 +56,10 @@ module nk_ingress
   logic     skid_valid;
   logic     skid_valid_next;
   request_t skid_request;
+  request_t head_request;
+  logic [3:1] port_mask_rest;
+  logic [3:1] skid_mask_rest;
+  logic [3:1] head_mask_rest;
   request_t port_request;
 
   // take the request at the port
@@ -68,7 +72,18 @@ module nk_ingress
     port_request.id        = l2_req_id;
     port_request.addr      = l2_req_addr;
     port_request.attr      = l2_req_attr;
-    port_request.mask_full = !l2_req_opcode || (&l2_req_wstrb);
+    port_request.mask_full = !l2_req_opcode || (&l2_req_wstrb[7:0]);
+    for (int part = 1; part < 4; part++) begin
+      port_mask_rest[part] = !l2_req_opcode || (&l2_req_wstrb[8*part +: 8]);
+    end
+  end
+
+  // The full-mask test is registered in four parts, one for each eight
+  // strobes, and ANDed after the C0 register. The whole test ahead of the
+  // register ended the worst input path.
+  always_comb begin
+    c0_request           = head_request;
+    c0_request.mask_full = head_request.mask_full && (&head_mask_rest);
   end
 
   // The ready output is a register, so a request accepted while C0 waits for
@@ -107,12 +122,14 @@ module nk_ingress
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      c0_request <= skid_valid ? skid_request : port_request;
+      head_request   <= skid_valid ? skid_request : port_request;
+      head_mask_rest <= skid_valid ? skid_mask_rest : port_mask_rest;
     end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_request <= port_request;
+    skid_request   <= port_request;
+    skid_mask_rest <= port_mask_rest;
   end
 
   // count the claims on each queue
