@@ -605,7 +605,8 @@ is lost and the L2 port stays usable, although it may stall.
 The DRAM keeps its state through a DFI reset, which you may assert at any
 time. The controller sends SRX after the reset only if no SRX was taken by
 the PHY since the last SRE, and its first command after the reset waits tRFC
-from the release of ``dfi_rst_n``.
+from the end of the initialization handshake, unless no command was sent
+since the last core reset.
 
 ``apb_rst_n`` returns the APB registers to their reset values. The copies in
 the core and DFI domains keep their values until the next write, so traffic

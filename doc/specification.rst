@@ -536,11 +536,15 @@ self-refresh from the taking of an SRE to the taking of the next SRX, and
 ``dfi_rst_n`` does not clear this record. After the initialization handshake
 the sequencer sends SRX only if the record shows self-refresh.
 
-The sequencer loses its timing counters in the reset. Its first command after
-the handshake (SRX or PREA) therefore waits tRFC of the fast set, counted in
-cycles of ``dfi_clk_fast`` from the release of ``dfi_rst_n``. No command is
-sent while the reset is asserted, so every REFab and SRX before it lies at
-least that far back. This also covers an SRX at the slow rate, as long as the
+The sequencer loses its timing counters in the reset. Once the DFI side has
+been ready since the last core reset, its first command after the handshake
+(SRX or PREA) therefore waits tRFC of the fast set, counted in cycles of
+``dfi_clk_fast`` from the end of the handshake. No command is sent while the
+reset is asserted, so every REFab and SRX before it lies at least that far
+back. At power-up, and after a core reset, no wait is added, because the DFI
+side holds its commands from the start of the core reset on; a DFI reset
+within tRFC of a REFab that was sent just before a core reset is not
+covered. This also covers an SRX at the slow rate, as long as the
 fast set's tRFC is no shorter in time than the slow set's, which holds for the
 reset values and for two sets written for one device. The exit time from
 self-refresh (tXS) is taken as tRFC.

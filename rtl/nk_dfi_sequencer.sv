@@ -12,6 +12,7 @@ module nk_dfi_sequencer
   input  logic             freq_target,
   input  logic             link_hold_core,
   input  logic             dram_self_refresh,
+  input  logic             dram_active,
 
   // command FIFO
   input  logic [7:0][21:0] cmd_words,
@@ -103,6 +104,8 @@ module nk_dfi_sequencer
   logic        freq_target_sync;
   logic        hold_core_sync;
   logic        self_refresh_core_sync;
+  logic        dram_active_sync;
+  logic        hold_rfc;
   timing_t     timing;
 
   logic [7:0]   rddata_valid_q;
@@ -212,6 +215,13 @@ module nk_dfi_sequencer
     .q     (self_refresh_core_sync)
   );
 
+  nk_sync u_sync_dram_active (
+    .clk   (clk_dfi),
+    .rst_n (rst_dfi_n),
+    .d     (dram_active),
+    .q     (dram_active_sync)
+  );
+
   nk_dfi_gray_sync #(.WIDTH(4)) u_sync_cmd_wptr (
     .clk    (clk_dfi),
     .rst_n  (rst_dfi_n),
@@ -312,6 +322,11 @@ module nk_dfi_sequencer
   assign do_sre  = rst_dfi_n && (state == ST_FREQ_SRE) && ref_ok;
   assign do_srx  = rst_dfi_n && ((state == ST_INIT_SRX) || (state == ST_FREQ_SRX));
 
+  // The reset cleared the timing counters, while a REFab or SRX just before
+  // it may still run in the DRAM. Once the DRAM has been used since the last
+  // core reset, hold tRFC through the initialization handshake.
+  assign hold_rfc = rst_dfi_n && (state == ST_INIT) && dram_active_sync;
+
   nk_dfi_timing u_timing (
     .clk     (clk_dfi),
     .rst_n   (rst_dfi_n),
@@ -324,6 +339,7 @@ module nk_dfi_sequencer
     .do_rd   (do_rd),
     .do_wr   (do_wr),
     .do_srx  (do_srx),
+    .hold_rfc (hold_rfc),
     .act_ok  (act_ok),
     .pre_ok  (pre_ok),
     .rd_ok   (rd_ok),

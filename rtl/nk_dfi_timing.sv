@@ -15,6 +15,7 @@ module nk_dfi_timing
   input  logic       do_rd,
   input  logic       do_wr,
   input  logic       do_srx,
+  input  logic       hold_rfc,
   output logic       act_ok,
   output logic       pre_ok,
   output logic       rd_ok,
@@ -86,9 +87,7 @@ module nk_dfi_timing
       rd_wait   <= '0;
       wr_wait   <= '0;
       rrd_wait  <= '0;
-      // Hold tRFC through a DFI reset, since an SRX or REF just before it
-      // still runs in the DRAM.
-      rfc_wait  <= timing.t_rfc;
+      rfc_wait  <= '0;
     end else begin
       for (int b = 0; b < 16; b++) begin
         if (do_prea || (do_pre && bank_hit[b])) begin
@@ -120,7 +119,7 @@ module nk_dfi_timing
       end else begin
         rrd_wait <= 8'(count_down(9'(rrd_wait)));
       end
-      if (do_ref || do_srx) begin
+      if (do_ref || do_srx || hold_rfc) begin
         rfc_wait <= timing.t_rfc;
       end else begin
         rfc_wait <= 8'(count_down(9'(rfc_wait)));
