@@ -11,6 +11,7 @@ all: place
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # testbench on the RTL, every run
 bench:
@@ -24,8 +25,8 @@ phase:
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
-# the flow to GDS, every sign-off check, then the targets that sign-off does not measure
-signoff: gds final_timing
+# the flow to GDS and the hand-off views, every sign-off check, then the targets that sign-off does not measure
+signoff: gds final_timing handoff
 	status=0; signoff run $(CONFIG) || status=1; python3 scripts/own_checks.py || status=1; exit $$status
 
 ci:

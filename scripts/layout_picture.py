@@ -3,7 +3,9 @@
 
 Synthesis keeps the unit in register names only, so a pixel takes the
 colour of the unit with most registers in it, and grey where it holds
-only gates."""
+only gates. With --legend the picture is drawn by KLayout, with the
+units' names beside it."""
+import argparse
 import re
 import struct
 import sys
@@ -27,6 +29,22 @@ COLOURS = {
     "u_apb": (200, 200, 200),
     "u_clocks": (255, 255, 255),
 }
+NAMES = {
+    "u_ingress": "ingress",
+    "u_tag_path": "tag path",
+    "u_queue0": "queue PC0",
+    "u_sched0": "scheduler PC0",
+    "u_queue1": "queue PC1",
+    "u_sched1": "scheduler PC1",
+    "u_write_buffer": "write buffer",
+    "u_response": "response",
+    "u_axi": "AXI4",
+    "u_dfi0": "DFI PC0",
+    "u_dfi1": "DFI PC1",
+    "u_rate": "rate, clocks",
+    "u_apb": "APB",
+}
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_")
 OTHER = (90, 90, 90)
 MACRO = (255, 255, 255)
 BACKGROUND = (20, 20, 28)
@@ -70,18 +88,8 @@ def write_png(path, width, height, pixels):
         out.write(chunk(b"IEND", b""))
 
 
-def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: layout_picture.py PLACED.def OUT.png MACRO.lef ...")
-    def_path, png_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
-    print(f"layout_picture: reading {def_path}")
-    units, die, components = read_def(def_path)
-    sizes = macro_sizes(lefs)
-    scale = 0.5
-    width = int((die[2] - die[0]) / units / scale) + 1
-    height = int((die[3] - die[1]) / units / scale) + 1
-
-    # count cells of each unit in each pixel
+def vote(components, sizes, die, units, scale, width, height):
+    """Colour of every pixel and the pixel box of every SRAM."""
     votes = defaultdict(Counter)
     macros = []
     for name, master, x, y in components:
@@ -89,12 +97,21 @@ def main():
         py = height - 1 - int((y - die[1]) / units / scale)
         if master in sizes:
             macros.append((px, py, sizes[master]))
+        elif PHYSICAL.match(master):
+            continue
         elif 0 <= px < width and 0 <= py < height:
             votes[(px, py)][unit_of(name)] += 1
-    pixels = [BACKGROUND] * (width * height)
+    colours = {}
     for (px, py), counter in votes.items():
         named = [(count, unit) for unit, count in counter.items() if unit in COLOURS]
         unit = max(named)[1] if named else ""
+        colours[(px, py)] = unit
+    return colours, macros
+
+
+def draw_plain(png_path, width, height, scale, colours, macros):
+    pixels = [BACKGROUND] * (width * height)
+    for (px, py), unit in colours.items():
         pixels[py * width + px] = COLOURS.get(unit, OTHER)
 
     # outline the SRAMs
@@ -110,7 +127,102 @@ def main():
                 if 0 <= x < width:
                     pixels[y * width + x] = MACRO
     write_png(png_path, width, height, pixels)
-    print(f"layout_picture: {len(components)} components, {len(macros)} SRAMs, {width} x {height} pixels to {png_path}")
+
+
+def draw_legend(png_path, width, height, scale, colours, macros, title):
+    import klayout.db as db
+    import klayout.lay as lay
+
+    # one layer for each unit, the SRAMs, the outline and the labels
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("picture")
+    step = int(scale * 1000)
+    units = list(COLOURS) + [""]
+    layers = {unit: layout.layer(index + 1, 0) for index, unit in enumerate(units)}
+    regions = {unit: db.Region() for unit in units}
+    for (px, py), unit in colours.items():
+        y = height - 1 - py
+        regions[unit].insert(db.Box(px * step, y * step, (px + 1) * step, (y + 1) * step))
+    for unit, region in regions.items():
+        top.shapes(layers[unit]).insert(region.merged())
+
+    # draw outlines as rings, so that they hide nothing
+    def ring(layer, box, line=600):
+        top.shapes(layer).insert(db.Region(box) - db.Region(box.enlarged(-line, -line)))
+
+    macro_layer = layout.layer(100, 0)
+    for px, py, (macro_width, macro_height) in macros:
+        y = height - 1 - py
+        ring(macro_layer, db.Box(px * step, y * step, px * step + int(macro_width * 1000),
+                                 y * step + int(macro_height * 1000)))
+    outline_layer = layout.layer(101, 0)
+    die_width, die_height = width * step, height * step
+    ring(outline_layer, db.Box(0, 0, die_width, die_height), 300)
+
+    # swatches and names below the outline, in rows of five
+    text_layer = layout.layer(102, 0)
+    swatch = 6000
+    column = die_width // 5
+    legend = [unit for unit in COLOURS if unit != "u_clocks"] + [""]
+    for index, unit in enumerate(legend):
+        x = (index % 5) * column
+        y = -16000 - (index // 5) * 12000
+        top.shapes(layers[unit]).insert(db.Box(x, y, x + swatch, y + swatch))
+        top.shapes(text_layer).insert(db.Text(NAMES.get(unit, "gates only"), db.Trans(x + swatch + 2000, y + swatch // 2)))
+    x = 0
+    y = -16000 - ((len(legend) + 4) // 5) * 12000
+    ring(macro_layer, db.Box(x, y, x + swatch, y + swatch))
+    top.shapes(text_layer).insert(db.Text("SRAM macro", db.Trans(x + swatch + 2000, y + swatch // 2)))
+    top.shapes(text_layer).insert(db.Text(title, db.Trans(column, y + swatch // 2)))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#%02x%02x%02x" % BACKGROUND)
+    view.set_config("grid-visible", "false")
+    view.set_config("text-color", "#ffffff")
+    view.set_config("default-text-size", "5")
+    view.set_config("text-font", "0")
+    index = view.show_layout(layout, False)
+
+    def add(layer, colour):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
+        value = (colour[0] << 16) | (colour[1] << 8) | colour[2]
+        properties.frame_color = value
+        properties.fill_color = value
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+
+    for unit in units:
+        add(layers[unit], COLOURS.get(unit, OTHER))
+    add(macro_layer, MACRO)
+    add(outline_layer, (160, 160, 160))
+    add(text_layer, (255, 255, 255))
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(png_path, 1400, 820)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Picture of a DEF with its cells coloured by unit.")
+    parser.add_argument("def_path", metavar="LAYOUT.def")
+    parser.add_argument("png_path", metavar="OUT.png")
+    parser.add_argument("lefs", metavar="MACRO.lef", nargs="+")
+    parser.add_argument("--legend", action="store_true", help="draw with KLayout and name the units")
+    parser.add_argument("--title", default="", help="line beside the legend")
+    args = parser.parse_args()
+    print(f"layout_picture: reading {args.def_path}", flush=True)
+    units, die, components = read_def(args.def_path)
+    sizes = macro_sizes(args.lefs)
+    scale = 0.5
+    width = int((die[2] - die[0]) / units / scale) + 1
+    height = int((die[3] - die[1]) / units / scale) + 1
+    colours, macros = vote(components, sizes, die, units, scale, width, height)
+    if args.legend:
+        draw_legend(args.png_path, width, height, scale, colours, macros, args.title)
+    else:
+        draw_plain(args.png_path, width, height, scale, colours, macros)
+    print(f"layout_picture: {len(components)} components, {len(macros)} SRAMs, {width} x {height} pixels to {args.png_path}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,48 @@
+# Nakuru-HCS hand-off views
+
+HANDOFF        := $(BUILD)/handoff
+FINAL_ODB      := $(BUILD)/final/final.odb
+MODEL_MODES    := fast slow shift
+MODEL_CORNERS  := slow fast
+MODELS         := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/lib/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS  := $(HANDOFF)/lef/$(DESIGN).lef $(HANDOFF)/netlist/$(DESIGN).v $(HANDOFF)/netlist/$(DESIGN)_physical.v \
+	$(HANDOFF)/spef/$(DESIGN)_slow.spef $(HANDOFF)/spef/$(DESIGN)_fast.spef \
+	$(foreach mode,$(MODEL_MODES),$(HANDOFF)/sdc/$(mode).sdc) \
+	$(HANDOFF)/sdf/$(DESIGN)_slow.sdf $(HANDOFF)/sdf/$(DESIGN)_fast.sdf
+HANDOFF_COPIES := $(HANDOFF)/gds/$(DESIGN).gds $(HANDOFF)/pin_order.txt $(HANDOFF)/signoff/signoff.rst \
+	$(HANDOFF)/signoff/signoff.csv
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS) $(MODELS) $(HANDOFF_COPIES) $(HANDOFF)/layout.png
+
+# Abstract, netlists, parasitics, constraints and delays, in one session
+$(HANDOFF_VIEWS) &: $(FINAL_ODB) $(call stamped,$(SDC_FILES) flow/setup.tcl flow/handoff.tcl tools/layout_hooks.tcl)
+	mkdir -p $(HANDOFF)
+	$(call layout,flow/handoff.tcl,$(HANDOFF),handoff,FINAL=$(FINAL_ODB))
+
+# Timing model of each mode at each corner, one session apiece
+$(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/spef/$(DESIGN)_slow.spef $(call stamped,$(SDC_FILES) flow/setup.tcl flow/timing_model.tcl)
+	$(call layout,flow/timing_model.tcl,$(HANDOFF),model_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		SPEF=$(HANDOFF)/spef/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef FINAL=$(FINAL_ODB))
+
+# Layout, pin order and sign-off record as they stand
+$(HANDOFF)/gds/$(DESIGN).gds: $(BUILD)/final/final.gds
+	mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(HANDOFF)/pin_order.txt: flow/pin_order.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/signoff/%: runs/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Picture of the final database, named after the commit that built it
+HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
+
+$(HANDOFF)/layout.png: $(FINAL_ODB) $(call stamped,scripts/layout_picture.py)
+	mkdir -p $(@D)
+	python3 scripts/layout_picture.py --legend --title "final database of $(HANDOFF_RUN)" $(BUILD)/final/final.def $@ \
+		$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_128x64.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
