@@ -40,7 +40,7 @@ def cell_types(netlist_text):
 
 
 # Write the needed cells of every threshold flavour from the kit's RVT models
-def write_cell_models(path, needed):
+def write_cell_models(path, needed, flop_delay=True):
     primitives = {}
     modules = {}
     for name in CELL_FILES:
@@ -51,13 +51,15 @@ def write_cell_models(path, needed):
         for match in re.finditer(r"^module\s+(\w+)_R\b.*?^endmodule", text, re.M | re.S):
             modules.setdefault(match.group(1), match.group(0))
 
-    lines = ["// Cell models for gate-level simulation, written by scripts/gate_sim.py", "`timescale 1ns/10ps"]
+    # Timed runs keep the SDF's picoseconds, which a 10 ps precision would round away.
+    precision = "10ps" if flop_delay else "1ps"
+    lines = ["// Cell models for gate-level simulation, written by scripts/gate_sim.py", f"`timescale 1ns/{precision}"]
     lines.extend(primitives.values())
     written = set()
     for base, body in modules.items():
         # Delay flop outputs by 10 ps, so that clock buffers settling in delta
         # cycles cannot race the data of the next stage.
-        if re.match(r"S?DF", base):
+        if flop_delay and re.match(r"S?DF", base):
             body, count = re.subn(r"^(\s*)buf \((QN?),", rf"\1buf #({FLOP_DELAY_NS}) (\2,", body, flags=re.M)
             if count != 1:
                 raise ValueError(f"the kit model of {base} has {count} output buffers, not one")
@@ -131,9 +133,9 @@ def read_chains(path):
 
 
 # Run one simulation step of tests/sim.mk and return its exit code
-def simulate(step, folder, top, files, plusargs=()):
+def simulate(step, folder, top, files, plusargs=(), settings=()):
     with open(os.path.join(folder, "files.f"), "w") as handle:
         handle.write("\n".join(files) + "\n")
     command = ["make", "-s", "-C", ROOT, "-f", "tests/sim.mk", step,
-               f"SIM_DIR={folder}", f"SIM_TOP={top}", "SIM_ARGS=" + " ".join(plusargs)]
+               f"SIM_DIR={folder}", f"SIM_TOP={top}", "SIM_ARGS=" + " ".join(plusargs)] + list(settings)
     return subprocess.run(command).returncode

@@ -49,10 +49,11 @@ module nk_phase_checker (
       if (!clk_out && phase < shortest_high_ps) begin
         shortest_high_ps = phase;
       end
-      if (phase == 625) begin
+      // a timed netlist shifts each phase by its rise and fall delays
+      if (phase >= 625 - 50 && phase <= 625 + 50) begin
         fast_phases++;
       end
-      if (phase == 1250) begin
+      if (phase >= 1250 - 50 && phase <= 1250 + 50) begin
         slow_phases++;
       end
       if (phase < limit_ps) begin
