@@ -12,7 +12,7 @@ HANDOFF_VIEWS  := $(HANDOFF)/lef/$(DESIGN).lef $(HANDOFF)/netlist/$(DESIGN).v $(
 HANDOFF_COPIES := $(HANDOFF)/gds/$(DESIGN).gds $(HANDOFF)/pin_order.txt $(HANDOFF)/signoff/signoff.rst \
 	$(HANDOFF)/signoff/signoff.csv
 
-.PHONY: handoff
+.PHONY: handoff handoff_check
 
 handoff: $(HANDOFF_VIEWS) $(MODELS) $(HANDOFF_COPIES) $(HANDOFF)/layout.png
 
@@ -46,3 +46,9 @@ $(HANDOFF)/layout.png: $(FINAL_ODB) $(call stamped,scripts/layout_picture.py)
 	mkdir -p $(@D)
 	python3 scripts/layout_picture.py --legend --title "final database of $(HANDOFF_RUN)" $(BUILD)/final/final.def $@ \
 		$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_128x64.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
+
+# Read the views back into the tools that use them, and run the rate switch with the delays of each corner
+handoff_check: handoff
+	python3 scripts/handoff_check.py --build $(BUILD)
+	$(foreach corner,$(MODEL_CORNERS),python3 scripts/phase_netlist.py --netlist $(BUILD)/final/final.v \
+		--build $(BUILD)/phase_netlist_$(corner) --sdf $(HANDOFF)/sdf/$(DESIGN)_$(corner).sdf --corner $(corner) &&) true
