@@ -1,53 +1,274 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Nakuru-HCS in a GPU memory
-partition. The ports and registers are specified in the interface document;
-what follows is what the surroundings must provide.
+Nakuru-HCS is delivered as one hard block, ``nakuru_hcs``, routed on M1 to M7
+in ASAP7, for the chip team that places it in a GPU memory partition. The
+ports and registers are specified in the interface document. These notes
+give the views that you receive, and what the surroundings must provide.
+
+The figures below come from the final database of commit ``68935f8`` (the
+development database, RTL of the freeze at ``85212da``) unless a line names
+another run. They are development figures: the closing run replaces them.
+Every timing and power figure rests on the SRAMs' typical-only views and is
+an estimate (see the last section).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/nakuru_hcs/handoff`` from the
+final database, and ``make signoff`` builds them too. Nothing in that folder
+is committed. ``python3 scripts/handoff_check.py`` reads them back into the
+tools that use them and compares them with the database, as the run record
+Hand-off views describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - mode and corner
+   * - layout
+     - ``gds/nakuru_hcs.gds``
+     - the merged GDS that sign-off reads
+   * - abstract
+     - ``lef/nakuru_hcs.lef``
+     - outline, signal pins, supply pins on M7, M1 to M7 closed over the whole outline
+   * - timing models
+     - ``lib/nakuru_hcs_MODE_CORNER.lib``
+     - fast, slow and shift, each at the slow (SS, 0.63 V, 100 C) and fast (FF) corner
+   * - netlist
+     - ``netlist/nakuru_hcs.v``, ``netlist/nakuru_hcs_physical.v``
+     - without and with the taps and fill cells (the block has no decap cells)
+   * - parasitics
+     - ``spef/nakuru_hcs_slow.spef``, ``spef/nakuru_hcs_fast.spef``
+     - max RC and min RC; the kit has one set of extraction rules, so both files hold the same extraction
+   * - constraints
+     - ``sdc/MODE.sdc``, ``sdc/source/*.sdc``
+     - each mode as timed after the clock tree (propagated clocks, port delays against a register near the mean clock arrival), beside the source files
+   * - delays
+     - ``sdf/nakuru_hcs_slow.sdf``, ``sdf/nakuru_hcs_fast.sdf``
+     - fast mode at each corner, without derates, for timed simulation
+   * - pin order, sign-off record
+     - ``pin_order.txt``, ``signoff/signoff.rst``, ``signoff/signoff.csv``
+     - as committed
+   * - picture
+     - ``layout.png``
+     - units coloured, SRAMs outlined
+
+Each timing model is written in a session of its own, with one corner's
+libraries loaded, because with both corners loaded the fast model takes the
+slow corner's clock-to-output. The models are written from a copy of the
+constraints without ``set_driving_cell``, so your own drivers are not counted
+twice. Read a model with propagated clocks, because its clock tree paths
+stand for the block's insertion delay. Derate the model as you derate your
+own cells (5% early and late): its setup and hold arcs already hold the
+block's derates, and its delay arcs are plain. Read that way, the models
+agree with the block's own timing within about 1 ps at the ports that the
+read-back samples.
 
 Clocks
 ------
 
-``core_clk``, ``dfi_clk_fast``, ``dfi_clk_slow`` and ``apb_clk`` are
-asynchronous to each other. The block selects the DFI clock itself, through a
-glitch-free mux, and drives both DFI groups on the selected clock. The PHY
-must sample and drive both groups on the clock that matches the frequency it
-was last told on ``dfi0_frequency`` and ``dfi1_frequency``.
+``core_clk``, ``dfi_clk_fast``, ``dfi_clk_slow``, ``apb_clk`` and
+``scan_clk`` are asynchronous to each other. Every clock pin is on the west
+edge. The block selects the DFI clock itself through a glitch-free mux and
+drives both DFI groups on the selected clock (``dfi_clk``), which the PHY must
+follow as the interface document describes.
+
+Your clock tree must balance the edge at each clock pin with the block's mean
+register arrival below, so that the block's registers see the same edge as
+yours. The arrivals are measured from the clock pin without derates, in the
+fast mode (the slow mode gives the DFI clock within 1.1 ps of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - domain
+     - mean arrival, slow corner (ps)
+     - registers, slow corner (ps)
+     - mean arrival, fast corner (ps)
+     - registers, fast corner (ps)
+   * - ``core_clk``
+     - core
+     - 358.8
+     - 337.7 to 455.4
+     - 220.4
+     - 209.6 to 268.2
+   * - ``dfi_clk_fast``, ``dfi_clk_slow``
+     - DFI, through the mux
+     - 432.2
+     - 420.5 to 446.8
+     - 267.3
+     - 258.0 to 278.5
+   * - ``apb_clk``
+     - APB
+     - 343.5
+     - 336.8 to 350.8
+     - 189.0
+     - 184.9 to 193.6
+   * - ``scan_clk``
+     - every domain, shift only
+     - 370.7
+     - 339.6 to 513.7
+     - 226.5
+     - 210.3 to 286.5
+
+The SRAM clock pins lie within 15 ps of their domain's mean, except the
+write-buffer mask RAM's, which is delayed 87.8 ps on purpose (useful skew).
+The specification's targets are 380 ps for core and APB and 450 ps for DFI.
 
 The mux never cuts a phase of its output shorter than the shorter of the two
-sources' own phases. The shortest mux output phase is therefore the shortest
-high or low phase of ``dfi_clk_fast``. To keep every phase at 600 ps or more,
-the duty cycle of ``dfi_clk_fast`` must stay within 48% to 52%. The slow
-clock keeps more than 1 ns at 45% to 55%. In simulation of the RTL with 50%
-sources the shortest phase measured was 625 ps (``make phase``).
+sources' own phases, less what the block's clock path adds. In the timed
+rate-switch run with 50% sources, the shortest mux output phase was 615 ps
+at the slow corner and 621 ps at the fast corner, so the path distorts the
+duty cycle by up to 10 ps. To keep every phase at 600 ps or more, each phase
+of ``dfi_clk_fast`` at the pin must be at least 610 ps long (a duty cycle of
+48.8% to 51.2%). The slow clock keeps more than 1 ns at 45% to 55%.
+
+Port budgets
+------------
+
+Each port delay counts from the mean clock arrival of its domain's
+registers, not from the clock pin. The written constraints express this with
+``-reference_pin`` on a register clock pin close to that mean. The minimum
+delay is 0 ps everywhere, so your hold margin is your own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay (ps)
+   * - ``l2_``
+     - ``core_clk``
+     - 455
+   * - ``axi_``
+     - ``core_clk``
+     - 410
+   * - ``dfi0_``, ``dfi1_``
+     - ``dfi_clk``
+     - 440 fast, 875 slow
+   * - ``apb_``
+     - ``apb_clk``
+     - 5500
+   * - ``scan_``
+     - ``scan_clk``
+     - 5500
+
+In the shift mode every port counts 5.5 ns against ``scan_clk``. The port
+driver is ``BUFx4_ASAP7_75t_R`` and the port load 4 fF. Each port has a
+buffer of its own inside the block.
 
 Resets
 ------
 
-``core_rst_n`` is also ARESETn of the AXI4 interface. Reset the subordinate
-port of the fabric with it, as AXI4 requires for the two ends of one
-interface. A core reset discards the cache, so dirty data held in HBM is lost:
-flush the partition through the L2 before you assert it.
+Each reset is asserted asynchronously and released by a two-flop
+synchronizer on its own clock, so the domain leaves reset on the second rising
+edge of that clock after the pin rises. Hold a reset for at least three cycles
+of its own clock. Every valid and ready output is low from the edge on which
+the reset is asserted until its domain has left reset, so no transfer
+completes on either side of the reset.
 
-``dfi_rst_n`` should be asserted together with the PHY's own reset, because
-the block returns the DFI clock to ``dfi_clk_fast`` and starts the
-initialization handshake at the fast frequency afterwards. If CTRL.rate
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - first cycles after it ends
+   * - ``core_rst_n``
+     - the cache, every queued request and every AXI4 transfer; it is also ARESETn of the AXI4 interface
+     - ``l2_req_ready`` stays low until the tag initializer has cleared the range in INIT_BASE and INIT_COUNT. A request that you hold valid from the first cycle is accepted in the first cycle in which ``l2_req_ready`` is high. No AXI4 channel is valid before a request needs it.
+   * - ``dfi_rst_n``
+     - the DFI side of both groups; ``dfi_clk`` returns to ``dfi_clk_fast``
+     - the controller raises ``init_start`` at the fast frequency. The L2 port stays usable, although it may stall, and every request whose command or data was lost is issued again.
+   * - ``apb_rst_n``
+     - the APB registers
+     - the core and DFI copies keep their values, so traffic continues. An access in the first cycle is served like any other.
+
+At power-up, release ``apb_rst_n`` first, then ``dfi_rst_n``, then
+``core_rst_n``, the order in which the testbench brings the block up. Later,
+each reset may be asserted and released alone, also in mid-traffic, which
+the testbench covers for each of the three. Reset the AXI4 subordinate port of the
+fabric with ``core_rst_n``, as AXI4 requires of the two ends of one
+interface. A core reset discards the cache, so dirty data held in HBM is
+lost: flush the partition through the L2 before you assert it. Assert
+``dfi_rst_n`` together with the PHY's own reset, because the block starts
+the initialization handshake at the fast frequency afterwards. If CTRL.rate
 asks for slow, the block changes the rate by itself once initialization has
 completed.
-
-``apb_rst_n`` may be asserted at any time. The register copies used by the
-core and DFI sides keep their values, so traffic continues with the timing
-it had.
-
-Each reset is synchronized inside the block. Hold a reset for at least three
-cycles of its own clock.
 
 Rate changes
 ------------
 
 Write CTRL.rate and poll STATUS until bit 1 is clear and bits [31:16] have
 counted the change. Requests keep arriving during the change and wait in the
-queues; nothing needs to be stopped outside the block.
+queues, so nothing needs to be stopped outside the block. The change runs on
+both DFI groups together:
+
+#. The schedulers stop issuing, and every outstanding command and read completes.
+#. Each group sends PREA and then SRE, and raises ``lp_ctrl_req`` and ``dram_clk_disable``.
+#. The controller raises ``init_start`` with ``frequency`` at the new rate.
+#. The PHY lowers ``init_complete``.
+#. The controller switches ``dfi_clk`` to the other source while ``init_complete`` is low, then lowers ``init_start``.
+#. The PHY raises ``init_complete`` on the new clock.
+#. The controller lowers ``lp_ctrl_req`` and ``dram_clk_disable``, sends SRX and resumes with the new timing set.
+
+A request for a change is held while any domain is in reset, the
+initialization handshake has not completed or the tag initializer runs. Both
+DFI clocks must keep running through the change, because each source's
+enable synchronizer needs its own clock to let the mux go.
+
+Pins
+----
+
+The 2,558 L2, AXI4 and DFI pins lie on the north edge, in the order that the
+Pin order document gives: PC0 byte lanes 0 to 3 from west to east, then PC1
+byte lanes 0 to 3, each pseudo-channel's command group beside its lanes, and
+the L2 and AXI4 words of the same sector slice between the lanes. The 162
+APB, clock, reset and scan pins lie on the west edge from south to north. The
+order and the outline (328.32 x 133.92 um) are fixed from the RTL freeze on,
+and ``pin_order.txt`` holds the same order bit by bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - pin shape (um)
+   * - north
+     - 2,558
+     - M5 and M7, alternating
+     - 0.024 x 0.2 on M5, 0.032 x 0.2 on M7
+   * - west
+     - 162
+     - M4 and M6, alternating
+     - 0.2 x 0.024 on M4, 0.2 x 0.032 on M6
+
+The abstract closes M1 to M7 over the whole outline, so your router crosses
+the block on M8 and above, and reaches the pins at the edges.
+
+Power
+-----
+
+The supply pins are 30 ``VDD`` and 30 ``VSS`` straps on M7, each 0.544 um
+wide and running from y = 2.151 um to y = 131.769 um. The straps of each net
+lie 10.8 um apart, the first ``VSS`` at x = 2.888 um and the first ``VDD`` at
+x = 3.752 um. Join every strap from M8; the block's own analysis feeds each
+one along its whole length.
+
+The static IR-drop limit is 3% of the supply per rail, shared between the
+levels of the chip, because their drops add. The block's share is the whole
+3% from its M7 straps down, and it used 2.66% on ``VDD`` and 2.61% on ``VSS``
+in the sign-off run of ``1a29d1a``. Your grid must therefore hold every M7
+strap within the rest of the chip's budget. That run gave 209.1 mW for the
+block under the sign-off power workload (fast mode, typical corner,
+activity of the bench's workload on the final netlist without glitches),
+171.3 mW of it in the SRAMs' stated power of 3 mW for each active
+single-port RAM and 2 mW for each two-clock RAM. The bench's sustained
+workload (0.826 read hits per core cycle, run ``1a29d1a``) has not been
+given a power figure of its own.
 
 Scan
 ----
@@ -55,14 +276,17 @@ Scan
 Hold ``scan_mode`` and ``scan_en`` low in functional operation. In scan mode
 ``scan_clk`` clocks every domain and the reset pins reach the flops directly.
 The 32 chains are stitched by location in the layout, each within one clock
-domain; the chain list is written by the flow next to the placed database.
+domain. The chain list is written by the flow next to the placed database
+(``place/scan_chains.txt``).
 
-Pins
-----
+Estimates
+---------
 
-All L2, AXI4 and DFI pins lie on the north edge in the order that the Pin
-order document gives: PC0 byte lanes 0 to 3 from west to
-east, then PC1 byte lanes 0 to 3, each pseudo-channel's command group beside
-its lanes, and the L2 and AXI4 words interleaved between the lanes. APB,
-clocks, resets and scan lie on the west edge. The order and the outline are
-fixed from RTL freeze on.
+The four SRAM masters have a typical-corner Liberty view only. The flow and
+sign-off derate them by 10% at every corner, and every figure that includes
+an SRAM path is therefore an estimate: setup and hold of every path into or
+out of an SRAM, the SRAMs' clock arrivals in the clock tree figures, the
+timing models (whose internal checks include those paths), and the power and
+IR-drop figures, which take the SRAMs' power as stated above. The port paths
+themselves start and end at registers, so the port budgets and the models'
+port arcs do not pass through an SRAM.
