@@ -51,13 +51,14 @@ write_timing_model -library_name $name -cell_name nakuru_hcs $out/lib/$name.lib
 puts "timing_model: $mode at the $corner corner to $out/lib/$name.lib"
 
 # Time a few ports of each interface on the block itself, for the read-back of the model
-# Each port is timed from or to the edge at its clock port, as a top would see the model.
+# Each port is timed from or to the edge at its clock port, as a top would see the model. DFI ports count
+# from the selected source, because an input delay on the mux output would add the mux's own latency.
 if {$mode eq "shift"} {
     set samples [dict create scan_clk {scan_in[0] scan_in[31] scan_out[0] scan_out[31] l2_req_valid l2_rsp_data[0] dfi0_rddata[0] dfi1_wrdata[255] apb_pwdata[0] apb_prdata[0]}]
 } else {
     set samples [dict create \
         core_clk {l2_req_valid l2_req_addr[0] l2_req_wdata[255] l2_req_ready l2_rsp_valid l2_rsp_data[0] axi_arready axi_rdata[0] axi_bvalid axi_arvalid axi_awaddr[5] axi_wdata[0]} \
-        dfi_clk  {dfi0_rddata[0] dfi0_rddata_valid[0] dfi1_init_complete dfi1_rddata[255] dfi0_wrdata[0] dfi0_row_cmd[0] dfi1_wrdata_en[7] dfi1_col_addr[4]} \
+        [dict get {fast dfi_clk_fast slow dfi_clk_slow} $mode] {dfi0_rddata[0] dfi0_rddata_valid[0] dfi1_init_complete dfi1_rddata[255] dfi0_wrdata[0] dfi0_row_cmd[0] dfi1_wrdata_en[7] dfi1_col_addr[4]} \
         apb_clk  {apb_psel apb_pwdata[0] apb_paddr[11] apb_prdata[0] apb_pready apb_pslverr}]
 }
 set report [open $out/lib/${name}_ports.txt w]
