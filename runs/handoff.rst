@@ -4,7 +4,7 @@ Hand-off views
 The hand-off views were built with ``make handoff`` from the final database
 of commit ``68935f8`` (the development database; RTL of the freeze at
 ``85212da``), at 4 threads, with the scripts of commits ``1b8ba6a`` to
-``726d112``. The closing database will be built from the current RTL, and the same
+``6c15c89``. The closing database will be built from the current RTL, and the same
 targets will run on it unchanged. Timing figures rest on the SRAMs'
 typical-only views and are estimates.
 
