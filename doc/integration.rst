@@ -181,10 +181,10 @@ completes on either side of the reset.
      - ``l2_req_ready`` stays low until the tag initializer has cleared the range in INIT_BASE and INIT_COUNT. A request that you hold valid from the first cycle is accepted in the first cycle in which ``l2_req_ready`` is high. No AXI4 channel is valid before a request needs it.
    * - ``dfi_rst_n``
      - the DFI side of both groups; ``dfi_clk`` returns to ``dfi_clk_fast``
-     - the controller raises ``init_start`` at the fast frequency. The L2 port stays usable, although it may stall, and every request whose command or data was lost is issued again.
+     - the controller raises ``init_start`` at the fast frequency. The L2 port stays usable, although it may stall: a request right after the reset waits in its queue until initialization has completed, and every request whose command or data was lost is issued again.
    * - ``apb_rst_n``
      - the APB registers
-     - the core and DFI copies keep their values, so traffic continues. An access in the first cycle is served like any other.
+     - the core and DFI copies keep their values, so traffic continues. An APB access right after the reset reads the reset values.
 
 At power-up, release ``apb_rst_n`` first, then ``dfi_rst_n``, then
 ``core_rst_n``, the order in which the testbench brings the block up. Later,
