@@ -27,7 +27,7 @@ model:
 
 # the flow to GDS and the hand-off views, every sign-off check, then the targets that sign-off does not measure
 signoff: gds final_timing handoff
-	status=0; signoff run $(CONFIG) || status=1; python3 scripts/own_checks.py || status=1; \
+	status=0; signoff run $(CONFIG) -j $(THREADS) --record || status=1; python3 scripts/own_checks.py || status=1; \
 		$(MAKE) handoff_check || status=1; exit $$status
 
 ci:
