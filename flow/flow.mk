@@ -83,6 +83,20 @@ $(BUILD)/final/final.odb: $(BUILD)/eco/eco.odb $(call stamped,flow/setup.tcl flo
 $(BUILD)/final/timing_%.rpt: $(BUILD)/final/final.odb $(call stamped,flow/report_timing.tcl tools/layout_hooks.tcl)
 	$(call layout,flow/report_timing.tcl,$(@D),timing_$*,MODE=$* STAGE=final)
 
+# Clock figures after the tree and on the final database
+.PHONY: cts_clocks final_clocks
+cts_clocks: $(BUILD)/cts/clocks.rpt
+final_clocks: $(BUILD)/final/clocks.rpt
+# The own checks read both reports after the sign-off run.
+signoff: cts_clocks final_clocks
+CLOCK_REPORT_SOURCES := $(call stamped,$(SDC_FILES) flow/setup.tcl flow/report_clocks.tcl tools/layout_hooks.tcl)
+
+$(BUILD)/cts/clocks.rpt: $(BUILD)/cts/cts.odb $(CLOCK_REPORT_SOURCES)
+	$(call layout,flow/report_clocks.tcl,$(@D),clocks,STAGE=cts)
+
+$(BUILD)/final/clocks.rpt: $(BUILD)/final/final.odb $(CLOCK_REPORT_SOURCES)
+	$(call layout,flow/report_clocks.tcl,$(@D),clocks,STAGE=final)
+
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call stamped,scripts/gds_merge.py)
 	python3 scripts/gds_merge.py $(BUILD)/final/final.def $@ > $(BUILD)/final/gds_merge.log 2>&1 || { tail -5 $(BUILD)/final/gds_merge.log; exit 1; }
 
