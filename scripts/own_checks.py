@@ -7,8 +7,17 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = "build/nakuru_hcs"
 INSERTION_PS = {"core_clk": 380.0, "apb_clk": 380.0, "dfi_clk": 450.0}
 SKEW_PS = 60.0
+CLOCK_STAGES = ("cts", "final")
+CLOCK_SCENES = ("fast_slow", "fast_fast", "slow_slow", "slow_fast")
+CLOCK_SINKS = {"core": ("registers", "srams", "all"), "dfi": ("registers", "srams", "all"), "apb": ("registers",)}
+MUX_GATES = ("u_fast_gate", "u_slow_gate")
+SKEW_LINE = re.compile(r"^skew (\w+) (\w+) (rise|fall) (\w+) derates (on|off): (\d+) sinks, late ([-\d.]+) to ([-\d.]+) ps, "
+                       r"mean ([-\d.]+) ps, spread ([-\d.]+) ps, early to late ([-\d.]+) ps$")
+MUX_LINE = re.compile(r"^mux (\w+) (\w+): enable flop (\S+) fall ([-\d.]+):([-\d.]+) ps, gate clock rise ([-\d.]+):([-\d.]+) ps, "
+                      r"gating setup slack ([-\d.]+) ps, gating hold slack ([-\d.]+) ps$")
 SLVT_SHARE_MAX = 28.0
 START_UTILIZATION = 62.0
 START_UTILIZATION_TOLERANCE = 1.0
@@ -23,45 +32,115 @@ def record(key, ok, figure):
 
 
 def read(path):
-    full = os.path.join(ROOT, path)
+    full = os.path.join(ROOT, BUILD, path)
     if not os.path.exists(full):
         return None
     return open(full).read()
 
 
 def clock_trees(stage):
-    """Insertion delay (mean register arrival) of each domain at the slow corner, and the spread of register
-    arrivals on rising and falling edges, without the OCV derates (the tree's skew) and with them."""
-    reports = {}
-    for kind, name in (("derated", "clock_tree_fast.rpt"), ("nominal", "clock_tree_nominal_fast.rpt")):
-        reports[kind] = read(f"build/nakuru_hcs/{stage}/{name}")
-        if reports[kind] is None:
-            record("clock_tree", False, f"no {name} in build/nakuru_hcs/{stage}")
-            return
+    """Insertion delay (mean register arrival) of each domain at the slow corner, with the OCV derates."""
+    text = read(f"{stage}/clock_tree_fast.rpt")
+    if text is None:
+        record("clock_tree", False, f"no clock_tree_fast.rpt in {BUILD}/{stage}")
+        return
     for clock, target in INSERTION_PS.items():
-        found = {}
-        for kind, text in reports.items():
-            block = re.search(rf"^Scene fast_slow, clock {clock}\n(.*?)(?=^Scene |\Z)", text, re.S | re.M)
-            body = block.group(1) if block else ""
-            mean = re.search(r"^mean arrival ([-\d.]+) ps", body, re.M)
-            spreads = re.findall(r"^(rise|fall) -> \1.*?^\s+([-\d.]+) skew", body, re.S | re.M)
-            if not mean or len(spreads) != 2:
-                record(f"insertion_{clock}", False, f"mean arrival or edge skews not found in the {kind} report")
-                break
-            found[kind] = (float(mean.group(1)), {edge: float(value) for edge, value in spreads})
-        else:
-            mean = found["derated"][0]
-            record(f"insertion_{clock}", target - SKEW_PS <= mean <= target,
-                   f"{mean:.1f} ps mean register arrival, target {target:.0f} ps (within {SKEW_PS:.0f} ps below it)")
-            nominal = found["nominal"][1]
-            derated = found["derated"][1]
-            record(f"skew_{clock}", max(nominal.values()) <= SKEW_PS,
-                   f"register spread rise {nominal['rise']:.1f}, fall {nominal['fall']:.1f} ps, limit {SKEW_PS:.0f} ps; "
-                   f"with OCV derates rise {derated['rise']:.1f}, fall {derated['fall']:.1f} ps")
+        block = re.search(rf"^Scene fast_slow, clock {clock}\n(.*?)(?=^Scene |\Z)", text, re.S | re.M)
+        mean = re.search(r"^mean arrival ([-\d.]+) ps", block.group(1) if block else "", re.M)
+        if not mean:
+            record(f"insertion_{clock}", False, "mean arrival not found in the clock tree report")
+            continue
+        mean = float(mean.group(1))
+        record(f"insertion_{clock}", target - SKEW_PS <= mean <= target,
+               f"{mean:.1f} ps mean register arrival, target {target:.0f} ps (within {SKEW_PS:.0f} ps below it)")
+
+
+def clock_reports():
+    """Skew of every domain, registers and SRAM clock pins apart, and the DFI clock mux's gating checks, after the
+    tree and on the final database, from the clock reports of the layout tool (flow/report_clocks.tcl)."""
+    for stage in CLOCK_STAGES:
+        path = os.path.join(BUILD, stage, "clocks.rpt")
+        text = read(f"{stage}/clocks.rpt")
+        keys = [f"skew_{domain}_clk_{kind}_{stage}" for domain, kinds in CLOCK_SINKS.items() for kind in kinds]
+        keys.append(f"mux_gating_{stage}")
+        if text is None:
+            for key in keys:
+                record(key, False, f"no {path}")
+            continue
+        print(f"own_checks: reading {path}", flush=True)
+        lines = text.splitlines()
+        header = re.match(rf"^stage {stage}, parasitics (extracted|estimated), modes fast slow$", lines[0] if lines else "")
+        faults = {key: [] for key in keys}
+        if not header:
+            for key in keys:
+                faults[key].append("first line is not the stage header")
+        skews = {}
+        gates = {}
+        for line in lines:
+            if line.startswith("skew "):
+                found = SKEW_LINE.match(line)
+                words = line.split() + ["", ""]
+                key = f"skew_{words[1]}_clk_{words[2]}_{stage}"
+                if not found or key not in faults:
+                    for fault_key in [key] if key in faults else keys:
+                        faults[fault_key].append(f"unparsed line: {line}")
+                    continue
+                domain, kind, edge, scene, derates = found.group(1, 2, 3, 4, 5)
+                if (domain, kind, edge, scene, derates) in skews:
+                    faults[key].append(f"repeated line: {line}")
+                skews[(domain, kind, edge, scene, derates)] = (int(found.group(6)), float(found.group(10)), float(found.group(11)))
+            elif line.startswith("mux "):
+                found = MUX_LINE.match(line)
+                if not found:
+                    faults[f"mux_gating_{stage}"].append(f"unparsed line: {line}")
+                    continue
+                gate, scene = found.group(1, 2)
+                gates[(gate, scene)] = (found.group(3), float(found.group(5)), float(found.group(8)), float(found.group(9)))
+
+        # judge every figure of each domain and kind
+        for domain, kinds in CLOCK_SINKS.items():
+            for kind in kinds:
+                key = f"skew_{domain}_clk_{kind}_{stage}"
+                worst = {}
+                for scene in CLOCK_SCENES:
+                    for edge in ("rise", "fall"):
+                        for derates in ("on", "off"):
+                            figure = skews.get((domain, kind, edge, scene, derates))
+                            if figure is None:
+                                faults[key].append(f"no {edge} figure for {scene} with derates {derates}")
+                                continue
+                            spread = figure[1]
+                            if spread > SKEW_PS:
+                                faults[key].append(f"{spread:.1f} ps {edge} in {scene} with derates {derates}")
+                            if spread > worst.get(derates, (-1.0,))[0]:
+                                worst[derates] = (spread, edge, scene)
+                summary = "; ".join(f"derates {derates}: worst {value[0]:.1f} ps ({value[1]}, {value[2]})"
+                                    for derates, value in sorted(worst.items()))
+                record(key, not faults[key], (summary or "no figures") + f", limit {SKEW_PS:.0f} ps"
+                       + (f"; {len(faults[key])} failed, first: {faults[key][0]}" if faults[key] else ""))
+
+        # require positive gating slack at both mux gates in every scene
+        key = f"mux_gating_{stage}"
+        setup = hold = None
+        for gate in MUX_GATES:
+            for scene in CLOCK_SCENES:
+                found = gates.get((gate, scene))
+                if found is None:
+                    faults[key].append(f"no gating line for {gate} in {scene}")
+                    continue
+                flop, insertion, setup_slack, hold_slack = found
+                print(f"own_checks:   {stage} {scene} {gate}: enable flop clock latency {insertion:.1f} ps (late, falling edge), "
+                      f"gating setup {setup_slack:.1f} ps, hold {hold_slack:.1f} ps", flush=True)
+                if setup_slack <= 0 or hold_slack <= 0:
+                    faults[key].append(f"{gate} in {scene}: setup {setup_slack:.1f} ps, hold {hold_slack:.1f} ps")
+                setup = setup_slack if setup is None else min(setup, setup_slack)
+                hold = hold_slack if hold is None else min(hold, hold_slack)
+        figure = f"worst gating setup {setup:.1f} ps, hold {hold:.1f} ps" if setup is not None else "no gating figures"
+        record(key, not faults[key], figure + (f"; {len(faults[key])} failed, first: {faults[key][0]}" if faults[key] else ""))
 
 
 def slvt_share():
-    text = read("build/nakuru_hcs/final/final.def")
+    text = read("final/final.def")
     if text is None:
         record("slvt_share", False, "no final DEF")
         return
@@ -77,7 +156,7 @@ def slvt_share():
 
 
 def utilization():
-    text = read("build/nakuru_hcs/floorplan/floorplan.log")
+    text = read("floorplan/floorplan.log")
     found = re.search(r"Effective utilization:\s+([\d.]+)", text or "")
     if not found:
         record("utilization", False, "no starting utilization in the floorplan log")
@@ -89,7 +168,7 @@ def utilization():
 
 def script(key, command):
     print(f"own_checks: running {command}", flush=True)
-    log = os.path.join(ROOT, f"build/nakuru_hcs/own_{key}.log")
+    log = os.path.join(ROOT, BUILD, f"own_{key}.log")
     with open(log, "w") as out:
         code = subprocess.call(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
     last = [line for line in open(log).read().splitlines() if line.strip()][-1:] or ["no output"]
@@ -107,16 +186,27 @@ def pending_keys():
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser()
-    parser.add_argument("--stage", default="final", help="layout stage whose clock report is read")
+    parser.add_argument("--stage", default="final", help="layout stage whose clock tree report is read")
+    parser.add_argument("--build", default=BUILD, help="build folder of the layout")
+    parser.add_argument("--only-clocks", action="store_true", help="only the clock tree and clock report checks")
     args = parser.parse_args()
+    BUILD = args.build
     clock_trees(args.stage)
+    clock_reports()
+    if args.only_clocks:
+        return summary()
     slvt_share()
     utilization()
     script("scan_shift", "python3 scripts/scan_shift.py")
     script("reset_xcheck", "python3 scripts/reset_xcheck.py && python3 scripts/reset_xcheck.py --netlist")
     script("mux_phase", "make phase")
     script("mux_phase_netlist", "python3 scripts/phase_netlist.py")
+    return summary()
+
+
+def summary():
     missed = [key for key, ok, _ in results if not ok]
     listed = pending_keys()
     unlisted = [key for key in missed if key not in listed]
