@@ -101,6 +101,8 @@ def main():
         ("flow_final", f"make final gds THREADS={threads} && make -j 3 final_timing THREADS={threads}", False),
         ("router_drc", "python3 scripts/ci.py --drc", False),
         ("final_slack", "python3 scripts/ci.py --slack final", False),
+        ("clock_reports", f"make cts_clocks final_clocks THREADS={threads}", False),
+        ("clock_bad_reports", "bash tests/clocks/bad_reports.sh", False),
         ("floorplan_check", "make check", False),
         ("scan_shift", "python3 scripts/scan_shift.py", False),
         ("scan_broken_chain", "bash tests/scan/broken_chain.sh", False),
