@@ -13,8 +13,8 @@ keep timed (design review, second reading, case R6).
 How the figures are made
 ------------------------
 
-``make cts_clocks`` and ``make final_clocks`` run ``flow/report_clocks.tcl``
-on the database after the tree (wires estimated from the placement) and on
+You make the reports with ``make cts_clocks`` and ``make final_clocks``,
+which run ``flow/report_clocks.tcl`` on the database after the tree (wires estimated from the placement) and on
 the final database (wires extracted), and write ``clocks.rpt`` in the stage
 folder. Both functional modes are timed at the slow and fast corners, with
 clocks propagated. For each domain (``core_clk``, ``dfi_clk`` behind the mux,
@@ -25,15 +25,19 @@ together. The APB domain clocks no SRAM.
 
 Each line is written twice, once with the derates of the constraints (5%
 early and late on cells and wires) and once with every derate set to 1. The
-spread that is judged compares every sink on its late arrival, so that a
-derate never stands between two sinks. The line also gives the range from the
-earliest early to the latest late arrival. That range counts the derate of the
-shared tree on both sides without CRPR (55 to 90 ps at the slow corner on
-trees whose own spread is 3 to 30 ps), so it is reported for reference and not judged. The
-old figure of 117.7 ps was that range for all core sinks without derates; the
-new report gives the same number.
+SRAMs' 10% derate applies to their own arcs, which lie on no clock path to a
+sink. The spread that is judged compares every sink on its late arrival, so
+that no early-to-late difference stands between two sinks. The line also
+gives the range from the earliest early to the latest late arrival. That
+range counts the early-to-late difference of the shared tree on both sides
+without CRPR: the derates, and even without them the timer's own early and
+late delays, which lie about 4% apart. With derates it reads 55 to 90 ps at
+the slow corner on trees whose own spread is 3 to 30 ps, so it is reported for
+reference and not judged. The old figure of 117.7 ps was that range for all
+core sinks without derates, and the new report gives the same number.
 
-``scripts/own_checks.py`` reads both reports strictly. Every spread (each
+``scripts/own_checks.py`` reads both reports strictly (``--only-clocks`` runs
+these checks alone, and ``--build`` names another build folder). Every spread (each
 group, edge, mode, corner and derate setting) must be at most 60 ps. Each of
 the four scenes must have a line for both mux gates, with positive gating
 setup and hold slack. A missing report, header, line or scene, or a line that
@@ -156,6 +160,63 @@ The line of the final report that shows it::
 
     skew core all rise fast_slow derates off: 21548 sinks, late 355.2 to 455.4 ps, mean 366.5 ps, spread 100.2 ps, early to late 117.7 ps
 
+Database ``a588161``, after the tree
+-------------------------------------
+
+``a588161`` takes the useful-skew buffers off the mask RAM's clock pin. Its
+flow run reached the tree and then stopped at global routing, with 26 gcell
+edges over their capacity, so it has no final database, and only the report
+after the tree (estimated wires) was made on it. Every key of that stage
+passes.
+
+.. list-table:: Spread of late arrivals after the tree of ``a588161`` (estimated wires)
+   :header-rows: 1
+
+   * - domain, sinks
+     - slow, no derates
+     - fast, no derates
+     - slow, derates
+     - fast, derates
+   * - core, registers
+     - 13.6 / 17.5
+     - 19.9 / 22.5
+     - 14.3 / 18.4
+     - 21.0 / 23.6
+   * - core, SRAMs
+     - 8.7 / 10.7
+     - 11.4 / 12.4
+     - 9.2 / 11.2
+     - 12.0 / 13.0
+   * - core, all
+     - 13.9 / 17.5
+     - 19.9 / 22.5
+     - 14.6 / 18.4
+     - 21.0 / 23.6
+   * - DFI, registers
+     - 6.0 / 6.7
+     - 11.1 / 13.8
+     - 6.3 / 7.0
+     - 11.6 / 14.5
+   * - DFI, SRAMs
+     - 5.7 / 7.5
+     - 10.3 / 12.9
+     - 6.0 / 7.9
+     - 10.8 / 13.5
+   * - DFI, all
+     - 6.2 / 7.5
+     - 11.2 / 13.8
+     - 6.5 / 7.9
+     - 11.8 / 14.5
+   * - APB, registers
+     - 1.6 / 2.3
+     - 3.0 / 3.2
+     - 1.7 / 2.5
+     - 3.2 / 3.4
+
+Without the useful skew the core SRAM clock pins spread 12.4 ps at worst
+(falling, fast corner), against 90.3 ps after the tree of ``68935f8``, and
+the core domain as a whole 22.5 ps.
+
 DFI clock mux gates
 -------------------
 
@@ -197,6 +258,10 @@ because both gates are timed in each of them.
      - 158.3 / 159.6
 
 Every gating slack is positive, and the ECO changed none by more than 4 ps.
+After the tree of ``a588161`` the slacks are alike: fast gate setup 190.4 ps
+and hold 324.9 ps at the slow corner, 400.2 ps and 150.4 ps at the fast one,
+slow gate setup 747.5 ps and hold 160.8 ps at worst, with the enable flops at
+313 to 324 ps (slow corner) and the gates at 22 to 23 ps.
 Note that each enable flop is clocked about 280 ps after its gate at the slow
 corner. The flops hang at the end of a chain of tree buffers on their source
 clock, while the gates are reached in about 60 ps. That delay comes out of the
@@ -235,8 +300,11 @@ unparsed, before the script was corrected.
 What was not run
 ----------------
 
-The sign-off command was not run on these reports. The insertion delay check
-is unchanged and still reads the timing report of ``make final_timing``. The
+The sign-off command was not run on these reports. ``a588161`` has no
+report after the ECO, because its routing stopped. The insertion delay check
+is unchanged and still reads the timing report of ``make final_timing``;
+after the tree of ``a588161`` it reads 452.0 ps for the DFI clock against the
+450 ps target, which only the final database decides. The
 whole ``scripts/own_checks.py`` was not run, only its clock checks
 (``--only-clocks``). Every figure rests on the SRAMs' typical-only views and is
 an estimate.
