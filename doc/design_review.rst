@@ -197,4 +197,4 @@ Second reading
      - With case analysis on the clock mux enables, the clock-gating checks on the mux gates disappear.
      - serious
      - The enables are left free; each mode selects the source through the generated clock's master, and the mux gates carry clock-gating checks.
-     - constraints (fast, slow), sign-off timing
+     - constraints (fast, slow), sign-off timing, own checks ``mux_gating_cts`` and ``mux_gating_final``
