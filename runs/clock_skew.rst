@@ -288,10 +288,16 @@ to miss. On the reports of ``68935f8`` every case missed as it should:
      - ``skew_dfi_clk_registers_final``
    * - one slow-gate line removed
      - ``mux_gating_final``
+   * - fast gate setup slack written as ``none``, as the script writes it when the timer finds no gating check
+     - ``mux_gating_final`` (unparsed line)
    * - gating hold slack of the fast gate set to -3 ps
      - ``mux_gating_cts``
    * - report after the tree removed
      - ``mux_gating_cts`` and every other key of that stage
+
+With case analysis set on the fast gate's enable pin, the timer finds no path
+to it (``No paths found.``), so the script writes ``none`` there, which is the
+fault of design review case R6 seen from the report.
 
 A first report after the tree, written by an earlier form of the script with
 an APB SRAM line reading ``no sinks``, also failed every key of its stage as

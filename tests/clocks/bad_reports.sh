@@ -71,6 +71,10 @@ expect_miss "no DFI register lines without derates" skew_dfi_clk_registers_final
 expect_miss "no gating line for the slow gate" mux_gating_final final \
   '/^mux u_slow_gate fast_fast:/d'
 
+# a gating check that the timer no longer finds, as under case analysis on the enables
+expect_miss "no gating setup check at the fast gate" mux_gating_final final \
+  's/^(mux u_fast_gate slow_slow: .*gating setup slack )[-0-9.]+ ps/\1none ps/'
+
 # a gating slack that is not positive
 expect_miss "gating hold slack of -3 ps" mux_gating_cts cts \
   's/^(mux u_fast_gate slow_fast: .*gating hold slack )[-0-9.]+ ps/\1-3.00 ps/'
