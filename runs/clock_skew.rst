@@ -258,15 +258,16 @@ because both gates are timed in each of them.
      - 158.3 / 159.6
 
 Every gating slack is positive, and the ECO changed none by more than 4 ps.
-After the tree of ``a588161`` the slacks are alike: fast gate setup 190.4 ps
-and hold 324.9 ps at the slow corner, 400.2 ps and 150.4 ps at the fast one,
-slow gate setup 747.5 ps and hold 160.8 ps at worst, with the enable flops at
-313 to 324 ps (slow corner) and the gates at 22 to 23 ps.
 Note that each enable flop is clocked about 280 ps after its gate at the slow
 corner. The flops hang at the end of a chain of tree buffers on their source
 clock, while the gates are reached in about 60 ps. That delay comes out of the
 setup margin, which is half a fast period less the clock-to-output, the
 inverter and the uncertainty, and leaves 207 ps at the fast gate.
+
+After the tree of ``a588161`` the slacks are alike: fast gate setup 190.4 ps
+and hold 324.9 ps at the slow corner, 400.2 ps and 150.4 ps at the fast one,
+and slow gate setup 747.5 ps and hold 160.8 ps at worst. The enable flops are
+clocked at 313 to 324 ps and the gates at 22 to 23 ps (slow corner).
 
 Broken reports
 --------------
@@ -308,9 +309,9 @@ What was not run
 
 The sign-off command was not run on these reports. ``a588161`` has no
 report after the ECO, because its routing stopped. The insertion delay check
-is unchanged and still reads the timing report of ``make final_timing``;
-after the tree of ``a588161`` it reads 452.0 ps for the DFI clock against the
-450 ps target, which only the final database decides. The
-whole ``scripts/own_checks.py`` was not run, only its clock checks
-(``--only-clocks``). Every figure rests on the SRAMs' typical-only views and is
-an estimate.
+is unchanged and still reads the clock tree report of ``make final_timing``.
+Run on the tree's own report of ``a588161`` (``--stage cts``), it gives a
+mean DFI register arrival of 452.0 ps against the 450 ps target, which the
+final database has yet to decide. The whole ``scripts/own_checks.py`` was not
+run, only its clock checks (``--only-clocks``). Every figure rests on the
+SRAMs' typical-only views and is an estimate.
