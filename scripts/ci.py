@@ -105,6 +105,8 @@ def main():
         ("router_drc", "python3 scripts/ci.py --drc", False),
         ("final_slack", "python3 scripts/ci.py --slack final", False),
         ("equivalence", "python3 scripts/equivalence.py", False),
+        ("clock_reports", f"make cts_clocks final_clocks THREADS={threads}", False),
+        ("clock_bad_reports", "bash tests/clocks/bad_reports.sh", False),
         ("scan_broken_chain", "bash tests/scan/broken_chain.sh", False),
         ("reset_xcheck_rtl", "python3 scripts/reset_xcheck.py", False),
         ("reset_skipped", "bash tests/xcheck/skipped_reset.sh", False),
