@@ -25,10 +25,13 @@ phase:
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
-# the flow to GDS and the hand-off views, every sign-off check, then the targets that sign-off does not measure
-signoff: gds final_timing handoff
-	status=0; signoff run $(CONFIG) -j $(THREADS) --record || status=1; python3 scripts/own_checks.py || status=1; \
-		$(MAKE) handoff_check || status=1; exit $$status
+# the flow to GDS, every sign-off check, and beside it the hand-off views and the targets that sign-off does not measure
+signoff: gds final_timing
+	mkdir -p $(BUILD)
+	status=0; signoff run $(CONFIG) -j $(THREADS) --record > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
+		$(MAKE) handoff_check || status=1; python3 scripts/own_checks.py || status=1; \
+		wait $$run || status=1; cat $(BUILD)/signoff_run.log; \
+		cp runs/signoff.csv runs/signoff.rst $(BUILD)/handoff/signoff/ || status=1; exit $$status
 
 ci:
 	python3 scripts/ci.py
