@@ -16,8 +16,9 @@ The rule is in the specification, section "DRAM state across a DFI reset",
 and at the ports in the interface document, section "Resets of one domain".
 The controller, not the SoC, keeps the DRAM's self-refresh state through a
 DFI reset. It sends SRX after the reset only if no SRX was taken by the PHY
-since the last SRE, and its first command waits tRFC from the release of
-``dfi_rst_n``.
+since the last SRE, and its first command waits tRFC after the
+initialization handshake once the DRAM has been used since the last core
+reset.
 
 The run ``+test=srx_reset +seed=13`` makes three rate changes under traffic
 and asserts ``dfi_rst_n`` 2, 14 and 60 DFI cycles after PC0 has taken the SRX
@@ -26,7 +27,7 @@ SRX through the reset, and fails an SRX outside self-refresh and any command
 inside tRFC of that REFab or SRX. It now names which of the two tRFC counts
 from.
 
-The run fails on the current RTL, in every round:
+The run failed on the RTL of ``a588161``, in every round:
 
 .. code-block:: text
 
@@ -52,20 +53,32 @@ DFI reset in that window leaves the record set, and the sequencer
 sequencer's tRFC counter (``rfc_wait`` in ``nk_dfi_timing``) is cleared by the
 DFI reset, so the PREA after the initialization handshake goes out at once.
 
-The proposed fix, for the RTL's owner: load ``rfc_wait`` with tRFC while the
-reset is asserted instead of clearing it, and keep the self-refresh record in
-the DFI domain, set when the PHY has taken SRE and cleared when it has taken
-SRX (one cycle after each is driven), in a register that ``dfi_rst_n`` does
-not clear. Clearing the core-side record on the fall of the sequencer's
-self-refresh level would not do, because the DFI reset clears that level too,
-and the two cannot be told apart across the crossing.
+The fix (``78047fa``, refined in ``33fa837``) keeps the rule at its cause.
+The sequencer reports each SRX on a level of its own (``srx_done_dfi``, set
+by SRX and cleared by SRE), which clears the core side's record ahead of any
+set, so that a DFI reset one DFI cycle after the SRX still clears it. The
+timing unit holds tRFC through the initialization handshake after a DFI
+reset once the DFI side has been ready since the last core reset
+(``dram_active``). The first version loaded tRFC under every reset; that also
+delayed the start after power-up by 0.3 us, a REFab then fell inside the
+measured window of ``workload_fast``, and its figure dropped from 0.8262 to
+0.6946, so the hold was limited to a DRAM that has been used. The
+specification states the case that stays uncovered: a DFI reset within tRFC
+of a REFab sent just before a core reset.
 
-The run stays out of the sign-off runs and is listed as a known miss in
-``scripts/run_bench.py``, which runs it with ``--misses``:
+.. list-table:: ``+test=srx_reset +seed=13``
+   :header-rows: 1
 
-.. code-block:: text
+   * - RTL
+     - result
+   * - ``a588161`` (before the fix)
+     - fails, 16 errors (above)
+   * - ``7679f59`` without the tRFC hold (the SRX record alone)
+     - fails, ``tRFC after SRX violated, 73 cycles, needs 224``
+   * - ``33fa837``
+     - passes, and ``workload_fast`` and ``workload_slow`` give 0.8262 and 0.4569
 
-   python3 scripts/run_bench.py --build BUILD --misses
+The run is now one of the bench's sign-off runs.
 
 Write behind an older read in a replay
 --------------------------------------
@@ -180,7 +193,6 @@ stuck at the value that both entries share would still go unseen.
 Open points
 -----------
 
-- The srx_reset run fails until the RTL is fixed; it is a known miss.
 - The allocation order is not stated in the specification, because the
   testbench cannot check it. An order that changes with the history of the
   queue could still put alike entries into one place in every round, which
@@ -188,8 +200,9 @@ Open points
 - Place 8 of the replay list is now reached twice, but only index bit 1 takes
   both values there (see the table above). No mutant of that place was run
   against the new rounds, and the committed run was not itself instrumented.
-- All twelve sign-off runs pass and take 48.8 s together, over the 40 s at
-  which the sign-off warns; the known miss adds 2.6 s when it is run. The
+- The thirteen sign-off runs, srx_reset among them, pass on ``7679f59`` and
+  take 56.4 s of simulation together, over the 40 s at which the sign-off
+  warns (srx_reset itself takes about 3 s). The
   second dense round added about 1 s to the dfi_reset run (4.4 s against
   3.4 s for the binary built before these changes, one after the other), and
   the DRAM model's new check did not measurably change replay_pressure (5.5 s
