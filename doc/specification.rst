@@ -247,6 +247,11 @@ the victim tag. The work that follows:
      - AW and W with the request's strobes
      - B
 
+Each entry holds the status of its L2 response. The R or B response that
+ends the entry's own AXI4 work sets it, and every other response is OKAY, so
+an entry whose previous request returned an error answers a request served
+from HBM with OKAY.
+
 A write issues no command before it is resolved. A read issues its RD at
 once. A write miss against a dirty victim is written around rather than
 allocated, because its entry has one write-buffer sector, which already holds
@@ -276,6 +281,13 @@ is cleared:
 - for an entry that ends on AXI4 (UNCACHED, a write served around the cache,
   a read with allocate = 0 that misses), when the entry is freed.
 
+A waiting entry reads the stored column state of the entry that it waits
+for, so it is released one cycle after that column clears. With the queue
+otherwise idle, a full-mask write hit is picked in C4, which is the C3 of a
+request accepted one cycle later. A request to the same location right
+behind it therefore starts its work exactly one core cycle later than one
+with no older entry.
+
 A WRITE, TAG_WB or UNCACHED entry also waits while the youngest older entry
 of its key still has an RD whose data has not landed. A read's column clears
 at its RD pick, so without this rule a younger write could complete in HBM
@@ -302,6 +314,11 @@ read-data credits, one per place in its read FIFO; eight are reserved for
 PROBE reads, so a data read needs more than eight free. The picked entry's
 hazard column is cleared in the same cycle when the rule above says so.
 
+The DFI sequencer sends each command in the first DFI cycle that all its
+timing rules allow. When no other command of the pseudo-channel waits, an
+ACT follows the PRE of its bank by exactly tRP, and the RD or WR follows its
+ACT by exactly tRCD.
+
 Refresh is asked for by the DFI sequencer. The scheduler then stops picking,
 puts PREA and REFab into the command FIFO, marks every bank closed and goes
 on.
@@ -327,6 +344,15 @@ registered at the port.
      - allocation in the queues with hazard compare, payload RAM write, write-buffer store, tag update write
    * - C4
      - entry valid, eligible for pick
+
+A picked command enters a push register at the end of its cycle and the
+command FIFO one core cycle later. The DFI side takes the write pointer
+through a two-flop synchronizer, loads the command into its current-command
+register in the next DFI cycle, and registers it at the port in the cycle in
+which its timing rules allow it. With nothing else waiting, the PHY samples a
+RD of a tag-cache hit on an open row on the fourth DFI edge after the first
+DFI edge that follows core edge C0 + 6, where C0 is the edge that accepts the
+request.
 
 At C1 the request is classed by its slot:
 
@@ -520,6 +546,20 @@ due during the reset. After a DFI reset the core side marks every bank closed,
 and every RD and WR that was in flight is reported lost in issue order and
 issued again in that order. Write data offered to the DFI path while it is
 held is dropped, since its write is issued again.
+
+A rate change starts when the rate controller, with both schedulers held,
+has seen both schedulers and both DFI paths idle in four core cycles in a
+row. Idle means no refresh in progress, nothing in the push register or the
+command FIFO, and no read or write outstanding. A busy cycle restarts the
+count at zero. The controller raises the frequency request at the end of the
+fourth idle cycle, the DFI side takes it through a two-flop synchronizer, and
+each sequencer sends its PREA so that the PHY samples it on the fourth DFI
+edge after the first one that sees the request. The last read burst of the
+drain moves the read FIFO's write pointer one DFI cycle after the sequencer
+samples it, and leaves the outstanding list on the third core edge after
+the first one that follows. The PHY therefore samples the PREA of a rate
+change no sooner than the fourth DFI edge after the first DFI edge that
+follows the last read burst by one DFI cycle and seven core cycles.
 
 The DFI clock selection is held in a register of its own, reset only by
 ``dfi_rst_n``. A core reset alone keeps the rate; a DFI reset returns it to
