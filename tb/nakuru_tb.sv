@@ -1034,6 +1034,281 @@ module nakuru_tb;
       report_error($sformatf("%0d AXI reads during the hit stream", axi_read_count - axi_reads_before));
     end
     $display("FIGURE %s %0.4f", figure, value);
+    check_hit_latency(12, sectors);
+    check_first_legal(6);
+  endtask
+
+  // ---------------------------------------------------------------
+  // latency checks at the ports
+
+  // DFI commands as the PHY samples them
+  typedef struct {
+    longint     stamp_ps;
+    logic [2:0] row_cmd;
+    logic [3:0] row_bank;
+    logic [1:0] col_cmd;
+    logic [3:0] col_bank;
+    logic [4:0] col_addr;
+  } dfi_event_t;
+
+  logic [1:0]  phy_clock;
+  dfi_event_t  dfi_events [2][$];
+  bit          dfi_events_on;
+  longint      read_burst_ps [2];
+  longint      write_burst_ps [2];
+  longint      prea_ps [2];
+  longint      accept_ps;
+  longint      drain_gap_min_ps;
+  int unsigned drain_checked;
+
+  assign phy_clock[0] = phy_rate[0] ? dfi_clk_slow : dfi_clk_fast;
+  assign phy_clock[1] = phy_rate[1] ? dfi_clk_slow : dfi_clk_fast;
+
+  function automatic longint time_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint dfi_period_ps(int p);
+    return phy_rate[p] ? 64'd2500 : 64'd1250;
+  endfunction
+
+  function automatic longint core_period_ps();
+    return longint'(core_period_ns * 1000.0);
+  endfunction
+
+  // first edge of the selected DFI clock after a time
+  function automatic longint next_dfi_edge_ps(int p, longint after_ps);
+    longint offset;
+    longint period;
+    offset = phy_rate[p] ? 64'd700 : 64'd300;
+    period = dfi_period_ps(p);
+    return offset + ((after_ps - offset) / period + 1) * period;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (l2_req_valid && l2_req_ready) begin
+      accept_ps = time_ps();
+    end
+  end
+
+  // The PREA sent before an SRE is the one of a rate change. The last read
+  // burst of its drain moves the read FIFO pointer one DFI cycle after the
+  // sequencer takes it and leaves the outstanding list three core cycles
+  // after the next core edge. Four idle core cycles follow before the
+  // frequency request, and the PHY samples the PREA on the fourth DFI edge
+  // after the first one that sees the request.
+  task automatic watch_dfi(int p);
+    dfi_event_t event_now;
+    longint now;
+    longint last_read;
+    longint last_write;
+    longint gap;
+    longint limit;
+    now = time_ps();
+    if (dfi_events_on && (dfi_row_cmd[p] != 3'd0 || dfi_col_cmd[p] != 2'd0)) begin
+      event_now.stamp_ps = now;
+      event_now.row_cmd  = dfi_row_cmd[p];
+      event_now.row_bank = dfi_row_bank[p];
+      event_now.col_cmd  = dfi_col_cmd[p];
+      event_now.col_bank = dfi_col_bank[p];
+      event_now.col_addr = dfi_col_addr[p];
+      dfi_events[p].push_back(event_now);
+    end
+    if (dfi_rddata_valid[p] == 8'hFF) begin
+      read_burst_ps[p] = now;
+    end
+    if (dfi_wrdata_en[p] != 8'h00) begin
+      write_burst_ps[p] = now;
+    end
+    if (dfi_row_cmd[p] == 3'd3) begin
+      prea_ps[p] = now;
+    end
+    if (dfi_row_cmd[p] == 3'd5) begin
+      last_read = read_burst_ps[0] > read_burst_ps[1] ? read_burst_ps[0] : read_burst_ps[1];
+      last_write = write_burst_ps[0] > write_burst_ps[1] ? write_burst_ps[0] : write_burst_ps[1];
+      gap = prea_ps[p] - last_read;
+      if (last_read > last_write && last_read > 0) begin
+        limit = next_dfi_edge_ps(p, last_read + dfi_period_ps(p) + 7 * core_period_ps()) + 4 * dfi_period_ps(p)
+                - last_read;
+        drain_checked++;
+        if (gap < drain_gap_min_ps) begin
+          drain_gap_min_ps = gap;
+        end
+        if (gap < limit) begin
+          report_error($sformatf("PC%0d rate change PREA %0d ps after the last read burst, the idle count allows %0d",
+                                 p, gap, limit));
+        end
+      end
+    end
+  endtask
+
+  for (genvar p = 0; p < 2; p++) begin : g_watch
+    always @(posedge phy_clock[p]) begin
+      if (dfi_rst_n) begin
+        watch_dfi(p);
+      end
+    end
+  end
+
+  // Read one sector with nothing else in flight and return the DFI events of
+  // its pseudo-channel and of the other one, from the accept edge on.
+  task automatic lone_read(logic [42:0] sector, output dfi_event_t own [$], output dfi_event_t other [$],
+                           output longint accepted_ps);
+    int unsigned base;
+    longint start;
+    dfi_events[0].delete();
+    dfi_events[1].delete();
+    dfi_events_on = 1;
+    base = response_count;
+    send_read(sector);
+    start = core_cycle;
+    while (response_count == base && core_cycle - start < 4000) begin
+      @(posedge core_clk);
+    end
+    if (response_count == base) begin
+      report_error($sformatf("lone read of sector %h not answered", sector));
+    end
+    dfi_events_on = 0;
+    own = dfi_events[sector[0]];
+    other = dfi_events[!sector[0]];
+    accepted_ps = accept_ps;
+  endtask
+
+  // A tag-cache hit on an open row, alone in its queue, is picked in C4. Its
+  // command then passes the push register and the command FIFO (two core
+  // edges), the write-pointer synchronizer (two DFI edges), the command
+  // register and the port register, so the PHY samples the RD on the fourth
+  // DFI edge after the first one that follows core edge C0 + 6. Samples whose
+  // row a refresh closed meanwhile are skipped.
+  task automatic check_hit_latency(int samples, int unsigned sector_count);
+    dfi_event_t own [$];
+    dfi_event_t other [$];
+    logic [42:0] sector;
+    longint accepted;
+    longint read_ps;
+    longint due_ps;
+    longint slack_min;
+    int measured;
+    int reads;
+    bit row_seen;
+    measured = 0;
+    slack_min = 64'd1000000;
+    for (int i = 0; i < samples; i++) begin
+      sector = 43'((97 * i + 5) % sector_count);
+      lone_read(sector, own, other, accepted);
+      repeat (20 + i) @(posedge core_clk);
+      lone_read(sector, own, other, accepted);
+      reads = 0;
+      row_seen = 0;
+      read_ps = 0;
+      foreach (own[k]) begin
+        if (own[k].row_cmd != 3'd0 && reads == 0) begin
+          row_seen = 1;
+        end
+        if (own[k].col_cmd == 2'd1) begin
+          reads++;
+          read_ps = own[k].stamp_ps;
+          if (own[k].col_bank != {sector[2:1], sector[9:8]} || own[k].col_addr != sector[7:3]) begin
+            report_error($sformatf("lone read of sector %h sent as RD bank %h column %h", sector,
+                                   own[k].col_bank, own[k].col_addr));
+          end
+        end
+      end
+      foreach (other[k]) begin
+        if (other[k].col_cmd == 2'd1) begin
+          report_error($sformatf("sector %h of a warm burst sent a tag probe", sector));
+        end
+      end
+      if (reads != 1) begin
+        report_error($sformatf("lone read of sector %h sent %0d RD", sector, reads));
+        continue;
+      end
+      if (row_seen) begin
+        continue;
+      end
+      measured++;
+      due_ps = next_dfi_edge_ps(sector[0], accepted + 6 * core_period_ps()) + 4 * dfi_period_ps(sector[0]);
+      if (due_ps - read_ps < slack_min) begin
+        slack_min = due_ps - read_ps;
+      end
+      if (read_ps > due_ps) begin
+        report_error($sformatf("tag-cache hit of sector %h sent its RD %0d ps after the accept edge, a pick in C4 gives %0d",
+                               sector, read_ps - accepted, due_ps - accepted));
+      end
+    end
+    if (measured < samples / 2) begin
+      report_error($sformatf("only %0d of %0d hit latency samples found their row open", measured, samples));
+    end
+    $display("[%0.1f us] hit latency: %0d samples, RD at least %0d ps before the C4 bound", now_ns() / 1000.0,
+             measured, slack_min);
+  endtask
+
+  // With nothing else waiting in its pseudo-channel, a read to a bank open on
+  // another row is sent in the first legal cycles: the ACT tRP after the
+  // PRE, the RD tRCD after the ACT.
+  task automatic check_first_legal(int samples);
+    dfi_event_t own [$];
+    dfi_event_t other [$];
+    logic [42:0] sector;
+    timing_t timing;
+    longint accepted;
+    longint pre_ps;
+    longint act_ps;
+    longint read_ps;
+    int measured;
+    bit other_row;
+    measured = 0;
+    for (int i = 0; i < samples; i++) begin
+      repeat (60 + i) @(posedge core_clk);
+      sector = '0;
+      sector[0] = i[0];
+      sector[2:1] = 2'(i / 2);
+      sector[7:3] = 5'(3 * i);
+      sector[9:8] = 2'(i / 8);
+      sector[24:10] = 15'(300 + i);
+      lone_read(sector, own, other, accepted);
+      timing = phy_rate[sector[0]] ? timing_slow_check : timing_fast_check;
+      pre_ps = 0;
+      act_ps = 0;
+      read_ps = 0;
+      other_row = 0;
+      foreach (own[k]) begin
+        if (read_ps != 0) begin
+          break;
+        end
+        case (own[k].row_cmd)
+          3'd0: ;
+          3'd1: act_ps = own[k].stamp_ps;
+          3'd2: pre_ps = own[k].stamp_ps;
+          default: other_row = 1;
+        endcase
+        if (own[k].col_cmd == 2'd1) begin
+          read_ps = own[k].stamp_ps;
+        end
+      end
+      if (other_row) begin
+        continue;
+      end
+      if (act_ps == 0 || read_ps == 0) begin
+        report_error($sformatf("read of sector %h on a closed row sent no ACT or no RD", sector));
+        continue;
+      end
+      measured++;
+      if (pre_ps != 0 && act_ps - pre_ps != longint'(timing.rp) * dfi_period_ps(sector[0])) begin
+        report_error($sformatf("ACT of sector %h %0d ps after its PRE, tRP is %0d cycles", sector, act_ps - pre_ps,
+                               timing.rp));
+      end
+      if (read_ps - act_ps != longint'(timing.rcd) * dfi_period_ps(sector[0])) begin
+        report_error($sformatf("RD of sector %h %0d ps after its ACT, tRCD is %0d cycles", sector, read_ps - act_ps,
+                               timing.rcd));
+      end
+    end
+    if (measured < samples / 2) begin
+      report_error($sformatf("only %0d of %0d first-legal samples measured", measured, samples));
+    end
+    $display("[%0.1f us] first legal cycle: %0d reads after PRE and ACT", now_ns() / 1000.0, measured);
   endtask
 
   task automatic test_vectors(string file);
@@ -1448,6 +1723,11 @@ module nakuru_tb;
       report_error($sformatf("STATUS counts %0d rate changes, the bench %0d to slow and %0d to fast", status[31:16],
                              changes_to_slow, changes_to_fast));
     end
+    if (drain_checked == 0) begin
+      report_error("no rate change ended its drain on a read burst");
+    end
+    $display("[%0.1f us] %0d rate-change PREA timed after a read burst, at least %0d ps after it", now_ns() / 1000.0,
+             drain_checked, drain_gap_min_ps);
     $display("FIGURE rate_switch_cycles %0d", cycles);
   endtask
 
@@ -1748,6 +2028,12 @@ module nakuru_tb;
     error_count = 0;
     core_cycle = 0;
     dfi_reset_edges = 0;
+    dfi_events_on = 0;
+    read_burst_ps = '{0, 0};
+    write_burst_ps = '{0, 0};
+    prea_ps = '{0, 0};
+    drain_gap_min_ps = 64'd1000000;
+    drain_checked = 0;
     presenting = 0;
     gap_count = 0;
     next_id = 0;
