@@ -1087,9 +1087,19 @@ module nakuru_tb;
     return offset + ((after_ps - offset) / period + 1) * period;
   endfunction
 
+  longint accept_cycle_of [logic [42:0]];
+
+  longint write_accept_ps;
+
   always @(posedge core_clk) begin
     if (l2_req_valid && l2_req_ready) begin
       accept_ps = time_ps();
+      if (l2_req_opcode) begin
+        write_accept_ps = accept_ps;
+      end
+      if (l2_req_addr[42:39] != 4'd0) begin
+        accept_cycle_of[l2_req_addr] = core_cycle;
+      end
     end
   end
 
@@ -1731,6 +1741,231 @@ module nakuru_tb;
     $display("FIGURE rate_switch_cycles %0d", cycles);
   endtask
 
+  // Each response carries the status of the AXI4 transfer that served its own
+  // request, whatever its queue entry returned before.
+  logic [42:0] transfer_read_sector [16];
+  logic [42:0] transfer_write_sector [16];
+  logic [1:0]  transfer_status [logic [42:0]];
+  logic [42:0] status_watch [logic [19:0]];
+  int unsigned status_checked;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (axi_arvalid && axi_arready) begin
+        transfer_read_sector[axi_arid] = axi_araddr[47:5];
+      end
+      if (axi_awvalid && axi_awready) begin
+        transfer_write_sector[axi_awid] = axi_awaddr[47:5];
+      end
+      if (axi_rvalid && axi_rready) begin
+        transfer_status[transfer_read_sector[axi_rid]] = axi_rresp;
+      end
+      if (axi_bvalid && axi_bready) begin
+        transfer_status[transfer_write_sector[axi_bid]] = axi_bresp;
+      end
+      if (l2_rsp_valid && l2_rsp_ready && status_watch.exists(l2_rsp_id)) begin
+        if (!transfer_status.exists(status_watch[l2_rsp_id])) begin
+          report_error($sformatf("L2 response ID %h before any AXI4 response for sector %h", l2_rsp_id,
+                                 status_watch[l2_rsp_id]));
+        end else if (l2_rsp_status != transfer_status[status_watch[l2_rsp_id]]) begin
+          report_error($sformatf("L2 response ID %h status %0d, its AXI4 transfer answered %0d", l2_rsp_id,
+                                 l2_rsp_status, transfer_status[status_watch[l2_rsp_id]]));
+        end
+        status_watch.delete(l2_rsp_id);
+        status_checked++;
+      end
+    end
+  end
+
+  // Fill both queues with uncached requests whose transfers all fail, then
+  // with ones that all succeed, so that every entry that the first wave
+  // reached also returns OKAY afterwards.
+  task automatic check_error_status(int per_wave);
+    request_t r;
+    int unsigned peak;
+    axi_latency_min = 150;
+    axi_latency_max = 250;
+    rsp_ready_percent = 100;
+    for (int wave = 0; wave < 2; wave++) begin
+      axi_error_permille = wave[0] ? 0 : 1000;
+      peak = 0;
+      fork
+        for (int i = 0; i < per_wave; i++) begin
+          r = make_request(1'(i % 3 == 2), random_uncached(), random_mask(), 1);
+          r.addr[0] = 1'(i);
+          status_watch[r.id] = r.addr;
+          send(r);
+        end
+        begin
+          repeat (600) begin
+            @(posedge core_clk);
+            if (outstanding > peak) begin
+              peak = outstanding;
+            end
+          end
+        end
+      join
+      wait_drain();
+      $display("[%0.1f us] error status wave %0d: %0d requests, %0d outstanding at the peak", now_ns() / 1000.0, wave,
+               per_wave, peak);
+    end
+    axi_error_permille = 0;
+    if (status_watch.size() != 0 || status_checked != 2 * per_wave) begin
+      report_error($sformatf("%0d responses of the error status waves checked, %0d not answered", status_checked,
+                             status_watch.size()));
+    end
+  endtask
+
+  // AR handshakes seen by the bench, for the hazard release timing
+  longint ar_cycle [logic [42:0]];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && axi_arvalid && axi_arready) begin
+      ar_cycle[axi_araddr[47:5]] = core_cycle;
+    end
+  end
+
+  // Cycles from the accept of an uncached read to its AR, with the AXI4 port
+  // idle; zero when the port did not take the read within 60 cycles.
+  task automatic timed_uncached(logic [42:0] sector, output longint cycles);
+    longint start;
+    cycles = 0;
+    accept_cycle_of.delete(sector);
+    send_read(sector);
+    start = core_cycle;
+    while (!accept_cycle_of.exists(sector) && core_cycle - start < 60) begin
+      @(posedge core_clk);
+    end
+    if (!accept_cycle_of.exists(sector)) begin
+      return;
+    end
+    while (!ar_cycle.exists(sector) && core_cycle - start < 400) begin
+      @(posedge core_clk);
+    end
+    if (!ar_cycle.exists(sector)) begin
+      report_error($sformatf("uncached read of sector %h sent no AR in 400 cycles", sector));
+      return;
+    end
+    cycles = ar_cycle[sector] - accept_cycle_of[sector];
+  endtask
+
+  // Fill the response path with PC1 hits that the L2 does not take, so that
+  // the responses of later requests wait in their queue entries.
+  task automatic hold_responses(int count);
+    rsp_hold = 1;
+    for (int i = 0; i < count; i++) begin
+      send_read(43'(2 * i + 1));
+    end
+    repeat (60) @(posedge core_clk);
+  endtask
+
+  // A full-mask write hit alone in its queue is picked in C4, which is the
+  // C3 of a request accepted one cycle later. An uncached read of the same
+  // location right behind it waits on the write's column and is released one
+  // cycle after the pick, so its AR comes one cycle later than that of one
+  // with no older entry. Hold k PC0 entries with responses that the L2 does
+  // not take, so that the write goes to the next free entry, for every k that
+  // the ready rule allows.
+  task automatic check_hazard_release(int max_holders);
+    dfi_event_t own [$];
+    dfi_event_t other [$];
+    logic [42:0] write_sector;
+    logic [42:0] uncached;
+    longint accepted;
+    longint base_alone;
+    longint write_ps;
+    int late;
+    longint alone;
+    longint behind;
+    int measured;
+    int reached;
+    bit row_seen;
+    axi_latency_min = 4;
+    axi_latency_max = 8;
+    axi_ready_percent = 100;
+    rsp_ready_percent = 100;
+    write_sector = 43'h80;
+    for (int i = 0; i < 2 * max_holders + 24; i++) begin
+      send_read(43'(i));
+    end
+    send_read(write_sector);
+    wait_drain();
+    lone_read(write_sector, own, other, accepted);
+    uncached = {4'hA, write_sector[38:0]};
+    uncached[38:25] = 14'h3FFF;
+    hold_responses(12);
+    timed_uncached(uncached, base_alone);
+    rsp_hold = 0;
+    wait_drain();
+    measured = 0;
+    late = 0;
+    reached = -1;
+    for (int k = 0; k <= max_holders; k++) begin
+      hold_responses(12);
+      for (int i = 0; i < k; i++) begin
+        send_read(43'(2 * i));
+      end
+      repeat (60) @(posedge core_clk);
+      dfi_events[0].delete();
+      dfi_events_on = 1;
+      uncached[38:25] = 14'(k);
+      send_write(write_sector, 32'hFFFF_FFFF);
+      timed_uncached(uncached, behind);
+      dfi_events_on = 0;
+      rsp_hold = 0;
+      wait_drain();
+      if (behind == 0) begin
+        break;
+      end
+      reached = k;
+      // skip a sample whose WR a refresh or the held entries delayed past C4
+      write_ps = 0;
+      row_seen = 0;
+      foreach (dfi_events[0][j]) begin
+        if (dfi_events[0][j].col_cmd == 2'd2) begin
+          write_ps = dfi_events[0][j].stamp_ps;
+          break;
+        end
+        if (dfi_events[0][j].row_cmd != 3'd0) begin
+          row_seen = 1;
+        end
+      end
+      if (row_seen || write_ps == 0) begin
+        continue;
+      end
+      if (write_ps > next_dfi_edge_ps(0, write_accept_ps + 6 * core_period_ps()) + 4 * dfi_period_ps(0)) begin
+        late++;
+        continue;
+      end
+      measured++;
+
+      // time it alone with the same entries held, where the first one differs
+      if (behind != base_alone + 1) begin
+        hold_responses(12);
+        for (int i = 0; i < k; i++) begin
+          send_read(43'(2 * i));
+        end
+        repeat (60) @(posedge core_clk);
+        uncached[38:25] = 14'(k + 64);
+        timed_uncached(uncached, alone);
+        rsp_hold = 0;
+        wait_drain();
+      end else begin
+        alone = base_alone;
+      end
+      if (behind != alone + 1) begin
+        report_error($sformatf("uncached read behind a write hit to its location with %0d PC0 entries held: AR after %0d cycles, %0d when alone",
+                               k, behind, alone));
+      end
+    end
+    if (measured < reached / 2) begin
+      report_error($sformatf("only %0d of %0d hazard release samples found the write's row open", measured,
+                             reached + 1));
+    end
+    $display("[%0.1f us] hazard release: %0d samples up to %0d PC0 entries held, %0d with the write picked after C4, AR %0d cycles after the accept",
+             now_ns() / 1000.0, measured, reached, late, base_alone);
+  endtask
+
   task automatic test_stall_errors();
     longint start;
     axi_latency_min = 10;
@@ -1768,6 +2003,8 @@ module nakuru_tb;
     if (axi_error_count == 0 || error_response_count == 0) begin
       report_error("no AXI error reached the L2 port");
     end
+    check_error_status(64);
+    check_hazard_release(24);
   endtask
 
   task automatic test_soak();
@@ -2034,6 +2271,7 @@ module nakuru_tb;
     prea_ps = '{0, 0};
     drain_gap_min_ps = 64'd1000000;
     drain_checked = 0;
+    status_checked = 0;
     presenting = 0;
     gap_count = 0;
     next_id = 0;
