@@ -561,6 +561,14 @@ the first one that follows. The PHY therefore samples the PREA of a rate
 change no sooner than the fourth DFI edge after the first DFI edge that
 follows the last read burst by one DFI cycle and seven core cycles.
 
+The CTRL write that asks for the change raises the core update request one
+APB cycle after the APB edge that takes it. The core's copy takes the new
+rate two core edges after the first core edge that follows, and the rate
+controller starts the drain one core cycle later. With both paths already
+idle, the PHY samples the PREA no sooner than the fourth DFI edge after the
+first DFI edge that follows the write's APB edge by one APB cycle and seven
+core cycles.
+
 The DFI clock selection is held in a register of its own, reset only by
 ``dfi_rst_n``. A core reset alone keeps the rate; a DFI reset returns it to
 fast.

@@ -1103,12 +1103,28 @@ module nakuru_tb;
     end
   end
 
+  // APB edge that took the last CTRL write changing the rate
+  localparam longint APB_PERIOD_PS = 10000;
+  longint ctrl_change_ps;
+  logic   ctrl_rate_written;
+  int unsigned request_checked;
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n && apb_psel && apb_penable && apb_pready && apb_pwrite && !apb_pslverr
+        && apb_paddr == REG_CTRL && apb_pstrb[0] && apb_pwdata[0] != ctrl_rate_written) begin
+      ctrl_change_ps = time_ps();
+      ctrl_rate_written = apb_pwdata[0];
+    end
+  end
+
   // The PREA sent before an SRE is the one of a rate change. The last read
   // burst of its drain moves the read FIFO pointer one DFI cycle after the
   // sequencer takes it and leaves the outstanding list three core cycles
-  // after the next core edge. Four idle core cycles follow before the
-  // frequency request, and the PHY samples the PREA on the fourth DFI edge
-  // after the first one that sees the request.
+  // after the next core edge. A CTRL write reaches the core's request
+  // synchronizer one APB cycle after its APB edge and the rate controller
+  // three core cycles after the next core edge. Four idle core cycles follow
+  // before the frequency request, and the PHY samples the PREA on the fourth
+  // DFI edge after the first one that sees the request.
   task automatic watch_dfi(int p);
     dfi_event_t event_now;
     longint now;
@@ -1139,6 +1155,14 @@ module nakuru_tb;
       last_read = read_burst_ps[0] > read_burst_ps[1] ? read_burst_ps[0] : read_burst_ps[1];
       last_write = write_burst_ps[0] > write_burst_ps[1] ? write_burst_ps[0] : write_burst_ps[1];
       gap = prea_ps[p] - last_read;
+      if (ctrl_change_ps > 0) begin
+        limit = next_dfi_edge_ps(p, ctrl_change_ps + APB_PERIOD_PS + 7 * core_period_ps()) + 4 * dfi_period_ps(p);
+        request_checked++;
+        if (prea_ps[p] < limit) begin
+          report_error($sformatf("PC%0d rate change PREA %0d ps after the CTRL write, the idle count allows %0d", p,
+                                 prea_ps[p] - ctrl_change_ps, limit - ctrl_change_ps));
+        end
+      end
       if (last_read > last_write && last_read > 0) begin
         limit = next_dfi_edge_ps(p, last_read + dfi_period_ps(p) + 7 * core_period_ps()) + 4 * dfi_period_ps(p)
                 - last_read;
@@ -1733,11 +1757,11 @@ module nakuru_tb;
       report_error($sformatf("STATUS counts %0d rate changes, the bench %0d to slow and %0d to fast", status[31:16],
                              changes_to_slow, changes_to_fast));
     end
-    if (drain_checked == 0) begin
-      report_error("no rate change ended its drain on a read burst");
+    if (drain_checked == 0 || request_checked == 0) begin
+      report_error("no rate change timed after its CTRL write or after a read burst that ended its drain");
     end
-    $display("[%0.1f us] %0d rate-change PREA timed after a read burst, at least %0d ps after it", now_ns() / 1000.0,
-             drain_checked, drain_gap_min_ps);
+    $display("[%0.1f us] rate-change PREA timed %0d times after the CTRL write and %0d after a read burst, at least %0d ps after it",
+             now_ns() / 1000.0, request_checked, drain_checked, drain_gap_min_ps);
     $display("FIGURE rate_switch_cycles %0d", cycles);
   endtask
 
@@ -2271,6 +2295,9 @@ module nakuru_tb;
     prea_ps = '{0, 0};
     drain_gap_min_ps = 64'd1000000;
     drain_checked = 0;
+    request_checked = 0;
+    ctrl_change_ps = 0;
+    ctrl_rate_written = 0;
     status_checked = 0;
     presenting = 0;
     gap_count = 0;
