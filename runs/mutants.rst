@@ -118,7 +118,8 @@ the RTL outside the repository. The five mutants sat behind plusargs
 failing runs were made in that copy with the bench's own script, for example
 ``python3 scripts/run_bench.py --build BUILD/scratch --runs "+test=stall_errors
 +seed=9 +hand_mutant=3"``, where ``BUILD`` is a build folder outside the
-repository; the same runs without a plusarg passed.
+repository. In that copy stall_errors passed without a plusarg, and all
+twelve runs passed on the repository's RTL.
 
 .. list-table:: New checks and their failing runs
    :header-rows: 1
@@ -131,7 +132,10 @@ repository; the same runs without a plusarg passed.
      - ``tag-cache hit of sector 00000000005 sent its RD 11772 ps after the accept edge, a pick in C4 gives 10522`` (10 of 12 samples fast, 4 of 11 slow)
    * - the PREA of a rate change whose drain ends on a read burst comes no sooner than four idle core cycles allow (every run with a rate change; rate_switch fails if none is timed)
      - 2: the rate controller's idle count restarts at 2 after a busy cycle
-     - ``PC0 rate change PREA 11250 ps after the last read burst, the idle count allows 13750``
+     - ``PC0 rate change PREA 11250 ps after the last read burst, the idle count allows 13750`` (rate_switch)
+   * - the PREA of a rate change comes no sooner than four idle core cycles allow after the APB edge of the CTRL write (every run with a rate change)
+     - 6: bit 1 of every value that the drain writes into the idle count inverted, as survivor 12
+     - ``PC0 rate change PREA 21350 ps after the CTRL write, the idle count allows 22600`` (workload_slow and dfi_reset; rate_switch, whose changes all start busy, passed)
    * - an uncached read right behind a full-mask write hit to its location sends its AR exactly one cycle later than alone, with 0 to 22 PC0 entries held (stall_errors)
      - 3: queue 0, entry 19, column not cleared at the WR pick
      - ``uncached read behind a write hit to its location with 19 PC0 entries held: AR after 12 cycles, 10 when alone``
@@ -149,8 +153,8 @@ repository; the same runs without a plusarg passed.
      - change
      - outcome
    * - 12
-     - the rate controller's idle count restarts at 2 instead of 0 after a busy cycle
-     - the same change as hand-made mutant 2, caught by the drain check
+     - bit 1 of the value that the drain writes into the rate controller's idle count inverted
+     - survived the drain check after a read burst (see below), caught by the check from the CTRL write
    * - 17
      - slot 89's tag register clocked on the falling edge (its clock gate's clock inverted)
      - equivalent, argued and not proved: the register takes ``start_tag`` half a cycle early, in the cycle in which ``start_done`` names slot 89. Both come from rising-edge registers and hold through that cycle, so the value is the same, and the only reader, the C0 slot state, takes ``start_tag`` through its bypass whenever ``start_done`` names its slot, so C1 registers the same state at every rising edge
@@ -163,6 +167,38 @@ repository; the same runs without a plusarg passed.
    * - 102 (control)
      - queue 0, entry 20, status clear condition inverted
      - the same change as hand-made mutant 4, caught by the error status waves
+
+The first check run after these tests, on ``1d8e564``, met both bars with
+room to spare and caught survivors 29 and 102, but not 12:
+
+.. code-block:: text
+
+   signoff run signoff/nakuru_hcs.toml --only lock,design,bench,mutants -j 4 --out BUILD/mut2
+   PASS  bench        19 of 19 items passed, 99 s
+         note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 742 s
+
+.. list-table:: Mutant check on ``1d8e564``
+   :header-rows: 1
+
+   * - set
+     - caught
+     - bar
+   * - all modules
+     - 27 of 30 (90%), survivors 12, 17 and 18
+     - 85%
+   * - control logic
+     - 20 of 20 (100%), one more proved equivalent and replaced
+     - 70%
+
+Survivor 12 is not the change of hand-made mutant 2. In the mutated netlist
+the inverter sits on bit 1 of the drain's whole next-count value, not only
+on the restart value. After a busy cycle the count then runs 2, 1, 0, 3 and
+still takes four idle cycles, and only a drain that starts with both paths
+idle runs 0, 3 and asks for the change two cycles early. The rate_switch run
+starts every change under traffic, so the read-burst check saw nothing. The
+check from the CTRL write covers the changes that start idle
+(workload_slow, dfi_reset) and was seen to fail on hand-made mutant 6.
 
 The hazard release sweep relies on lowest-free allocation to place the
 write in each entry in turn, which the bench cannot see. With 20 or more PC0
