@@ -1034,6 +1034,315 @@ module nakuru_tb;
       report_error($sformatf("%0d AXI reads during the hit stream", axi_read_count - axi_reads_before));
     end
     $display("FIGURE %s %0.4f", figure, value);
+    check_hit_latency(12, sectors);
+    check_first_legal(6);
+  endtask
+
+  // ---------------------------------------------------------------
+  // latency checks at the ports
+
+  // DFI commands as the PHY samples them
+  typedef struct {
+    longint     stamp_ps;
+    logic [2:0] row_cmd;
+    logic [3:0] row_bank;
+    logic [1:0] col_cmd;
+    logic [3:0] col_bank;
+    logic [4:0] col_addr;
+  } dfi_event_t;
+
+  logic [1:0]  phy_clock;
+  dfi_event_t  dfi_events [2][$];
+  bit          dfi_events_on;
+  longint      read_burst_ps [2];
+  longint      write_burst_ps [2];
+  longint      prea_ps [2];
+  longint      accept_ps;
+  longint      drain_gap_min_ps;
+  int unsigned drain_checked;
+
+  assign phy_clock[0] = phy_rate[0] ? dfi_clk_slow : dfi_clk_fast;
+  assign phy_clock[1] = phy_rate[1] ? dfi_clk_slow : dfi_clk_fast;
+
+  function automatic longint time_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint dfi_period_ps(int p);
+    return phy_rate[p] ? 64'd2500 : 64'd1250;
+  endfunction
+
+  function automatic longint core_period_ps();
+    return longint'(core_period_ns * 1000.0);
+  endfunction
+
+  // first edge of the selected DFI clock after a time
+  function automatic longint next_dfi_edge_ps(int p, longint after_ps);
+    longint offset;
+    longint period;
+    offset = phy_rate[p] ? 64'd700 : 64'd300;
+    period = dfi_period_ps(p);
+    return offset + ((after_ps - offset) / period + 1) * period;
+  endfunction
+
+  longint accept_cycle_of [logic [42:0]];
+
+  longint write_accept_ps;
+
+  always @(posedge core_clk) begin
+    if (l2_req_valid && l2_req_ready) begin
+      accept_ps = time_ps();
+      if (l2_req_opcode) begin
+        write_accept_ps = accept_ps;
+      end
+      if (l2_req_addr[42:39] != 4'd0) begin
+        accept_cycle_of[l2_req_addr] = core_cycle;
+      end
+    end
+  end
+
+  // APB edge that took the last CTRL write changing the rate
+  localparam longint APB_PERIOD_PS = 10000;
+  longint ctrl_change_ps;
+  logic   ctrl_rate_written;
+  int unsigned request_checked;
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n && apb_psel && apb_penable && apb_pready && apb_pwrite && !apb_pslverr
+        && apb_paddr == REG_CTRL && apb_pstrb[0] && apb_pwdata[0] != ctrl_rate_written) begin
+      ctrl_change_ps = time_ps();
+      ctrl_rate_written = apb_pwdata[0];
+    end
+  end
+
+  // The PREA sent before an SRE is the one of a rate change. The last read
+  // burst of its drain moves the read FIFO pointer one DFI cycle after the
+  // sequencer takes it and leaves the outstanding list three core cycles
+  // after the next core edge. A CTRL write reaches the core's request
+  // synchronizer one APB cycle after its APB edge and the rate controller
+  // three core cycles after the next core edge. Four idle core cycles follow
+  // before the frequency request, and the PHY samples the PREA on the fourth
+  // DFI edge after the first one that sees the request.
+  task automatic watch_dfi(int p);
+    dfi_event_t event_now;
+    longint now;
+    longint last_read;
+    longint last_write;
+    longint gap;
+    longint limit;
+    now = time_ps();
+    if (dfi_events_on && (dfi_row_cmd[p] != 3'd0 || dfi_col_cmd[p] != 2'd0)) begin
+      event_now.stamp_ps = now;
+      event_now.row_cmd  = dfi_row_cmd[p];
+      event_now.row_bank = dfi_row_bank[p];
+      event_now.col_cmd  = dfi_col_cmd[p];
+      event_now.col_bank = dfi_col_bank[p];
+      event_now.col_addr = dfi_col_addr[p];
+      dfi_events[p].push_back(event_now);
+    end
+    if (dfi_rddata_valid[p] == 8'hFF) begin
+      read_burst_ps[p] = now;
+    end
+    if (dfi_wrdata_en[p] != 8'h00) begin
+      write_burst_ps[p] = now;
+    end
+    if (dfi_row_cmd[p] == 3'd3) begin
+      prea_ps[p] = now;
+    end
+    if (dfi_row_cmd[p] == 3'd5) begin
+      last_read = read_burst_ps[0] > read_burst_ps[1] ? read_burst_ps[0] : read_burst_ps[1];
+      last_write = write_burst_ps[0] > write_burst_ps[1] ? write_burst_ps[0] : write_burst_ps[1];
+      gap = prea_ps[p] - last_read;
+      if (ctrl_change_ps > 0) begin
+        limit = next_dfi_edge_ps(p, ctrl_change_ps + APB_PERIOD_PS + 7 * core_period_ps()) + 4 * dfi_period_ps(p);
+        request_checked++;
+        if (prea_ps[p] < limit) begin
+          report_error($sformatf("PC%0d rate change PREA %0d ps after the CTRL write, the idle count allows %0d", p,
+                                 prea_ps[p] - ctrl_change_ps, limit - ctrl_change_ps));
+        end
+      end
+      if (last_read > last_write && last_read > 0) begin
+        limit = next_dfi_edge_ps(p, last_read + dfi_period_ps(p) + 7 * core_period_ps()) + 4 * dfi_period_ps(p)
+                - last_read;
+        drain_checked++;
+        if (gap < drain_gap_min_ps) begin
+          drain_gap_min_ps = gap;
+        end
+        if (gap < limit) begin
+          report_error($sformatf("PC%0d rate change PREA %0d ps after the last read burst, the idle count allows %0d",
+                                 p, gap, limit));
+        end
+      end
+    end
+  endtask
+
+  for (genvar p = 0; p < 2; p++) begin : g_watch
+    always @(posedge phy_clock[p]) begin
+      if (dfi_rst_n) begin
+        watch_dfi(p);
+      end
+    end
+  end
+
+  // Read one sector with nothing else in flight and return the DFI events of
+  // its pseudo-channel and of the other one, from the accept edge on.
+  task automatic lone_read(logic [42:0] sector, output dfi_event_t own [$], output dfi_event_t other [$],
+                           output longint accepted_ps);
+    int unsigned base;
+    longint start;
+    dfi_events[0].delete();
+    dfi_events[1].delete();
+    dfi_events_on = 1;
+    base = response_count;
+    send_read(sector);
+    start = core_cycle;
+    while (response_count == base && core_cycle - start < 4000) begin
+      @(posedge core_clk);
+    end
+    if (response_count == base) begin
+      report_error($sformatf("lone read of sector %h not answered", sector));
+    end
+    dfi_events_on = 0;
+    own = dfi_events[sector[0]];
+    other = dfi_events[!sector[0]];
+    accepted_ps = accept_ps;
+  endtask
+
+  // A tag-cache hit on an open row, alone in its queue, is picked in C4. Its
+  // command then passes the push register and the command FIFO (two core
+  // edges), the write-pointer synchronizer (two DFI edges), the command
+  // register and the port register, so the PHY samples the RD on the fourth
+  // DFI edge after the first one that follows core edge C0 + 6. Samples whose
+  // row a refresh closed meanwhile are skipped.
+  task automatic check_hit_latency(int samples, int unsigned sector_count);
+    dfi_event_t own [$];
+    dfi_event_t other [$];
+    logic [42:0] sector;
+    longint accepted;
+    longint read_ps;
+    longint due_ps;
+    longint slack_min;
+    int measured;
+    int reads;
+    bit row_seen;
+    measured = 0;
+    slack_min = 64'd1000000;
+    for (int i = 0; i < samples; i++) begin
+      sector = 43'((97 * i + 5) % sector_count);
+      lone_read(sector, own, other, accepted);
+      repeat (20 + i) @(posedge core_clk);
+      lone_read(sector, own, other, accepted);
+      reads = 0;
+      row_seen = 0;
+      read_ps = 0;
+      foreach (own[k]) begin
+        if (own[k].row_cmd != 3'd0 && reads == 0) begin
+          row_seen = 1;
+        end
+        if (own[k].col_cmd == 2'd1) begin
+          reads++;
+          read_ps = own[k].stamp_ps;
+          if (own[k].col_bank != {sector[2:1], sector[9:8]} || own[k].col_addr != sector[7:3]) begin
+            report_error($sformatf("lone read of sector %h sent as RD bank %h column %h", sector,
+                                   own[k].col_bank, own[k].col_addr));
+          end
+        end
+      end
+      foreach (other[k]) begin
+        if (other[k].col_cmd == 2'd1) begin
+          report_error($sformatf("sector %h of a warm burst sent a tag probe", sector));
+        end
+      end
+      if (reads != 1) begin
+        report_error($sformatf("lone read of sector %h sent %0d RD", sector, reads));
+        continue;
+      end
+      if (row_seen) begin
+        continue;
+      end
+      measured++;
+      due_ps = next_dfi_edge_ps(sector[0], accepted + 6 * core_period_ps()) + 4 * dfi_period_ps(sector[0]);
+      if (due_ps - read_ps < slack_min) begin
+        slack_min = due_ps - read_ps;
+      end
+      if (read_ps > due_ps) begin
+        report_error($sformatf("tag-cache hit of sector %h sent its RD %0d ps after the accept edge, a pick in C4 gives %0d",
+                               sector, read_ps - accepted, due_ps - accepted));
+      end
+    end
+    if (measured < samples / 2) begin
+      report_error($sformatf("only %0d of %0d hit latency samples found their row open", measured, samples));
+    end
+    $display("[%0.1f us] hit latency: %0d samples, RD at least %0d ps before the C4 bound", now_ns() / 1000.0,
+             measured, slack_min);
+  endtask
+
+  // With nothing else waiting in its pseudo-channel, a read to a bank open on
+  // another row is sent in the first legal cycles: the ACT tRP after the
+  // PRE, the RD tRCD after the ACT.
+  task automatic check_first_legal(int samples);
+    dfi_event_t own [$];
+    dfi_event_t other [$];
+    logic [42:0] sector;
+    timing_t timing;
+    longint accepted;
+    longint pre_ps;
+    longint act_ps;
+    longint read_ps;
+    int measured;
+    bit other_row;
+    measured = 0;
+    for (int i = 0; i < samples; i++) begin
+      repeat (60 + i) @(posedge core_clk);
+      sector = '0;
+      sector[0] = i[0];
+      sector[2:1] = 2'(i / 2);
+      sector[7:3] = 5'(3 * i);
+      sector[9:8] = 2'(i / 8);
+      sector[24:10] = 15'(300 + i);
+      lone_read(sector, own, other, accepted);
+      timing = phy_rate[sector[0]] ? timing_slow_check : timing_fast_check;
+      pre_ps = 0;
+      act_ps = 0;
+      read_ps = 0;
+      other_row = 0;
+      foreach (own[k]) begin
+        if (read_ps != 0) begin
+          break;
+        end
+        case (own[k].row_cmd)
+          3'd0: ;
+          3'd1: act_ps = own[k].stamp_ps;
+          3'd2: pre_ps = own[k].stamp_ps;
+          default: other_row = 1;
+        endcase
+        if (own[k].col_cmd == 2'd1) begin
+          read_ps = own[k].stamp_ps;
+        end
+      end
+      if (other_row) begin
+        continue;
+      end
+      if (act_ps == 0 || read_ps == 0) begin
+        report_error($sformatf("read of sector %h on a closed row sent no ACT or no RD", sector));
+        continue;
+      end
+      measured++;
+      if (pre_ps != 0 && act_ps - pre_ps != longint'(timing.rp) * dfi_period_ps(sector[0])) begin
+        report_error($sformatf("ACT of sector %h %0d ps after its PRE, tRP is %0d cycles", sector, act_ps - pre_ps,
+                               timing.rp));
+      end
+      if (read_ps - act_ps != longint'(timing.rcd) * dfi_period_ps(sector[0])) begin
+        report_error($sformatf("RD of sector %h %0d ps after its ACT, tRCD is %0d cycles", sector, read_ps - act_ps,
+                               timing.rcd));
+      end
+    end
+    if (measured < samples / 2) begin
+      report_error($sformatf("only %0d of %0d first-legal samples measured", measured, samples));
+    end
+    $display("[%0.1f us] first legal cycle: %0d reads after PRE and ACT", now_ns() / 1000.0, measured);
   endtask
 
   task automatic test_vectors(string file);
@@ -1475,7 +1784,237 @@ module nakuru_tb;
       report_error($sformatf("STATUS counts %0d rate changes, the bench %0d to slow and %0d to fast", status[31:16],
                              changes_to_slow, changes_to_fast));
     end
+    if (drain_checked == 0 || request_checked == 0) begin
+      report_error("no rate change timed after its CTRL write or after a read burst that ended its drain");
+    end
+    $display("[%0.1f us] rate-change PREA timed %0d times after the CTRL write and %0d after a read burst, at least %0d ps after it",
+             now_ns() / 1000.0, request_checked, drain_checked, drain_gap_min_ps);
     $display("FIGURE rate_switch_cycles %0d", cycles);
+  endtask
+
+  // Each response carries the status of the AXI4 transfer that served its own
+  // request, whatever its queue entry returned before.
+  logic [42:0] transfer_read_sector [16];
+  logic [42:0] transfer_write_sector [16];
+  logic [1:0]  transfer_status [logic [42:0]];
+  logic [42:0] status_watch [logic [19:0]];
+  int unsigned status_checked;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (axi_arvalid && axi_arready) begin
+        transfer_read_sector[axi_arid] = axi_araddr[47:5];
+      end
+      if (axi_awvalid && axi_awready) begin
+        transfer_write_sector[axi_awid] = axi_awaddr[47:5];
+      end
+      if (axi_rvalid && axi_rready) begin
+        transfer_status[transfer_read_sector[axi_rid]] = axi_rresp;
+      end
+      if (axi_bvalid && axi_bready) begin
+        transfer_status[transfer_write_sector[axi_bid]] = axi_bresp;
+      end
+      if (l2_rsp_valid && l2_rsp_ready && status_watch.exists(l2_rsp_id)) begin
+        if (!transfer_status.exists(status_watch[l2_rsp_id])) begin
+          report_error($sformatf("L2 response ID %h before any AXI4 response for sector %h", l2_rsp_id,
+                                 status_watch[l2_rsp_id]));
+        end else if (l2_rsp_status != transfer_status[status_watch[l2_rsp_id]]) begin
+          report_error($sformatf("L2 response ID %h status %0d, its AXI4 transfer answered %0d", l2_rsp_id,
+                                 l2_rsp_status, transfer_status[status_watch[l2_rsp_id]]));
+        end
+        status_watch.delete(l2_rsp_id);
+        status_checked++;
+      end
+    end
+  end
+
+  // Fill both queues with uncached requests whose transfers all fail, then
+  // with ones that all succeed, so that every entry that the first wave
+  // reached also returns OKAY afterwards.
+  task automatic check_error_status(int per_wave);
+    request_t r;
+    int unsigned peak;
+    axi_latency_min = 150;
+    axi_latency_max = 250;
+    rsp_ready_percent = 100;
+    for (int wave = 0; wave < 2; wave++) begin
+      axi_error_permille = wave[0] ? 0 : 1000;
+      peak = 0;
+      fork
+        for (int i = 0; i < per_wave; i++) begin
+          r = make_request(1'(i % 3 == 2), random_uncached(), random_mask(), 1);
+          r.addr[0] = 1'(i);
+          status_watch[r.id] = r.addr;
+          send(r);
+        end
+        begin
+          repeat (600) begin
+            @(posedge core_clk);
+            if (outstanding > peak) begin
+              peak = outstanding;
+            end
+          end
+        end
+      join
+      wait_drain();
+      $display("[%0.1f us] error status wave %0d: %0d requests, %0d outstanding at the peak", now_ns() / 1000.0, wave,
+               per_wave, peak);
+    end
+    axi_error_permille = 0;
+    if (status_watch.size() != 0 || status_checked != 2 * per_wave) begin
+      report_error($sformatf("%0d responses of the error status waves checked, %0d not answered", status_checked,
+                             status_watch.size()));
+    end
+  endtask
+
+  // AR handshakes seen by the bench, for the hazard release timing
+  longint ar_cycle [logic [42:0]];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && axi_arvalid && axi_arready) begin
+      ar_cycle[axi_araddr[47:5]] = core_cycle;
+    end
+  end
+
+  // Cycles from the accept of an uncached read to its AR, with the AXI4 port
+  // idle; zero when the port did not take the read within 60 cycles.
+  task automatic timed_uncached(logic [42:0] sector, output longint cycles);
+    longint start;
+    cycles = 0;
+    accept_cycle_of.delete(sector);
+    send_read(sector);
+    start = core_cycle;
+    while (!accept_cycle_of.exists(sector) && core_cycle - start < 60) begin
+      @(posedge core_clk);
+    end
+    if (!accept_cycle_of.exists(sector)) begin
+      return;
+    end
+    while (!ar_cycle.exists(sector) && core_cycle - start < 400) begin
+      @(posedge core_clk);
+    end
+    if (!ar_cycle.exists(sector)) begin
+      report_error($sformatf("uncached read of sector %h sent no AR in 400 cycles", sector));
+      return;
+    end
+    cycles = ar_cycle[sector] - accept_cycle_of[sector];
+  endtask
+
+  // Fill the response path with PC1 hits that the L2 does not take, so that
+  // the responses of later requests wait in their queue entries.
+  task automatic hold_responses(int count);
+    rsp_hold = 1;
+    for (int i = 0; i < count; i++) begin
+      send_read(43'(2 * i + 1));
+    end
+    repeat (60) @(posedge core_clk);
+  endtask
+
+  // A full-mask write hit alone in its queue is picked in C4, which is the
+  // C3 of a request accepted one cycle later. An uncached read of the same
+  // location right behind it waits on the write's column and is released one
+  // cycle after the pick, so its AR comes one cycle later than that of one
+  // with no older entry. Hold k PC0 entries with responses that the L2 does
+  // not take, so that the write goes to the next free entry, for every k that
+  // the ready rule allows.
+  task automatic check_hazard_release(int max_holders);
+    dfi_event_t own [$];
+    dfi_event_t other [$];
+    logic [42:0] write_sector;
+    logic [42:0] uncached;
+    longint accepted;
+    longint base_alone;
+    longint write_ps;
+    int late;
+    longint alone;
+    longint behind;
+    int measured;
+    int reached;
+    bit row_seen;
+    axi_latency_min = 4;
+    axi_latency_max = 8;
+    axi_ready_percent = 100;
+    rsp_ready_percent = 100;
+    write_sector = 43'h80;
+    for (int i = 0; i < 2 * max_holders + 24; i++) begin
+      send_read(43'(i));
+    end
+    send_read(write_sector);
+    wait_drain();
+    lone_read(write_sector, own, other, accepted);
+    uncached = {4'hA, write_sector[38:0]};
+    uncached[38:25] = 14'h3FFF;
+    hold_responses(12);
+    timed_uncached(uncached, base_alone);
+    rsp_hold = 0;
+    wait_drain();
+    measured = 0;
+    late = 0;
+    reached = -1;
+    for (int k = 0; k <= max_holders; k++) begin
+      hold_responses(12);
+      for (int i = 0; i < k; i++) begin
+        send_read(43'(2 * i));
+      end
+      repeat (60) @(posedge core_clk);
+      dfi_events[0].delete();
+      dfi_events_on = 1;
+      uncached[38:25] = 14'(k);
+      send_write(write_sector, 32'hFFFF_FFFF);
+      timed_uncached(uncached, behind);
+      dfi_events_on = 0;
+      rsp_hold = 0;
+      wait_drain();
+      if (behind == 0) begin
+        break;
+      end
+      reached = k;
+      // skip a sample whose WR a refresh or the held entries delayed past C4
+      write_ps = 0;
+      row_seen = 0;
+      foreach (dfi_events[0][j]) begin
+        if (dfi_events[0][j].col_cmd == 2'd2) begin
+          write_ps = dfi_events[0][j].stamp_ps;
+          break;
+        end
+        if (dfi_events[0][j].row_cmd != 3'd0) begin
+          row_seen = 1;
+        end
+      end
+      if (row_seen || write_ps == 0) begin
+        continue;
+      end
+      if (write_ps > next_dfi_edge_ps(0, write_accept_ps + 6 * core_period_ps()) + 4 * dfi_period_ps(0)) begin
+        late++;
+        continue;
+      end
+      measured++;
+
+      // time it alone with the same entries held, where the first one differs
+      if (behind != base_alone + 1) begin
+        hold_responses(12);
+        for (int i = 0; i < k; i++) begin
+          send_read(43'(2 * i));
+        end
+        repeat (60) @(posedge core_clk);
+        uncached[38:25] = 14'(k + 64);
+        timed_uncached(uncached, alone);
+        rsp_hold = 0;
+        wait_drain();
+      end else begin
+        alone = base_alone;
+      end
+      if (behind != alone + 1) begin
+        report_error($sformatf("uncached read behind a write hit to its location with %0d PC0 entries held: AR after %0d cycles, %0d when alone",
+                               k, behind, alone));
+      end
+    end
+    if (measured < reached / 2) begin
+      report_error($sformatf("only %0d of %0d hazard release samples found the write's row open", measured,
+                             reached + 1));
+    end
+    $display("[%0.1f us] hazard release: %0d samples up to %0d PC0 entries held, %0d with the write picked after C4, AR %0d cycles after the accept",
+             now_ns() / 1000.0, measured, reached, late, base_alone);
   endtask
 
   task automatic test_stall_errors();
@@ -1515,6 +2054,8 @@ module nakuru_tb;
     if (axi_error_count == 0 || error_response_count == 0) begin
       report_error("no AXI error reached the L2 port");
     end
+    check_error_status(64);
+    check_hazard_release(24);
   endtask
 
   task automatic test_soak();
@@ -1831,6 +2372,16 @@ module nakuru_tb;
     error_count = 0;
     core_cycle = 0;
     dfi_reset_edges = 0;
+    dfi_events_on = 0;
+    read_burst_ps = '{0, 0};
+    write_burst_ps = '{0, 0};
+    prea_ps = '{0, 0};
+    drain_gap_min_ps = 64'd1000000;
+    drain_checked = 0;
+    request_checked = 0;
+    ctrl_change_ps = 0;
+    ctrl_rate_written = 0;
+    status_checked = 0;
     presenting = 0;
     gap_count = 0;
     next_id = 0;
