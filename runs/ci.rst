@@ -1,0 +1,51 @@
+Continuous integration
+======================
+
+``.ci/run`` installs what it uses on a clean checkout and calls ``make ci``
+(``scripts/ci.py``), which ends on ``N passed, N failed``. The requirements
+aim CI at 30 minutes and ask for these checks in it:
+
+- ``signoff run --only lock,design,bench,coverage,mutants``;
+- the flow at full size through detailed routing, failing on a router
+  violation or a negative slack that the pending list does not name;
+- the equivalence proof of the flow's last netlist against the RTL;
+- ``signoff run --early`` on the placed design;
+- the floorplan and scan script (``make check``).
+
+Steps
+-----
+
+The function checks start first, in the background, since they share no
+file with the flow. The early run starts in the background as soon as the
+placement is saved. The flow then runs through the clock tree, routing, the
+ECO and the final timing, followed by the router violation count, the
+extracted slack of every mode and corner, the equivalence proof, the clock
+reports with their negative test, and the RTL-level simulations (reset,
+rate-switch phases) with their negative runs. GDS, the layout checks of the
+sign-off command and the netlist simulations (scan shift, netlist reset and
+rate switch) are left to ``make signoff`` and its own checks.
+
+Length
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - landing
+     - steps
+     - length
+   * - ``fec9605``
+     - flow to GDS, then the function, early and layout sign-off runs one after another
+     - 3,318 s
+   * - this record's landing
+     - as above under Steps
+     - not yet known; the landing's CI result gives it
+
+The function checks set the floor: in the whole run of ``1a29d1a`` the
+mutant check alone took 2,781 s at 8 cores, and the bench has grown from
+twelve runs (48 s of simulation) to thirteen with more checks (56 to 68 s
+on this machine). The flow to the final timing took 31 minutes at 8 threads on this
+machine for ``33fa837`` (synthesis and placement with its timing 2 min, the
+clock tree with its repair and timing 17 min, routing 3 min, and the ECO,
+final stage, GDS and final timing 9 min).
+CI therefore stays well above 30 minutes, bound by the mutant check.
