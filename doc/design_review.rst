@@ -198,3 +198,49 @@ Second reading
      - serious
      - The enables are left free; each mode selects the source through the generated clock's master, and the mux gates carry clock-gating checks.
      - constraints (fast, slow), sign-off timing, own checks ``mux_gating_cts`` and ``mux_gating_final``
+
+Closing
+-------
+
+These cases came from the whole sign-off run of ``1a29d1a``, from the flow's
+timing reports and from directed runs after the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The mask RAM's enable waits for the data RAMs' whole grant chain, so the core domain's worst path ends at its ``ce_in`` and was closed only by 88 ps of useful skew.
+     - serious
+     - A waiting AXI4 read reads its mask whenever the mask RAM is free; the useful skew is removed.
+     - own checks ``skew_*``, sign-off ``slack``
+   * - C2
+     - The full-mask test of a write request ANDs 32 port strobes ahead of the C0 register, behind a port budget of half a period.
+     - moderate
+     - The test is registered in four parts and finished after the C0 register.
+     - sign-off ``slack``, bench (every write run)
+   * - C3
+     - A DFI reset within about 20 DFI cycles after an SRX makes the controller send SRX again and break tRFC.
+     - serious
+     - The DFI side reports each SRX on a level of its own, which clears the core side's self-refresh record; tRFC is held through the initialization handshake once the DRAM has been used.
+     - ``srx_reset``
+   * - C4
+     - A write could overtake an older read of its location that a DFI reset makes be replayed, and no check would see it.
+     - moderate
+     - No RTL change; the DRAM model now fails such a write.
+     - ``same_address``, ``dfi_reset``, ``replay_pressure``
+   * - C5
+     - The sign-off rtl check cannot read register arrays whose entries have clocks of their own.
+     - moderate
+     - Each entry's register stands in its generate block and is read through a packed array.
+     - sign-off ``rtl``, unit equivalence proofs
+   * - C6
+     - Latency-only changes (an added stage, a slower drain, a column cleared late) and an entry's error status pass the bench.
+     - moderate
+     - The specification states the hit latency, the first legal cycles, the drain's idle count and the error status per entry, and the bench checks them.
+     - ``workload_fast``, ``workload_slow``, ``rate_switch``, ``stall_errors``, sign-off ``mutants``
