@@ -107,8 +107,7 @@
    "+test=stall_errors +seed=9",
    "+test=soak +seed=10",
    "+test=init_range +seed=11",
-   "+test=replay_pressure +seed=12",
-   "+test=srx_reset +seed=13"
+   "+test=replay_pressure +seed=12"
   ]
  },
  "spec": "doc/specification.rst",

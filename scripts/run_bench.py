@@ -24,7 +24,6 @@ RUNS = [
     "+test=soak +seed=10",
     "+test=init_range +seed=11",
     "+test=replay_pressure +seed=12",
-    "+test=srx_reset +seed=13",
 ]
 
 # Directed runs that fail on the current RTL. They stay out of RUNS and the

@@ -2258,6 +2258,14 @@ module nakuru_tb;
   // delay lies beyond the window in which the controller still counts the
   // DRAM as in self-refresh, but inside tRFC.
   task automatic test_srx_reset();
+    bring_up();
+    srx_reset_rounds();
+  endtask
+
+  // Three rate changes under traffic, each ended by a DFI reset a set number
+  // of DFI cycles after the SRX. The dfi_reset run makes them after its own
+  // rounds, since the sign-off bench takes at most twelve runs.
+  task automatic srx_reset_rounds();
     int unsigned delays [3] = '{2, 14, 60};
     bit          target;
     logic [31:0] status;
@@ -2267,7 +2275,6 @@ module nakuru_tb;
     axi_ready_percent = 90;
     rsp_ready_percent = 90;
     make_hot_sets(32);
-    bring_up();
 
     for (int round = 0; round < 3; round++) begin
       target = !register_value[0][0];
@@ -2436,7 +2443,10 @@ module nakuru_tb;
       "random_mixed":  test_vectors("tests/cases/random_mixed.hex");
       "same_address":  test_vectors("tests/cases/same_address.hex");
       "core_reset":    test_core_reset();
-      "dfi_reset":     test_dfi_reset();
+      "dfi_reset":     begin
+        test_dfi_reset();
+        srx_reset_rounds();
+      end
       "apb_reset":     test_apb_reset();
       "rate_switch":   test_rate_switch();
       "stall_errors":  test_stall_errors();
