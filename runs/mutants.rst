@@ -200,6 +200,35 @@ starts every change under traffic, so the read-burst check saw nothing. The
 check from the CTRL write covers the changes that start idle
 (workload_slow, dfi_reset) and was seen to fail on hand-made mutant 6.
 
+The check on ``2a5d98c``, with the CTRL write timed as well, caught
+survivor 12 in workload_slow:
+
+.. code-block:: text
+
+   signoff run signoff/nakuru_hcs.toml --only lock,design,bench,mutants -j 4 --out BUILD/mut3
+   PASS  bench        19 of 19 items passed, 106 s
+         note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 767 s
+
+.. list-table:: Mutant check on ``2a5d98c``
+   :header-rows: 1
+
+   * - set
+     - caught
+     - bar
+   * - all modules
+     - 28 of 30 (93.3%), survivors 17 and 18, both equivalent by argument
+     - 85%
+   * - control logic
+     - 20 of 20 (100%), one more proved equivalent and replaced
+     - 70%
+
+The bench's runs took 48 s in all in the check on ``a588161`` and 44 s on
+``2a5d98c``, both over the 40 s that the command asks for; the new checks
+add about 11 us of simulated time to workload_fast, workload_slow and
+stall_errors, and the difference between the two figures is within the
+spread of a shared machine.
+
 The hazard release sweep relies on lowest-free allocation to place the
 write in each entry in turn, which the bench cannot see. With 20 or more PC0
 entries held (and 12 PC1 responses held in front of them), the write hit's
