@@ -227,7 +227,9 @@ The bench's runs took 48 s in all in the check on ``a588161`` and 44 s on
 ``2a5d98c``, both over the 40 s that the command asks for; the new checks
 add about 11 us of simulated time to workload_fast, workload_slow and
 stall_errors, and the difference between the two figures is within the
-spread of a shared machine.
+spread of a shared machine. The bench's own script on the same tests
+(``python3 scripts/run_bench.py``, four runs at a time) passed all twelve
+runs in 51.1 s of simulation in all.
 
 The hazard release sweep relies on lowest-free allocation to place the
 write in each entry in turn, which the bench cannot see. With 20 or more PC0
