@@ -78,7 +78,11 @@ of a REFab sent just before a core reset.
    * - ``33fa837``
      - passes, and ``workload_fast`` and ``workload_slow`` give 0.8262 and 0.4569
 
-The run is now one of the bench's sign-off runs.
+The sign-off bench takes at most twelve runs, so since ``d9003ce`` the three
+rounds follow the dfi_reset run's own rounds in the same run, and
+``+test=srx_reset`` remains for a run of its own. On the RTL without the tRFC
+hold, that dfi_reset run fails with ``tRFC after SRX violated, 76 cycles,
+needs 224``; on ``d9003ce`` it passes (7.4 s).
 
 Write behind an older read in a replay
 --------------------------------------
@@ -200,9 +204,9 @@ Open points
 - Place 8 of the replay list is now reached twice, but only index bit 1 takes
   both values there (see the table above). No mutant of that place was run
   against the new rounds, and the committed run was not itself instrumented.
-- The thirteen sign-off runs, srx_reset among them, pass on ``7679f59`` and
-  take 56.4 s of simulation together, over the 40 s at which the sign-off
-  warns (srx_reset itself takes about 3 s). The
+- The twelve sign-off runs, the SRX rounds inside dfi_reset, pass on
+  ``d9003ce`` and take 52.9 s of simulation together, over the 40 s at which
+  the sign-off warns. The
   second dense round added about 1 s to the dfi_reset run (4.4 s against
   3.4 s for the binary built before these changes, one after the other), and
   the DRAM model's new check did not measurably change replay_pressure (5.5 s
