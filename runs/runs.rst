@@ -151,3 +151,43 @@ results stand in the sign-off record.
      - 72.4%
      - databases after the RTL freeze
 
+   * - mask RAM enable without the grant chain, no useful skew
+     - ``a588161``
+     - global routing (stopped: 26 gcell edges over)
+     - 103,024 synthesized
+     - -28.6 after placement, -67.0 after the tree
+     - -0.09 after the tree
+     - 16.6 after the tree
+     - 26 edges, 3 tracks at worst
+     -
+     - mask RAM enable and full-mask record
+   * - as above, with the SRX fix
+     - ``29dfc7d``
+     - placement
+     - 103,185 synthesized
+     - -56.3
+     - -0.72
+     - 19.0
+     -
+     -
+     - mask RAM enable and full-mask record
+   * - full-mask test in four parts
+     - ``7679f59``
+     - placement
+     -
+     - +15.1
+     - 0
+     - 19.1
+     -
+     -
+     - mask RAM enable and full-mask record
+   * - closing database: both fixes and the tRFC hold
+     - ``33fa837``
+     - GDS, hand-off views and the whole sign-off run (at ``d9003ce``)
+     - 103,304 synthesized, 132,668 in the final database
+     - +24.1 after placement, -2.3 after the tree, +5.2 extracted after the ECO
+     - 0
+     - 2.6 (fast corner, shift)
+     - 2 edges one track over, no router violation
+     -
+     - mask RAM enable record, sign-off record, cells record
