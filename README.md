@@ -9,178 +9,105 @@ L2 slice talks to it over one valid/ready request port and one response port.
 The block is implemented flat in ASAP7 at a 1.1 GHz core clock, with 25 SRAM
 macros, in three modes on one layout: fast, slow and shift.
 
-![Routed design, metal layers M1 to M7](runs/final.png)
+![Final database, units coloured and SRAMs outlined](runs/layout.png)
 
-The picture shows the routed design of commit `1a29d1a`, on the frozen
-RTL, which went through the whole sign-off run: the sixteen two-clock FIFO RAMs under the north edge, the nine
-single-port RAMs on the south edge with the two write-buffer data RAMs facing
-each other across the middle channel, and the metal of M1 to M7 over the
-standard cells.
+The picture shows the final database of the closing run, built at commit
+`33fa837`: the sixteen two-clock FIFO RAMs under the north edge, the nine
+single-port RAMs on the south edge, and the cells of each unit in its colour
+(`scripts/layout_picture.py`).
 
-**This design is not signed off.** The RTL is frozen at `85212da`. Its
-routed database of commit `1a29d1a` went through the whole sign-off run in
-fast, slow and shift, to the verdict `SIGNOFF FAIL` (`runs/signoff.rst`):
-every check passed, DRC, LVS, electrical, crossings, structure, clocks,
-constraints, slack, IR drop and power included, except `mutants` (25 of 30
-caught, bar 85%) and `rtl` (tool: the check cannot read the RTL); `clocks`
-and `record` failed only on pending rows under which nothing failed, which
-are now removed. With the pending list as it now stands, the same results
-would read `SIGNOFF OPEN`. Setup and hold are met in every mode at every
-corner on the sign-off extraction of `1a29d1a`, and on the flow's extraction
-of the next database (`68935f8`).
+**Status.** The closing database (RTL and flow of `33fa837`) is going
+through `make signoff` at commit `d9003ce`, from a checkout whose build
+started empty. Its figures below are the flow's own and those of the own
+checks; the sign-off verdict is not in yet. The last whole sign-off run,
+on `1a29d1a`, ended in `SIGNOFF FAIL` (`runs/signoff.rst`).
 
 ## Targets and results
 
 Timing and power figures rest on the SRAMs' typical-only Liberty views,
-derated by 10%, and are estimates. Each row names the commit that gave it.
-`1a29d1a` is the database of the whole sign-off run (`runs/signoff.rst`); `68935f8` differs from it only from the clock tree on,
-in the buffers at the write-buffer mask RAM's clock pin; `0fff036` is the
-database of the trial netlist, before the RTL freeze.
+derated by 10%, and are estimates. Each row names the commit and the run
+that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met, worst setup +12.5 ps in sign-off (`1a29d1a`); +8.5 ps (`1a29d1a`) and +2.7 ps (`68935f8`) on the flow's extraction | sign-off `slack`, `make final_timing` |
-| DFI clock | 1250 ps fast, 2500 ps slow | met (`1a29d1a`, `68935f8`) | same |
-| hold | met at the slow and fast corners | met, worst +1.7 ps in sign-off at the fast corner (`1a29d1a`); +5.4 ps (`1a29d1a`) and +2.9 ps (`68935f8`) on the flow's extraction | same |
-| shift mode | scan clock 10 ns | setup +207 ps, hold +5.6 ps (`68935f8`) | same |
-| sustained read hits, fast | at least 0.75 per core cycle | 0.826 on the frozen RTL (sign-off run of `1a29d1a`) | sign-off `bench` |
-| sustained read hits, slow | at least 0.4 per core cycle | 0.457 on the frozen RTL (as above; 0.464 on `0fff036`) | same |
-| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | passes, 17,196 cycles on the frozen RTL (sign-off bench and `make phase`), 17,113 on the final netlist (`68935f8`) | `make phase`, `scripts/phase_netlist.py` |
-| DFI clock mux output phase | at least 600 ps | 625 ps shortest, on the RTL and on the final netlist at zero delay (`68935f8`) | same |
-| cell count | about 80,000 (estimate) | 103,380 synthesized at `TQ_DEPTH` 28, 129,380 in the final database (`68935f8`) | `runs/trial_synthesis.rst` |
-| SLVT share | at most 28% of cells | 9.2% (`68935f8`), 12.2% (`1a29d1a`) | `scripts/own_checks.py` |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: worst setup +5.2 ps on the flow's extraction (`33fa837`) | `make final_timing` |
+| DFI clock | 1250 ps fast, 2500 ps slow | met (`33fa837`) | same |
+| hold | met at the slow and fast corners | met: worst +2.6 ps at the fast corner in shift (`33fa837`) | same |
+| sustained read hits, fast | at least 0.75 per core cycle | 0.8262 (`d9003ce`) | `make bench` |
+| sustained read hits, slow | at least 0.4 per core cycle | 0.4569 (`d9003ce`) | same |
+| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 17,442 cycles on the RTL (`d9003ce`) | same |
+| cell count | about 80,000 (estimate) | 103,304 synthesized at `TQ_DEPTH` 28, 132,668 in the final database without taps, fill and RAMs (`33fa837`) | `make cells`, `runs/cells.rst` |
 | SRAM macros | 25 | 25 | sign-off `macros` |
-| starting utilization | 62%, outline about 5:2 | 62.0% at floorplan, 72.4% after the ECO, core 323.6 x 129.6 um (`68935f8`) | `make check`, `scripts/own_checks.py` |
-| insertion delay | 380 ps core and APB, 450 ps DFI | 359 ps core, 433 ps DFI, 344 ps APB, slow corner (`68935f8`) | `scripts/own_checks.py` |
-| skew within a domain | 60 ps | core 117.7 ps, missed: the mask RAM's clock is delayed 88 ps on purpose as useful skew; DFI 26 ps, APB 14 ps (`68935f8`) | same |
-| static IR drop | 3% per rail | 2.66% on VDD, 2.61% on VSS at 209 mW (`1a29d1a`) | sign-off `ir`, `power` |
-| DRC, LVS | no class of error beyond a stock block's | both met (`1a29d1a`): no marker of a judged rule in the 93 windows drawn, after the grid's M2 end-caps removed the 115 V1.S.3 markers of `0fff036` | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | met on `85212da` (sign-off run of `1a29d1a`) | sign-off `coverage` |
+| die area | at most 44,000 um2 (core 323.6 x 129.6 um, 62% at the start) | unchanged outline | sign-off `goals` |
 
-## Status
+## Closed and open
 
-Closed:
+Closed in the closing changes (records in `runs/`):
 
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  integration notes, pin order (`doc/pin_order.rst`), design review table
-  (`doc/design_review.rst`) and protocol models (`doc/protocol_model.rst`,
-  `make model`).
-- Full RTL of every unit at full size, with all 25 macros; `TQ_DEPTH` is 28.
-  RTL freeze at `85212da` (below).
-- Self-checking testbench of twelve runs that passes in the sign-off
-  command's bench check, with the sustained workloads above both goals, line
-  and branch coverage above 99% (`0fff036`) and met again on the frozen RTL,
-  and mutant scores in `runs/mutants.rst` (met before the freeze, missed by
-  one mutant after it; see Open).
-- The flow from synthesis to GDS: floorplan, pins, power grid with M2
-  end-caps on its V1 cuts, 32 scan chains, placement with a buffer at every
-  port, clock trees built to their insertion delays, useful skew at the
-  write-buffer mask RAM, global and detailed routing, an ECO stage that
-  repairs hold and setup on the extracted wires, fill, the final DEF and
-  netlist, and the GDS merge (`runs/routing.rst`, and for the databases of
-  the frozen RTL `runs/freeze_databases.rst`).
-- In the whole sign-off run of `1a29d1a`: crossings (25 of 25 items),
-  structure, DRC, LVS, electrical (a buffer at every port), clocks, sdc,
-  constrained, exceptions, slack and corners in every mode, parasitics,
-  power and IR drop, routing, goals, the gate-level bench and equivalence
-  (`runs/signoff.rst`, `runs/signoff_excerpt.txt`, `runs/signoff.csv`).
-- Own checks for what sign-off does not measure (`scripts/own_checks.py`,
-  on `68935f8`): insertion delay per domain, SLVT share, starting
-  utilization, the scan shift simulation through all 32 chains of the final
-  netlist, the four-state reset simulation of the RTL and the final netlist,
-  and the rate-switch phase check on the RTL and on the final netlist; all
-  met but the core clock's skew (listed). The final netlist is also proved
-  equal to the RTL by the equivalence tool (`scripts/equivalence.py`).
+- The mask RAM's enable no longer waits for the data RAMs' grant chain, and
+  the useful skew at its clock pin is gone (`runs/mask_ram_enable.rst`).
+- The full-mask test of a write request is registered in four parts, which
+  took the worst input path from -56 ps to met at placement (same record).
+- The slot tags and waiter entries are registers of their own, so the
+  sign-off `rtl` check can read the RTL; both units were proved equal to
+  their old RTL (`runs/rtl_check.rst`).
+- A DFI reset right after an SRX no longer repeats the SRX or breaks tRFC,
+  and the DRAM model checks the write-after-read order across a replay
+  (`runs/functional_weaknesses.rst`).
+- The bench times hit latency, the first legal cycles and the rate-change
+  drain, and checks each queue entry's error status; the mutant check on
+  `2a5d98c` caught 28 of 30 (`runs/mutants.rst`).
+- The own skew checks report registers and SRAM pins apart, rising and
+  falling, at both corners, and the DFI clock mux's gating slack after the
+  tree and after the ECO (`runs/clock_skew.rst`).
+- Hand-off views, their read-back and the rate switch with SDF delays
+  (`make handoff`, `runs/handoff.rst`, `doc/integration.rst`).
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- The whole sign-off run of `1a29d1a` ended in `SIGNOFF FAIL` (3 h 17 min,
-  of which 2.5 h in the timing audit, which searches the paths of each of the
-  2,667 ports in each mode). Its misses are listed below; `runs/signoff.csv`
-  holds its figures. `68935f8` has had no whole run.
-- The `rtl` check cannot read the RTL (tool: its reader leaves the register
-  arrays as `$mem_v2` cells, seen again with signoff 1.6d). The equivalence
-  tool proves the final netlist equal to the RTL instead.
-- Skew of the core clock: 117.7 ps (`68935f8`) against the plan's 60 ps,
-  from the useful skew at the mask RAM, which closes the path from the tag
-  pipeline to its `ce_in`.
-- Mutants: 25 of 30 caught over all modules on the frozen RTL (83.3%, bar
-  85%). The new survivor in the reset synchronizer's kit-cell mux is
-  equivalent by argument; a directed run did not catch the waiter-search
-  survivor (`runs/mutants.rst`).
-- CI takes well over its 30-minute aim, since it runs the flow to GDS.
+- The whole sign-off run of the closing database is in progress.
+- CI stays well above its 30-minute aim, bound by the mutant check
+  (`runs/ci.rst`).
+- Known weaknesses: the sustained-hit figure is measured in a window that
+  holds no REFab; a run whose start moved by 0.3 us took one REFab in the
+  window and measured 0.6946 (`runs/functional_weaknesses.rst`). Replay
+  place 8 is reached with only one index bit varied. A DFI reset within tRFC
+  of a REFab sent just before a core reset is not covered.
 
-Known weaknesses, not yet covered by a run:
+## Hand-off views
 
-- A DFI reset within about 20 DFI cycles after an SRX makes the controller
-  send SRX again and not wait tRFC (seen in a scratch run).
-- The rule that a write waits for an older read's data at the same location
-  has no bench assertion of its own.
-- The bench relies on lowest-free allocation to reach replay place 8.
-- Mutant survivors are argued unobservable, not proved (`runs/mutants.rst`).
-- The equivalence check reported two AND-to-OR mutants of the netlist as "no
-  answer" rather than as a difference; the check fails on them, but only an
-  inverted output was seen as a located difference.
-- The sign-off bench runs in the sign-off command's simulator; the
-  four-state simulator runs the reset and scan benches and the netlist rate
-  switch.
-- The netlist rate switch runs at zero cell delay (flop outputs 10 ps), so
-  it covers the mux as built and its sequencing, not glitches that delays
-  could make; static timing of the mux enables stands for those.
+`make handoff` builds them in `build/nakuru_hcs/handoff/` from the final
+database; `make signoff` builds them too, and `make handoff_check` reads
+each one back (`runs/handoff.rst`). None is committed.
 
-## RTL freeze
+| view | content |
+|---|---|
+| `gds/` | the merged layout that sign-off reads |
+| `lef/` | the abstract: outline, signal pins on the north and west edges in the frozen order, supply pins on M7, obstructions on M1 to M7 |
+| `lib/` | a timing model of each mode (fast, slow, shift) at the slow and fast corners |
+| `netlist/` | the final netlist, with and without taps and fill |
+| `spef/`, `sdf/` | parasitics and delays at the slow and fast corners |
+| `sdc/` | each mode's constraints after the clock tree, beside the sources in `constraints/` |
+| `pin_order.txt`, `signoff/` | the pin order and the sign-off record |
 
-RTL freeze is declared at commit `85212da`. Its last changes had reasons
-from the sign-off reports on `0fff036`: the APB update requests are flops of
-their own in front of their synchronizers, the reset synchronizers' test mux
-is one kit cell, and the frequency change waits for the PHY's low-power
-acknowledge (crossings and structure). From here an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message.
-
-The north-edge pin order (DFI byte lanes in PHY order, L2 and AXI4 words
-interleaved between them) is written in the Pin order document and in
-`flow/pin_order.txt`, both generated by `flow/pins.py`; the ports did not
-change in the last RTL changes. The outline is set from a 62% starting
-utilization at about 5:2: the core is 323.6 x 129.6 um (2.5:1), and the
-floorplan of `68935f8` starts at 62.0%.
+The integration notes are in `doc/integration.rst`.
 
 ## Using the repository
 
 You need the sign-off command `signoff`, Verilator, OpenROAD, KLayout's
 Python module and Python 3. The team's synthesis, layout, simulation and
 equivalence tools are called through `tools/`; `tools/README.rst` lists them,
-their versions and the step each one runs. `make model` also needs rumur.
+their versions and the step each one runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow to GDS at full size, the router violation and slack checks, the floorplan and scan check, the gate-level scan and reset simulations, the rate-switch phase checks on the RTL and the netlist with their negative run, the equivalence check, and the sign-off function, early and layout groups, ending in `N passed, N failed` |
-| `make signoff` | the flow to GDS, the whole sign-off run and `scripts/own_checks.py` |
-| `make bench` | every testbench run on the RTL |
-| `make phase` | the DFI clock mux phase test on the RTL |
-| `python3 scripts/phase_netlist.py` | the rate switch on the flow's last netlist, with the mux phases measured |
-| `make model` | the Murphi models |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage, in `build/nakuru_hcs/` |
-| `make timing`, `make cts_timing`, `make final_timing`, `make check` | timing in each mode and corner after placement, the tree or the ECO, and the floorplan and scan check |
-| `python3 scripts/equivalence.py` | the equivalence check of the flow's last netlist against the RTL |
-| `python3 scripts/scan_shift.py`, `python3 scripts/reset_xcheck.py [--netlist]` | the scan shift and four-state reset simulations |
+| `make ci` | the test command, ending in `N passed, N failed` (`runs/ci.rst`) |
+| `make signoff` | the flow to GDS, the whole sign-off run, and beside it the hand-off views with their read-back and `scripts/own_checks.py` |
+| `make bench`, `make phase` | the testbench runs and the DFI clock mux phase test on the RTL |
+| `make synth` ... `make gds`, `make final_timing` | the flow up to a stage, and its timing |
+| `make handoff`, `make handoff_check`, `make cells` | the hand-off views, their read-back, and the cells by stage |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed. A
-stage reruns when the content of one of its source files changes, through the
-checksum stamps in `build/nakuru_hcs/.stamps`. Every layout stage runs at
-`THREADS` threads (8 by default); the figures above come from 8 threads, and
-another count gives another, equally valid layout.
-
-## Layout of the repository
-
-| folder | content |
-|---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, and the SRAM models in `rtl/macros/` |
-| `tb/` | the top-level testbench |
-| `model/` | the reference model, the throughput model and the Murphi models |
-| `tests/` | vectors and directed cases in `tests/cases/`, the phase test in `tests/phase/`, the scan and reset benches in `tests/scan/` and `tests/xcheck/` |
-| `constraints/` | SDC for each mode |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock-tree, routing, ECO and final scripts |
-| `tools/` | everything that names a team tool, with the layout hooks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, integration, pin order, review, models and throughput |
-| `runs/` | run records, sign-off excerpts and the layout pictures |
+stage reruns when the content of one of its source files changes. Every
+layout stage runs at `THREADS` threads (8 by default), and the figures above
+come from 8 threads.
