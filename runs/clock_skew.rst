@@ -315,3 +315,78 @@ mean DFI register arrival of 452.0 ps against the 450 ps target, which the
 final database has yet to decide. The whole ``scripts/own_checks.py`` was not
 run, only its clock checks (``--only-clocks``). Every figure rests on the
 SRAMs' typical-only views and is an estimate.
+
+Closing database
+----------------
+
+The own checks of the ``make signoff`` run at ``d9003ce`` read the clock
+reports of the final database built at ``33fa837``, which has no useful
+skew. Every skew figure and both mux gates met; the core clock's insertion
+delay missed its target by 1.0 ps.
+
+.. list-table:: Worst spread at the slow corner, derates off / on (ps)
+   :header-rows: 1
+
+   * - sinks
+     - after the tree
+     - final
+   * - core registers
+     - 40.7 / 42.7
+     - 51.8 / 54.4
+   * - core SRAM clock pins
+     - 41.2 / 43.2
+     - 42.9 / 45.0
+   * - all core sinks
+     - 41.3 / 43.4
+     - 51.8 / 54.4
+   * - DFI registers
+     - 14.5 / 15.2 (fast corner)
+     - 16.9 / 17.8
+   * - DFI SRAM clock pins
+     - 11.7 / 12.2 (fast corner)
+     - 14.1 / 14.8
+   * - APB registers
+     - 4.4 / 4.6
+     - 4.5 / 4.7
+
+Every worst figure is on falling edges. The limit is 60 ps.
+
+.. list-table:: DFI clock mux enable flops and gates, slow corner
+   :header-rows: 1
+
+   * - gate
+     - stage
+     - enable flop clock latency
+     - gating setup slack
+     - gating hold slack
+   * - ``u_fast_gate``
+     - after the tree
+     - 409.2 ps
+     - 118.9 ps
+     - 390.7 ps
+   * - ``u_fast_gate``
+     - final
+     - 401.4 ps
+     - 121.0 ps
+     - 389.2 ps
+   * - ``u_slow_gate``
+     - after the tree
+     - 421.7 ps
+     - 649.9 ps
+     - 437.1 ps
+   * - ``u_slow_gate``
+     - final
+     - 414.2 ps
+     - 651.7 ps
+     - 435.8 ps
+
+At the fast corner the hold slacks are the smaller ones: 178.9 ps (fast
+gate) and 195.5 ps (slow gate) after the tree, 177.8 and 194.5 ps on the
+final database.
+
+The mean register arrivals on the final database, at the slow corner with
+derates, are 381.0 ps for the core clock (target 380 ps, missed by 1.0 ps),
+422.1 ps for the DFI clock (target 450 ps) and 357.4 ps for the APB clock
+(target 380 ps). The core tree alone reached 403.5 ps by the placement
+estimate at the clock tree stage, so no root delay buffer was added; only a
+shallower core tree can lower it.
