@@ -37,6 +37,11 @@ that gave it.
 | sustained read hits, slow | at least 0.4 per core cycle | 0.4569 (`d9003ce`) | same |
 | rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 17,442 cycles on the RTL (`d9003ce`) | same |
 | cell count | about 80,000 (estimate) | 103,304 synthesized at `TQ_DEPTH` 28, 132,668 in the final database without taps, fill and RAMs (`33fa837`) | `make cells`, `runs/cells.rst` |
+| DFI clock mux output phase | at least 600 ps | 616 ps shortest with the slow-corner delays, 621 ps with the fast-corner ones, on the final netlist (`d9003ce`) | `make handoff_check` |
+| SLVT share | at most 28% of cells | 8.9% (`33fa837`) | `scripts/own_checks.py` |
+| starting utilization | 62%, outline about 5:2 | 62.0% at the floorplan, core 323.6 x 129.6 um (`33fa837`) | same |
+| insertion delay | 380 ps core and APB, 450 ps DFI | core 381.0 ps, missed by 1.0 ps; DFI 422.1 ps, APB 357.4 ps (slow corner, derates on, `33fa837`) | same |
+| skew within a domain | 60 ps | core 54.4 ps, DFI 17.8 ps, APB 4.7 ps at worst, registers and SRAM pins each within it (`33fa837`) | same |
 | SRAM macros | 25 | 25 | sign-off `macros` |
 | die area | at most 44,000 um2 (core 323.6 x 129.6 um, 62% at the start) | unchanged outline | sign-off `goals` |
 
@@ -66,6 +71,8 @@ Closed in the closing changes (records in `runs/`):
 Open:
 
 - The whole sign-off run of the closing database is in progress.
+- The core clock's insertion delay is 381.0 ps against 380 ps; the other
+  24 own checks met (`signoff/pending`, `runs/clock_skew.rst`).
 - CI stays well above its 30-minute aim, bound by the mutant check
   (`runs/ci.rst`).
 - Known weaknesses: the sustained-hit figure is measured in a window that
