@@ -6,11 +6,17 @@ in ASAP7, for the chip team that places it in a GPU memory partition. The
 ports and registers are specified in the interface document. These notes
 give the views that you receive, and what the surroundings must provide.
 
-The figures below come from the final database of commit ``68935f8`` (the
-development database, RTL of the freeze at ``85212da``) unless a line names
-another run. They are development figures: the closing run replaces them.
-Every timing and power figure rests on the SRAMs' typical-only views and is
-an estimate (see the last section).
+The figures below come from the final database built at ``33fa837`` and
+the hand-off views of the ``make signoff`` run at ``d9003ce``, unless a line
+names another run. That database meets setup and hold in every mode at both
+corners on the flow's own extraction, with a worst setup slack of +5.2 ps at
+the slow corner and a worst hold slack of +2.6 ps in shift at the fast corner
+(``final/timing_*.rpt``). Its whole sign-off run has not finished, so the
+power and IR-drop figures are still those of the run of ``1a29d1a``, and
+each of them says so. Figures of the development database of ``68935f8``
+appear only where a comparison helps, and are labelled. Every timing and
+power figure rests on the SRAMs' typical-only views and is an estimate (see
+the last section).
 
 Hand-off views
 --------------
@@ -63,8 +69,8 @@ twice. Read a model with propagated clocks, because its clock tree paths
 stand for the block's insertion delay. Derate the model as you derate your
 own cells (5% early and late): its setup and hold arcs already hold the
 block's derates, and its delay arcs are plain. Read that way, the models
-agree with the block's own timing within about 1 ps at the ports that the
-read-back samples.
+agree with the block's own timing within 1.04 ps in all 248 figures that the
+read-back samples (``handoff/check/models.txt``).
 
 Clocks
 ------
@@ -78,7 +84,10 @@ follow as the interface document describes.
 Your clock tree must balance the edge at each clock pin with the block's mean
 register arrival below, so that the block's registers see the same edge as
 yours. The arrivals are measured from the clock pin without derates, in the
-fast mode (the slow mode gives the DFI clock within 1.1 ps of it).
+fast mode (``final/clock_tree_nominal_fast.rpt``, and the shift mode's report
+for ``scan_clk``). The slow mode gives the DFI clock within 0.3 ps of the
+fast mode. The range in the table runs from the earliest early arrival to
+the latest late arrival over the domain's registers and SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -86,45 +95,61 @@ fast mode (the slow mode gives the DFI clock within 1.1 ps of it).
    * - clock pin
      - domain
      - mean arrival, slow corner (ps)
-     - registers, slow corner (ps)
+     - range, slow corner (ps)
      - mean arrival, fast corner (ps)
-     - registers, fast corner (ps)
+     - range, fast corner (ps)
    * - ``core_clk``
      - core
-     - 358.8
-     - 337.7 to 455.4
-     - 220.4
-     - 209.6 to 268.2
+     - 380.3
+     - 349.6 to 419.2
+     - 218.0
+     - 201.6 to 242.7
    * - ``dfi_clk_fast``, ``dfi_clk_slow``
      - DFI, through the mux
-     - 432.2
-     - 420.5 to 446.8
-     - 267.3
-     - 258.0 to 278.5
+     - 421.4
+     - 403.8 to 442.0
+     - 248.3
+     - 233.7 to 260.7
    * - ``apb_clk``
      - APB
-     - 343.5
-     - 336.8 to 350.8
-     - 189.0
-     - 184.9 to 193.6
+     - 357.1
+     - 348.1 to 366.2
+     - 193.1
+     - 188.0 to 198.6
    * - ``scan_clk``
      - every domain, shift only
-     - 370.7
-     - 339.6 to 513.7
-     - 226.5
-     - 210.3 to 286.5
+     - 395.2
+     - 350.7 to 599.4
+     - 225.7
+     - 201.8 to 319.0
 
-The SRAM clock pins lie within 15 ps of their domain's mean, except the
-write-buffer mask RAM's, which is delayed 87.8 ps on purpose (useful skew).
+Every SRAM clock pin lies within 20.6 ps of its domain's mean at the slow
+corner and within 18.0 ps at the fast corner (same reports). The
+write-buffer mask RAM no longer has a useful skew. On ``68935f8`` its clock
+pin was delayed 87.8 ps on purpose, and on the final database it lies
+16.6 ps before the core mean.
+
 The specification's targets are 380 ps for core and APB and 450 ps for DFI.
+The own check takes the mean register arrival in the fast mode at the slow
+corner with derates (``final/clock_tree_fast.rpt``) and requires it to lie
+within 60 ps below the target. It gave 381.0 ps for core, 1.0 ps over the
+target, so ``insertion_core_clk`` misses. APB gave 357.4 ps and DFI
+422.1 ps, and both pass. The core miss is not in the list of known misses,
+so the own checks of the ``make signoff`` run at ``d9003ce`` ended in a
+failure. Within each domain the spread of late arrivals on the final
+database is at most 54.4 ps for core, 17.8 ps for DFI and 4.7 ps for APB
+(falling edge, slow corner, with derates, ``final/clocks.rpt``), against the
+specification's 60 ps.
 
 The mux never cuts a phase of its output shorter than the shorter of the two
 sources' own phases, less what the block's clock path adds. In the timed
-rate-switch run with 50% sources, the shortest mux output phase was 615 ps
-at the slow corner and 621 ps at the fast corner, so the path distorts the
-duty cycle by up to 10 ps. To keep every phase at 600 ps or more, each phase
-of ``dfi_clk_fast`` at the pin must be at least 610 ps long (a duty cycle of
-48.8% to 51.2%). The slow clock keeps more than 1 ns at 45% to 55%.
+rate-switch runs of ``make signoff`` at ``d9003ce``, with 50% sources, the
+shortest mux output phase was 616 ps at the slow corner and 621 ps at the
+fast corner (615 ps and 621 ps on ``68935f8``), so the path shortens a phase
+by up to 9 ps. To keep every phase at 600 ps or more, each phase of
+``dfi_clk_fast`` at the pin must be at least 610 ps long (a duty cycle of
+48.8% to 51.2%), which leaves 1 ps over that figure. The slow clock keeps
+more than 1 ns at 45% to 55%.
 
 Port budgets
 ------------
@@ -227,8 +252,11 @@ Pin order document gives: PC0 byte lanes 0 to 3 from west to east, then PC1
 byte lanes 0 to 3, each pseudo-channel's command group beside its lanes, and
 the L2 and AXI4 words of the same sector slice between the lanes. The 162
 APB, clock, reset and scan pins lie on the west edge from south to north. The
-order and the outline (328.32 x 133.92 um) are fixed from the RTL freeze on,
-and ``pin_order.txt`` holds the same order bit by bit.
+order is fixed from the RTL freeze on, and ``pin_order.txt`` holds the same
+order bit by bit. The outline of the final database is 328.266 x 133.92 um
+(abstract and final DEF). The floorplan sizes the core from the synthesized
+area, so the closing RTL made it one placement site (0.054 um) narrower than
+the 328.32 um of ``68935f8``.
 
 .. list-table::
    :header-rows: 1
@@ -253,22 +281,24 @@ Power
 -----
 
 The supply pins are 30 ``VDD`` and 30 ``VSS`` straps on M7, each 0.544 um
-wide and running from y = 2.151 um to y = 131.769 um. The straps of each net
-lie 10.8 um apart, the first ``VSS`` at x = 2.888 um and the first ``VDD`` at
-x = 3.752 um. Join every strap from M8; the block's own analysis feeds each
-one along its whole length.
+wide and running from y = 2.151 um to y = 131.769 um (abstract of the final
+database). The straps of each net lie 10.8 um apart, the first ``VSS`` at
+x = 2.888 um and the first ``VDD`` at x = 3.752 um. Join every strap from
+M8. The block's own analysis feeds each one along its whole length.
 
 The static IR-drop limit is 3% of the supply per rail, shared between the
 levels of the chip, because their drops add. The block's share is the whole
-3% from its M7 straps down, and it used 2.66% on ``VDD`` and 2.61% on ``VSS``
-in the sign-off run of ``1a29d1a``. Your grid must therefore hold every M7
-strap within the rest of the chip's budget. That run gave 209.1 mW for the
-block under the sign-off power workload (fast mode, typical corner,
-activity of the bench's workload on the final netlist without glitches),
-171.3 mW of it in the SRAMs' stated power of 3 mW for each active
-single-port RAM and 2 mW for each two-clock RAM. The bench's sustained
-workload (0.826 read hits per core cycle, run ``1a29d1a``) has not been
-given a power figure of its own.
+3% from its M7 straps down, so your grid must hold every M7 strap within the
+rest of the chip's budget. The block used 2.66% on ``VDD`` and 2.61% on
+``VSS``, from the whole run of ``1a29d1a``. It drew 209.1 mW under the
+sign-off power workload (fast mode, typical corner, activity of the bench's
+workload on the final netlist without glitches), 171.3 mW of it in the
+SRAMs' stated power of 3 mW for each active single-port RAM and 2 mW for
+each two-clock RAM, also from the whole run of ``1a29d1a``. The final
+database's own power and IR-drop figures will come from its sign-off run,
+which has not finished. The bench's sustained workload (0.826 read hits per
+core cycle, from the whole run of ``1a29d1a``) has not been given a power
+figure of its own.
 
 Scan
 ----
@@ -277,7 +307,9 @@ Hold ``scan_mode`` and ``scan_en`` low in functional operation. In scan mode
 ``scan_clk`` clocks every domain and the reset pins reach the flops directly.
 The 32 chains are stitched by location in the layout, each within one clock
 domain. The chain list is written by the flow next to the placed database
-(``place/scan_chains.txt``).
+(``place/scan_chains.txt``). On the final netlist the own scan check of the
+``make signoff`` run at ``d9003ce`` shifted all 32 chains (24,999 flops) in
+862 scan clock cycles.
 
 Estimates
 ---------
