@@ -1,12 +1,22 @@
 Hand-off views
 ==============
 
-The hand-off views were built with ``make handoff`` from the final database
-of commit ``68935f8`` (the development database; RTL of the freeze at
-``85212da``), at 4 threads, with the scripts of commits ``1b8ba6a`` to
-``6c15c89``. The closing database will be built from the current RTL, and the same
-targets will run on it unchanged. Timing figures rest on the SRAMs'
-typical-only views and are estimates.
+The figures below are those of the final database built at ``33fa837``,
+hand-off views of the ``make signoff`` run at ``d9003ce``. The database was
+built at 8 threads from a checkout whose build started empty. The views were
+written by the rules of ``make handoff`` at 8 threads from a checkout of
+``0284695`` just before ``make signoff`` started. ``0284695`` adds the
+hand-off and clock report scripts to ``33fa837`` and leaves the RTL, the
+constraints and the stage scripts alone, so the database stood as built.
+``d9003ce`` changes no constraint, flow script, hand-off script or tool file
+against ``0284695``, so ``make signoff`` found the views current and kept
+them. The picture ``layout.png`` was drawn in the same step and is therefore
+titled with ``0284695``. The read-back, the timed rate switch at both
+corners and the own checks ran inside ``make signoff`` at ``d9003ce``,
+beside the whole sign-off run, which had not finished when this was written.
+The views were first built from the development database of ``68935f8``, and
+its figures are kept below only where they are compared. Timing figures rest
+on the SRAMs' typical-only views and are estimates.
 
 Views
 -----
@@ -20,7 +30,7 @@ Views
      - note
    * - ``gds/nakuru_hcs.gds``
      - hard link to ``final/final.gds``
-     - 212 MB
+     - 210 MB
      - not read back here; sign-off reads the same file
    * - ``lef/nakuru_hcs.lef``
      - ``write_abstract_lef -bloat_occupied_layers``
@@ -28,40 +38,48 @@ Views
      - also closes the threshold-voltage implant layers over the outline, which no router reads
    * - ``lib/nakuru_hcs_{fast,slow,shift}_{slow,fast}.lib``
      - ``write_timing_model``, one session each
-     - 7.1 to 7.3 MB each
+     - 6.99 to 7.19 MB each
      - the tool warned that path exceptions with ``-through`` or ``-to`` and the clock-gating margins are left out
    * - ``netlist/nakuru_hcs.v``, ``netlist/nakuru_hcs_physical.v``
      - ``write_verilog``
-     - 17 and 33 MB
-     - the first is byte for byte the flow's ``final/final.v``
+     - 17.2 and 32.3 MB
+     - the first is byte for byte the flow's ``final/final.v`` (compared with ``cmp``)
    * - ``spef/nakuru_hcs_slow.spef``, ``spef/nakuru_hcs_fast.spef``
      - one extraction, written twice
-     - 218 MB each
-     - the kit has one set of extraction rules; 79 drivers without wires, as in the flow's own timing
+     - 216 MB each
+     - the kit has one set of extraction rules, so both files hold the same extraction, with 74 drivers without wires, as in the flow's own timing
    * - ``sdc/{fast,slow,shift}.sdc``
      - ``write_sdc -mode`` after reading every mode behind the tree
-     - 1.2 to 1.4 MB
+     - 1.23 to 1.45 MB
      - 8,260 commands in fast and slow, 11,106 in shift
    * - ``sdf/nakuru_hcs_slow.sdf``, ``sdf/nakuru_hcs_fast.sdf``
      - ``write_sdf -scene fast_slow``, ``fast_fast``
-     - 355 MB each
-     - 1,176 arcs that start at an output pin are left out, as Verilog specify paths cannot start there
+     - 356 and 355 MB
+     - 1,148 arcs that start at an output pin are left out, as Verilog specify paths cannot start there, and 175 rows of arcs that the timer does not time (120 set or reset arcs, 55 held by constants) hold 0 for the most part
 
-The abstract session took about 2 minutes and each model session about 1
-minute on a machine shared with other runs.
+By the times of their files, the abstract session took under 2 minutes and
+the model sessions, run one after another, 24 to 63 s each
+(``handoff/handoff.log``, ``handoff/model_*.log``).
 
 Read-back
 ---------
 
 ``python3 scripts/handoff_check.py`` (``make handoff_check``) read every view
-but the GDS, netlists and parasitics back and passed in 200 s::
+but the GDS, netlists and parasitics back and passed in 200 s, as the log of
+``make signoff`` at ``d9003ce`` shows::
 
-    handoff-check: abstract 328.32 x 133.92 um, 2722 pins, obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, RVTN, RVTP, SLVTN, SLVTP
+    handoff-check: abstract 328.27 x 133.92 um, 2722 pins, obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, RVTN, RVTP, SLVTN, SLVTP
     handoff-check: VDD: 30 straps on M7, POWER
     handoff-check: VSS: 30 straps on M7, GROUND
     handoff-check: north edge: 2558 pins on M5, M7, in the frozen order
     handoff-check: west edge: 162 pins on M4, M6, in the frozen order
-    handoff-check: models: 248 figures compared, largest difference +1.03 ps (nakuru_hcs_fast_slow, axi_arvalid, clock to output, late)
+    handoff-check: nakuru_hcs_fast_slow: 26 ports timed through the model
+    handoff-check: nakuru_hcs_fast_fast: 26 ports timed through the model
+    handoff-check: nakuru_hcs_slow_slow: 26 ports timed through the model
+    handoff-check: nakuru_hcs_slow_fast: 26 ports timed through the model
+    handoff-check: nakuru_hcs_shift_slow: 10 ports timed through the model
+    handoff-check: nakuru_hcs_shift_fast: 10 ports timed through the model
+    handoff-check: models: 248 figures compared, largest difference +1.04 ps (nakuru_hcs_shift_slow, apb_prdata[0], clock to output, late)
     handoff-check: fast: 8260 commands of fast.sdc read against the netlist, 0 unmatched, check_setup: 0 lines
     handoff-check: slow: 8260 commands of slow.sdc read against the netlist, 0 unmatched, check_setup: 0 lines
     handoff-check: shift: 11106 commands of shift.sdc read against the netlist, 0 unmatched, check_setup: 0 lines
@@ -71,7 +89,9 @@ The abstract is read by OpenROAD. Its size must equal the DEF's die, and
 every pin of ``flow/pin_order.txt`` must lie on its edge, on M5 or M7 (north)
 or M4 or M6 (west), at the position of the same pin in the final DEF, and in
 the frozen order along the edge. The DEF is parsed by the script, not read
-into a tool.
+into a tool. The outline of the final database is 328.266 um wide, one
+placement site narrower than the 328.32 um of ``68935f8``, because the
+floorplan sizes the core from the synthesized area.
 
 Each timing model is read by OpenSTA into a top with one instance of it,
 with the block's clocks, uncertainties, 4 fF loads, 5% OCV derates and
@@ -80,8 +100,13 @@ at their clock pin. The same ports were timed on the block itself in the
 session that wrote the model, with the same parasitics. The sample covers
 inputs and outputs of the L2, AXI4, both DFI groups and APB, and the scan
 ports in shift. Setup and hold are the requirements at the pin (a negative
-setup lets data arrive after the edge at the pin), and the limit is 3 ps. A
-few figures of the fast mode:
+setup lets data arrive after the edge at the pin), and the limit is 3 ps.
+The largest difference was 1.04 ps, at the late clock to output of
+``apb_prdata[0]`` in shift at the slow corner (819.90 ps on the block,
+820.94 ps in the model). Of the 248 figures, 24 differ by more than
+0.5 ps, 22 late clock-to-output figures and the setup of ``apb_paddr[11]``
+at the slow corner in the fast and slow modes (0.54 ps). A few figures of
+the fast mode (``handoff/check/models.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -94,63 +119,64 @@ few figures of the fast mode:
      - fast corner, model (ps)
    * - ``l2_req_valid``
      - setup
-     - -3.28
-     - -3.20
-     - -12.14
-     - -12.03
+     - -28.98
+     - -28.94
+     - -19.15
+     - -19.13
    * - ``l2_req_valid``
      - hold
-     - 270.64
-     - 270.64
-     - 168.52
-     - 168.52
+     - 289.98
+     - 289.98
+     - 170.27
+     - 170.27
    * - ``l2_req_ready``
      - clock to output, late
-     - 715.76
-     - 716.30
-     - 428.16
-     - 428.20
+     - 710.51
+     - 711.34
+     - 417.46
+     - 417.66
    * - ``l2_req_ready``
      - clock to output, early
-     - 570.41
-     - 569.99
-     - 326.19
-     - 325.91
+     - 585.62
+     - 585.12
+     - 324.55
+     - 324.26
    * - ``axi_rdata[0]``
      - setup
-     - -122.30
-     - -122.30
-     - -104.77
-     - -104.77
+     - -131.83
+     - -131.83
+     - -85.13
+     - -85.13
    * - ``dfi0_rddata[0]``
      - setup
-     - -117.65
-     - -117.65
-     - -116.58
-     - -116.58
+     - 21.21
+     - 21.21
+     - -41.92
+     - -41.92
    * - ``dfi0_rddata[0]``
      - hold
-     - 239.58
-     - 239.58
-     - 183.67
-     - 183.67
+     - 142.12
+     - 142.12
+     - 115.67
+     - 115.67
    * - ``dfi0_wrdata[0]``
      - clock to output, late
-     - 612.76
-     - 613.24
-     - 354.81
-     - 355.18
+     - 611.59
+     - 612.19
+     - 342.08
+     - 342.39
    * - ``apb_prdata[0]``
      - clock to output, late
-     - 529.76
-     - 530.11
-     - 277.80
-     - 278.09
+     - 583.98
+     - 584.30
+     - 297.35
+     - 297.54
 
 The whole table of 248 figures is written to ``handoff/check/models.txt``.
-The first run without derates in the top gave clock-to-output figures 4.7%
-short and 5.2% long against the block: the models' delay arcs are plain, and
-their check arcs already hold the derates. The first run also timed the DFI
+Two faults of the read-back were found and fixed on ``68935f8``. The first
+run without derates in the top gave clock-to-output figures 4.7% short and
+5.2% long against the block, because the models' delay arcs are plain and
+their check arcs already hold the derates. That run also timed the DFI
 inputs on the block against ``dfi_clk``, the generated clock at the mux
 output, whose own latency (about 80 ps at the slow corner) then moved the
 launch, and 17 hold figures missed by up to 81 ps. The block side now times
@@ -159,16 +185,18 @@ the DFI ports against the selected source clock, as a top sees them.
 Each mode's written constraints are read by OpenSTA against the netlist,
 after the cell and SRAM libraries of the slow corner. No command named an
 object that is not there, and ``check_setup -verbose -unconstrained_endpoints``
-printed nothing. By hand, a copy of ``fast.sdc`` with one reference pin
-renamed stopped OpenSTA at that line (``Error 130: bad_fast.sdc line 34, pin
-not found``), which the script takes as a failed run.
+printed nothing. On ``68935f8``, a copy of ``fast.sdc`` with one reference
+pin renamed stopped OpenSTA at that line (``Error 130: bad_fast.sdc line 34,
+pin not found``), which the script takes as a failed run. That copy was not
+made again from the closing views.
 
 Negative run
 ~~~~~~~~~~~~
 
 ``python3 scripts/handoff_check.py --only lef --moved-pin`` reads a copy of
-the abstract with ``dfi0_row_cmd[0]`` moved 0.5 um east, and failed as it
-must::
+the abstract with ``dfi0_row_cmd[0]`` moved 0.5 um east. On the views of
+``68935f8`` it failed as it must, and it was not run again on the closing
+views::
 
     handoff-check: north edge: 2558 pins, order broken
     handoff-check: mismatch: pin dfi0_row_cmd[0] at (2720, 133920) on M5 in the abstract, at (2220, 133920) on M5 in the DEF
@@ -178,18 +206,26 @@ must::
 Rate switch with delays
 -----------------------
 
-The simulator takes SDF (see the tools document for its options). The routed netlist of ``68935f8`` ran the bench's rate switch
-(``+test=rate_switch``, seed 8) with the fast mode's delays at each corner,
-through ``scripts/phase_netlist.py --sdf``. The netlist is wrapped so that
-each data input reaches the block one mean clock arrival of its domain after
-the edge at the clock pin (core 358.8 ps, DFI 432.2 ps, APB 343.5 ps at the
-slow corner), as a top balanced to the block would drive it, and the bench
-accepts a DFI output that moves up to the latest clock-to-output of the
-block's model plus 20 ps after an edge (905 ps at the slow corner, 515 ps at
-the fast corner). Timing checks are off, because the synchronizers see
-violations by design. The SRAM models take their SDF delays at their pins.
-Every cell of the SDF was matched (128,267 of 128,267 cells, every IOPATH
-applied); the simulator's own line is kept in the tools document.
+The simulator takes SDF (see the tools document for its options). In
+``make handoff_check`` at ``d9003ce``, the routed netlist of the final
+database ran the bench's rate switch (``+test=rate_switch``, seed 8) with the
+fast mode's delays at each corner, through ``scripts/phase_netlist.py
+--sdf``. The netlist is wrapped so that each of its 42 data inputs reaches
+the block one mean clock arrival of its domain after the edge at the clock
+pin, as a top balanced to the block would drive it. The arrivals are those
+of the final clock tree report without derates (core 380.3 ps, DFI
+421.4 ps, APB 357.1 ps at the slow corner, and 218.0 ps, 248.3 ps and
+193.1 ps at the fast corner). The bench accepts a DFI output that moves up
+to the latest clock-to-output of the block's model plus 20 ps after an edge
+(868 ps at the slow corner, 486 ps at the fast corner). Timing checks are
+off, because the synchronizers see violations by design. The SRAM models
+take their SDF delays at their pins. Every cell of the SDF was matched
+(131,557 of 131,557 cells, every IOPATH applied), and 413,576 of the 415,016
+interconnect entries were applied. The simulator's own line for
+``68935f8`` is kept in the tools document.
+
+The run without delays is the own check ``mux_phase_netlist`` of the same
+``make signoff``, on the same netlist.
 
 .. list-table::
    :header-rows: 1
@@ -202,38 +238,47 @@ applied); the simulator's own line is kept in the tools document.
      - result
    * - none (flop outputs 10 ps)
      - 9, 8
-     - 17,113
+     - 17,557
      - 1,020, 1,020
      - 625, 625
-     - pass
+     - pass, 49 s
    * - slow corner (max)
      - 9, 8
-     - 17,377
+     - 18,329
      - 1,020, 1,020
-     - 635, 615
-     - pass, 124 s
+     - 634, 616
+     - pass, 86 s
    * - fast corner (min)
      - 9, 8
-     - 17,555
+     - 17,763
      - 1,020, 1,020
      - 629, 621
-     - pass, 76 s
+     - pass, 100 s
 
-Each run ended in ``BENCH PASS`` and ``PHASE PASS``. The scoreboard checks
+The figures come from ``phase_netlist/sim.log``, ``phase_netlist_slow/sim.log``
+and ``phase_netlist_fast/sim.log`` in the build folder. Each run ended in
+``BENCH PASS`` and ``PHASE PASS``. The tenth change is requested during a
+DFI reset, which returns the block to the fast clock without a switch of its
+own, so two switches to slow follow each other there. The scoreboard checks
 every read against the data of the writes to its sector that the port
 accepted before it, so a lost or reordered same-address request fails the
-run. The phases of the fast clock come out at 615 and 635 ps at the slow
+run. The phases of the fast clock come out at 616 and 634 ps at the slow
 corner, because the clock path to the mux output rises and falls at
 different speeds. The integration notes turn that into the duty-cycle limit
-of ``dfi_clk_fast``. The same run with ``--phase-min-ps 620`` failed as it
-must (``PHASE FAIL: 9605 phases shorter than 620 ps``).
+of ``dfi_clk_fast``.
 
-The first timed run used a DFI output window of the mean arrival plus 250 ps
-(682 ps) and failed at 551 ns with ``PC1: DFI output moved off the edges of
-the fast clock``. PC1's command outputs sit at the far end of the north edge
-from their registers and leave up to 885 ps after the edge at the slow corner
-(with derates), within their 440 ps budget, so the window is now taken from
-the model.
+On ``68935f8`` the timed runs took 17,377 core cycles at the slow corner and
+17,555 at the fast corner, with shortest phases of 615 ps and 621 ps. There,
+the same run with ``--phase-min-ps 620`` failed as it must (``PHASE FAIL:
+9605 phases shorter than 620 ps``). That negative run was not repeated on
+the final database.
+
+The first timed run on ``68935f8`` used a DFI output window of the mean
+arrival plus 250 ps (682 ps) and failed at 551 ns with ``PC1: DFI output
+moved off the edges of the fast clock``. PC1's command outputs sit at the
+far end of the north edge from their registers and left up to 885 ps after
+the edge at the slow corner (with derates), within their 440 ps budget, so
+the window is now taken from the model.
 
 Not checked
 -----------
@@ -243,9 +288,18 @@ Not checked
   which sign-off and the equivalence tool read, and the models' sessions read
   the parasitics.
 - The 1,440 interconnect entries of the SDF that the simulator did not apply
-  were not traced.
+  were not traced, nor were the 175 rows of untimed arcs that hold 0.
 - The timed simulation ran with the timing checks off, so setup and hold in
   it rest on static timing, and the glitch-free mux's gates on the
   clock-gating checks of sign-off.
 - The SDF is of the fast mode only. The slow and shift modes differ only in
   case analysis and clocks, not in the netlist's delays.
+- The negative runs (moved pin, renamed reference pin, phase limit of
+  620 ps) were made on ``68935f8`` only.
+- The own checks of the same ``make signoff`` ended in a failure. The core
+  insertion delay, 381.0 ps with derates at the slow corner, is 1.0 ps over
+  the specification's 380 ps, and ``insertion_core_clk`` is not in the list
+  of known misses. The other 24 own checks passed.
+- Power and IR drop of the final database come from its whole sign-off run,
+  which had not finished. The integration notes give those of ``1a29d1a``
+  until then.
