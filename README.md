@@ -39,11 +39,11 @@ that gave it.
 | cell count | about 80,000 (estimate) | 103,304 synthesized at `TQ_DEPTH` 28, 132,668 in the final database without taps, fill and RAMs (`33fa837`) | `make cells`, `runs/cells.rst` |
 | DFI clock mux output phase | at least 600 ps | 616 ps shortest with the slow-corner delays, 621 ps with the fast-corner ones, on the final netlist (`d9003ce`) | `make handoff_check` |
 | SLVT share | at most 28% of cells | 8.9% (`33fa837`) | `scripts/own_checks.py` |
-| starting utilization | 62%, outline about 5:2 | 62.0% at the floorplan, core 323.6 x 129.6 um (`33fa837`) | same |
+| starting utilization | 62%, outline about 5:2 | 62.0% at the floorplan, core 323.9 x 129.6 um (`33fa837`) | same |
 | insertion delay | 380 ps core and APB, 450 ps DFI | core 381.0 ps, missed by 1.0 ps; DFI 422.1 ps, APB 357.4 ps (slow corner, derates on, `33fa837`) | same |
 | skew within a domain | 60 ps | core 54.4 ps, DFI 17.8 ps, APB 4.7 ps at worst, registers and SRAM pins each within it (`33fa837`) | same |
 | SRAM macros | 25 | 25 | sign-off `macros` |
-| die area | at most 44,000 um2 (core 323.6 x 129.6 um, 62% at the start) | unchanged outline | sign-off `goals` |
+| die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2, by the floorplan's log (`33fa837`); sign-off's own figure to come from the whole run | sign-off `goals` |
 
 ## Closed and open
 
