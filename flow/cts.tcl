@@ -15,7 +15,7 @@ set_wire_rc -clock -layer M5
 # Build the trees in the fast mode alone, so that dfi_clk has one master at the mux output
 # The skew bound is given because the tree builder otherwise spends skew on data paths.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 60 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
+clock_tree_synthesis -max_skew 60
 set_propagated_clock [all_clocks]
 write_db $::env(STAGE_DIR)/tree.odb
 
