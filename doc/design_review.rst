@@ -244,3 +244,8 @@ timing reports and from directed runs after the RTL freeze.
      - moderate
      - The specification states the hit latency, the first legal cycles, the drain's idle count and the error status per entry, and the bench checks them.
      - ``workload_fast``, ``workload_slow``, ``rate_switch``, ``stall_errors``, sign-off ``mutants``
+   * - C7
+     - The core clock's mean register arrival is 381.0 ps on the closing database, 1.0 ps over its 380 ps insertion delay; the tree builder's eleven levels of RVT cells reach 403.5 ps at the tree stage.
+     - minor
+     - The final stage swaps the two cells between the scan mux and the tree's first branch to their SLVT twins, with no wire changed (an SLVT tree overflowed global routing).
+     - own check ``insertion_core_clk``, sign-off ``slack``

@@ -390,3 +390,44 @@ derates, are 381.0 ps for the core clock (target 380 ps, missed by 1.0 ps),
 (target 380 ps). The core tree alone reached 403.5 ps by the placement
 estimate at the clock tree stage, so no root delay buffer was added; only a
 shallower core tree can lower it.
+
+Core clock insertion delay: three tries
+---------------------------------------
+
+The closing database's core tree missed its 380 ps target by 1.0 ps. Three
+changes were tried, each judged before a whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - commit
+     - where judged
+     - core mean arrival (ps)
+     - timing
+     - outcome
+   * - leaf slew aim of 60 ps (``-max_slew 60``) in place of the libraries' 37.5 ps
+     - not committed
+     - clock tree stage, placement estimate
+     - 392.8 for the tree alone (403.5 before), 8 levels
+     - setup -94.5 ps after the tree, before repair (-60.5 ps before)
+     - stopped at the tree stage
+   * - tree built of SLVT buffers, SLVT root cell
+     - ``9fe70ba``
+     - clock tree stage and global routing
+     - 335.5 for the tree alone, 364.6 with one root delay buffer
+     - setup +3.0 ps after the tree's repair (-2.3 ps before), hold met
+     - global routing left 15 gcell edges over their margin, by 2 tracks at worst, at x = 136 um on the south edge, where the nets of the write-data RAM's pin edge leave its keep-out; the route stage stopped, and the change was taken back
+   * - the first two cells of the routed core tree (below the scan mux) swapped to their SLVT twins in the final stage
+     - ``26344d0``
+     - the flow's extracted timing of the final database, then the whole sign-off run
+     - 373.5 with the first cell, 365.5 with both
+     - every mode's worst setup unchanged, fast-corner hold 4.4 to 5.6 ps in fast mode and 2.6 to 3.9 ps in shift
+     - kept: the twins keep footprint and pins, so no wire moves
+
+The two cells (``clkbuf_0__027001_``, ``clkbuf_2_0_0__027001_``, inverters)
+feed every core clock pin, so the swap moves all core sinks alike and leaves
+the core skew as it was. The final stage stops unless it swaps exactly two
+cells; a copy of it that walked three levels on the ECO database of
+``26344d0`` swapped a third cell (``clkbuf_3_0_0__027001_``) and stopped with
+``3 core clock tree cells swapped at the first two levels, not 2`` (exit 1).

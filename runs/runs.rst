@@ -191,3 +191,23 @@ results stand in the sign-off record.
      - 2 edges one track over, no router violation
      -
      - mask RAM enable record, sign-off record, cells record
+   * - SLVT clock tree
+     - ``9fe70ba``
+     - global routing (stopped: 15 edges over, 2 tracks at worst)
+     - 103,304 synthesized
+     - +3.0 after the tree
+     - 0
+     - 15.5 after the tree
+     - 15 edges, 2 tracks at worst, at x = 136 um on the south edge
+     -
+     - clock skew record, insertion delay tries
+   * - release 1.0: the closing database with two core tree cells swapped to SLVT in the final stage
+     - ``26344d0``
+     - GDS, hand-off views and the whole sign-off run
+     - 103,304 synthesized, 132,668 in the final database
+     - +5.2 extracted in the final stage
+     - 0
+     - 0.3 (fast corner, shift)
+     - 2 edges one track over, no router violation
+     -
+     - clock skew record, sign-off record
