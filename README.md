@@ -11,16 +11,17 @@ macros, in three modes on one layout: fast, slow and shift.
 
 ![Final database, units coloured and SRAMs outlined](runs/layout.png)
 
-The picture shows the final database of the closing run, built at commit
-`33fa837`: the sixteen two-clock FIFO RAMs under the north edge, the nine
-single-port RAMs on the south edge, and the cells of each unit in its colour
-(`scripts/layout_picture.py`).
+The picture shows the final database of release 1.0 (commit `26344d0`): the
+sixteen two-clock FIFO RAMs under the north edge, the nine single-port RAMs on
+the south edge, and the cells of each unit in its colour
+(`scripts/layout_picture.py`, written by `make handoff`).
 
-**Status.** The closing database (RTL and flow of `33fa837`) is going
-through `make signoff` at commit `d9003ce`, from a checkout whose build
-started empty. Its figures below are the flow's own and those of the own
-checks; the sign-off verdict is not in yet. The last whole sign-off run,
-on `1a29d1a`, ended in `SIGNOFF FAIL` (`runs/signoff.rst`).
+**Status.** Release 1.0 is commit `26344d0`. Its `make signoff` ran from a
+checkout whose build started empty (at `bae330f`, whose flow inputs are the
+same up to the final stage). The flow's timing, the hand-off read-back, the
+timed rate switch and all 25 own checks passed. The whole sign-off run
+started at 15:26 and its verdict is not in yet; `runs/signoff.rst` holds the
+last complete run (`1a29d1a`, `SIGNOFF FAIL`) and the checks seen so far.
 
 ## Targets and results
 
@@ -30,22 +31,27 @@ that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: worst setup +5.2 ps on the flow's extraction (`33fa837`) | `make final_timing` |
-| DFI clock | 1250 ps fast, 2500 ps slow | met (`33fa837`) | same |
-| hold | met at the slow and fast corners | met: worst +2.6 ps at the fast corner in shift (`33fa837`) | same |
-| sustained read hits, fast | at least 0.75 per core cycle | 0.8262 (`d9003ce`) | `make bench` |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: worst setup +5.2 ps on the flow's extraction; +19.4 ps in sign-off's `slack` check (`26344d0`) | `make final_timing`, `signoff run --only slack` |
+| DFI clock | 1250 ps fast, 2500 ps slow | met (`26344d0`) | same |
+| hold | met at the slow and fast corners | met: worst +4.8 ps (fast mode) and +5.9 ps (shift) at the fast corner in sign-off's `slack` check; +0.3 ps in shift on the flow's extraction (`26344d0`) | same |
+| sustained read hits, fast | at least 0.75 per core cycle | 0.8262 (`d9003ce`, same RTL and bench) | `make bench` |
 | sustained read hits, slow | at least 0.4 per core cycle | 0.4569 (`d9003ce`) | same |
 | rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 17,442 cycles on the RTL (`d9003ce`) | same |
-| cell count | about 80,000 (estimate) | 103,304 synthesized at `TQ_DEPTH` 28, 132,668 in the final database without taps, fill and RAMs (`33fa837`) | `make cells`, `runs/cells.rst` |
-| DFI clock mux output phase | at least 600 ps | 616 ps shortest with the slow-corner delays, 621 ps with the fast-corner ones, on the final netlist (`d9003ce`) | `make handoff_check` |
-| SLVT share | at most 28% of cells | 8.9% (`33fa837`) | `scripts/own_checks.py` |
-| starting utilization | 62%, outline about 5:2 | 62.0% at the floorplan, core 323.9 x 129.6 um (`33fa837`) | same |
-| insertion delay | 380 ps core and APB, 450 ps DFI | core 381.0 ps, missed by 1.0 ps; DFI 422.1 ps, APB 357.4 ps (slow corner, derates on, `33fa837`) | same |
-| skew within a domain | 60 ps | core 54.4 ps, DFI 17.8 ps, APB 4.7 ps at worst, registers and SRAM pins each within it (`33fa837`) | same |
+| cell count | about 80,000 (estimate) | 103,304 synthesized at `TQ_DEPTH` 28, 132,668 in the final database without taps, fill and RAMs (`26344d0`) | `make cells`, `runs/cells.rst` |
+| DFI clock mux output phase | at least 600 ps | 616 ps shortest with the slow-corner delays, 621 ps with the fast-corner ones, on the final netlist (`26344d0`) | `make handoff_check` |
+| SLVT share | at most 28% of cells | 8.9% (`26344d0`) | `scripts/own_checks.py` |
+| starting utilization | 62%, outline about 5:2 | 62.0% at the floorplan, core 323.9 x 129.6 um (`26344d0`) | same |
+| insertion delay | 380 ps core and APB, 450 ps DFI | core 365.5 ps, DFI 422.1 ps, APB 357.4 ps (slow corner, derates on, `26344d0`) | same |
+| skew within a domain | 60 ps | core 54.4 ps, DFI 17.8 ps, APB 4.7 ps at worst, registers and SRAM pins each within it (`26344d0`) | same |
 | SRAM macros | 25 | 25 | sign-off `macros` |
-| die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2, by the floorplan's log (`33fa837`); sign-off's own figure to come from the whole run | sign-off `goals` |
+| die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2, by the floorplan's log (`26344d0`) | sign-off `goals` |
 
-## Closed and open
+## Release 1.0
+
+Release 1.0 is commit `26344d0`. It contains the RTL frozen at `85212da`
+with the closing fixes below, the flow to GDS with the hand-off views, the
+testbench, the own checks and the sign-off configuration with the locked
+limits. `make signoff` rebuilds and judges it from a clean checkout.
 
 Closed in the closing changes (records in `runs/`):
 
@@ -65,16 +71,17 @@ Closed in the closing changes (records in `runs/`):
 - The own skew checks report registers and SRAM pins apart, rising and
   falling, at both corners, and the DFI clock mux's gating slack after the
   tree and after the ECO (`runs/clock_skew.rst`).
+- The core clock's insertion delay meets its target: the final stage swaps
+  the tree's first two cells to their SLVT twins, after an SLVT tree
+  overflowed global routing (`runs/clock_skew.rst`).
 - Hand-off views, their read-back and the rate switch with SDF delays
   (`make handoff`, `runs/handoff.rst`, `doc/integration.rst`).
 
 Open:
 
-- The whole sign-off run of the closing database is in progress.
-- The core clock's insertion delay is 381.0 ps against 380 ps; the other
-  24 own checks met (`signoff/pending`, `runs/clock_skew.rst`).
+- The whole sign-off run of release 1.0 is in progress.
 - CI stays well above its 30-minute aim, bound by the mutant check
-  (`runs/ci.rst`).
+  (`runs/ci.rst`), and was not run on `26344d0`.
 - Known weaknesses: the sustained-hit figure is measured in a window that
   holds no REFab; a run whose start moved by 0.3 us took one REFab in the
   window and measured 0.6946 (`runs/functional_weaknesses.rst`). Replay
