@@ -72,3 +72,8 @@ hand.
 Hold buffers are the largest addition, 14,940 on the closing database (11%
 of its logic cells). Which paths they sit on was not analysed. The
 sign-off command counts the final database without taps and fill.
+
+The final database of release 1.0 (``26344d0``) is the closing database with
+two core clock tree inverters swapped to their SLVT twins in the final stage,
+so every count above except the fill holds for it. ``make cells`` was not run
+on it, and the fill count of ``26344d0`` was not taken.
