@@ -6,17 +6,18 @@ in ASAP7, for the chip team that places it in a GPU memory partition. The
 ports and registers are specified in the interface document. These notes
 give the views that you receive, and what the surroundings must provide.
 
-The figures below come from the final database built at ``33fa837`` and
-the hand-off views of the ``make signoff`` run at ``d9003ce``, unless a line
-names another run. That database meets setup and hold in every mode at both
-corners on the flow's own extraction, with a worst setup slack of +5.2 ps at
-the slow corner and a worst hold slack of +2.6 ps in shift at the fast corner
-(``final/timing_*.rpt``). Its whole sign-off run has not finished, so the
-power and IR-drop figures are still those of the run of ``1a29d1a``, and
-each of them says so. Figures of the development database of ``68935f8``
-appear only where a comparison helps, and are labelled. Every timing and
-power figure rests on the SRAMs' typical-only views and is an estimate (see
-the last section).
+The figures below come from the release database, the final database of
+``26344d0``, and from its hand-off views as the ``make signoff`` run at
+``26344d0`` read them back, unless a line names another run. That database
+meets setup and hold in every mode at both corners on the flow's own
+extraction, with a worst setup slack of +5.2 ps at the slow corner and a
+worst hold slack of +0.3 ps in shift at the fast corner
+(``final/timing_*.rpt``). Its whole sign-off run has not finished. The power
+and IR-drop figures are therefore those of the earlier whole run of
+``1a29d1a``, and each of them says so. Figures of the closing database of
+``33fa837`` and the development database of ``68935f8`` appear only where a
+comparison helps, and are labelled. Every timing and power figure rests on
+the SRAMs' typical-only views and is an estimate (see the last section).
 
 Hand-off views
 --------------
@@ -69,7 +70,7 @@ twice. Read a model with propagated clocks, because its clock tree paths
 stand for the block's insertion delay. Derate the model as you derate your
 own cells (5% early and late): its setup and hold arcs already hold the
 block's derates, and its delay arcs are plain. Read that way, the models
-agree with the block's own timing within 1.04 ps in all 248 figures that the
+agree with the block's own timing within 1.05 ps in all 248 figures that the
 read-back samples (``handoff/check/models.txt``).
 
 Clocks
@@ -81,13 +82,16 @@ edge. The block selects the DFI clock itself through a glitch-free mux and
 drives both DFI groups on the selected clock (``dfi_clk``), which the PHY must
 follow as the interface document describes.
 
-Your clock tree must balance the edge at each clock pin with the block's mean
-register arrival below, so that the block's registers see the same edge as
-yours. The arrivals are measured from the clock pin without derates, in the
-fast mode (``final/clock_tree_nominal_fast.rpt``, and the shift mode's report
-for ``scan_clk``). The slow mode gives the DFI clock within 0.3 ps of the
-fast mode. The range in the table runs from the earliest early arrival to
-the latest late arrival over the domain's registers and SRAM clock pins.
+Your clock tree must balance the edge at each clock pin against the block's
+mean register arrival below, so that the block's registers see the same edge
+as yours. Use the figures of this release, because its core arrivals are
+15.5 ps earlier at the slow corner and 4.5 ps earlier at the fast corner than
+those of the closing database. The arrivals are measured from the clock pin
+without derates, in the fast mode (``final/clock_tree_nominal_fast.rpt``, and
+the shift mode's report for ``scan_clk``). The slow mode gives the DFI clock
+within 0.3 ps of the fast mode. The range in the table runs from the earliest
+early arrival to the latest late arrival over the domain's registers and SRAM
+clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -100,10 +104,10 @@ the latest late arrival over the domain's registers and SRAM clock pins.
      - range, fast corner (ps)
    * - ``core_clk``
      - core
-     - 380.3
-     - 349.6 to 419.2
-     - 218.0
-     - 201.6 to 242.7
+     - 364.8
+     - 335.4 to 402.5
+     - 213.5
+     - 197.5 to 237.8
    * - ``dfi_clk_fast``, ``dfi_clk_slow``
      - DFI, through the mux
      - 421.4
@@ -118,32 +122,32 @@ the latest late arrival over the domain's registers and SRAM clock pins.
      - 188.0 to 198.6
    * - ``scan_clk``
      - every domain, shift only
-     - 395.2
-     - 350.7 to 599.4
-     - 225.7
-     - 201.8 to 319.0
+     - 381.9
+     - 336.5 to 599.4
+     - 221.8
+     - 197.7 to 319.0
 
 Every SRAM clock pin lies within 20.6 ps of its domain's mean at the slow
 corner and within 18.0 ps at the fast corner (same reports). The
 write-buffer mask RAM no longer has a useful skew. On ``68935f8`` its clock
-pin was delayed 87.8 ps on purpose, and on the final database it lies
-16.6 ps before the core mean.
+pin was delayed 87.8 ps on purpose, and on the release database it lies
+16.5 ps before the core mean.
 
 The specification's targets are 380 ps for core and APB and 450 ps for DFI.
 The own check takes the mean register arrival in the fast mode at the slow
 corner with derates (``final/clock_tree_fast.rpt``) and requires it to lie
-within 60 ps below the target. It gave 381.0 ps for core, 1.0 ps over the
-target, so ``insertion_core_clk`` misses. APB gave 357.4 ps and DFI
-422.1 ps, and both pass. The core miss is not in the list of known misses,
-so the own checks of the ``make signoff`` run at ``d9003ce`` ended in a
-failure. Within each domain the spread of late arrivals on the final
-database is at most 54.4 ps for core, 17.8 ps for DFI and 4.7 ps for APB
-(falling edge, slow corner, with derates, ``final/clocks.rpt``), against the
-specification's 60 ps.
+within 60 ps below the target. In the ``make signoff`` run at ``26344d0`` it
+gave 365.5 ps for core, 422.1 ps for DFI and 357.4 ps for APB, so all three
+domains meet their targets. The first two cells of the core tree below the
+scan mux are SLVT cells, which bring the core from the closing database's
+381.0 ps to 365.5 ps with the wires unchanged. Within each domain the spread
+of late arrivals on the release database is at most 54.4 ps for core,
+17.8 ps for DFI and 4.7 ps for APB (falling edge, slow corner, with derates,
+``final/clocks.rpt``), against the specification's 60 ps.
 
 The mux never cuts a phase of its output shorter than the shorter of the two
 sources' own phases, less what the block's clock path adds. In the timed
-rate-switch runs of ``make signoff`` at ``d9003ce``, with 50% sources, the
+rate-switch runs of ``make signoff`` at ``26344d0``, with 50% sources, the
 shortest mux output phase was 616 ps at the slow corner and 621 ps at the
 fast corner (615 ps and 621 ps on ``68935f8``), so the path shortens a phase
 by up to 9 ps. To keep every phase at 600 ps or more, each phase of
@@ -253,7 +257,7 @@ byte lanes 0 to 3, each pseudo-channel's command group beside its lanes, and
 the L2 and AXI4 words of the same sector slice between the lanes. The 162
 APB, clock, reset and scan pins lie on the west edge from south to north. The
 order is fixed from the RTL freeze on, and ``pin_order.txt`` holds the same
-order bit by bit. The outline of the final database is 328.266 x 133.92 um
+order bit by bit. The outline of the release database is 328.266 x 133.92 um
 (abstract and final DEF). The floorplan sizes the core from the synthesized
 area, so the closing RTL made it one placement site (0.054 um) narrower than
 the 328.32 um of ``68935f8``.
@@ -294,11 +298,12 @@ rest of the chip's budget. The block used 2.66% on ``VDD`` and 2.61% on
 sign-off power workload (fast mode, typical corner, activity of the bench's
 workload on the final netlist without glitches), 171.3 mW of it in the
 SRAMs' stated power of 3 mW for each active single-port RAM and 2 mW for
-each two-clock RAM, also from the whole run of ``1a29d1a``. The final
-database's own power and IR-drop figures will come from its sign-off run,
-which has not finished. The bench's sustained workload (0.826 read hits per
-core cycle, from the whole run of ``1a29d1a``) has not been given a power
-figure of its own.
+each two-clock RAM, also from the whole run of ``1a29d1a``. These power and
+IR-drop figures are from that earlier run, not from the release database.
+The release database's own figures will come from the whole sign-off run of
+``26344d0``, which has not finished. The bench's sustained workload
+(0.826 read hits per core cycle, from the whole run of ``1a29d1a``) has not
+been given a power figure of its own.
 
 Scan
 ----
@@ -308,7 +313,7 @@ Hold ``scan_mode`` and ``scan_en`` low in functional operation. In scan mode
 The 32 chains are stitched by location in the layout, each within one clock
 domain. The chain list is written by the flow next to the placed database
 (``place/scan_chains.txt``). On the final netlist the own scan check of the
-``make signoff`` run at ``d9003ce`` shifted all 32 chains (24,999 flops) in
+``make signoff`` run at ``26344d0`` shifted all 32 chains (24,999 flops) in
 862 scan clock cycles.
 
 Estimates

@@ -1,22 +1,71 @@
 Hand-off views
 ==============
 
-The figures below are those of the final database built at ``33fa837``,
-hand-off views of the ``make signoff`` run at ``d9003ce``. The database was
-built at 8 threads from a checkout whose build started empty. The views were
-written by the rules of ``make handoff`` at 8 threads from a checkout of
-``0284695`` just before ``make signoff`` started. ``0284695`` adds the
-hand-off and clock report scripts to ``33fa837`` and leaves the RTL, the
-constraints and the stage scripts alone, so the database stood as built.
-``d9003ce`` changes no constraint, flow script, hand-off script or tool file
-against ``0284695``, so ``make signoff`` found the views current and kept
-them. The picture ``layout.png`` was drawn in the same step and is therefore
-titled with ``0284695``. The read-back, the timed rate switch at both
-corners and the own checks ran inside ``make signoff`` at ``d9003ce``,
-beside the whole sign-off run, which had not finished when this was written.
-The views were first built from the development database of ``68935f8``, and
-its figures are kept below only where they are compared. Timing figures rest
-on the SRAMs' typical-only views and are estimates.
+The figures below are those of the release database, the final database of
+``26344d0``. Its final stage swaps the first two cells of the core clock tree
+below the scan mux (``clkbuf_0__027001_``, an INVx6, and
+``clkbuf_2_0_0__027001_``, an INVx11) from RVT to their SLVT twins. Against
+the closing database of ``33fa837`` no wire moved, and the cell count stayed
+at 132,668 without taps, fill and SRAMs. Against ``d9003ce``, ``26344d0``
+changes the final stage's script and no other stage, constraint or hand-off
+script. The final stage ran at ``26344d0`` on the ECO database of the same
+build folder, whose stages ran earlier from those unchanged scripts, at
+8 threads.
+
+The views were rebuilt from that database by the rules of ``make handoff``,
+and ``make signoff`` at ``26344d0`` found them current. The picture
+``layout.png`` was drawn in the same step and is titled "final database of
+26344d0". The read-back, the timed rate switch at both corners and the own
+checks ran inside that ``make signoff``, beside the whole sign-off run, which
+had not finished when this was written. Where a figure below equals that of
+the closing database's views (written at ``0284695`` and read back at
+``d9003ce``), it is kept, and it now stands for the views rebuilt at
+``26344d0``. The views were first built from the development database of
+``68935f8``, and its figures are kept below only where they are compared.
+Timing figures rest on the SRAMs' typical-only views and are estimates.
+
+Against the closing database
+----------------------------
+
+The swap moves the core clock pins earlier, by 15.5 ps on average at the
+slow corner, so the figures that changed are those that hang on the core
+clock's arrival. The own check ``insertion_core_clk`` missed its 380 ps
+target by 1.0 ps on the closing database and passes on ``26344d0``, so all
+25 own checks were met. The core skew (54.4 ps), the DFI and APB arrivals
+and the worst setup slack (+5.2 ps at the slow corner) did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closing database
+     - ``26344d0``
+   * - core mean register arrival, slow corner, with derates (own check)
+     - 381.0 ps, missed
+     - 365.5 ps, met
+   * - core mean arrival without derates, slow and fast corner
+     - 380.3 and 218.0 ps
+     - 364.8 and 213.5 ps
+   * - worst hold slack at the fast corner, fast and shift mode
+     - +4.4 and +2.6 ps
+     - +5.6 and +0.3 ps
+   * - largest difference, model against block
+     - +1.04 ps
+     - +1.05 ps
+   * - model figures more than 0.5 ps apart
+     - 24 of 248
+     - 19 of 248
+   * - core cycles of the timed rate switch, slow and fast corner
+     - 18,329 and 17,763
+     - 18,065 and 17,574
+   * - own checks met
+     - 24 of 25
+     - 25 of 25
+
+The slack figures are the flow's own extracted timing of each final database
+(``final/timing_*.log``). The abstract, the ports timed, the constraints'
+read-back, the SDF's matched counts and the shortest phases of the rate
+switch came out as on the closing views.
 
 Views
 -----
@@ -38,7 +87,7 @@ Views
      - also closes the threshold-voltage implant layers over the outline, which no router reads
    * - ``lib/nakuru_hcs_{fast,slow,shift}_{slow,fast}.lib``
      - ``write_timing_model``, one session each
-     - 6.99 to 7.19 MB each
+     - 6.99 to 7.23 MB each
      - the tool warned that path exceptions with ``-through`` or ``-to`` and the clock-gating margins are left out
    * - ``netlist/nakuru_hcs.v``, ``netlist/nakuru_hcs_physical.v``
      - ``write_verilog``
@@ -50,23 +99,24 @@ Views
      - the kit has one set of extraction rules, so both files hold the same extraction, with 74 drivers without wires, as in the flow's own timing
    * - ``sdc/{fast,slow,shift}.sdc``
      - ``write_sdc -mode`` after reading every mode behind the tree
-     - 1.23 to 1.45 MB
+     - 1.23 to 1.38 MB
      - 8,260 commands in fast and slow, 11,106 in shift
    * - ``sdf/nakuru_hcs_slow.sdf``, ``sdf/nakuru_hcs_fast.sdf``
      - ``write_sdf -scene fast_slow``, ``fast_fast``
      - 356 and 355 MB
      - 1,148 arcs that start at an output pin are left out, as Verilog specify paths cannot start there, and 175 rows of arcs that the timer does not time (120 set or reset arcs, 55 held by constants) hold 0 for the most part
 
-By the times of their files, the abstract session took under 2 minutes and
-the model sessions, run one after another, 24 to 63 s each
-(``handoff/handoff.log``, ``handoff/model_*.log``).
+By the times of their files, the abstract, netlists, parasitics, constraints
+and delays were written within 52 s, and the six model sessions, run one
+after another, ended 20 to 36 s apart (``handoff/handoff.log``,
+``handoff/model_*.log``).
 
 Read-back
 ---------
 
 ``python3 scripts/handoff_check.py`` (``make handoff_check``) read every view
-but the GDS, netlists and parasitics back and passed in 200 s, as the log of
-``make signoff`` at ``d9003ce`` shows::
+but the GDS, netlists and parasitics back and passed in 254 s, as the log of
+``make signoff`` at ``26344d0`` shows::
 
     handoff-check: abstract 328.27 x 133.92 um, 2722 pins, obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, RVTN, RVTP, SLVTN, SLVTP
     handoff-check: VDD: 30 straps on M7, POWER
@@ -79,11 +129,11 @@ but the GDS, netlists and parasitics back and passed in 200 s, as the log of
     handoff-check: nakuru_hcs_slow_fast: 26 ports timed through the model
     handoff-check: nakuru_hcs_shift_slow: 10 ports timed through the model
     handoff-check: nakuru_hcs_shift_fast: 10 ports timed through the model
-    handoff-check: models: 248 figures compared, largest difference +1.04 ps (nakuru_hcs_shift_slow, apb_prdata[0], clock to output, late)
+    handoff-check: models: 248 figures compared, largest difference +1.05 ps (nakuru_hcs_fast_slow, axi_arvalid, clock to output, late)
     handoff-check: fast: 8260 commands of fast.sdc read against the netlist, 0 unmatched, check_setup: 0 lines
     handoff-check: slow: 8260 commands of slow.sdc read against the netlist, 0 unmatched, check_setup: 0 lines
     handoff-check: shift: 11106 commands of shift.sdc read against the netlist, 0 unmatched, check_setup: 0 lines
-    handoff-check: PASS, lef, models, sdc, 200 s
+    handoff-check: PASS, lef, models, sdc, 254 s
 
 The abstract is read by OpenROAD. Its size must equal the DEF's die, and
 every pin of ``flow/pin_order.txt`` must lie on its edge, on M5 or M7 (north)
@@ -101,12 +151,13 @@ session that wrote the model, with the same parasitics. The sample covers
 inputs and outputs of the L2, AXI4, both DFI groups and APB, and the scan
 ports in shift. Setup and hold are the requirements at the pin (a negative
 setup lets data arrive after the edge at the pin), and the limit is 3 ps.
-The largest difference was 1.04 ps, at the late clock to output of
-``apb_prdata[0]`` in shift at the slow corner (819.90 ps on the block,
-820.94 ps in the model). Of the 248 figures, 24 differ by more than
-0.5 ps, 22 late clock-to-output figures and the setup of ``apb_paddr[11]``
-at the slow corner in the fast and slow modes (0.54 ps). A few figures of
-the fast mode (``handoff/check/models.txt``):
+The largest difference was 1.05 ps, at the late clock to output of
+``axi_arvalid`` at the slow corner in the fast and slow modes (714.31 ps on
+the block, 715.36 ps in the model). The 1.04 ps of the closing views, at
+``apb_prdata[0]`` in shift, came out again. Of the 248 figures, 19 differ by
+more than 0.5 ps, 17 late clock-to-output figures and the setup of
+``apb_paddr[11]`` at the slow corner in the fast and slow modes (0.54 ps).
+A few figures of the fast mode (``handoff/check/models.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -119,34 +170,34 @@ the fast mode (``handoff/check/models.txt``):
      - fast corner, model (ps)
    * - ``l2_req_valid``
      - setup
-     - -28.98
-     - -28.94
-     - -19.15
-     - -19.13
+     - -15.47
+     - -15.43
+     - -15.24
+     - -15.22
    * - ``l2_req_valid``
      - hold
-     - 289.98
-     - 289.98
-     - 170.27
-     - 170.27
+     - 272.55
+     - 272.55
+     - 165.14
+     - 165.14
    * - ``l2_req_ready``
      - clock to output, late
-     - 710.51
-     - 711.34
-     - 417.46
-     - 417.66
+     - 693.09
+     - 693.37
+     - 412.33
+     - 412.55
    * - ``l2_req_ready``
      - clock to output, early
-     - 585.62
-     - 585.12
-     - 324.55
-     - 324.26
+     - 572.10
+     - 571.63
+     - 320.64
+     - 320.36
    * - ``axi_rdata[0]``
      - setup
-     - -131.83
-     - -131.83
-     - -85.13
-     - -85.13
+     - -118.32
+     - -118.32
+     - -81.22
+     - -81.22
    * - ``dfi0_rddata[0]``
      - setup
      - 21.21
@@ -188,7 +239,7 @@ object that is not there, and ``check_setup -verbose -unconstrained_endpoints``
 printed nothing. On ``68935f8``, a copy of ``fast.sdc`` with one reference
 pin renamed stopped OpenSTA at that line (``Error 130: bad_fast.sdc line 34,
 pin not found``), which the script takes as a failed run. That copy was not
-made again from the closing views.
+made again from the later views.
 
 Negative run
 ~~~~~~~~~~~~
@@ -196,7 +247,7 @@ Negative run
 ``python3 scripts/handoff_check.py --only lef --moved-pin`` reads a copy of
 the abstract with ``dfi0_row_cmd[0]`` moved 0.5 um east. On the views of
 ``68935f8`` it failed as it must, and it was not run again on the closing
-views::
+views or on those of ``26344d0``::
 
     handoff-check: north edge: 2558 pins, order broken
     handoff-check: mismatch: pin dfi0_row_cmd[0] at (2720, 133920) on M5 in the abstract, at (2220, 133920) on M5 in the DEF
@@ -207,22 +258,28 @@ Rate switch with delays
 -----------------------
 
 The simulator takes SDF (see the tools document for its options). In
-``make handoff_check`` at ``d9003ce``, the routed netlist of the final
+``make handoff_check`` at ``26344d0``, the routed netlist of the final
 database ran the bench's rate switch (``+test=rate_switch``, seed 8) with the
 fast mode's delays at each corner, through ``scripts/phase_netlist.py
 --sdf``. The netlist is wrapped so that each of its 42 data inputs reaches
 the block one mean clock arrival of its domain after the edge at the clock
 pin, as a top balanced to the block would drive it. The arrivals are those
-of the final clock tree report without derates (core 380.3 ps, DFI
-421.4 ps, APB 357.1 ps at the slow corner, and 218.0 ps, 248.3 ps and
+of the final clock tree report without derates (core 364.8 ps, DFI
+421.4 ps, APB 357.1 ps at the slow corner, and 213.5 ps, 248.3 ps and
 193.1 ps at the fast corner). The bench accepts a DFI output that moves up
 to the latest clock-to-output of the block's model plus 20 ps after an edge
 (868 ps at the slow corner, 486 ps at the fast corner). Timing checks are
 off, because the synchronizers see violations by design. The SRAM models
 take their SDF delays at their pins. Every cell of the SDF was matched
 (131,557 of 131,557 cells, every IOPATH applied), and 413,576 of the 415,016
-interconnect entries were applied. The simulator's own line for
-``68935f8`` is kept in the tools document.
+interconnect entries were applied, the same counts as on the closing
+views. The simulator's own line for the final netlist of ``26344d0`` is
+kept in the tools document. The slow corner's run ended with::
+
+    phase-netlist: mean arrivals at the slow corner: apb_clk 357.1 ps, core_clk 364.8 ps, dfi_clk 421.4 ps
+    FIGURE rate_switch_cycles 18065
+    PHASE phase_netlist_tb.u_phase_checker: 27150 phases, 20115 at the fast and 7017 at the slow half period, shortest high 634 ps, shortest low 616 ps, limit 600 ps
+    phase-netlist: PASS, netlist, slow corner delays, 69 s
 
 The run without delays is the own check ``mux_phase_netlist`` of the same
 ``make signoff``, on the same netlist.
@@ -241,19 +298,19 @@ The run without delays is the own check ``mux_phase_netlist`` of the same
      - 17,557
      - 1,020, 1,020
      - 625, 625
-     - pass, 49 s
+     - pass, 30 s
    * - slow corner (max)
      - 9, 8
-     - 18,329
+     - 18,065
      - 1,020, 1,020
      - 634, 616
-     - pass, 86 s
+     - pass, 69 s
    * - fast corner (min)
      - 9, 8
-     - 17,763
+     - 17,574
      - 1,020, 1,020
      - 629, 621
-     - pass, 100 s
+     - pass, 42 s
 
 The figures come from ``phase_netlist/sim.log``, ``phase_netlist_slow/sim.log``
 and ``phase_netlist_fast/sim.log`` in the build folder. Each run ended in
@@ -264,14 +321,14 @@ every read against the data of the writes to its sector that the port
 accepted before it, so a lost or reordered same-address request fails the
 run. The phases of the fast clock come out at 616 and 634 ps at the slow
 corner, because the clock path to the mux output rises and falls at
-different speeds. The integration notes turn that into the duty-cycle limit
-of ``dfi_clk_fast``.
+different speeds. The shortest phases are those of the closing views. The
+integration notes turn them into the duty-cycle limit of ``dfi_clk_fast``.
 
 On ``68935f8`` the timed runs took 17,377 core cycles at the slow corner and
 17,555 at the fast corner, with shortest phases of 615 ps and 621 ps. There,
 the same run with ``--phase-min-ps 620`` failed as it must (``PHASE FAIL:
 9605 phases shorter than 620 ps``). That negative run was not repeated on
-the final database.
+a later database.
 
 The first timed run on ``68935f8`` used a DFI output window of the mean
 arrival plus 250 ps (682 ps) and failed at 551 ns with ``PC1: DFI output
@@ -296,10 +353,6 @@ Not checked
   case analysis and clocks, not in the netlist's delays.
 - The negative runs (moved pin, renamed reference pin, phase limit of
   620 ps) were made on ``68935f8`` only.
-- The own checks of the same ``make signoff`` ended in a failure. The core
-  insertion delay, 381.0 ps with derates at the slow corner, is 1.0 ps over
-  the specification's 380 ps, and ``insertion_core_clk`` is not in the list
-  of known misses. The other 24 own checks passed.
-- Power and IR drop of the final database come from its whole sign-off run,
-  which had not finished. The integration notes give those of ``1a29d1a``
-  until then.
+- Power and IR drop of the release database come from the whole sign-off
+  run of ``26344d0``, which had not finished. The integration notes give
+  those of ``1a29d1a`` until then.
