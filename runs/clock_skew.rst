@@ -422,8 +422,17 @@ changes were tried, each judged before a whole sign-off run.
      - ``26344d0``
      - the flow's extracted timing of the final database, then the whole sign-off run
      - 373.5 with the first cell, 365.5 with both
-     - every mode's worst setup unchanged, fast-corner hold 4.4 to 5.6 ps in fast mode and 2.6 to 3.9 ps in shift
+     - worst setup unchanged in every mode; fast-corner hold 4.4 to 5.6 ps in fast mode, and in shift 2.6 to 0.3 ps by the final stage's report of shift alone (3.9 ps in the trial session with all three modes loaded); sign-off's ``slack`` check gave +4.8 ps (fast) and +5.9 ps (shift) at the fast corner
      - kept: the twins keep footprint and pins, so no wire moves
+
+The trial session that judged the swap had the three modes loaded together,
+and its shift-mode hold (3.9 ps) did not hold up in the final stage's report
+of shift alone (0.3 ps, from 2.6 ps). The comment in ``flow/final.tcl`` and
+the message of ``26344d0``, which say hold got better, rest on that session.
+The worst shift-mode hold path in that report ends at a core register
+(``u_ingress.g_entry[3].data[12]``); it was not analysed further, because
+sign-off's own timing of the same database, run alone before the whole run,
+gave every mode at least 4.8 ps of hold (``signoff run --only slack``, before the whole run).
 
 The two cells (``clkbuf_0__027001_``, ``clkbuf_2_0_0__027001_``, inverters)
 feed every core clock pin, so the swap moves all core sinks alike and leaves
