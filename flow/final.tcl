@@ -7,9 +7,9 @@ read_db $::env(ECO)
 # Take the first two levels of the core clock tree to their SLVT twins
 # The routed tree's mean core register arrival was 381.0 ps at the slow corner with derates, 1.0 ps over the
 # planned 380 ps (final clock tree report of 33fa837), and the tree builder's deeper tree of RVT cells cannot be
-# shortened there without a new route. The twins have the same footprint and pins, so every wire stays. On that
-# database, the flow's timing with the two cells swapped gave a mean of 365.5 ps, and the worst setup and hold of
-# every mode at both corners equal or better, since the two cells feed every core clock pin alike.
+# shortened there without a new route. The twins have the same footprint and pins, so every wire stays. The two
+# cells feed every core clock pin alike: the mean became 365.5 ps and setup stayed, but the fast-corner hold in
+# shift fell from 2.6 to 0.3 ps in the flow's report, and sign-off's timing gave 5.9 ps there.
 set block [ord::get_db_block]
 set nets [list [[[$block findInst u_clocks.u_core_scan_mux.u_mux] findITerm Y] getNet]]
 set swapped 0
