@@ -12,9 +12,9 @@ The figures below come from the release database, the final database of
 meets setup and hold in every mode at both corners on the flow's own
 extraction, with a worst setup slack of +5.2 ps at the slow corner and a
 worst hold slack of +0.3 ps in shift at the fast corner
-(``final/timing_*.rpt``). Its whole sign-off run has not finished. The power
-and IR-drop figures are therefore those of the earlier whole run of
-``1a29d1a``, and each of them says so. Figures of the closing database of
+(``final/timing_*.rpt``), and its whole sign-off run gave ``SIGNOFF PASS``
+with +19.4 ps of setup and +4.8 ps of hold at worst. The power and IR-drop
+figures come from that run. Figures of the closing database of
 ``33fa837`` and the development database of ``68935f8`` appear only where a
 comparison helps, and are labelled. Every timing and power figure rests on
 the SRAMs' typical-only views and is an estimate (see the last section).
@@ -293,17 +293,13 @@ M8. The block's own analysis feeds each one along its whole length.
 The static IR-drop limit is 3% of the supply per rail, shared between the
 levels of the chip, because their drops add. The block's share is the whole
 3% from its M7 straps down, so your grid must hold every M7 strap within the
-rest of the chip's budget. The block used 2.66% on ``VDD`` and 2.61% on
-``VSS``, from the whole run of ``1a29d1a``. It drew 209.1 mW under the
-sign-off power workload (fast mode, typical corner, activity of the bench's
-workload on the final netlist without glitches), 171.3 mW of it in the
-SRAMs' stated power of 3 mW for each active single-port RAM and 2 mW for
-each two-clock RAM, also from the whole run of ``1a29d1a``. These power and
-IR-drop figures are from that earlier run, not from the release database.
-The release database's own figures will come from the whole sign-off run of
-``26344d0``, which has not finished. The bench's sustained workload
-(0.826 read hits per core cycle, from the whole run of ``1a29d1a``) has not
-been given a power figure of its own.
+rest of the chip's budget. The block used 2.63% on ``VDD`` and 2.37% on
+``VSS`` in the whole sign-off run of ``26344d0``. It drew 207.6 mW there
+under the sign-off power workload (fast mode, typical corner, activity of the
+bench's ``workload_fast`` run on the final netlist without glitches), with the
+SRAMs at their stated power of 3 mW for each active single-port RAM and 2 mW
+for each two-clock RAM. The share of the SRAMs in that figure was not read
+out for this run; in the run of ``1a29d1a`` it was 171.3 mW of 209.1 mW.
 
 Scan
 ----

@@ -17,7 +17,7 @@ and ``make signoff`` at ``26344d0`` found them current. The picture
 ``layout.png`` was drawn in the same step and is titled "final database of
 26344d0". The read-back, the timed rate switch at both corners and the own
 checks ran inside that ``make signoff``, beside the whole sign-off run, which
-had not finished when this was written. Where a figure below equals that of
+ended in ``SIGNOFF PASS`` (``runs/signoff.rst``). Where a figure below equals that of
 the closing database's views (written at ``0284695`` and read back at
 ``d9003ce``), it is kept, and it now stands for the views rebuilt at
 ``26344d0``. The views were first built from the development database of
@@ -354,5 +354,5 @@ Not checked
 - The negative runs (moved pin, renamed reference pin, phase limit of
   620 ps) were made on ``68935f8`` only.
 - Power and IR drop of the release database come from the whole sign-off
-  run of ``26344d0``, which had not finished. The integration notes give
-  those of ``1a29d1a`` until then.
+  run of ``26344d0`` (207.6 mW, 2.63% on ``VDD`` and 2.37% on ``VSS``),
+  which the integration notes give.

@@ -16,12 +16,13 @@ sixteen two-clock FIFO RAMs under the north edge, the nine single-port RAMs on
 the south edge, and the cells of each unit in its colour
 (`scripts/layout_picture.py`, written by `make handoff`).
 
-**Status.** Release 1.0 is commit `26344d0`. Its `make signoff` ran from a
-checkout whose build started empty (at `bae330f`, whose flow inputs are the
-same up to the final stage). The flow's timing, the hand-off read-back, the
-timed rate switch and all 25 own checks passed. The whole sign-off run
-started at 15:26 and its verdict is not in yet; `runs/signoff.rst` holds the
-last complete run (`1a29d1a`, `SIGNOFF FAIL`) and the checks seen so far.
+**Status.** Release 1.0 is commit `26344d0`, and it is signed off: its
+`make signoff` gave `SIGNOFF PASS` in the modes fast, slow and shift
+(28 checks passed, none pending), and all 25 own checks, the hand-off
+read-back and the timed rate switch passed. The build started empty at
+`bae330f`, whose flow inputs are the same up to the final stage, which ran at
+`26344d0` (`runs/signoff.rst`). The figures below come from that run unless
+a row says otherwise.
 
 ## Targets and results
 
@@ -31,20 +32,22 @@ that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: worst setup +5.2 ps on the flow's extraction; +19.4 ps in sign-off's `slack` check (`26344d0`) | `make final_timing`, `signoff run --only slack` |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: worst setup +19.4 ps in sign-off, +5.2 ps on the flow's extraction (`26344d0`) | `make signoff` |
 | DFI clock | 1250 ps fast, 2500 ps slow | met (`26344d0`) | same |
-| hold | met at the slow and fast corners | met: worst +4.8 ps (fast mode) and +5.9 ps (shift) at the fast corner in sign-off's `slack` check; +0.3 ps in shift on the flow's extraction (`26344d0`) | same |
-| sustained read hits, fast | at least 0.75 per core cycle | 0.8262 (`d9003ce`, same RTL and bench) | `make bench` |
-| sustained read hits, slow | at least 0.4 per core cycle | 0.4569 (`d9003ce`) | same |
-| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 17,442 cycles on the RTL (`d9003ce`) | same |
-| cell count | about 80,000 (estimate) | 103,304 synthesized at `TQ_DEPTH` 28, 132,668 in the final database without taps, fill and RAMs (`26344d0`) | `make cells`, `runs/cells.rst` |
+| hold | met at the slow and fast corners | met: worst +4.8 ps (fast mode) and +5.9 ps (shift) at the fast corner in sign-off; +0.3 ps in shift on the flow's extraction (`26344d0`) | same |
+| sustained read hits, fast | at least 0.75 per core cycle | 0.8262 (`26344d0`) | sign-off `bench` |
+| sustained read hits, slow | at least 0.4 per core cycle | 0.4569 (`26344d0`) | same |
+| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 17,442 cycles on the RTL (`26344d0`) | same |
+| cell count | about 80,000 (estimate) | 103,304 synthesized at `TQ_DEPTH` 28 (103,279 by sign-off's count), 132,668 in the final database without taps, fill and RAMs (`26344d0`) | `make cells`, `runs/cells.rst` |
 | DFI clock mux output phase | at least 600 ps | 616 ps shortest with the slow-corner delays, 621 ps with the fast-corner ones, on the final netlist (`26344d0`) | `make handoff_check` |
 | SLVT share | at most 28% of cells | 8.9% (`26344d0`) | `scripts/own_checks.py` |
 | starting utilization | 62%, outline about 5:2 | 62.0% at the floorplan, core 323.9 x 129.6 um (`26344d0`) | same |
 | insertion delay | 380 ps core and APB, 450 ps DFI | core 365.5 ps, DFI 422.1 ps, APB 357.4 ps (slow corner, derates on, `26344d0`) | same |
 | skew within a domain | 60 ps | core 54.4 ps, DFI 17.8 ps, APB 4.7 ps at worst, registers and SRAM pins each within it (`26344d0`) | same |
-| SRAM macros | 25 | 25 | sign-off `macros` |
-| die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2, by the floorplan's log (`26344d0`) | sign-off `goals` |
+| SRAM macros | 25 | 25 (`26344d0`) | sign-off `macros` |
+| die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2 (`26344d0`) | sign-off `goals` |
+| static IR drop | at most 3% | 2.63% on VDD, 2.37% on VSS (`26344d0`, estimate) | sign-off `ir` |
+| mutants | at least 85% caught | 28 of 30 (93.3%), control logic 19 of 20 (`26344d0`) | sign-off `mutants` |
 
 ## Release 1.0
 
@@ -79,9 +82,14 @@ Closed in the closing changes (records in `runs/`):
 
 Open:
 
-- The whole sign-off run of release 1.0 is in progress.
 - CI stays well above its 30-minute aim, bound by the mutant check
   (`runs/ci.rst`), and was not run on `26344d0`.
+- The sign-off `rtl` check proved 25,006 of 25,015 registers equal to the
+  RTL; the other 9 (bits of `u_queue0.free_count_q` and others) rest on
+  64 random runs of 20,000 cycles.
+- The swap of the two core tree cells left the flow's shift-mode hold at
+  +0.3 ps at the fast corner (sign-off: +5.9 ps); the ECO did not run after
+  it (`runs/clock_skew.rst`).
 - Known weaknesses: the sustained-hit figure is measured in a window that
   holds no REFab; a run whose start moved by 0.3 us took one REFab in the
   window and measured 0.6946 (`runs/functional_weaknesses.rst`). Replay
