@@ -238,3 +238,30 @@ WR came one to three DFI cycles after a pick in C4 would put it, so the
 sweep skips those samples; the cause was not looked into. The first legal
 cycle is checked only for a read after PRE and ACT with nothing else
 waiting, and the drain check only where the drain ends on a read burst.
+
+Whole run of release 1.0
+------------------------
+
+The whole sign-off run of ``26344d0`` drew its mutants from the release
+RTL and caught enough of them in both sets:
+
+.. list-table:: Mutant check of the whole run of ``26344d0``
+   :header-rows: 1
+
+   * - set
+     - caught
+     - bar
+   * - all modules
+     - 28 of 30 (93.3%), survivors 17 and 18
+     - 85%
+   * - control logic
+     - 19 of 20 (95%), survivor 92; one more proved equivalent
+     - 70%
+
+Survivors 17 and 18 are the clock-inversion of a slot tag gate and the
+``scan_mode`` stuck-at in the DFI reset synchronizer's mux, both argued
+equivalent above. Survivor 92 is new: the condition
+``!rst_n || store_a_here[p] || store_b_here[p]`` stuck at 0 in
+``!port_busy[p]`` of ``rtl/nk_write_buffer.sv``, in the logic of
+``u_write_buffer.merge_write_grant``. It was not analysed and no test was
+added for it; it stays open until a run catches it or shows it equivalent.

@@ -84,6 +84,8 @@ Open:
 
 - CI stays well above its 30-minute aim, bound by the mutant check
   (`runs/ci.rst`), and was not run on `26344d0`.
+- Mutant 92 of the release run (a stuck-at in the write buffer's merge
+  grant) survived and was not analysed (`runs/mutants.rst`).
 - The sign-off `rtl` check proved 25,006 of 25,015 registers equal to the
   RTL; the other 9 (bits of `u_queue0.free_count_q` and others) rest on
   64 random runs of 20,000 cycles.
