@@ -3,15 +3,17 @@
 
 import argparse
 import collections
+import math
 import sys
 
 CORE_PERIOD = 909
+DFI_OFFSET = {"fast": 300, "slow": 700}
 QUEUE_RESERVE = 3
+PORT_CLAIM = 2
 READ_CREDITS = 64
-PROBE_CREDITS = 8
+DATA_CREDIT_LIMIT = 9
 COMMAND_FIFO_DEPTH = 8
-SECTORS_PER_BURST = 16
-TAG_ROW_BASE = 30720
+BANKS = 16
 
 # Reset values of the timing registers
 REGISTERS = {
@@ -28,6 +30,7 @@ def decode(mode):
 
     return {
         "period": reg["period"],
+        "offset": DFI_OFFSET[mode],
         "tRCD": byte(reg["t0"], 0),
         "tRP": byte(reg["t0"], 1),
         "tRAS": byte(reg["t0"], 2),
@@ -42,368 +45,555 @@ def decode(mode):
 
 
 class Entry:
-    __slots__ = ("request", "probe", "burst", "bank", "row", "eligible", "landed", "resolved")
+    __slots__ = ("seq", "pc", "slot", "bank", "row", "eligible", "hit_from", "data_at", "pending_at", "times")
 
-    def __init__(self, request, probe, burst, bank, row, eligible, resolved):
-        self.request = request
-        self.probe = probe
-        self.burst = burst
+    def __init__(self, seq, pc, slot, bank, row, eligible):
+        self.seq = seq
+        self.pc = pc
+        self.slot = slot
         self.bank = bank
         self.row = row
         self.eligible = eligible
-        self.landed = False
-        self.resolved = resolved
+        self.hit_from = None
+        self.data_at = None
+        self.pending_at = None
+        self.times = {"allocated": eligible - 1}
+
+
+class Command:
+    __slots__ = ("op", "bank", "entry", "first_edge")
+
+    def __init__(self, op, bank, entry, first_edge):
+        self.op = op
+        self.bank = bank
+        self.entry = entry
+        self.first_edge = first_edge
 
 
 class Channel:
-    def __init__(self, depth, timing):
-        self.depth = depth
-        self.timing = timing
-        self.used = 0
-        self.pending = []
+    def __init__(self, pc, depth):
+        self.pc = pc
+
+        # queue and scheduler
+        self.entries = []
+        self.free_slots = list(range(depth))
+        self.freeing = collections.deque()
         self.open_rows = {}
-        self.commands = collections.deque()
-        self.credits = 0
-        self.returns = collections.deque()
-        self.landed = collections.deque()
-        self.last_group = None
+        self.bank_update = None
+        self.push = None
+        self.fifo = collections.deque()
+        self.fifo_returns = collections.deque()
+        self.fifo_used = 0
+        self.credits = READ_CREDITS
+        self.credit_ok = True
+        self.refresh_requests = collections.deque()
+        self.refresh_step = None
+        self.late_stop_until = None
+        self.reopen = {}
+        self.reopen_last = -10
+        self.blocked_banks = {}
+        self.refreshed = set()
+        self.per_bank = None
+        self.last_pick = [0] * BANKS
 
         # DFI side
-        self.activated = {}
-        self.precharged = {}
-        self.last_read_bank = {}
+        self.activated = [-10**9] * BANKS
+        self.precharged = [-10**9] * BANKS
+        self.last_read_bank = [-10**9] * BANKS
+        self.bank_ready = [-10**9] * BANKS
+        self.last_read_group = [-10**9] * 4
         self.last_read = -10**9
-        self.last_read_group = {}
         self.last_activate = -10**9
-        self.refresh_done = 0
-        self.refresh_due = False
-        self.next_refresh = timing["tREFI"]
-
-    def free(self):
-        return self.depth - self.used
+        self.last_sample = -10**9
+        self.rfc_until = -10**9
+        self.last_prea = -10**9
+        self.refresh_debt = 0
+        self.returns = collections.deque()
+        self.ref_samples = []
+        self.read_samples = []
+        self.prea_samples = []
 
 
 class Model:
     def __init__(self, depth, mode, args):
         self.timing = decode(mode)
+        self.mode = mode
         self.args = args
-        self.channels = [Channel(depth, self.timing), Channel(depth, self.timing)]
+        self.trfc_pb = math.ceil(args.trfc_pb * 1000 / self.timing["period"])
+        self.depth = depth
+        self.channels = [Channel(pc, depth) for pc in (0, 1)]
         self.stages = [None, None, None, None]
+        self.ready = True
         self.next_sector = 0
-        self.slots = {}
-        self.waiters = {}
-        self.relookups = collections.deque()
-        self.answered = 0
+        self.seq = 0
+        self.answered = []
         self.cycle = 0
+        self.finished = []
+
+        # refresh counter of each DFI side in DFI cycles
+        refi = self.timing["tREFI"]
+        interval = refi // BANKS if args.per_bank else refi
+        self.refresh_interval = interval
+        self.next_toggle = [interval, interval + (refi // 2 if args.stagger else 0)]
+
+    # DFI edge n of the selected clock
+    def dfi_edge(self, n):
+        return self.timing["offset"] + n * self.timing["period"]
+
+    def first_dfi_edge_after(self, ps):
+        period = self.timing["period"]
+        return max(0, (ps - self.timing["offset"]) // period + 1)
 
     # Address map
-    def data_location(self, sector):
+    def location(self, sector):
         pc = sector & 1
         group = (sector >> 1) & 3
         bank = (sector >> 8) & 3
         row = (sector >> 10) & 0x7FFF
-        return pc, (group, bank), row
+        return pc, group * 4 + bank, row
 
-    def tag_location(self, burst):
-        group = (burst >> 5) & 3
-        bank = (burst >> 7) & 3
-        row = TAG_ROW_BASE + (burst >> 9)
-        return (group, bank), row
-
-    # Ready rule
+    # Ready rule, registered
     def claims(self, pc):
-        own = 0
-        other = 0
+        total = QUEUE_RESERVE + PORT_CLAIM
         for index, request in enumerate(self.stages):
-            if request is None or request.get("relookup"):
+            if request is None:
                 continue
-            if request["pc"] == pc:
-                own += 1
+            if request[1] == pc:
+                total += 1
             elif index < 2:
-                other += 2
-            elif request.get("fill"):
-                other += 1
-        return own + other
-
-    def ready(self, c1_held):
-        if c1_held:
-            return False
-        return all(channel.free() > self.claims(pc) + QUEUE_RESERVE for pc, channel in enumerate(self.channels))
+                total += 2
+        return total
 
     # Core clock
-    def core_cycle(self, now):
-        self.land(now)
-        self.respond()
-        for pc in (0, 1):
-            self.pick(pc)
+    def core_cycle(self):
+        cycle = self.cycle
+        for channel in self.channels:
+            while channel.freeing and channel.freeing[0][0] <= cycle:
+                _, entry = channel.freeing.popleft()
+                channel.free_slots.append(entry.slot)
+            while channel.fifo_returns and channel.fifo_returns[0] <= cycle:
+                channel.fifo_returns.popleft()
+                channel.fifo_used -= 1
 
-        # Advance C3 to C1
-        c3 = self.stages[3]
-        if c3 is not None:
-            self.allocate(c3)
-        self.stages[3] = self.stages[2]
-        c1_held = False
-        if self.relookups:
-            self.stages[2] = {"relookup": True, "entry": self.relookups.popleft()}
-            c1_held = self.stages[1] is not None
-        else:
-            self.stages[2] = self.classify(self.stages[1])
-            self.stages[1] = None
-        if self.stages[1] is None:
-            self.stages[1] = self.stages[0]
-            self.stages[0] = None
-
-        # L2 port
-        if self.stages[0] is None and self.ready(c1_held):
-            sector = self.next_sector
-            self.next_sector += 1
-            pc, bank, row = self.data_location(sector)
-            self.stages[0] = {"sector": sector, "pc": pc, "bank": bank, "row": row,
-                              "burst": (pc, sector >> 5)}
+        self.respond(cycle)
+        for channel in self.channels:
+            self.pick(channel, cycle)
+        self.advance(cycle)
         self.cycle += 1
 
-    def classify(self, request):
-        if request is None or not self.args.probes:
-            return request
-        burst = request["burst"]
-        state = self.slots.get(burst)
-        if state is None:
-            self.slots[burst] = "filling"
-            self.waiters[burst] = []
-            request["fill"] = True
-            request["waiter"] = True
-        elif state == "filling" or self.waiters.get(burst):
-            request["waiter"] = True
-        return request
+    def respond(self, cycle):
+        args = self.args
+        port_used = [[False] * args.wb_banks for _ in (0, 1)]
 
-    def allocate(self, request):
-        if request.get("relookup"):
-            request["entry"].resolved = True
-            return
-        channel = self.channels[request["pc"]]
-        assert channel.free() > 0, "allocation in a full queue"
-        waiter = request.get("waiter", False)
-        entry = Entry(request["sector"], False, request["burst"], request["bank"], request["row"],
-                      self.cycle + 1, not waiter)
-        channel.used += 1
-        channel.pending.append(entry)
-        if waiter and request["burst"] in self.waiters:
-            self.waiters[request["burst"]].append(entry)
-        elif waiter:
-            self.relookups.append(entry)
-        if request.get("fill"):
-            other = self.channels[1 - request["pc"]]
-            assert other.free() > 0, "probe allocation in a full queue"
-            bank, row = self.tag_location(request["burst"][1])
-            other.used += 1
-            other.pending.append(Entry(None, True, request["burst"], bank, row, self.cycle + 1, True))
+        # Response read first on its data RAM, one per core cycle
+        best = None
+        for channel in self.channels:
+            for entry in channel.entries:
+                if entry.pending_at is not None and entry.pending_at <= cycle:
+                    if best is None or entry.seq < best.seq:
+                        best = entry
+                    break
+        if best is not None:
+            port_used[best.pc][best.slot % args.wb_banks] = args.wb_ports < 2
+            self.finish(best, cycle)
 
-    def pick(self, pc):
-        channel = self.channels[pc]
+        # Landings in return order, one per pseudo-channel
+        for channel in self.channels:
+            if not channel.returns or channel.returns[0].data_at > cycle:
+                continue
+            entry = channel.returns[0]
+            if port_used[channel.pc][entry.slot % args.wb_banks]:
+                continue
+            channel.returns.popleft()
+            channel.credits += 1
+            entry.times["landed"] = cycle
+            if args.bypass and best is None:
+                best = entry
+                self.finish(entry, cycle)
+            else:
+                entry.pending_at = cycle + args.pending_delay
+
+    def finish(self, entry, cycle):
+        entry.times["answered"] = cycle
+        self.finished.append(entry)
+        channel = self.channels[entry.pc]
+        channel.entries.remove(entry)
+        channel.freeing.append((cycle + self.args.free_delay, entry))
+        self.answered.append(cycle)
+
+    def pick(self, channel, cycle):
+        args = self.args
         timing = self.timing
-        if len(channel.commands) >= COMMAND_FIFO_DEPTH - 1:
-            return
-        visible = self.now + 2 * timing["period"]
 
-        # Refresh takes the command FIFO first
-        if channel.refresh_due:
-            channel.commands.append((visible, "PREA", None))
-            channel.commands.append((visible, "REF", None))
-            channel.open_rows.clear()
-            channel.refresh_due = False
+        # push register into the command FIFO
+        if channel.push is not None and channel.fifo_used < COMMAND_FIFO_DEPTH:
+            write_ps = (cycle + 1) * CORE_PERIOD
+            channel.push.first_edge = self.first_dfi_edge_after(write_ps)
+            channel.fifo.append(channel.push)
+            channel.fifo_used += 1
+            channel.push = None
+        command_ready = channel.push is None
+        credit_ok = channel.credit_ok
+        channel.credit_ok = channel.credits > DATA_CREDIT_LIMIT
+
+        if channel.bank_update is not None and channel.bank_update[0] < cycle:
+            channel.bank_update = None
+        skipped = channel.bank_update[1] if channel.bank_update is not None else None
+
+        # per-bank refresh: PRE, and REFpb once tRP has passed, while the other banks go on
+        if args.per_bank:
+            if (channel.per_bank is None and channel.refresh_requests and channel.refresh_requests[0] <= cycle
+                    and command_ready):
+                channel.refresh_requests.popleft()
+                bank = self.refresh_choice(channel)
+                channel.blocked_banks[bank] = 10**12
+                channel.per_bank = (bank, cycle)
+                if bank in channel.open_rows:
+                    if args.reopen:
+                        channel.reopen[bank] = channel.open_rows[bank]
+                    channel.push = Command("PRE", bank, None, 0)
+                    del channel.open_rows[bank]
+                    channel.bank_update = (cycle + 1, bank)
+                    channel.per_bank = (bank, cycle + math.ceil((4 + timing["tRP"]) * timing["period"] / CORE_PERIOD))
+                    return
+            if channel.per_bank is not None and cycle >= channel.per_bank[1] and command_ready:
+                bank = channel.per_bank[0]
+                channel.push = Command("REFPB", bank, None, 0)
+                self.block_bank(channel, bank, cycle)
+                channel.per_bank = None
+                return
+
+        # refresh sequence: PREA, REF, one guard cycle
+        waiting = not args.per_bank and channel.refresh_requests and channel.refresh_requests[0] <= cycle
+        if channel.refresh_step is None and waiting:
+            if args.late_stop and channel.late_stop_until is None:
+                channel.late_stop_until = cycle + args.late_stop
+            if channel.late_stop_until is None or cycle >= channel.late_stop_until:
+                channel.refresh_step = "start"
+        if channel.refresh_step is not None:
+            if not command_ready:
+                return
+            step = channel.refresh_step
+            if step == "start":
+                channel.late_stop_until = None
+                channel.reopen = dict(channel.open_rows) if args.reopen else {}
+                channel.push = Command("PREA", None, None, 0)
+                channel.open_rows.clear()
+                channel.bank_update = None
+                channel.refresh_step = ("REF", args.postpone or 1)
+                return
+            if step == "guard":
+                channel.refresh_requests.popleft()
+                channel.refresh_step = None
+                return
+            channel.push = Command("REF", None, None, 0)
+            left = step[1] - 1
+            channel.refresh_step = ("REF", left) if left else "guard"
             return
+        if waiting and channel.late_stop_until is None or not command_ready:
+            return
+
+        # reopen the rows that were open before the refresh, ahead of demand
+        reopen = [b for b in channel.reopen if channel.blocked_banks.get(b, -1) <= cycle]
+        if reopen and cycle - channel.reopen_last >= args.reopen_spacing:
+            bank = next((e.bank for e in channel.entries if e.bank in reopen and e.data_at is None), min(reopen))
+            row = channel.reopen.pop(bank)
+            if bank not in channel.open_rows:
+                channel.push = Command("ACT", bank, None, 0)
+                channel.open_rows[bank] = row
+                channel.bank_update = (cycle + 1, bank)
+                channel.reopen_last = cycle
+                self.mark_hits(channel, bank, cycle)
+                return
 
         hit = None
-        other_group_hit = None
         row_work = None
-        other_group_work = None
-        for entry in channel.pending:
-            if entry.eligible > self.cycle:
+        blocked = channel.blocked_banks
+        for entry in channel.entries:
+            if entry.eligible > cycle or entry.pending_at is not None or entry.data_at is not None:
+                continue
+            if entry.hit_from == -1:
+                continue
+            if entry.bank == skipped or blocked.get(entry.bank, -1) > cycle:
+                continue
+            if not credit_ok:
                 break
-            limit = READ_CREDITS if entry.probe else READ_CREDITS - PROBE_CREDITS
-            if channel.credits >= limit:
-                continue
             open_row = channel.open_rows.get(entry.bank)
-            other_group = entry.bank[0] != channel.last_group
-            if open_row == entry.row:
-                if hit is None:
-                    hit = entry
-                if other_group and other_group_hit is None:
-                    other_group_hit = entry
-            else:
-                if row_work is None:
-                    row_work = entry
-                if other_group and other_group_work is None:
-                    other_group_work = entry
-
-        # Rotate bank groups so that reads are spaced by tCCDS, not tCCDL
-        if self.args.rotate_groups and hit is not None and other_group_hit is None:
-            if other_group_work is not None and other_group_work.bank not in channel.open_rows:
-                hit = None
-                row_work = other_group_work
-        elif self.args.rotate_groups and other_group_hit is not None:
-            hit = other_group_hit
-
+            if open_row == entry.row and entry.hit_from is not None and entry.hit_from <= cycle:
+                hit = entry
+                break
+            if row_work is None and open_row != entry.row and channel.late_stop_until is None:
+                row_work = entry
         if hit is not None:
-            channel.last_group = hit.bank[0]
-            channel.pending.remove(hit)
-            channel.credits += 1
-            channel.commands.append((visible, "RD", hit))
+            hit.hit_from = -1
+            hit.data_at = -1
+            hit.times["picked"] = cycle
+            channel.last_pick[hit.bank] = cycle
+            channel.credits -= 1
+            channel.push = Command("RD", hit.bank, hit, 0)
             return
-        if row_work is not None:
-            open_row = channel.open_rows.get(row_work.bank)
-            if open_row is None:
-                channel.commands.append((visible, "ACT", row_work.bank))
-                channel.open_rows[row_work.bank] = row_work.row
-            elif not any(e.bank == row_work.bank and e.row == open_row and e.eligible <= self.cycle
-                         for e in channel.pending):
-                channel.commands.append((visible, "PRE", row_work.bank))
-                del channel.open_rows[row_work.bank]
-
-    def land(self, now):
-        self.bypassed = False
-        for pc, channel in enumerate(self.channels):
-            channel.port_busy = False
-            if channel.returns and channel.returns[0][0] <= now:
-                entry = channel.returns.popleft()[1]
-                channel.credits -= 1
-                channel.port_busy = True
-                entry.landed = True
-                if entry.probe:
-                    channel.used -= 1
-                    self.slots[entry.burst] = "valid"
-                    self.relookups.extend(self.waiters.pop(entry.burst))
-                elif self.args.bypass and entry.resolved and not self.bypassed and not channel.landed:
-                    # Answer a hit from the landing data when nothing older waits in this channel
-                    self.bypassed = True
-                    channel.used -= 1
-                    self.answered += 1
-                else:
-                    channel.landed.append(entry)
-
-    def respond(self):
-        if self.bypassed:
+        if row_work is None:
             return
-        best = None
-        for pc, channel in enumerate(self.channels):
-            if channel.port_busy:
-                continue
-            entry = next((e for e in channel.landed if e.resolved), None)
-            if entry is not None and (best is None or entry.request < best[1].request):
-                best = (pc, entry)
-        if best is not None:
-            pc, entry = best
-            self.channels[pc].landed.remove(entry)
-            self.channels[pc].used -= 1
-            self.answered += 1
+        bank = row_work.bank
+        if bank not in channel.open_rows:
+            channel.push = Command("ACT", bank, None, 0)
+            channel.open_rows[bank] = row_work.row
+        else:
+            channel.push = Command("PRE", bank, None, 0)
+            del channel.open_rows[bank]
+        channel.bank_update = (cycle + 1, bank)
+        self.mark_hits(channel, bank, cycle)
+
+    # Refresh the idle bank that the stream left last, among those this round has not refreshed
+    def refresh_choice(self, channel):
+        if len(channel.refreshed) == BANKS:
+            channel.refreshed.clear()
+        waiting = collections.Counter(e.bank for e in channel.entries)
+        left = [b for b in range(BANKS) if b not in channel.refreshed]
+        if self.args.per_bank_order:
+            bank = left[0]
+        else:
+            bank = min(left, key=lambda b: (waiting[b], -channel.last_pick[b]))
+        channel.refreshed.add(bank)
+        return bank
+
+    def block_bank(self, channel, bank, cycle):
+        # Hold the bank's entries until its REFpb is done, so that no ACT waits at the head of the FIFO
+        timing = self.timing
+        dfi = 4 + timing["tRP"] + self.trfc_pb + 2
+        channel.blocked_banks[bank] = cycle + math.ceil(dfi * timing["period"] / CORE_PERIOD)
+
+    def mark_hits(self, channel, bank, cycle):
+        row = channel.open_rows.get(bank)
+        for entry in channel.entries:
+            if entry.bank == bank and entry.hit_from != -1:
+                entry.hit_from = cycle + 2 if entry.row == row else None
+
+    def advance(self, cycle):
+        # C3 allocates in its queue; the entry is eligible in C4
+        c3 = self.stages[3]
+        if c3 is not None:
+            _, pc, bank, row = c3
+            channel = self.channels[pc]
+            assert channel.free_slots, "allocation in a full queue"
+            channel.free_slots.sort()
+            slot = channel.free_slots.pop(0)
+            entry = Entry(self.seq, pc, slot, bank, row, cycle + 1)
+            self.seq += 1
+            open_row = channel.open_rows.get(bank)
+            entry.hit_from = cycle + 1 if open_row == row else None
+            channel.entries.append(entry)
+        self.stages[3] = self.stages[2]
+        self.stages[2] = self.stages[1]
+        self.stages[1] = self.stages[0]
+        self.stages[0] = None
+
+        if self.ready:
+            sector = self.next_sector % self.args.sectors
+            self.next_sector += 1
+            pc, bank, row = self.location(sector)
+            self.stages[0] = (sector, pc, bank, row)
+
+        self.ready = all(len(channel.free_slots) > self.claims(pc) for pc, channel in enumerate(self.channels))
 
     # DFI clock
-    def dfi_cycle(self, channel, cycle, now):
+    def dfi_edge_work(self, channel, n):
         timing = self.timing
-        if cycle >= channel.next_refresh:
-            channel.refresh_due = True
-            channel.next_refresh += timing["tREFI"]
-        row_used = False
-        column_used = False
-        while channel.commands and channel.commands[0][0] <= now:
-            _, command, item = channel.commands[0]
-            if cycle < channel.refresh_done:
+        args = self.args
+
+        # refresh interval
+        if n >= self.next_toggle[channel.pc]:
+            self.next_toggle[channel.pc] += self.refresh_interval
+            if not args.no_refresh:
+                channel.refresh_debt += 1
+                if channel.refresh_debt >= (args.postpone or 1):
+                    channel.refresh_debt = 0
+                    # two-flop synchronizer into the core clock
+                    edge = self.dfi_edge(n)
+                    channel.refresh_requests.append(edge // CORE_PERIOD + 2)
+                    if args.dfi_trace:
+                        print(f"T{channel.pc} {edge}")
+
+        # current command, one per DFI cycle in FIFO order
+        if not channel.fifo or n <= channel.last_sample:
+            return
+        command = channel.fifo[0]
+        if n < command.first_edge + 4 or n < channel.rfc_until:
+            return
+        bank = command.bank
+        op = command.op
+        if op == "RD":
+            group = bank >> 2
+            earliest = max(channel.activated[bank] + timing["tRCD"], channel.last_read + timing["tCCDS"],
+                           channel.last_read_group[group] + timing["tCCDL"], channel.bank_ready[bank])
+            if n < earliest:
                 return
-            if command == "RD":
-                if column_used:
-                    return
-                group = item.bank[0]
-                earliest = max(channel.activated.get(item.bank, 0) + timing["tRCD"],
-                               channel.last_read + timing["tCCDS"],
-                               channel.last_read_group.get(group, -10**9) + timing["tCCDL"])
-                if cycle < earliest:
-                    return
-                channel.last_read = cycle
-                channel.last_read_group[group] = cycle
-                channel.last_read_bank[item.bank] = cycle
-                back = now + (timing["tRDEN"] + self.args.phy_latency) * timing["period"]
-                back += self.args.fifo_crossing * CORE_PERIOD
-                channel.returns.append((back, item))
-                column_used = True
-            elif command in ("ACT", "PRE", "PREA", "REF"):
-                if row_used:
-                    return
-                if command == "ACT":
-                    earliest = max(channel.precharged.get(item, -10**9) + timing["tRP"],
-                                   channel.last_activate + timing["tRRD"])
-                    if cycle < earliest:
-                        return
-                    channel.activated[item] = cycle
-                    channel.last_activate = cycle
-                elif command == "PRE":
-                    earliest = max(channel.activated.get(item, -10**9) + timing["tRAS"],
-                                   channel.last_read_bank.get(item, -10**9) + timing["tRTP"])
-                    if cycle < earliest:
-                        return
-                    channel.precharged[item] = cycle
-                elif command == "PREA":
-                    earliest = max([a + timing["tRAS"] for a in channel.activated.values()]
-                                   + [r + timing["tRTP"] for r in channel.last_read_bank.values()] + [0])
-                    if cycle < earliest:
-                        return
-                    for bank in list(channel.activated):
-                        channel.precharged[bank] = cycle
-                    channel.activated.clear()
-                else:
-                    earliest = max(list(channel.precharged.values()) + [0]) + timing["tRP"]
-                    if cycle < earliest:
-                        return
-                    channel.refresh_done = cycle + timing["tRFC"]
-                row_used = True
-            channel.commands.popleft()
+            channel.last_read = n
+            channel.last_read_group[group] = n
+            channel.last_read_bank[bank] = n
+            channel.read_samples.append(n)
+            entry = command.entry
+            entry.times["read"] = self.dfi_edge(n) / CORE_PERIOD
+            data_ps = self.dfi_edge(n + timing["tRDEN"] + args.phy_latency + 2)
+            entry.data_at = data_ps // CORE_PERIOD + args.fifo_crossing
+            channel.returns.append(entry)
+        elif op == "ACT":
+            earliest = max(channel.precharged[bank] + timing["tRP"], channel.last_activate + timing["tRRD"],
+                           channel.bank_ready[bank])
+            if n < earliest:
+                return
+            channel.activated[bank] = n
+            channel.last_activate = n
+        elif op == "PRE":
+            earliest = max(channel.activated[bank] + timing["tRAS"], channel.last_read_bank[bank] + timing["tRTP"])
+            if n < earliest:
+                return
+            channel.precharged[bank] = n
+            channel.activated[bank] = -10**9
+        elif op == "PREA":
+            earliest = max([a + timing["tRAS"] for a in channel.activated]
+                           + [r + timing["tRTP"] for r in channel.last_read_bank])
+            if n < earliest:
+                return
+            channel.precharged = [n] * BANKS
+            channel.activated = [-10**9] * BANKS
+            channel.last_prea = n
+            channel.prea_samples.append(n)
+        elif op == "REF":
+            if n < channel.last_prea + timing["tRP"]:
+                return
+            channel.rfc_until = n + timing["tRFC"]
+            if not channel.ref_samples or channel.last_prea > channel.ref_samples[-1]:
+                channel.ref_samples.append(n)
+        elif op == "REFPB":
+            if n < channel.precharged[bank] + timing["tRP"] or n < channel.last_activate + timing["tRRD"]:
+                return
+            channel.bank_ready[bank] = n + self.trfc_pb
+            channel.activated[bank] = -10**9
+        channel.fifo.popleft()
+        channel.last_sample = n
+        if args.dfi_trace:
+            self.print_command(channel, n, command)
+        # the read pointer reaches the core side through two flops
+        channel.fifo_returns.append(self.dfi_edge(n - 2) // CORE_PERIOD + 2)
 
-    def run(self, cycles, warmup):
-        period = self.timing["period"]
-        core_time = 0
-        dfi_time = 0
-        dfi_count = 0
-        start = 0
-        while self.cycle < warmup + cycles:
-            if self.cycle == warmup and start == 0:
-                start = self.answered
-            if dfi_time < core_time:
-                self.now = dfi_time
-                for channel in self.channels:
-                    self.dfi_cycle(channel, dfi_count, dfi_time)
-                dfi_time += period
-                dfi_count += 1
-            else:
-                self.now = core_time
-                self.core_cycle(core_time)
-                core_time += CORE_PERIOD
-        return (self.answered - start) / cycles
+    # Print a command in the format of the testbench's DFI trace
+    def print_command(self, channel, n, command):
+        rows = {"ACT": 1, "PRE": 2, "PREA": 3, "REF": 4, "REFPB": 4}
+        row = rows.get(command.op, 0)
+        column = 1 if command.op == "RD" else 0
+        bank = command.bank or 0
+        print(f"TRACE {self.dfi_edge(n)} ps PC{channel.pc} cycle {n} reset_n 1 row {row} bank {bank} row 0 "
+              f"col {column} bank {bank} column 0 wrdata_en 00 rddata_en 00")
+
+    def run(self, windows, warmup):
+        timing = self.timing
+        refi = timing["tREFI"]
+        span = windows * refi
+        n = 0
+        start_cycle = None
+        end_cycle = None
+        while True:
+            edge = self.dfi_edge(n)
+            while self.cycle * CORE_PERIOD < edge:
+                self.core_cycle()
+            for channel in self.channels:
+                self.dfi_edge_work(channel, n)
+            n += 1
+
+            # window from the end of a PC0 tRFC, at least the given number of tREFI long
+            marks = self.channels[0].ref_samples
+            if self.args.no_refresh or self.args.per_bank:
+                marks = [warmup * refi + k * refi for k in range(windows + 1)]
+            if start_cycle is None:
+                ends = [m + self.rfc_time() for m in marks if m >= warmup * refi]
+                if ends and n > ends[0]:
+                    start_cycle = self.dfi_edge(ends[0]) // CORE_PERIOD + 1
+                    start_mark = ends[0]
+            elif end_cycle is None:
+                ends = [m + self.rfc_time() for m in marks if m + self.rfc_time() >= start_mark + span - refi // 2]
+                if ends and n > ends[0]:
+                    end_cycle = self.dfi_edge(ends[0]) // CORE_PERIOD + 1
+                    break
+            if n > (warmup + windows + 4) * refi * max(1, self.args.postpone):
+                raise RuntimeError("no refresh mark found for the window")
+        hits = sum(1 for c in self.answered if start_cycle <= c < end_cycle)
+        if self.args.stats:
+            self.print_stages(start_cycle, end_cycle)
+            self.print_free_rate(start_mark, ends[0])
+        return hits / (end_cycle - start_cycle), hits, end_cycle - start_cycle
+
+    # RDs of both pseudo-channels from each PC0 tRFC end to the next PC0 PREA, as the testbench counts them
+    def print_free_rate(self, first, last):
+        if self.args.no_refresh or self.args.per_bank:
+            return
+        reads = 0
+        cycles = 0
+        for mark in self.channels[0].ref_samples:
+            begin = mark + self.timing["tRFC"]
+            if begin < first or begin >= last:
+                continue
+            end = min(p for p in self.channels[0].prea_samples if p > begin)
+            reads += sum(1 for channel in self.channels for n in channel.read_samples if begin <= n < end)
+            cycles += (self.dfi_edge(end) - self.dfi_edge(begin)) / CORE_PERIOD
+        print(f"# {self.mode}: {reads / cycles:.4f} RD per core cycle between refreshes", file=sys.stderr)
+
+    def print_stages(self, start_cycle, end_cycle):
+        entries = [e for e in self.finished if start_cycle <= e.times["allocated"] < end_cycle]
+        stages = [("allocated", "picked"), ("picked", "read"), ("read", "landed"), ("landed", "answered")]
+        parts = []
+        for first, second in stages:
+            values = [e.times[second] - e.times[first] for e in entries if first in e.times and second in e.times]
+            parts.append(f"{first} to {second} {sum(values) / len(values):.1f}")
+        life = sum(e.times["answered"] + self.args.free_delay - e.times["allocated"] for e in entries) / len(entries)
+        print(f"# {self.mode}: " + ", ".join(parts) + f", allocation to free {life:.1f} core cycles",
+              file=sys.stderr)
+
+    def rfc_time(self):
+        if self.args.no_refresh or self.args.per_bank:
+            return 0
+        return self.timing["tRFC"]
 
 
-def round_trip(mode, args):
-    timing = decode(mode)
-
-    # Command FIFO crossing, issue slot, read latency and PHY in DFI cycles
-    dfi = (2 + 1 + timing["tRDEN"] + args.phy_latency) * timing["period"]
-
-    # Eligibility, pick, read FIFO crossing, landing and response in core cycles
-    core = (1 + 1 + args.fifo_crossing + 1 + 1) * CORE_PERIOD
-    return (dfi + core) / CORE_PERIOD
+def run_one(depth, mode, args):
+    model = Model(depth, mode, args)
+    windows = args.windows
+    if args.postpone:
+        windows = max(windows, args.postpone)
+    figure, hits, cycles = model.run(windows, args.warmup)
+    return figure, hits, cycles
 
 
 def main():
     parser = argparse.ArgumentParser(description="Read hits per core cycle on a row-local stream.")
-    parser.add_argument("--depths", default="20-56", help="TQ_DEPTH range, for example 20-56 or 40")
+    parser.add_argument("--depths", default="28", help="TQ_DEPTH range, for example 20-56 or 40")
     parser.add_argument("--step", type=int, default=4, help="depth step")
-    parser.add_argument("--cycles", type=int, default=8000, help="measured core cycles")
-    parser.add_argument("--warmup", type=int, default=2000, help="core cycles before measuring")
-    parser.add_argument("--phy-latency", type=int, default=4, help="DFI cycles from rddata_en to rddata_valid")
-    parser.add_argument("--fifo-crossing", type=int, default=3, help="core cycles through the read FIFO")
-    parser.add_argument("--rotate-groups", action="store_true",
-                        help="prefer a row hit or activate in another bank group than the last read")
+    parser.add_argument("--modes", default="fast,slow", help="fast, slow or both")
+    parser.add_argument("--windows", type=int, default=4, help="tREFI in the measured window")
+    parser.add_argument("--warmup", type=int, default=2, help="tREFI before the window")
+    parser.add_argument("--sectors", type=int, default=1024, help="sectors that the stream cycles over")
+    parser.add_argument("--phy-latency", type=int, default=8, help="DFI cycles from rddata_en to rddata_valid")
+    parser.add_argument("--fifo-crossing", type=int, default=4,
+                        help="core cycles from the read FIFO write to the landing request")
+    parser.add_argument("--pending-delay", type=int, default=5, help="core cycles from landing to response pending")
+    parser.add_argument("--free-delay", type=int, default=4,
+                        help="core cycles from the response read to the free count")
+    parser.add_argument("--no-refresh", action="store_true", help="refresh-free figure")
+    parser.add_argument("--late-stop", type=int, default=0,
+                        help="keep picking row hits for this many core cycles after the refresh request")
+    parser.add_argument("--reopen", action="store_true", help="activate the rows open before PREA after tRFC")
+    parser.add_argument("--reopen-spacing", type=int, default=2, help="core cycles between reopen ACTs")
+    parser.add_argument("--stagger", action="store_true", help="refresh PC1 half a tREFI after PC0")
+    parser.add_argument("--per-bank", action="store_true", help="REFpb to one bank every tREFI/16")
+    parser.add_argument("--trfc-pb", type=float, default=140.0, help="tRFCpb in ns")
+    parser.add_argument("--per-bank-order", action="store_true", help="refresh banks in index order, not by demand")
+    parser.add_argument("--postpone", type=int, default=0, help="send REFab in bursts of this many")
     parser.add_argument("--bypass", action="store_true",
-                        help="answer a read hit from its landing data when the response port is free")
-    parser.add_argument("--probes", action="store_true",
-                        help="fetch one tag burst per 16 sectors of a pseudo-channel")
+                        help="answer a read hit from its landing data when no response read is due")
+    parser.add_argument("--wb-banks", type=int, default=1, help="write-buffer data RAM banks per pseudo-channel")
+    parser.add_argument("--wb-ports", type=int, default=1, help="2 gives the response read a port of its own")
+    parser.add_argument("--dfi-trace", action="store_true", help="print the DFI commands as the testbench does")
+    parser.add_argument("--stats", action="store_true", help="print the mean core cycles of each stage")
     args = parser.parse_args()
 
     if "-" in args.depths:
@@ -413,20 +603,20 @@ def main():
     depths = list(range(low, high + 1, args.step))
     if depths[-1] != high:
         depths.append(high)
-
-    for mode in ("fast", "slow"):
-        print(f"# {mode}: estimated round trip {round_trip(mode, args):.1f} core cycles", file=sys.stderr)
+    modes = args.modes.split(",")
 
     rows = []
     for depth in depths:
-        fast = Model(depth, "fast", args).run(args.cycles, args.warmup)
-        slow = Model(depth, "slow", args).run(args.cycles, args.warmup)
-        print(f"# depth {depth} done", file=sys.stderr)
-        rows.append((depth, fast, slow))
+        row = [depth]
+        for mode in modes:
+            figure, hits, cycles = run_one(depth, mode, args)
+            print(f"# depth {depth} {mode}: {hits} hits in {cycles} core cycles", file=sys.stderr)
+            row.append(figure)
+        rows.append(row)
 
-    print("TQ_DEPTH  fast   slow")
-    for depth, fast, slow in rows:
-        print(f"{depth:8d}  {fast:.3f}  {slow:.3f}")
+    print("TQ_DEPTH  " + "  ".join(f"{mode:6s}" for mode in modes))
+    for row in rows:
+        print(f"{row[0]:8d}  " + "  ".join(f"{value:.3f} " for value in row[1:]))
 
 
 if __name__ == "__main__":
