@@ -2,32 +2,35 @@ Read throughput model
 =====================
 
 ``model/throughput.py`` estimates the read hits per core cycle of a
-sustained row-local read stream for each ``TQ_DEPTH``. It simulates both
-pseudo-channels on the core and DFI clocks. The core side has the port and
-the C0 to C3 pipeline with the ready rule, the queues, the pick, and the
-landing and response. The DFI side has an in-order command FIFO per
-pseudo-channel with the DRAM timing and refresh. It needs only the Python
-standard library.
+sustained row-local read stream. It simulates both pseudo-channels on the
+core and DFI clocks, from the L2 port through the C0 to C3 pipeline, the
+queues, the pick, the command FIFO and the DRAM timing to the landing and
+the L2 response, with refresh every tREFI in each pseudo-channel. It needs
+only the Python standard library, and a run takes under a second.
 
 .. code-block:: sh
 
-   model/throughput.py                # TQ_DEPTH 20 to 56 in steps of 4
-   model/throughput.py --depths 40    # one depth
+   model/throughput.py                          # TQ_DEPTH 28, fast and slow
+   model/throughput.py --depths 20-56 --step 4  # a range of depths
+   model/throughput.py --no-refresh             # the refresh-free figure
+   model/throughput.py --reopen --depths 30     # a candidate change
+   model/throughput.py --stats                  # stage times and the rate between refreshes
 
-The progress and the estimated round trip go to standard error, and the
-table goes to standard output.
+The table goes to standard output. The hits and cycles of each window, and
+with ``--stats`` the mean core cycles of each stage of an entry's life, go
+to standard error. ``--dfi-trace`` prints the DFI commands in the format of
+the testbench's ``+dfi_trace``, so that both traces can be read with the
+same scripts.
 
 Workload
 --------
 
-The port offers consecutive sector addresses, one per core cycle, all reads
-and all hits. With the address map, the pseudo-channels alternate, and each
-pseudo-channel rotates over its four bank groups, so reads to one bank group
-are four sectors apart. An ACT is needed every 32 sectors of a bank group,
-and a PRE when the row changes. The tag cache is warm, so every lookup hits.
-With ``--probes`` each pseudo-channel instead fetches one tag burst per 16
-sectors, as a probe in the other pseudo-channel, and the requests of the
-burst become waiters.
+The port offers one read per core cycle in every cycle, all hits, over the
+1,024 sectors that the testbench's workload test streams (``--sectors``
+changes the count). With the address map, the pseudo-channels alternate,
+each pseudo-channel rotates over its four bank groups, and 128 sectors of a
+pseudo-channel share one bank in each group (a bank set). The stream stays
+in row 0, so the banks are opened only after a refresh has closed them.
 
 Assumptions
 -----------
@@ -39,113 +42,308 @@ Assumptions
      - value
    * - DRAM timing
      - reset values of FAST_T0 to FAST_REF and SLOW_T0 to SLOW_REF
-   * - read spacing
-     - tCCDS between bank groups, tCCDL within one
-   * - refresh
-     - PREA and REFab every tREFI, nothing else for tRFC
-   * - read-data credits
-     - 64 per pseudo-channel, data reads only while more than 8 are free
+   * - DFI clock phase
+     - first edge 300 ps (fast) and 700 ps (slow) after the core clock's, as in the testbench
    * - ready rule
-     - free entries must exceed the claims of C0 to C3 plus three
+     - registered; free entries must exceed the claims of C0 to C3, two for the request at the port, and three
    * - allocation to eligible
-     - 1 core cycle (C4)
+     - the request pipeline of the specification: eligible in C4
    * - pick
-     - one command per pseudo-channel per core cycle, a row hit first
-   * - command FIFO
-     - 8 places, 2 DFI cycles to cross, one row and one column command per DFI cycle in order
-   * - read latency
-     - tRDEN plus 4 DFI cycles of PHY latency (``--phy-latency``)
+     - one command per pseudo-channel per core cycle: the oldest row hit, else the oldest ACT or PRE; the entries of a bank are skipped in the cycle after its ACT or PRE
+   * - read-data credits
+     - 64 per pseudo-channel, judged one cycle early; a data read needs more than nine free
+   * - command path
+     - push register, then the 8-place command FIFO; the PHY samples a command no sooner than the fourth DFI edge after the first DFI edge that follows the FIFO write
+   * - command issue
+     - one command per DFI cycle, row or column, in FIFO order
+   * - refresh
+     - a request every tREFI DFI cycles from each DFI side, seen in the core two core edges later; the scheduler puts PREA and REFab into the FIFO in two cycles, clears its bank table, waits one guard cycle and picks again
+   * - refresh timing
+     - PREA after tRAS and tRTP of every bank, REFab tRP after PREA, no command for tRFC after REFab
+   * - reopen after refresh
+     - on demand, by the pick rule
+   * - read return
+     - data at the core side tRDEN + PHY latency + 2 DFI cycles after the RD, then the read FIFO crossing
+   * - PHY latency
+     - 8 DFI cycles, as the testbench's DRAM model (``--phy-latency``)
    * - read FIFO crossing
-     - 3 core cycles (``--fifo-crossing``)
-   * - landing
-     - one burst per pseudo-channel per core cycle, before any response read of that write-buffer RAM
+     - 4 core cycles (``--fifo-crossing``)
+   * - write-buffer data RAM
+     - one access per pseudo-channel per core cycle; the response read goes first, then the landing
    * - response
-     - one per core cycle, read from the write buffer
+     - one response read per core cycle over both RAMs, the oldest pending entry first; pending 5 core cycles after the landing (``--pending-delay``)
+   * - entry free
+     - the queue's free count rises 4 core cycles after the response read (``--free-delay``)
 
-The specification gives no PHY read latency or FIFO crossing time, so both
-are estimates. With them, an entry needs about 25 core cycles from
-allocation to release in fast mode and 43 in slow mode if it never waits.
+The specification leaves open the PHY latency, the read FIFO crossing and
+the response unit's own pipeline. The PHY latency is the testbench's. The
+read FIFO crossing was calibrated so that the model's mean time from the
+DFI RD to the landing (25.8 core cycles fast, 47.7 slow) matches the
+testbench's (26.2 and 47.9). The landing-to-pending and free delays were
+read off the testbench's ``+test=workload_fast +seed=1`` run with signal
+prints in a separate build: a landing is followed by its response read
+5.8 core cycles later on average, and the free count rises 4 to 6 core
+cycles after the response read. No other parameter was fitted.
+
+Window
+------
+
+The figure is the mean over a window that starts at the end of a PC0
+REFab's tRFC, after two tREFI of stream, and ends at the end of the tRFC of
+the PC0 REFab four tREFI later, as in the testbench's workload test. The
+refresh-free figure (``--no-refresh``) is measured over the same length
+with refresh turned off. ``--windows`` sets the number of tREFI. With
+``--postpone N`` the window is at least N tREFI, so that it holds a whole
+burst, and with ``--per-bank`` it is four tREFI from the same start time,
+since there is no REFab to mark it.
+
+Comparison with the testbench
+-----------------------------
+
+The testbench figures come from ``+test=workload_fast +seed=1`` and
+``+test=workload_slow +seed=2`` on the testbench of ``6e097eb`` with the
+RTL of ``cba3eb3``. The refresh-free rate of the testbench was measured in
+a stretch after every bank has been opened again, with the separate build
+named above. The rate between refreshes is the testbench's own line, RDs
+of both pseudo-channels from each PC0 tRFC end to the next PC0 PREA.
+
+.. list-table:: Read hits per core cycle at ``TQ_DEPTH`` 28
+   :header-rows: 1
+
+   * - figure
+     - testbench
+     - model (estimate)
+   * - fast, refresh-free
+     - 0.838
+     - 0.837
+   * - fast, rate between refreshes
+     - 0.8037
+     - 0.7974
+   * - fast, sustained (four tREFI)
+     - 0.7428
+     - 0.737
+   * - slow, refresh-free
+     - 0.543
+     - 0.545
+   * - slow, rate between refreshes
+     - 0.5135
+     - 0.5155
+   * - slow, sustained (four tREFI)
+     - 0.4746
+     - 0.477
+
+The model's REFab costs 210 to 221 hits per pseudo-channel in fast mode
+against the testbench's 201 to 215, and 140 to 146 in slow mode against 140
+to 160. The testbench built with ``TQ_DEPTH`` 30 in a separate copy gave
+0.7957 fast and 0.5141 slow, where the model gives 0.809 and 0.517, so the
+model is 1.7% high in fast mode at that depth.
 
 Results
 -------
 
-Read hits per core cycle, warm tag cache, 8,000 measured core cycles after
-2,000:
+Read hits per core cycle by depth, estimates:
 
 .. list-table::
    :header-rows: 1
 
-   * - TQ_DEPTH
-     - fast
-     - slow
+   * - ``TQ_DEPTH``
+     - fast, refresh-free
+     - fast, sustained
+     - fast, with ``--reopen``
+     - slow, refresh-free
+     - slow, sustained
+     - slow, with ``--reopen``
    * - 20
-     - 0.573
-     - 0.475
+     - 0.535
+     - 0.469
+     - 0.489
+     - 0.341
+     - 0.306
+     - 0.313
    * - 24
-     - 0.579
-     - 0.484
+     - 0.673
+     - 0.595
+     - 0.616
+     - 0.441
+     - 0.392
+     - 0.404
    * - 28
-     - 0.594
-     - 0.487
+     - 0.837
+     - 0.737
+     - 0.762
+     - 0.545
+     - 0.477
+     - 0.497
+   * - 29
+     - 0.877
+     - 0.774
+     - 0.799
+     - 0.571
+     - 0.497
+     - 0.520
+   * - 30
+     - 0.919
+     - 0.809
+     - 0.835
+     - 0.593
+     - 0.517
+     - 0.544
+   * - 31
+     - 0.960
+     - 0.845
+     - 0.874
+     - 0.623
+     - 0.536
+     - 0.565
    * - 32
-     - 0.602
-     - 0.467
+     - 1.000
+     - 0.880
+     - 0.910
+     - 0.637
+     - 0.552
+     - 0.581
    * - 36
-     - 0.611
-     - 0.439
+     - 1.000
+     - 0.886
+     - 0.912
+     - 0.727
+     - 0.622
+     - 0.662
    * - 40
-     - 0.628
-     - 0.411
-   * - 44
-     - 0.626
-     - 0.384
+     - 1.000
+     - 0.897
+     - 0.914
+     - 0.727
+     - 0.601
+     - 0.664
    * - 48
-     - 0.634
-     - 0.383
-   * - 52
-     - 0.634
-     - 0.367
+     - 1.000
+     - 0.911
+     - 0.917
+     - 0.727
+     - 0.568
+     - 0.664
    * - 56
-     - 0.650
-     - 0.361
+     - 1.000
+     - 0.922
+     - 0.921
+     - 0.727
+     - 0.536
+     - 0.664
 
-At depth 20 the fast figure is 0.57, close to the 0.6 stated in the
-requirements. The depth is not the only limit, though. The model misses the
-fast-mode target of 0.75 at every depth, and it misses the slow-mode target
-of 0.4 from depth 44 up. These are open findings against the specification,
-not results of the block.
+Up to ``TQ_DEPTH`` 31 the refresh-free figure is set by the queue. The ready
+rule keeps eight to ten entries of each queue free for the requests in C0 to
+C3, and an entry lives about 44 core cycles in fast mode and 72 in slow
+mode, most of it the DRAM and PHY read latency, so about 18 entries per
+queue carry 0.42 hits per core cycle each. From 32 on the port's one
+request per core cycle is the limit in fast mode. In slow mode the
+sequencer's one command per DFI cycle caps the figure at 2 x 0.909 / 2.5 =
+0.727 from 36 on.
 
-Limits found
-------------
+Without ``--reopen`` the slow sustained figure falls beyond depth 36. After
+a refresh the pick serves every row hit of the first bank set before it
+opens the next one, and a deeper queue holds more of them, so the next
+set's ACT comes later. Opening all banks at the end of tRFC removes this.
 
-The fast figure stays below about 2/3 because of the write-buffer port. Both
-pseudo-channels return read data in the same cycles. Landing has priority
-over the response read on each write-buffer RAM, so a response can only be
-read from a pseudo-channel in a cycle in which it does not land. With
-landings at half the hit rate in each pseudo-channel, the hit rate cannot
-exceed 2/3.
+Candidate changes
+-----------------
 
-The slow figure falls with depth because of the pick rule. After a refresh
-or a bank change, the first bank to open is in one bank group. Its row hits
-are picked before any ACT, and a deeper queue holds more of them, so reads
-follow each other at tCCDL rather than tCCDS.
+.. list-table:: Options, estimates at ``TQ_DEPTH`` 28 and 30
+   :header-rows: 1
 
-Two candidate changes were tried. The first answers a read hit from its
-landing data when the response port is free (``--bypass``). The second
-prefers a row hit or an ACT in another bank group than the last read
-(``--rotate-groups``). With both, fast mode gives 0.564, 0.618, 0.674 and
-0.741 at depths 20, 32, 44 and 56, and slow mode gives 0.489, 0.500, 0.474
-and 0.432. Neither change is in the specification yet, and neither reaches
-0.75.
+   * - option
+     - change
+     - fast, 28
+     - slow, 28
+     - fast, 30
+     - slow, 30
+   * - none
+     - release behaviour
+     - 0.737
+     - 0.477
+     - 0.809
+     - 0.517
+   * - ``--late-stop 8``
+     - keep picking row hits for 8 core cycles after the refresh request
+     - 0.734
+     - 0.477
+     - 0.810
+     - 0.517
+   * - ``--reopen``
+     - ACT every bank that was open before PREA after tRFC, one per two core cycles, ahead of other picks, the bank of the oldest waiting entry first
+     - 0.762
+     - 0.497
+     - 0.835
+     - 0.544
+   * - ``--stagger``
+     - PC1's refresh half a tREFI after PC0's
+     - 0.643
+     - 0.409
+     - 0.701
+     - 0.439
+   * - ``--per-bank``
+     - REFpb every tREFI/16 to the idle bank that the stream left last, PRE first and REFpb after tRP, tRFCpb 140 ns (``--trfc-pb``)
+     - 0.789
+     - 0.516
+     - 0.859
+     - 0.556
+   * - ``--per-bank --reopen``
+     - as above, and the refreshed bank opened again after tRFCpb
+     - 0.833
+     - 0.538
+     - 0.895
+     - 0.581
+   * - ``--postpone 8``
+     - REFab in bursts of eight every 8 tREFI, window of 8 tREFI
+     - 0.771
+     - 0.502
+     - 0.845
+     - 0.546
+   * - ``--bypass``
+     - a landing with no response read in its cycle is answered from its data
+     - 0.782
+     - 0.488
+     - 0.846
+     - 0.530
+   * - ``--wb-banks 2``
+     - two write-buffer data RAM banks per pseudo-channel, by entry parity
+     - 0.735
+     - 0.477
+     - 0.808
+     - 0.519
+   * - ``--wb-ports 2``
+     - a read port of its own for the response
+     - 0.737
+     - 0.477
+     - 0.811
+     - 0.519
+   * - ``--reopen --bypass``
+     - both
+     - 0.808
+     - 0.510
+     - 0.875
+     - 0.555
 
-With ``--probes`` and no other option, fast mode gives 0.396 to 0.486 and
-slow mode 0.308 to 0.373 over depths 20 to 56. Every re-lookup takes a C1
-cycle from a new request.
+The per-bank rows rest on assumptions that the specification does not
+cover: HBM3's REFpb, a tRFCpb of 140 ns (half of the register set's tRFC),
+and a free choice of the bank within each round of 16. With a tRFCpb of
+280 ns, ``--per-bank --reopen`` gives 0.805 and 0.531 at depth 28. The
+postponed rows assume that the DRAM allows eight REFab to be postponed.
+
+Staggering makes things worse, because the stream alternates between the
+pseudo-channels: a refresh in either one fills that queue, the ready rule
+then holds the port for both, and staggered refreshes stop the stream twice
+per tREFI instead of once. The write-buffer port options change nothing,
+since the RAM is busy in 84% of the cycles and not the limit. The bypass
+gains because it shortens an entry's life by the response pipeline, which
+frees entries earlier.
 
 What is left out
 ----------------
 
-The model was not compared with the RTL or the testbench, and its round
-trip is an estimate. It leaves out writes, misses, AXI4, hazards (a stream
-has none), and the PHY update and rate-change handshakes. tRTP, tRAS and tRRD are kept, but tWTR,
-tRTW and tWR do not apply to a read stream.
+The model leaves out writes, misses, AXI4, probes, hazards, the PHY update
+and rate-change handshakes, and tWTR, tRTW and tWR, which a read stream
+does not meet. The skid place of the L2 port is not modelled, since C1 does
+not hold in a warm stream. It was compared with the testbench only at
+``TQ_DEPTH`` 28 and 30 and only on the workload test's stream, and none of
+the candidate options was compared, because none is in the RTL.
