@@ -45,19 +45,19 @@ Assumptions
    * - DFI clock phase
      - first edge 300 ps (fast) and 700 ps (slow) after the core clock's, as in the testbench
    * - ready rule
-     - registered; free entries must exceed the claims of C0 to C3, two for the request at the port, and three
+     - registered, with free entries above the claims of C0 to C3, two for the request at the port, and three
    * - allocation to eligible
      - the request pipeline of the specification: eligible in C4
    * - pick
-     - one command per pseudo-channel per core cycle: the oldest row hit, else the oldest ACT or PRE; the entries of a bank are skipped in the cycle after its ACT or PRE
+     - one command per pseudo-channel per core cycle, the oldest row hit, else the oldest ACT or PRE, with the entries of a bank skipped in the cycle after its ACT or PRE
    * - read-data credits
-     - 64 per pseudo-channel, judged one cycle early; a data read needs more than nine free
+     - 64 per pseudo-channel, judged one cycle early, with more than nine free for a data read
    * - command path
-     - push register, then the 8-place command FIFO; the PHY samples a command no sooner than the fourth DFI edge after the first DFI edge that follows the FIFO write
+     - push register, then the 8-place command FIFO, and the PHY samples a command no sooner than the fourth DFI edge after the first DFI edge that follows the FIFO write
    * - command issue
      - one command per DFI cycle, row or column, in FIFO order
    * - refresh
-     - a request every tREFI DFI cycles from each DFI side, seen in the core two core edges later; the scheduler puts PREA and REFab into the FIFO in two cycles, clears its bank table, waits one guard cycle and picks again
+     - a request every tREFI DFI cycles from each DFI side, seen in the core two core edges later, after which the scheduler puts PREA and REFab into the FIFO in two cycles, clears its bank table, waits one guard cycle and picks again
    * - refresh timing
      - PREA after tRAS and tRTP of every bank, REFab tRP after PREA, no command for tRFC after REFab
    * - reopen after refresh
@@ -69,9 +69,9 @@ Assumptions
    * - read FIFO crossing
      - 4 core cycles (``--fifo-crossing``)
    * - write-buffer data RAM
-     - one access per pseudo-channel per core cycle; the response read goes first, then the landing
+     - one access per pseudo-channel per core cycle, the response read ahead of the landing
    * - response
-     - one response read per core cycle over both RAMs, the oldest pending entry first; pending 5 core cycles after the landing (``--pending-delay``)
+     - one response read per core cycle over both RAMs, the oldest pending entry first, pending 5 core cycles after the landing (``--pending-delay``)
    * - entry free
      - the queue's free count rises 4 core cycles after the response read (``--free-delay``)
 
@@ -79,7 +79,7 @@ The specification leaves open the PHY latency, the read FIFO crossing and
 the response unit's own pipeline. The PHY latency is the testbench's. The
 read FIFO crossing was calibrated so that the model's mean time from the
 DFI RD to the landing (25.8 core cycles fast, 47.7 slow) matches the
-testbench's (26.2 and 47.9). The landing-to-pending and free delays were
+testbench's (26.2 and 47.8). The landing-to-pending and free delays were
 read off the testbench's ``+test=workload_fast +seed=1`` run with signal
 prints in a separate build: a landing is followed by its response read
 5.8 core cycles later on average, and the free count rises 4 to 6 core
@@ -134,9 +134,10 @@ of both pseudo-channels from each PC0 tRFC end to the next PC0 PREA.
 
 The model's REFab costs 210 to 221 hits per pseudo-channel in fast mode
 against the testbench's 201 to 215, and 140 to 146 in slow mode against 140
-to 160. The testbench built with ``TQ_DEPTH`` 30 in a separate copy gave
-0.7957 fast and 0.5141 slow, where the model gives 0.809 and 0.517, so the
-model is 1.7% high in fast mode at that depth.
+to 160. The testbench built with ``TQ_DEPTH`` 30 and 32 in separate copies
+gave 0.7957 and 0.8792 fast, 0.5141 and 0.5551 slow, where the model gives
+0.809 and 0.880 fast, 0.517 and 0.552 slow. The model is 1.7% high in fast
+mode at depth 30.
 
 Results
 -------
@@ -345,5 +346,5 @@ The model leaves out writes, misses, AXI4, probes, hazards, the PHY update
 and rate-change handshakes, and tWTR, tRTW and tWR, which a read stream
 does not meet. The skid place of the L2 port is not modelled, since C1 does
 not hold in a warm stream. It was compared with the testbench only at
-``TQ_DEPTH`` 28 and 30 and only on the workload test's stream, and none of
+``TQ_DEPTH`` 28, 30 and 32 and only on the workload test's stream, and none of
 the candidate options was compared, because none is in the RTL.
