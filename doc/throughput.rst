@@ -235,8 +235,8 @@ Read hits per core cycle by depth, estimates:
 Up to ``TQ_DEPTH`` 31 the refresh-free figure is set by the queue. The ready
 rule keeps eight to ten entries of each queue free for the requests in C0 to
 C3, and an entry lives about 44 core cycles in fast mode and 72 in slow
-mode, most of it the DRAM and PHY read latency, so about 18 entries per
-queue carry 0.42 hits per core cycle each. From 32 on the port's one
+mode, most of it the DRAM and PHY read latency, so the 18 or so entries in
+use carry 0.42 hits per core cycle in each queue. From 32 on the port's one
 request per core cycle is the limit in fast mode. In slow mode the
 sequencer's one command per DFI cycle caps the figure at 2 x 0.909 / 2.5 =
 0.727 from 36 on.

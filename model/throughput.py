@@ -568,7 +568,7 @@ def main():
     parser = argparse.ArgumentParser(description="Read hits per core cycle on a row-local stream.")
     parser.add_argument("--depths", default="28", help="TQ_DEPTH range, for example 20-56 or 40")
     parser.add_argument("--step", type=int, default=4, help="depth step")
-    parser.add_argument("--modes", default="fast,slow", help="fast, slow or both")
+    parser.add_argument("--modes", default="fast,slow", help="fast, slow or fast,slow")
     parser.add_argument("--windows", type=int, default=4, help="tREFI in the measured window")
     parser.add_argument("--warmup", type=int, default=2, help="tREFI before the window")
     parser.add_argument("--sectors", type=int, default=1024, help="sectors that the stream cycles over")
