@@ -976,22 +976,112 @@ module nakuru_tb;
   // ---------------------------------------------------------------
   // tests
 
+  // refresh commands as the PHY samples them, with the PREA ahead of each
+  typedef struct {
+    longint      stamp_ps;
+    longint      prea_cycle;
+    int unsigned prea_reads;
+  } refab_mark_t;
+
+  refab_mark_t refab_marks [2][$];
+  longint      refab_prea_cycle [2];
+  int unsigned refab_prea_reads [2];
+  int unsigned stream_reads;
+  bit          window_open;
+  int unsigned window_idle_cycles;
+
+  function automatic void log_refresh(int p);
+    refab_mark_t mark;
+    if (dfi_col_cmd[p] == 2'd1) begin
+      stream_reads++;
+    end
+    if (dfi_row_cmd[p] == 3'd3) begin
+      refab_prea_cycle[p] = core_cycle;
+      refab_prea_reads[p] = stream_reads;
+    end
+    if (dfi_row_cmd[p] == 3'd4) begin
+      mark.stamp_ps = time_ps();
+      mark.prea_cycle = refab_prea_cycle[p];
+      mark.prea_reads = refab_prea_reads[p];
+      refab_marks[p].push_back(mark);
+    end
+  endfunction
+
+  always @(posedge u_hbm0.phy_clk) begin
+    if (dfi_rst_n) begin
+      log_refresh(0);
+    end
+  end
+
+  always @(posedge u_hbm1.phy_clk) begin
+    if (dfi_rst_n) begin
+      log_refresh(1);
+    end
+  end
+
+  // the stream must be offered in every cycle of the window
+  always @(posedge core_clk) begin
+    if (window_open && !l2_req_valid) begin
+      window_idle_cycles++;
+    end
+  end
+
+  // Wait for the tRFC end of PC0's REFab number k and sample the core
+  // cycle and response count on the next falling core edge, after every
+  // rising-edge update. The cycle is -1 if the REFab does not come by the
+  // deadline.
+  task automatic refresh_end(int k, timing_t timing, longint deadline_ps, output longint cycle,
+                             output int unsigned responses, output int unsigned reads, output longint stamp_ps);
+    longint end_ps;
+    while (refab_marks[0].size() <= k && time_ps() < deadline_ps) begin
+      @(negedge core_clk);
+    end
+    if (refab_marks[0].size() <= k) begin
+      cycle = -1;
+      return;
+    end
+    end_ps = refab_marks[0][k].stamp_ps + longint'(timing.rfc) * dfi_period_ps(0);
+    while (time_ps() < end_ps) begin
+      @(negedge core_clk);
+    end
+    cycle = core_cycle;
+    responses = response_count;
+    reads = stream_reads;
+    stamp_ps = time_ps();
+  endtask
+
+  // Sustained read stream. The figure is the mean over a window that starts
+  // and ends at the tRFC end of a PC0 REFab, WINDOW_REFRESHES intervals
+  // apart, so every refresh inside it is paid in full. The first REFab after
+  // the queue has filled opens the window, since the REFab after bring-up
+  // is not on the tREFI grid.
+  localparam int WINDOW_REFRESHES = 4;
+
   task automatic test_workload(string figure, bit slow);
     int unsigned sectors;
-    int unsigned passes;
-    int unsigned skip;
-    int unsigned base_responses;
     int unsigned axi_reads_before;
-    longint      start_cycle;
-    longint      end_cycle;
+    timing_t     timing;
+    longint      deadline_ps;
+    longint      cycles [WINDOW_REFRESHES + 1];
+    int unsigned responses [WINDOW_REFRESHES + 1];
+    int unsigned reads [WINDOW_REFRESHES + 1];
+    longint      stamps [WINDOW_REFRESHES + 1];
+    int unsigned outstanding_at [2];
+    bit          stream_done;
+    bit          window_formed;
+    bit          filled;
+    int          first;
+    int unsigned refreshes_inside [2];
+    longint      free_cycles;
+    int unsigned free_reads;
+    real         free_rate;
+    longint      window_cycles;
+    int unsigned hits;
+    real         refresh_ns;
     real         value;
     if (!$value$plusargs("sectors=%d", sectors)) begin
       sectors = 1024;
     end
-    if (!$value$plusargs("passes=%d", passes)) begin
-      passes = 2;
-    end
-    skip = sectors / 8;
     axi_latency_min = 8;
     axi_latency_max = 24;
     axi_ready_percent = 100;
@@ -1000,6 +1090,7 @@ module nakuru_tb;
     if (slow) begin
       rate_change(1);
     end
+    timing = set_of(register_value, slow);
 
     // warm the tag cache and the rows
     for (int i = 0; i < sectors; i++) begin
@@ -1008,30 +1099,101 @@ module nakuru_tb;
     wait_drain();
     $display("[%0.1f us] warm-up done: %0d sectors, %0d AXI reads", now_ns() / 1000.0, sectors, axi_read_count);
 
-    // measure the row-local stream of hits
+    // stream the same sectors until the window closes
     axi_reads_before = axi_read_count;
-    base_responses = response_count;
+    stream_done = 0;
+    window_formed = 0;
+    window_idle_cycles = 0;
     fork
-      for (int i = 0; i < sectors * passes; i++) begin
+      for (int i = 0; !stream_done; i++) begin
         send_read(43'(i % sectors));
       end
       begin
-        while (response_count < base_responses + skip) begin
+        // Give up 3 us before the watchdog at the latest, so that a run
+        // without a window still drains and ends with its own error.
+        refresh_ns = real'(timing.refi) * real'(dfi_period_ps(0)) / 1000.0;
+        deadline_ps = time_ps() + longint'((WINDOW_REFRESHES + 2) * refresh_ns * 1000.0);
+        if (deadline_ps > longint'(timeout_us * 1.0e6) - 64'd3000000) begin
+          deadline_ps = longint'(timeout_us * 1.0e6) - 64'd3000000;
+        end
+
+        // wait for the first request that the port holds back
+        while (!(l2_req_valid && !l2_req_ready) && time_ps() < deadline_ps) begin
           @(posedge core_clk);
         end
-        start_cycle = core_cycle;
-        while (response_count < base_responses + sectors * passes - skip) begin
-          @(posedge core_clk);
+        first = refab_marks[0].size();
+        filled = l2_req_valid && !l2_req_ready;
+        if (filled) begin
+          $display("[%0.1f us] queue full, %0d PC0 REFabs so far", now_ns() / 1000.0, first);
         end
-        end_cycle = core_cycle;
+
+        // open and close the window on PC0's refresh cycle
+        for (int k = 0; k <= WINDOW_REFRESHES; k++) begin
+          refresh_end(first + k, timing, deadline_ps, cycles[k], responses[k], reads[k], stamps[k]);
+          if (cycles[k] < 0) begin
+            report_error($sformatf("no sustained window by %0.1f us: queue %0s, %0d of %0d PC0 tRFC ends seen",
+                                   now_ns() / 1000.0, filled ? "full" : "never full", k, WINDOW_REFRESHES + 1));
+            break;
+          end
+          if (k == 0) begin
+            window_open = 1;
+            outstanding_at[0] = outstanding;
+          end
+          if (k == WINDOW_REFRESHES) begin
+            window_formed = 1;
+            outstanding_at[1] = outstanding;
+          end
+        end
+        window_open = 0;
+        stream_done = 1;
       end
     join
     wait_drain();
-    value = real'(sectors * passes - 2 * skip) / real'(end_cycle - start_cycle);
-    $display("[%0.1f us] %0d hits in %0d core cycles", now_ns() / 1000.0, sectors * passes - 2 * skip,
-             end_cycle - start_cycle);
     if (axi_read_count != axi_reads_before) begin
       report_error($sformatf("%0d AXI reads during the hit stream", axi_read_count - axi_reads_before));
+    end
+    if (!window_formed) begin
+      return;
+    end
+    if (window_idle_cycles != 0) begin
+      report_error($sformatf("stream not offered in %0d core cycles of the window", window_idle_cycles));
+    end
+
+    // REFabs sent inside the window in each pseudo-channel
+    for (int p = 0; p < 2; p++) begin
+      refreshes_inside[p] = 0;
+      foreach (refab_marks[p][i]) begin
+        if (refab_marks[p][i].stamp_ps > stamps[0] && refab_marks[p][i].stamp_ps <= stamps[WINDOW_REFRESHES]) begin
+          refreshes_inside[p]++;
+        end
+      end
+    end
+
+    // Count RDs on both DFI groups from each tRFC end to the next PREA.
+    // Every RD of the stream is one hit, and the DFI side shows the refresh
+    // boundaries without the response path's lag.
+    free_cycles = 0;
+    free_reads = 0;
+    for (int k = 0; k < WINDOW_REFRESHES; k++) begin
+      free_cycles += refab_marks[0][first + k + 1].prea_cycle - cycles[k];
+      free_reads += refab_marks[0][first + k + 1].prea_reads - reads[k];
+    end
+    free_rate = real'(free_reads) / real'(free_cycles);
+
+    window_cycles = cycles[WINDOW_REFRESHES] - cycles[0];
+    hits = responses[WINDOW_REFRESHES] - responses[0];
+    value = real'(hits) / real'(window_cycles);
+    $display("[%0.1f us] sustained window: core cycles %0d to %0d, %0d cycles, %0.3f tREFI of %0d DFI cycles",
+             now_ns() / 1000.0, cycles[0], cycles[WINDOW_REFRESHES], window_cycles,
+             real'(stamps[WINDOW_REFRESHES] - stamps[0]) / (refresh_ns * 1000.0), timing.refi);
+    $display("[%0.1f us] sustained window: %0d REFabs in PC0 and %0d in PC1, %0d hits, %0d and %0d outstanding",
+             now_ns() / 1000.0, refreshes_inside[0], refreshes_inside[1], hits, outstanding_at[0], outstanding_at[1]);
+    $display("refresh-free rate between REFabs: %0.4f RD per core cycle, %0d RD in %0d core cycles",
+             free_rate, free_reads, free_cycles);
+    if (refreshes_inside[0] != WINDOW_REFRESHES || refreshes_inside[1] != WINDOW_REFRESHES) begin
+      report_error($sformatf("no sustained window: %0d REFabs of PC0 and %0d of PC1 inside it, %0d intervals expected",
+                             refreshes_inside[0], refreshes_inside[1], WINDOW_REFRESHES));
+      return;
     end
     $display("FIGURE %s %0.4f", figure, value);
     check_hit_latency(12, sectors);
