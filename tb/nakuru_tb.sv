@@ -1156,7 +1156,8 @@ module nakuru_tb;
       return;
     end
     if (window_idle_cycles != 0) begin
-      report_error($sformatf("stream not offered in %0d core cycles of the window", window_idle_cycles));
+      report_error($sformatf("no sustained window: stream not offered in %0d of its core cycles", window_idle_cycles));
+      return;
     end
 
     // REFabs sent inside the window in each pseudo-channel
