@@ -48,6 +48,15 @@ a stream would read 32 sectors from one bank at tCCDL and peak at
 2 x 0.909 / 2.5 = 0.73 sectors per core cycle, below the 0.75 that the
 fast mode needs.
 
+The read throughput targets, 0.75 hits per core cycle in fast mode and 0.4
+in slow mode, are sustained rates. A sustained rate is the mean over a
+window of at least four whole refresh intervals (tREFI) at the reset values
+of the timing registers, which starts and ends at the same point of the
+refresh cycle while the L2 offers a row-local read stream of hits in every
+cycle. Every REFab inside the window, with the precharge before it and the
+row openings after it, therefore counts against the rate. The test plan,
+section "Sustained read window", gives the window that the testbench uses.
+
 Bits a[24:0] are the set and the sector's HBM location. Within one
 pseudo-channel the location is 24 bits, ``{row, bank, column, bank group}``,
 and the hazard key of a queue entry is this location.

@@ -1,0 +1,181 @@
+Test plan
+=========
+
+The testbench ``nakuru_tb`` (``tb/nakuru_tb.sv``) drives Nakuru-HCS at its
+ports only. It holds one instance of the block and these models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - file
+     - what it does and checks
+   * - HBM PHY and DRAM, one per pseudo-channel
+     - ``tb/nk_tb_hbm.sv``
+     - initialization and frequency-change handshakes, PHY and controller updates, self-refresh; every DRAM timing rule of the interface document at the timing set in force, REFab at most two tREFI apart, write data and read enables, command fields held between commands, outputs only on edges of the selected DFI clock, the order of a WR behind a RD of its location, and the replay of RDs that a DFI reset dropped
+   * - AXI4 subordinate and LPDDR5X pool
+     - ``tb/nk_tb_axi_memory.sv``
+     - random latency, ready and error responses; single-sector beats, attributes, IDs, one transfer per sector, at most 16 outstanding, stable payloads
+   * - APB manager
+     - ``tb/nk_tb_apb_driver.sv``
+     - register reads and writes with strobes and protection
+   * - scoreboard
+     - ``tb/nk_tb_scoreboard.sv``
+     - every L2 read returns what the L2 last wrote to its sector since the last core reset, else the pool's content; IDs, response stability and status; every request answered
+
+The bench also checks that the valid and ready outputs are low in each reset
+and that the DFI command and data enables are low in the DFI reset. At the
+end of each run it drains the traffic, waits for the DRAM models to go idle
+and reports anything left outstanding. A run passes when its last line is ``BENCH PASS``.
+Every error prints a line that starts with ``ERROR`` and makes the run end
+with ``BENCH FAIL``, and so does the watchdog.
+
+Running the bench
+-----------------
+
+Build the bench in the simulator and run the twelve sign-off runs with:
+
+.. code-block:: sh
+
+   python3 scripts/run_bench.py --build build/bench --jobs 4
+
+To repeat one run, call the binary with its plusargs:
+
+.. code-block:: sh
+
+   build/bench/obj/Vnakuru_tb +test=workload_fast +seed=1 +period_ns=0.909
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+test=NAME``
+     - ``workload_fast``
+     - the run, one of the table below or ``srx_reset``
+   * - ``+seed=N``
+     - 1
+     - seed of every random choice of the bench
+   * - ``+period_ns=P``
+     - 0.909
+     - core clock period; the sign-off adds it to every run
+   * - ``+timeout_us=T``
+     - 150
+     - watchdog, in microseconds of simulated time
+   * - ``+sectors=N``
+     - 1024
+     - sectors that the workload runs warm and stream
+   * - ``+dfi_trace``
+     - off
+     - the DRAM models print every DFI command
+   * - ``+dfi_output_delay_ps=D``
+     - 0
+     - how late a DFI output may move after its clock edge, for netlist runs
+
+The sign-off allows 40 s of simulation for the twelve runs together. The
+run record "Sustained read hits
+over whole refresh intervals" gives the times of each run.
+
+The runs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run does and checks
+     - figures
+   * - ``+test=workload_fast +seed=1``
+     - Warms 1,024 consecutive sectors, then streams reads of them in fast mode until the sustained window below has closed. Checks that the stream makes no AXI4 read and is offered in every cycle of the window. Then 12 lone reads of warm sectors check that a tag-cache hit on an open row sends its RD no later than a pick in C4 allows, with no tag probe, and 6 lone reads to closed rows check that ACT follows PRE by tRP and RD follows ACT by tRCD.
+     - ``FIGURE hits_per_cycle_fast``, the window's cycles, REFabs and hits, the refresh-free rate
+   * - ``+test=workload_slow +seed=2``
+     - The same in slow mode, after one rate change.
+     - ``FIGURE hits_per_cycle_slow``, as above
+   * - ``+test=random_mixed +seed=3``
+     - Plays the 800 requests of ``tests/cases/random_mixed.hex``, written by the reference model: reads and writes with full and partial masks to hot sets, rows of one stream, uncached sectors and tag rows. Every read is checked against the data that the model expects, as well as by the scoreboard.
+     -
+   * - ``+test=same_address +seed=4``
+     - Plays the 514 directed requests of ``tests/cases/same_address.hex``: reads and writes to one sector, set conflicts with dirty victims, partial write misses, two bursts in one tag-cache slot and requests around the return of a cold tag burst.
+     -
+   * - ``+test=core_reset +seed=5``
+     - Two core resets with AXI4 reads and writes outstanding, after dirty lines were evicted. Checks the outputs in reset, STATUS, that a request held valid through the reset is taken in the first ready cycle, that data written before the reset reads back, and that a rate change written during the second reset takes effect.
+     -
+   * - ``+test=dfi_reset +seed=6``
+     - Two DFI resets on a dense burst over twelve PC0 banks at the slow rate (the second after a core reset, with three entries held ahead), three under random traffic (just after an ACT, during a rate change, just after a WR), and three 2, 14 and 60 DFI cycles after the SRX that ends a rate change. Checks STATUS and the rate after each, and the DRAM model checks the replay and tRFC after the SRX.
+     -
+   * - ``+test=apb_reset +seed=7``
+     - APB errors for unmapped addresses, STATUS writes and unprivileged writes, byte strobes, a stricter fast timing set, and two APB resets in mid-traffic with PHY updates on. Checks the reset values after each reset, the sticky partial ``rddata_valid`` bits and the last PHY update type in STATUS.
+     -
+   * - ``+test=rate_switch +seed=8``
+     - At least eight rate changes each way under traffic, one of them asked for during a DFI reset, with a slow timing set whose mix-up with the fast one breaks a DRAM rule, and with PC1's PHY not acknowledging controller updates. Checks the time of all changes (at most 40,000 core cycles), STATUS's change count, ``lp_ctrl_wakeup``, and the time of each rate-change PREA after the CTRL write and after the last read burst.
+     - ``FIGURE rate_switch_cycles``
+   * - ``+test=stall_errors +seed=9``
+     - A cold stream of 300 reads with the L2 response held for 2,500 cycles, random traffic with AXI4 error responses, two waves of uncached requests whose transfers all fail and then all succeed (each response must carry its own transfer's status), and the release of an uncached read behind a full-mask write hit to its location.
+     -
+   * - ``+test=soak +seed=10``
+     - 3,500 random requests (15% uncached, 45% writes) with slow, irregular AXI4 and L2 handshakes, PHY updates on, and a change to slow and back. Checks that each pseudo-channel took a PHY update.
+     -
+   * - ``+test=init_range +seed=11``
+     - Writes INIT_BASE and INIT_COUNT (field widths, then a range of 1,024 bursts across a 1,024-burst boundary), resets the core, and checks that each pseudo-channel took exactly 1,024 WRs, that every burst of the range is cleared and that the bursts on either side are not written. Traffic on both sides of the boundary follows.
+     -
+   * - ``+test=replay_pressure +seed=12``
+     - Six DFI resets under traffic until the replay lists of both queues have wrapped, 120 writes around the cache back to back with their read-back, and AXI4 landings against a stream of hits.
+     -
+
+Sustained read window
+---------------------
+
+The specification states the read throughput targets as sustained rates.
+The workload runs measure them over a window that spans four whole refresh
+intervals at the reset values of FAST_REF and SLOW_REF, which the runs do
+not write.
+
+.. list-table:: Window at the reset values
+   :header-rows: 1
+
+   * - item
+     - fast mode
+     - slow mode
+   * - DFI clock period
+     - 1.25 ns
+     - 2.5 ns
+   * - tREFI
+     - 3,120 DFI cycles, 3,900 ns, 4,290 core cycles
+     - 1,560 DFI cycles, 3,900 ns, 4,290 core cycles
+   * - tRFC
+     - 224 DFI cycles, 280 ns, 308 core cycles
+     - 112 DFI cycles, 280 ns, 308 core cycles
+   * - window, four tREFI
+     - 15,600 ns, 17,162 core cycles
+     - 15,600 ns, 17,162 core cycles
+
+Core cycles are at 0.909 ns. The window is formed from the DFI commands of
+PC0 as the PHY samples them:
+
+#. The stream starts after the warm-up and offers one read in every core
+   cycle. The queues count as full at the first cycle in which the port
+   holds a request back.
+#. The window opens at the end of tRFC after the first PC0 REFab that
+   follows, and closes at the end of tRFC after the fourth PC0 REFab after
+   that one. Each end is taken on the first falling core edge at or after
+   the end of tRFC. The REFab after bring-up is not on the tREFI grid and
+   never opens the window.
+#. The figure is the number of L2 read responses in the window divided by
+   its core cycles. Every response of the stream is a hit, because the run
+   fails on any AXI4 read during it.
+#. The stream stops when the window closes.
+
+The window thus holds four PREA and REFab pairs of PC0, and the bench
+counts the REFabs of PC1 sent inside it the same way. The run fails with an
+error, and prints no figure, if the port never holds a request back, if the
+five PC0 REFabs have not all been sent six tREFI after the start of the
+stream or 3 us before the watchdog, whichever comes first, if either pseudo-channel has other than four
+REFabs inside the window, or if the stream is not offered in some cycle of
+it.
+
+The run also prints a refresh-free rate for diagnosis. It is the number of
+RDs on both DFI groups from each tRFC end to the next PC0 PREA, summed over
+the four intervals, divided by the core cycles of those spans. Every RD of
+the stream is one hit, and the DFI commands show the refresh boundaries
+without the delay of the response path. It is not the sustained figure.
