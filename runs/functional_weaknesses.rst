@@ -1,5 +1,5 @@
 Functional weaknesses: DFI reset after SRX, write after read, replay places
-==========================================================================
+===========================================================================
 
 Three functional weaknesses were known without a run that showed them: a DFI
 reset shortly after a self-refresh exit, the order of a write behind an older
@@ -77,6 +77,16 @@ of a REFab sent just before a core reset.
      - fails, ``tRFC after SRX violated, 73 cycles, needs 224``
    * - ``33fa837``
      - passes, and ``workload_fast`` and ``workload_slow`` give 0.8262 and 0.4569
+
+Both fast figures came from a window shorter than one refresh interval,
+0.8262 with no REFab inside it and 0.6946 with one, so neither was a
+sustained rate. Since ``26b56bc`` the sign-off workload runs span four whole
+refresh intervals at the reset values, from the end of tRFC after a PC0
+REFab to the same point four REFabs later (test plan, section "Sustained
+read window"). On the RTL of the release they give 0.7428 in fast mode and
+0.4746 in slow mode (run record "Sustained read hits over whole refresh
+intervals"). The fast figure is below the target of 0.75. A shift of the
+start by 0.3 us no longer moves a REFab into or out of the window.
 
 The sign-off bench takes at most twelve runs, so since ``d9003ce`` the three
 rounds follow the dfi_reset run's own rounds in the same run, and
@@ -211,4 +221,8 @@ Open points
   3.4 s for the binary built before these changes, one after the other), and
   the DRAM model's new check did not measurably change replay_pressure (5.5 s
   against 5.8 s). The machine was loaded (load average near 12), so these are
-  not a measure of the bench alone.
+  not a measure of the bench alone. Since the workload runs span four
+  refresh intervals (``26b56bc``), the twelve runs take about 54.6 s in the
+  build of ``scripts/run_bench.py``, of which the two workload runs take
+  15.1 s, and 38.8 to 39.0 s in the sign-off's own build (run record
+  "Sustained read hits over whole refresh intervals").

@@ -1,0 +1,239 @@
+Sustained read hits over whole refresh intervals
+================================================
+
+Release 1.0 reported 0.8262 read hits per core cycle in fast mode
+(``+test=workload_fast +seed=1``) against the target of 0.75. The run
+measured 1,792 hits in 2,169 core cycles (about 2.0 us), less than one
+refresh interval (tREFI is 3.9 us), and no REFab fell inside that window.
+A stream that goes on pays for every refresh, so the figure was too high.
+The RTL and the testbench of the release (``26344d0``) are the same as those
+of ``cba3eb3``, on which the runs below were made.
+
+Old window
+----------
+
+The bench of ``cba3eb3`` takes ``+passes=N`` for a longer stream, with the
+window still set by response counts. The four runs were repeated here with
+the binary built from ``cba3eb3``, and gave exactly these figures:
+
+.. list-table:: Old window, ``cba3eb3``
+   :header-rows: 1
+
+   * - plusargs
+     - window
+     - REFab per pseudo-channel in the run
+     - figure
+   * - ``+test=workload_fast +seed=1``
+     - 1,792 hits in 2,169 cycles
+     - 3
+     - 0.8262
+   * - ``+test=workload_fast +seed=1 +passes=8``
+     - 7,936 hits in 10,499 cycles
+     - 5
+     - 0.7559
+   * - ``+test=workload_fast +seed=1 +passes=16``
+     - 16,128 hits in 21,728 cycles
+     - 8
+     - 0.7423
+   * - ``+test=workload_slow +seed=2 +passes=8``
+     - 7,936 hits in 16,818 cycles
+     - 7
+     - 0.4719
+
+The released slow figure, 0.4569, came from a window of 3,922 core cycles
+(0.91 tREFI) that held one REFab of each pseudo-channel (PC0 at 9,108 ns, as
+``+dfi_trace`` shows), so it was too low for the same reason.
+
+New window
+----------
+
+``test_workload`` now streams until a window of four whole refresh intervals
+has closed, and prints the figure over that window only. The window opens at
+the end of tRFC after the first PC0 REFab that follows the first cycle in
+which the port holds a request back, and closes at the same point of the
+fourth PC0 REFab after it. The test plan, section "Sustained read window",
+gives the rules and the numbers at the reset values. The runs do not write
+FAST_REF or SLOW_REF. The warm-up is unchanged, and the stream stops when
+the window closes. The ``+passes`` plusarg is gone.
+
+From the fast run on ``26b56bc``:
+
+.. code-block:: text
+
+   [6.2 us] queue full, 2 PC0 REFabs so far
+   [24.4 us] sustained window: core cycles 9528 to 26691, 17163 cycles, 4.000 tREFI of 3120 DFI cycles
+   [24.4 us] sustained window: 4 REFabs in PC0 and 4 in PC1, 12749 hits, 46 and 45 outstanding
+   refresh-free rate between REFabs: 0.8037 RD per core cycle, 12749 RD in 15863 core cycles
+   FIGURE hits_per_cycle_fast 0.7428
+
+.. list-table:: New window, ``26b56bc``, ``+period_ns=0.909``
+   :header-rows: 1
+
+   * - item
+     - ``+test=workload_fast +seed=1``
+     - ``+test=workload_slow +seed=2``
+   * - window, core cycles
+     - 9,528 to 26,691
+     - 10,329 to 27,463
+   * - length
+     - 17,163 core cycles, 4.000 tREFI
+     - 17,134 core cycles, 3.994 tREFI
+   * - REFabs inside, PC0 and PC1
+     - 4 and 4
+     - 4 and 4
+   * - hits
+     - 12,749
+     - 8,131
+   * - L2 requests outstanding at the start and end
+     - 46 and 45
+     - 46 and 45
+   * - sustained figure
+     - 0.7428
+     - 0.4746
+   * - refresh-free rate between REFabs
+     - 0.8037
+     - 0.5135
+
+The fast figure, 0.7428, is below the target of 0.75. The slow figure,
+0.4746, meets the target of 0.4. The fast figure agrees with the longest
+run of the old bench (0.7423 over 8 REFabs).
+
+The fast window covers 4.000 tREFI and the slow one 3.994. The window is
+timed from PC0's REFabs, and a REFab waits a varying time for its banks to
+close, so four intervals of the slow run summed to 15,575 ns against 15,600.
+
+PC1's REFabs were counted the same way, by the cycle in which the PHY
+samples them, and 4 fell inside each window. PC1 refreshes within a few DFI
+cycles of PC0 (``+dfi_trace`` of the same runs). In fast mode its REFab came
+1.25 ns after PC0's at the opening REFab and 1.25 ns before it at the
+closing one. In slow mode it came 12.5 ns and 2.5 ns after. PC1's own four
+intervals between those REFabs are therefore shorter than the window by
+2.5 ns in fast mode and by 10 ns (11 core cycles of 17,134) in slow mode.
+
+Cost of a refresh
+-----------------
+
+No RD is sent from the PREA of a refresh to the end of its tRFC. That span is
+325 core cycles in fast mode (12 DFI cycles from PREA to REFab and 224 of
+tRFC), which is the difference between the window and the refresh-free
+spans, (17,163 - 15,863) / 4. Between refreshes the stream ran at 0.8037 RD
+per core cycle, below the 0.8262 of the old window, while rows reopened and
+the queues refilled. Against 0.8262, each REFab costs the fast stream
+(17,163 - 12,749 / 0.8262) / 4 = 433 core cycles.
+
+Failure of the window
+---------------------
+
+The run fails with an error and prints no figure when the window cannot be
+formed. This was seen on three bad inputs, none of which is a committed run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``+test=workload_fast +seed=1 +timeout_us=20`` on ``26b56bc``
+     - ``no sustained window by 17.0 us: queue full, 3 of 5 PC0 tRFC ends seen``, then ``BENCH FAIL: 1 errors``
+   * - a copy of the RTL outside the repository with ``refresh_running`` in ``nk_dfi_sequencer`` tied low, the bench of ``6e097eb``, ``+test=workload_fast +seed=1``
+     - the DRAM models report ``REFab missing for more than two tREFI`` six times, then ``no sustained window by 29.1 us: queue full, 0 of 5 PC0 tRFC ends seen`` and ``BENCH FAIL: 7 errors``
+   * - a copy of the bench of ``26b56bc`` outside the repository whose stream leaves three idle cycles after every 5,000 requests, ``+test=workload_fast +seed=1``
+     - ``no sustained window: stream not offered in 6 of its core cycles``, then ``BENCH FAIL: 1 errors``
+
+With ``+timeout_us=12`` (bench of ``6e097eb``) the window failed at 9.0 us
+with 1 of 5 tRFC ends seen. The rule that both pseudo-channels have four REFabs in the window was
+not seen to fail, because no input moved PC1's refreshes away from PC0's.
+
+Simulation time
+---------------
+
+Each of the twelve runs was timed alone, one after the other, three times
+with each binary built by ``scripts/run_bench.py``, on a machine shared with
+other work (load average 3 to 8). The table gives the median wall time of
+each run.
+
+.. list-table:: Seconds of simulation per run, ``scripts/run_bench.py`` build
+   :header-rows: 1
+
+   * - run
+     - ``cba3eb3``
+     - ``26b56bc``
+   * - ``workload_fast``
+     - 2.82
+     - 7.50
+   * - ``workload_slow``
+     - 4.02
+     - 7.57
+   * - ``random_mixed``
+     - 2.87
+     - 3.47
+   * - ``same_address``
+     - 2.05
+     - 2.09
+   * - ``core_reset``
+     - 2.22
+     - 2.32
+   * - ``dfi_reset``
+     - 6.61
+     - 6.78
+   * - ``apb_reset``
+     - 2.43
+     - 2.40
+   * - ``rate_switch``
+     - 4.71
+     - 5.02
+   * - ``stall_errors``
+     - 3.41
+     - 3.53
+   * - ``soak``
+     - 7.19
+     - 6.49
+   * - ``init_range``
+     - 2.34
+     - 2.30
+   * - ``replay_pressure``
+     - 5.75
+     - 5.16
+   * - all twelve
+     - 46.4
+     - 54.6
+
+The ten runs that did not change take about 39.6 s together with either
+binary, and the two workload runs went from 6.8 s to 15.1 s. The workload
+runs now end at 27 us (fast) and 29 us (slow) of simulated time, against
+12 us and 16 us before. The window itself is 15.6 us, and the stream waits
+about 2.5 us after the warm-up for the REFab that opens it. A last pass of
+``scripts/run_bench.py --jobs 1`` on ``26b56bc`` took 52.0 s in all
+(workload runs 6.9 s and 7.0 s) and printed that the runs take more than
+the 40 s that the sign-off allows. They took more before this change too.
+
+The sign-off's own build runs faster. Its ``bench`` check, run twice on each
+commit with ``--only design,bench -j 4``, passed every time and gave these
+totals (``rtl_simulation_s`` in its report, and the simulator's wall time
+of each run):
+
+.. list-table:: Sign-off ``bench`` check
+   :header-rows: 1
+
+   * - commit
+     - all twelve runs
+     - ``workload_fast`` and ``workload_slow``
+     - the other ten runs
+   * - ``cba3eb3``
+     - 38.9 s and 34.6 s
+     - 3.0 + 3.5 s and 2.1 + 3.0 s
+     - 32.4 s and 29.5 s
+   * - ``26b56bc``
+     - 38.8 s and 39.0 s
+     - 5.2 + 4.8 s and 5.2 + 4.8 s
+     - 28.8 s and 29.1 s
+
+On the sign-off's measure the twelve runs stay under 40 s, but by about
+1 s, which is less than the spread between two passes on this machine. No
+other run was shortened to make room.
+
+Not checked
+-----------
+
+Gate-level simulation and the mutant check repeat every run, and their time
+with the longer workload runs was not measured. Each mode was measured at
+one seed only.
