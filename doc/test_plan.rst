@@ -93,7 +93,7 @@ The runs
      - The same in slow mode, after one rate change.
      - ``FIGURE hits_per_cycle_slow``, as above
    * - ``+test=random_mixed +seed=3``
-     - Plays the 800 requests of ``tests/cases/random_mixed.hex``, written by the reference model: reads and writes with full and partial masks to hot sets, rows of one stream, uncached sectors and tag rows. Every read is checked against the data that the model expects, as well as by the scoreboard.
+     - Plays the 800 requests of ``tests/cases/random_mixed.hex``, written by the reference model: reads and writes with full and partial masks to hot sets, a narrow range of sets, uncached sectors and tag rows. Every read is checked against the data that the model expects, as well as by the scoreboard.
      -
    * - ``+test=same_address +seed=4``
      - Plays the 514 directed requests of ``tests/cases/same_address.hex``: reads and writes to one sector, set conflicts with dirty victims, partial write misses, two bursts in one tag-cache slot and requests around the return of a cold tag burst.
@@ -159,8 +159,8 @@ PC0 as the PHY samples them:
 #. The window opens at the end of tRFC after the first PC0 REFab that
    follows, and closes at the end of tRFC after the fourth PC0 REFab after
    that one. Each end is taken on the first falling core edge at or after
-   the end of tRFC. The REFab after bring-up is not on the tREFI grid and
-   never opens the window.
+   the end of tRFC. The REFab after bring-up is not on the tREFI grid, and
+   it comes long before the stream starts.
 #. The figure is the number of L2 read responses in the window divided by
    its core cycles. Every response of the stream is a hit, because the run
    fails on any AXI4 read during it.
