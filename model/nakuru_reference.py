@@ -331,6 +331,32 @@ class Generator:
             self.read(a)
             self.read(a)
 
+        # Partial write hits, each behind a free cycle, among full writes to
+        # the other pseudo-channel. A merge reads only in a cycle without a C3
+        # store, so most merges then meet the store of the partial write
+        # behind them and must wait. The full writes use other sets, so each
+        # merged sector still holds its merge when it is read back.
+        base = 0x500
+        merge_count = 48
+        merged = {pc: [self.sector(9, base | (i << 1) | pc) for i in range(merge_count)] for pc in (0, 1)}
+        filler = {pc: [self.sector(9, base | ((64 + i) << 1) | pc) for i in range(64)] for pc in (0, 1)}
+        for pc in (1, 0):
+            # allocate the merged sectors and load the filler's tag bursts
+            for sector in merged[pc] + filler[1 - pc][::16]:
+                self.write(sector, FULL_MASK)
+
+            # stream the partial writes
+            for i, sector in enumerate(merged[pc]):
+                self.write(filler[1 - pc][3 * i % 64], FULL_MASK)
+                self.write(sector, self.partial_mask(), gap=1)
+                self.write(filler[1 - pc][(3 * i + 1) % 64], FULL_MASK)
+                self.write(filler[1 - pc][(3 * i + 2) % 64], FULL_MASK)
+
+        # read back every merged sector
+        for pc in (1, 0):
+            for sector in merged[pc]:
+                self.read(sector)
+
 
 def vector_line(request):
     fields = [
