@@ -263,5 +263,126 @@ Survivors 17 and 18 are the clock-inversion of a slot tag gate and the
 equivalent above. Survivor 92 is new: the condition
 ``!rst_n || store_a_here[p] || store_b_here[p]`` stuck at 0 in
 ``!port_busy[p]`` of ``rtl/nk_write_buffer.sv``, in the logic of
-``u_write_buffer.merge_write_grant``. It was not analysed and no test was
-added for it; it stays open until a run catches it or shows it equivalent.
+``u_write_buffer.merge_write_grant``. It is not equivalent, and the
+same_address run now catches it (next section).
+
+Survivor 92 and the merge test
+------------------------------
+
+In the mutated netlist the drawn term feeds only ``merge_write_grant[1]``,
+the merge write of data RAM 1 (PC1), and PC0 keeps the condition. A merge
+reads its entry's stored sector and mask only in a cycle without a C3 store
+of L2 write data, because that store also writes the mask RAM. It then holds
+the RAM output and writes back in the first cycle in which no C3 store goes
+to its data RAM (the specification, Write buffer). The mutant grants that
+write in the cycle after the read even when a store goes to the same RAM.
+The RAM then takes the store's data at the OR of the two entry indices, the
+merged sector is never written, and the WR of the partial write hit sends
+the L2 write data with its unmasked bytes unmerged. The store itself may
+land in another entry. A later read of the sector returns wrong data, so the
+mutant changes an output and is not equivalent.
+
+The bench already made this meeting, but seldom and in no fixed cycle. A
+display in a scratch copy of the RTL, outside the repository, counted the
+cycles in which a held merge met a store to its RAM. On the unchanged RTL
+there were 12 such cycles over the twelve runs (random_mixed 2, same_address
+1, dfi_reset 2, rate_switch 4, soak 3). With
+the term removed for PC1 alone, the bench's own build failed same_address at
+1.4 us, where one partial write hit of the vectors met a store. The
+sign-off's build of the mutant has other macro models and random initial
+values, and its traffic runs slightly differently (its same_address run
+ends 0.1 to 0.2 us earlier). It passed every run, so the survival rested on
+the timing of a few cycles.
+
+The same_address vectors now end with a directed sequence, generated with
+the others by the reference model. For each pseudo-channel, 48 sectors of
+tag 9 are allocated by full writes, and then each gets one partial write hit
+right behind a free cycle, among full writes to other sets of the other
+pseudo-channel (``S _ P S S``, where ``_`` is the free cycle). A merge that
+waits for its RAM can read only in the free cycle, and the partial write
+behind it stores to the same RAM in the next cycle. The sequence ends by
+reading back all 96 sectors, which the scoreboard and the vector
+expectations check. The full writes go to sets that are never merged, so no
+later write covers a lost merge.
+
+On the unchanged RTL, 13 to 18 PC1 merges and 9 to 17 PC0 merges met a store
+in the cycle after their read (the same display from 7.5 us on, seeds 1, 4, 6
+and 9). The other merges read while the L2 port stalled. In the traces looked
+at, the stalls came mostly from a full queue in the pseudo-channel that takes
+the partial writes, and from refresh. Other orders of the writes were tried
+in the scratch copy, such as partial writes alone with a free cycle every
+third request, or short bursts of partial writes followed by runs of full
+writes. None made every merge meet a store, and the first fell to 2 PC1
+meetings at seed 6.
+
+.. list-table:: same_address, seed 4, with the new vectors
+   :header-rows: 1
+
+   * - RTL and build
+     - result
+     - first error
+   * - release mutant build (the mutants folder of the release run), ``+signoff_mutant=92``, old vectors
+     - pass
+     -
+   * - release mutant build, ``+signoff_mutant=92``
+     - fail, stopped after 20 errors
+     - ``L2 read ID 003ff sector 0001200052b data 4ea798405f738c45...``, expected ``4ebd982358732c82...``
+   * - release mutant build, no mutant (``+signoff_mutant=150``)
+     - pass, 431 vector reads matched
+     -
+   * - scratch copy, term removed for both data RAMs (bench script)
+     - fail, stopped after 20 errors
+     - the 1.4 us error of the old vectors, then ``L2 read ID 003f0 sector 0001200050d`` and on
+   * - repository RTL at ``e2af8b3`` (bench script)
+     - pass
+     -
+
+The release mutant build was run from the repository root at ``e2af8b3``, so
+that it read the new vector file, with the plusargs of its own command file
+(``+verilator+seed+1 +verilator+rand+reset+1 +test=same_address +seed=4
++period_ns=0.909``). Its data for sector ``0001200052b`` is exactly the
+32 bytes of that sector's partial write (mask ``a49a44c0``), so the merge
+was lost. On the scratch copy with the term removed for both RAMs, rate_switch
+and soak failed as well, with the old vectors too. The scratch copy with the
+term removed for PC0 alone failed the new same_address run at seeds 1, 4, 6
+and 9, so the PC0 half of the sequence catches the mirror of the mutant,
+which this draw did not make.
+
+The sequence adds 1.5 us of simulated time to same_address (8.2 to 9.7 us),
+and the run took 2.25 s alone against 1.8 s before. The directed case makes
+only stores of L2 write data meet a merge. It makes no C3 store of an old
+tag burst (``store_b``) meet one, and that path is still reached only by
+chance.
+
+The sign-off command's mutant check on ``e2af8b3`` drew the same mutants as
+the release run and caught survivor 92 in same_address, with the first
+error given above:
+
+.. code-block:: text
+
+   signoff run signoff/nakuru_hcs.toml --only mutants -j 4 --out BUILD/signoff_mutants
+   PASS  mutants      2 of 2 items passed, 477 s
+           note: survivor 17 (all): rtl/nk_clock_gate.sv:9: ...
+           note: survivor 18 (all): rtl/nk_reset_sync.sv:28: ...
+
+.. list-table:: Mutant check on ``e2af8b3``
+   :header-rows: 1
+
+   * - set
+     - release run (``26344d0``)
+     - ``e2af8b3``
+     - bar
+   * - all modules
+     - 28 of 30, survivors 17 and 18
+     - 28 of 30, survivors 17 and 18
+     - 85%
+   * - control logic
+     - 19 of 20, survivor 92
+     - 20 of 20, one more proved equivalent
+     - 70%
+
+No new survivor appeared. The run that first caught mutants 2, 21 and 95
+moved from same_address to core_reset, where 2 and 95 hung and 21 failed (in
+the release run 2 and 95 failed and 21 hung). ``signoff run signoff/nakuru_hcs.toml --only
+design,bench -j 4`` passed on the same commit, with 36.4 s of simulation in
+all twelve runs.
