@@ -203,7 +203,8 @@ Closing
 -------
 
 These cases came from the whole sign-off run of ``1a29d1a``, from the flow's
-timing reports and from directed runs after the RTL freeze.
+timing reports, from directed runs after the RTL freeze and, for C8, from
+longer workload runs after release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,8 @@ timing reports and from directed runs after the RTL freeze.
      - minor
      - The final stage swaps the two cells between the scan mux and the tree's first branch to their SLVT twins, with no wire changed (an SLVT tree overflowed global routing).
      - own check ``insertion_core_clk``, sign-off ``slack``
+   * - C8
+     - The sustained-hit figure of release 1.0, 0.8262 in fast mode, was the mean over 2,169 core cycles that held no REFab, shorter than one tREFI. Over four whole refresh intervals the stream gives 0.7428, below the 0.75 target, because each REFab costs it 497 core cycles.
+     - serious
+     - The specification defines a sustained rate as the mean over at least four whole tREFI that start and end at the same point of the refresh cycle, and the workload runs measure it so. The fast figure stays open in the pending list. Reopening the interrupted rows at tRFC's end with ``TQ_DEPTH`` 30 is estimated at 0.835 and is not made yet.
+     - ``workload_fast``, ``workload_slow`` (window from ``6e097eb``, figures of ``1c4f6a8``), sign-off ``bench`` and ``goals``

@@ -96,7 +96,7 @@ The runs
      - Plays the 800 requests of ``tests/cases/random_mixed.hex``, written by the reference model: reads and writes with full and partial masks to hot sets, a narrow range of sets, uncached sectors and tag rows. Every read is checked against the data that the model expects, as well as by the scoreboard.
      -
    * - ``+test=same_address +seed=4``
-     - Plays the 514 directed requests of ``tests/cases/same_address.hex``: reads and writes to one sector, set conflicts with dirty victims, partial write misses, two bursts in one tag-cache slot and requests around the return of a cold tag burst.
+     - Plays the 1,098 directed requests of ``tests/cases/same_address.hex``, written by the reference model: reads and writes to one sector, set conflicts with dirty victims, partial write misses, two bursts in one tag-cache slot, requests around the return of a cold tag burst, and in each pseudo-channel 48 partial write hits whose merges meet stores of L2 write data to the same data RAM, with every sector read back.
      -
    * - ``+test=core_reset +seed=5``
      - Two core resets with AXI4 reads and writes outstanding, after dirty lines were evicted. Checks the outputs in reset, STATUS, that a request held valid through the reset is taken in the first ready cycle, that data written before the reset reads back, and that a rate change written during the second reset takes effect.
