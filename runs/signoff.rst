@@ -1,6 +1,59 @@
 Sign-off runs
 =============
 
+Sustained-hit window (``1c4f6a8``)
+----------------------------------
+
+The workload runs now measure the sustained figures over four whole refresh
+intervals (test plan, section "Sustained read window"), so the checks whose
+figures rest on them were run again and recorded. The database was rebuilt
+from the committed files at ``1c4f6a8`` with 8 threads, and its routed and
+final DEF are byte-identical to those of the release run. The RTL is that of
+release 1.0. The runs used the pending row of ``88cc054``::
+
+    signoff run signoff/nakuru_hcs.toml --only bench,power,ir,goals --record -j 8 --out build/signoff_record
+    signoff run signoff/nakuru_hcs.toml --only bench,placement,goals --record -j 8 --out build/signoff_goals
+
+The first run's ``goals`` ended in an error, because without ``placement``
+it measured no die area, so the second run added it. ``bench``,
+``placement``, ``power`` and ``ir`` passed. ``goals`` is open on the fast
+figure alone, with its pending row, and the verdict of the second run is::
+
+    SIGNOFF PARTIAL nakuru_hcs (not signed off): 2 passed; open: goals; not applicable: record; not run: lock, design, ...
+
+A whole run at this commit would therefore end no better than
+``SIGNOFF OPEN``, and release 1.0 is not signed off on the fast-mode target.
+
+.. list-table:: Figures that the window moves
+   :header-rows: 1
+
+   * - figure
+     - ``26344d0``
+     - ``1c4f6a8``
+   * - ``bench_hits_per_cycle_fast``
+     - 0.8262 (no REFab in the window)
+     - 0.7428 (four tREFI)
+   * - ``bench_hits_per_cycle_slow``
+     - 0.4569 (one REFab in 0.91 tREFI)
+     - 0.4746 (four tREFI)
+   * - ``power_mw``
+     - 207.559
+     - 211.515
+   * - static IR drop, VDD and VSS
+     - 2.63% and 2.37%
+     - 2.63% and 2.39%
+   * - workload run, simulated
+     - 12 us
+     - 27.3 us
+
+Power and IR drop rest on the SRAMs' typical-only views and are estimates.
+The bench check noted 52 s of simulation for the twelve runs, run 8 at a
+time, against 60 s in the release run. Not run on this commit: the whole
+run, and with it ``gatesim`` on the longer workload runs, ``coverage``,
+``mutants`` and every layout and timing check. The continuous integration
+runs ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+(``runs/ci.rst``).
+
 Whole run of release 1.0 (``26344d0``)
 ---------------------------------------
 

@@ -16,13 +16,19 @@ sixteen two-clock FIFO RAMs under the north edge, the nine single-port RAMs on
 the south edge, and the cells of each unit in its colour
 (`scripts/layout_picture.py`, written by `make handoff`).
 
-**Status.** Release 1.0 is commit `26344d0`, and it is signed off: its
-`make signoff` gave `SIGNOFF PASS` in the modes fast, slow and shift
-(28 checks passed, none pending), and all 25 own checks, the hand-off
-read-back and the timed rate switch passed. The build started empty at
-`bae330f`, whose flow inputs are the same up to the final stage, which ran at
-`26344d0` (`runs/signoff.rst`). The figures below come from that run unless
-a row says otherwise.
+**Status.** Release 1.0 is commit `26344d0`. Its `make signoff` gave
+`SIGNOFF PASS` in the modes fast, slow and shift (28 checks passed), and all
+25 own checks, the hand-off read-back and the timed rate switch passed. That
+run measured the fast sustained-hit figure, 0.8262, over 2,169 core cycles
+that held no REFab. The workload runs now measure over four whole refresh
+intervals, and on the same RTL the fast figure is 0.7428, below the target
+of 0.75 (`1c4f6a8`, `runs/sustained_hits.rst`). Release 1.0 is therefore not
+signed off on the fast-mode throughput target. The figure stands in
+`signoff/pending` under `nakuru_hcs:goals:bench_hits_per_cycle_fast`, with
+which `goals` is open and a whole run ends no better than `SIGNOFF OPEN`
+(`runs/signoff.rst`). The cost of each refresh and the candidate fixes are in
+`runs/refresh_cost.rst`; no fix is made yet. The figures below come from the
+release run of `26344d0` unless a row names another commit.
 
 ## Targets and results
 
@@ -35,8 +41,8 @@ that gave it.
 | core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: worst setup +19.4 ps in sign-off, +5.2 ps on the flow's extraction (`26344d0`) | `make signoff` |
 | DFI clock | 1250 ps fast, 2500 ps slow | met (`26344d0`) | same |
 | hold | met at the slow and fast corners | met: worst +4.8 ps (fast mode) and +5.9 ps (shift) at the fast corner in sign-off; +0.3 ps in shift on the flow's extraction (`26344d0`) | same |
-| sustained read hits, fast | at least 0.75 per core cycle | 0.8262 (`26344d0`) | sign-off `bench` |
-| sustained read hits, slow | at least 0.4 per core cycle | 0.4569 (`26344d0`) | same |
+| sustained read hits, fast | at least 0.75 per core cycle, over four whole tREFI | missed: 0.7428 (`1c4f6a8`, RTL of `26344d0`), pending | sign-off `bench`, `goals` |
+| sustained read hits, slow | at least 0.4 per core cycle, over four whole tREFI | met: 0.4746 (`1c4f6a8`, RTL of `26344d0`) | same |
 | rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 17,442 cycles on the RTL (`26344d0`) | same |
 | cell count | about 80,000 (estimate) | 103,304 synthesized at `TQ_DEPTH` 28 (103,279 by sign-off's count), 132,668 in the final database without taps, fill and RAMs (`26344d0`) | `make cells`, `runs/cells.rst` |
 | DFI clock mux output phase | at least 600 ps | 616 ps shortest with the slow-corner delays, 621 ps with the fast-corner ones, on the final netlist (`26344d0`) | `make handoff_check` |
@@ -46,8 +52,8 @@ that gave it.
 | skew within a domain | 60 ps | core 54.4 ps, DFI 17.8 ps, APB 4.7 ps at worst, registers and SRAM pins each within it (`26344d0`) | same |
 | SRAM macros | 25 | 25 (`26344d0`) | sign-off `macros` |
 | die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2 (`26344d0`) | sign-off `goals` |
-| static IR drop | at most 3% | 2.63% on VDD, 2.37% on VSS (`26344d0`, estimate) | sign-off `ir` |
-| mutants | at least 85% caught | 28 of 30 (93.3%), control logic 19 of 20 (`26344d0`) | sign-off `mutants` |
+| static IR drop | at most 3% | 2.63% on VDD, 2.39% on VSS at 211.5 mW on the four-tREFI workload (`1c4f6a8`, estimate) | sign-off `ir`, `power` |
+| mutants | at least 85% caught | 28 of 30 (93.3%), control logic 19 of 20 (`26344d0`); 20 of 20 in control logic with the merge sequence of same_address (`e2af8b3`) | sign-off `mutants` |
 
 ## Release 1.0
 
@@ -84,19 +90,46 @@ Open:
 
 - CI stays well above its 30-minute aim, bound by the mutant check
   (`runs/ci.rst`), and was not run on `26344d0`.
-- Mutant 92 of the release run (a stuck-at in the write buffer's merge
-  grant) survived and was not analysed (`runs/mutants.rst`).
+- The fast sustained-hit figure is 0.7428 over four whole refresh
+  intervals, below 0.75 (pending). Each REFab costs the stream 497 core
+  cycles, 308 of them tRFC. Reopening the interrupted rows at tRFC's end with
+  `TQ_DEPTH` 30 is estimated by the throughput model at 0.835 fast and 0.544
+  slow for about 106,900 cells, and is not made (`runs/refresh_cost.rst`).
+- The workload runs now simulate 27 to 29 us instead of 12 to 16 us. The
+  sign-off's bench check noted 52 s for the twelve runs against its 40 s
+  aim, and `gatesim` has not run on them (`runs/sustained_hits.rst`).
 - The sign-off `rtl` check proved 25,006 of 25,015 registers equal to the
   RTL; the other 9 (bits of `u_queue0.free_count_q` and others) rest on
   64 random runs of 20,000 cycles.
 - The swap of the two core tree cells left the flow's shift-mode hold at
   +0.3 ps at the fast corner (sign-off: +5.9 ps); the ECO did not run after
   it (`runs/clock_skew.rst`).
-- Known weaknesses: the sustained-hit figure is measured in a window that
-  holds no REFab; a run whose start moved by 0.3 us took one REFab in the
-  window and measured 0.6946 (`runs/functional_weaknesses.rst`). Replay
-  place 8 is reached with only one index bit varied. A DFI reset within tRFC
-  of a REFab sent just before a core reset is not covered.
+- Known weaknesses: each workload figure rests on one seed. The merge
+  sequence that catches mutant 92 meets stores of L2 write data only, and a
+  merge meets a store of an old tag burst only by chance
+  (`runs/mutants.rst`). Replay place 8 is reached with only one index bit
+  varied. A DFI reset within tRFC of a REFab sent just before a core reset is
+  not covered (`runs/functional_weaknesses.rst`).
+
+## Since release 1.0
+
+These changes touch the testbench and the records only. The RTL and the
+layout are those of release 1.0.
+
+- The workload runs give the sustained figures as the mean over four whole
+  refresh intervals, from the end of a PC0 REFab's tRFC to the same point
+  four REFabs later. The specification defines the sustained rate, and the
+  new test plan (`doc/test_plan.rst`) lists every bench run and the window.
+- The same_address run ends with partial write hits whose merges meet stores
+  to the same data RAM, and the sign-off mutant check on `e2af8b3` caught
+  survivor 92 with it, 28 of 30 overall and 20 of 20 in control logic
+  (`runs/mutants.rst`).
+- The cost of a refresh is accounted for from the DFI trace, and the
+  throughput model follows the RTL's refresh, priorities and window to
+  within 2% of the bench at depths 28 to 32 (`runs/refresh_cost.rst`, `doc/throughput.rst`). It
+  also shows that the queue depth, not the write buffer's RAM port, limits
+  the refresh-free rate (0.838), and that the sequencer's one command per DFI
+  cycle limits the slow mode from a depth of 36.
 
 ## Hand-off views
 
