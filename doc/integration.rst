@@ -301,8 +301,9 @@ SRAMs at their stated power of 3 mW for each active single-port RAM and 2 mW
 for each two-clock RAM. The share of the SRAMs in that figure was not read
 out for this run; in the run of ``1a29d1a`` it was 171.3 mW of 209.1 mW.
 Since ``1c4f6a8`` the ``workload_fast`` run streams over four whole refresh
-intervals, and on the same database the power is 211.5 mW (171.9 mW of it in the SRAMs), with 2.63% on
-``VDD`` and 2.39% on ``VSS`` (estimates, like the figures above).
+intervals, and on the same database the power is 211.5 mW, 171.9 mW of it
+in the SRAMs, with 2.63% on ``VDD`` and 2.39% on ``VSS`` (estimates, like
+the figures above).
 
 Scan
 ----
