@@ -37,9 +37,9 @@ Length
    * - ``fec9605``
      - flow to GDS, then the function, early and layout sign-off runs one after another
      - 3,318 s
-   * - this record's landing
+   * - ``8825f5f``, clean clone, empty ``HOME``
      - as above under Steps
-     - not yet known; the landing's CI result gives it
+     - 901 s, ``17 passed, 0 failed``
 
 The function checks set the floor: in the whole run of ``1a29d1a`` the
 mutant check alone took 2,781 s at 8 cores, and the bench has grown from
@@ -49,3 +49,14 @@ machine for ``33fa837`` (synthesis and placement with its timing 2 min, the
 clock tree with its repair and timing 17 min, routing 3 min, and the ECO,
 final stage, GDS and final timing 9 min).
 CI therefore stays well above 30 minutes, bound by the mutant check.
+
+On ``8825f5f`` (the four-tREFI workload runs and the merge sequence of
+same_address), ``.ci/run`` took 901 s on a clean clone with an empty
+``HOME``. The flow to the final timing took about 8 minutes at 8 threads
+(placement 70 s, final stage with its timing 150 s), and its routed and
+final DEF are the same as those of the release run. The function checks
+took 899 s beside it: bench 59 s, coverage 72 s and the mutant check
+346 s, with survivors 17 and 18 alone. CI therefore now meets its
+30-minute aim on this machine. The earlier lengths above came from a slower
+machine, so the gain is the machine's and not the project's.
+
