@@ -57,6 +57,7 @@ same_address), ``.ci/run`` took 901 s on a clean clone with an empty
 final DEF are the same as those of the release run. The function checks
 took 899 s beside it: bench 59 s, coverage 72 s and the mutant check
 346 s, with survivors 17 and 18 alone. CI therefore now meets its
-30-minute aim on this machine. The earlier lengths above came from a slower
-machine, so the gain is the machine's and not the project's.
+30-minute aim on this machine. The same flow took 31 minutes in the earlier
+measure above, and no change of the project shortened it, so the gain comes
+from the machine and its tools.
 

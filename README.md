@@ -88,8 +88,9 @@ Closed in the closing changes (records in `runs/`):
 
 Open:
 
-- CI stays well above its 30-minute aim, bound by the mutant check
-  (`runs/ci.rst`), and was not run on `26344d0`.
+- CI was not run on `26344d0` itself. On `8825f5f` (the same RTL and
+  layout) it passed in 901 s on a clean clone, within its 30-minute aim on
+  this machine (`runs/ci.rst`).
 - The fast sustained-hit figure is 0.7428 over four whole refresh
   intervals, below 0.75 (pending). Each REFab costs the stream 497 core
   cycles, 308 of them tRFC. Reopening the interrupted rows at tRFC's end with
