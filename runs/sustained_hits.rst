@@ -119,7 +119,10 @@ tRFC), which is the difference between the window and the refresh-free
 spans, (17,163 - 15,863) / 4. Between refreshes the stream ran at 0.8037 RD
 per core cycle, below the 0.8262 of the old window, while rows reopened and
 the queues refilled. Against 0.8262, each REFab costs the fast stream
-(17,163 - 12,749 / 0.8262) / 4 = 433 core cycles.
+(17,163 - 12,749 / 0.8262) / 4 = 433 core cycles. The run record "Refresh
+cost of the sustained read stream" splits that cost into its parts from the
+DFI trace. It measures against the rate that the stream settles at once
+every bank is open again, 0.838, and so finds 497 core cycles per REFab.
 
 Failure of the window
 ---------------------
