@@ -124,6 +124,37 @@ cost of the sustained read stream" splits that cost into its parts from the
 DFI trace. It measures against the rate that the stream settles at once
 every bank is open again, 0.838, and so finds 497 core cycles per REFab.
 
+Other seeds
+-----------
+
+The seed moves the bench's random choices, such as the AXI4 latency of the
+warm-up's fills, so the figures were also taken at four
+more seeds of each mode, with the bench of ``db5fcd8`` (the same as that of
+``1c4f6a8``). Every fast figure is below 0.75, and every slow figure meets
+0.4.
+
+.. list-table:: Sustained figures by seed, ``db5fcd8``
+   :header-rows: 1
+
+   * - seed
+     - ``workload_fast``
+     - ``workload_slow``
+   * - 1
+     - 0.7428
+     - 0.4746
+   * - 2
+     - 0.7426
+     - 0.4746
+   * - 3
+     - 0.7405
+     - 0.4754
+   * - 4
+     - 0.7465
+     - 0.4767
+   * - 5
+     - 0.7426
+     - 0.4775
+
 Failure of the window
 ---------------------
 

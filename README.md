@@ -105,7 +105,9 @@ Open:
 - The swap of the two core tree cells left the flow's shift-mode hold at
   +0.3 ps at the fast corner (sign-off: +5.9 ps); the ECO did not run after
   it (`runs/clock_skew.rst`).
-- Known weaknesses: each workload figure rests on one seed. The merge
+- Known weaknesses: the sign-off takes each workload figure at one seed;
+  seeds 1 to 5 give 0.7405 to 0.7465 fast and 0.4746 to 0.4775 slow
+  (`runs/sustained_hits.rst`). The merge
   sequence that catches mutant 92 meets stores of L2 write data only, and a
   merge meets a store of an old tag burst only by chance
   (`runs/mutants.rst`). Replay place 8 is reached with only one index bit
