@@ -386,3 +386,8 @@ moved from same_address to core_reset, where 2 and 95 hung and 21 failed (in
 the release run 2 and 95 failed and 21 hung). ``signoff run signoff/nakuru_hcs.toml --only
 design,bench -j 4`` passed on the same commit, with 36.4 s of simulation in
 all twelve runs.
+
+The whole sign-off run of ``fc74612``, with the four-tREFI workload runs as
+well, drew the same mutants and gave the same counts: 28 of 30 over all
+modules, with survivors 17 and 18, and 20 of 20 in control logic. The CI run
+of ``8825f5f`` gave the same survivors.

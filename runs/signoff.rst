@@ -1,6 +1,41 @@
 Sign-off runs
 =============
 
+Whole run of ``fc74612``
+------------------------
+
+``make signoff`` at ``fc74612`` (release 1.0's RTL and layout with the
+four-tREFI workload runs, the merge sequence of same_address and the pending
+row of the fast figure) ran every check of the sign-off command in the modes
+fast, slow and shift at 8 cores, from 01:33 to 03:11 (5,854 s). The build
+was rebuilt from the committed files, and its routed and final DEF are
+byte-identical to those of the release run. Beside it the hand-off
+read-back, both timed rate-switch runs and the own checks passed
+(``own_checks: 25 met, 0 missed``). Timing, power and IR drop rest on the
+SRAMs' typical-only views and are estimates.
+
+Verdict::
+
+    SIGNOFF OPEN nakuru_hcs (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check but ``goals`` passed, and ``goals`` failed only on
+``bench_hits_per_cycle_fast`` (0.7428, at least 0.75), which the pending list
+names. ``--record`` wrote the same 16 figures that ``runs/signoff.csv``
+already held, so the file did not change. Against the release run:
+
+- ``gatesim`` passed every run on both netlists with the longer workload
+  runs (24 of 24 items), and the bench's runs took 36.2 s together, so the
+  command no longer noted them as over 40 s.
+- ``mutants`` caught 28 of 30 over all modules (93.3%) and 20 of 20 in
+  control logic (100%), with survivors 17 and 18 alone; survivor 92 is now
+  caught by same_address.
+- ``coverage`` reached 99.6% of lines and 99.2% of branches.
+- Slack, clocks, the layout checks and the ``rtl`` check gave the release
+  run's figures, since the database is the same: worst setup +19.4 ps (slow
+  corner) and worst hold +4.8 ps (fast corner).
+- Power rose from 207.6 to 211.5 mW and the static drop on ``VSS`` from
+  2.37% to 2.39%, because the workload now spans four refresh intervals.
+
 Sustained-hit window (``1c4f6a8``)
 ----------------------------------
 
@@ -21,8 +56,8 @@ figure alone, with its pending row, and the verdict of the second run is::
 
     SIGNOFF PARTIAL nakuru_hcs (not signed off): 2 passed; open: goals; not applicable: record; not run: lock, design, ...
 
-A whole run at this commit would therefore end no better than
-``SIGNOFF OPEN``, and release 1.0 is not signed off on the fast-mode target.
+The whole run of ``fc74612`` below confirms it: release 1.0 is not signed
+off on the fast-mode target.
 
 .. list-table:: Figures that the window moves
    :header-rows: 1
