@@ -24,8 +24,10 @@ that held no REFab. The workload runs now measure over four whole refresh
 intervals, and on the same RTL the fast figure is 0.7428, below the target
 of 0.75 (`1c4f6a8`, `runs/sustained_hits.rst`). Release 1.0 is therefore not
 signed off on the fast-mode throughput target. The figure stands in
-`signoff/pending` under `nakuru_hcs:goals:bench_hits_per_cycle_fast`, with
-which `goals` is open and a whole run ends no better than `SIGNOFF OPEN`
+`signoff/pending` under `nakuru_hcs:goals:bench_hits_per_cycle_fast`. The
+whole run of `make signoff` at `fc74612`, on the same RTL and layout, ended
+in `SIGNOFF OPEN` (27 checks passed, `goals` open on that row alone), with
+all 25 own checks, the hand-off read-back and the timed rate switch passed
 (`runs/signoff.rst`). The cost of each refresh and the candidate fixes are in
 `runs/refresh_cost.rst`; no fix is made yet. The figures below come from the
 release run of `26344d0` unless a row names another commit.
@@ -53,7 +55,7 @@ that gave it.
 | SRAM macros | 25 | 25 (`26344d0`) | sign-off `macros` |
 | die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2 (`26344d0`) | sign-off `goals` |
 | static IR drop | at most 3% | 2.63% on VDD, 2.39% on VSS at 211.5 mW on the four-tREFI workload (`1c4f6a8`, estimate) | sign-off `ir`, `power` |
-| mutants | at least 85% caught | 28 of 30 (93.3%), control logic 19 of 20 (`26344d0`); 20 of 20 in control logic with the merge sequence of same_address (`e2af8b3`) | sign-off `mutants` |
+| mutants | at least 85% caught | 28 of 30 (93.3%), control logic 20 of 20 with the merge sequence of same_address (`fc74612`); 19 of 20 in the release run | sign-off `mutants` |
 
 ## Release 1.0
 
@@ -97,8 +99,9 @@ Open:
   `TQ_DEPTH` 30 is estimated by the throughput model at 0.835 fast and 0.544
   slow for about 106,900 cells, and is not made (`runs/refresh_cost.rst`).
 - The workload runs now simulate 27 to 29 us instead of 12 to 16 us. The
-  sign-off's bench check noted 52 s for the twelve runs against its 40 s
-  aim, and `gatesim` has not run on them (`runs/sustained_hits.rst`).
+  twelve runs took 36.2 s in the whole run of `fc74612`, where `gatesim`
+  passed on them, but 52 s in a run with more load, against the sign-off's
+  40 s aim (`runs/sustained_hits.rst`).
 - The sign-off `rtl` check proved 25,006 of 25,015 registers equal to the
   RTL; the other 9 (bits of `u_queue0.free_count_q` and others) rest on
   64 random runs of 20,000 cycles.
@@ -124,13 +127,13 @@ layout are those of release 1.0.
   four REFabs later. The specification defines the sustained rate, and the
   new test plan (`doc/test_plan.rst`) lists every bench run and the window.
 - The same_address run ends with partial write hits whose merges meet stores
-  to the same data RAM, and the sign-off mutant check on `e2af8b3` caught
-  survivor 92 with it, 28 of 30 overall and 20 of 20 in control logic
-  (`runs/mutants.rst`).
+  to the same data RAM, and the sign-off mutant check caught survivor 92
+  with it, 28 of 30 overall and 20 of 20 in control logic (`e2af8b3` and
+  the whole run of `fc74612`, `runs/mutants.rst`).
 - The cost of a refresh is accounted for from the DFI trace, and the
   throughput model follows the RTL's refresh, priorities and window to
-  within 2% of the bench at depths 28 to 32 (`runs/refresh_cost.rst`, `doc/throughput.rst`). It
-  also shows that the queue depth, not the write buffer's RAM port, limits
+  within 2% of the bench at depths 28 to 32 (`runs/refresh_cost.rst`,
+  `doc/throughput.rst`). It also shows that the queue depth, not the write buffer's RAM port, limits
   the refresh-free rate (0.838), and that the sequencer's one command per DFI
   cycle limits the slow mode from a depth of 36.
 
