@@ -119,8 +119,9 @@ Open:
 
 ## Since release 1.0
 
-These changes touch the testbench and the records only. The RTL and the
-layout are those of release 1.0.
+These changes touch the testbench, the reference model's vectors, the
+throughput model, the documents and the records. The RTL and the layout are
+those of release 1.0.
 
 - The workload runs give the sustained figures as the mean over four whole
   refresh intervals, from the end of a PC0 REFab's tRFC to the same point
