@@ -89,6 +89,19 @@ module nk_sched
 
   refresh_state_t refresh_q;
 
+  // reopening after REFab
+  logic [15:0]             kept_open_q;
+  logic                    reopen_first_q;
+  logic [15:0]             reopen_rest_q;
+  logic [3:0]              reopen_bank_q;
+  logic [14:0]             reopen_row_q;
+  logic                    any_miss_q;
+  logic                    reopen_active;
+  logic                    reopen_valid;
+  logic                    reopen_fire;
+  logic [3:0]              reopen_next;
+  logic [3:0]              reopen_bank;
+
   // ---------------------------------------------------------------
   // per-entry bank match against the last ACT or PRE
   // Compare a copy of each entry's bank, taken from the key one cycle
@@ -188,13 +201,17 @@ module nk_sched
   // refresh: PREA, then REF, ahead of any other command
   assign refresh_want  = refresh_request && refresh_q == REFRESH_IDLE;
   assign refresh_valid = dfi_ready && ((refresh_want && !hold) || refresh_q == REFRESH_REF);
-  assign normal        = dfi_ready && !hold && refresh_q == REFRESH_IDLE && !refresh_request;
+  assign reopen_active = reopen_first_q || (|reopen_rest_q);
+  assign reopen_valid  = dfi_ready && !hold && refresh_q == REFRESH_IDLE && !refresh_request && reopen_active;
+  assign normal        = dfi_ready && !hold && refresh_q == REFRESH_IDLE && !refresh_request && !reopen_active;
 
   always_comb begin
     if (refresh_q == REFRESH_REF) begin
       op = CMD_REF;
     end else if (refresh_want) begin
       op = CMD_PREA;
+    end else if (reopen_active) begin
+      op = CMD_ACT;
     end else if (any_hit) begin
       op = write_pick ? CMD_WR : CMD_RD;
     end else begin
@@ -202,8 +219,9 @@ module nk_sched
     end
   end
 
-  assign cmd_valid = refresh_valid || (normal && (any_hit || any_miss));
-  assign fire      = cmd_valid && cmd_ready;
+  assign cmd_valid   = refresh_valid || reopen_valid || (normal && (any_hit || any_miss));
+  assign fire        = cmd_valid && cmd_ready;
+  assign reopen_fire = reopen_valid && cmd_ready;
 
   always_comb begin
     cmd           = '0;
@@ -214,7 +232,10 @@ module nk_sched
     if (probe_pick) begin
       cmd.tag.slot = {key[1:0], key[6:2], PC == 0};
     end
-    if (!refresh_valid) begin
+    if (reopen_active) begin
+      cmd.bank = reopen_bank;
+      cmd.row  = reopen_row_q;
+    end else if (!refresh_valid) begin
       cmd.bank = key_bank(key);
       cmd.row  = key_row(key);
       cmd.col  = key_col(key);
@@ -237,10 +258,18 @@ module nk_sched
   assign row_fire  = fire && normal && !any_hit;
   assign all_close = !dfi_ready || (fire && refresh_valid);
 
+  // A reopening ACT takes the same update path as a picked one. Picking is
+  // stopped while the reopening runs, so the select can come from its state.
   always_ff @(posedge clk) begin
-    update_open_q <= !open_pick;
-    update_bank_q <= key_bank(miss_key);
-    update_row_q  <= key_row(miss_key);
+    if (reopen_active) begin
+      update_open_q <= 1'b1;
+      update_bank_q <= reopen_bank;
+      update_row_q  <= reopen_row_q;
+    end else begin
+      update_open_q <= !open_pick;
+      update_bank_q <= key_bank(miss_key);
+      update_row_q  <= key_row(miss_key);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -263,7 +292,7 @@ module nk_sched
     if (!rst_n) begin
       update_q <= 1'b0;
     end else begin
-      update_q <= row_fire;
+      update_q <= row_fire || reopen_fire;
     end
   end
 
@@ -275,6 +304,76 @@ module nk_sched
       refresh_q <= REFRESH_IDLE;
     end else if (fire && refresh_valid) begin
       refresh_q <= (refresh_q == REFRESH_REF) ? REFRESH_GUARD : REFRESH_REF;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // reopening after REFab
+  // Keep the open banks as PREA goes out, an ACT still on its way to the
+  // table included. The cycle after REF holds the oldest miss of the REF's
+  // cycle in the update registers, when every entry is a miss. Open its bank
+  // on its row first, then every kept bank whose row equals that row.
+  logic [15:0] kept_open;
+  logic [15:0] kept_same_row;
+  logic [15:0] first_bank;
+
+  always_comb begin
+    kept_open = bank_open_q;
+    if (update_q) begin
+      kept_open[update_bank_q] = update_open_q;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      kept_same_row[b] = kept_open_q[b] && bank_row_q[b] == update_row_q;
+    end
+    first_bank = 16'd1 << update_bank_q;
+  end
+
+  always_comb begin
+    reopen_next = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (reopen_rest_q[b]) begin
+        reopen_next = 4'(b);
+      end
+    end
+  end
+
+  assign reopen_bank = reopen_first_q ? reopen_bank_q : reopen_next;
+
+  always_ff @(posedge clk) begin
+    any_miss_q <= any_miss;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !dfi_ready) begin
+      kept_open_q <= '0;
+    end else if (fire && refresh_valid && refresh_q == REFRESH_IDLE) begin
+      kept_open_q <= kept_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !dfi_ready || (fire && refresh_valid)) begin
+      reopen_first_q <= 1'b0;
+      reopen_rest_q  <= '0;
+    end else if (refresh_q == REFRESH_GUARD) begin
+      reopen_first_q <= any_miss_q;
+      reopen_rest_q  <= any_miss_q ? kept_same_row & ~first_bank : '0;
+    end else if (reopen_fire) begin
+      if (reopen_first_q) begin
+        reopen_first_q <= 1'b0;
+      end else begin
+        reopen_rest_q[reopen_next] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refresh_q == REFRESH_GUARD) begin
+      reopen_bank_q <= update_bank_q;
+      reopen_row_q  <= update_row_q;
     end
   end
 
