@@ -1,6 +1,6 @@
 # Nakuru-HCS build
 TOP        ?= nakuru_hcs
-TQ_DEPTH   ?= 28
+TQ_DEPTH   ?= 30
 THREADS    ?= 8
 BUILD      ?= build/$(TOP)
 CONFIG     := signoff/$(TOP).toml

@@ -2,7 +2,7 @@
 module nakuru_hcs
   import nk_pkg::*;
 #(
-  parameter int TQ_DEPTH = 28
+  parameter int TQ_DEPTH = 30
 ) (
   // clocks and resets
   input  logic         core_clk,
