@@ -6,7 +6,7 @@ REFERENCE   := gatesyn ref
 
 DESIGN              ?= nakuru_hcs
 BUILD               ?= build/$(DESIGN)
-TQ_DEPTH            ?= 28
+TQ_DEPTH            ?= 30
 RTL_FILES           ?= rtl/nk_pkg.sv $(filter-out rtl/nk_pkg.sv rtl/$(DESIGN).sv,$(wildcard rtl/*.sv)) rtl/$(DESIGN).sv
 EQUIVALENCE_DIR     ?= $(BUILD)/equivalence
 EQUIVALENCE_THREADS ?= 2
