@@ -169,6 +169,9 @@ Each queue entry is one HBM location access of its pseudo-channel, or an
 access that ends on AXI4. Entry ``e`` of pseudo-channel ``p`` owns write
 buffer entry ``{p, e}`` for its whole life, so no separate write-buffer
 allocation exists. ``TQ_DEPTH`` is at most 56, and entry indices are 6 bits.
+Release 1.1 sets it to 30 (release 1.0 had 28). Between refreshes the queue
+depth sets the sustained rate through the ready rule, and 30 stays within the
+write buffer's halves, the payload RAM's rows and the 64 read credits.
 
 .. list-table:: Entry kinds
    :header-rows: 1
@@ -329,8 +332,53 @@ ACT follows the PRE of its bank by exactly tRP, and the RD or WR follows its
 ACT by exactly tRCD.
 
 Refresh is asked for by the DFI sequencer. The scheduler then stops picking,
-puts PREA and REFab into the command FIFO, marks every bank closed and goes
-on.
+puts PREA and REFab into the command FIFO and marks every bank closed.
+
+Reopening after refresh
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A REFab closes every bank, and a row-local stream would then reopen them one
+bank set at a time as its entries reach the queue. To avoid that, the
+scheduler reopens the banks itself before picking resumes.
+
+#. When PREA is pushed, the scheduler copies the open flags of its bank table
+   into a kept mask. An ACT that was pushed in the cycle before and has not
+   reached the table yet counts as open. The rows of the table are kept.
+#. In the cycle that REFab is pushed, every entry is a miss. The oldest entry
+   that could be picked as a miss in that cycle (a read needs its read
+   credit, as for any pick) gives the reopening bank and row. With no such
+   entry nothing is reopened.
+#. The first reopening ACT opens that entry's bank on that entry's row. Then
+   one ACT follows for every bank of the kept mask whose kept row equals that
+   row, in ascending bank order. A bank kept open on another row stays closed
+   and is opened on demand.
+#. Every reopening ACT is pushed through the command FIFO's handshake with a
+   valid of its own and updates the bank table like a picked ACT. Picking
+   stays stopped until the last reopening ACT has been pushed, so no entry is
+   marked issued, no hazard column is cleared and no write-buffer read starts
+   in between.
+
+The sequencer sends the reopening ACTs after tRFC at tRRD, and the first RD
+follows the last of them through the in-order command FIFO. The reopening
+waits while the rate controller holds the schedulers. It is dropped by a core
+reset, by any fall of the DFI side's ready (a DFI reset, a link hold, and the
+PREA and SRE of a rate change or of self-refresh entry) and by the next PREA,
+which a refresh request puts ahead of any reopening ACT that is still to be
+pushed.
+
+Because the first ACT follows the oldest waiting entry rather than the kept
+row, refresh still bounds the wait of an entry behind a stream of row hits to
+another row of its bank. The PRE that such an entry needs is never picked
+while a ready entry hits the open row, but the next REFab closes the bank, the
+entry is then the oldest miss, and the bank is reopened on its row. The entry
+is therefore answered within one tREFI plus its own round trip.
+
+The register set has no four-activate window (tFAW). The reopening sends up
+to 16 ACTs of a pseudo-channel at tRRD, 2 DFI cycles apart at the reset values
+in fast mode, and on-demand ACTs can follow each other at tRRD too. A device
+whose tFAW is longer than four times the programmed tRRD is therefore not
+served within its timing. This is a known limit of the design, and the
+integration notes list it.
 
 Request pipeline
 ----------------
@@ -503,6 +551,18 @@ Each DFI path returns read data in issue order, tagged with the entry index,
 a probe flag and, for a probe, the slot. The response unit sends a probe's
 burst to the tag path and every other burst to the write buffer. The read
 FIFOs therefore always drain: no head waits for a tag.
+
+Floorplan
+---------
+
+Release 1.1 keeps the outline of release 1.0, because the chip's floorplan
+places 128 copies of the block at it. The core is 323.946 x 129.6 um with a
+margin of 2.16 um on every side, so the die is 328.266 x 133.92 um (43,961
+um2, against at most 44,000 um2). The outline was set at the RTL freeze of
+release 1.0 from a starting utilization of 62% and is now a fixed input of the
+floorplan, not derived from the netlist. At ``TQ_DEPTH`` 30 the starting
+utilization (synthesized cells and SRAMs over the core) must stay at or below
+65%. The SRAMs, pins and power grid are placed as in release 1.0.
 
 Clocks, resets and modes
 ------------------------
