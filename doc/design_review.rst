@@ -253,5 +253,49 @@ longer workload runs after release 1.0.
    * - C8
      - The sustained-hit figure of release 1.0, 0.8262 in fast mode, was the mean over 2,169 core cycles that held no REFab, shorter than one tREFI. Over four whole refresh intervals the stream gives 0.7428, below the 0.75 target, because each REFab costs it 497 core cycles.
      - serious
-     - The specification defines a sustained rate as the mean over at least four whole tREFI that start and end at the same point of the refresh cycle, and the workload runs measure it so. The fast figure stays open in the pending list. Reopening the interrupted rows at tRFC's end with ``TQ_DEPTH`` 30 is estimated at 0.835 and is not made yet.
+     - The specification defines a sustained rate as the mean over at least four whole tREFI that start and end at the same point of the refresh cycle, and the workload runs measure it so. The fast figure stays open in the pending list. Release 1.1 reopens the banks after each REFab and sets ``TQ_DEPTH`` to 30 (cases N1 to N5).
      - ``workload_fast``, ``workload_slow`` (window from ``6e097eb``, figures of ``1c4f6a8``), sign-off ``bench`` and ``goals``
+
+Release 1.1
+-----------
+
+The reopening after REFab and the depth of 30 were worked through before the
+RTL change, case by case, against the specification, the refresh cost record
+and the throughput model. The specification's section "Reopening after
+refresh" carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A reopening ACT that only replaces the command word leaves the pick running. The picked row hit is marked issued and its hazard column cleared, but its RD never reaches the DRAM, so the entry is never freed and the queue fills with dead entries by the second refresh. A replaced WR hit has already started its write-buffer read, so its data goes to the next WR's location.
+     - serious
+     - Picking stays stopped, by the same term as for PREA, REFab and the rate controller's hold, until the last reopening ACT has been pushed, and the reopening ACT has a valid of its own on the push handshake.
+     - ``workload_fast``, ``workload_slow``, ``random_mixed``, ``soak``; directed TEST_WRITES
+   * - N2
+     - Reopening every bank on its kept row lets an entry for another row of a bank wait for as long as the L2 streams hits to the open row, because its PRE is never picked while a ready entry hits that row. Release 1.0 bounded that wait by the next REFab.
+     - serious
+     - The first reopening ACT opens the bank of the oldest waiting entry on that entry's own row, so the wait stays within one tREFI plus the entry's round trip.
+     - directed TEST_BOUND
+   * - N3
+     - Kept rows go stale on any stream that leaves row 0. With the queue on row 9 of banks kept on row 4, reopening all 16 banks costs a PRE and tRP before the first useful ACT, about 43 DFI cycles later than release 1.0 at every REFab.
+     - minor
+     - Only the kept banks whose row equals the oldest waiting entry's row are reopened; the others stay closed and are opened on demand.
+     - throughput model on 2,048- and 4,096-sector streams; directed TEST_STREAM
+   * - N4
+     - The first estimate of the change (0.835 fast at depth 30) came from a model that sent one reopening ACT every other cycle between picks, so its first RD followed tRFC by about tRCD. The rule sends every ACT first, and the first RD follows the last of them.
+     - minor
+     - The model follows the rule, and no figure is quoted from the old option.
+     - throughput model against ``workload_fast`` and ``workload_slow`` at depth 30
+   * - N5
+     - The register set has no four-activate window, and the reopening is the first case that sends up to 16 ACTs at tRRD.
+     - minor
+     - No rule is added. The specification and the integration notes state the limit, and the weaknesses list carries it.
+     - none; a device with tFAW over four times tRRD is not served within its timing
+

@@ -248,6 +248,25 @@ initialization handshake has not completed or the tag initializer runs. Both
 DFI clocks must keep running through the change, because each source's
 enable synchronizer needs its own clock to let the mux go.
 
+Scheduling and DRAM timing
+--------------------------
+
+Each pseudo-channel queues up to 30 entries (``TQ_DEPTH`` 30 since release
+1.1, 28 before). After every REFab the scheduler reopens the banks that the
+refresh closed, before it picks anything else: first the bank of its oldest
+waiting entry on that entry's row, then every bank that was open on the same
+row before the refresh. On a row-local stream the first RD after a refresh
+therefore follows up to 16 ACTs, sent at tRRD after tRFC. An entry that
+waits behind a stream of row hits to another row of its bank is answered
+within one tREFI plus its round trip, as in release 1.0, because the refresh
+closes the bank and the reopening starts with that entry's row.
+
+The timing registers have no four-activate window (tFAW). The sequencer
+spaces ACTs of one pseudo-channel only by tRRD, and the reopening sends up
+to 16 of them in a row. Program tRRD to at least a quarter of your device's
+tFAW, or the device will see more than four ACTs in one tFAW window. This
+costs the reopening its speed, and it is a known limit of the design.
+
 Pins
 ----
 
@@ -257,10 +276,10 @@ byte lanes 0 to 3, each pseudo-channel's command group beside its lanes, and
 the L2 and AXI4 words of the same sector slice between the lanes. The 162
 APB, clock, reset and scan pins lie on the west edge from south to north. The
 order is fixed from the RTL freeze on, and ``pin_order.txt`` holds the same
-order bit by bit. The outline of the release database is 328.266 x 133.92 um
-(abstract and final DEF). The floorplan sizes the core from the synthesized
-area, so the closing RTL made it one placement site (0.054 um) narrower than
-the 328.32 um of ``68935f8``.
+order bit by bit. The outline is 328.266 x 133.92 um (abstract and final DEF),
+the same in releases 1.0 and 1.1. It was sized at the RTL freeze of release
+1.0 from the synthesized area and is a fixed input of the floorplan since
+release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -445,6 +445,10 @@ counted in DFI cycles:
    * - tRDEN
      - RD to the cycle of ``rddata_en``
 
+There is no four-activate window (tFAW): ACTs of one pseudo-channel are
+spaced by tRRD alone, and after each REFab up to 16 of them follow one
+another (see the specification, section "Reopening after refresh").
+
 REFab is sent with all banks precharged: the controller sends PREA first
 where a bank is open. tWL must be at least 2 and tRDEN at least 1; smaller
 values are taken as these. After SRX the controller waits tRFC before the
