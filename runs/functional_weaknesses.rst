@@ -226,3 +226,15 @@ Open points
   build of ``scripts/run_bench.py``, of which the two workload runs take
   15.1 s, and 38.8 to 39.0 s in the sign-off's own build (run record
   "Sustained read hits over whole refresh intervals").
+
+Four-activate window
+--------------------
+
+The timing registers have no tFAW, and the sequencer spaces the ACTs of a
+pseudo-channel by tRRD alone. Since release 1.1 every REFab is followed by up
+to 16 reopening ACTs in a row (specification, section "Reopening after
+refresh"), 2 DFI cycles apart at the reset values in fast mode. A device whose
+tFAW is longer than four times the programmed tRRD is therefore not served
+within its timing. The DRAM model of the testbench checks no tFAW either, so
+no run shows the limit. It is stated in the specification, the interface
+document and the integration notes, and no rule was added to the sequencer.
