@@ -61,13 +61,14 @@ class Entry:
 
 
 class Command:
-    __slots__ = ("op", "bank", "entry", "first_edge")
+    __slots__ = ("op", "bank", "entry", "first_edge", "row")
 
-    def __init__(self, op, bank, entry, first_edge):
+    def __init__(self, op, bank, entry, first_edge, row=0):
         self.op = op
         self.bank = bank
         self.entry = entry
         self.first_edge = first_edge
+        self.row = row
 
 
 class Channel:
@@ -89,8 +90,11 @@ class Channel:
         self.refresh_requests = collections.deque()
         self.refresh_step = None
         self.late_stop_until = None
-        self.reopen = {}
-        self.reopen_last = -10
+        self.blocked = False
+        self.kept_rows = {}
+        self.oldest_miss = None
+        self.reopen_queue = collections.deque()
+        self.bank_reopen = {}
         self.blocked_banks = {}
         self.refreshed = set()
         self.per_bank = None
@@ -104,6 +108,7 @@ class Channel:
         self.last_read_group = [-10**9] * 4
         self.last_read = -10**9
         self.last_activate = -10**9
+        self.activate_samples = []
         self.last_sample = -10**9
         self.rfc_until = -10**9
         self.last_prea = -10**9
@@ -115,12 +120,14 @@ class Channel:
 
 
 class Model:
-    def __init__(self, depth, mode, args):
+    def __init__(self, depth, mode, sectors, args):
         self.timing = decode(mode)
         self.mode = mode
         self.args = args
+        self.reopening = args.release == "1.1"
         self.trfc_pb = math.ceil(args.trfc_pb * 1000 / self.timing["period"])
         self.depth = depth
+        self.sectors = sectors
         self.channels = [Channel(pc, depth) for pc in (0, 1)]
         self.stages = [None, None, None, None]
         self.ready = True
@@ -236,6 +243,12 @@ class Model:
         credit_ok = channel.credit_ok
         channel.credit_ok = channel.credits > DATA_CREDIT_LIMIT
 
+        # A PRE waits while any ready entry hit an open row in the cycle before, as the scheduler's one flag for
+        # all banks holds it.
+        blocked = channel.blocked
+        channel.blocked = any(self.pickable(entry, cycle) and entry.hit_from is not None and entry.hit_from <= cycle
+                              for entry in channel.entries)
+
         if channel.bank_update is not None and channel.bank_update[0] < cycle:
             channel.bank_update = None
         skipped = channel.bank_update[1] if channel.bank_update is not None else None
@@ -249,8 +262,8 @@ class Model:
                 channel.blocked_banks[bank] = 10**12
                 channel.per_bank = (bank, cycle)
                 if bank in channel.open_rows:
-                    if args.reopen:
-                        channel.reopen[bank] = channel.open_rows[bank]
+                    if self.reopening:
+                        channel.bank_reopen[bank] = channel.open_rows[bank]
                     channel.push = Command("PRE", bank, None, 0)
                     del channel.open_rows[bank]
                     channel.bank_update = (cycle + 1, bank)
@@ -276,7 +289,8 @@ class Model:
             step = channel.refresh_step
             if step == "start":
                 channel.late_stop_until = None
-                channel.reopen = dict(channel.open_rows) if args.reopen else {}
+                channel.kept_rows = dict(channel.open_rows)
+                channel.reopen_queue.clear()
                 channel.push = Command("PREA", None, None, 0)
                 channel.open_rows.clear()
                 channel.bank_update = None
@@ -285,36 +299,40 @@ class Model:
             if step == "guard":
                 channel.refresh_requests.popleft()
                 channel.refresh_step = None
+                self.plan_reopening(channel)
                 return
             channel.push = Command("REF", None, None, 0)
             left = step[1] - 1
             channel.refresh_step = ("REF", left) if left else "guard"
+            if not left:
+                channel.oldest_miss = self.oldest_miss(channel, cycle, credit_ok)
             return
         if waiting and channel.late_stop_until is None or not command_ready:
             return
 
-        # reopen the rows that were open before the refresh, ahead of demand
-        reopen = [b for b in channel.reopen if channel.blocked_banks.get(b, -1) <= cycle]
-        if reopen and cycle - channel.reopen_last >= args.reopen_spacing:
-            bank = next((e.bank for e in channel.entries if e.bank in reopen and e.data_at is None), min(reopen))
-            row = channel.reopen.pop(bank)
+        # reopening ACTs, every one ahead of any pick
+        if channel.reopen_queue:
+            if not waiting:
+                bank, row = channel.reopen_queue.popleft()
+                self.activate(channel, bank, row, cycle)
+            return
+
+        # per-bank refresh: the refreshed bank on its old row once its REFpb is done
+        done = [bank for bank in channel.bank_reopen if channel.blocked_banks.get(bank, -1) <= cycle]
+        if done:
+            bank = min(done)
+            row = channel.bank_reopen.pop(bank)
             if bank not in channel.open_rows:
-                channel.push = Command("ACT", bank, None, 0)
-                channel.open_rows[bank] = row
-                channel.bank_update = (cycle + 1, bank)
-                channel.reopen_last = cycle
-                self.mark_hits(channel, bank, cycle)
+                self.activate(channel, bank, row, cycle)
                 return
 
         hit = None
         row_work = None
-        blocked = channel.blocked_banks
+        blocked_banks = channel.blocked_banks
         for entry in channel.entries:
-            if entry.eligible > cycle or entry.pending_at is not None or entry.data_at is not None:
+            if not self.pickable(entry, cycle):
                 continue
-            if entry.hit_from == -1:
-                continue
-            if entry.bank == skipped or blocked.get(entry.bank, -1) > cycle:
+            if entry.bank == skipped or blocked_banks.get(entry.bank, -1) > cycle:
                 continue
             if not credit_ok:
                 break
@@ -323,26 +341,62 @@ class Model:
                 hit = entry
                 break
             if row_work is None and open_row != entry.row and channel.late_stop_until is None:
-                row_work = entry
+                if open_row is None or not blocked:
+                    row_work = entry
         if hit is not None:
             hit.hit_from = -1
             hit.data_at = -1
             hit.times["picked"] = cycle
             channel.last_pick[hit.bank] = cycle
             channel.credits -= 1
-            channel.push = Command("RD", hit.bank, hit, 0)
+            channel.push = Command("RD", hit.bank, hit, 0, hit.row)
             return
         if row_work is None:
             return
         bank = row_work.bank
         if bank not in channel.open_rows:
-            channel.push = Command("ACT", bank, None, 0)
-            channel.open_rows[bank] = row_work.row
+            self.activate(channel, bank, row_work.row, cycle)
         else:
             channel.push = Command("PRE", bank, None, 0)
             del channel.open_rows[bank]
+            channel.bank_update = (cycle + 1, bank)
+            self.mark_hits(channel, bank, cycle)
+
+    # Valid, eligible and not yet issued
+    def pickable(self, entry, cycle):
+        return (entry.eligible <= cycle and entry.pending_at is None and entry.data_at is None
+                and entry.hit_from != -1)
+
+    def activate(self, channel, bank, row, cycle):
+        channel.push = Command("ACT", bank, None, 0, row)
+        channel.open_rows[bank] = row
         channel.bank_update = (cycle + 1, bank)
         self.mark_hits(channel, bank, cycle)
+
+    # Every waiting entry is a miss in the REF's cycle, since PREA closed the table
+    def oldest_miss(self, channel, cycle, credit_ok):
+        if not credit_ok:
+            return None
+        for entry in channel.entries:
+            if self.pickable(entry, cycle):
+                return entry.bank, entry.row
+        return None
+
+    # Oldest miss's bank on its row first, then the kept banks on that row in bank order
+    def plan_reopening(self, channel):
+        first = channel.oldest_miss
+        channel.oldest_miss = None
+        if not self.reopening:
+            return
+        if first is None:
+            if self.args.reopen_idle:
+                channel.reopen_queue.extend(sorted(channel.kept_rows.items()))
+            return
+        bank, row = first
+        channel.reopen_queue.append(first)
+        for other in range(BANKS):
+            if other != bank and channel.kept_rows.get(other) == row:
+                channel.reopen_queue.append((other, row))
 
     # Refresh the idle bank that the stream left last, among those this round has not refreshed
     def refresh_choice(self, channel):
@@ -389,7 +443,7 @@ class Model:
         self.stages[0] = None
 
         if self.ready:
-            sector = self.next_sector % self.args.sectors
+            sector = self.next_sector % self.sectors
             self.next_sector += 1
             pc, bank, row = self.location(sector)
             self.stages[0] = (sector, pc, bank, row)
@@ -444,6 +498,7 @@ class Model:
                 return
             channel.activated[bank] = n
             channel.last_activate = n
+            channel.activate_samples.append(n)
         elif op == "PRE":
             earliest = max(channel.activated[bank] + timing["tRAS"], channel.last_read_bank[bank] + timing["tRTP"])
             if n < earliest:
@@ -483,7 +538,7 @@ class Model:
         row = rows.get(command.op, 0)
         column = 1 if command.op == "RD" else 0
         bank = command.bank or 0
-        print(f"TRACE {self.dfi_edge(n)} ps PC{channel.pc} cycle {n} reset_n 1 row {row} bank {bank} row 0 "
+        print(f"TRACE {self.dfi_edge(n)} ps PC{channel.pc} cycle {n} reset_n 1 row {row} bank {bank} row {command.row} "
               f"col {column} bank {bank} column 0 wrdata_en 00 rddata_en 00")
 
     def run(self, windows, warmup):
@@ -521,6 +576,7 @@ class Model:
         if self.args.stats:
             self.print_stages(start_cycle, end_cycle)
             self.print_free_rate(start_mark, ends[0])
+            self.print_refresh_ends(start_mark, ends[0])
         return hits / (end_cycle - start_cycle), hits, end_cycle - start_cycle
 
     # RDs of both pseudo-channels from each PC0 tRFC end to the next PC0 PREA, as the testbench counts them
@@ -537,6 +593,23 @@ class Model:
             reads += sum(1 for channel in self.channels for n in channel.read_samples if begin <= n < end)
             cycles += (self.dfi_edge(end) - self.dfi_edge(begin)) / CORE_PERIOD
         print(f"# {self.mode}: {reads / cycles:.4f} RD per core cycle between refreshes", file=sys.stderr)
+
+    # DFI cycles from each tRFC end to the first RD, and the ACTs sent in between
+    def print_refresh_ends(self, first, last):
+        if self.args.no_refresh or self.args.per_bank:
+            return
+        gaps = []
+        activates = []
+        for channel in self.channels:
+            for mark in channel.ref_samples:
+                begin = mark + self.timing["tRFC"]
+                if begin < first or begin >= last:
+                    continue
+                read = min(n for n in channel.read_samples if n >= begin)
+                gaps.append(read - begin)
+                activates.append(sum(1 for n in channel.activate_samples if begin <= n < read))
+        print(f"# {self.mode}: tRFC end to the first RD {sum(gaps) / len(gaps):.1f} DFI cycles, "
+              f"{sum(activates) / len(activates):.1f} ACTs before it, {len(gaps)} REFabs", file=sys.stderr)
 
     def print_stages(self, start_cycle, end_cycle):
         entries = [e for e in self.finished if start_cycle <= e.times["allocated"] < end_cycle]
@@ -555,23 +628,26 @@ class Model:
         return self.timing["tRFC"]
 
 
-def run_one(depth, mode, args):
-    model = Model(depth, mode, args)
+def run_one(depth, mode, sectors, args):
+    model = Model(depth, mode, sectors, args)
     windows = args.windows
     if args.postpone:
         windows = max(windows, args.postpone)
-    figure, hits, cycles = model.run(windows, args.warmup)
-    return figure, hits, cycles
+    return model.run(windows, args.warmup)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Read hits per core cycle on a row-local stream.")
-    parser.add_argument("--depths", default="28", help="TQ_DEPTH range, for example 20-56 or 40")
+    parser = argparse.ArgumentParser(description="Read hits per core cycle of a sustained read stream.")
+    parser.add_argument("--release", choices=("1.0", "1.1"), default="1.1",
+                        help="scheduler of the release: 1.0 opens banks on demand after REFab, 1.1 reopens them")
+    parser.add_argument("--depths", help="TQ_DEPTH range, for example 20-56 or 40 (default 30, or 28 for 1.0)")
     parser.add_argument("--step", type=int, default=4, help="depth step")
     parser.add_argument("--modes", default="fast,slow", help="fast, slow or fast,slow")
     parser.add_argument("--windows", type=int, default=4, help="tREFI in the measured window")
     parser.add_argument("--warmup", type=int, default=2, help="tREFI before the window")
-    parser.add_argument("--sectors", type=int, default=1024, help="sectors that the stream cycles over")
+    parser.add_argument("--sectors", default="1024",
+                        help="sectors that the stream cycles over, one count or a list such as 1024,2048,4096; "
+                             "every 1,024 sectors take the next row")
     parser.add_argument("--phy-latency", type=int, default=8, help="DFI cycles from rddata_en to rddata_valid")
     parser.add_argument("--fifo-crossing", type=int, default=4,
                         help="core cycles from the read FIFO write to the landing request")
@@ -581,10 +657,11 @@ def main():
     parser.add_argument("--no-refresh", action="store_true", help="refresh-free figure")
     parser.add_argument("--late-stop", type=int, default=0,
                         help="keep picking row hits for this many core cycles after the refresh request")
-    parser.add_argument("--reopen", action="store_true", help="activate the rows open before PREA after tRFC")
-    parser.add_argument("--reopen-spacing", type=int, default=2, help="core cycles between reopen ACTs")
+    parser.add_argument("--reopen-idle", action="store_true",
+                        help="with 1.1, reopen every kept bank on its own row when no entry waits in the REF's cycle")
     parser.add_argument("--stagger", action="store_true", help="refresh PC1 half a tREFI after PC0")
-    parser.add_argument("--per-bank", action="store_true", help="REFpb to one bank every tREFI/16")
+    parser.add_argument("--per-bank", action="store_true",
+                        help="REFpb to one bank every tREFI/16, with 1.1 the bank reopened after it")
     parser.add_argument("--trfc-pb", type=float, default=140.0, help="tRFCpb in ns")
     parser.add_argument("--per-bank-order", action="store_true", help="refresh banks in index order, not by demand")
     parser.add_argument("--postpone", type=int, default=0, help="send REFab in bursts of this many")
@@ -593,30 +670,37 @@ def main():
     parser.add_argument("--wb-banks", type=int, default=1, help="write-buffer data RAM banks per pseudo-channel")
     parser.add_argument("--wb-ports", type=int, default=1, help="2 gives the response read a port of its own")
     parser.add_argument("--dfi-trace", action="store_true", help="print the DFI commands as the testbench does")
-    parser.add_argument("--stats", action="store_true", help="print the mean core cycles of each stage")
+    parser.add_argument("--stats", action="store_true",
+                        help="print the mean core cycles of each stage and the timing after each tRFC")
     args = parser.parse_args()
 
-    if "-" in args.depths:
-        low, high = (int(x) for x in args.depths.split("-"))
+    depths_text = args.depths or ("30" if args.release == "1.1" else "28")
+    if "-" in depths_text:
+        low, high = (int(x) for x in depths_text.split("-"))
     else:
-        low = high = int(args.depths)
+        low = high = int(depths_text)
     depths = list(range(low, high + 1, args.step))
     if depths[-1] != high:
         depths.append(high)
     modes = args.modes.split(",")
+    streams = [int(x) for x in args.sectors.split(",")]
+    columns = [(mode, sectors) for sectors in streams for mode in modes]
 
+    # Run every depth, mode and stream
+    print(f"# release {args.release}", file=sys.stderr)
     rows = []
     for depth in depths:
         row = [depth]
-        for mode in modes:
-            figure, hits, cycles = run_one(depth, mode, args)
-            print(f"# depth {depth} {mode}: {hits} hits in {cycles} core cycles", file=sys.stderr)
+        for mode, sectors in columns:
+            figure, hits, cycles = run_one(depth, mode, sectors, args)
+            print(f"# depth {depth} {mode} {sectors} sectors: {hits} hits in {cycles} core cycles",
+                  file=sys.stderr, flush=True)
             row.append(figure)
         rows.append(row)
 
-    print("TQ_DEPTH  " + "  ".join(f"{mode:6s}" for mode in modes))
+    print("TQ_DEPTH  " + "  ".join(f"{mode + '/' + str(sectors):10s}" for mode, sectors in columns))
     for row in rows:
-        print(f"{row[0]:8d}  " + "  ".join(f"{value:.3f} " for value in row[1:]))
+        print(f"{row[0]:8d}  " + "  ".join(f"{value:.3f}     " for value in row[1:]))
 
 
 if __name__ == "__main__":
