@@ -2,35 +2,63 @@ Read throughput model
 =====================
 
 ``model/throughput.py`` estimates the read hits per core cycle of a
-sustained row-local read stream. It simulates both pseudo-channels on the
-core and DFI clocks, from the L2 port through the C0 to C3 pipeline, the
-queues, the pick, the command FIFO and the DRAM timing to the landing and
-the L2 response, with refresh every tREFI in each pseudo-channel. It needs
-only the Python standard library, and a run takes under a second.
+sustained read stream. It simulates both pseudo-channels on the core and
+DFI clocks, from the L2 port through the C0 to C3 pipeline, the queues, the
+pick, the command FIFO and the DRAM timing to the landing and the L2
+response, with refresh every tREFI in each pseudo-channel. It needs only the
+Python standard library, and a run takes about a second per depth, mode and
+stream.
+
+By default the model follows the scheduler of release 1.1 at ``TQ_DEPTH``
+30, which reopens the refreshed banks after REFab. ``--release 1.0`` gives
+the scheduler of release 1.0, which opens them on demand, at depth 28.
 
 .. code-block:: sh
 
-   model/throughput.py                          # TQ_DEPTH 28, fast and slow
-   model/throughput.py --depths 20-56 --step 4  # a range of depths
-   model/throughput.py --no-refresh             # the refresh-free figure
-   model/throughput.py --reopen --depths 30     # a candidate change
-   model/throughput.py --stats                  # stage times and the rate between refreshes
+   model/throughput.py                                 # release 1.1, TQ_DEPTH 30, fast and slow
+   model/throughput.py --release 1.0                   # release 1.0, TQ_DEPTH 28
+   model/throughput.py --sectors 1024,2048,4096        # streams that leave row 0
+   model/throughput.py --depths 20-56 --step 4         # a range of depths
+   model/throughput.py --no-refresh                    # the refresh-free figure
+   model/throughput.py --stats                         # stage times, the rate between refreshes, tRFC end to the first RD
+   model/throughput.py --modes fast --dfi-trace > t.log
+   model/refresh_trace.py --mode fast --first 1 t.log  # per-REFab cost from a DFI trace
 
-The table goes to standard output. The hits and cycles of each window, and
-with ``--stats`` the mean core cycles of each stage of an entry's life, go
-to standard error. ``--dfi-trace`` prints the DFI commands in the format of
-the testbench's ``+dfi_trace``, so that both traces can be read with the
-same scripts.
+The table goes to standard output. The hits and cycles of each run, and the
+figures of ``--stats``, go to standard error. ``--dfi-trace`` prints the DFI
+commands in the format of the testbench's ``+dfi_trace``.
+``model/refresh_trace.py`` reads either trace and splits the cost of each
+REFab into its parts, as the run record "Refresh cost of the sustained read
+stream" does. On a testbench log it finds the window from the log's own
+lines. On a model trace you give ``--first 1``, the index of the PC0 REFab
+that opens the model's window.
 
 Workload
 --------
 
-The port offers one read per core cycle in every cycle, all hits, over the
-1,024 sectors that the testbench's workload test streams (``--sectors``
-changes the count). With the address map, the pseudo-channels alternate,
-each pseudo-channel rotates over its four bank groups, and 128 sectors of a
-pseudo-channel share one bank in each group (a bank set). The stream stays
-in row 0, so the banks are opened only after a refresh has closed them.
+The port offers one read per core cycle in every cycle, all tag-cache hits,
+over a loop of sectors that ``--sectors`` sets. With the address map, the
+pseudo-channels alternate, each pseudo-channel rotates over its four bank
+groups, and 128 sectors of a pseudo-channel share one bank in each group (a
+bank set). Every 1,024 sectors take the next row of the same banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - rows
+     - row changes
+   * - 1,024 sectors, the testbench's workload test
+     - 0
+     - none, so the banks are opened only after a refresh has closed them
+   * - 2,048 sectors
+     - 0 and 1
+     - every bank set changes row each time the stream reaches it
+   * - 4,096 sectors
+     - 0 to 3
+     - as for 2,048
+
+The testbench streams 1,024 sectors unless it is given ``+sectors=N``.
 
 Assumptions
 -----------
@@ -50,6 +78,8 @@ Assumptions
      - the request pipeline of the specification: eligible in C4
    * - pick
      - one command per pseudo-channel per core cycle, the oldest row hit, else the oldest ACT or PRE, with the entries of a bank skipped in the cycle after its ACT or PRE
+   * - PRE hold
+     - no PRE in a cycle that follows one in which any ready entry hit an open row, as the scheduler's single flag for all banks does
    * - read-data credits
      - 64 per pseudo-channel, judged one cycle early, with more than nine free for a data read
    * - command path
@@ -57,11 +87,13 @@ Assumptions
    * - command issue
      - one command per DFI cycle, row or column, in FIFO order
    * - refresh
-     - a request every tREFI DFI cycles from each DFI side, seen in the core two core edges later, after which the scheduler puts PREA and REFab into the FIFO in two cycles, clears its bank table, waits one guard cycle and picks again
+     - a request every tREFI DFI cycles from each DFI side, seen in the core two core edges later, after which the scheduler puts PREA and REFab into the FIFO in two cycles, marks every bank closed and waits one guard cycle
    * - refresh timing
      - PREA after tRAS and tRTP of every bank, REFab tRP after PREA, no command for tRFC after REFab
-   * - reopen after refresh
-     - on demand, by the pick rule
+   * - reopening, release 1.1
+     - the rows open at PREA are kept, an ACT picked in the cycle before included. In the REF's cycle the oldest eligible entry that is not yet issued gives a bank and row, if a read credit is free. From the cycle after the guard cycle the scheduler pushes an ACT to that bank on that row, then one to every other kept bank on the same row in bank order, one per cycle as the push register frees, and picks nothing until the last one is pushed. With no such entry nothing is reopened
+   * - reopening, release 1.0
+     - none, banks are opened on demand by the pick rule
    * - read return
      - data at the core side tRDEN + PHY latency + 2 DFI cycles after the RD, then the read FIFO crossing
    * - PHY latency
@@ -79,11 +111,17 @@ The specification leaves open the PHY latency, the read FIFO crossing and
 the response unit's own pipeline. The PHY latency is the testbench's. The
 read FIFO crossing was calibrated so that the model's mean time from the
 DFI RD to the landing (25.8 core cycles fast, 47.7 slow) matches the
-testbench's (26.2 and 47.8). The landing-to-pending and free delays were
-read off the testbench's ``+test=workload_fast +seed=1`` run with signal
-prints in a separate build: a landing is followed by its response read
-5.8 core cycles later on average, and the free count rises 4 to 6 core
-cycles after the response read. No other parameter was fitted.
+testbench's (26.2 and 47.8) on release 1.0. The landing-to-pending and free
+delays were read off the testbench's ``+test=workload_fast +seed=1`` run of
+release 1.0 with signal prints in a separate build. No other parameter was
+fitted, and none was changed for release 1.1.
+
+The DFI sequencer sends the reopening ACTs when tRFC ends, tRRD apart, and
+the first RD follows the last ACT because the FIFO is in order. With all 16
+banks kept on the oldest entry's row, the first RD goes out 31 DFI cycles
+after tRFC's end in fast mode and 16 in slow mode, in the model and in the
+testbench alike. The register set has no tFAW, so neither the RTL nor the
+model limits the number of ACTs in a window.
 
 Window
 ------
@@ -97,137 +135,293 @@ with refresh turned off. ``--windows`` sets the number of tREFI. With
 burst, and with ``--per-bank`` it is four tREFI from the same start time,
 since there is no REFab to mark it.
 
+Results by stream
+-----------------
+
+Read hits per core cycle, model estimates, not testbench figures. The
+figures come from these commands on the model of this commit:
+
+.. code-block:: sh
+
+   model/throughput.py --release 1.0 --depths 28-30 --step 1 --sectors 1024,2048,4096
+   model/throughput.py --depths 29-30 --step 1 --sectors 1024,2048,4096
+
+.. list-table:: Model estimates by stream
+   :header-rows: 1
+
+   * - stream, mode
+     - release 1.0, depth 28
+     - release 1.1, depth 29
+     - release 1.1, depth 30
+     - release 1.0 rule, depth 30
+   * - 1,024 sectors, fast
+     - 0.737
+     - 0.801
+     - 0.830
+     - 0.809
+   * - 1,024 sectors, slow
+     - 0.477
+     - 0.497
+     - 0.525
+     - 0.517
+   * - 2,048 sectors, fast
+     - 0.640
+     - 0.656
+     - 0.655
+     - 0.664
+   * - 2,048 sectors, slow
+     - 0.423
+     - 0.439
+     - 0.450
+     - 0.457
+   * - 4,096 sectors, fast
+     - 0.640
+     - 0.656
+     - 0.655
+     - 0.664
+   * - 4,096 sectors, slow
+     - 0.423
+     - 0.439
+     - 0.450
+     - 0.457
+
+The last column is the scheduler of release 1.0 with the queue of release
+1.1. It separates the gain of the depth from that of the reopening.
+
+The model gives the same figures for the 2,048- and 4,096-sector streams.
+Both change row at every bank set, and the pick and the reopening depend
+only on whether two rows are equal, never on their values. The testbench
+gives them apart by up to 1.4% (section Comparison with the testbench).
+
+On the 1,024-sector stream the reopening gains 0.021 fast and 0.008 slow at
+depth 30. On the streams that leave row 0 it loses 0.009 fast and 0.007 slow
+against on-demand opening at the same depth. The banks that the stream
+passed since it last changed row are kept on the oldest entry's row and
+reopened there, but the stream next reaches them on another row, so each
+needs a PRE, which waits while any ready entry hits, and a second ACT. In
+the model's fast trace of the 2,048-sector stream PC0 sends 64 to 86 PREs
+per tREFI with the reopening, more after a REFab that reopened more banks,
+and 64 without it. The testbench shows the loss in fast mode (0.6548
+against 0.6574 on 2,048 sectors, 0.6495 against 0.6590 on 4,096) but not
+clearly in slow mode (0.4581 against 0.4539, 0.4518 against 0.4536).
+Release 1.1 is still faster than release 1.0 on every stream, in the model
+and in the testbench, because of the depth.
+Every stream that leaves row 0 stays below 0.75 in fast mode in both
+releases. The target is stated for the workload test's stream.
+
 Comparison with the testbench
 -----------------------------
 
-The testbench figures come from ``+test=workload_fast +seed=1`` and
-``+test=workload_slow +seed=2`` on the testbench of ``6e097eb`` with the
-RTL of ``cba3eb3``. The refresh-free rate of the testbench was measured in
-a stretch after every bank has been opened again, with the separate build
-named above. The rate between refreshes is the testbench's own line, RDs
-of both pseudo-channels from each PC0 tRFC end to the next PC0 PREA.
+Release 1.1
+^^^^^^^^^^^
 
-.. list-table:: Read hits per core cycle at ``TQ_DEPTH`` 28
+The testbench figures come from the locked testbench and the RTL of
+``dfcc188``, built with ``scripts/run_bench.py --jobs 4`` (at ``2aa065e``,
+which changes only the equivalence make include), with ``+period_ns=0.909``.
+The 1,024-sector figures are from ``+test=workload_fast +seed=N`` and
+``+test=workload_slow +seed=N``. The other streams add ``+sectors=2048`` or
+``+sectors=4096``, at seed 1 fast and seed 2 slow. Every run passed.
+
+.. list-table:: Release 1.1, ``TQ_DEPTH`` 30
    :header-rows: 1
 
    * - figure
      - testbench
      - model (estimate)
-   * - fast, refresh-free
-     - 0.838
-     - 0.837
-   * - fast, rate between refreshes
-     - 0.8037
-     - 0.7974
-   * - fast, sustained (four tREFI)
-     - 0.7428
-     - 0.737
-   * - slow, refresh-free
-     - 0.543
-     - 0.545
-   * - slow, rate between refreshes
-     - 0.5135
-     - 0.5155
-   * - slow, sustained (four tREFI)
-     - 0.4746
-     - 0.477
+     - model against testbench
+   * - fast, 1,024 sectors, seed 1
+     - 0.8345
+     - 0.830
+     - -0.5%
+   * - fast, 1,024 sectors, seeds 1 to 5
+     - 0.8181 to 0.8421, mean 0.8338
+     - 0.830
+     - -0.5% against the mean
+   * - slow, 1,024 sectors, seed 2
+     - 0.5224
+     - 0.525
+     - +0.5%
+   * - slow, 1,024 sectors, seeds 1 to 5
+     - 0.5150 to 0.5333, mean 0.5234
+     - 0.525
+     - +0.3% against the mean
+   * - fast, refresh-free (settled rate between refreshes)
+     - 0.9217
+     - 0.919 (``--no-refresh``), 0.9169 (trace)
+     - -0.3%
+   * - slow, settled rate between refreshes
+     - 0.5915
+     - 0.5977 (trace)
+     - +1.0%
+   * - fast, 2,048 / 4,096 sectors
+     - 0.6548 / 0.6495
+     - 0.655 / 0.655
+     - 0.0% / +0.8%
+   * - slow, 2,048 / 4,096 sectors
+     - 0.4581 / 0.4518
+     - 0.450 / 0.450
+     - -1.8% / -0.4%
 
-The model's REFab costs 210 to 221 hits per pseudo-channel in fast mode
-against the testbench's 201 to 215, and 140 to 146 in slow mode against 140
-to 160. The testbench built with ``TQ_DEPTH`` 30 and 32 in separate copies
-gave 0.7957 and 0.8792 fast, 0.5141 and 0.5551 slow, where the model gives
-0.809 and 0.880 fast, 0.517 and 0.552 slow. The model is 1.7% high in fast
-mode at depth 30.
+The settled rates come from ``model/refresh_trace.py`` on the testbench's
+traces (``+dfi_trace``, seed 1 fast and seed 2 slow) and on the model's own.
+The model is within 2% of the testbench in every row. Its per-REFab parts
+match the testbench's to the core cycle where both pseudo-channels
+reopened: 18 core cycles for PREA and tRP, 308 for tRFC, 43 for the
+reopening ACTs and tRCD, and 5 (model) or 6 (testbench) for the rest of the
+interval.
 
-Results
--------
+Release 1.0
+^^^^^^^^^^^
 
-Read hits per core cycle by depth, estimates:
+The 1,024-sector figures at depth 28 come from the testbench of ``6e097eb``
+with the RTL of ``cba3eb3``, which is the RTL of release 1.0. The other
+figures come from the testbench and RTL of ``87d18e3`` (the same RTL),
+built from a copy outside the repository, at depth 30 with only the default
+of ``TQ_DEPTH`` changed in the copy. Fast runs are at seed 1 and slow runs
+at seed 2.
+
+.. list-table:: Release 1.0 scheduler
+   :header-rows: 1
+
+   * - figure
+     - testbench
+     - model (estimate)
+     - model against testbench
+   * - depth 28, fast / slow, 1,024 sectors
+     - 0.7428 / 0.4746
+     - 0.737 / 0.477
+     - -0.8% / +0.5%
+   * - depth 28, fast / slow, refresh-free
+     - 0.838 / 0.543
+     - 0.837 / 0.545
+     - -0.1% / +0.4%
+   * - depth 28, fast, 2,048 / 4,096 sectors
+     - 0.6269 / 0.6315
+     - 0.640 / 0.640
+     - +2.1% / +1.3%
+   * - depth 28, slow, 2,048 / 4,096 sectors
+     - 0.4342 / 0.4332
+     - 0.423 / 0.423
+     - -2.6% / -2.4%
+   * - depth 30, fast / slow, 1,024 sectors
+     - 0.7957 / 0.5141
+     - 0.809 / 0.517
+     - +1.7% / +0.6%
+   * - depth 30, fast, 2,048 / 4,096 sectors
+     - 0.6574 / 0.6590
+     - 0.664 / 0.664
+     - +1.0% / +0.8%
+   * - depth 30, slow, 2,048 / 4,096 sectors
+     - 0.4539 / 0.4536
+     - 0.457 / 0.457
+     - +0.7% / +0.7%
+
+At depth 28 the model is off by more than 2% on the streams that leave row
+0, 2.1% high in fast mode on 2,048 sectors and 2.4% to 2.6% low in slow
+mode. The cause was not traced. Its figures for those streams at depth 28
+are rough estimates.
+
+The testbench at depth 30 without reopening explains why the model came
+out 1.7% high there in fast mode. In the testbench's trace the stream
+settles at 0.634 RD per DFI cycle in each pseudo-channel after three of the
+four REFabs, as the model does. After the fourth, the one at DFI cycle
+16065, it runs at 0.573 for the rest of the tREFI, and that REFab costs 784
+core cycles. The model never enters that slower
+pattern. The release 1.1 testbench shows it once too (section Findings).
+The other three REFabs of that run cost 499 to 530 core cycles.
+
+Results by depth
+----------------
+
+1,024-sector stream, model estimates. The commands are
+``model/throughput.py --release 1.0 --depths 20-56 --step 4``, the same
+without ``--release 1.0``, and the same with ``--no-refresh``, each also
+run at depths 29, 30 and 31.
 
 .. list-table::
    :header-rows: 1
 
    * - ``TQ_DEPTH``
      - fast, refresh-free
-     - fast, sustained
-     - fast, with ``--reopen``
+     - fast, release 1.0 rule
+     - fast, release 1.1 rule
      - slow, refresh-free
-     - slow, sustained
-     - slow, with ``--reopen``
+     - slow, release 1.0 rule
+     - slow, release 1.1 rule
    * - 20
      - 0.535
      - 0.469
-     - 0.489
+     - 0.470
      - 0.341
      - 0.306
-     - 0.313
+     - 0.306
    * - 24
      - 0.673
      - 0.595
-     - 0.616
+     - 0.600
      - 0.441
      - 0.392
-     - 0.404
+     - 0.391
    * - 28
      - 0.837
      - 0.737
-     - 0.762
+     - 0.757
      - 0.545
      - 0.477
-     - 0.497
+     - 0.482
    * - 29
      - 0.877
      - 0.774
-     - 0.799
+     - 0.801
      - 0.571
      - 0.497
-     - 0.520
+     - 0.497
    * - 30
      - 0.919
      - 0.809
-     - 0.835
+     - 0.830
      - 0.593
      - 0.517
-     - 0.544
+     - 0.525
    * - 31
      - 0.960
      - 0.845
-     - 0.874
+     - 0.876
      - 0.623
      - 0.536
-     - 0.565
+     - 0.546
    * - 32
      - 1.000
      - 0.880
-     - 0.910
+     - 0.912
      - 0.637
      - 0.552
-     - 0.581
+     - 0.552
    * - 36
      - 1.000
      - 0.886
-     - 0.912
+     - 0.914
      - 0.727
      - 0.622
-     - 0.662
+     - 0.643
    * - 40
      - 1.000
      - 0.897
-     - 0.914
+     - 0.916
      - 0.727
      - 0.601
      - 0.664
    * - 48
      - 1.000
      - 0.911
-     - 0.917
+     - 0.919
      - 0.727
      - 0.568
      - 0.664
    * - 56
      - 1.000
      - 0.922
-     - 0.921
+     - 0.924
      - 0.727
      - 0.536
      - 0.664
@@ -236,115 +430,154 @@ Up to ``TQ_DEPTH`` 31 the refresh-free figure is set by the queue. The ready
 rule keeps eight to ten entries of each queue free for the requests in C0 to
 C3, and an entry lives about 44 core cycles in fast mode and 72 in slow
 mode, most of it the DRAM and PHY read latency, so the 18 or so entries in
-use carry 0.42 hits per core cycle in each queue. From 32 on the port's one
-request per core cycle is the limit in fast mode. In slow mode the
-sequencer's one command per DFI cycle caps the figure at 2 x 0.909 / 2.5 =
-0.727 from 36 on.
+use carry 0.42 hits per core cycle in each queue at depth 28. From 32 on the
+port's one request per core cycle is the limit in fast mode. In slow mode
+the sequencer's one command per DFI cycle caps the figure at 2 x 0.909 /
+2.5 = 0.727 from 36 on.
 
-Without ``--reopen`` the slow sustained figure falls beyond depth 36. After
-a refresh the pick serves every row hit of the first bank set before it
-opens the next one, and a deeper queue holds more of them, so the next
-set's ACT comes later. Opening all banks at the end of tRFC removes this.
+With the release 1.0 rule the slow sustained figure falls beyond depth 36.
+After a refresh the pick serves every row hit of the first bank set before
+it opens the next one, and a deeper queue holds more of them, so the next
+set's ACT comes later. The reopening removes this wherever it takes place.
+
+The release 1.1 rule gains nothing in slow mode at depths 29 and 32. At
+depth 29 the model's trace shows that at every REFab of the window one of
+the two pseudo-channels had no entry waiting in the REF's cycle and
+reopened nothing (section Findings). The port is held for both
+pseudo-channels when either queue is full, so the stream runs at the pace of
+the one that opens its banks on demand. At depth 32 the mean number of ACTs
+before the first RD is the same, 8.5, and the run was not traced further.
 
 Candidate changes
 -----------------
 
-.. list-table:: Options, estimates at ``TQ_DEPTH`` 28 and 30
+Estimates at ``TQ_DEPTH`` 30 on the 1,024-sector stream, each with the
+scheduler of either release (``--release 1.0`` or the default). None of
+these options is in the RTL.
+
+.. list-table:: Options, estimates at ``TQ_DEPTH`` 30
    :header-rows: 1
 
    * - option
      - change
-     - fast, 28
-     - slow, 28
-     - fast, 30
-     - slow, 30
+     - fast, 1.0 rule
+     - slow, 1.0 rule
+     - fast, 1.1 rule
+     - slow, 1.1 rule
    * - none
      - release behaviour
-     - 0.737
-     - 0.477
      - 0.809
      - 0.517
+     - 0.830
+     - 0.525
+   * - ``--reopen-idle``
+     - with no entry waiting in the REF's cycle, reopen every kept bank on its own row in bank order
+     -
+     -
+     - 0.837
+     - 0.545
    * - ``--late-stop 8``
      - keep picking row hits for 8 core cycles after the refresh request
-     - 0.734
-     - 0.477
      - 0.810
      - 0.517
-   * - ``--reopen``
-     - ACT every bank that was open before PREA after tRFC, one per two core cycles, ahead of other picks, the bank of the oldest waiting entry first
-     - 0.762
-     - 0.497
-     - 0.835
-     - 0.544
+     - 0.823
+     - 0.518
    * - ``--stagger``
      - PC1's refresh half a tREFI after PC0's
-     - 0.643
-     - 0.409
      - 0.701
      - 0.439
+     - 0.751
+     - 0.481
    * - ``--per-bank``
-     - REFpb every tREFI/16 to the idle bank that the stream left last, PRE first and REFpb after tRP, tRFCpb 140 ns (``--trfc-pb``)
-     - 0.789
-     - 0.516
+     - REFpb every tREFI/16 to the idle bank that the stream left last, PRE first and REFpb after tRP, tRFCpb 140 ns (``--trfc-pb``), with the 1.1 rule the bank opened again on its row after tRFCpb
      - 0.859
      - 0.556
-   * - ``--per-bank --reopen``
-     - as above, and the refreshed bank opened again after tRFCpb
-     - 0.833
-     - 0.538
      - 0.895
      - 0.581
    * - ``--postpone 8``
      - REFab in bursts of eight every 8 tREFI, window of 8 tREFI
-     - 0.771
-     - 0.502
      - 0.845
      - 0.546
+     - 0.852
+     - 0.553
    * - ``--bypass``
      - a landing with no response read in its cycle is answered from its data
-     - 0.782
-     - 0.488
      - 0.846
      - 0.530
+     - 0.877
+     - 0.536
    * - ``--wb-banks 2``
      - two write-buffer data RAM banks per pseudo-channel, by entry parity
-     - 0.735
-     - 0.477
      - 0.808
      - 0.519
+     - 0.834
+     - 0.525
    * - ``--wb-ports 2``
      - a read port of its own for the response
-     - 0.737
-     - 0.477
      - 0.811
      - 0.519
-   * - ``--reopen --bypass``
-     - both
-     - 0.808
-     - 0.510
-     - 0.875
-     - 0.555
+     - 0.833
+     - 0.533
 
 The per-bank rows rest on assumptions that the specification does not
 cover: HBM3's REFpb, a tRFCpb of 140 ns (half of the register set's tRFC),
-and a free choice of the bank within each round of 16. With a tRFCpb of
-280 ns, ``--per-bank --reopen`` gives 0.805 and 0.531 at depth 28. The
-postponed rows assume that the DRAM allows eight REFab to be postponed.
+and a free choice of the bank within each round of 16. The postponed rows
+assume that the DRAM allows eight REFab to be postponed.
 
-Staggering makes things worse, because the stream alternates between the
-pseudo-channels: a refresh in either one fills that queue, the ready rule
-then holds the port for both, and staggered refreshes stop the stream twice
-per tREFI instead of once. The write-buffer port options change nothing,
-since the RAM is busy in 84% of the cycles and not the limit. The bypass
-gains because it shortens an entry's life by the response pipeline, which
-frees entries earlier.
+A later stop of picking costs the release 1.1 rule 0.007 fast, because the
+scheduler then issues the waiting entries before PREA, and more REFabs find
+none left to start the reopening (6 of 8 reopen, against 7 of 8). Staggering makes things worse, because the stream
+alternates between the pseudo-channels: a refresh in either one fills that
+queue, the ready rule then holds the port for both, and staggered refreshes
+stop the stream twice per tREFI instead of once. The write-buffer port
+options change little, since the RAM is not the limit. The bypass gains
+because it shortens an entry's life by the response pipeline, which frees
+entries earlier.
+
+Findings
+--------
+
+The reopening depends on an entry waiting in the REF's cycle. The scheduler
+issues every row hit as soon as it is eligible, so in the REF's cycle a
+pseudo-channel holds at most the one or two entries that became eligible
+after picking stopped, and often none. Then nothing is reopened and the
+banks are opened on demand as in release 1.0. In the testbench's traces of
+seeds 1 to 5 this happened at 5 of the 40 pseudo-channel REFabs of the fast
+windows and at 20 of the 40 of the slow windows. The model shows it at 1 of
+8 in fast mode and 3 of 8 in slow mode. The port is held for both
+pseudo-channels when either queue is full, so a REFab at which only one
+pseudo-channel reopens nothing costs the stream about 500 core cycles in
+fast mode (seed 1), against 373 when both reopen. The seed spread of the
+fast figure, 0.8181 to 0.8421, follows the number of such REFabs (none at
+seeds 4 and 5, one at seed 1, two at seeds 2 and 3). The ``--reopen-idle`` row
+above estimates what reopening the kept banks in that case would give. The
+cause in the testbench was inferred from the rule and the model. The
+testbench's queue was not probed.
+
+After a REFab that reopens nothing, the testbench's stream can fall into a
+slower pattern for the rest of the tREFI: 0.573 RD per DFI cycle in each
+pseudo-channel instead of 0.633. In release 1.1 this was seen once, at seed
+2 fast (DFI cycle 12941), where that REFab cost 803 core cycles and the
+figure came out 0.8181. The model does not reproduce it and its cause is not
+known.
+
+On streams that leave row 0 the reopening opens banks on rows that the
+stream will not use next (section Results by stream). Release 1.1 is slower
+there than the release 1.0 rule at the same depth in fast mode, though
+faster than release 1.0 itself. These streams stay below 0.75 in fast mode
+in both releases.
+
+Every fast figure of the testbench at seeds 1 to 5 meets 0.75, and every
+slow figure meets 0.4.
 
 What is left out
 ----------------
 
 The model leaves out writes, misses, AXI4, probes, hazards, the PHY update
 and rate-change handshakes, and tWTR, tRTW and tWR, which a read stream
-does not meet. The skid place of the L2 port is not modelled, since C1 does
-not hold in a warm stream. It was compared with the testbench only at
-``TQ_DEPTH`` 28, 30 and 32 and only on the workload test's stream, and none of
-the candidate options was compared, because none is in the RTL.
+does not meet. The rate controller's hold and the drops of the DFI side's
+ready, which clear the reopening, are not modelled. The skid place of the
+L2 port is not modelled, since C1 does not hold in a warm stream. It was
+compared with the testbench only on the workload test at 1,024, 2,048 and
+4,096 sectors. None of the candidate options was compared, because none is
+in the RTL.

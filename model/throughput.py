@@ -600,10 +600,11 @@ class Model:
             return
         gaps = []
         activates = []
+        # PC1 refreshes within a few DFI cycles of PC0, so take its REFabs by PC0's window with a margin
         for channel in self.channels:
             for mark in channel.ref_samples:
                 begin = mark + self.timing["tRFC"]
-                if begin < first or begin >= last:
+                if begin < first - 20 or begin >= last - 20:
                     continue
                 read = min(n for n in channel.read_samples if n >= begin)
                 gaps.append(read - begin)
