@@ -501,6 +501,161 @@ free code), a tRFCpb register field and per-bank refresh in the DFI
 sequencer and the testbench's DRAM model. It should wait for the device's
 REFpb timing.
 
+The estimates of 0.835 and 0.544 above were made with a reopening that sent
+one ACT every other cycle between picks. Release 1.1 sends every reopening
+ACT before any pick and reopens only the banks kept on the oldest entry's
+row. Its figures are in section Release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the open rows at PREA and, after REFab, reopens the bank
+of the oldest waiting entry on its row and then every kept bank on the same
+row, before it picks again (the specification, section Scheduling). It also
+sets ``TQ_DEPTH`` to 30. The locked testbench of ``dfcc188`` gives 0.8345
+fast (``+test=workload_fast +seed=1``) and 0.5224 slow
+(``+test=workload_slow +seed=2``). The accounting below comes from the fast
+run with ``+dfi_trace`` and ``+period_ns=0.909``, on the binary that
+``scripts/run_bench.py`` built at ``2aa065e`` (the RTL and testbench of
+``dfcc188``). ``model/refresh_trace.py`` reads the trace:
+
+.. code-block:: sh
+
+   model/refresh_trace.py --mode fast workload_fast_1.log
+
+It follows the same parts as above, with two differences. The trace holds
+no refresh request, so each interval runs from the last RD before a PREA to
+the last RD before the next one, and the stop of picking (0.1 hits above)
+falls into PREA and tRP. The settled rate is the median over the four
+intervals of the RDs from 1,300 DFI cycles after tRFC's end to the last RD
+before the next PREA.
+
+A stretch of PC0's trace after the REFab at DFI cycle 9824 shows the
+reopening. The last RD goes out at 9809, PREA at 9812 and REFab at 9824.
+tRFC ends at 10048, where the ACT to bank 11, the bank of the oldest
+waiting entry, goes out. The other 15 banks follow in bank order, tRRD
+apart, up to bank 15 at 10078, and the first RD comes at 10079. No ACT is
+sent after it until the next PREA.
+
+.. code-block:: text
+
+   PC0: settled 0.6337 RD per DFI cycle, intervals 0.6329 0.6334 0.6339 0.6344
+   PC1: settled 0.6338 RD per DFI cycle, intervals 0.6334 0.6338 0.6338 0.6342
+   settled 0.9217 hits per core cycle
+   REFab of PC0, ACTs before the first RD in PC0 and PC1, on-demand ACTs, PREs, hits lost, core cycles lost
+       6705  16 16   0   0   343.4    373
+       9824  16 16   0   0   349.0    379
+      12945  16  1  15   0   460.8    500
+      16065  16 16   0   0   344.1    373
+     mean 374.3 hits, 406 core cycles per REFab
+   figure from the parts 0.8344 over 17159 core cycles, printed 0.8345
+
+At three of the four REFabs both pseudo-channels reopened all 16 banks. At
+the REFab of DFI cycle 12945, PC1 sent one ACT (bank 5) and then its first
+RD 12 DFI cycles after tRFC's end, and opened the other 15 banks on demand
+as in release 1.0. With no entry waiting in the REF's cycle nothing is
+reopened, and the one ACT was an ordinary pick. PC0 reopened at that REFab,
+but the port is held for both pseudo-channels when either queue is full, so
+the stream paid nearly the whole cost of the on-demand openings.
+
+.. list-table:: Core cycles lost per REFab, fast mode, seed 1
+   :header-rows: 1
+
+   * - part
+     - release 1.0, depth 28
+     - release 1.1, both reopened (3 REFabs)
+     - release 1.1, PC1 reopened nothing (1 REFab)
+   * - PREA and tRP, with the stop of picking
+     - 18
+     - 18
+     - 18
+   * - tRFC
+     - 308
+     - 308
+     - 308
+   * - first ACTs, or the reopening ACTs, and tRCD
+     - 37
+     - 43
+     - 30
+   * - refill of the queue while the first bank set streams
+     - 3
+     - in the rest
+     - in the rest
+   * - opening of bank sets on demand
+     - 139
+     - 0
+     - 75
+   * - rest of the tREFI
+     - -8
+     - 6
+     - 68
+   * - total
+     - 497
+     - 375
+     - 499
+
+The release 1.1 columns are the means of both pseudo-channels. The
+reopening ACTs take 31 DFI cycles (16 ACTs at tRRD of 2), 43 core cycles,
+6 more than the first ACTs of release 1.0, and they remove the 139 core
+cycles of on-demand openings. The rest of the tREFI costs 68 core cycles
+after the REFab that PC1 did not reopen, because the stream refills both
+queues while PC1 opens its later bank sets.
+
+.. list-table:: Release 1.0 and release 1.1, fast mode, seed 1
+   :header-rows: 1
+
+   * - quantity
+     - release 1.0 (``cba3eb3``, depth 28)
+     - release 1.1 (``dfcc188``, depth 30)
+   * - sustained figure
+     - 0.7428
+     - 0.8345
+   * - settled refresh-free rate, hits per core cycle
+     - 0.838
+     - 0.9217
+   * - settled RD per DFI cycle in each pseudo-channel
+     - 0.5777
+     - 0.6337
+   * - cost per REFab, mean of the window
+     - 497 core cycles
+     - 406 core cycles
+   * - cost per REFab with both pseudo-channels reopened
+     -
+     - 373 to 379 core cycles
+   * - tRFC end to the first RD
+     - 31.8 DFI cycles to the fourth bank's first RD
+     - 31 DFI cycles
+
+The parts add up to the figure: 0.9217 less 4 x 374.3 hits over 17,159
+core cycles gives 0.8344 against the printed 0.8345.
+
+In slow mode (``+test=workload_slow +seed=2``) the settled rate is 0.5915
+hits per core cycle. Only the REFab at DFI cycle 5642 was reopened in both
+pseudo-channels, at a cost of 372 core cycles. The other three had a
+pseudo-channel with nothing waiting and cost 534 to 558, 501 on average
+over the four. Over seeds 1 to 5, 5 of the 40 pseudo-channel REFabs of the
+fast windows and 20 of the 40 of the slow windows reopened nothing (the
+throughput model document, section Findings).
+
+After the REFab at DFI cycle 12941 of ``+test=workload_fast +seed=2``,
+which neither pseudo-channel reopened, the stream settled at 0.573 RD per
+DFI cycle instead of 0.633 until the next REFab, and that REFab cost 803
+core cycles. The same slower pattern appears once in a fast run of the
+release 1.0 RTL built at depth 30 outside the repository. Its cause was not
+found.
+
+Not checked for release 1.1:
+
+- The cause of an empty reopening was inferred from the rule and the
+  throughput model. The scheduler's signals were not printed.
+- The refresh request time is not in the trace, so the stop of picking was
+  not measured apart.
+- ``model/refresh_trace.py`` was seen to fail on a trace cut after six PC0
+  REFabs (``6 PC0 REFabs in the trace, 7 needed``) and on a model trace
+  without ``--first`` (``no queue full line in the log, give --first``).
+  The settling length of 1,300 DFI cycles (700 slow) was chosen from the
+  rate in 200-cycle bins of the traces, not derived.
+
 Not run or not checked
 ----------------------
 
