@@ -265,9 +265,105 @@ On the sign-off's measure the twelve runs stay under 40 s, but by about
 1 s, which is less than the spread between two passes on this machine. No
 other run was shortened to make room.
 
+Release 1.1
+-----------
+
+Release 1.1 reopens the refreshed banks after REFab and sets ``TQ_DEPTH``
+to 30 (``dfcc188``). The figures below come from the locked testbench and
+the RTL of ``dfcc188``, built by ``scripts/run_bench.py --build
+build/bench --jobs 4`` at ``2aa065e``, which changes only the equivalence
+make include. Each run had ``+test=workload_fast +seed=N`` or
+``+test=workload_slow +seed=N`` and the script's ``+period_ns=0.909``. All
+ten runs passed. The release 1.0 figures are those of section Other seeds.
+
+.. list-table:: Sustained figures by seed, release 1.0 and release 1.1
+   :header-rows: 1
+
+   * - seed
+     - fast, 1.0 (``db5fcd8``)
+     - fast, 1.1 (``dfcc188``)
+     - slow, 1.0 (``db5fcd8``)
+     - slow, 1.1 (``dfcc188``)
+   * - 1
+     - 0.7428
+     - 0.8345
+     - 0.4746
+     - 0.5289
+   * - 2
+     - 0.7426
+     - 0.8181
+     - 0.4746
+     - 0.5224
+   * - 3
+     - 0.7405
+     - 0.8330
+     - 0.4754
+     - 0.5173
+   * - 4
+     - 0.7465
+     - 0.8421
+     - 0.4767
+     - 0.5333
+   * - 5
+     - 0.7426
+     - 0.8414
+     - 0.4775
+     - 0.5150
+
+Every fast figure meets 0.75 and every slow figure meets 0.4. The sign-off
+takes seed 1 fast and seed 2 slow, 0.8345 and 0.5224.
+
+The seeds spread far more than in release 1.0, 0.8181 to 0.8421 fast and
+0.5150 to 0.5333 slow, against 0.7405 to 0.7465 and 0.4746 to 0.4775. A
+REFab reopens the banks only if an entry waits in the cycle of the REF, and
+the traces of these runs (``+dfi_trace``) show that this failed at 5 of the
+40 pseudo-channel REFabs of the fast windows and at 20 of the 40 of the
+slow ones. The fast figure falls with the number of such REFabs: none at
+seeds 4 and 5, one at seed 1, two at seeds 2 and 3. At seed 2 the stream
+also ran at a slower settled rate for one tREFI after one of them. The run
+record "Refresh cost of the sustained read stream", section Release 1.1,
+has the accounting.
+
+The window is unchanged. Every run had 4 REFabs of PC0 and 4 of PC1 inside
+it, and the fast window was 17,159 core cycles at seed 1 against 17,163 in
+release 1.0.
+
+Run times
+^^^^^^^^^
+
+The ten runs were timed twice with ``scripts/run_bench.py`` on a machine
+shared with other work (load average 2 to 9), and gave the same figures
+both times.
+
+.. list-table:: Seconds of simulation per run, release 1.1
+   :header-rows: 1
+
+   * - pass
+     - each ``workload_fast``
+     - each ``workload_slow``
+     - all ten
+   * - ``--jobs 4``
+     - 6.6 to 6.8
+     - 6.7 to 7.3
+     - 68.3
+   * - ``--jobs 1``
+     - 6.7 to 7.1
+     - 6.8 to 7.3
+     - 69.3
+
+A run with ``+dfi_trace`` took 7.0 to 7.3 s. Release 1.0's workload runs
+took 6.9 s and 7.0 s in the last ``--jobs 1`` pass of section Simulation
+time, so release 1.1 leaves the run time about the same. The script still
+prints that the runs take more than the 40 s that the sign-off allows, as it
+did on release 1.0. The sign-off's own ``bench`` check was not run on
+release 1.1 here.
+
 Not checked
 -----------
 
 Gate-level simulation and the mutant check repeat every run, and their time
 with the longer workload runs was not measured. Each mode was measured at
 one seed only.
+
+For release 1.1, gate-level simulation, the mutant check and the sign-off
+were not run here, and the ten runs were not repeated at other depths.
