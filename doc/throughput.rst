@@ -326,9 +326,9 @@ out 1.7% high there in fast mode. In the testbench's trace the stream
 settles at 0.634 RD per DFI cycle in each pseudo-channel after three of the
 four REFabs, as the model does. After the fourth, the one at DFI cycle
 16065, it runs at 0.573 for the rest of the tREFI, and that REFab costs 784
-core cycles. The model never enters that slower
-pattern. The release 1.1 testbench shows it once too (section Findings).
-The other three REFabs of that run cost 499 to 530 core cycles.
+core cycles. The other three REFabs of that run cost 499 to 530 core
+cycles. The model never enters that slower pattern, which the release 1.1
+testbench shows once too (section Findings).
 
 Results by depth
 ----------------
@@ -558,8 +558,14 @@ After a REFab that reopens nothing, the testbench's stream can fall into a
 slower pattern for the rest of the tREFI: 0.573 RD per DFI cycle in each
 pseudo-channel instead of 0.633. In release 1.1 this was seen once, at seed
 2 fast (DFI cycle 12941), where that REFab cost 803 core cycles and the
-figure came out 0.8181. The model does not reproduce it and its cause is not
-known.
+figure came out 0.8181. Signal prints in a copy of the testbench showed
+the cause. Each queue has one payload RAM, which an allocation's write takes
+ahead of the response unit's read. In the slower stretch PC0's response
+reads met PC0's allocation writes in one cycle of six and were refused, and
+the response unit holds its pick until the read is granted, so responses
+and freed entries came at 5 of 6 core cycles. The run record "Refresh cost
+of the sustained read stream", section Release 1.1, has the figures. The
+model has no payload RAM and does not show the pattern.
 
 On streams that leave row 0 the reopening opens banks on rows that the
 stream will not use next (section Results by stream). Release 1.1 is slower
@@ -573,7 +579,10 @@ slow figure meets 0.4.
 What is left out
 ----------------
 
-The model leaves out writes, misses, AXI4, probes, hazards, the PHY update
+The model leaves out the queues' payload RAMs and the response unit's own
+pick, which alternates between the pseudo-channels and rotates over the
+entries of each. It answers the oldest pending entry of both instead. It
+also leaves out writes, misses, AXI4, probes, hazards, the PHY update
 and rate-change handshakes, and tWTR, tRTW and tWR, which a read stream
 does not meet. The rate controller's hold and the drops of the DFI side's
 ready, which clear the reopening, are not modelled. The skid place of the

@@ -641,13 +641,55 @@ After the REFab at DFI cycle 12941 of ``+test=workload_fast +seed=2``,
 which neither pseudo-channel reopened, the stream settled at 0.573 RD per
 DFI cycle instead of 0.633 until the next REFab, and that REFab cost 803
 core cycles. The same slower pattern appears once in a fast run of the
-release 1.0 RTL built at depth 30 outside the repository. Its cause was not
-found.
+release 1.0 RTL built at depth 30 outside the repository.
+
+A copy of the sources outside the repository, with signal prints added to
+its testbench, repeated that run (same figure, 0.8181) and printed every
+core cycle from 14,000 to 22,500. Two stretches compare as follows:
+
+.. list-table:: ``+test=workload_fast +seed=2``, per core cycle, PC0 / PC1
+   :header-rows: 1
+
+   * - quantity
+     - core cycles 14,600 to 17,500 (settled)
+     - core cycles 19,200 to 21,800 (slower)
+   * - requests accepted at the port
+     - 0.923
+     - 0.833
+   * - payload RAM writes of allocations
+     - 0.461 / 0.461
+     - 0.417 / 0.417
+   * - response payload reads asked for
+     - 0.468 / 0.468
+     - 0.583 / 0.417
+   * - response payload reads refused, each in a cycle with a payload write
+     - 0.007 / 0.007
+     - 0.167 / 0.000
+   * - entries waiting for their response (``rsp_pending``)
+     - 2.40 / 2.40
+     - 4.64 / 3.64
+   * - valid entries
+     - 19.8 / 19.8
+     - 20.1 / 19.1
+
+Each queue has one payload RAM, and an allocation's write takes it ahead of
+the response unit's read (``payload_rsp_grant``). The response unit
+alternates between the pseudo-channels and holds its pick until the read is
+granted. In the slower stretch PC0's response reads met PC0's allocation
+writes in one cycle of six, every one refused, so the responses and with
+them the freed entries came at 5 of 6 core cycles. The pattern holds until
+the next REFab stops both streams. Why it starts after a REFab that the two
+pseudo-channels open at different times was not probed. The throughput
+model has no payload RAM and does not show it. A first try to add the
+conflict to the model (the pick alternating and held while refused) gave
+0.634 fast at depth 30, far below the testbench, and was not kept.
 
 Not checked for release 1.1:
 
 - The cause of an empty reopening was inferred from the rule and the
-  throughput model. The scheduler's signals were not printed.
+  throughput model. The scheduler's signals were not printed. The signal
+  prints above cover the queues, the write buffer and the response unit of
+  one run only.
 - The refresh request time is not in the trace, so the stop of picking was
   not measured apart.
 - ``model/refresh_trace.py`` was seen to fail on a trace cut after six PC0
