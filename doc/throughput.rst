@@ -318,8 +318,14 @@ at seed 2.
 
 At depth 28 the model is off by more than 2% on the streams that leave row
 0, 2.1% high in fast mode on 2,048 sectors and 2.4% to 2.6% low in slow
-mode. The cause was not traced. Its figures for those streams at depth 28
-are rough estimates.
+mode. The traces of the 2,048-sector runs put the difference in the
+settled rate between refreshes, where the stream changes rows, and not in
+the cost of a REFab. The settled rate is 0.687 hits per core cycle in the
+model against 0.663 in the testbench in fast mode, and 0.441 against 0.464
+in slow mode. At depth 30 with the reopening the two agree (0.702 against
+0.705 fast). Why the row changes cost them differently at depth 28 was not
+traced, so the model's figures for those streams at depth 28 are rough
+estimates.
 
 The testbench at depth 30 without reopening explains why the model came
 out 1.7% high there in fast mode. In the testbench's trace the stream
@@ -550,9 +556,11 @@ pseudo-channel reopens nothing costs the stream about 500 core cycles in
 fast mode (seed 1), against 373 when both reopen. The seed spread of the
 fast figure, 0.8181 to 0.8421, follows the number of such REFabs (none at
 seeds 4 and 5, one at seed 1, two at seeds 2 and 3). The ``--reopen-idle`` row
-above estimates what reopening the kept banks in that case would give. The
-cause in the testbench was inferred from the rule and the model. The
-testbench's queue was not probed.
+above estimates what reopening the kept banks in that case would give.
+Signal prints in a copy of the sources confirmed the cause on the runs of
+seeds 1 and 2 fast and seeds 2 and 5 slow. In the REF's cycle of every REFab
+of the stream each scheduler had one ready entry or none, its read credit
+was free, and it reopened nothing exactly where it had none.
 
 After a REFab that reopens nothing, the testbench's stream can fall into a
 slower pattern for the rest of the tREFI: 0.573 RD per DFI cycle in each

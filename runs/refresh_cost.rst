@@ -554,7 +554,13 @@ At three of the four REFabs both pseudo-channels reopened all 16 banks. At
 the REFab of DFI cycle 12945, PC1 sent one ACT (bank 5) and then its first
 RD 12 DFI cycles after tRFC's end, and opened the other 15 banks on demand
 as in release 1.0. With no entry waiting in the REF's cycle nothing is
-reopened, and the one ACT was an ordinary pick. PC0 reopened at that REFab,
+reopened, and the one ACT was an ordinary pick. The copy of the sources
+with signal prints described below printed the scheduler's state in the
+REF's cycle: after the stream had filled the queues, each scheduler held
+one ready entry or none there, with its read credit free. At DFI cycle
+12945 PC1 held none (``any_miss`` low, ``kept_open_q`` ``ffff``). In the
+four runs printed (seeds 1 and 2 fast, seeds 2 and 5 slow) a scheduler
+reopened nothing exactly at the REFabs where it held none. PC0 reopened at that REFab,
 but the port is held for both pseudo-channels when either queue is full, so
 the stream paid nearly the whole cost of the on-demand openings.
 
@@ -686,10 +692,8 @@ conflict to the model (the pick alternating and held while refused) gave
 
 Not checked for release 1.1:
 
-- The cause of an empty reopening was inferred from the rule and the
-  throughput model. The scheduler's signals were not printed. The signal
-  prints above cover the queues, the write buffer and the response unit of
-  one run only.
+- The signal prints cover one stretch of one run for the payload RAM, and
+  the REF's cycle of four runs for the scheduler.
 - The refresh request time is not in the trace, so the stop of picking was
   not measured apart.
 - ``model/refresh_trace.py`` was seen to fail on a trace cut after six PC0
