@@ -554,15 +554,17 @@ At three of the four REFabs both pseudo-channels reopened all 16 banks. At
 the REFab of DFI cycle 12945, PC1 sent one ACT (bank 5) and then its first
 RD 12 DFI cycles after tRFC's end, and opened the other 15 banks on demand
 as in release 1.0. With no entry waiting in the REF's cycle nothing is
-reopened, and the one ACT was an ordinary pick. The copy of the sources
-with signal prints described below printed the scheduler's state in the
-REF's cycle: after the stream had filled the queues, each scheduler held
-one ready entry or none there, with its read credit free. At DFI cycle
-12945 PC1 held none (``any_miss`` low, ``kept_open_q`` ``ffff``). In the
-four runs printed (seeds 1 and 2 fast, seeds 2 and 5 slow) a scheduler
-reopened nothing exactly at the REFabs where it held none. PC0 reopened at that REFab,
+reopened, and the one ACT was an ordinary pick. PC0 reopened at that REFab,
 but the port is held for both pseudo-channels when either queue is full, so
 the stream paid nearly the whole cost of the on-demand openings.
+
+The copy of the sources with signal prints described below also printed
+the scheduler's state in the REF's cycle. Once the stream had filled the
+queues, each scheduler held one ready entry or none there, with its read
+credit free. At DFI cycle 12945 PC1 held none (``any_miss`` low,
+``kept_open_q`` ``ffff``). In the four runs printed (seeds 1 and 2 fast,
+seeds 2 and 5 slow) a scheduler reopened nothing exactly at the REFabs
+where it held none.
 
 .. list-table:: Core cycles lost per REFab, fast mode, seed 1
    :header-rows: 1
@@ -700,7 +702,7 @@ Not checked for release 1.1:
   REFabs (``6 PC0 REFabs in the trace, 7 needed``) and on a model trace
   without ``--first`` (``no queue full line in the log, give --first``).
   The settling length of 1,300 DFI cycles (700 slow) was chosen from the
-  rate in 200-cycle bins of the traces, not derived.
+  rate in bins of 100 and 200 DFI cycles of the traces, not derived.
 
 Not run or not checked
 ----------------------
