@@ -274,7 +274,8 @@ Release 1.0
 ^^^^^^^^^^^
 
 The 1,024-sector figures at depth 28 come from the testbench of ``6e097eb``
-with the RTL of ``cba3eb3``, which is the RTL of release 1.0. The other
+with the RTL of ``cba3eb3``, which is the RTL of release 1.0, and a copy of
+``87d18e3`` gave the same 0.7428 and 0.4746. The other
 figures come from the testbench and RTL of ``87d18e3`` (the same RTL),
 built from a copy outside the repository, at depth 30 with only the default
 of ``TQ_DEPTH`` changed in the copy. Fast runs are at seed 1 and slow runs
@@ -545,8 +546,8 @@ Findings
 
 The reopening depends on an entry waiting in the REF's cycle. The scheduler
 issues every row hit as soon as it is eligible, so in the REF's cycle a
-pseudo-channel holds at most the one or two entries that became eligible
-after picking stopped, and often none. Then nothing is reopened and the
+pseudo-channel holds at most the one entry that became eligible after
+picking stopped, and often none. Then nothing is reopened and the
 banks are opened on demand as in release 1.0. In the testbench's traces of
 seeds 1 to 5 this happened at 5 of the 40 pseudo-channel REFabs of the fast
 windows and at 20 of the 40 of the slow windows. The model shows it at 1 of
@@ -559,15 +560,16 @@ seeds 4 and 5, one at seed 1, two at seeds 2 and 3). The ``--reopen-idle`` row
 above estimates what reopening the kept banks in that case would give.
 Signal prints in a copy of the sources confirmed the cause on the runs of
 seeds 1 and 2 fast and seeds 2 and 5 slow. In the REF's cycle of every REFab
-of the stream each scheduler had one ready entry or none, its read credit
-was free, and it reopened nothing exactly where it had none.
+after the queues had filled, each scheduler had one ready entry or none,
+its read credit was free, and it reopened nothing exactly where it had
+none.
 
 After a REFab that reopens nothing, the testbench's stream can fall into a
 slower pattern for the rest of the tREFI: 0.573 RD per DFI cycle in each
 pseudo-channel instead of 0.633. In release 1.1 this was seen once, at seed
 2 fast (DFI cycle 12941), where that REFab cost 803 core cycles and the
-figure came out 0.8181. Signal prints in a copy of the testbench showed
-the cause. Each queue has one payload RAM, which an allocation's write takes
+figure came out 0.8181. Signal prints in the same copy of the sources
+showed the cause. Each queue has one payload RAM, which an allocation's write takes
 ahead of the response unit's read. In the slower stretch PC0's response
 reads met PC0's allocation writes in one cycle of six and were refused, and
 the response unit holds its pick until the read is granted, so responses
