@@ -134,7 +134,10 @@ def main():
             following = min(channel.refreshes, key=lambda n: abs(n - marks[k + 1]))
             if abs(refresh - marks[k]) > 20 or abs(following - marks[k + 1]) > 20:
                 sys.exit(f"refresh_trace: PC{pc} has no REFab near PC0's at DFI cycle {marks[k]}")
-            intervals[pc].append(interval(channel, refresh, following, trfc))
+            try:
+                intervals[pc].append(interval(channel, refresh, following, trfc))
+            except ValueError as error:
+                sys.exit(f"refresh_trace: PC{pc} at DFI cycle {refresh}: {error}")
     print(f"refresh_trace: {args.trace}, PC0 REFabs {first} to {first + 3} of the window", flush=True)
 
     # Settled rate, the median of the intervals from tRFC end + settle to the last RD before the next PREA
@@ -176,7 +179,7 @@ def main():
     for reopened, members in groups.items():
         if not members:
             continue
-        label = "both pseudo-channels reopened" if reopened else "a pseudo-channel reopened nothing"
+        label = "no on-demand ACT" if reopened else "on-demand ACTs"
         print(f"{label}, {len(members)} REFabs: part, DFI cycles, hits lost per pseudo-channel, core cycles lost")
         names = [name for name, _, _ in intervals[0][0]["parts"]]
         for index, name in enumerate(names):
