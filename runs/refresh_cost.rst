@@ -511,8 +511,8 @@ Release 1.1
 
 Release 1.1 keeps the open rows at PREA and, after REFab, reopens the bank
 of the oldest waiting entry on its row and then every kept bank on the same
-row, before it picks again (the specification, section Scheduling). It also
-sets ``TQ_DEPTH`` to 30. The locked testbench of ``dfcc188`` gives 0.8345
+row, before it picks again (the specification, section Reopening after
+refresh). It also sets ``TQ_DEPTH`` to 30. The locked testbench of ``dfcc188`` gives 0.8345
 fast (``+test=workload_fast +seed=1``) and 0.5224 slow
 (``+test=workload_slow +seed=2``). The accounting below comes from the fast
 run with ``+dfi_trace`` and ``+period_ns=0.909``, on the binary that
