@@ -351,7 +351,9 @@ both times.
      - 6.8 to 7.3
      - 69.3
 
-A run with ``+dfi_trace`` took 7.0 to 7.3 s. Release 1.0's workload runs
+A run with ``+dfi_trace`` took 7.0 to 7.3 s. The twelve runs of
+``scripts/run_bench.py --jobs 4`` with its default list all passed, in
+52.0 s of simulation, with 6.6 s and 7.0 s for the two workload runs. Release 1.0's workload runs
 took 6.9 s and 7.0 s in the last ``--jobs 1`` pass of section Simulation
 time, so release 1.1 leaves the run time about the same. The script still
 prints that the runs take more than the 40 s that the sign-off allows, as it
