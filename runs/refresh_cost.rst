@@ -486,6 +486,12 @@ for the reopening, below the fit of about 110,000 cells. Depth 30 alone was
 measured at 0.7957 on the testbench. The reopening adds about 0.026 to that
 for a few hundred cells, where one more queue entry costs about 1,400.
 
+The reopening estimates of this record (0.762 and 0.497 at depth 28, 0.835
+and 0.544 at depth 30) were made with a reopening that sent one ACT every
+other cycle between picks. Release 1.1 sends every reopening ACT before any
+pick and reopens only the banks kept on the oldest entry's row. Its figures
+are in section Release 1.1.
+
 The reopening changes the specification's section Scheduling: after REFab
 the scheduler keeps its rows and puts an ACT for each bank that was open
 into the command FIFO, one every other cycle, ahead of its other picks and
@@ -500,11 +506,6 @@ at depth 30, but it needs a REFpb command (the row command field has no
 free code), a tRFCpb register field and per-bank refresh in the DFI
 sequencer and the testbench's DRAM model. It should wait for the device's
 REFpb timing.
-
-The estimates of 0.835 and 0.544 above were made with a reopening that sent
-one ACT every other cycle between picks. Release 1.1 sends every reopening
-ACT before any pick and reopens only the banks kept on the oldest entry's
-row. Its figures are in section Release 1.1.
 
 Release 1.1
 -----------
