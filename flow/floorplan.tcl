@@ -23,15 +23,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a 5:2 core at 62% starting utilization
-set utilization 0.62
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set row_height  0.270
+# Keep the core outline of release 1.0
+# The outline is frozen because the hand-off abstract and the neighbours' floorplans use it, so the
+# deeper queues of release 1.1 raise the starting utilization instead of growing the die.
 set site_width  0.054
-set core_width  [expr {ceil(sqrt($core_area * 5.0 / 2.0) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * 2.0 / 5.0 / (2 * $row_height)) * 2 * $row_height}]
+set row_height  0.270
+set core_width  [expr {5999 * $site_width}]
+set core_height [expr {480 * $row_height}]
 set margin      2.160
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$utilization * 100}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
