@@ -33,6 +33,15 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Let setup repair trade area for period
+# At TQ_DEPTH 30 the repair stopped 38 ps short on the scheduler's pick into the command push, with
+# 10,865 um2 of the core free, because by default a step that costs more area than it gains period ends it.
+if {![info exists ::env(LAYOUT_HOOKS)]} {
+    error "place: no layout hooks given"
+}
+source $::env(LAYOUT_HOOKS)
+layout_timing_first
+
 # Repair setup in the main mode, then legalize again
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
