@@ -3,6 +3,42 @@
 source flow/setup.tcl
 read_corner_views
 read_db $::env(ROUTED)
+
+# Take the first two levels of the core clock tree to their SLVT twins
+# The routed tree's mean core register arrival was 381.0 ps at the slow corner with derates, 1.0 ps over the
+# planned 380 ps (final clock tree report of 33fa837), and the tree builder's deeper tree of RVT cells cannot be
+# shortened there without a new route. The twins have the same footprint and pins, so every wire stays. The swap
+# is made before the constraints are read, because the port budgets follow the mean arrival, and before the hold
+# repair, because the earlier clock cut the fast-corner hold in shift from 2.6 to 0.3 ps when it came after it.
+set block [ord::get_db_block]
+set nets [list [[[$block findInst u_clocks.u_core_scan_mux.u_mux] findITerm Y] getNet]]
+set swapped 0
+for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)\S+_R$} $master]} {
+                continue
+            }
+            set twin [regsub {_R$} $master _SL]
+            $inst swapMaster [[ord::get_db] findMaster $twin]
+            incr swapped
+            puts "eco: core clock tree level $level, [$inst getName]: $master to $twin"
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set nets $next
+}
+if {$swapped != 2} {
+    error "eco: $swapped core clock tree cells swapped at the first two levels, not 2"
+}
+
 set ::clock_tree_built 1
 read_modes {fast slow shift}
 source $platform/setRC.tcl
@@ -24,16 +60,18 @@ layout_extract $platform/rcx_patterns.rules
 report_scene_slack routed
 
 # Repair what the routed wires miss, with a small margin for the fill cells to come
+# A scene within the margin is repaired too, so that the final timing keeps the margin that the repair aims at.
+set margin_ps 2
 set misses 0
 foreach scene [sta::scenes] {
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    if {[sta::worst_slack_scene $scene max] * 1e12 < $margin_ps || [sta::worst_slack_scene $scene min] * 1e12 < $margin_ps} {
         incr misses
     }
 }
-puts "eco: $misses scenes miss setup or hold"
+puts "eco: $misses scenes within $margin_ps ps of missing setup or hold"
 if {$misses > 0} {
     set cells [llength [[ord::get_db_block] getInsts]]
-    layout_repair_routed $platform/rcx_patterns.rules 2 2
+    layout_repair_routed $platform/rcx_patterns.rules $margin_ps $margin_ps
     puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added by repair"
     layout_extract $platform/rcx_patterns.rules
     report_scene_slack eco
