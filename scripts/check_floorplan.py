@@ -5,6 +5,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from own_checks import CORE_OUTLINE_UM  # noqa: E402
+
 UTILIZATION_MAX = 0.75
 ASPECT = 2.5
 ASPECT_TOLERANCE = 0.05
@@ -69,6 +72,9 @@ core_h = max(r[1] / units for r in rows) + 0.270 - core_y
 aspect = core_w / core_h
 utilization = cell_area / (core_w * core_h)
 print(f"check_floorplan: core {core_w:.1f} x {core_h:.1f} um, aspect {aspect:.2f}, utilization {utilization:.1%}")
+outline = (core_x, core_y, core_x + core_w, core_y + core_h)
+if any(abs(a - b) > 0.0005 for a, b in zip(outline, CORE_OUTLINE_UM)):
+    fail("core " + " ".join(f"{v:.3f}" for v in outline) + " um, frozen " + " ".join(f"{v:.3f}" for v in CORE_OUTLINE_UM) + " um")
 if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
     fail(f"aspect {aspect:.2f}, 5:2 expected")
 if utilization > UTILIZATION_MAX:

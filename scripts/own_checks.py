@@ -19,8 +19,9 @@ SKEW_LINE = re.compile(r"^skew (\w+) (\w+) (rise|fall) (\w+) derates (on|off): (
 MUX_LINE = re.compile(r"^mux (\w+) (\w+): enable flop (\S+) fall ([-\d.]+):([-\d.]+) ps, gate clock rise ([-\d.]+):([-\d.]+) ps, "
                       r"gating setup slack ([-\d.]+) ps, gating hold slack ([-\d.]+) ps$")
 SLVT_SHARE_MAX = 28.0
-START_UTILIZATION = 62.0
-START_UTILIZATION_TOLERANCE = 1.0
+CORE_OUTLINE_UM = (2.160, 2.160, 326.106, 131.760)
+ROW_HEIGHT_UM = 0.270
+START_UTILIZATION_MAX = 65.0
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 
 results = []
@@ -155,15 +156,46 @@ def slvt_share():
     record("slvt_share", share <= SLVT_SHARE_MAX, f"{share:.1f}% SLVT of {len(cells)} cells, limit {SLVT_SHARE_MAX:.0f}%")
 
 
+def core_outline(path):
+    """Core box in um from the DEF's rows, read up to the components."""
+    units = None
+    boxes = []
+    with open(path) as text:
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                break
+            found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = re.match(r"ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", line)
+            if found:
+                x, y, count, step = (int(value) for value in found.groups())
+                boxes.append((x, y, x + count * step, y))
+    if units is None or not boxes:
+        return None
+    return (min(b[0] for b in boxes) / units, min(b[1] for b in boxes) / units,
+            max(b[2] for b in boxes) / units, max(b[3] for b in boxes) / units + ROW_HEIGHT_UM)
+
+
 def utilization():
+    path = os.path.join(ROOT, BUILD, "floorplan/floorplan.def")
+    outline = core_outline(path) if os.path.exists(path) else None
+    if outline is None:
+        record("core_outline", False, f"no rows read from {path}")
+    else:
+        frozen = " ".join(f"{value:.3f}" for value in CORE_OUTLINE_UM)
+        found = " ".join(f"{value:.3f}" for value in outline)
+        record("core_outline", all(abs(a - b) < 0.0005 for a, b in zip(outline, CORE_OUTLINE_UM)),
+               f"core {found} um, frozen {frozen} um")
+
     text = read("floorplan/floorplan.log")
-    found = re.search(r"Effective utilization:\s+([\d.]+)", text or "")
+    found = re.search(r"^floorplan: .*starting utilization ([\d.]+)%$", text or "", re.M)
     if not found:
         record("utilization", False, "no starting utilization in the floorplan log")
         return
-    start = 100.0 * float(found.group(1))
-    record("utilization", abs(start - START_UTILIZATION) <= START_UTILIZATION_TOLERANCE,
-           f"{start:.1f}% at the floorplan, target {START_UTILIZATION:.0f}%")
+    start = float(found.group(1))
+    record("utilization", start <= START_UTILIZATION_MAX,
+           f"{start:.1f}% at the floorplan, limit {START_UTILIZATION_MAX:.0f}%")
 
 
 def script(key, command):
@@ -191,8 +223,12 @@ def main():
     parser.add_argument("--stage", default="final", help="layout stage whose clock tree report is read")
     parser.add_argument("--build", default=BUILD, help="build folder of the layout")
     parser.add_argument("--only-clocks", action="store_true", help="only the clock tree and clock report checks")
+    parser.add_argument("--only-floorplan", action="store_true", help="only the core outline and starting utilization")
     args = parser.parse_args()
     BUILD = args.build
+    if args.only_floorplan:
+        utilization()
+        return summary()
     clock_trees(args.stage)
     clock_reports()
     if args.only_clocks:
