@@ -7,19 +7,23 @@ MODEL_CORNERS  := slow fast
 MODELS         := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/lib/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS  := $(HANDOFF)/lef/$(DESIGN).lef $(HANDOFF)/netlist/$(DESIGN).v $(HANDOFF)/netlist/$(DESIGN)_physical.v \
 	$(HANDOFF)/spef/$(DESIGN)_slow.spef $(HANDOFF)/spef/$(DESIGN)_fast.spef \
-	$(foreach mode,$(MODEL_MODES),$(HANDOFF)/sdc/$(mode).sdc) \
-	$(HANDOFF)/sdf/$(DESIGN)_slow.sdf $(HANDOFF)/sdf/$(DESIGN)_fast.sdf
+	$(foreach mode,$(MODEL_MODES),$(HANDOFF)/sdc/$(mode).sdc)
+DELAYS         := $(HANDOFF)/sdf/$(DESIGN)_slow.sdf $(HANDOFF)/sdf/$(DESIGN)_fast.sdf
 HANDOFF_COPIES := $(HANDOFF)/gds/$(DESIGN).gds $(HANDOFF)/pin_order.txt $(HANDOFF)/signoff/signoff.rst \
 	$(HANDOFF)/signoff/signoff.csv
 
 .PHONY: handoff handoff_check
 
-handoff: $(HANDOFF_VIEWS) $(MODELS) $(HANDOFF_COPIES) $(HANDOFF)/layout.png
+handoff: $(HANDOFF_VIEWS) $(DELAYS) $(MODELS) $(HANDOFF_COPIES) $(HANDOFF)/layout.png
 
-# Abstract, netlists, parasitics, constraints and delays, in one session
+# Abstract, netlists, parasitics and constraints, in one session
 $(HANDOFF_VIEWS) &: $(FINAL_ODB) $(call stamped,$(SDC_FILES) flow/setup.tcl flow/handoff.tcl tools/layout_hooks.tcl)
 	mkdir -p $(HANDOFF)
 	$(call layout,flow/handoff.tcl,$(HANDOFF),handoff,FINAL=$(FINAL_ODB))
+
+# Delays of the fast mode at each corner, one session apiece
+$(HANDOFF)/sdf/$(DESIGN)_%.sdf: $(HANDOFF)/spef/$(DESIGN)_slow.spef $(call stamped,$(SDC_FILES) flow/setup.tcl flow/delays.tcl)
+	$(call layout,flow/delays.tcl,$(HANDOFF),delays_$*,CORNER=$* SPEF=$(HANDOFF)/spef/$(DESIGN)_$*.spef FINAL=$(FINAL_ODB))
 
 # Timing model of each mode at each corner, one session apiece
 $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/spef/$(DESIGN)_slow.spef $(call stamped,$(SDC_FILES) flow/setup.tcl flow/timing_model.tcl)

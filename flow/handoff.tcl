@@ -49,10 +49,3 @@ foreach mode {fast slow shift} {
 foreach source [glob constraints/*.sdc] {
     file copy -force $source $out/sdc/source/
 }
-
-# Write the delays of the fast mode at each corner for timed simulation
-file mkdir $out/sdf
-foreach corner {slow fast} {
-    write_sdf -scene fast_$corner -digits 2 $out/sdf/nakuru_hcs_$corner.sdf
-    puts "handoff: delays at the $corner corner to $out/sdf/nakuru_hcs_$corner.sdf"
-}
