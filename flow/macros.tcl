@@ -156,3 +156,13 @@ set payload_edge [expr {$core_x + $core_w - 1.0 - [width_of [lindex $payload1 0]
 if {$x > $payload_edge} {
     error "macros: the east half of the south row runs into the payload RAM by [format %.1f [expr {$x - $payload_edge}]] um"
 }
+
+# Keep global placement out of the write-buffer channel
+# At TQ_DEPTH 30 the placer filled the channel to 67% (59% at depth 28), and global routing overflowed at its
+# corners and over the first data RAM's east edge, where only M6 crosses. The blockage is soft, so that the
+# legalizer and timing repair can still put cells there, and it leaves the pin keep-outs to the hold buffers.
+set channel_blockage [odb::dbBlockage_create $block \
+    [expr {round(($centre - $data_channel / 2.0) * $dbu)}] [expr {round($core_y * $dbu)}] \
+    [expr {round(($centre + $data_channel / 2.0) * $dbu)}] \
+    [expr {round(($core_y + [[[lindex $wb_data 0] getMaster] getHeight] / double($dbu)) * $dbu)}]]
+$channel_blockage setSoft
