@@ -4,16 +4,18 @@ source flow/setup.tcl
 read_corner_views
 read_db $::env(ROUTED)
 
-# Take the first two levels of the core clock tree to their SLVT twins
-# The routed tree's mean core register arrival was 381.0 ps at the slow corner with derates, 1.0 ps over the
-# planned 380 ps (final clock tree report of 33fa837), and the tree builder's deeper tree of RVT cells cannot be
-# shortened there without a new route. The twins have the same footprint and pins, so every wire stays. The swap
-# is made before the constraints are read, because the port budgets follow the mean arrival, and before the hold
-# repair, because the earlier clock cut the fast-corner hold in shift from 2.6 to 0.3 ps when it came after it.
+# Take the first three levels of the core clock tree to their SLVT twins
+# The routed tree's mean core register arrival was 381.0 ps at the slow corner with derates at TQ_DEPTH 28
+# (final clock tree report of 33fa837), over the planned 380 ps, and the tree builder's deeper tree of RVT cells
+# cannot be shortened there without a new route. Two levels took it to 365.5 ps at TQ_DEPTH 28 but only to
+# 380.7 ps at TQ_DEPTH 30, so the single cell of the third level is swapped as well. The twins have the same
+# footprint and pins, so every wire stays, and the three cells feed every core clock pin alike. The swap is made
+# before the constraints are read, because the port budgets follow the mean arrival, and before the hold repair,
+# because the earlier clock cut the fast-corner hold in shift from 2.6 to 0.3 ps when it came after it.
 set block [ord::get_db_block]
 set nets [list [[[$block findInst u_clocks.u_core_scan_mux.u_mux] findITerm Y] getNet]]
 set swapped 0
-for {set level 0} {$level < 2} {incr level} {
+for {set level 0} {$level < 3} {incr level} {
     set next {}
     foreach net $nets {
         foreach iterm [$net getITerms] {
@@ -35,8 +37,8 @@ for {set level 0} {$level < 2} {incr level} {
     }
     set nets $next
 }
-if {$swapped != 2} {
-    error "eco: $swapped core clock tree cells swapped at the first two levels, not 2"
+if {$swapped != 3} {
+    error "eco: $swapped core clock tree cells swapped at the first three levels, not 3"
 }
 
 set ::clock_tree_built 1
