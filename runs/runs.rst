@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Slack figures are at
 the slow corner in fast mode, with estimated parasitics after placement unless
 the row says extracted, and rest on the SRAMs' typical-only views, so they are
-estimates. The last row is the first routed database, whose DRC and LVS
-results stand in the sign-off record.
+estimates. The rows of release 1.1 carry the run numbers of its placement
+record.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +211,43 @@ results stand in the sign-off record.
      - 2 edges one track over, no router violation
      -
      - clock skew record, sign-off record
+   * - release 1.1 run 1: the outline of release 1.0, ``TQ_DEPTH`` 30
+     - ``dfcc188``, flow of ``57ea870``
+     - placement
+     - 107,704 synthesized
+     - -38.0
+     - -1.21
+     - -6.6 (fast corner, before the tree)
+     - 17 edges, 2 tracks at worst, on the placed database
+     - 63.3% at the floorplan
+     - placement at depth 30
+   * - release 1.1 run 2: placement's setup repair trades area for period
+     - ``8c6fc45``
+     - global routing (stopped: 35 edges over, 2 tracks at worst)
+     - 107,704 synthesized
+     - +16.2 after placement, +2.7 after the tree
+     - 0
+     - 10.0 after the tree (fast corner)
+     - 35 edges, 2 tracks at worst, at the write-buffer channel's corners and over the first data RAM's east edge
+     - 63.3% at the floorplan
+     - placement at depth 30
+   * - release 1.1 run 3: soft blockage over the write-buffer channel, two core tree cells swapped in the ECO
+     - ``497c4a6``
+     - final timing
+     - 107,704 synthesized
+     - +17.8 after placement, -0.1 after the tree, -54.3 at global routing, +2.6 extracted after the ECO
+     - 0
+     - 2.1 (fast corner, fast mode)
+     - 5 edges one track over, 3 router violations, none after the ECO
+     - 63.3% at the floorplan
+     - placement at depth 30
+   * - release 1.1 run 4: three core tree cells swapped in the ECO
+     - ``33a09b8``
+     - GDS and hand-off views
+     - 107,704 synthesized, 136,941 in the final database
+     - +2.4 extracted in the final stage
+     - 0
+     - 1.3 (fast corner, shift)
+     - 5 edges one track over, no router violation after the ECO
+     - 63.3% at the floorplan
+     - placement at depth 30
