@@ -165,6 +165,13 @@ edges of two north FIFO RAMs:
    [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
    route: global routing leaves 5 gcell edges over their margin by at most 1 track
 
+The picture of the final database of run 4 (``runs/final.png``, drawn by
+``scripts/layout_picture.py`` as ``make handoff`` draws it, with the title
+naming ``33a09b8``) shows the channel free of logic but for scattered repair
+cells, and the tag path again in the south-west corner, as in release 1.0.
+In run 2 the tag path had been placed in the north-east and the DFI PC0
+logic in the channel. About 1,870 um2 of the core is thus kept for routing.
+
 Detailed routing took 43 s and left 3 violations. The ECO's mending step
 left them, and its reroute after the timing repair removed them
 (``eco: 0 router violations``).
