@@ -138,6 +138,16 @@ those of release 1.0.
   the refresh-free rate (0.838), and that the sequencer's one command per DFI
   cycle limits the slow mode from a depth of 36.
 
+- The layout of release 1.1 (RTL of `dfcc188`, `TQ_DEPTH` 30) keeps the core
+  outline of release 1.0, 323.946 x 129.600 um, at 63.3% starting
+  utilization, which the own checks hold to 65%. Placement's setup repair
+  trades area for period, a soft blockage keeps global placement out of the
+  write-buffer channel, the ECO swaps three core tree cells to SLVT before its
+  hold repair, and each corner's SDF is written in a session of its own. On
+  the flow's extraction the final database of `33a09b8` has +2.4 ps of setup
+  and +1.3 ps of hold (shift, fast corner), and a core insertion delay of
+  360.0 ps (`runs/placement_depth30.rst`, estimates).
+
 ## Hand-off views
 
 `make handoff` builds them in `build/nakuru_hcs/handoff/` from the final
