@@ -258,9 +258,10 @@ the L2 and AXI4 words of the same sector slice between the lanes. The 162
 APB, clock, reset and scan pins lie on the west edge from south to north. The
 order is fixed from the RTL freeze on, and ``pin_order.txt`` holds the same
 order bit by bit. The outline of the release database is 328.266 x 133.92 um
-(abstract and final DEF). The floorplan sizes the core from the synthesized
-area, so the closing RTL made it one placement site (0.054 um) narrower than
-the 328.32 um of ``68935f8``.
+(abstract and final DEF), with the core 2.16 um inside it on every side.
+From release 1.1 on, the floorplan builds this outline as given instead of
+sizing the core from the synthesized area, so the abstract keeps its size
+when the RTL grows.
 
 .. list-table::
    :header-rows: 1
