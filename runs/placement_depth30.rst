@@ -257,6 +257,51 @@ corner loaded, so a one-corner session picks another register (4,216 lines of
 the fast-mode SDC differ with the fast corner alone). With both corners
 loaded the choice suits both corners, which is what one file for both needs.
 
+Hand-off read-back and the layout groups of sign-off
+----------------------------------------------------
+
+``make handoff`` wrote every view of run 4, and ``make handoff_check`` read
+the abstract, the six timing models and the three SDC files back with no
+difference (``handoff-check: PASS, lef, models, sdc``, largest model
+difference +1.37 ps). The rate switch on the routed netlist with the fast
+mode's SDF failed at the slow corner and passed at the fast corner, which was
+run by hand after the make target stopped at the first failure:
+
+.. code-block:: text
+
+   phase-netlist: DFI outputs may move up to 939 ps after an edge (nakuru_hcs_fast_slow.lib)
+   ERROR 4137.495 ns: PC1: DFI output moved off the edges of the fast clock
+   ERROR 4819.147 ns: PC1: DFI output moved off the edges of the slow clock
+   BENCH FAIL: 17 errors
+   PHASE PASS
+   phase-netlist: FAIL, the rate-switch run did not pass (simulation exit 2), 37 s
+
+   phase-netlist: DFI outputs may move up to 510 ps after an edge (nakuru_hcs_fast_fast.lib)
+   phase-netlist: PASS, netlist, fast corner delays, 27 s
+
+The bench allows a DFI output to move up to the model's latest DFI
+clock-to-output, taken at no input slew and the least load, plus 20 ps. One
+PC1 output moved 945 to 947 ps after the edge, once before each of the 17
+rate switches, against 939 ps. In run 4 the PC1 command and low-power
+outputs have the latest clock-to-output of the model, 905 to 919 ps
+(``dfi1_row_cmd``, ``dfi1_lp_ctrl_req``, ``dfi1_frequency``), where release
+1.0 had about 600 ps. Their registers in ``u_dfi1.u_sequencer`` were placed
+at x = 85 um, while their pins lie near x = 300 um on the north edge (release
+1.0 placed them at x = 302 um). The path from ``dfi_row_cmd[0]`` to its pin
+takes 522 ps through three inverters and the port buffer, and still meets
+the output budget at the slow corner with 239.7 ps to spare. The bench's
+20 ps covers the difference between the model's least load and the port load
+only when the latest outputs are not the ones that move at a rate switch.
+The failure is listed as a miss. It was not fixed, because keeping these
+registers near their pins needs a placement constraint that was not tried in
+the time of this work.
+
+``signoff run --only layout,decks`` on run 4 passed all eight groups it
+runs (placement, grid, macros, lvs, routing, drc, power, ir). ``antenna``
+does not apply to the kit. The deck ran on 93 of the die's 462 windows.
+Static IR drop is 2.83% (19.8 mV) at 213.3 mW, against 2.63% in release 1.0,
+with the RAMs' power taken from their Liberty views, so it is an estimate.
+
 Results
 -------
 
@@ -284,9 +329,12 @@ Not run or not met
 ------------------
 
 - The 2 ps hold margin is not met at three shift-mode endpoints (above).
+- ``make handoff_check`` fails: the rate switch with the slow-corner SDF
+  moves a PC1 DFI output 6 to 8 ps past the bench's allowance (above).
 - The scheduler paths were read after placement only. After the tree and on
   the final database they were read only as part of the worst path of each
   group.
 - The SRAMs have typical views only, so every slack here is an estimate.
-- The whole sign-off run was not made. Its layout and deck groups were run
-  alone, with the results in the run index.
+- The whole sign-off run was not made, so timing, electrical, equivalence,
+  the RTL check, the bench and the goals of sign-off were not run on this
+  layout.

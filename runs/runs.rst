@@ -243,7 +243,7 @@ record.
      - placement at depth 30
    * - release 1.1 run 4: three core tree cells swapped in the ECO
      - ``33a09b8``
-     - GDS and hand-off views
+     - GDS, hand-off views (read-back failed at the slow-corner rate switch), sign-off's layout and deck groups passed
      - 107,704 synthesized, 136,941 in the final database
      - +2.4 extracted in the final stage
      - 0
