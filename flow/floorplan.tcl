@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the core outline of release 1.0
-# The outline is frozen because the hand-off abstract and the neighbours' floorplans use it, so the
-# deeper queues of release 1.1 raise the starting utilization instead of growing the die.
+# The outline is frozen with the pin order and the die-area goal, so a larger netlist raises the
+# starting utilization instead of growing the die.
 set site_width  0.054
 set row_height  0.270
 set core_width  [expr {5999 * $site_width}]
