@@ -80,56 +80,68 @@ setup repair trade area for period through the layout hook, and placement
 now does the same. With it (run 2) placement met timing with 1.4% more cell
 area, and the scheduler's paths gained 33 to 63 ps:
 
-.. list-table:: Worst setup slack of the scheduler's paths after placement, fast mode (ps)
+.. list-table:: Worst setup slack of the scheduler's paths, fast mode (ps)
    :header-rows: 1
 
    * - paths
-     - run 1
-     - run 2
-     - run 3
+     - run 1, placed
+     - run 2, placed
+     - run 3, placed
+     - run 4, final, extracted
    * - from ``u_sched0`` registers
      - -8.6
      - +34.9
      - +40.7
+     - +9.9
    * - into ``u_sched0`` registers
      - -6.5
      - +33.0
      - +26.7
+     - +2.4
    * - from ``u_sched1`` registers
      - -38.0
      - +25.1
      - +39.1
+     - +3.6
    * - into ``u_sched1`` registers
      - -11.4
      - +28.6
      - +26.3
+     - +9.2
    * - from the reopening registers, PC0 and PC1
      - +162.7, +57.9
      - +184.0, +213.5
      - +203.7, +187.5
+     - +157.0, +157.6
    * - into the reopening registers, PC0 and PC1
      - +150.2, +90.5
      - +159.2, +162.8
      - +86.5, +177.9
+     - +67.5, +128.5
    * - into the bank table (``bank_open_q``, ``bank_row_q``), PC0 and PC1
      - +194.1, +124.2
      - +230.1, +225.8
      - +116.4, +208.8
+     - +86.7, +126.4
    * - into the table update registers, PC0 and PC1
      - +32.3, -11.4
      - +58.4, +31.4
      - +70.4, +41.4
+     - +9.4, +9.2
    * - into the command push (``push_cmd``), PC0 and PC1
      - -21.3, -38.0
      - +22.3, +23.1
      - +32.2, +27.6
+     - +2.6, +3.6
 
 Slow mode gives the same figures as fast mode on every ``core_clk`` path
-that was read (run 3, and the start points of runs 1 and 2), because both
-modes time the core clock alike. In shift mode every path into or out of the
-scheduler has 3.0 ns of slack or more. No path called for a change of the
-RTL. The pick into the command push is the deepest logic of the block and
-will be the first to miss if the queues grow again.
+that was read (runs 3 and 4, and the start points of runs 1 and 2), because
+both modes time the core clock alike. In shift mode every path into or out
+of the scheduler has 3.0 ns of slack or more. No path called for a change of
+the RTL. On the final database the scheduler's pick into the command push
+and into its own row-hit and update registers has 2.4 to 9.9 ps to spare,
+so it is the block's closest path and will be the first to miss if the
+queues grow again.
 
 Global routing and the write-buffer channel
 -------------------------------------------
@@ -331,9 +343,8 @@ Not run or not met
 - The 2 ps hold margin is not met at three shift-mode endpoints (above).
 - ``make handoff_check`` fails: the rate switch with the slow-corner SDF
   moves a PC1 DFI output 6 to 8 ps past the bench's allowance (above).
-- The scheduler paths were read after placement only. After the tree and on
-  the final database they were read only as part of the worst path of each
-  group.
+- The scheduler paths were read after placement and on the final database,
+  not after the tree or at global routing.
 - The SRAMs have typical views only, so every slack here is an estimate.
 - The whole sign-off run was not made, so timing, electrical, equivalence,
   the RTL check, the bench and the goals of sign-off were not run on this
