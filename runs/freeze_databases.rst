@@ -100,4 +100,5 @@ Final database ``68935f8``
 - The equivalence tool proves the final netlist equal to the RTL (102 s).
 
 The whole sign-off run of ``1a29d1a`` is in the sign-off record
-(``runs/signoff.rst``); ``runs/final.png`` pictures that database.
+(``runs/signoff.rst``). ``runs/final.png`` pictured that database until it
+was replaced by the final database of release 1.1 (``33a09b8``).
