@@ -277,9 +277,10 @@ the L2 and AXI4 words of the same sector slice between the lanes. The 162
 APB, clock, reset and scan pins lie on the west edge from south to north. The
 order is fixed from the RTL freeze on, and ``pin_order.txt`` holds the same
 order bit by bit. The outline is 328.266 x 133.92 um (abstract and final DEF),
-the same in releases 1.0 and 1.1. It was sized at the RTL freeze of release
-1.0 from the synthesized area and is a fixed input of the floorplan since
-release 1.1.
+with the core 2.16 um inside it on every side, the same in releases 1.0 and
+1.1. It was sized at the RTL freeze of release 1.0 from the synthesized area.
+From release 1.1 on, the floorplan builds it as given, so the abstract keeps
+its size when the RTL grows.
 
 .. list-table::
    :header-rows: 1
