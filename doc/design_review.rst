@@ -248,7 +248,7 @@ longer workload runs after release 1.0.
    * - C7
      - The core clock's mean register arrival is 381.0 ps on the closing database, 1.0 ps over its 380 ps insertion delay; the tree builder's eleven levels of RVT cells reach 403.5 ps at the tree stage.
      - minor
-     - The final stage swaps the two cells between the scan mux and the tree's first branch to their SLVT twins, with no wire changed (an SLVT tree overflowed global routing).
+     - The two cells between the scan mux and the tree's first branch are swapped to their SLVT twins, with no wire changed (an SLVT tree overflowed global routing). Since release 1.1 the ECO makes the swap ahead of its hold repair, and at ``TQ_DEPTH`` 30 it takes the single cell of the third level too.
      - own check ``insertion_core_clk``, sign-off ``slack``
    * - C8
      - The sustained-hit figure of release 1.0, 0.8262 in fast mode, was the mean over 2,169 core cycles that held no REFab, shorter than one tREFI. Over four whole refresh intervals the stream gives 0.7428, below the 0.75 target, because each REFab costs it 497 core cycles.

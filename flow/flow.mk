@@ -51,7 +51,7 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/synth/synth.v $(call stamped,$(SDC_FI
 	mkdir -p $(@D)
 	$(call layout,flow/floorplan.tcl,$(@D),floorplan,NETLIST=$(BUILD)/synth/synth.v)
 
-$(BUILD)/place/place.odb: $(BUILD)/floorplan/floorplan.odb $(call stamped,$(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
+$(BUILD)/place/place.odb: $(BUILD)/floorplan/floorplan.odb $(call stamped,$(SDC_FILES) flow/setup.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl \
 		tools/layout_hooks.tcl)
 	mkdir -p $(@D)
 	$(call layout,flow/place.tcl,$(@D),place,FLOORPLAN=$(BUILD)/floorplan/floorplan.odb)

@@ -15,6 +15,9 @@ set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7*}
 global_placement -density 0.68 -pad_left 1 -pad_right 1
 write_db $::env(STAGE_DIR)/global.odb
 
+# Take the DFI output registers to their pins
+source flow/port_registers.tcl
+
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
@@ -32,6 +35,11 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$scan_mode_term getNet] getN
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Hold the DFI output registers beside their pins through the spreading
+foreach inst $port_registers {
+    $inst setPlacementStatus FIRM
+}
 
 # Let setup repair trade area for period
 # At TQ_DEPTH 30 the repair stopped 38 ps short on the scheduler's pick into the command push, with
@@ -58,6 +66,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
+foreach inst $port_registers {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 write_db  $::env(STAGE_DIR)/place.odb
