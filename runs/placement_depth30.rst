@@ -314,8 +314,64 @@ does not apply to the kit. The deck ran on 93 of the die's 462 windows.
 Static IR drop is 2.83% (19.8 mV) at 213.3 mW, against 2.63% in release 1.0,
 with the RAMs' power taken from their Liberty views, so it is an estimate.
 
+DFI output registers at their pins (run 5)
+------------------------------------------
+
+Run 5 (``c4a9d3f``) finds, after the first global placement, the register
+behind each DFI output through its buffers and inverters, and moves every
+such register that lies more than 60 um from its pin onto the pin. The
+detailed placement after the design repair puts it on a free site beside the
+pin, and it is held there (``FIRM``) through the routability spreading and
+released before the placed database is written. Fifteen PC1 registers were
+moved, 212 to 272 um each, and none of PC0:
+
+.. code-block:: text
+
+   port_registers: u_dfi1.u_sequencer.dfi_row_cmd\[0\]$_SDFF_PP0_ to dfi1_row_cmd[0], 244.8 um away
+   port_registers: u_dfi1.u_sequencer.dfi_lp_ctrl_req$_SDFF_PP0_ to dfi1_lp_ctrl_req, 244.7 um away
+   port_registers: 15 DFI output registers moved to their pins
+
+On the final database each of them lies within 3 um of its pin and drives it
+through the port buffer alone. The model's latest DFI clock to output at the
+slow corner fell from 919 to 702 ps, and the timed rate switch passed at both
+corners:
+
+.. code-block:: text
+
+   phase-netlist: DFI outputs may move up to 722 ps after an edge (nakuru_hcs_fast_slow.lib)
+   PHASE phase_netlist_tb.u_phase_checker: 26860 phases, 20225 at the fast and 6617 at the slow half period, shortest high 637 ps, shortest low 613 ps, limit 600 ps
+   phase-netlist: PASS, netlist, slow corner delays, 49 s
+   phase-netlist: PASS, netlist, fast corner delays, 32 s
+
+The hold margin is met too. The ECO repaired six scenes that lay within its
+2 ps margin and left shift at +2.8 ps at the fast corner in the flow's final
+timing. ``python3 scripts/own_checks.py`` gave 26 met, 0 missed, with the core
+insertion delay at 343.1 ps.
+
 Results
 -------
+
+.. list-table:: Final database of run 5 (``c4a9d3f``)
+   :header-rows: 1
+
+   * - item
+     - result
+   * - cells
+     - 107,704 synthesized, 135,236 in the final database without taps, fill and RAMs (10.6% SLVT)
+   * - outline
+     - core 323.946 x 129.600 um, die 328.266 x 133.920 um (43,961 um2), starting utilization 63.3%
+   * - setup
+     - +2.5 ps at the slow corner in fast and slow mode, +119.5 ps in shift
+   * - hold
+     - +2.8 ps (shift) and +7.3 ps (fast and slow mode) at the fast corner
+   * - core insertion delay
+     - 343.1 ps mean register arrival, slow corner, derates on
+   * - routing
+     - 3 gcell edges over their margin by one track after global routing, 2 router violations after detailed routing, 0 after the ECO
+   * - ECO
+     - 1,466 cells added by the repair
+   * - hand-off read-back
+     - passed, with the timed rate switch at both corners
 
 .. list-table:: Final database of run 4 (``33a09b8``)
    :header-rows: 1
@@ -340,12 +396,11 @@ Results
 Not run or not met
 ------------------
 
-- The 2 ps hold margin is not met at three shift-mode endpoints (above).
-- ``make handoff_check`` fails: the rate switch with the slow-corner SDF
-  moves a PC1 DFI output 6 to 8 ps past the bench's allowance (above).
+- In run 4 the 2 ps hold margin was not met at three shift-mode endpoints,
+  and ``make handoff_check`` failed at the slow-corner rate switch (above).
+  Run 5 meets both.
 - The scheduler paths were read after placement and on the final database,
   not after the tree or at global routing.
 - The SRAMs have typical views only, so every slack here is an estimate.
-- The whole sign-off run was not made, so timing, electrical, equivalence,
-  the RTL check, the bench and the goals of sign-off were not run on this
-  layout.
+- The whole sign-off run was not made on run 4 or run 5 here. It is recorded
+  in the sign-off record.

@@ -251,3 +251,13 @@ record.
      - 5 edges one track over, no router violation after the ECO
      - 63.3% at the floorplan
      - placement at depth 30
+   * - release 1.1 run 5: DFI output registers moved to their pins after the first global placement
+     - ``c4a9d3f``
+     - GDS, hand-off views and their read-back, own checks
+     - 107,704 synthesized, 135,236 in the final database
+     - +2.5 extracted in the final stage
+     - 0
+     - 2.8 (fast corner, shift)
+     - 3 edges one track over, no router violation after the ECO
+     - 63.3% at the floorplan
+     - placement at depth 30
