@@ -193,3 +193,16 @@ reason = "The registers are 32-bit words at word addresses and apb_pstrb selects
 what = "unread_input"
 names = ["apb_pprot[1]", "apb_pprot[2]"]
 reason = "Only the privilege bit apb_pprot[0] is checked. The register file makes no secure or instruction access distinction."
+
+# Directed refresh runs: the reopening after REFab
+[[extra_bench]]
+top = "nk_refresh_tb"
+files = ["tb/nk_tb_pkg.sv", "tb/nk_tb_apb_driver.sv", "tb/nk_tb_axi_memory.sv", "tb/nk_tb_hbm.sv", "tb/nk_tb_scoreboard.sv", "tests/refresh/nk_refresh_tb.sv"]
+plusargs = [
+  "+test=oldest_row_bound +seed=21",
+  "+test=writes_across_refresh +seed=22",
+  "+test=refresh_rate_change +seed=23",
+  "+test=refresh_dfi_reset +seed=24",
+  "+test=refresh_core_reset +seed=25",
+  "+test=stream_2048 +seed=26",
+]

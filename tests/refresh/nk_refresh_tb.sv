@@ -1015,9 +1015,9 @@ module nk_refresh_tb;
   // ---------------------------------------------------------------
   // test 4: a row-local stream over 2,048 sectors
 
-  // Release 1.0 (commit 26344d0, TQ_DEPTH 28) on this run, +test=stream_2048
-  // +seed=26 +period_ns=0.909.
-  localparam real RELEASE_10_HITS_PER_CYCLE = 0.0;
+  // This bench built against the RTL of release 1.0 (commit 26344d0, TQ_DEPTH
+  // 28) gave this figure with +test=stream_2048 +seed=26 +period_ns=0.909.
+  localparam real RELEASE_10_HITS_PER_CYCLE = 0.6301;
   localparam int  STREAM_SECTORS = 2048;
   localparam int  STREAM_INTERVALS = 2;
 
