@@ -5,7 +5,7 @@ THREADS    ?= 8
 BUILD      ?= build/$(TOP)
 CONFIG     := signoff/$(TOP).toml
 
-.PHONY: all bench phase model signoff ci clean
+.PHONY: all bench directed phase model signoff ci clean
 
 all: place
 
@@ -16,6 +16,10 @@ include tools/tools.mk
 # testbench on the RTL, every run
 bench:
 	python3 scripts/run_bench.py --build $(BUILD)/bench
+
+# directed refresh bench on the RTL, every run
+directed:
+	python3 scripts/run_directed.py --build $(BUILD)/directed
 
 # mux output phases during the rate switch
 phase:

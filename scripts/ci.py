@@ -112,6 +112,7 @@ def main():
         ("reset_skipped", "bash tests/xcheck/skipped_reset.sh", False),
         ("phase_rtl", "make phase", False),
         ("phase_short_limit", "bash tests/phase/short_limit.sh", False),
+        ("directed_bench", "make directed", False),
     ]
     # The function checks share no files with the flow, so they run beside it,
     # and the early run starts beside them once the placement is saved.
