@@ -179,3 +179,59 @@ RDs on both DFI groups from each tRFC end to the next PC0 PREA, summed over
 the four intervals, divided by the core cycles of those spans. Every RD of
 the stream is one hit, and the DFI commands show the refresh boundaries
 without the delay of the response path. It is not the sustained figure.
+
+Directed refresh runs
+---------------------
+
+A second testbench, ``nk_refresh_tb`` (``tests/refresh/nk_refresh_tb.sv``),
+tests the reopening of the banks after each REFab. It holds the same models
+as ``nakuru_tb`` and drives the block at its ports only. The sign-off lists
+it as an extra bench, so its runs count for coverage and mutants but not for
+the bench check of a release. Build it and run all six runs with:
+
+.. code-block:: sh
+
+   make directed
+
+To repeat one run, call the binary with its plusargs, for example
+``build/nakuru_hcs/directed/obj/Vnk_refresh_tb +test=stream_2048 +seed=26
++period_ns=0.909``. Each run passes on ``BENCH PASS`` as its last line, with
+the scoreboard and the DRAM models checking every response and DRAM rule as
+in ``nakuru_tb``. The watchdog is 80 us (``+timeout_us``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run does
+     - pass rule
+     - figure on the RTL of ``f8f31fe``
+   * - ``+test=oldest_row_bound +seed=21``
+     - Warms rows 0 and 1 of one PC0 bank, changes to the slow rate and streams reads of the 32 sectors of row 0. Four reads of row 1 are put into the stream one after another, each after a random delay of up to one tREFI.
+     - Every read of row 1 is answered within the bound, and at least two of them wait across a PC0 REFab. The bound is one tREFI, a queue of older hits and the command FIFO at tCCDL, tRP, tRFC, tRCD, tRDEN, the model's read latency of 8 DFI cycles and 30 core cycles (4,462 ns at the slow reset values).
+     - worst wait 3,669 ns, all four across a REFab
+   * - ``+test=writes_across_refresh +seed=22``
+     - Warms columns 0 to 7 of every bank of both pseudo-channels on rows 0 and 1, then offers reads, full-mask writes and partial writes (60% writes, three quarters on row 0) in every cycle over three PC0 REFabs. Every sector is read back.
+     - Every read returns the written data, and some REFab is followed by at least four ACTs at tRRD from its tRFC end.
+     - 2,656 requests, longest ACT run 12
+   * - ``+test=refresh_rate_change +seed=23``
+     - Random traffic on row 0 of every bank. In four rounds a rate change is written 10, 100, 200 and 265 ns (plus up to 9 ns) after a PC0 REFab, while the reopening ACTs wait for tRFC. A write and a read of one sector follow as soon as the port takes them.
+     - Both requests of each round are answered, every rate change completes, and the pool reads back.
+     - 4 rate changes
+   * - ``+test=refresh_dfi_reset +seed=24``
+     - The same rounds with a DFI reset of 20 to 40 ns at these offsets.
+     - As above, and STATUS shows no reset and both groups ready at the end.
+     - 4 resets, no request lost
+   * - ``+test=refresh_core_reset +seed=25``
+     - The same rounds with a core reset. The request on offer at the reset is withdrawn, so the write is the first request after the reset.
+     - As above; reads after the reset return the pool's data.
+     - 4 resets
+   * - ``+test=stream_2048 +seed=26``
+     - Warms sectors 0 to 2,047 (rows 0 and 1 of every bank) and streams reads of them in fast mode. The window runs from the tRFC end of the first PC0 REFab after the queue is full to the tRFC end two REFabs later.
+     - No AXI4 read during the stream, every read answered with its data, the stream offered in every cycle of the window, two REFabs of each pseudo-channel inside it, and at least 0.6301 hits per core cycle. That is the figure of this bench on the RTL of release 1.0 (``26344d0``) with the same plusargs.
+     - 0.6474 hits per core cycle
+
+The oldest_row_bound run uses the slow rate because in fast mode the queue
+seldom holds a row hit that is not yet picked. In a cycle without one, the
+scheduler sends the PRE of the other row at once and the read of row 1 never
+waits for a REFab.

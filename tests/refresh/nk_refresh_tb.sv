@@ -944,6 +944,9 @@ module nk_refresh_tb;
     int          offset_ns;
     longint      refresh_ps;
     longint      event_ps;
+    longint      since_ps;
+    longint      rfc_ps;
+    int          longest;
 
     axi_latency_min = 8;
     axi_latency_max = 40;
@@ -1001,6 +1004,27 @@ module nk_refresh_tb;
         end
       endcase
       wait_drain();
+    end
+
+    // Run the traffic across one more PC0 REFab, so that a reopening after
+    // the last event is sent in full and its banks are used.
+    traffic_on = 1;
+    since_ps = time_ps();
+    fork
+      run_traffic();
+      begin
+        wait_refab(2 * refresh_ps, seen);
+        rfc_ps = longint'(phy_rate[0] ? timing_slow.rfc : timing_fast.rfc) * dfi_period_ps(0);
+        #(rfc_ps * 1ps);
+        repeat (300) @(posedge core_clk);
+        traffic_on = 0;
+      end
+    join
+    wait_drain();
+    longest = longest_reopening(0, since_ps, phy_rate[0] ? timing_slow : timing_fast);
+    $display("[%0.2f us] traffic across one more PC0 REFab, longest ACT run at tRFC end %0d", now_us(), longest);
+    if (!seen || longest < 4) begin
+      report_error($sformatf("no reopening of 4 or more ACTs after the last %s, longest run %0d", kind, longest));
     end
 
     // read the pool back
