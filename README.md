@@ -168,6 +168,7 @@ their versions and the step each one runs.
 | `make ci` | the test command, ending in `N passed, N failed` (`runs/ci.rst`) |
 | `make signoff` | the flow to GDS, the whole sign-off run, and beside it the hand-off views with their read-back and `scripts/own_checks.py` |
 | `make bench`, `make phase` | the testbench runs and the DFI clock mux phase test on the RTL |
+| `make directed` | the directed refresh bench on the RTL, six runs of the reopening after REFab (test plan, section "Directed refresh runs") |
 | `make synth` ... `make gds`, `make final_timing` | the flow up to a stage, and its timing |
 | `make handoff`, `make handoff_check`, `make cells` | the hand-off views, their read-back, and the cells by stage |
 
