@@ -225,10 +225,15 @@ the locked bench caught. No mutant fell in the reopening logic. The
 survivors lie outside the logic that these runs target:
 
 - 0, ``u_queue1.issue_hit[28]`` stuck at 0, and 102, the status clear of
-  ``u_queue0`` entry 28 inverted. Entry 28 is one of the two added with
-  ``TQ_DEPTH`` 30. Neither bench makes that entry start an AXI4 transfer,
-  in queue 1, or end one with an error response, in queue 0. No test was
-  written for them.
+  ``u_queue0`` entry 28 inverted. No run reaches entry 28. A copy of the RTL
+  outside the repository, with a display in ``nk_queue`` of the highest
+  entry that became valid, was run through the twelve locked runs and the
+  six directed ones. In every run the highest was entry 25 or 26 in each
+  queue, and entries 27 to 29 never became valid. The queue hands out the
+  lowest free entries, and the port keeps more than three entries free
+  beyond the claims of the requests in C0 to C3, so at most 27 entries are
+  valid at once. Whether any input sequence reaches entry 28 was not
+  decided, and no test was written for these two survivors.
 - 17 and 18, a clock gate's clock pin and the scan-mode pin of the APB reset
   synchronizer, which functional runs do not reach.
 
