@@ -205,11 +205,11 @@ in ``nakuru_tb``. The watchdog is 80 us (``+timeout_us``).
    * - plusargs
      - what the run does
      - pass rule
-     - figure (bench of ``e1b3f7f``, RTL of ``2aa065e``)
+     - figure (RTL of ``2aa065e``)
    * - ``+test=oldest_row_bound +seed=21``
-     - Warms rows 0 and 1 of one PC0 bank, changes to the slow rate and streams reads of the 32 sectors of row 0. Four reads of row 1 are put into the stream one after another, each after a random delay of up to one tREFI.
+     - Warms rows 0 and 1 of one PC0 bank, changes to the slow rate and streams reads of the 32 sectors of row 0. Three reads of row 1 are put into the stream one after another: the first after a random delay of up to one tREFI, the others 100 and 125 ns before the next PC0 REFab is due, so that the port takes them just too late for that REFab.
      - Every read of row 1 is answered within the bound, and at least two of them wait across a PC0 REFab. The bound is one tREFI, a queue of older hits and the command FIFO at tCCDL, tRP, tRFC, tRCD, tRDEN, the model's read latency of 8 DFI cycles and 30 core cycles (4,462 ns at the slow reset values).
-     - worst wait 3,669 ns, all four across a REFab
+     - worst wait 4,320 ns, all three across a REFab
    * - ``+test=writes_across_refresh +seed=22``
      - Warms columns 0 to 7 of every bank of both pseudo-channels on rows 0 and 1, then offers reads, full-mask writes and partial writes (60% writes, three quarters on row 0) in every cycle over three PC0 REFabs. Every sector is read back.
      - Every read returns the written data, and some REFab is followed by at least four ACTs at tRRD from its tRFC end.

@@ -772,7 +772,8 @@ module nk_refresh_tb;
     int          crossed;
     int          refabs;
     bit          stream_on;
-    localparam int TARGETS = 4;
+    localparam int TARGETS = 3;
+    localparam int RANDOM_TARGETS = 1;
 
     axi_latency_min = 8;
     axi_latency_max = 24;
@@ -806,7 +807,19 @@ module nk_refresh_tb;
           @(posedge core_clk);
         end
         for (int k = 0; k < TARGETS; k++) begin
-          delay_ps = longint'($urandom_range(0, 1000)) * refresh_ps / 1000;
+          // Send the first read at a random point of the refresh interval.
+          // Send the others 100 and 125 ns ahead of the next PC0 REFab. The
+          // port takes them some 50 ns later, too late to be the oldest entry
+          // at that REFab, so they wait for the one after it, which is the
+          // longest wait that the rule allows.
+          if (k < RANDOM_TARGETS) begin
+            delay_ps = longint'($urandom_range(0, 1000)) * refresh_ps / 1000;
+          end else begin
+            delay_ps = refab_ps[0][$] + refresh_ps - 100000 - 25000 * (k - RANDOM_TARGETS) - time_ps();
+            while (delay_ps < 0) begin
+              delay_ps += refresh_ps;
+            end
+          end
           #(delay_ps * 1ps);
           send_timed(0, sector_at(0, 0, 0, 1, 5 * k + 3), 32'h0, id);
           wait_answer(id, 3 * refresh_ps, waited_ps);
