@@ -467,7 +467,6 @@ module nk_refresh_tb;
   request_t    current;
   bit          presenting;
   logic [19:0] next_id;
-  longint      accept_cycle_of [logic [19:0]];
   longint      accept_ps_of [logic [19:0]];
   longint      answer_ps_of [logic [19:0]];
   bit          timed [logic [19:0]];
@@ -478,7 +477,6 @@ module nk_refresh_tb;
     if (l2_req_valid && l2_req_ready) begin
       presenting = 0;
       if (timed.exists(l2_req_id)) begin
-        accept_cycle_of[l2_req_id] = core_cycle;
         accept_ps_of[l2_req_id] = time_ps();
       end
     end
@@ -521,10 +519,6 @@ module nk_refresh_tb;
 
   task automatic send_read(logic [42:0] addr);
     send(make_request(0, addr, 32'h0));
-  endtask
-
-  task automatic send_write(logic [42:0] addr, logic [31:0] mask);
-    send(make_request(1, addr, mask));
   endtask
 
   // Queue one request whose accept and answer times are kept. It does not
@@ -618,10 +612,8 @@ module nk_refresh_tb;
   // ---------------------------------------------------------------
   // DFI commands as the PHY samples them
 
-  longint      prea_ps [2][$];
   longint      refab_ps [2][$];
   longint      act_ps [2][$];
-  longint      stream_accepts;
 
   for (genvar p = 0; p < 2; p++) begin : g_monitor
     logic phy_clock;
@@ -633,7 +625,6 @@ module nk_refresh_tb;
       if (dfi_rst_n) begin
         case (row_cmd)
           3'd1: act_ps[p].push_back(time_ps());
-          3'd3: prea_ps[p].push_back(time_ps());
           3'd4: refab_ps[p].push_back(time_ps());
           default: ;
         endcase
