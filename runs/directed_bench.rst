@@ -7,13 +7,13 @@ that row follows in bank order, and picking waits until every reopening ACT
 is pushed. The directed bench ``nk_refresh_tb`` tests this rule at the ports
 with the locked models. The test plan, section "Directed refresh runs",
 describes each run and its pass rule. All runs below are on the RTL of
-``2aa065e`` (``TQ_DEPTH`` 30), with the bench of ``e1b3f7f``, unless a row
-names another RTL.
+``2aa065e`` (``TQ_DEPTH`` 30), with the bench of ``4447733``, unless a row
+names another RTL or bench.
 
 Runs on the RTL
 ---------------
 
-``make directed`` built the bench in 41 s and gave:
+``make directed`` built the bench in 46 s and gave:
 
 .. list-table::
    :header-rows: 1
@@ -24,32 +24,37 @@ Runs on the RTL
      - time
    * - ``+test=oldest_row_bound +seed=21``
      - pass
-     - worst wait 3,669 ns against 4,462 ns, 4 of 4 reads across a REFab
-     - 5.9 s
+     - worst wait 4,320 ns against 4,462 ns, 3 of 3 reads across a REFab
+     - 7.1 s
    * - ``+test=writes_across_refresh +seed=22``
      - pass
      - 1,164 reads and 980 writes over 3 REFabs, longest ACT run 12
-     - 4.9 s
+     - 4.6 s
    * - ``+test=refresh_rate_change +seed=23``
      - pass
      - 4 rate changes, longest ACT run after the last one 16
-     - 7.5 s
+     - 7.4 s
    * - ``+test=refresh_dfi_reset +seed=24``
      - pass
      - 4 DFI resets, longest ACT run after the last one 16
-     - 7.3 s
+     - 7.1 s
    * - ``+test=refresh_core_reset +seed=25``
      - pass
      - 4 core resets, longest ACT run after the last one 16
-     - 7.1 s
+     - 7.2 s
    * - ``+test=stream_2048 +seed=26``
      - pass
      - 0.6474 hits per core cycle (5,565 hits in 8,596 core cycles)
-     - 6.7 s
+     - 6.5 s
 
-The six runs take 39.5 s of simulation together, one at a time or four at a
-time. In the oldest_row_bound run the four reads of row 1 waited 3,669,
-2,349, 1,440 and 780 ns, each across one PC0 REFab.
+The six runs take 40.0 s of simulation together. In the oldest_row_bound
+run the read sent at a random point waited 3,669 ns across one REFab. The
+two reads sent 100 and 125 ns ahead of a REFab were taken too late for it
+and waited 4,299 and 4,320 ns, until the REFab after it. Before the run
+aimed its reads, a sweep of 24 send times in a scratch copy of the bench
+found the longest wait there, 4,320 ns, for reads taken 63 to 75 ns before
+the PHY sampled the REFab. A read taken 96 ns or more before it was the
+oldest entry at that REFab and was answered in about 440 ns.
 
 Release 1.0 on the stream
 -------------------------
@@ -90,8 +95,9 @@ Mutated RTL
 -----------
 
 Each mutation was made in a copy of ``rtl/`` outside the repository and run
-with ``scripts/run_directed.py --rtl COPY``, so the bench and models are
-those of ``e1b3f7f``. The first error line of each failing run:
+with ``scripts/run_directed.py --rtl COPY``, with the bench and models of
+``e1b3f7f`` (``4447733`` for m1_kept_row). The first error line of each
+failing run:
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +210,11 @@ these runs do not test the replay that the locked dfi_reset run covers.
 Sign-off mutants
 ----------------
 
-``signoff run signoff/nakuru_hcs.toml --only coverage,mutants -j 8`` with
-the bench of ``e1b3f7f`` passed coverage in 66 s and mutants in 484 s.
+``signoff run signoff/nakuru_hcs.toml --only coverage,mutants -j 8`` passed
+coverage in 68 s and mutants in 510 s with the bench of ``4447733``, and gave
+the same counts and survivors as a run with the bench of ``e1b3f7f``.
+Coverage reached 99.6% of lines and 99.2% of branches by the locked bench
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +252,10 @@ Weaknesses
 - The oldest_row_bound run streams at the slow rate. In fast mode the
   reads of row 1 were answered after about 90 ns without any REFab, so the
   bound is not tested at the fast rate.
-- The bound of the oldest_row_bound run was not reached. Its four reads
-  waited at most 3,669 ns of the 4,462 ns allowed, and none was accepted in
-  the cycles just before a REFab, when older hits are still ahead of it.
+- The bound of the oldest_row_bound run is a figure of this bench. The
+  specification does not define the round trip, and the bound adds one
+  queue of older hits at tCCDL to it. The longest wait found, 4,320 ns,
+  leaves 142 ns of it.
 - The bench does not check tFAW, which the register set lacks. Each of the
   three reset and rate-change runs saw 16 ACTs at tRRD (2 DFI cycles) after
   one REFab.
