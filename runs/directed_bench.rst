@@ -177,11 +177,11 @@ runs went on across one more REFab.
      -
    * - m4_all_kept
      - every kept bank reopened, on any row
-     - stream_2048 at 0.6488
+     - stream_2048 at 0.6488 (``f5607a2``)
      -
    * - m4_first_only
      - only the first bank reopened
-     - stream_2048 at 0.6617
+     - stream_2048 at 0.6617 (``f5607a2``)
      -
    * - m4_no_reopen
      - no reopening
@@ -197,7 +197,8 @@ release 1.0, so its comparison was seen to fail only with a shallower queue
 (m4_depth26).
 
 With m3_dfi_reset_kept the DFI command trace of the refresh_dfi_reset run
-(``+dfi_trace``) is identical to that of the real RTL. After every hold the
+(``+dfi_trace``, bench of ``f5607a2``) is identical to that of the real
+RTL. After every hold the
 sequencer sends PREA and asks for a refresh, and a DFI reset also clears its
 refresh counter, so the scheduler pushes PREA and REFab before any
 reopening ACT and that PREA clears the reopening. The clear of the reopening
@@ -237,12 +238,12 @@ survivors lie outside the logic that these runs target:
   ``u_queue0`` entry 28 inverted. No run reaches entry 28. A copy of the RTL
   outside the repository, with a display in ``nk_queue`` of the highest
   entry that became valid, was run through the twelve locked runs and the
-  six directed ones. In every run the highest was entry 25 or 26 in each
-  queue, and entries 27 to 29 never became valid. The queue hands out the
-  lowest free entries, and the port keeps more than three entries free
-  beyond the claims of the requests in C0 to C3, so at most 27 entries are
-  valid at once. Whether any input sequence reaches entry 28 was not
-  decided, and no test was written for these two survivors.
+  six directed ones. No run made an entry above 26 valid in either queue.
+  The queue hands out the lowest free entries, and the port keeps more
+  than three entries free beyond the claims of the requests in C0 to C3,
+  which by reasoning would keep at most 27 entries valid at once. Whether
+  any input sequence reaches entry 28 was not decided, and no test was
+  written for these two survivors.
 - 17 and 18, a clock gate's clock pin and the scan-mode pin of the APB reset
   synchronizer, which functional runs do not reach.
 
