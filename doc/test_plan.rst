@@ -205,7 +205,7 @@ in ``nakuru_tb``. The watchdog is 80 us (``+timeout_us``).
    * - plusargs
      - what the run does
      - pass rule
-     - figure (RTL of ``2aa065e``)
+     - figure (``make directed`` at ``4447733``)
    * - ``+test=oldest_row_bound +seed=21``
      - Warms rows 0 and 1 of one PC0 bank, changes to the slow rate and streams reads of the 32 sectors of row 0. Three reads of row 1 are put into the stream one after another: the first after a random delay of up to one tREFI, the others 100 and 125 ns before the next PC0 REFab is due, so that the port takes them just too late for that REFab.
      - Every read of row 1 is answered within the bound, and at least two of them wait across a PC0 REFab. The bound is one tREFI, a queue of older hits and the command FIFO at tCCDL, tRP, tRFC, tRCD, tRDEN, the model's read latency of 8 DFI cycles and 30 core cycles (4,462 ns at the slow reset values).
@@ -216,15 +216,15 @@ in ``nakuru_tb``. The watchdog is 80 us (``+timeout_us``).
      - 2,656 requests, longest ACT run 12
    * - ``+test=refresh_rate_change +seed=23``
      - Random traffic on row 0 of every bank. In four rounds a rate change is written 10, 100, 200 and 265 ns (plus up to 9 ns) after a PC0 REFab, while the reopening ACTs wait for tRFC. A write and a read of one sector follow as soon as the port takes them. After the last round the traffic runs across one more PC0 REFab, and the pool is read back.
-     - Both requests of each round are answered, every rate change completes, and the REFab after the last round is followed by at least four ACTs at tRRD from its tRFC end.
+     - Both requests of each round are answered, every rate change completes, STATUS shows no reset and both groups ready at the end, and the REFab after the last round is followed by at least four ACTs at tRRD from its tRFC end.
      - 4 rate changes, ACT run 16
    * - ``+test=refresh_dfi_reset +seed=24``
      - The same rounds with a DFI reset of 20 to 40 ns at these offsets.
-     - As above, and STATUS shows no reset and both groups ready at the end.
+     - As above, without the rate changes.
      - 4 resets, ACT run 16
    * - ``+test=refresh_core_reset +seed=25``
      - The same rounds with a core reset. The request on offer at the reset is withdrawn, so the write is the first request after the reset.
-     - As above. Reads after a reset return the pool's data.
+     - As above, without the rate changes. Reads after a reset return the pool's data.
      - 4 resets, ACT run 16
    * - ``+test=stream_2048 +seed=26``
      - Warms sectors 0 to 2,047 (rows 0 and 1 of every bank) and streams reads of them in fast mode. The window runs from the tRFC end of the first PC0 REFab after the queue is full to the tRFC end two REFabs later.
