@@ -16,6 +16,7 @@ BENCH_FILE = "tests/refresh/nk_refresh_tb.sv"
 # runs of the extra bench, as signoff/nakuru_hcs.toml lists them
 RUNS = [
     "+test=oldest_row_bound +seed=21",
+    "+test=oldest_row_bound_fast +seed=27",
     "+test=writes_across_refresh +seed=22",
     "+test=refresh_rate_change +seed=23",
     "+test=refresh_dfi_reset +seed=24",

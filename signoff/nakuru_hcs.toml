@@ -200,6 +200,7 @@ top = "nk_refresh_tb"
 files = ["tb/nk_tb_pkg.sv", "tb/nk_tb_apb_driver.sv", "tb/nk_tb_axi_memory.sv", "tb/nk_tb_hbm.sv", "tb/nk_tb_scoreboard.sv", "tests/refresh/nk_refresh_tb.sv"]
 plusargs = [
   "+test=oldest_row_bound +seed=21",
+  "+test=oldest_row_bound_fast +seed=27",
   "+test=writes_across_refresh +seed=22",
   "+test=refresh_rate_change +seed=23",
   "+test=refresh_dfi_reset +seed=24",

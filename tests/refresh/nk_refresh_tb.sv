@@ -747,11 +747,14 @@ module nk_refresh_tb;
     return dfi_cycles * dfi_period_ps(0) + CORE_PATH * core_period_ps();
   endfunction
 
-  // The stream runs at the slow rate. In fast mode the queue holds too few
-  // entries that are not yet picked, and in cycles with none of them the
-  // scheduler sends the other row's PRE before any REFab.
+  // In fast mode at the reset values the queue holds too few entries that
+  // are not yet picked, and in cycles with none of them the scheduler sends
+  // the other row's PRE before any REFab. The stream therefore runs at the
+  // slow rate, or in fast mode with tCCDL raised from 2 to 4 DFI cycles.
+  // The DRAM model keeps checking the reset value, which the longer gap
+  // also meets.
 
-  task automatic test_oldest_row_bound();
+  task automatic test_oldest_row_bound(bit slow);
     logic [42:0] stream [$];
     logic [42:0] warm_list [$];
     logic [19:0] id;
@@ -760,6 +763,7 @@ module nk_refresh_tb;
     longint      worst_ps;
     longint      refresh_ps;
     longint      delay_ps;
+    timing_t     timing;
     int          crossed;
     int          refabs;
     bit          stream_on;
@@ -778,12 +782,20 @@ module nk_refresh_tb;
       warm_list.push_back(sector_at(0, 0, 0, 1, column));
     end
     warm(warm_list);
-    u_apb.write(REG_CTRL, 32'h1);
-    rate_change_wait(1, 0);
-    bound_ps = wait_bound_ps(timing_slow);
-    refresh_ps = longint'(timing_slow.refi) * dfi_period_ps(0);
-    $display("[%0.2f us] warm-up done, slow rate, bound on the wait behind the stream %0d ns", now_us(),
-             bound_ps / 1000);
+    if (slow) begin
+      u_apb.write(REG_CTRL, 32'h1);
+      rate_change_wait(1, 0);
+      timing = timing_slow;
+    end else begin
+      u_apb.write(REG_FAST_T1, {RESET_VALUE[5][31:16], 8'd4, RESET_VALUE[5][7:0]});
+      #2us;
+      timing = timing_fast;
+      timing.ccdl = 4;
+    end
+    bound_ps = wait_bound_ps(timing);
+    refresh_ps = longint'(timing.refi) * dfi_period_ps(0);
+    $display("[%0.2f us] warm-up done, %s rate, tCCDL %0d, bound on the wait behind the stream %0d ns", now_us(),
+             slow ? "slow" : "fast", timing.ccdl, bound_ps / 1000);
 
     stream_on = 1;
     worst_ps = 0;
@@ -1223,7 +1235,8 @@ module nk_refresh_tb;
     join_none
 
     case (test_name)
-      "oldest_row_bound":      test_oldest_row_bound();
+      "oldest_row_bound":      test_oldest_row_bound(1);
+      "oldest_row_bound_fast": test_oldest_row_bound(0);
       "writes_across_refresh": test_writes_across_refresh();
       "refresh_rate_change":   test_refresh_window("rate change");
       "refresh_dfi_reset":     test_refresh_window("DFI reset");
