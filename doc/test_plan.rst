@@ -187,7 +187,7 @@ A second testbench, ``nk_refresh_tb`` (``tests/refresh/nk_refresh_tb.sv``),
 tests the reopening of the banks after each REFab. It holds the same models
 as ``nakuru_tb`` and drives the block at its ports only. The sign-off lists
 it as an extra bench, so its runs count for coverage and mutants but not for
-the bench check of a release. Build it and run all six runs with:
+the bench check of a release. Build it and run all seven runs with:
 
 .. code-block:: sh
 
@@ -205,11 +205,15 @@ in ``nakuru_tb``. The watchdog is 80 us (``+timeout_us``).
    * - plusargs
      - what the run does
      - pass rule
-     - figure (``make directed`` at ``4447733``)
+     - figure (``make directed`` at ``bce4ac8``)
    * - ``+test=oldest_row_bound +seed=21``
      - Warms rows 0 and 1 of one PC0 bank, changes to the slow rate and streams reads of the 32 sectors of row 0. Three reads of row 1 are put into the stream one after another: the first after a random delay of up to one tREFI, the others 100 and 125 ns before the next PC0 REFab is due, so that the port takes them just too late for that REFab.
      - Every read of row 1 is answered within the bound, and at least two of them wait across a PC0 REFab. The bound is one tREFI, a queue of older hits and the command FIFO at tCCDL, tRP, tRFC, tRCD, tRDEN, the model's read latency of 8 DFI cycles and 30 core cycles (4,462 ns at the slow reset values).
      - worst wait 4,320 ns, all three across a REFab
+   * - ``+test=oldest_row_bound_fast +seed=27``
+     - The same in fast mode, after FAST_T1 is written with tCCDL at 4 DFI cycles. The DRAM model keeps checking the reset value of 2, which the longer gap meets.
+     - As above, with the bound at tCCDL 4 (4,444 ns at the fast reset values).
+     - worst wait 4,308 ns, all three across a REFab
    * - ``+test=writes_across_refresh +seed=22``
      - Warms columns 0 to 7 of every bank of both pseudo-channels on rows 0 and 1, then offers reads, full-mask writes and partial writes (60% writes, three quarters on row 0) in every cycle over three PC0 REFabs. Every sector is read back.
      - Every read returns the written data, and some REFab is followed by at least four ACTs at tRRD from its tRFC end.
@@ -231,7 +235,8 @@ in ``nakuru_tb``. The watchdog is 80 us (``+timeout_us``).
      - No AXI4 read during the stream, every read answered with its data, the stream offered in every cycle of the window, two REFabs of each pseudo-channel inside it, and at least 0.6301 hits per core cycle. That is the figure of this bench on the RTL of release 1.0 (``26344d0``) with the same plusargs.
      - 0.6474 hits per core cycle
 
-The oldest_row_bound run uses the slow rate because in fast mode the queue
-seldom holds a row hit that is not yet picked. In a cycle without one, the
-scheduler sends the PRE of the other row at once and the read of row 1 never
-waits for a REFab.
+At the reset values of the fast timing set the queue seldom holds a row hit
+that is not yet picked. In a cycle without one, the scheduler sends the PRE
+of the other row at once, and the read of row 1 never waits for a REFab. The
+two oldest-row runs therefore slow the stream down, one by the slow rate and
+one by a longer tCCDL.

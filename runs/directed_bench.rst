@@ -7,7 +7,7 @@ that row follows in bank order, and picking waits until every reopening ACT
 is pushed. The directed bench ``nk_refresh_tb`` tests this rule at the ports
 with the locked models. The test plan, section "Directed refresh runs",
 describes each run and its pass rule. All runs below are on the RTL of
-``2aa065e`` (``TQ_DEPTH`` 30), with the bench of ``4447733``, unless a row
+``2aa065e`` (``TQ_DEPTH`` 30), with the bench of ``bce4ac8``, unless a row
 names another RTL or bench.
 
 Runs on the RTL
@@ -26,6 +26,10 @@ Runs on the RTL
      - pass
      - worst wait 4,320 ns against 4,462 ns, 3 of 3 reads across a REFab
      - 7.1 s
+   * - ``+test=oldest_row_bound_fast +seed=27``
+     - pass
+     - worst wait 4,308 ns against 4,444 ns, 3 of 3 reads across a REFab
+     - 6.7 s
    * - ``+test=writes_across_refresh +seed=22``
      - pass
      - 1,164 reads and 980 writes over 3 REFabs, longest ACT run 12
@@ -33,28 +37,29 @@ Runs on the RTL
    * - ``+test=refresh_rate_change +seed=23``
      - pass
      - 4 rate changes, longest ACT run after the last one 16
-     - 7.4 s
+     - 7.5 s
    * - ``+test=refresh_dfi_reset +seed=24``
      - pass
      - 4 DFI resets, longest ACT run after the last one 16
-     - 7.1 s
+     - 7.5 s
    * - ``+test=refresh_core_reset +seed=25``
      - pass
      - 4 core resets, longest ACT run after the last one 16
-     - 7.2 s
+     - 7.3 s
    * - ``+test=stream_2048 +seed=26``
      - pass
      - 0.6474 hits per core cycle (5,565 hits in 8,596 core cycles)
-     - 6.5 s
+     - 6.8 s
 
-The six runs take 40.0 s of simulation together. In the oldest_row_bound
+The seven runs take 47.5 s of simulation together. In the oldest_row_bound
 run the read sent at a random point waited 3,669 ns across one REFab. The
 two reads sent 100 and 125 ns ahead of a REFab were taken too late for it
 and waited 4,299 and 4,320 ns, until the REFab after it. Before the run
 aimed its reads, a sweep of 24 send times in a scratch copy of the bench
 found the longest wait there, 4,320 ns, for reads taken 63 to 75 ns before
 the PHY sampled the REFab. A read taken 96 ns or more before it was the
-oldest entry at that REFab and was answered in about 440 ns.
+oldest entry at that REFab and was answered in about 440 ns. The fast run
+waited 794, 4,273 and 4,308 ns.
 
 Release 1.0 on the stream
 -------------------------
@@ -96,8 +101,8 @@ Mutated RTL
 
 Each mutation was made in a copy of ``rtl/`` outside the repository and run
 with ``scripts/run_directed.py --rtl COPY``, with the bench and models of
-``e1b3f7f`` (``4447733`` for m1_kept_row). The first error line of each
-failing run:
+``e1b3f7f`` (``4447733`` and ``bce4ac8`` for m1_kept_row). The first error
+line of each failing run:
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +113,7 @@ failing run:
      - first error
    * - m1_kept_row
      - ``nk_sched.sv``: ``reopen_row_q <= bank_row_q[update_bank_q]``, the first ACT on the bank's kept row instead of the oldest entry's row
-     - oldest_row_bound
+     - oldest_row_bound, oldest_row_bound_fast
      - ``read of row 1 behind the row 0 stream not answered in 11700 ns``
    * - m2_pick_running
      - ``nk_sched.sv``: ``!reopen_active`` dropped from ``normal``, so picking runs during the reopening
@@ -250,9 +255,9 @@ survivors lie outside the logic that these runs target:
 Weaknesses
 ----------
 
-- The oldest_row_bound run streams at the slow rate. In fast mode the
-  reads of row 1 were answered after about 90 ns without any REFab, so the
-  bound is not tested at the fast rate.
+- The bound is tested in fast mode only with tCCDL raised to 4 DFI cycles.
+  At the reset value of 2 the reads of row 1 were answered after about
+  90 ns without any REFab.
 - The bound of the oldest_row_bound run is a figure of this bench. The
   specification does not define the round trip, and the bound adds one
   queue of older hits at tCCDL to it. The longest wait found, 4,320 ns,
