@@ -217,8 +217,9 @@ Sign-off mutants
 ----------------
 
 ``signoff run signoff/nakuru_hcs.toml --only coverage,mutants -j 8`` passed
-coverage in 68 s and mutants in 510 s with the bench of ``4447733``, and gave
-the same counts and survivors as a run with the bench of ``e1b3f7f``.
+coverage in 74 s and mutants in 509 s with the bench of ``bce4ac8``, and gave
+the same counts and survivors as runs with the benches of ``e1b3f7f`` and
+``4447733``.
 Coverage reached 99.6% of lines and 99.2% of branches by the locked bench
 alone.
 
