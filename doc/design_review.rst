@@ -277,17 +277,17 @@ refresh" carries every fix below.
      - A reopening ACT that only replaces the command word leaves the pick running. The picked row hit is marked issued and its hazard column cleared, but its RD never reaches the DRAM, so the entry is never freed and the queue fills with dead entries by the second refresh. A replaced WR hit has already started its write-buffer read, so its data goes to the next WR's location.
      - serious
      - Picking stays stopped, by the same term as for PREA, REFab and the rate controller's hold, until the last reopening ACT has been pushed, and the reopening ACT has a valid of its own on the push handshake.
-     - ``workload_fast``, ``workload_slow``, ``random_mixed``, ``soak``; directed TEST_WRITES
+     - ``workload_fast``, ``workload_slow``, ``random_mixed``, ``soak``; directed ``writes_across_refresh``
    * - N2
      - Reopening every bank on its kept row lets an entry for another row of a bank wait for as long as the L2 streams hits to the open row, because its PRE is never picked while a ready entry hits that row. Release 1.0 bounded that wait by the next REFab.
      - serious
      - The first reopening ACT opens the bank of the oldest waiting entry on that entry's own row, so the wait stays within one tREFI plus the entry's round trip.
-     - directed TEST_BOUND
+     - directed ``oldest_row_bound`` (slow) and ``oldest_row_bound_fast``
    * - N3
      - Kept rows go stale on any stream that leaves row 0. With the queue on row 9 of banks kept on row 4, reopening all 16 banks costs a PRE and tRP before the first useful ACT, about 43 DFI cycles later than release 1.0 at every REFab.
      - minor
      - Only the kept banks whose row equals the oldest waiting entry's row are reopened; the others stay closed and are opened on demand.
-     - throughput model on 2,048- and 4,096-sector streams; directed TEST_STREAM
+     - throughput model on 2,048- and 4,096-sector streams; directed ``stream_2048``
    * - N4
      - The first estimate of the change (0.835 fast at depth 30) came from a model that sent one reopening ACT every other cycle between picks, so its first RD followed tRFC by about tRCD. The rule sends every ACT first, and the first RD follows the last of them.
      - minor

@@ -371,7 +371,11 @@ row, refresh still bounds the wait of an entry behind a stream of row hits to
 another row of its bank. The PRE that such an entry needs is never picked
 while a ready entry hits the open row, but the next REFab closes the bank, the
 entry is then the oldest miss, and the bank is reopened on its row. The entry
-is therefore answered within one tREFI plus its own round trip.
+is therefore answered within one tREFI plus its own round trip. The round
+trip counts the older row hits of its queue and the command FIFO ahead of it
+at tCCDL, then tRP, tRFC, tRCD, the read latency and the return to the port.
+A read that arrives just before a REFab is due can wait for the REFab after
+it, which is the longest case.
 
 The register set has no four-activate window (tFAW). The reopening sends up
 to 16 ACTs of a pseudo-channel at tRRD, 2 DFI cycles apart at the reset values
