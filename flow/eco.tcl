@@ -61,19 +61,23 @@ puts "eco: $violations router violations after mending"
 layout_extract $platform/rcx_patterns.rules
 report_scene_slack routed
 
-# Repair what the routed wires miss, with a small margin for the fill cells to come
-# A scene within the margin is repaired too, so that the final timing keeps the margin that the repair aims at.
-set margin_ps 2
+# Repair what the routed wires miss, with margins for the fill cells to come and for sign-off's own extraction
+# A scene within a margin is repaired too, so that the final timing keeps the margin that the repair aims at.
+# Sign-off's timing of the release 1.1 database read shift-mode hold 4.2 ps below the flow's (-1.4 against
+# +2.8 ps at the fast corner, on the core to DFI synchronizer paths, which share scan_clk in shift), so hold
+# is repaired to 8 ps.
+set setup_margin_ps 2
+set hold_margin_ps 8
 set misses 0
 foreach scene [sta::scenes] {
-    if {[sta::worst_slack_scene $scene max] * 1e12 < $margin_ps || [sta::worst_slack_scene $scene min] * 1e12 < $margin_ps} {
+    if {[sta::worst_slack_scene $scene max] * 1e12 < $setup_margin_ps || [sta::worst_slack_scene $scene min] * 1e12 < $hold_margin_ps} {
         incr misses
     }
 }
-puts "eco: $misses scenes within $margin_ps ps of missing setup or hold"
+puts "eco: $misses scenes within $setup_margin_ps ps of missing setup or $hold_margin_ps ps of missing hold"
 if {$misses > 0} {
     set cells [llength [[ord::get_db_block] getInsts]]
-    layout_repair_routed $platform/rcx_patterns.rules $margin_ps $margin_ps
+    layout_repair_routed $platform/rcx_patterns.rules $setup_margin_ps $hold_margin_ps
     puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added by repair"
     layout_extract $platform/rcx_patterns.rules
     report_scene_slack eco
