@@ -348,6 +348,27 @@ The hold margin is met too. The ECO repaired six scenes that lay within its
 timing. ``python3 scripts/own_checks.py`` gave 26 met, 0 missed, with the core
 insertion delay at 343.1 ps.
 
+Hold margin for sign-off's extraction (run 6)
+---------------------------------------------
+
+The whole sign-off run of ``baf3376`` (run 5's database, rebuilt from a clean
+checkout with byte-identical routed and final DEF) failed ``slack`` on two
+shift-mode hold paths at the fast corner, where the flow's final timing had
+read +2.8 ps:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.001352 ns (at least 0), u_dfi1.u_core_side.wd_wptr_gray[2]$_DFFE_PP_/QN to u_dfi1.u_sequencer.u_sync_wd_wptr.g_bit[2].u_sync.stage1$_SDFF_PP0_/D; 2 of 79993 endpoints miss, by 0.002651 ns in all
+
+Both are core-to-DFI synchronizer inputs, which in shift share ``scan_clk``
+across two trees whose leaves are about 90 ps apart at the fast corner. The
+next three shift endpoints had +0.7 to +2.7 ps, and every fast- and
+slow-mode hold path had 5.1 ps or more. Sign-off's own extraction reads these
+paths about 4 ps worse than the flow's. Run 6 (``6e53b3b``) repairs hold in
+the ECO to 8 ps instead of 2, with setup still to 2 ps. Its final timing
+gives hold +8.0 ps at the fast corner in every mode and setup +2.5 ps at the
+slow corner, with 2,551 cells added by the repair against 1,466 in run 5.
+
 Results
 -------
 

@@ -261,3 +261,13 @@ record.
      - 3 edges one track over, no router violation after the ECO
      - 63.3% at the floorplan
      - placement at depth 30
+   * - release 1.1 run 6: hold repaired to 8 ps in the ECO
+     - ``6e53b3b``
+     - GDS, hand-off views and the whole sign-off run
+     - 107,704 synthesized
+     - +2.5 extracted in the final stage
+     - 0
+     - 8.0 (fast corner, every mode)
+     - 3 edges one track over, no router violation after the ECO
+     - 63.3% at the floorplan
+     - placement at depth 30, sign-off record
