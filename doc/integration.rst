@@ -6,18 +6,24 @@ in ASAP7, for the chip team that places it in a GPU memory partition. The
 ports and registers are specified in the interface document. These notes
 give the views that you receive, and what the surroundings must provide.
 
-The figures below come from the release database, the final database of
-``26344d0``, and from its hand-off views as the ``make signoff`` run at
-``26344d0`` read them back, unless a line names another run. That database
-meets setup and hold in every mode at both corners on the flow's own
-extraction, with a worst setup slack of +5.2 ps at the slow corner and a
-worst hold slack of +0.3 ps in shift at the fast corner
-(``final/timing_*.rpt``), and its whole sign-off run gave ``SIGNOFF PASS``
-with +19.4 ps of setup and +4.8 ps of hold at worst. The power and IR-drop
-figures come from that run. Figures of the closing database of
-``33fa837`` and the development database of ``68935f8`` appear only where a
-comparison helps, and are labelled. Every timing and power figure rests on
-the SRAMs' typical-only views and is an estimate (see the last section).
+The figures below come from the release 1.1 database, the final database that
+``make signoff`` builds from a clean checkout of ``baf3376`` (byte for byte
+the one built at ``c4a9d3f``), and from its hand-off views as that run read
+them back, unless a line names another run. That database meets setup and hold
+in every mode at both corners on the flow's own extraction, with a worst setup
+slack of +2.5 ps at the slow corner and a worst hold slack of +2.8 ps in shift
+at the fast corner (``final/timing_*.rpt``). The sign-off slack, power and
+IR-drop figures come from the whole sign-off run of ``baf3376``, which had not
+ended when these notes were renewed. Each of them below is therefore still the
+release 1.0 figure, and is labelled so. Release 1.0's whole sign-off run gave
+``SIGNOFF PASS`` with +19.4 ps of setup and +4.8 ps of hold at worst. The
+progress log of the run of ``baf3376`` already shows its slack group failing
+on one item, hold in shift at the fast corner, by 1.4 ps at two of 79,993
+endpoints (from the Gray-coded write-data pointer of ``u_dfi1`` into its
+synchronizer). Figures of release 1.0, the final database of ``26344d0``,
+appear only where a comparison helps, and are labelled. Every timing and power
+figure rests on the SRAMs' typical-only views and is an estimate (see the last
+section).
 
 Hand-off views
 --------------
@@ -64,14 +70,15 @@ Hand-off views describes.
 
 Each timing model is written in a session of its own, with one corner's
 libraries loaded, because with both corners loaded the fast model takes the
-slow corner's clock-to-output. The models are written from a copy of the
-constraints without ``set_driving_cell``, so your own drivers are not counted
-twice. Read a model with propagated clocks, because its clock tree paths
-stand for the block's insertion delay. Derate the model as you derate your
-own cells (5% early and late): its setup and hold arcs already hold the
-block's derates, and its delay arcs are plain. Read that way, the models
-agree with the block's own timing within 1.05 ps in all 248 figures that the
-read-back samples (``handoff/check/models.txt``).
+slow corner's clock-to-output. Since release 1.1 each SDF file is written the
+same way. The models are written from a copy of the constraints without
+``set_driving_cell``, so your own drivers are not counted twice. Read a model
+with propagated clocks, because its clock tree paths stand for the block's
+insertion delay. Derate the model as you derate your own cells (5% early and
+late): its setup and hold arcs already hold the block's derates, and its delay
+arcs are plain. Read that way, the models agree with the block's own timing
+within 1.21 ps in all 248 figures that the read-back samples
+(``handoff/check/models.txt``).
 
 Clocks
 ------
@@ -85,11 +92,11 @@ follow as the interface document describes.
 Your clock tree must balance the edge at each clock pin against the block's
 mean register arrival below, so that the block's registers see the same edge
 as yours. Use the figures of this release, because its core arrivals are
-15.5 ps earlier at the slow corner and 4.5 ps earlier at the fast corner than
-those of the closing database. The arrivals are measured from the clock pin
+22.4 ps earlier at the slow corner and 4.9 ps earlier at the fast corner than
+those of release 1.0. The arrivals are measured from the clock pin
 without derates, in the fast mode (``final/clock_tree_nominal_fast.rpt``, and
 the shift mode's report for ``scan_clk``). The slow mode gives the DFI clock
-within 0.3 ps of the fast mode. The range in the table runs from the earliest
+within 0.7 ps of the fast mode. The range in the table runs from the earliest
 early arrival to the latest late arrival over the domain's registers and SRAM
 clock pins.
 
@@ -104,55 +111,55 @@ clock pins.
      - range, fast corner (ps)
    * - ``core_clk``
      - core
-     - 364.8
-     - 335.4 to 402.5
-     - 213.5
-     - 197.5 to 237.8
+     - 342.4
+     - 310.7 to 383.4
+     - 208.6
+     - 193.0 to 234.7
    * - ``dfi_clk_fast``, ``dfi_clk_slow``
      - DFI, through the mux
-     - 421.4
-     - 403.8 to 442.0
-     - 248.3
-     - 233.7 to 260.7
+     - 415.0
+     - 397.4 to 440.5
+     - 239.8
+     - 227.1 to 258.7
    * - ``apb_clk``
      - APB
-     - 357.1
-     - 348.1 to 366.2
-     - 193.1
-     - 188.0 to 198.6
+     - 345.3
+     - 336.7 to 354.4
+     - 182.1
+     - 177.4 to 186.7
    * - ``scan_clk``
      - every domain, shift only
-     - 381.9
-     - 336.5 to 599.4
-     - 221.8
-     - 197.7 to 319.0
+     - 360.5
+     - 311.8 to 585.4
+     - 216.1
+     - 193.3 to 309.9
 
-Every SRAM clock pin lies within 20.6 ps of its domain's mean at the slow
-corner and within 18.0 ps at the fast corner (same reports). The
-write-buffer mask RAM no longer has a useful skew. On ``68935f8`` its clock
-pin was delayed 87.8 ps on purpose, and on the release database it lies
-16.5 ps before the core mean.
+Every SRAM clock pin lies within 16.9 ps of its domain's mean at the slow
+corner and within 10.2 ps at the fast corner (same reports). The
+write-buffer mask RAM has no useful skew. Its clock pin lies 4.4 ps after
+the core mean at the slow corner, where release 1.0 had it 16.5 ps before.
 
 The specification's targets are 380 ps for core and APB and 450 ps for DFI.
 The own check takes the mean register arrival in the fast mode at the slow
 corner with derates (``final/clock_tree_fast.rpt``) and requires it to lie
-within 60 ps below the target. In the ``make signoff`` run at ``26344d0`` it
-gave 365.5 ps for core, 422.1 ps for DFI and 357.4 ps for APB, so all three
-domains meet their targets. The first two cells of the core tree below the
-scan mux are SLVT cells, which bring the core from the closing database's
-381.0 ps to 365.5 ps with the wires unchanged. Within each domain the spread
-of late arrivals on the release database is at most 54.4 ps for core,
-17.8 ps for DFI and 4.7 ps for APB (falling edge, slow corner, with derates,
-``final/clocks.rpt``), against the specification's 60 ps.
+within 60 ps below the target. In the ``make signoff`` run at ``baf3376`` it
+gave 343.1 ps for core, 415.6 ps for DFI and 345.7 ps for APB, so all three
+domains meet their targets. The first three cells of the core tree below the
+scan mux, one on each of its first three levels, are SLVT cells on the
+footprints of the RVT cells they replace, so no wire changed. Release 1.0
+had two of them and gave 365.5 ps for core. Within each domain the spread of
+late arrivals on the release database is at most 54.5 ps for core (falling
+edge), 20.9 ps for DFI and 3.9 ps for APB (rising edge), at the slow corner
+with derates (``final/clocks.rpt``), against the specification's 60 ps.
 
 The mux never cuts a phase of its output shorter than the shorter of the two
 sources' own phases, less what the block's clock path adds. In the timed
-rate-switch runs of ``make signoff`` at ``26344d0``, with 50% sources, the
-shortest mux output phase was 616 ps at the slow corner and 621 ps at the
-fast corner (615 ps and 621 ps on ``68935f8``), so the path shortens a phase
-by up to 9 ps. To keep every phase at 600 ps or more, each phase of
-``dfi_clk_fast`` at the pin must be at least 610 ps long (a duty cycle of
-48.8% to 51.2%), which leaves 1 ps over that figure. The slow clock keeps
+rate-switch runs of ``make signoff`` at ``baf3376``, with 50% sources, the
+shortest mux output phase was 613 ps at the slow corner and 619 ps at the
+fast corner (616 ps and 621 ps in release 1.0), so the path shortens a phase
+by up to 12 ps. To keep every phase at 600 ps or more, each phase of
+``dfi_clk_fast`` at the pin must be at least 613 ps long (a duty cycle of
+49.04% to 50.96%), which leaves 1 ps over that figure. The slow clock keeps
 more than 1 ns at 45% to 55%.
 
 Port budgets
@@ -313,17 +320,15 @@ M8. The block's own analysis feeds each one along its whole length.
 The static IR-drop limit is 3% of the supply per rail, shared between the
 levels of the chip, because their drops add. The block's share is the whole
 3% from its M7 straps down, so your grid must hold every M7 strap within the
-rest of the chip's budget. The block used 2.63% on ``VDD`` and 2.37% on
-``VSS`` in the whole sign-off run of ``26344d0``. It drew 207.6 mW there
-under the sign-off power workload (fast mode, typical corner, activity of the
-bench's ``workload_fast`` run on the final netlist without glitches), with the
-SRAMs at their stated power of 3 mW for each active single-port RAM and 2 mW
-for each two-clock RAM. The share of the SRAMs in that figure was not read
-out for this run; in the run of ``1a29d1a`` it was 171.3 mW of 209.1 mW.
-Since ``1c4f6a8`` the ``workload_fast`` run streams over four whole refresh
-intervals, and on the same database the power is 211.5 mW, 171.9 mW of it
-in the SRAMs, with 2.63% on ``VDD`` and 2.39% on ``VSS`` (estimates, like
-the figures above).
+rest of the chip's budget. The block's IR drop and power come from the whole
+sign-off run of ``baf3376``, under the sign-off power workload (fast mode,
+typical corner, activity of the bench's ``workload_fast`` run over four whole
+refresh intervals on the final netlist, without glitches), with the SRAMs at
+their stated power of 3 mW for each active single-port RAM and 2 mW for each
+two-clock RAM. That run had not ended when these notes were renewed, so the
+figures are still those of release 1.0 under the same workload: 211.5 mW,
+171.9 mW of it in the SRAMs, with 2.63% on ``VDD`` and 2.39% on ``VSS``
+(release 1.0 database of ``26344d0``, estimates like the figures above).
 
 Scan
 ----
@@ -333,8 +338,8 @@ Hold ``scan_mode`` and ``scan_en`` low in functional operation. In scan mode
 The 32 chains are stitched by location in the layout, each within one clock
 domain. The chain list is written by the flow next to the placed database
 (``place/scan_chains.txt``). On the final netlist the own scan check of the
-``make signoff`` run at ``26344d0`` shifted all 32 chains (24,999 flops) in
-862 scan clock cycles.
+``make signoff`` run at ``baf3376`` shifted all 32 chains (25,605 flops) in
+981 scan clock cycles.
 
 Estimates
 ---------
