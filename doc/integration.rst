@@ -7,23 +7,18 @@ ports and registers are specified in the interface document. These notes
 give the views that you receive, and what the surroundings must provide.
 
 The figures below come from the release 1.1 database, the final database that
-``make signoff`` builds from a clean checkout of ``baf3376`` (byte for byte
-the one built at ``c4a9d3f``), and from its hand-off views as that run read
+``make signoff`` builds from a clean checkout of ``1d4f772`` (the RTL, flow
+and constraints of ``6e53b3b``), and from its hand-off views as that run read
 them back, unless a line names another run. That database meets setup and hold
 in every mode at both corners on the flow's own extraction, with a worst setup
-slack of +2.5 ps at the slow corner and a worst hold slack of +2.8 ps in shift
-at the fast corner (``final/timing_*.rpt``). The sign-off slack, power and
-IR-drop figures come from the whole sign-off run of ``baf3376``, which had not
-ended when these notes were renewed. Each of them below is therefore still the
-release 1.0 figure, and is labelled so. Release 1.0's whole sign-off run gave
-``SIGNOFF PASS`` with +19.4 ps of setup and +4.8 ps of hold at worst. The
-progress log of the run of ``baf3376`` already shows its slack group failing
-on one item, hold in shift at the fast corner, by 1.4 ps at two of 79,993
-endpoints (from the Gray-coded write-data pointer of ``u_dfi1`` into its
-synchronizer). Figures of release 1.0, the final database of ``26344d0``,
-appear only where a comparison helps, and are labelled. Every timing and power
-figure rests on the SRAMs' typical-only views and is an estimate (see the last
-section).
+slack of +2.5 ps at the slow corner and a worst hold slack of +8.0 ps at the
+fast corner (``final/timing_*.rpt``). Its whole sign-off run gave
+``SIGNOFF PASS`` with +14.2 ps of setup and +4.0 ps of hold at worst; the
+power and IR-drop figures come from that run. Release 1.0's whole sign-off
+run gave +19.4 ps of setup and +4.8 ps of hold. Figures of release 1.0, the
+final database of ``26344d0``, appear only where a comparison helps, and are
+labelled. Every timing and power figure rests on the SRAMs' typical-only
+views and is an estimate (see the last section).
 
 Hand-off views
 --------------
@@ -77,7 +72,7 @@ with propagated clocks, because its clock tree paths stand for the block's
 insertion delay. Derate the model as you derate your own cells (5% early and
 late): its setup and hold arcs already hold the block's derates, and its delay
 arcs are plain. Read that way, the models agree with the block's own timing
-within 1.21 ps in all 248 figures that the read-back samples
+within 1.2 ps in all 248 figures that the read-back samples
 (``handoff/check/models.txt``).
 
 Clocks
@@ -142,19 +137,19 @@ the core mean at the slow corner, where release 1.0 had it 16.5 ps before.
 The specification's targets are 380 ps for core and APB and 450 ps for DFI.
 The own check takes the mean register arrival in the fast mode at the slow
 corner with derates (``final/clock_tree_fast.rpt``) and requires it to lie
-within 60 ps below the target. In the ``make signoff`` run at ``baf3376`` it
+within 60 ps below the target. In the ``make signoff`` run at ``1d4f772`` it
 gave 343.1 ps for core, 415.6 ps for DFI and 345.7 ps for APB, so all three
 domains meet their targets. The first three cells of the core tree below the
 scan mux, one on each of its first three levels, are SLVT cells on the
 footprints of the RVT cells they replace, so no wire changed. Release 1.0
 had two of them and gave 365.5 ps for core. Within each domain the spread of
-late arrivals on the release database is at most 54.5 ps for core (falling
-edge), 20.9 ps for DFI and 3.9 ps for APB (rising edge), at the slow corner
+late arrivals on the release database is at most 54.2 ps for core (falling
+edge), 20.9 ps for DFI and 3.8 ps for APB (rising edge), at the slow corner
 with derates (``final/clocks.rpt``), against the specification's 60 ps.
 
 The mux never cuts a phase of its output shorter than the shorter of the two
 sources' own phases, less what the block's clock path adds. In the timed
-rate-switch runs of ``make signoff`` at ``baf3376``, with 50% sources, the
+rate-switch runs of ``make signoff`` at ``1d4f772``, with 50% sources, the
 shortest mux output phase was 613 ps at the slow corner and 619 ps at the
 fast corner (616 ps and 621 ps in release 1.0), so the path shortens a phase
 by up to 12 ps. To keep every phase at 600 ps or more, each phase of
@@ -320,15 +315,14 @@ M8. The block's own analysis feeds each one along its whole length.
 The static IR-drop limit is 3% of the supply per rail, shared between the
 levels of the chip, because their drops add. The block's share is the whole
 3% from its M7 straps down, so your grid must hold every M7 strap within the
-rest of the chip's budget. The block's IR drop and power come from the whole
-sign-off run of ``baf3376``, under the sign-off power workload (fast mode,
+rest of the chip's budget. The block used 2.64% on ``VDD`` and 2.39% on
+``VSS`` in the whole sign-off run of ``1d4f772``. It drew 212.4 mW there,
+171.9 mW of it in the SRAMs, under the sign-off power workload (fast mode,
 typical corner, activity of the bench's ``workload_fast`` run over four whole
 refresh intervals on the final netlist, without glitches), with the SRAMs at
 their stated power of 3 mW for each active single-port RAM and 2 mW for each
-two-clock RAM. That run had not ended when these notes were renewed, so the
-figures are still those of release 1.0 under the same workload: 211.5 mW,
-171.9 mW of it in the SRAMs, with 2.63% on ``VDD`` and 2.39% on ``VSS``
-(release 1.0 database of ``26344d0``, estimates like the figures above).
+two-clock RAM. Release 1.0 gave 211.5 mW, 2.63% and 2.39% under the same
+workload (estimates, like the figures above).
 
 Scan
 ----
@@ -338,7 +332,7 @@ Hold ``scan_mode`` and ``scan_en`` low in functional operation. In scan mode
 The 32 chains are stitched by location in the layout, each within one clock
 domain. The chain list is written by the flow next to the placed database
 (``place/scan_chains.txt``). On the final netlist the own scan check of the
-``make signoff`` run at ``baf3376`` shifted all 32 chains (25,605 flops) in
+``make signoff`` run at ``1d4f772`` shifted all 32 chains (25,605 flops) in
 981 scan clock cycles.
 
 Estimates
