@@ -1,6 +1,106 @@
 Sign-off runs
 =============
 
+Whole run of release 1.1 (``1d4f772``)
+--------------------------------------
+
+``make signoff THREADS=8`` ran on a clean clone of ``1d4f772`` (the RTL,
+flow and constraints of ``6e53b3b``, ``TQ_DEPTH`` 30 with the reopening
+after refresh) with an empty build folder, from 09:40 to 11:51 (the flow to
+GDS and the hand-off views took 10 minutes, the sign-off command 6,952 s).
+Timing, power and IR drop rest on the SRAMs' typical-only views and are
+estimates.
+
+Verdict::
+
+    SIGNOFF PASS nakuru_hcs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone lay in a folder with no locked folder beside it, so the ``lock``
+check said "there is no ../shared/lock, so nothing was compared" and was not
+applicable. It was run on its own on the working copy of ``d9cf112``, whose
+testbench, vectors and configuration are those of ``1d4f772``
+(``signoff run ... --only lock``: ``PASS lock 3 of 3 items passed``). A second
+whole run, with the locked folder beside the clone, is recorded below if it
+ended before this record was last renewed.
+
+Beside it, in the same ``make signoff``:
+
+- the hand-off read-back passed (``handoff-check: PASS, lef, models, sdc``);
+  the timing models agree with the block's own timing within 1.2 ps in all
+  248 sampled figures;
+- the timed rate switch passed on the final netlist with the slow-corner and
+  the fast-corner SDF: 17,595 and 17,391 core cycles, shortest DFI clock
+  phase 613 ps and 619 ps (at least 600 ps);
+- the own checks gave ``own_checks: 26 met, 0 missed``: insertion delay
+  343.1 ps core, 415.6 ps DFI, 345.7 ps APB; skew 54.2 ps core, 20.9 ps DFI,
+  3.8 ps APB (derates on, limit 60 ps); SLVT share 10.5% of 136,321 cells;
+  core outline equal to the frozen one; starting utilization 63.3% (limit
+  65%); 32 scan chains shifted in 981 cycles;
+- the final DEF is the one that the flow builds in the working copy from the
+  same commit.
+
+Figures (``--record`` renewed ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``1d4f772``)
+     - release 1.0 (``fc74612`` run)
+   * - ``bench_hits_per_cycle_fast``
+     - 0.8345
+     - 0.7428
+   * - ``bench_hits_per_cycle_slow``
+     - 0.5224
+     - 0.4746
+   * - ``bench_rate_switch_cycles``
+     - 16,558
+     - 17,442
+   * - ``synth_cells``
+     - 107,680
+     - 103,279
+   * - ``cell_area_um2``
+     - 20,323
+     - 19,738
+   * - ``die_area_um2``
+     - 43,961
+     - 43,961
+   * - ``setup_slack_ns``
+     - +0.0142
+     - +0.0194
+   * - ``hold_slack_ns``
+     - +0.0040
+     - +0.0048
+   * - ``power_mw``
+     - 212.4
+     - 211.5
+   * - ``wire_length_um``
+     - 1,321,400
+     - 1,281,460
+
+Other results of the run:
+
+- ``ir``: 2.64% on ``VDD`` (18.5 mV at a write-lane RAM of ``u_dfi1``) and
+  2.39% on ``VSS``, at most 3%.
+- ``mutants``: 27 of 30 over all modules (90.0%), 19 of 20 in control logic
+  (95.0%). Survivors 17 and 18 are those of release 1.0. Survivors 0
+  (``u_queue1.issue_hit[28]`` stuck at 0) and 102 (``u_queue0`` entry 28's
+  response status) sit in queue entry 28, which no bench run fills: the
+  ready rule keeps entries in reserve, and no entry above 26 was seen valid
+  in any run. Whether entry 28 can be reached is not decided, so the two
+  survivors stay open (``runs/mutants.rst``).
+- ``coverage``: 99.6% of lines, 99.2% of branches.
+- ``bench``: the runs took 56 s together, over the command's 40 s aim, with
+  the flow's hand-off checks running beside them.
+- ``slack``: 84 of 84 items; worst setup +14.2 ps (slow corner), worst hold
+  +4.0 ps (fast corner). On the flow's own extraction the database has
+  +2.5 ps setup and +8.0 ps hold.
+
+The whole run of ``baf3376`` (before the ECO's hold margin was raised to
+8 ps) failed ``slack`` on hold in shift at the fast corner by 1.4 ps, on
+core-to-DFI synchronizer paths; ``6e53b3b`` repairs hold to 8 ps for that
+reason (``runs/placement_depth30.rst``).
+
 Whole run of ``fc74612``
 ------------------------
 
