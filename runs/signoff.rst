@@ -36,8 +36,9 @@ Beside it, in the same ``make signoff``:
   3.8 ps APB (derates on, limit 60 ps); SLVT share 10.5% of 136,321 cells;
   core outline equal to the frozen one; starting utilization 63.3% (limit
   65%); 32 scan chains shifted in 981 cycles;
-- the final DEF is the one that the flow builds in the working copy from the
-  same commit.
+- the final DEF is byte-identical to the one that the second clean clone
+  (``d9cf112``, below) built; the GDS files differ in their bytes (the merge
+  writes its time stamp), which was not looked into further.
 
 Figures (``--record`` renewed ``runs/signoff.csv``):
 
