@@ -37,8 +37,8 @@ Beside it, in the same ``make signoff``:
   core outline equal to the frozen one; starting utilization 63.3% (limit
   65%); 32 scan chains shifted in 981 cycles;
 - the final DEF is byte-identical to the one that the second clean clone
-  (``d9cf112``, below) built; the GDS files differ in their bytes (the merge
-  writes its time stamp), which was not looked into further.
+  (``d9cf112``, below) built; the GDS files differ in their bytes, and
+  the cause was not looked into.
 
 Figures (``--record`` renewed ``runs/signoff.csv``):
 
