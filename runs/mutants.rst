@@ -391,3 +391,14 @@ The whole sign-off run of ``fc74612``, with the four-tREFI workload runs as
 well, drew the same mutants and gave the same counts: 28 of 30 over all
 modules, with survivors 17 and 18, and 20 of 20 in control logic. The CI run
 of ``8825f5f`` gave the same survivors.
+
+Release 1.1
+-----------
+
+With ``TQ_DEPTH`` 30 and the reopening after refresh, the whole sign-off run
+of ``1d4f772`` drew a new set and caught 27 of 30 over all modules (90.0%,
+bar 85%), with survivors 0, 17 and 18, and 19 of 20 in control logic (95.0%,
+bar 70%), with survivor 102. Survivors 0 and 102 lie in queue entry 28,
+which no locked or directed run fills; why, and that its reachability was
+not decided, is in the directed bench record (section "Sign-off mutants").
+They stay open. No mutant of that draw fell in the reopening logic.
