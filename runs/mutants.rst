@@ -401,4 +401,4 @@ bar 85%), with survivors 0, 17 and 18, and 19 of 20 in control logic (95.0%,
 bar 70%), with survivor 102. Survivors 0 and 102 lie in queue entry 28,
 which no locked or directed run fills; why, and that its reachability was
 not decided, is in the directed bench record (section "Sign-off mutants").
-They stay open. No mutant of that draw fell in the reopening logic.
+They stay open. The survivors are those of the directed bench's mutant run.
