@@ -253,7 +253,7 @@ longer workload runs after release 1.0.
    * - C8
      - The sustained-hit figure of release 1.0, 0.8262 in fast mode, was the mean over 2,169 core cycles that held no REFab, shorter than one tREFI. Over four whole refresh intervals the stream gives 0.7428, below the 0.75 target, because each REFab costs it 497 core cycles.
      - serious
-     - The specification defines a sustained rate as the mean over at least four whole tREFI that start and end at the same point of the refresh cycle, and the workload runs measure it so. The fast figure stays open in the pending list. Release 1.1 reopens the banks after each REFab and sets ``TQ_DEPTH`` to 30 (cases N1 to N5).
+     - The specification defines a sustained rate as the mean over at least four whole tREFI that start and end at the same point of the refresh cycle, and the workload runs measure it so. The fast figure stayed open in the pending list of release 1.0. Release 1.1 reopens the banks after each REFab and sets ``TQ_DEPTH`` to 30 (cases N1 to N5).
      - ``workload_fast``, ``workload_slow`` (window from ``6e097eb``, figures of ``1c4f6a8``), sign-off ``bench`` and ``goals``
 
 Release 1.1
@@ -292,7 +292,7 @@ refresh" carries every fix below.
      - The first estimate of the change (0.835 fast at depth 30) came from a model that sent one reopening ACT every other cycle between picks, so its first RD followed tRFC by about tRCD. The rule sends every ACT first, and the first RD follows the last of them.
      - minor
      - The model follows the rule, and no figure is quoted from the old option.
-     - throughput model against ``workload_fast`` and ``workload_slow`` at depth 30
+     - throughput model against ``workload_fast`` and ``workload_slow`` at depth 30: 0.830 and 0.525 estimated, 0.8345 and 0.5224 on the bench (whole sign-off run of ``1d4f772``)
    * - N5
      - The register set has no four-activate window, and the reopening is the first case that sends up to 16 ACTs at tRRD.
      - minor
