@@ -12,6 +12,20 @@ aim CI at 30 minutes and ask for these checks in it:
 - ``signoff run --early`` on the placed design;
 - the floorplan and scan script (``make check``).
 
+Release 1.1
+-----------
+
+On ``7ec432f`` (release 1.1's RTL, flow and constraints, with the directed
+refresh bench as its own step), ``.ci/run`` took 1,093 s (13:39 to 13:57)
+on a clean clone with an empty ``HOME``, within its 30-minute aim, and ended
+on ``18 passed, 0 failed``. A whole ``make signoff`` at 8 threads ran beside
+it on the same machine. The directed step passed its seven runs in 60 s
+(stream_2048 at 0.6474), the function checks took 1,090 s with the same
+mutant survivors as the release run (0, 17, 18 and 102), and the early
+sign-off run on the placed design took 934 s. The flow reached its final
+timing with placement 156 s, clock tree 380 s, routing 83 s and the final
+stage 169 s.
+
 Steps
 -----
 

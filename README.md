@@ -124,6 +124,9 @@ queue depth set the rate.
 - Known weaknesses of release 1.0 remain as listed in
   `runs/functional_weaknesses.rst`.
 
+- CI passed on `7ec432f` (18 passed, 0 failed, in 1,093 s on a clean clone,
+  `runs/ci.rst`); later commits change records and documents only.
+
 ## Release 1.0
 
 Release 1.0 is commit `26344d0`, with `TQ_DEPTH` 28. Its `make signoff` gave
