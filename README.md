@@ -27,7 +27,8 @@ same testbench, vectors and configuration, it passed. The fast sustained-hit
 figure is 0.8345 over four whole refresh intervals (0.8181 to 0.8421 at
 seeds 1 to 5), against at least 0.75, so the pending row of release 1.0 is
 removed and `signoff/pending` lists nothing. What stays open is listed under
-"Open" below. The figures come from the run of `1d4f772` unless a row names
+"Open" below. CI passed on `7ec432f` (18 passed, 0 failed, in 1,093 s on a
+clean clone, `runs/ci.rst`). The figures come from the run of `1d4f772` unless a row names
 another commit.
 
 ## Targets and results
@@ -123,9 +124,6 @@ queue depth set the rate.
   `entry_victim_tag`); they were read and not changed.
 - Known weaknesses of release 1.0 remain as listed in
   `runs/functional_weaknesses.rst`.
-
-- CI passed on `7ec432f` (18 passed, 0 failed, in 1,093 s on a clean clone,
-  `runs/ci.rst`); later commits change records and documents only.
 
 ## Release 1.0
 
