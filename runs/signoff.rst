@@ -1,6 +1,21 @@
 Sign-off runs
 =============
 
+Whole run of release 1.1 (``d9cf112``)
+--------------------------------------
+
+``make signoff THREADS=8`` ran on a clean clone of ``d9cf112`` (the design
+of ``1d4f772`` with renewed integration notes) with an empty build folder and
+the locked folder in place, from 13:00 to 15:00, with CI running beside it
+for 18 minutes. Verdict::
+
+    SIGNOFF PASS nakuru_hcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` passed (3 of 3 items). Its figures line is identical to that of the
+run of ``1d4f772`` below, and ``--record`` wrote the same ``runs/signoff.csv``.
+The own checks gave ``26 met, 0 missed``, the hand-off read-back passed, and
+the timed rate switch passed at 17,595 and 17,391 core cycles.
+
 Whole run of release 1.1 (``1d4f772``)
 --------------------------------------
 

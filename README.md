@@ -16,17 +16,17 @@ The picture shows the final database of release 1.1 (the clean-checkout
 edge, the nine single-port RAMs on the south edge, and the cells of each unit
 in its colour (`scripts/layout_picture.py`, written by `make handoff`).
 
-**Status.** Release 1.1 is commit `1d4f772` (RTL, flow and constraints of
+**Status.** Release 1.1 is commit `d9cf112` (RTL, flow and constraints of
 `6e53b3b`; later commits change records and documents only). Its
 clean-checkout `make signoff` gave `SIGNOFF PASS` in the modes fast, slow
-and shift: 27 checks passed, and all 26 own checks, the hand-off read-back
-and the timed rate switch at both corners passed (`runs/signoff.rst`). In
-that run the sign-off `lock` check was not applicable, because the clone lay
-where the command found no locked folder to compare; run on its own on the
-same testbench, vectors and configuration, it passed. The fast sustained-hit
-figure is 0.8345 over four whole refresh intervals (0.8181 to 0.8421 at
-seeds 1 to 5), against at least 0.75, so the pending row of release 1.0 is
-removed and `signoff/pending` lists nothing. What stays open is listed under
+and shift: 28 checks passed, `lock` among them, and all 26 own checks, the
+hand-off read-back and the timed rate switch at both corners passed
+(`runs/signoff.rst`). An earlier whole run at `1d4f772`, on the same design,
+gave the same figures and `SIGNOFF PASS` with `lock` not applicable, because
+that clone lay where the command found no locked folder. The fast
+sustained-hit figure is 0.8345 over four whole refresh intervals (0.8181 to
+0.8421 at seeds 1 to 5), against at least 0.75, so the pending row of
+release 1.0 is removed and `signoff/pending` lists nothing. What stays open is listed under
 "Open" below. CI passed on `7ec432f` (18 passed, 0 failed, in 1,093 s on a
 clean clone, `runs/ci.rst`). The figures come from the run of `1d4f772` unless a row names
 another commit.
@@ -99,9 +99,6 @@ queue depth set the rate.
 
 ## Open
 
-- The `lock` check of the release run was not applicable (no locked folder
-  where the clone lay); it passed when run on its own. A second whole run,
-  with it in place, is recorded in `runs/signoff.rst` if it ended in time.
 - Mutant survivors 0 and 102 lie in queue entry 28, which no bench run
   fills; whether the ready rule lets entry 28 (or 27 and 29) ever hold a
   request is not decided. Survivors 17 and 18 of release 1.0 stay
