@@ -124,7 +124,7 @@ min = 0.75
 figure = "bench_hits_per_cycle_slow"
 min = 0.4
 
-# Outline frozen with the RTL: core 323.6 x 129.6 um at 62% starting utilization, about 5:2
+# Outline frozen with the RTL: core 323.9 x 129.6 um at 62% starting utilization, about 5:2
 [[goal]]
 figure = "die_area_um2"
 max = 44000
