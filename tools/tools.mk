@@ -4,7 +4,7 @@ SYNTHESIS = gatesyn
 LAYOUT    = laypnr
 
 # Run synthesis: $(1) output folder
-synthesize = SYNTH_OUT=$(1) RTL_FILES="$(RTL_FILES)" TQ_DEPTH=$(TQ_DEPTH) SYNTH_SDC=constraints/fast.sdc \
+synthesize = SYNTH_OUT=$(1) RTL_FILES="$(or $(2),$(RTL_FILES))" TQ_DEPTH=$(TQ_DEPTH) SYNTH_SDC=constraints/fast.sdc \
 	THREADS=$(THREADS) $(SYNTHESIS) tools/synthesis.tcl > $(1)/synthesis.log 2>&1
 
 # Run a layout script: $(1) script, $(2) stage folder, $(3) log name, $(4) settings
