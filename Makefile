@@ -12,6 +12,7 @@ all: place
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 # testbench on the RTL, every run
 bench:
