@@ -12,11 +12,16 @@ stream.
 By default the model follows the scheduler of release 1.1 at ``TQ_DEPTH``
 30, which reopens the refreshed banks after REFab. ``--release 1.0`` gives
 the scheduler of release 1.0, which opens them on demand, at depth 28.
+``--release 1.2`` keeps the scheduler of release 1.1 and adds the
+four-activate window at the reset value of TFAW. ``--tfaw`` sets the TFAW
+word for any release, and 0 turns the window off.
 
 .. code-block:: sh
 
    model/throughput.py                                 # release 1.1, TQ_DEPTH 30, fast and slow
    model/throughput.py --release 1.0                   # release 1.0, TQ_DEPTH 28
+   model/throughput.py --release 1.2                   # release 1.2, TFAW 0x070D
+   model/throughput.py --release 1.2 --tfaw 0x0408     # release 1.2, tFAW 8 fast and 4 slow
    model/throughput.py --sectors 1024,2048,4096        # streams that leave row 0
    model/throughput.py --depths 20-56 --step 4         # a range of depths
    model/throughput.py --no-refresh                    # the refresh-free figure
@@ -94,6 +99,8 @@ Assumptions
      - the rows open at PREA are kept, an ACT picked in the cycle before included. In the REF's cycle the oldest eligible entry that is not yet issued gives a bank and row, if a read credit is free. From the cycle after the guard cycle the scheduler pushes an ACT to that bank on that row, then one to every other kept bank on the same row in bank order, one per cycle as the push register frees, and picks nothing until the last one is pushed. With no such entry nothing is reopened
    * - reopening, release 1.0
      - none, banks are opened on demand by the pick rule
+   * - four-activate window, release 1.2
+     - an ACT is sampled no sooner than tFAW DFI cycles after the fourth ACT before it in its pseudo-channel, with tFAW from TFAW (13 fast and 7 slow at reset, ``--tfaw``)
    * - read return
      - data at the core side tRDEN + PHY latency + 2 DFI cycles after the RD, then the read FIFO crossing
    * - PHY latency
@@ -114,14 +121,14 @@ DFI RD to the landing (25.8 core cycles fast, 47.7 slow) matches the
 testbench's (26.2 and 47.8) on release 1.0. The landing-to-pending and free
 delays were read off the testbench's ``+test=workload_fast +seed=1`` run of
 release 1.0 with signal prints in a separate build. No other parameter was
-fitted, and none was changed for release 1.1.
+fitted, and none was changed for release 1.1 or 1.2.
 
 The DFI sequencer sends the reopening ACTs when tRFC ends, tRRD apart, and
 the first RD follows the last ACT because the FIFO is in order. With all 16
 banks kept on the oldest entry's row, the first RD goes out 31 DFI cycles
 after tRFC's end in fast mode and 16 in slow mode, in the model and in the
-testbench alike. The register set has no tFAW, so neither the RTL nor the
-model limits the number of ACTs in a window.
+testbench alike. The register set of release 1.1 has no tFAW. Release 1.2
+adds it, and the reopening then takes longer (section Four-activate window).
 
 Window
 ------
@@ -585,6 +592,181 @@ in both releases.
 
 Every fast figure of the testbench at seeds 1 to 5 meets 0.75, and every
 slow figure meets 0.4.
+
+Four-activate window
+--------------------
+
+Release 1.2 adds the four-activate window to the DFI timing unit of each
+pseudo-channel. It keeps the last four ACTs, and an ACT waits until the
+fourth ACT before it is tFAW DFI cycles old. The TFAW register (0x034)
+holds tFAW for fast mode in [7:0] and for slow mode in [15:8], 13 and 7 DFI
+cycles at reset. The model applies the same rule when the PHY samples an
+ACT, and the cost of the window comes out of the simulated DFI timing.
+
+Reopening
+^^^^^^^^^
+
+After REFab the DFI sequencer sends up to 16 reopening ACTs back to back.
+ACT k, counted from 0, can go no sooner than tRRD after ACT k - 1 and tFAW
+after ACT k - 4. tRFC is far longer than tFAW, so the window is empty when
+the first ACT goes out. With tRRD r and tFAW w, ACT k then goes at
+
+.. code-block:: text
+
+   t(k) = max(r k, w floor(k/4) + r (k mod 4))
+
+DFI cycles after the first. The window binds when w is more than 4r, and
+the last of 16 ACTs then goes at 3w + 3r instead of 15r. The first RD
+follows the last ACT in the next DFI cycle, because the command FIFO is in
+order. With tFAW at most 4 tRRD (``--tfaw 0x0408`` at the reset tRRD) the
+model gives exactly the hits and cycles of tFAW 0.
+
+.. list-table:: Reopening of 16 banks at the reset values, DFI cycles
+   :header-rows: 1
+
+   * - mode
+     - tRRD
+     - tFAW
+     - last ACT, no window
+     - last ACT, with the window
+     - tRFC end to the first RD, release 1.1
+     - tRFC end to the first RD, release 1.2
+   * - fast
+     - 2
+     - 13
+     - 30
+     - 45
+     - 31
+     - 46
+   * - slow
+     - 1
+     - 7
+     - 15
+     - 24
+     - 16
+     - 25
+
+The model and the testbench both give 46 and 25 at every reopening of 16
+banks. The 15 extra DFI cycles in fast mode are 20.6 core cycles, and the
+9 in slow mode are 24.8. In the parts of ``model/refresh_trace.py`` the
+reopening takes 63 core cycles of a fast REFab instead of 43, and a REFab
+at which both pseudo-channels reopen costs the fast stream 389 to 400 core
+cycles in the model and 388 to 403 in the testbench. Without the window it
+cost 370 to 376 in the model and 373 to 379 in the testbench of release
+1.1.
+
+The window holds no other ACT of the workload stream, because banks are
+opened on demand one bank set of four at a time. ``--stats`` counts the
+ACTs that the window alone held, 24 fast and 12 slow in the window, three
+in every reopening of 16 and none elsewhere. In the ten testbench traces of
+release 1.2 every on-demand ACT went out at least 37 DFI cycles (fast) or
+28 (slow) after the fourth ACT before it. The streams that leave row 0 open
+a bank at every row change, and there too the model's window held none.
+On 2,048 and 4,096 sectors the model gives 0.654 fast and 0.448 slow,
+against 0.655 and 0.450 at tFAW 0.
+
+Estimates
+^^^^^^^^^
+
+The model's figures come from these commands on the model of this commit:
+
+.. code-block:: sh
+
+   model/throughput.py --release 1.2 --stats
+   model/throughput.py --release 1.2 --tfaw 0
+   model/throughput.py --release 1.2 --sectors 2048,4096 --stats
+   model/throughput.py --release 1.2 --tfaw 0x0408
+   model/throughput.py --release 1.2 --modes fast --dfi-trace > t.log
+   model/refresh_trace.py --mode fast --first 1 t.log
+
+.. code-block:: text
+
+   # release 1.2, TFAW 0x070d
+   # fast: allocated to picked 4.9, picked to read 8.3, read to landed 25.9, landed to answered 5.1, allocation to free 48.1 core cycles
+   # fast: 0.9015 RD per core cycle between refreshes
+   # fast: tRFC end to the first RD 46.0 DFI cycles, 16.0 ACTs before it, 8 REFabs
+   # fast: tRRD 2, tFAW 13: 16 ACTs back to back span 45 DFI cycles, 24 reopening ACTs and 0 others held by tFAW in the window
+   # depth 30 fast 1024 sectors: 14301 hits in 17161 core cycles
+   # slow: allocated to picked 7.6, picked to read 15.8, read to landed 48.0, landed to answered 5.0, allocation to free 80.5 core cycles
+   # slow: 0.5595 RD per core cycle between refreshes
+   # slow: tRFC end to the first RD 15.5 DFI cycles, 8.5 ACTs before it, 8 REFabs
+   # slow: tRRD 1, tFAW 7: 16 ACTs back to back span 24 DFI cycles, 12 reopening ACTs and 0 others held by tFAW in the window
+   # depth 30 slow 1024 sectors: 8875 hits in 17162 core cycles
+   TQ_DEPTH  fast/1024   slow/1024
+         30  0.833       0.517
+
+At tFAW 0 the model gives 0.830 fast and 0.525 slow, from 14,246 and 9,012
+hits in 17,162 core cycles. These are exactly the hits and cycles of
+release 1.1 (``model/throughput.py``), and every depth from 28 to 31 on the
+1,024-, 2,048- and 4,096-sector streams and the fast DFI trace also came
+out the same.
+
+The testbench figures are those of the run record "Sustained read hits
+over whole refresh intervals", section Release 1.2. They come from the
+locked testbench on a copy of the RTL of ``e87d70c`` with the release 1.2
+patch (``eco/rtl.patch``), built by ``scripts/run_bench.py --rtl``.
+
+.. list-table:: Release 1.2, TFAW at reset, ``TQ_DEPTH`` 30, 1,024 sectors
+   :header-rows: 1
+
+   * - figure
+     - testbench
+     - model (estimate)
+     - model against testbench
+   * - fast, seed 1
+     - 0.8177
+     - 0.833
+     - +1.9%
+   * - fast, seeds 1 to 5
+     - 0.8115 to 0.8378, mean 0.8256
+     - 0.833
+     - +0.9% against the mean
+   * - slow, seed 2
+     - 0.5259
+     - 0.517
+     - -1.7%
+   * - slow, seeds 1 to 5
+     - 0.5258 to 0.5314, mean 0.5280
+     - 0.517
+     - -2.1% against the mean
+   * - fast / slow, release 1.1 (tFAW 0 in the model)
+     - mean 0.8338 / 0.5234
+     - 0.830 / 0.525
+     - -0.5% / +0.3% against the mean
+
+These figures are estimates and rest on the model. Against release 1.1 the
+model gives a higher figure in fast mode and a lower one in slow mode, and
+the means of the testbench move the other way. The cost of the window
+itself is small next to the effect of which REFabs find an entry waiting in
+the REF's cycle and reopen (section Findings). At tFAW 0, PC1 reopened
+nothing at the first REFab of the model's fast window, and that REFab cost
+502 core cycles. At the reset value all four REFabs reopened in both
+pseudo-channels. In slow mode one pseudo-channel reopened nothing at all
+four REFabs at the reset value, and at three of the four at tFAW 0. For the same
+reason the fast figure moves between 0.823 and 0.835, with no trend, over
+tFAW 9 to 16 (``model/throughput.py --release 1.2 --modes fast --tfaw N``).
+The per-REFab costs come from ``model/refresh_trace.py`` on the model's
+traces at either TFAW, in both modes, and on the testbench's ``+dfi_trace``
+logs.
+
+The parts give a steadier estimate of the cost of the window. When every
+REFab reopens in both pseudo-channels, the model's fast stream loses 29.0
+hits per pseudo-channel in the reopening instead of 19.5, about 19 hits per
+REFab, or 0.0044 of the figure over a window of four REFabs. In slow mode
+the 9 extra DFI cycles at the settled 0.82 RD per DFI cycle lose about 15
+hits per REFab, or 0.0034 of the figure. In the testbench every fast REFab
+reopened at seeds 2 and 4 of release 1.2, whose figures (0.8370 and 0.8378)
+are on average 0.0044 below those of seeds 4 and 5 of release 1.1 (0.8421
+and 0.8414), where every REFab reopened too.
+
+The fast seeds of the testbench spread further than the model can show. At
+seeds 1 and 3 a REFab at which both pseudo-channels reopened was followed
+by the slower pattern of section Findings, 0.573 RD per DFI cycle in each
+pseudo-channel for one tREFI, and cost 761 and 762 core cycles. The model
+has no payload RAM and does not enter that pattern. In slow mode 12 of the
+40 pseudo-channel REFabs in the windows of the testbench reopened nothing,
+against 20 in release 1.1, which raised the slow mean. Why the window
+changes which REFabs find a waiting entry was not traced.
 
 What is left out
 ----------------

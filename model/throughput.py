@@ -21,8 +21,12 @@ REGISTERS = {
     "slow": {"period": 2500, "t0": 0x01080606, "t1": 0x02050201, "t2": 0x02060202, "ref": 0x00700618},
 }
 
+# TFAW register from release 1.2, [7:0] fast and [15:8] slow
+TFAW_RESET = 0x070D
+TFAW_BYTE = {"fast": 0, "slow": 1}
 
-def decode(mode):
+
+def decode(mode, tfaw_word=0):
     reg = REGISTERS[mode]
 
     def byte(word, index):
@@ -41,7 +45,19 @@ def decode(mode):
         "tRTP": byte(reg["t2"], 3),
         "tREFI": reg["ref"] & 0xFFFF,
         "tRFC": byte(reg["ref"], 2),
+        "tFAW": byte(tfaw_word, TFAW_BYTE[mode]),
     }
+
+
+# ACT times of a back-to-back burst, from the first ACT
+def activate_times(count, trrd, tfaw):
+    times = []
+    for k in range(count):
+        earliest = times[-1] + trrd if times else 0
+        if k >= 4:
+            earliest = max(earliest, times[k - 4] + tfaw)
+        times.append(earliest)
+    return times
 
 
 class Entry:
@@ -109,6 +125,7 @@ class Channel:
         self.last_read = -10**9
         self.last_activate = -10**9
         self.activate_samples = []
+        self.window_held = []
         self.last_sample = -10**9
         self.rfc_until = -10**9
         self.last_prea = -10**9
@@ -121,10 +138,10 @@ class Channel:
 
 class Model:
     def __init__(self, depth, mode, sectors, args):
-        self.timing = decode(mode)
+        self.timing = decode(mode, args.tfaw)
         self.mode = mode
         self.args = args
-        self.reopening = args.release == "1.1"
+        self.reopening = args.release != "1.0"
         self.trfc_pb = math.ceil(args.trfc_pb * 1000 / self.timing["period"])
         self.depth = depth
         self.sectors = sectors
@@ -494,8 +511,12 @@ class Model:
         elif op == "ACT":
             earliest = max(channel.precharged[bank] + timing["tRP"], channel.last_activate + timing["tRRD"],
                            channel.bank_ready[bank])
-            if n < earliest:
+            # four-activate window
+            window = channel.activate_samples[-4] + timing["tFAW"] if len(channel.activate_samples) >= 4 else 0
+            if n < max(earliest, window):
                 return
+            if window > max(earliest, command.first_edge + 4, channel.rfc_until, channel.last_sample + 1):
+                channel.window_held.append(n)
             channel.activated[bank] = n
             channel.last_activate = n
             channel.activate_samples.append(n)
@@ -600,6 +621,7 @@ class Model:
             return
         gaps = []
         activates = []
+        held = 0
         # PC1 refreshes within a few DFI cycles of PC0, so take its REFabs by PC0's window with a margin
         for channel in self.channels:
             for mark in channel.ref_samples:
@@ -609,8 +631,17 @@ class Model:
                 read = min(n for n in channel.read_samples if n >= begin)
                 gaps.append(read - begin)
                 activates.append(sum(1 for n in channel.activate_samples if begin <= n < read))
+                held += sum(1 for n in channel.window_held if begin <= n < read)
         print(f"# {self.mode}: tRFC end to the first RD {sum(gaps) / len(gaps):.1f} DFI cycles, "
               f"{sum(activates) / len(activates):.1f} ACTs before it, {len(gaps)} REFabs", file=sys.stderr)
+
+        # ACTs that tFAW alone held, in the reopening and elsewhere in the window
+        total = sum(1 for channel in self.channels for n in channel.window_held if first <= n < last)
+        trrd = self.timing["tRRD"]
+        tfaw = self.timing["tFAW"]
+        span = activate_times(BANKS, trrd, tfaw)[-1]
+        print(f"# {self.mode}: tRRD {trrd}, tFAW {tfaw}: {BANKS} ACTs back to back span {span} DFI cycles, "
+              f"{held} reopening ACTs and {total - held} others held by tFAW in the window", file=sys.stderr)
 
     def print_stages(self, start_cycle, end_cycle):
         entries = [e for e in self.finished if start_cycle <= e.times["allocated"] < end_cycle]
@@ -637,10 +668,21 @@ def run_one(depth, mode, sectors, args):
     return model.run(windows, args.warmup)
 
 
+def tfaw_word(text):
+    value = int(text, 0)
+    if not 0 <= value <= 0xFFFF:
+        raise ValueError(text)
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read hits per core cycle of a sustained read stream.")
-    parser.add_argument("--release", choices=("1.0", "1.1"), default="1.1",
-                        help="scheduler of the release: 1.0 opens banks on demand after REFab, 1.1 reopens them")
+    parser.add_argument("--release", choices=("1.0", "1.1", "1.2"), default="1.1",
+                        help="release: 1.0 opens banks on demand after REFab, 1.1 reopens them, "
+                             "1.2 reopens them within tFAW")
+    parser.add_argument("--tfaw", type=tfaw_word,
+                        help="TFAW register word, [7:0] fast and [15:8] slow in DFI cycles "
+                             f"(default {TFAW_RESET:#06x} with 1.2, 0 before it, and 0 sets no window)")
     parser.add_argument("--depths", help="TQ_DEPTH range, for example 20-56 or 40 (default 30, or 28 for 1.0)")
     parser.add_argument("--step", type=int, default=4, help="depth step")
     parser.add_argument("--modes", default="fast,slow", help="fast, slow or fast,slow")
@@ -675,7 +717,9 @@ def main():
                         help="print the mean core cycles of each stage and the timing after each tRFC")
     args = parser.parse_args()
 
-    depths_text = args.depths or ("30" if args.release == "1.1" else "28")
+    if args.tfaw is None:
+        args.tfaw = TFAW_RESET if args.release == "1.2" else 0
+    depths_text = args.depths or ("28" if args.release == "1.0" else "30")
     if "-" in depths_text:
         low, high = (int(x) for x in depths_text.split("-"))
     else:
@@ -688,7 +732,7 @@ def main():
     columns = [(mode, sectors) for sectors in streams for mode in modes]
 
     # Run every depth, mode and stream
-    print(f"# release {args.release}", file=sys.stderr)
+    print(f"# release {args.release}, TFAW {args.tfaw:#06x}", file=sys.stderr)
     rows = []
     for depth in depths:
         row = [depth]

@@ -360,6 +360,153 @@ prints that the runs take more than the 40 s that the sign-off allows, as it
 did on release 1.0. The sign-off's own ``bench`` check was not run on
 release 1.1 here.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the four-activate window (tFAW) to the DFI timing unit of
+each pseudo-channel. The TFAW register (0x034) resets to 0x070D, 13 DFI
+cycles in fast mode and 7 in slow mode, and the runs below do not write it.
+The RTL is a copy of ``rtl/`` at ``e87d70c`` with ``eco/rtl.patch``
+applied by ``make eco_src``, and the testbench is the locked one of the
+same commit. The RTL and testbench of ``e87d70c`` are those of
+``dfcc188``, so the release 1.1 figures of section Release 1.1 are the
+reference and were not run again. The ten runs were made with:
+
+.. code-block:: sh
+
+   make eco_src
+   python3 scripts/run_bench.py --rtl build/nakuru_hcs_eco1/src --build /var/cache/nakuru/bench_eco --jobs 4 \
+       --runs "+test=workload_fast +seed=1" "+test=workload_slow +seed=1" \
+              "+test=workload_fast +seed=2" "+test=workload_slow +seed=2" \
+              "+test=workload_fast +seed=3" "+test=workload_slow +seed=3" \
+              "+test=workload_fast +seed=4" "+test=workload_slow +seed=4" \
+              "+test=workload_fast +seed=5" "+test=workload_slow +seed=5"
+
+The script adds ``+period_ns=0.909``. All ten runs passed:
+
+.. code-block:: text
+
+   bench: RTL from /work/main/build/nakuru_hcs_eco1/src/rtl
+   bench: building in /var/cache/nakuru/bench_eco
+   bench: built in 112 s
+   bench: test=workload_fast,seed=1        PASS    6.8 s  FIGURE hits_per_cycle_fast 0.8177
+   bench: test=workload_slow,seed=1        PASS    7.2 s  FIGURE hits_per_cycle_slow 0.5309
+   bench: test=workload_fast,seed=2        PASS    7.1 s  FIGURE hits_per_cycle_fast 0.8370
+   bench: test=workload_slow,seed=2        PASS    6.9 s  FIGURE hits_per_cycle_slow 0.5259
+   bench: test=workload_fast,seed=3        PASS    6.9 s  FIGURE hits_per_cycle_fast 0.8115
+   bench: test=workload_slow,seed=3        PASS    6.9 s  FIGURE hits_per_cycle_slow 0.5258
+   bench: test=workload_fast,seed=4        PASS    6.8 s  FIGURE hits_per_cycle_fast 0.8378
+   bench: test=workload_slow,seed=4        PASS    6.8 s  FIGURE hits_per_cycle_slow 0.5314
+   bench: test=workload_fast,seed=5        PASS    7.0 s  FIGURE hits_per_cycle_fast 0.8238
+   bench: test=workload_slow,seed=5        PASS    7.4 s  FIGURE hits_per_cycle_slow 0.5260
+   bench: 10 passed, 0 failed, 70.0 s of simulation in all
+   bench: the runs take more than the 40 s that the sign-off allows
+
+.. list-table:: Sustained figures by seed, release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - seed
+     - fast, 1.1 (``dfcc188``)
+     - fast, 1.2 (``e87d70c`` with the patch)
+     - slow, 1.1 (``dfcc188``)
+     - slow, 1.2 (``e87d70c`` with the patch)
+   * - 1
+     - 0.8345
+     - 0.8177
+     - 0.5289
+     - 0.5309
+   * - 2
+     - 0.8181
+     - 0.8370
+     - 0.5224
+     - 0.5259
+   * - 3
+     - 0.8330
+     - 0.8115
+     - 0.5173
+     - 0.5258
+   * - 4
+     - 0.8421
+     - 0.8378
+     - 0.5333
+     - 0.5314
+   * - 5
+     - 0.8414
+     - 0.8238
+     - 0.5150
+     - 0.5260
+   * - mean
+     - 0.8338
+     - 0.8256
+     - 0.5234
+     - 0.5280
+
+Every fast figure meets 0.75 and every slow figure meets 0.4. The fast mean
+falls by 0.008 and the slow mean rises by 0.005. The pair that the sign-off
+takes, seed 1 fast and seed 2 slow, goes from 0.8345 and 0.5224 to 0.8177 and 0.5259.
+Every window held 4 REFabs of PC0 and 4 of PC1 and was 17,161 to 17,165
+core cycles long.
+
+The same binary was run again with ``+dfi_trace`` at every seed and mode,
+and gave the same ten figures. ``model/refresh_trace.py --mode fast`` (or
+``--mode slow``) split the cost of each REFab from these traces. At seed 1
+fast it gave:
+
+.. code-block:: text
+
+   PC0: settled 0.6342 RD per DFI cycle, intervals 0.5728 0.6340 0.6344 0.6346
+   PC1: settled 0.6343 RD per DFI cycle, intervals 0.5731 0.6342 0.6344 0.6344
+   settled 0.9225 hits per core cycle
+   REFab of PC0, ACTs before the first RD in PC0 and PC1, on-demand ACTs, PREs, hits lost, core cycles lost
+       6704  16 16   0   0   365.7    396
+       9824  16 16   0   0   369.4    400
+      12945  16 16   0   0   702.1    761
+      16064  16 16   0   0   358.7    389
+     mean 449.0 hits, 487 core cycles per REFab
+   no on-demand ACT, 4 REFabs: part, DFI cycles, hits lost per pseudo-channel, core cycles lost
+     PREA and tRP                   15.0     8.5      18
+     tRFC                          224.0   142.1     308
+     reopening ACTs and tRCD        46.0    29.2      63
+     on-demand openings              0.0     0.0       0
+     rest of the interval         2835.0    44.7      97
+   figure from the parts 0.8178 over 17163 core cycles, printed 0.8177
+
+The window lengthens every reopening of 16 banks. The first RD now goes out
+46 DFI cycles after tRFC's end in fast mode and 25 in slow mode, against 31
+and 16 in release 1.1, as the throughput model predicts (the document
+"Read throughput model", section Four-activate window). A fast REFab at
+which both pseudo-channels reopened, with no slower stretch after it, cost
+388 to 403 core cycles, against 373 to 379 at seed 1 of release 1.1 (run
+record "Refresh cost of the sustained read stream", section Release 1.1).
+At seeds 2 and 4 every fast REFab reopened, and those two figures are on
+average 0.0044 below seeds 4 and 5 of release 1.1, where every REFab had
+reopened too. This is the cost of the window itself.
+
+The larger moves come from the same two causes that spread the seeds of
+release 1.1. At seeds 1 and 3 a fast REFab at which both pseudo-channels had
+reopened was followed by one tREFI at 0.573 RD per DFI cycle in each
+pseudo-channel, and cost 761 and 762 core cycles. In release 1.1 that
+pattern followed a REFab that reopened nothing (seed 2). Its cause in
+release 1.2 was not traced with signal prints. Nothing was reopened at 5
+of the 40 pseudo-channel REFabs of the fast windows (2 at seed 3, 3 at
+seed 5), as in release 1.1, and at 12 of the 40 of the slow windows,
+against 20. Such a slow REFab cost 538 to 552 core cycles against
+382 to 396 for one that reopened in both, so the slow mean rose. Why the
+window changes which REFabs find an entry waiting in the REF's cycle was
+not traced.
+
+The DRAM model of the testbench does not check tFAW, so the ACT times were
+read from the ten traces with a short script that is not part of the
+project. No ACT went out less than tFAW after the
+fourth ACT before it in its pseudo-channel (the least spacing was 13 DFI
+cycles fast and 7 slow). The same reading found 108 spacings under 13 in
+a fast trace of the throughput model at tFAW 0. Every on-demand ACT went
+out at least 37 DFI cycles (fast) or 28 (slow) after the fourth ACT before
+it, so the window held only reopening ACTs.
+
+Each run took 6.8 to 7.4 s of simulation, 70.0 s for the ten with
+``--jobs 4``, against 68.3 s for release 1.1.
+
 Not checked
 -----------
 
@@ -369,3 +516,10 @@ one seed only.
 
 For release 1.1, gate-level simulation, the mutant check and the sign-off
 were not run here, and the ten runs were not repeated at other depths.
+
+For release 1.2, only the ten workload runs above were made. The other
+runs of the testbench, the directed refresh bench, gate-level simulation,
+the mutant check and the sign-off were not run on the patched RTL. No run
+wrote TFAW, and none was made at another depth or on the streams that leave
+row 0. The release 1.1 runs were not repeated, and their figures were taken
+from section Release 1.1.

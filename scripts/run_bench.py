@@ -40,12 +40,19 @@ CELL_FILES = [
 ]
 
 
-def source_files():
-    rtl = sorted(f for f in os.listdir(os.path.join(ROOT, "rtl")) if f.endswith(".sv"))
-    macros = sorted(f for f in os.listdir(os.path.join(ROOT, "rtl", "macros")) if f.endswith(".sv"))
+# RTL folder as the build names it, relative for this repository's own
+def rtl_folder(rtl_root=ROOT):
+    rtl_root = os.path.abspath(rtl_root)
+    return "rtl" if rtl_root == ROOT else os.path.join(rtl_root, "rtl")
+
+
+def source_files(rtl_root=ROOT):
+    folder = rtl_folder(rtl_root)
+    rtl = sorted(f for f in os.listdir(os.path.join(ROOT, folder)) if f.endswith(".sv"))
+    macros = sorted(f for f in os.listdir(os.path.join(ROOT, folder, "macros")) if f.endswith(".sv"))
     bench = sorted(f for f in os.listdir(os.path.join(ROOT, "tb")) if f.endswith(".sv"))
-    files = ["rtl/nk_pkg.sv"] + [f"rtl/{f}" for f in rtl if f != "nk_pkg.sv"]
-    files += [f"rtl/macros/{f}" for f in macros]
+    files = [f"{folder}/nk_pkg.sv"] + [f"{folder}/{f}" for f in rtl if f != "nk_pkg.sv"]
+    files += [f"{folder}/macros/{f}" for f in macros]
     cells = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
     for cell_file in CELL_FILES:
         files += ["-v", os.path.join(cells, cell_file)]
@@ -53,10 +60,14 @@ def source_files():
     return files
 
 
-def build(directory, threads):
+def build(directory, threads, rtl_root=ROOT):
     os.makedirs(directory, exist_ok=True)
+    folder = rtl_folder(rtl_root)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(threads),
-               "-Irtl", "--top-module", "nakuru_tb", "-Mdir", os.path.join(directory, "obj")] + source_files()
+               "-I" + folder, "--top-module", "nakuru_tb", "-Mdir", os.path.join(directory, "obj")]
+    command += source_files(rtl_root)
+    if folder != "rtl":
+        print(f"bench: RTL from {folder}", flush=True)
     print(f"bench: building in {directory}", flush=True)
     start = time.time()
     with open(os.path.join(directory, "build.log"), "w") as log:
@@ -98,10 +109,15 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--runs", nargs="*", help="plusargs strings, default every run")
     parser.add_argument("--misses", action="store_true", help="run the known misses instead")
+    parser.add_argument("--rtl", default=ROOT, help="folder whose rtl/ is built, default this repository")
     arguments = parser.parse_args()
 
     directory = os.path.abspath(arguments.build)
-    binary = build(directory, arguments.jobs)
+    rtl_root = os.path.abspath(arguments.rtl)
+    if not os.path.isfile(os.path.join(rtl_root, "rtl", "nk_pkg.sv")):
+        print(f"bench: no rtl/nk_pkg.sv under {rtl_root}", flush=True)
+        return 1
+    binary = build(directory, arguments.jobs, rtl_root)
     if binary is None:
         return 1
 
