@@ -6,6 +6,11 @@ in ASAP7, for the chip team that places it in a GPU memory partition. The
 ports and registers are specified in the interface document. These notes
 give the views that you receive, and what the surroundings must provide.
 
+Release 1.2 adds the four-activate window (tFAW) to release 1.1 as a
+functional ECO on its routed database. The outline, pins, power straps and
+SRAMs stay as in release 1.1. No figure of the release 1.2 database has
+been measured yet.
+
 The figures below come from the release 1.1 database, the final database that
 ``make signoff`` builds from a clean checkout of ``1d4f772`` (the RTL, flow
 and constraints of ``6e53b3b``), and from its hand-off views as that run read
@@ -19,6 +24,8 @@ run gave +19.4 ps of setup and +4.8 ps of hold. Figures of release 1.0, the
 final database of ``26344d0``, appear only where a comparison helps, and are
 labelled. Every timing and power figure rests on the SRAMs' typical-only
 views and is an estimate (see the last section).
+
+.. release 1.2 figure pending: worst setup and hold slack of the ECO database, flow extraction and whole sign-off run
 
 Hand-off views
 --------------
@@ -75,6 +82,8 @@ arcs are plain. Read that way, the models agree with the block's own timing
 within 1.2 ps in all 248 figures that the read-back samples
 (``handoff/check/models.txt``).
 
+.. release 1.2 figure pending: agreement of the ECO database's timing models in the hand-off read-back
+
 Clocks
 ------
 
@@ -129,6 +138,12 @@ clock pins.
      - 216.1
      - 193.3 to 309.9
 
+The ECO of release 1.2 adds 32 flops to the APB tree and 84 to the DFI
+tree, so the arrivals of those two domains are to be taken again from its
+database.
+
+.. release 1.2 figure pending: mean clock arrivals and ranges of the ECO database
+
 Every SRAM clock pin lies within 16.9 ps of its domain's mean at the slow
 corner and within 10.2 ps at the fast corner (same reports). The
 write-buffer mask RAM has no useful skew. Its clock pin lies 4.4 ps after
@@ -156,6 +171,8 @@ by up to 12 ps. To keep every phase at 600 ps or more, each phase of
 ``dfi_clk_fast`` at the pin must be at least 613 ps long (a duty cycle of
 49.04% to 50.96%), which leaves 1 ps over that figure. The slow clock keeps
 more than 1 ns at 45% to 55%.
+
+.. release 1.2 figure pending: shortest mux output phase in the timed rate-switch runs of the ECO database
 
 Port budgets
 ------------
@@ -258,16 +275,46 @@ Each pseudo-channel queues up to 30 entries (``TQ_DEPTH`` 30 since release
 refresh closed, before it picks anything else: first the bank of its oldest
 waiting entry on that entry's row, then every bank that was open on the same
 row before the refresh. On a row-local stream the first RD after a refresh
-therefore follows up to 16 ACTs, sent at tRRD after tRFC. An entry that
-waits behind a stream of row hits to another row of its bank is answered
-within one tREFI plus its round trip, as in release 1.0, because the refresh
-closes the bank and the reopening starts with that entry's row.
+therefore follows up to 16 ACTs, sent after tRFC at tRRD and no more than
+four in any tFAW. An entry that waits behind a stream of row hits to another
+row of its bank is answered within one tREFI plus its round trip, as in
+release 1.0, because the refresh closes the bank and the reopening starts
+with that entry's row.
 
-The timing registers have no four-activate window (tFAW). The sequencer
-spaces ACTs of one pseudo-channel only by tRRD, and the reopening sends up
-to 16 of them in a row. Program tRRD to at least a quarter of your device's
-tFAW, or the device will see more than four ACTs in one tFAW window. This
-costs the reopening its speed, and it is a known limit of the design.
+Program your device's tFAW into TFAW (0x034) in DFI cycles of each rate,
+rounded up, with the fast rate in [7:0] and the slow rate in [15:8]. The
+reset value, 0x0000070D, holds 13 and 7 cycles, the planning value of 16 ns
+rounded up at each rate (interface document, section "APB4 port"). Program
+tRRD for the device's tRRD alone, because the window now keeps tFAW.
+
+A written value reaches the DFI domain with the register update, as any
+other register does, and applies to the ACTs sent after that. An ACT already
+sent keeps the value that it was counted with, so up to four ACTs after a
+raise are still spaced by the old value. Write TFAW before you start
+traffic, together with the timing sets. A value of at most four times tRRD
+of its rate, 0 included, turns the window off and gives the scheduling of
+release 1.1.
+
+FAST_REF and SLOW_REF are the same as in release 1.1. Software written for
+release 1.1 that rewrites them in full, for example to halve tREFI when the
+stack is hot, writes their [31:24] as 0 and leaves TFAW at its reset value.
+If your device's tFAW is longer than 16 ns, add a TFAW write to such
+software.
+
+The window lengthens the reopening after each REFab, which the
+specification, section "Four-activate window", derives for the reset
+values. On-demand ACTs of a row-local stream are not held back by it.
+
+.. release 1.2 figure pending: sustained read hits fast and slow of the ECO RTL over four whole tREFI
+
+.. note::
+
+   Release 1.1 has no four-activate window. Its sequencer spaces the ACTs of
+   one pseudo-channel by tRRD alone, and the reopening sends up to 16 of
+   them in a row. With release 1.1, program tRRD to at least a quarter of
+   your device's tFAW, or the device will see more than four ACTs in one
+   tFAW window. This costs the reopening its speed, and it is a known limit
+   of release 1.1.
 
 Pins
 ----
@@ -280,8 +327,8 @@ APB, clock, reset and scan pins lie on the west edge from south to north. The
 order is fixed from the RTL freeze on, and ``pin_order.txt`` holds the same
 order bit by bit. The outline is 328.266 x 133.92 um (abstract and final DEF),
 with the core 2.16 um inside it on every side, the same in releases 1.0 and
-1.1. It was sized at the RTL freeze of release 1.0 from the synthesized area.
-From release 1.1 on, the floorplan builds it as given, so the abstract keeps
+1.1, and kept by the ECO of release 1.2. It was sized at the RTL freeze of
+release 1.0 from the synthesized area. From release 1.1 on, the floorplan builds it as given, so the abstract keeps
 its size when the RTL grows.
 
 .. list-table::
@@ -324,6 +371,8 @@ their stated power of 3 mW for each active single-port RAM and 2 mW for each
 two-clock RAM. Release 1.0 gave 211.5 mW, 2.63% and 2.39% under the same
 workload (estimates, like the figures above).
 
+.. release 1.2 figure pending: power and IR drop of the ECO database under the sign-off power workload
+
 Scan
 ----
 
@@ -333,7 +382,10 @@ The 32 chains are stitched by location in the layout, each within one clock
 domain. The chain list is written by the flow next to the placed database
 (``place/scan_chains.txt``). On the final netlist the own scan check of the
 ``make signoff`` run at ``1d4f772`` shifted all 32 chains (25,605 flops) in
-981 scan clock cycles.
+981 scan clock cycles. The ECO of release 1.2 stitches the window's flops
+into the chains of their domains.
+
+.. release 1.2 figure pending: flops and shift cycles of the 32 chains on the ECO netlist
 
 Estimates
 ---------

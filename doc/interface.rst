@@ -424,6 +424,8 @@ counted in DFI cycles:
      - ACT to PRE, same bank
    * - tRRD
      - ACT to ACT, any banks
+   * - tFAW
+     - ACT to the fourth ACT after it, any banks (from TFAW, not from the timing set)
    * - tCCDS
      - RD to RD or WR to WR, other bank group
    * - tCCDL
@@ -445,9 +447,12 @@ counted in DFI cycles:
    * - tRDEN
      - RD to the cycle of ``rddata_en``
 
-There is no four-activate window (tFAW): ACTs of one pseudo-channel are
-spaced by tRRD alone, and after each REFab up to 16 of them follow one
-another (see the specification, section "Reopening after refresh").
+A written TFAW applies to the ACTs sent after the update has reached the DFI
+domain, and each ACT already sent keeps the value that it was counted with.
+The specification, section "Four-activate window", gives the rule in full.
+Release 1.1 has no tFAW. Its ACTs are spaced by tRRD alone, and after each
+REFab up to 16 of them follow one another (specification, section
+"Reopening after refresh").
 
 REFab is sent with all banks precharged: the controller sends PREA first
 where a bank is open. tWL must be at least 2 and tRDEN at least 1; smaller
@@ -582,6 +587,38 @@ All timing fields count DFI cycles of their own rate.
      - SLOW_REF
      - as FAST_REF
      - 0x00700618
+   * - 0x034
+     - TFAW
+     - [7:0] tFAW fast, [15:8] tFAW slow. [31:16] read as 0, and writes to them are ignored
+     - 0x0000070D
+
+Every other address, 0x030 among them, is unmapped. In release 1.1, 0x034 is
+unmapped too, and an access to it completes with ``apb_pslverr`` high.
+FAST_REF and SLOW_REF are the same as in release 1.1, so software that
+writes them in full leaves TFAW unchanged.
+
+The reset value of TFAW is a tFAW of 16 ns rounded up to whole DFI cycles of
+each rate. The 16 ns figure is the planning value from which the reset value
+is derived, and the table below holds it. It is not taken from a cited
+section of the JEDEC HBM3 standard (JESD238) or of a device data sheet, and
+these documents cite no source section for the other timing reset values
+either. Program the tFAW of your device.
+
+.. list-table:: TFAW reset value
+   :header-rows: 1
+
+   * - rate
+     - DFI clock
+     - tFAW
+     - DFI cycles
+   * - fast
+     - 1.25 ns
+     - 16 ns (planning value)
+     - 13 (12.8 rounded up)
+   * - slow
+     - 2.5 ns
+     - 16 ns (planning value)
+     - 7 (6.4 rounded up)
 
 A written register reaches the core and DFI domains by a four-phase request
 and acknowledge, so every receiver takes whole values. A receiver that leaves

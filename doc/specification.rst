@@ -169,9 +169,10 @@ Each queue entry is one HBM location access of its pseudo-channel, or an
 access that ends on AXI4. Entry ``e`` of pseudo-channel ``p`` owns write
 buffer entry ``{p, e}`` for its whole life, so no separate write-buffer
 allocation exists. ``TQ_DEPTH`` is at most 56, and entry indices are 6 bits.
-Release 1.1 sets it to 30 (release 1.0 had 28). Between refreshes the queue
-depth sets the sustained rate through the ready rule, and 30 stays within the
-write buffer's halves, the payload RAM's rows and the 64 read credits.
+Releases 1.1 and 1.2 set it to 30 (release 1.0 had 28). Between refreshes the
+queue depth sets the sustained rate through the ready rule, and 30 stays
+within the write buffer's halves, the payload RAM's rows and the 64 read
+credits.
 
 .. list-table:: Entry kinds
    :header-rows: 1
@@ -327,9 +328,11 @@ PROBE reads, so a data read needs more than eight free. The picked entry's
 hazard column is cleared in the same cycle when the rule above says so.
 
 The DFI sequencer sends each command in the first DFI cycle that all its
-timing rules allow. When no other command of the pseudo-channel waits, an
-ACT follows the PRE of its bank by exactly tRP, and the RD or WR follows its
-ACT by exactly tRCD.
+timing rules allow. When no other command of the pseudo-channel waits and
+the four-activate window does not hold the ACT, an ACT follows the PRE of its
+bank by exactly tRP, and the RD or WR follows its ACT by exactly tRCD. At the
+reset values tRP is longer than tFAW, so the window cannot hold an ACT when
+no other ACT is sent between it and the PRE of its bank.
 
 Refresh is asked for by the DFI sequencer. The scheduler then stops picking,
 puts PREA and REFab into the command FIFO and marks every bank closed.
@@ -358,7 +361,8 @@ scheduler reopens the banks itself before picking resumes.
    marked issued, no hazard column is cleared and no write-buffer read starts
    in between.
 
-The sequencer sends the reopening ACTs after tRFC at tRRD, and the first RD
+The sequencer sends the reopening ACTs after tRFC at tRRD, no more than four
+of them in any tFAW (section "Four-activate window"), and the first RD
 follows the last of them through the in-order command FIFO. The reopening
 waits while the rate controller holds the schedulers. It is dropped by a core
 reset, by any fall of the DFI side's ready (a DFI reset, a link hold, and the
@@ -377,12 +381,75 @@ at tCCDL, then tRP, tRFC, tRCD, the read latency and the return to the port.
 A read that arrives just before a REFab is due can wait for the REFab after
 it, which is the longest case.
 
-The register set has no four-activate window (tFAW). The reopening sends up
-to 16 ACTs of a pseudo-channel at tRRD, 2 DFI cycles apart at the reset values
-in fast mode, and on-demand ACTs can follow each other at tRRD too. A device
-whose tFAW is longer than four times the programmed tRRD is therefore not
-served within its timing. This is a known limit of the design, and the
-integration notes list it.
+Four-activate window
+~~~~~~~~~~~~~~~~~~~~
+
+The DFI timing unit of each pseudo-channel keeps the last four ACTs in a ring
+of four 8-bit down-counters (``faw_wait``) and a 2-bit pointer
+(``faw_pointer``). Each ACT loads tFAW into the counter at the pointer and
+advances the pointer, which therefore names the counter of the oldest of the
+last four ACTs. An ACT waits while that counter has not run out. The test is
+one more term of ``act_ok``, beside tRRD and tRFC, and it follows their
+convention, in which a rule of t cycles loads t in the decision cycle and the
+command may go once the counter reads 1 or 0. The counter that the pointer
+selects comes from flops, so the ACT decision gains one AND input and no
+adder.
+
+Only ACT counts. REFab, PRE and PREA neither load a counter nor move the
+pointer. The core side is the same as in release 1.1. Reopening ACTs and
+on-demand ACTs that the window holds back wait in the command FIFO, and
+picking resumes when the last reopening ACT has been pushed.
+
+tFAW has a register of its own, TFAW, with one byte for each rate, and the
+sequencer takes the byte of the current rate in the same way as the timing
+set. The interface document, section "APB4 port", gives the register and its
+reset value. A value of at most four times tRRD, 0 included, never holds an
+ACT back, and it gives the behaviour of release 1.1.
+
+The value is held apart from the timing sets at every stage: in the APB
+register ``tfaw``, in the held copy ``dfi_held_tfaw`` and in the DFI copy
+``dfi_tfaw``. Each of these is a register of its own, so the registers of
+release 1.1 keep their names and bits. The value crosses to the DFI domain
+together with the held timing sets, under the same four-phase handshake.
+
+A written value applies to the ACTs sent after it has reached the DFI domain.
+A counter that is already running keeps its load. With t(n) the DFI cycle in
+which ACT n is sent, the window therefore requires::
+
+   t(n) - t(n-4) >= tFAW
+
+Here tFAW is the value of ``dfi_tfaw`` in the cycle in which ACT n-4 was
+sent. For example, with tFAW at 0 and ACTs sent in cycles 0, 2, 4 and 6, a
+value of 13 that arrives in cycle 7 does not hold back a fifth ACT in cycle
+8.
+
+A DFI reset clears the counters. The first command after the reset waits
+tRFC in the cases that section "DRAM state across a DFI reset" gives, and
+tRFC is far longer than tFAW at the reset values, so the window also holds
+for ACTs on either side of such a reset. The case that section leaves
+uncovered is not covered for tFAW either. The counters hold while the DFI
+clock is stopped, and a core reset alone leaves them running. A rate change
+puts self-refresh and tRFC between the last ACT at the old rate and the
+first ACT at the new rate, so no window spans a switch.
+
+The reset values are tRRD of 2 and tFAW of 13 DFI cycles in fast mode, and 1
+and 7 in slow mode. At these values the 16 reopening ACTs after a REFab span
+45 DFI cycles in place of 30 in fast mode, which costs 18.75 ns or 0.48% of
+tREFI, and 24 in place of 15 in slow mode, which costs 22.5 ns or 0.58%.
+Scaled by this loss, the fast sustained figure of release 1.1 (0.8345 in the
+whole sign-off run of ``1d4f772``) becomes about 0.830. This is an estimate,
+and no run of release 1.2 has measured it. On a row-local stream the
+on-demand ACTs come four at a time, one for each bank of a bank set. The
+queue holds an entry for the next bank set only after the stream has read
+most of the 128 sectors of the pseudo-channel in this one, so the window
+does not hold these ACTs back.
+
+The window adds 116 flops to the RTL: 16 in TFAW, 16 in each of the held and
+DFI copies, and 34 in each ring.
+
+Release 1.1 has no four-activate window. Its sequencer spaces ACTs by tRRD
+alone, and a device whose tFAW is longer than four times the programmed tRRD
+is not served within its timing by release 1.1.
 
 Request pipeline
 ----------------
@@ -567,6 +634,12 @@ release 1.0 from a starting utilization of 62% and is now a fixed input of the
 floorplan, not derived from the netlist. At ``TQ_DEPTH`` 30 the starting
 utilization (synthesized cells and SRAMs over the core) must stay at or below
 65%. The SRAMs, pins and power grid are placed as in release 1.0.
+
+Release 1.2 is a functional ECO on the routed database of release 1.1. The
+cells of the four-activate window are placed in free sites, and each net
+whose function changes is patched with one or a few gates. The outline, the
+SRAMs, the pins and the power grid stay as in release 1.1, and its other
+cells keep their places and, unless a resize is listed, their sizes.
 
 Clocks, resets and modes
 ------------------------
