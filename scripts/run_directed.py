@@ -24,8 +24,18 @@ RUNS = [
     "+test=stream_2048 +seed=26",
 ]
 
+# Release 1.2 ECO: the patched copy of make eco_src (eco/rtl.patch and
+# eco/tests.patch) and its run list, release 1.1's runs and the tFAW runs
+ECO_SRC = os.path.join("build", "nakuru_hcs_eco1", "src")
+ECO_RUN_LIST = os.path.join("eco", "directed_runs.txt")
 
-def build(directory, threads, rtl_root):
+
+def eco_runs():
+    with open(os.path.join(ROOT, ECO_RUN_LIST)) as run_list:
+        return [line.strip() for line in run_list if line.strip() and not line.startswith("#")]
+
+
+def build(directory, threads, rtl_root, bench_file=BENCH_FILE):
     os.makedirs(directory, exist_ok=True)
 
     # RTL from the chosen tree, cells and the locked models from this one
@@ -35,11 +45,14 @@ def build(directory, threads, rtl_root):
     macros = sorted(f for f in os.listdir(os.path.join(rtl_root, "rtl", "macros")) if f.endswith(".sv"))
     files += [os.path.join(rtl_root, "rtl", "macros", f) for f in macros]
     files += [f for f in source_files() if not f.startswith("rtl/") and f != "tb/nakuru_tb.sv"]
-    files.append(BENCH_FILE)
+    files.append(bench_file)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(threads),
                "-I" + os.path.join(rtl_root, "rtl"), "--top-module", TOP, "-Mdir", os.path.join(directory, "obj")]
     command += files
-    print(f"directed: building {TOP} against {rtl_root} in {directory}", flush=True)
+    if bench_file == BENCH_FILE:
+        print(f"directed: building {TOP} against {rtl_root} in {directory}", flush=True)
+    else:
+        print(f"directed: building {TOP} from {bench_file} against {rtl_root} in {directory}", flush=True)
     start = time.time()
     with open(os.path.join(directory, "build.log"), "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -56,15 +69,29 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--runs", nargs="*", help="plusargs strings, default every run")
-    parser.add_argument("--rtl", default=ROOT, help="folder whose rtl/ is built, default this repository")
+    parser.add_argument("--rtl", help="folder whose rtl/ is built, default this repository (with --eco, " + ECO_SRC + ")")
+    parser.add_argument("--bench", help="bench file, default " + BENCH_FILE + " (with --eco, the copy's)")
+    parser.add_argument("--eco", action="store_true",
+                        help="the release 1.2 ECO: the copy of make eco_src and the runs of " + ECO_RUN_LIST)
     arguments = parser.parse_args()
 
+    rtl = arguments.rtl or (os.path.join(ROOT, ECO_SRC) if arguments.eco else ROOT)
+    if arguments.bench:
+        bench_file = os.path.abspath(arguments.bench)
+    elif arguments.eco:
+        bench_file = os.path.join(os.path.abspath(rtl), BENCH_FILE)
+    else:
+        bench_file = BENCH_FILE
+    if arguments.eco and not os.path.exists(bench_file):
+        print(f"directed: no {bench_file}, run make eco_src first", flush=True)
+        return 1
+
     directory = os.path.abspath(arguments.build)
-    binary = build(directory, min(arguments.jobs, 4), os.path.abspath(arguments.rtl))
+    binary = build(directory, min(arguments.jobs, 4), os.path.abspath(rtl), bench_file)
     if binary is None:
         return 1
 
-    runs = arguments.runs or RUNS
+    runs = arguments.runs or (eco_runs() if arguments.eco else RUNS)
     failures = 0
     total = 0.0
     with ThreadPoolExecutor(max_workers=min(arguments.jobs, 4)) as pool:

@@ -212,6 +212,14 @@ plusargs = [
   "+test=refresh_dfi_reset +seed=24",
   "+test=refresh_core_reset +seed=25",
   "+test=stream_2048 +seed=26",
+  "+test=tfaw_register +seed=31",
+  "+test=tfaw_reopen +seed=32",
+  "+test=tfaw_demand +seed=33",
+  "+test=tfaw_write_traffic +seed=34",
+  "+test=tfaw_rate_change +seed=35",
+  "+test=tfaw_dfi_reset +seed=36",
+  "+test=tfaw_rel11_software +seed=37",
+  "+test=tfaw_zero +seed=38",
 ]
 
 # Release 1.2 is an ECO on release 1.1's final database
