@@ -35,8 +35,8 @@ proc find_net {name} {
     return $net
 }
 
-# Lock every start cell but the fillers, and keep their sizes
-# Fillers may make room for new cells. A start cell is resized only where a line below lists it with its reason.
+# Lock every start cell but the fillers
+# Fillers may make room for new cells.
 set start_cells {}
 set fillers 0
 foreach inst [$block getInsts] {
@@ -48,10 +48,13 @@ foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
-foreach inst $start_cells {
-    $inst setDoNotTouch 1
-}
 puts "eco: [llength $start_cells] start cells locked, $fillers fillers free"
+
+# Note the start nets
+set start_nets [dict create]
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
 
 # Open the edit session before the first edit, so that routing follows only what changes
 follow_edits
@@ -143,8 +146,7 @@ foreach group $groups {
     puts "eco: $pattern, [llength $members] flops on the $domain clock, [llength $clock_nets] leaf nets beside them"
 }
 
-# Place each new cell at the middle of the placed cells it connects to
-# Two passes reach the cells that connect only to other new cells.
+# Find the middle of the placed cells that a new cell connects to, clock and wide nets aside
 proc middle {inst} {
     set xs {}
     set ys {}
@@ -155,7 +157,7 @@ proc middle {inst} {
         }
         foreach other [$net getITerms] {
             set cell [$other getInst]
-            if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE" && [$cell getPlacementStatus] ne "UNPLACED"} {
+            if {$cell ne $inst && [$cell getPlacementStatus] ni {NONE UNPLACED}} {
                 lassign [$cell getLocation] x y
                 lappend xs $x
                 lappend ys $y
@@ -167,6 +169,67 @@ proc middle {inst} {
     }
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
+
+# Place first the new gates that connect to start cells
+foreach inst $new_cells {
+    if {[lsearch -exact $new_flops $inst] < 0} {
+        set point [middle $inst]
+        if {$point ne {}} {
+            $inst setLocation {*}$point
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Hang each new flop on the leaf net of its group whose sinks lie nearest its logic, four flops a net at most,
+# and place it among those sinks
+# A flop far from its leaf lengthens the leaf's wire, which delays every sink on it and costs the hold margin
+# of their paths.
+dict for {pattern members} $group_members {
+    set leaves {}
+    foreach net [dict get $group_clocks $pattern] {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        lappend leaves [list $net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    set taken [dict create]
+    foreach inst $members {
+        set point [middle $inst]
+        if {$point eq {}} {
+            set point [lrange [lindex $leaves 0] 1 2]
+        }
+        lassign $point x y
+        set best {}
+        set best_distance -1
+        foreach leaf $leaves {
+            lassign $leaf net lx ly
+            if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} {
+                continue
+            }
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        lassign $best net lx ly
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $net
+        dict incr taken [$net getName]
+        $inst setLocation [expr {int($lx)}] [expr {int($ly)}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Place each new gate at the middle of the placed cells it connects to
+# Three passes reach the gates that connect only to other new gates.
 for {set pass 0} {$pass < 3} {incr pass} {
     foreach inst $new_cells {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -179,6 +242,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
         }
     }
 }
+foreach inst $new_cells {
+    if {[lsearch -exact $new_flops $inst] < 0 && [set point [middle $inst]] ne {}} {
+        $inst setLocation {*}$point
+    }
+}
 set unplaced 0
 foreach inst $new_cells {
     if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -187,34 +255,6 @@ foreach inst $new_cells {
 }
 if {$unplaced} {
     error "eco: $unplaced new cells have no placed neighbour"
-}
-
-# Hang each new flop on the nearest leaf net of its group's clock, a few flops a net
-dict for {pattern members} $group_members {
-    set taken [dict create]
-    foreach inst $members {
-        lassign [$inst getLocation] x y
-        set best ""
-        set best_distance 0
-        foreach net [dict get $group_clocks $pattern] {
-            if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} {
-                continue
-            }
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lassign [[$iterm getInst] getLocation] dx dy
-                    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-                    if {$best eq "" || $distance < $best_distance} {
-                        set best $net
-                        set best_distance $distance
-                    }
-                }
-            }
-        }
-        [$inst findITerm CLK] disconnect
-        [$inst findITerm CLK] connect $best
-        dict incr taken [$best getName]
-    }
 }
 
 # Stitch each group's flops, nearest first, ahead of the first flop of a chain of its own clock domain
@@ -287,24 +327,161 @@ foreach inst $new_cells {
     }
 }
 
-# Place, route and time the edit
-set result [follow_edits -detailed -route_args {-bottom_routing_layer M2 -top_routing_layer M7}]
-puts "eco: after the edit $result"
-layout_extract $platform/rcx_patterns.rules
-report_scene_slack edit
+# Keep the start cells' sizes through the repair; edits that rewire them are made
+foreach inst $start_cells {
+    $inst setDoNotTouch 1
+}
 
-# Repair setup and hold in every mode at both corners with release 1.1's margins
+# Hold the wires of every start net that no new cell connects to
+# The router otherwise took up and left open some 140 port nets that the edit never reached, and rerouted
+# neighbours moved the hold slack of untouched paths by several picoseconds.
+set touched [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+set held 0
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
+        $net setDoNotTouch 1
+        incr held
+    }
+}
+puts "eco: [dict size $touched] nets touched by the edit, $held start nets held"
+
+# Time the routed database from a written parasitics file
+# Timing straight after an extraction in this session read up to 160 ps of hold that the same wires, written and
+# read back, do not show (release 1.1's final database: shift hold -155.1 ps against +23.2 ps), and repair on
+# those figures added some 2,400 buffers to paths that the ECO does not touch.
+proc time_routed {label} {
+    global platform
+    layout_extract $platform/rcx_patterns.rules
+    write_spef $::env(STAGE_DIR)/eco.spef
+    read_spef $::env(STAGE_DIR)/eco.spef
+    report_scene_slack $label
+}
+
+# Count the signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[$net getITermCount] + [$net getBTermCount] >= 2} {
+            incr count
+            if {$count <= 10} {
+                puts "eco: unrouted net [$net getName]"
+            }
+        }
+    }
+    return $count
+}
+
+# Place and globally route what changed, then route it in detail with the port nets held as special nets
+# Detailed routing after the edit otherwise took up the wires between some 170 ports and their buffers and left
+# them open, although no edit reached them.
+proc route_edit {} {
+    set block [ord::get_db_block]
+    set result [follow_edits]
+    set special {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            $net setSpecial
+            lappend special $net
+        }
+    }
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+    foreach net $special {
+        $net clearSpecial
+    }
+    return $result
+}
+
+# Place, route and time the edit
+set result [route_edit]
+puts "eco: after the edit $result"
+time_routed edit
+
+# Repair setup and hold in every mode at both corners with release 1.1's margins, then place and route the repair
+# Start cells keep their sizes and start nets their buffers, so the repair sizes new cells and buffers new nets.
+# Release 1.1 was repaired to the hold margin itself, so thousands of its endpoints lie within a picosecond of it.
+# The new sinks on the clock leaves and the port budgets, which follow the mean clock arrival, move those by a
+# fraction of a picosecond, and a repair that may touch start nets pads each of them (2,458 hold buffers in a trial).
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 set setup_margin_ps 2
 set hold_margin_ps 8
-set cells [llength [$block getInsts]]
-layout_repair_routed $platform/rcx_patterns.rules $setup_margin_ps $hold_margin_ps
-puts "eco: [expr {[llength [$block getInsts]] - $cells}] cells added by repair"
-layout_extract $platform/rcx_patterns.rules
-report_scene_slack repaired
+# Let the repair reach a start net where the edit took an end of it below the hold margin
+# New sinks on a clock leaf delay its other sinks by a fraction of a picosecond.
+proc release_hold_ends {margin} {
+    set released 0
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+        set iterm [sta::sta_to_db_pin [$path pin]]
+        if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            puts "eco: [$net getName] released for the hold repair of [[$iterm getInst] getName]"
+            incr released
+        }
+    }
+    return $released
+}
 
-# Count the violations left on the wires
+for {set round 1} {$round <= 2} {incr round} {
+    set cells [llength [$block getInsts]]
+    if {$round > 1} {
+        release_hold_ends $hold_margin_ps
+    }
+    follow_edits
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin_ps
+    repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+    set result [route_edit]
+    puts "eco: repair round $round, [expr {[llength [$block getInsts]] - $cells}] cells added, $result"
+    time_routed repaired$round
+    set misses 0
+    foreach scene [sta::scenes] {
+        if {[sta::worst_slack_scene $scene max] * 1e12 < $setup_margin_ps - 0.05 || [sta::worst_slack_scene $scene min] * 1e12 < $hold_margin_ps - 0.05} {
+            incr misses
+        }
+    }
+    if {$misses == 0} {
+        break
+    }
+}
+
+# Mend the router's markers and count what is left
+set violations [layout_mend_route]
+puts "eco: $violations router violations after mending"
 set violations [layout_check_route $::env(STAGE_DIR)/eco_drc.rpt]
 puts "eco: $violations router violations"
+puts "eco: [unrouted_nets] unrouted nets"
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+time_routed final
+
+# Write the worst ends of every scene
+set report [open $::env(STAGE_DIR)/eco_timing.rpt w]
+foreach scene [sta::scenes] {
+    with_output_to_variable setup_ends {report_checks -path_delay max -scenes [$scene name] -group_path_count 10 -format end -digits 1}
+    with_output_to_variable hold_ends {report_checks -path_delay min -scenes [$scene name] -group_path_count 10 -format end -digits 1}
+    puts $report "Scene [$scene name]\n$setup_ends\n$hold_ends"
+}
+close $report
 
 # Return the start cells to their own placement status
 foreach inst $start_cells {
@@ -314,3 +491,4 @@ foreach inst $start_cells {
     $inst setDoNotTouch 0
 }
 write_db $::env(STAGE_DIR)/eco.odb
+write_def $::env(STAGE_DIR)/eco.def
