@@ -226,12 +226,11 @@ plusargs = [
 [frozen]
 start = "build/nakuru_hcs/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "u_apb.tfaw*", "u_apb.dfi_held_tfaw*", "u_apb.dfi_tfaw*", "u_dfi0.u_sequencer.u_timing.faw_*", "u_dfi1.u_sequencer.u_timing.faw_*"]
-reason = "The ECO removes only fill cells, where its new cells need the sites, and adds the 116 flops of the TFAW register, its held and DFI copies and the two four-activate rings, which become new sinks of the APB and DFI clock trees."
+except = ["u_apb.tfaw*", "u_apb.dfi_held_tfaw*", "u_apb.dfi_tfaw*", "u_dfi0.u_sequencer.u_timing.faw_*", "u_dfi1.u_sequencer.u_timing.faw_*"]
+reason = "The ECO removes no start cell and adds the 116 flops of the TFAW register, its held and DFI copies and the two four-activate rings, which become new sinks of the APB and DFI clock trees."
 
 # ECO targets, set from the patch before the run: 607 cells of the patch (116 flops, 429 gates copied from the
-# new synthesis, 62 patch gates) and at most 193 repair buffers; no start cell moved; only fill cells removed, at most
-# about six sites of fill for each new cell
+# new synthesis, 62 patch gates) and at most 193 repair buffers; no start cell moved or removed
 [[goal]]
 figure = "cells_added"
 max = 800
@@ -242,4 +241,4 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 4000
+max = 0
