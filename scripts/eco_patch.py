@@ -209,8 +209,8 @@ def make_patterns(registers, inputs, seed):
         elif re.match(r"u_dfi\d\.u_sequencer\.cur_valid$", name) or re.match(r"u_clocks\.u_\w+_reset_sync\.stage", name):
             values[name] = kept | (MASK ^ low)
     ports = {name: biased(generator) for name in sorted(inputs)}
+    # Leave the scan mode free, so that a net before a test multiplexer never stands in for the net after it
     ports["scan_en"] = 0
-    ports["scan_mode"] = 0
     tfaw_address = 0
     for bit in range(WIDTH):
         if generator.random() < 0.25:
@@ -435,6 +435,16 @@ def main():
     copied = {}
     nonlocal_rejects = []
 
+    # Take an input from behind its port buffer, as the logic of release 1.1 does
+    def buffered_input(port):
+        loads = old.loads.get(port, [])
+        if len(loads) == 1:
+            instance, pin = loads[0]
+            kind, pins = old.cells[instance]
+            if kind.startswith("BUF") and "Y" in pins:
+                return pins["Y"]
+        return port
+
     def copy_cone(net):
         stack = [net]
         order = []
@@ -443,7 +453,7 @@ def main():
             if item in mapped_net or item in copied:
                 continue
             if item in new.inputs:
-                mapped_net[item] = item
+                mapped_net[item] = buffered_input(item)
                 continue
             instance, pin = new.driver[item]
             kind, pins = new.cells[instance]
@@ -549,6 +559,27 @@ def main():
             read = new_net("r")
             new_cell("NOR2x1_ASAP7_75t_R", {"A": q(f"u_apb.tfaw[{index}]"), "B": address_low, "Y": read})
             patch(net, "OR2x2_ASAP7_75t_R", read)
+
+    # Give a start net that takes four or more new loads a buffer of its own for them
+    # Eight new loads on the DFI reset tree in a trial delayed the reset of the DFI port registers by a DFI cycle
+    # in the slow corner's timed run.
+    loads = collections.Counter(edit[3] for edit in edits
+                                if edit[0] == "connect" and not edit[3].startswith("eco1_") and edit[2] not in ("Y", "QN"))
+    buffered = 0
+    for net, count in sorted(loads.items()):
+        if count < 4:
+            continue
+        isolated = new_net("isolate")
+        for index, edit in enumerate(edits):
+            if edit[0] == "connect" and edit[3] == net and edit[2] not in ("Y", "QN"):
+                edits[index] = ("connect", edit[1], edit[2], isolated)
+                kind, pins = cells[edit[1]]
+                pins = dict(pins)
+                pins[edit[2]] = isolated
+                cells[edit[1]] = (kind, pins)
+        new_cell("BUFx2_ASAP7_75t_R", {"A": net, "Y": isolated})
+        buffered += 1
+    print(f"eco_patch: {buffered} start nets with four or more new loads given a buffer", flush=True)
 
     # Check the ECO netlist against the new one on patterns of another seed
     eco = Design(cells, old_inputs, functions)
