@@ -3,7 +3,14 @@
 source flow/setup.tcl
 set stage $::env(STAGE)
 read_corner_views
-read_db $::env(STAGE_DIR)/$stage.odb
+
+# Read the stage's own database, or the one named in STAGE_DB
+# The ECO has no tree of its own, so its tree figures are taken from release 1.1's clock tree stage.
+set database $::env(STAGE_DIR)/$stage.odb
+if {[info exists ::env(STAGE_DB)]} {
+    set database $::env(STAGE_DB)
+}
+read_db $database
 set ::clock_tree_built 1
 set modes {fast slow}
 read_modes $modes
@@ -97,6 +104,9 @@ proc latency_range {found edge} {
 
 set report [open $::env(STAGE_DIR)/clocks.rpt w]
 puts $report "stage $stage, parasitics $parasitics, modes $modes"
+if {[info exists ::env(STAGE_DB)]} {
+    puts $report "database $database"
+}
 
 # Report the enable flops of the DFI clock mux and the gating checks at both gates
 # The enable flops switch on the falling edge of their own source, so their insertion delay is read on that edge; the gate's clock pin is read on the rising edge, which the setup check strobes.

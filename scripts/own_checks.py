@@ -3,8 +3,12 @@
 import argparse
 import os
 import re
+import shlex
+import shutil
 import subprocess
 import sys
+
+import gate_sim
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = "build/nakuru_hcs"
@@ -23,6 +27,9 @@ CORE_OUTLINE_UM = (2.160, 2.160, 326.106, 131.760)
 ROW_HEIGHT_UM = 0.270
 START_UTILIZATION_MAX = 65.0
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+SRAMS = ("fakeram_256x64", "fakeram7_128x64", "fakeram7_64x256", "fakeregfile_64x64")
 
 results = []
 
@@ -70,6 +77,9 @@ def clock_reports():
             continue
         print(f"own_checks: reading {path}", flush=True)
         lines = text.splitlines()
+        database = re.match(r"^database (\S+)$", lines[1] if len(lines) > 1 else "")
+        if database:
+            print(f"own_checks:   {stage} figures of {database.group(1)}", flush=True)
         header = re.match(rf"^stage {stage}, parasitics (extracted|estimated), modes fast slow$", lines[0] if lines else "")
         faults = {key: [] for key in keys}
         if not header:
@@ -177,8 +187,47 @@ def core_outline(path):
             max(b[2] for b in boxes) / units, max(b[3] for b in boxes) / units + ROW_HEIGHT_UM)
 
 
-def utilization():
-    path = os.path.join(ROOT, BUILD, "floorplan/floorplan.def")
+def master_sizes():
+    """Width, height and class of every cell and SRAM master in the kit's abstracts, in database units."""
+    with open(os.path.join(PLATFORM, "lef/asap7_tech_1x_201209.lef")) as handle:
+        units = int(re.search(r"DATABASE MICRONS (\d+)", handle.read()).group(1))
+    sizes = {}
+    for name in CELL_LEFS + [f"{sram}.lef" for sram in SRAMS]:
+        with open(os.path.join(PLATFORM, "lef", name)) as handle:
+            text = handle.read()
+        for master, body in re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+            if size and kind:
+                sizes[master] = (round(float(size.group(1)) * units), round(float(size.group(2)) * units), kind.group(1))
+    return units, sizes
+
+
+def start_utilization(netlist):
+    """Cell and SRAM area of a synthesized netlist over the frozen core, summed as the floorplan stage sums them."""
+    units, sizes = master_sizes()
+    _, instances, _ = gate_sim.read_netlist(netlist)
+    cells = srams = 0
+    unknown = set()
+    for master, _ in instances.values():
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height, kind = sizes[master]
+        if kind == "BLOCK":
+            srams += width * height
+        else:
+            cells += width * height
+    if unknown:
+        raise ValueError(f"no abstract for {len(unknown)} masters of {netlist}, first {sorted(unknown)[0]}")
+    core = (CORE_OUTLINE_UM[2] - CORE_OUTLINE_UM[0]) * (CORE_OUTLINE_UM[3] - CORE_OUTLINE_UM[1])
+    cells /= units * units
+    srams /= units * units
+    return len(instances), cells, srams, 100.0 * (cells + srams) / core
+
+
+def utilization(outline_def=None, synthesized=None):
+    path = outline_def or os.path.join(ROOT, BUILD, "floorplan/floorplan.def")
     outline = core_outline(path) if os.path.exists(path) else None
     if outline is None:
         record("core_outline", False, f"no rows read from {path}")
@@ -187,6 +236,19 @@ def utilization():
         found = " ".join(f"{value:.3f}" for value in outline)
         record("core_outline", all(abs(a - b) < 0.0005 for a, b in zip(outline, CORE_OUTLINE_UM)),
                f"core {found} um, frozen {frozen} um")
+
+    # sum the synthesized cells here where no floorplan stage ran on the netlist
+    if synthesized:
+        print(f"own_checks: summing the cells of {synthesized} in the frozen core", flush=True)
+        try:
+            count, cells, srams, start = start_utilization(synthesized)
+        except (OSError, ValueError, AttributeError) as error:
+            record("utilization", False, f"no starting utilization: {error}")
+            return
+        record("utilization", start <= START_UTILIZATION_MAX,
+               f"{start:.1f}% of the synthesized netlist ({count} instances, cells {cells:.0f} um2, SRAMs {srams:.0f} um2) "
+               f"in the frozen core, limit {START_UTILIZATION_MAX:.0f}%")
+        return
 
     text = read("floorplan/floorplan.log")
     found = re.search(r"^floorplan: .*starting utilization ([\d.]+)%$", text or "", re.M)
@@ -207,6 +269,21 @@ def script(key, command):
     record(key, code == 0, f"exit {code}: {last[0].strip()}")
 
 
+def phase_tree(rtl_root):
+    """Folder of links that holds rtl/ from another folder beside tests/phase and tb/. The phase bench's script
+    builds the rtl/ two levels above itself, so it is run from here to build another RTL."""
+    rtl = os.path.join(os.path.abspath(rtl_root), "rtl")
+    if not os.path.isfile(os.path.join(rtl, "nk_pkg.sv")):
+        raise ValueError(f"no rtl/nk_pkg.sv under {rtl_root}")
+    tree = os.path.join(ROOT, BUILD, "phase_tree")
+    shutil.rmtree(tree, ignore_errors=True)
+    os.makedirs(os.path.join(tree, "tests"))
+    os.symlink(rtl, os.path.join(tree, "rtl"))
+    os.symlink(os.path.join(ROOT, "tb"), os.path.join(tree, "tb"))
+    os.symlink(os.path.join(ROOT, "tests/phase"), os.path.join(tree, "tests/phase"))
+    return tree
+
+
 def pending_keys():
     path = os.path.join(ROOT, "signoff/pending")
     keys = set()
@@ -224,21 +301,62 @@ def main():
     parser.add_argument("--build", default=BUILD, help="build folder of the layout")
     parser.add_argument("--only-clocks", action="store_true", help="only the clock tree and clock report checks")
     parser.add_argument("--only-floorplan", action="store_true", help="only the core outline and starting utilization")
+    parser.add_argument("--outline", metavar="DEF", help="DEF whose rows give the core outline (default: the floorplan DEF)")
+    parser.add_argument("--synth", metavar="NETLIST",
+                        help="synthesized netlist whose starting utilization is summed here (default: the floorplan log's)")
+    parser.add_argument("--netlist", help="netlist of the scan, reset and mux phase runs (default: each script's own)")
+    parser.add_argument("--chains", help="chain file of the scan shift (default: the script's own)")
+    parser.add_argument("--reference-chains", metavar="CHAINS",
+                        help="chain file of the start database, whose flops must keep their chains and order")
+    parser.add_argument("--rtl", metavar="FOLDER",
+                        help="folder whose rtl/ the reset and mux phase runs simulate (default: this repository)")
     args = parser.parse_args()
     BUILD = args.build
     if args.only_floorplan:
-        utilization()
+        utilization(args.outline, args.synth)
         return summary()
     clock_trees(args.stage)
     clock_reports()
     if args.only_clocks:
         return summary()
     slvt_share()
-    utilization()
-    script("scan_shift", "python3 scripts/scan_shift.py")
-    script("reset_xcheck", "python3 scripts/reset_xcheck.py && python3 scripts/reset_xcheck.py --netlist")
-    script("mux_phase", "make phase")
-    script("mux_phase_netlist", "python3 scripts/phase_netlist.py")
+    utilization(args.outline, args.synth)
+
+    # run each simulation on the given sources, in a work folder of this build
+    def work(name):
+        return shlex.quote(os.path.join(BUILD, name))
+
+    netlist = shlex.quote(args.netlist) if args.netlist else None
+    scan = "python3 scripts/scan_shift.py"
+    if args.netlist or args.chains:
+        scan += " " + (netlist or shlex.quote(gate_sim.default_netlist(os.path.join(ROOT, BUILD))))
+        if args.chains:
+            scan += " " + shlex.quote(args.chains)
+        scan += f" --build {work('scan')}"
+    if args.reference_chains:
+        scan += f" --reference {shlex.quote(args.reference_chains)}"
+    reset_rtl = "python3 scripts/reset_xcheck.py"
+    if args.rtl:
+        reset_rtl += f" --rtl {shlex.quote(args.rtl)} --build {work('xcheck_rtl')}"
+    reset_netlist = "python3 scripts/reset_xcheck.py --netlist"
+    if args.netlist:
+        reset_netlist += f" {netlist} --build {work('xcheck_gates')}"
+    phase = "make phase"
+    if args.rtl:
+        try:
+            phase = f"bash {shlex.quote(phase_tree(args.rtl))}/tests/phase/run.sh {work('phase')}"
+        except (OSError, ValueError) as error:
+            phase = None
+            record("mux_phase", False, f"no tree for the phase bench: {error}")
+    phase_netlist = "python3 scripts/phase_netlist.py"
+    if args.netlist:
+        phase_netlist += f" --netlist {netlist} --build {work('phase_netlist')}"
+
+    script("scan_shift", scan)
+    script("reset_xcheck", f"{reset_rtl} && {reset_netlist}")
+    if phase:
+        script("mux_phase", phase)
+    script("mux_phase_netlist", phase_netlist)
     return summary()
 
 

@@ -152,8 +152,12 @@ def main():
         database = os.path.dirname(os.path.dirname(netlist))
         report = args.clock_report or os.path.join(database, "final/clock_tree_nominal_fast.rpt")
         model = args.model or os.path.join(database, f"handoff/lib/nakuru_hcs_fast_{args.corner}.lib")
-        arrivals = mean_arrivals(report, args.corner)
-        output_delay_ps = round(latest_dfi_output(model)) + DFI_OUTPUT_MARGIN_PS
+        try:
+            arrivals = mean_arrivals(report, args.corner)
+            output_delay_ps = round(latest_dfi_output(model)) + DFI_OUTPUT_MARGIN_PS
+        except (OSError, ValueError) as error:
+            log(TAG, f"FAIL, {error}")
+            return 1
         log(TAG, "mean arrivals at the %s corner: %s" % (args.corner, ", ".join(
             f"{clock} {value:.1f} ps" for clock, value in sorted(arrivals.items()))))
         wrapped = os.path.join(folder, "netlist_timed.v")

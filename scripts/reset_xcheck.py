@@ -18,11 +18,15 @@ def main():
     parser = argparse.ArgumentParser(description="Reset the design from X and check that no control output stays unknown.")
     parser.add_argument("--netlist", nargs="?", const="", metavar="PATH",
                         help="simulate a netlist instead of the RTL (no PATH: the flow's last one)")
+    parser.add_argument("--rtl", default=ROOT, metavar="FOLDER", help="folder whose rtl/ is simulated, default this repository")
     parser.add_argument("--build", help="work folder")
     parser.add_argument("--run-ns", type=int, default=4000, help="length of the run")
     parser.add_argument("--skip-reset", choices=["core", "dfi", "apb"],
                         help="never assert this reset; the check must then fail")
     args = parser.parse_args()
+    rtl_root = os.path.abspath(args.rtl)
+    if args.netlist is not None and rtl_root != ROOT:
+        parser.error("--rtl and --netlist exclude each other")
     started = time.time()
 
     # sources and cell models
@@ -37,9 +41,13 @@ def main():
             text = handle.read()
         sources = gate_sim.macro_models() + [netlist]
     else:
-        package = os.path.join(ROOT, "rtl/nk_pkg.sv")
-        sources = [package] + sorted(set(glob.glob(os.path.join(ROOT, "rtl/*.sv"))) - {package}) + gate_sim.macro_models()
-        log(TAG, f"RTL, {len(sources)} files")
+        package = os.path.join(rtl_root, "rtl/nk_pkg.sv")
+        if not os.path.isfile(package):
+            log(TAG, f"FAIL, no rtl/nk_pkg.sv under {rtl_root}")
+            return 1
+        sources = [package] + sorted(set(glob.glob(os.path.join(rtl_root, "rtl/*.sv"))) - {package})
+        sources += sorted(glob.glob(os.path.join(rtl_root, "rtl/macros/*.sv")))
+        log(TAG, f"RTL, {len(sources)} files" + ("" if rtl_root == ROOT else f" under {rtl_root}"))
         text = ""
         for source in sources:
             with open(source) as handle:

@@ -127,6 +127,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="pattern seed")
     parser.add_argument("--break-chain", type=int, metavar="INDEX",
                         help="simulate a copy of the netlist in which chain INDEX skips one flop")
+    parser.add_argument("--reference", metavar="CHAINS",
+                        help="chain file of the start database, whose flops must stay on their chains in their order")
     args = parser.parse_args()
 
     netlist = os.path.abspath(args.netlist or gate_sim.default_netlist(build_default))
@@ -171,6 +173,35 @@ def main():
         failures.append("scan flops off the chains or listed twice")
         for name in missing[:10]:
             log(TAG, f"  on no chain: {name}")
+
+    # compare with the start database's chains
+    if args.reference:
+        reference_file = os.path.abspath(args.reference)
+        log(TAG, f"reference chains {reference_file}")
+        try:
+            reference = gate_sim.read_chains(reference_file)
+        except (OSError, ValueError) as error:
+            log(TAG, f"FAIL, {error}")
+            return 1
+        current = {index: flops for index, domain, flops in chains}
+        added = {}
+        for index, domain, flops in reference:
+            flops_now = current.get(index, [])
+            listed_before = set(flops)
+            listed_now = set(flops_now)
+            kept = [flop for flop in flops_now if flop in listed_before]
+            lost = [flop for flop in flops if flop not in listed_now]
+            if lost:
+                log(TAG, f"chain {index:2d} lost {len(lost)} of its {len(flops)} reference flops, first {lost[0]}")
+                failures.append(f"chain {index} lost reference flops")
+            elif kept != flops:
+                log(TAG, f"chain {index:2d} holds its {len(flops)} reference flops in another order")
+                failures.append(f"chain {index} reordered")
+            if len(flops_now) > len(kept):
+                added[index] = len(flops_now) - len(kept)
+                log(TAG, f"chain {index:2d} {domain:4s} {added[index]} flops added to the {len(flops)} of the reference")
+        log(TAG, f"{sum(added.values())} flops added against the reference, on chains "
+                 f"{', '.join(str(index) for index in sorted(added)) or 'none'}")
 
     # trace every chain through buffers and inverters
     traced = trace(chains, instances, assigns)
