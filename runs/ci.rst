@@ -75,3 +75,234 @@ took 899 s beside it: bench 59 s, coverage 72 s and the mutant check
 measure above, and no change of the project shortened it, so the gain comes
 from the machine and its tools.
 
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on release 1.1's final database, so its
+steps run after the release 1.1 steps and start from the database that
+they build. ``make eco_src`` writes the patched copy of the RTL and of the
+directed bench before anything else, and the ECO level's function checks
+then run in the background beside the flow. The early run of the ECO level
+starts in the background as soon as the ECO database is saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - passes when
+   * - ``eco_src``
+     - ``make eco_src``
+     - make exits 0
+   * - ``eco_function``
+     - ``signoff run signoff/nakuru_hcs_eco1.toml --only lock,design,bench``
+     - the verdict is PASS, OPEN or PARTIAL
+   * - ``eco_synth``
+     - ``make eco_synth``
+     - make exits 0
+   * - ``eco_patch``
+     - ``make eco_patch``, then ``scripts/ci.py --eco patch``
+     - ``patch/eco_patch.log`` holds the line ``every one of N registers
+       has the new netlist's next state`` and no ``FAIL`` line
+   * - ``eco_layout``
+     - ``make eco_layout``
+     - make exits 0
+   * - ``eco_router_drc``
+     - ``scripts/ci.py --eco drc``
+     - the last ``eco: N router violations`` line of ``eco/eco.log`` gives 0
+   * - ``eco_final``
+     - ``make eco_final``, then ``make -j 3 eco_timing``
+     - make exits 0
+   * - ``eco_slack``
+     - ``scripts/ci.py --eco slack``
+     - each timing log reports both corners of its mode, every timing line
+       is read, and no setup or hold slack is negative
+   * - ``eco_equivalence``
+     - ``scripts/equivalence.py`` on ``final/final.v`` with ``--rtl-dir``
+       set to the patched copy
+     - the verdict is EQUIVALENT with no difference
+   * - ``eco_early``
+     - ``signoff run signoff/nakuru_hcs_eco1.toml --early eco/eco.def``
+     - the DEF is newer than ``eco/eco.odb`` and the verdict is PASS, OPEN
+       or PARTIAL
+   * - ``eco_floorplan_scan``
+     - ``scripts/check_floorplan.py`` on ``eco/eco.def`` and
+       ``eco/scan_chains.txt`` with ``--filled --start-chains``
+     - the DEF is newer than ``eco/eco.odb`` and the script passes
+
+Paths are under ``build/nakuru_hcs_eco1``. Every step fails on a missing
+log, netlist or DEF.
+
+The early run and the floorplan and scan check read a DEF of the ECO
+database (``eco/eco.def``). The ECO step writes only ``eco.odb`` today, so
+both steps fail until it also writes the DEF, after the database, with
+``write_def``. A DEF older than ``eco.odb`` is refused, because it would
+come from an earlier ECO run.
+
+Floorplan and scan check on the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from a filled database, and the fill counts as cell area in
+the release 1.1 check. ``--filled`` leaves the fill cells out of the
+utilization. The ECO also stitches its 116 new flops ahead of the first
+flop of chains 0, 29, 30 and 31, so the DFI chains spread from 932 to 951
+flops, against one flop in release 1.1. With ``--start-chains`` the balance
+rule is applied to release 1.1's chains (``build/nakuru_hcs/place/scan_chains.txt``),
+and each ECO chain must end with its release 1.1 chain unchanged. The
+balance rule therefore no longer bounds the chains of release 1.2, whose
+longest chain grows by 34 flops to 951. Without the options the script
+behaves as before.
+Its output on release 1.1's placed DEF was the same as that of the
+committed script, line for line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - default options
+     - ``--filled --start-chains``
+   * - release 1.1 final DEF, release 1.1 chains
+     - FAIL, utilization 97.3% over 75%
+     - PASS, utilization 74.6%, 0 flops added
+   * - ECO database of the layout run below
+     - FAIL, utilization 75.3% over 75%, and the DFI chains are not
+       balanced (932 to 951)
+     - FAIL, utilization 75.3% over 75%. The chains pass (116 flops added,
+       release 1.1's chains 916 to 917 DFI flops).
+
+The ECO database holds no fill cells, so ``--filled`` changes nothing there.
+The ECO log gives 607 cells of the patch and 2,422 cells added by repair.
+
+Runs
+~~~~
+
+These runs used the working tree of ``3f8afd6`` and the ECO database of a
+layout run that was in progress beside them (``eco.odb`` and ``eco.log``
+were complete, the ECO's final stage had not run). The DEF of that database
+was written by the layout tool outside the build folder.
+
+``python3 scripts/ci.py --only eco_function`` at 4 threads ended on
+``2 passed, 0 failed``. The function checks took 83 s::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 16 s
+    PASS  bench        19 of 19 items passed, 80 s
+    figures: bench_hits_per_cycle_fast=0.8177 bench_hits_per_cycle_slow=0.5259 bench_rate_switch_cycles=16558
+    SIGNOFF PARTIAL nakuru_hcs_eco1 (not signed off): 3 passed; not run: ...
+
+The other ECO steps were run alone on that build, without their make
+targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``eco_patch``
+     - pass, ``every one of 25737 registers has the new netlist's next state on 4096 patterns of seed 7``
+   * - ``eco_router_drc``
+     - FAIL, ``14 router violations after the ECO`` (opens and ties on
+       north-edge port nets such as ``dfi0_rddata_en[3]``)
+   * - ``eco_slack``, ``eco_equivalence``
+     - FAIL, no timing logs and no ``final/final.v`` yet
+   * - ``eco_early``, ``eco_floorplan_scan``
+     - FAIL, no ``eco/eco.def``
+   * - ``eco_floorplan_scan`` on the DEF written outside the build folder
+     - FAIL, utilization 75.3% over 75% (table above)
+   * - the early run on the same DEF, 4 threads
+     - ``SIGNOFF PARTIAL``, 5 passed (lock, placement, exceptions,
+       constrained, sdc) in 1,069 s
+
+The equivalence options were checked on the ECO synthesis netlist, with the
+ECO synthesis stages as hints. Against the patched RTL it was equivalent
+(exit 0, 54 s, 3,205 MB). Release 1.1's final netlist against the same RTL
+differed, as it must::
+
+    equivalence: why: the designs differ at apb_pslverr in frame 2; suspect cell _109687_ (AO32x1_ASAP7_75t_R)
+    equivalence: checker exit 1; make exit 2; verdict 'NOT-EQUIVALENT'; differences 1
+    equivalence: FAIL
+
+Negative runs
+~~~~~~~~~~~~~
+
+Each new check was run on a broken copy under ``/var/cache/nakuru/ci_neg``
+and failed (exit 1 unless noted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - output
+   * - ``--eco slack``
+     - release 1.1's final timing logs, hold of ``fast_fast`` set to -3.0 ps
+     - ``ECO final fast_fast: worst setup 170.6 ps, hold -3.0 ps``
+   * - ``--eco slack``
+     - the ``shift_fast`` line removed
+     - ``no timing line for shift_fast in .../timing_shift.log``
+   * - ``--eco slack``
+     - setup of ``slow_slow`` given as ``none``
+     - ``cannot read 'timing: final slow slow_slow worst setup none ps, ...'``
+   * - ``--eco slack``
+     - ``timing_shift.log`` missing
+     - ``no timing log .../final/timing_shift.log``
+   * - ``--eco drc``
+     - release 1.1's ECO log ending on ``eco: 3 router violations``
+     - ``3 router violations after the ECO``
+   * - ``--eco drc``
+     - the same log with only ``eco: 2 router violations after mending``
+     - ``no router violation count in .../eco/eco.log``
+   * - ``--eco drc``
+     - no ``eco.log``
+     - ``no router violation count in .../eco/eco.log``
+   * - ``--eco patch``
+     - log of the patch finder run with ``--break-patch``
+     - ``eco_patch: FAIL, 33 registers differ from the new netlist: ...``
+   * - ``--eco patch``
+     - the passing log without its ``every one of`` line
+     - ``no line of every register matched``
+   * - ``--eco patch``
+     - no ``eco_patch.log``
+     - ``no patch log .../patch/eco_patch.log``
+   * - ``--eco def``
+     - ``eco.def`` older than ``eco.odb``
+     - ``.../eco/eco.def is older than .../eco/eco.odb``
+   * - ``--eco def``
+     - no ``eco.def``
+     - ``no .../eco/eco.def``
+   * - ``check_floorplan.py --start-chains``
+     - release 1.1's chains with the last two flops of chain 30 swapped
+     - ``chain 30 does not end with its start chain``, besides the two
+       connection failures of chain 30
+   * - ``check_floorplan.py --start-chains``
+     - start chain 5 ending on a flop of chain 6
+     - ``chain 5 does not end with its start chain``
+   * - ``check_floorplan.py --start-chains``
+     - start chain 31 three flops short
+     - ``dfi start chains are not balanced (914 to 917)``
+   * - ``check_floorplan.py``
+     - no DEF
+     - ``FileNotFoundError`` (exit 1)
+   * - ``equivalence.py --rtl-dir``
+     - a folder without the RTL
+     - ``no nk_pkg.sv or nakuru_hcs.sv in ...``
+   * - ``eco_function``
+     - ``ECO_BUILD=/proc/no_such_dir``, so ``make eco_src`` fails
+     - ``eco_function: not started, since the patched copy is missing``,
+       ``0 passed, 2 failed``
+
+Not checked
+~~~~~~~~~~~
+
+The whole CI was not run, nor were ``make eco_synth``, ``eco_patch``,
+``eco_layout``, ``eco_final`` and ``eco_timing`` from CI. The slack step
+has read no ECO timing log yet, and its line format is taken from release
+1.1's final timing logs. The equivalence step has not run on the ECO
+netlist, and whether the ECO synthesis stages guide that proof is not
+known. Without useful hints the release 1.1 check gave no answer after
+16 minutes (exit 2), which fails the step. The start of the ECO's early run
+beside its final stage has not been seen in a full run. That run took
+1,069 s alone, so it may set the end of CI when the ECO's final stage,
+timing and equivalence finish sooner. The length of CI with the release 1.2
+steps has not been measured against its 30-minute aim.

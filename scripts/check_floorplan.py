@@ -16,9 +16,25 @@ KEEPOUT_MIN_UM = 2.0
 TOP_LAYER = 7
 NORTH_PREFIXES = ("l2_", "axi_", "dfi0_", "dfi1_")
 
-if len(sys.argv) != 4:
-    sys.exit("usage: check_floorplan.py PLACED.def SCAN_CHAINS.txt FLOW_DIR")
-def_path, chain_path, flow_dir = (Path(arg) for arg in sys.argv[1:])
+# Options for an ECO database, which is filled and extends the chains of its start database
+USAGE = "usage: check_floorplan.py PLACED.def SCAN_CHAINS.txt FLOW_DIR [--filled] [--start-chains START_CHAINS.txt]"
+filled = False
+start_path = None
+positional = []
+arguments = iter(sys.argv[1:])
+for argument in arguments:
+    if argument == "--filled":
+        filled = True
+    elif argument == "--start-chains":
+        value = next(arguments, None)
+        if value is None:
+            sys.exit(USAGE)
+        start_path = Path(value)
+    else:
+        positional.append(argument)
+if len(positional) != 3:
+    sys.exit(USAGE)
+def_path, chain_path, flow_dir = (Path(arg) for arg in positional)
 failures = []
 
 
@@ -64,7 +80,10 @@ if len(macros) != 25:
 # Outline and utilization
 site = 0.054
 core_area = sum(count * site * 0.270 for _, _, count in rows)
-cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values() if c[0] in sizes)
+cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
+                if c[0] in sizes and not (filled and c[0].startswith("FILLER")))
+if filled:
+    print("check_floorplan: fill cells left out of the utilization")
 core_x = min(r[0] for r in rows) / units
 core_y = min(r[1] for r in rows) / units
 core_w = max(r[0] / units + r[2] * site for r in rows) - core_x
@@ -172,13 +191,18 @@ def clock_root(net):
     return net
 
 
-chains = []
-for line in chain_path.read_text().splitlines():
-    if line.startswith("chain "):
-        _, index, domain, length = line.split()
-        chains.append((int(index), domain, int(length), []))
-    elif line.startswith("  "):
-        chains[-1][3].append(line.strip().replace("\\", ""))
+def read_chains(path):
+    chains = []
+    for line in path.read_text().splitlines():
+        if line.startswith("chain "):
+            _, index, domain, length = line.split()
+            chains.append((int(index), domain, int(length), []))
+        elif line.startswith("  "):
+            chains[-1][3].append(line.strip().replace("\\", ""))
+    return chains
+
+
+chains = read_chains(chain_path)
 print(f"check_floorplan: {len(chains)} chains read from {chain_path}")
 if len(chains) != CHAINS:
     fail(f"{len(chains)} chains, {CHAINS} expected")
@@ -205,10 +229,35 @@ for index, domain, length, flops in chains:
     roots = {clock_root(pin_net.get((flop, "CLK"))) for flop in flops}
     if len(roots) != 1:
         fail(f"chain {index} ({domain}) mixes clock roots {sorted(map(str, roots))[:3]}")
-for domain, values in lengths.items():
-    print(f"check_floorplan: {domain} chains {min(values)} to {max(values)} flops")
-    if max(values) - min(values) > 1:
-        fail(f"{domain} chains are not balanced ({min(values)} to {max(values)})")
+# Hold an ECO's chains to their start: the start chains must be balanced, and
+# each chain must end with its start chain unchanged. The ECO stitches its new
+# flops ahead of the first flop, so its lengths may spread by more than one flop.
+if start_path:
+    start = read_chains(start_path)
+    print(f"check_floorplan: {len(start)} start chains read from {start_path}")
+    if [chain[:2] for chain in start] != [chain[:2] for chain in chains]:
+        fail("the chains differ from the start chains in number or domain")
+        start = []
+    for domain, values in lengths.items():
+        print(f"check_floorplan: {domain} chains {min(values)} to {max(values)} flops")
+    lengths = defaultdict(list)
+    added = 0
+    for (index, domain, _, flops), (_, _, _, old) in zip(chains, start):
+        lengths[domain].append(len(old))
+        if len(flops) < len(old) or flops[len(flops) - len(old):] != old:
+            fail(f"chain {index} does not end with its start chain")
+            continue
+        added += len(flops) - len(old)
+    print(f"check_floorplan: {added} flops added at the chain heads")
+    for domain, values in lengths.items():
+        print(f"check_floorplan: {domain} start chains {min(values)} to {max(values)} flops")
+        if max(values) - min(values) > 1:
+            fail(f"{domain} start chains are not balanced ({min(values)} to {max(values)})")
+else:
+    for domain, values in lengths.items():
+        print(f"check_floorplan: {domain} chains {min(values)} to {max(values)} flops")
+        if max(values) - min(values) > 1:
+            fail(f"{domain} chains are not balanced ({min(values)} to {max(values)})")
 
 if failures:
     sys.exit(f"check_floorplan: {len(failures)} failures")

@@ -2,6 +2,7 @@
 """Equivalence of a netlist with the RTL."""
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -217,6 +218,7 @@ def main():
                         help="break one gate of the copy, to see the check fail")
     parser.add_argument("--expect-fail", action="store_true",
                         help="with --mutate, pass only on a NOT-EQUIVALENT verdict")
+    parser.add_argument("--rtl-dir", help="RTL folder of the reference, such as a patched copy (default: rtl)")
     parser.add_argument("--threads", default="2")
     parser.add_argument("--budget", default="1800", help="wall-clock budget of the checker in seconds")
     args = parser.parse_args()
@@ -228,6 +230,7 @@ def main():
     netlist = pick_netlist(build, args.netlist and os.path.abspath(args.netlist))
     args.work = args.work and os.path.abspath(args.work)
     args.stages = args.stages and os.path.abspath(args.stages)
+    rtl_dir = args.rtl_dir and os.path.realpath(args.rtl_dir)
     os.chdir(ROOT)
 
     if not netlist or not os.path.exists(netlist):
@@ -237,6 +240,18 @@ def main():
             say(f"no netlist found (looked for {', '.join(NETLISTS)} under {build})")
         say("FAIL")
         return 1
+    # List the RTL of another folder in the flow's order: the package first, the top last
+    rtl_files = None
+    if rtl_dir:
+        package = os.path.join(rtl_dir, "nk_pkg.sv")
+        top = os.path.join(rtl_dir, f"{TOP}.sv")
+        if not os.path.exists(package) or not os.path.exists(top):
+            say(f"no nk_pkg.sv or {TOP}.sv in {rtl_dir}")
+            say("FAIL")
+            return 1
+        inner = sorted(path for path in glob.glob(os.path.join(rtl_dir, "*.sv")) if path not in (package, top))
+        rtl_files = [package] + inner + [top]
+        say(f"reference from {len(rtl_files)} files in {rtl_dir}")
     work = os.path.realpath(args.work or os.path.join(build, "equivalence" if not args.mutate else "equivalence_mutant"))
     stages = args.stages or os.path.join(build, "synth", "stages")
     start = time.time()
@@ -252,6 +267,8 @@ def main():
     command = ["make", "-s", "--no-print-directory", "-f", "Makefile", "-f", "tools/equivalence.mk", "equivalence",
                f"EQUIVALENCE_DIR={work}", f"EQUIVALENCE_THREADS={args.threads}",
                f"EQUIVALENCE_BUDGET={args.budget}"]
+    if rtl_files:
+        command.append("RTL_FILES=" + " ".join(rtl_files))
     say(" ".join(command))
     start = time.time()
     make_code = subprocess.call(command)
@@ -283,7 +300,7 @@ def main():
         say("; ".join(problems))
         say("FAIL")
         return 1
-    say(f"equivalent: {netlist} against the RTL")
+    say(f"equivalent: {netlist} against the RTL{' in ' + rtl_dir if rtl_dir else ''}")
     say("PASS")
     return 0
 
