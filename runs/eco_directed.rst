@@ -31,11 +31,17 @@ an older ``tests.patch``.
 
 The ECO build took 124 s. The default run passed its seven runs, with
 ``stream_2048`` at 0.6474 hits per core cycle, as in ``runs/directed_bench.rst``.
-The patched bench does not build against release 1.1's RTL, because the
-monitor reads ``dut.u_apb.dfi_tfaw``.
+The patched bench as first committed did not build against release 1.1's
+RTL, because the monitor read ``dut.u_apb.dfi_tfaw``. The bench now reads
+only the design's ports (section Pin-level monitor). Whether it builds
+against release 1.1's RTL was not tried.
 
 The monitor
 -----------
+
+This section, Results and Mutants describe the bench as first committed,
+which read the DFI copy through a hierarchical reference. Section Pin-level
+monitor gives what changed and the runs of the current bench.
 
 For every ACT n of a pseudo-channel, the monitor checks that t(n) - t(n-4) is
 at least the tFAW that the DFI copy held when ACT n-4 was sent. It counts in
@@ -298,6 +304,199 @@ ACT after the rate change 27500 ps after SRX, tRFC 280000 ps".
 The first newest_value copy was wrong: it did not change the window's
 compare, so it blocked every ACT. It was fixed and run again before the table
 above was made.
+
+Pin-level monitor
+-----------------
+
+The sign-off's mutant check builds every extra bench against a flattened,
+mutated copy of the design. There ``dut.u_apb.dfi_tfaw`` does not exist, and
+the bench failed to build::
+
+   Can't find definition of 'u_apb' in dotted scope/variable: 'dut.u_apb'
+
+The hierarchical reference was therefore removed. The bench now observes
+only the design's ports, and the DFI copy of TFAW is modelled from the APB
+and reset pins.
+
+The model
+~~~~~~~~~
+
+The APB register is modelled from the access phase, sampled at the falling
+edge of ``apb_clk`` as the APB driver samples it. The DFI copy is modelled
+as a settled value and, while an update can be in flight, the per-byte
+minimum of every value that the copy can hold. An ACT sent while the copy
+is uncertain is judged against that minimum. No pin shows when the copy
+takes a value, and the lowest value it can hold never passes an ACT that
+the held value would stop, so the check stays sound and a write that lands
+inside a window cannot fail a correct design (the writes of
+``tfaw_write_traffic``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin event
+     - APB register model
+     - DFI copy model
+   * - ``apb_rst_n`` low
+     - 0x070D
+     - unchanged
+   * - accepted write to 0x034 (``apb_psel``, ``apb_penable``, ``apb_pready``, ``apb_pwrite``, no ``apb_pslverr``)
+     - ``apb_pwdata`` merged into [15:0] under ``apb_pstrb``
+     - uncertain for the bound, then the new APB value
+   * - accepted write to any other register
+     - unchanged
+     - uncertain for the bound, then the APB value
+   * - ``dfi_rst_n`` low
+     - unchanged
+     - 0x070D added to the uncertain values, uncertain while low
+   * - ``dfi_rst_n`` released
+     - unchanged
+     - uncertain for the bound from the release, then the APB value
+
+Every register update carries TFAW to the DFI domain together with the
+timing sets, not only a write to 0x034. This matters after an APB reset,
+which clears the register but not the copy. The copy keeps its value until
+the next register write, which then copies 0x070D across.
+
+The bound is 200 ns (``COPY_BOUND_PS``). The update crosses in a four-phase
+handshake of two-flop synchronizers, and the first bench measured 42 ns
+from the start of an APB write to the copy, so the bound has a margin of
+about five. After a DFI reset the copy asks for the update as soon as it
+leaves reset, and the first bench saw it 5 ns after the release. The bound
+is counted from the release, which covers this without relying on the
+initialization handshake. After the bound, ACTs are judged against the new
+value.
+
+The reopening checks need the value that each ACT loaded, not a lower
+bound. While an update is in flight the bench now tries every switch point
+of the reopening: the ACTs before it loaded the old value, the others the
+new value, because the copy changes once. The ACTs must fit at least one
+switch point exactly, with tRFC, tRRD and tFAW. ``tfaw_write_traffic``
+takes a write as landed only when every switch point that fits puts ACTs
+under both the old and the new value.
+
+White-box checks
+~~~~~~~~~~~~~~~~
+
+Every check that read the DFI copy was replaced by a check at the pins or
+removed, as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check of the first bench
+     - now
+   * - every TFAW write
+     - wait until the copy holds the written value
+     - the write must be taken at the pins, then the bound is waited
+   * - ``tfaw_register``
+     - copy 0x070D after the reset
+     - replaced: ``tfaw_reopen`` and ``tfaw_rel11_software`` check that reopenings from the reset bind at 13 fast and 7 slow
+   * - ``tfaw_register``
+     - copy latency figure (``tfaw_copy_latency_ns``)
+     - removed, because no pin shows when the copy takes a value
+   * - ``tfaw_register``
+     - copy 0x3D5C after the strobe writes, and kept after an APB reset
+     - replaced: after the APB reset the row stream runs, and the next full reopening must bind at 0x5C (92 fast). The slow byte (0x3D) is not checked at the pins
+   * - ``tfaw_write_traffic``
+     - latency measured on the copy, write landed between the first and the last reopening ACT
+     - replaced: the aim assumes 40 ns and moves by one APB cycle after a miss, and the landing is judged from the ACTs (switch points above)
+   * - ``tfaw_write_traffic``
+     - ACTs judged under both values, counted from the copy
+     - replaced: counted from the switch points that fit, the fewest over all of them
+   * - ``tfaw_dfi_reset``
+     - copy 0x0B11 again after the DFI reset
+     - replaced: the next full reopening must bind at 17 (0x11), as before
+   * - ``tfaw_rel11_software``
+     - copy 0x070D after release 1.1's set-up
+     - replaced: the reopenings that follow must bind at 13 fast and 7 slow, as before
+
+Runs
+~~~~
+
+The bench was built from ``/var/cache/nakuru/pinmon`` (``rtl/`` and
+``tests/refresh/`` copied, then ``eco/rtl.patch`` and ``eco/tests.patch``
+applied) with:
+
+.. code-block:: sh
+
+   python3 scripts/run_directed.py --eco --rtl /var/cache/nakuru/pinmon \
+       --bench /var/cache/nakuru/pinmon/tests/refresh/nk_refresh_tb.sv \
+       --build /var/cache/nakuru/pinmon_build --jobs 4
+
+The build took 123 s. All 15 runs passed, with 120.4 s of simulation in all.
+Release 1.1's seven runs gave the same figures as before (for example
+``stream_2048`` 0.6486 hits per core cycle, 207+208 windows). The runs
+whose figures changed are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first bench
+     - pin-level bench
+   * - ``tfaw_register``
+     - copy 42 ns after the write, 3.0 s
+     - copy kept after an APB reset: reopening span 282, gaps 2 2 2 86 repeated, 4.7 s
+   * - ``tfaw_demand``
+     - tFAW 80: 328 of 653 windows at tFAW
+     - tFAW 80: 301 of 645 windows at tFAW
+   * - ``tfaw_write_traffic``
+     - 0 to 13: 4 under 0, 8 under 13; 13 to 30: 2 under 13, 10 under 30; 30 to 9: 4 under 30, 8 under 9
+     - 0 to 13: switch 4, 4 under 0 and 8 under 13; 13 to 30: switch 4, 4 under 13 and 8 under 30; 30 to 9: switch 1 to 4, at least 1 under 30 and 8 under 9
+   * - ``tfaw_dfi_reset``
+     - copy 0x0B11 5 ns after the release, span 57
+     - span 57, gaps 2 2 2 11 repeated
+
+In the 30 to 9 case the ACTs fit switch points 1 to 4, because 30 and 9
+give the same gap for ACTs that the old window still holds. The landing
+check takes the fewest ACTs under each value over these points.
+
+Mutants
+~~~~~~~
+
+Each mutant is one change to ``nk_dfi_timing.sv`` of the patched RTL, in a
+copy under ``/var/cache/nakuru/pinmon_mut/NAME``, run with the same command
+and ``--rtl`` pointing at the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - runs failed
+     - first failing check
+   * - faw_short
+     - window loaded with tFAW - 1
+     - 13 of 15, all but the two oldest_row_bound runs
+     - monitor, "ACT 41 (bank 4) ... is 12.0 DFI cycles after ACT 37 ..., whose tFAW was at least 13"; in ``tfaw_register`` 91.0 cycles against at least 92
+   * - five_acts
+     - window of five ACTs (five counters, the pointer wraps at 5)
+     - 13 of 15, as above
+     - monitor, "ACT 41 ... is 8.0 DFI cycles after ACT 37 ..., whose tFAW was at least 13"
+   * - pointer_stuck
+     - pointer not advanced
+     - 13 of 15, as above
+     - ``tfaw_reopen``: 15 ACTs late, gaps 13 repeated, span 195 and not 45; old runs: longest run 1; ``tfaw_register``: no full reopening in 4 REFabs after the APB reset. The monitor itself reports nothing, because a stuck pointer only delays ACTs
+
+A window one short can be read two ways, and both were run: a window one
+cycle short (faw_short) and a window that lets a fifth ACT in (five_acts). ``tfaw_register`` now fails on all three, because
+it runs a reopening after the APB reset.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The other mutants of section Mutants were not run against the pin-level
+  bench. newest_value is expected to survive. Its ACTs after the landing
+  match a correct design whose copy switched four ACTs earlier, and inside
+  the bound the pins cannot tell the two apart.
+* The sign-off's mutant check, which builds the bench against a flattened
+  copy, was not run here. The bench holds no reference into ``dut``.
+* The slow byte of the value kept after an APB reset (0x3D) is not checked.
+* The bound of 200 ns rests on the update path and on the first bench's
+  measurements, not on a pin. A design whose copy took longer than 200 ns
+  would be judged against the new value too early.
 
 Limits and doubts
 -----------------
