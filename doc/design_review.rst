@@ -311,9 +311,10 @@ the limit that N5 records, and N5 stays as the record of release 1.1.
 
 The ECO bench is the directed refresh bench with runs added for the window.
 A monitor on its DFI command pins checks t(n) - t(n-4) against the tFAW held
-when ACT n-4 was sent, in every directed run. None of the runs named below
-has been made yet. A run marked planned is still to be written, and one
-marked to be run exists and waits for the patched RTL or the ECO database.
+when ACT n-4 was sent, in every directed run. The runs named below were
+made on the patched RTL and on the ECO database of release 1.2
+(``runs/eco_directed.rst``, ``runs/sustained_hits.rst``, ``runs/eco1.rst``),
+and each passed.
 
 .. list-table::
    :header-rows: 1
@@ -328,27 +329,27 @@ marked to be run exists and waits for the patched RTL or the ECO database.
      - With tFAW in the spare byte [31:24] of FAST_REF and SLOW_REF, software written for release 1.1 turns the window off. Such a driver rewrites FAST_REF in full, with [31:24] as 0, to halve tREFI when the stack is hot. tFAW becomes 0, which never binds, and the next reopening sends seven ACTs within 13 DFI cycles. The new reset value in [31:24] would also change what the locked testbench reads back.
      - serious
      - tFAW has a register of its own, TFAW, at 0x034, a word that the locked testbench neither uses nor probes as unmapped (it probes 0x030 and 0xFFC). FAST_REF and SLOW_REF stay as in release 1.1.
-     - ECO bench, FAST_REF and SLOW_REF written in full as by release 1.1 software, with the window checked (planned), and the locked testbench on the patched RTL (to be run)
+     - ECO bench run ``tfaw_rel11_software``, and the locked testbench on the patched RTL (seeds 1 to 5)
    * - F2
      - Copying the cone of every changed register rebuilds the issue logic of both sequencers. The new term of ``act_ok`` changes the next state of the row-command port registers, the current command, the command FIFO's read pointer, the tRRD counter and the per-bank timers that ACT loads. Their cones reach back through the whole send decision, over a thousand cells per pseudo-channel, which would be placed in leftover sites on the 1.25 ns issue path.
      - serious
      - Only the cones of the new registers are copied. Each existing net whose function changes (the ACT decision, the APB read data and the error decode) is patched with one or a few gates, found by comparing the old and new netlists.
-     - cell counts of the ECO record (added, removed, moved) against the targets set from the patch (planned), and equivalence of the ECO netlist with the patched RTL (to be run)
+     - cell counts of the ECO record against the targets set from the patch (795 added against at most 800, none removed or moved), and sign-off ``equiv`` of the ECO netlist with the patched RTL
    * - F3
      - The ECO steps in their first order leave nets open and move cells of the starting database. A repair after the last route leaves its buffers unrouted. Swapping flops to scan flops after placement widens them over their fixed neighbours. An upsized starting cell that no longer fits must move, which fails the placement check of sign-off ``frozen``.
      - minor
      - The ECO swaps to scan flops, places, stitches and repairs with the starting cells at their sizes unless a resize is listed, then routes incrementally, times and fills.
-     - the router's violation count and unrouted nets after the ECO, and sign-off ``frozen`` (to be run)
+     - the router's violation count and unrouted nets after the ECO (0 and 0), and sign-off ``frozen``
    * - F4
      - The monitor as first planned fails a correct run after a tFAW write. With tFAW 0, ACTs in cycles 0, 2, 4 and 6 and a write of 13 that arrives in cycle 7, the fifth ACT in cycle 8 is correct under the rule, because running counters keep their load, but a monitor that judges it against the new value reports a violation.
      - minor
      - The monitor checks t(n) - t(n-4) against the value held when ACT n-4 was sent.
-     - ECO bench, tFAW written up and down mid-traffic (planned)
+     - ECO bench run ``tfaw_write_traffic``
    * - F5
      - A new field in the packed timing set renames existing register bits. Declared after tRFC, the field takes the low bits and moves every other field of both sets, so ``dfi_config`` and the held copy pair old bits with new fields by name, and equivalence fails on some 240 registers in each copy.
      - minor
      - The value is held in registers of its own at every stage (``tfaw``, ``dfi_held_tfaw``, ``dfi_tfaw``), outside the existing structures, so every register of release 1.1 keeps its name and bits.
-     - equivalence of the ECO netlist with the patched RTL, and the register list of sign-off ``frozen`` (to be run)
+     - sign-off ``equiv`` of the ECO netlist with the patched RTL, and the register list of sign-off ``frozen``
 
 The cases below were found to hold. The runs beside them are to confirm
 them.
@@ -360,22 +361,22 @@ them.
    * - holds
      - covered by
    * - The ring gives t(n) - t(n-4) of at least tFAW from flops, and the ACT decision gains one AND input.
-     - the monitor in every directed run of the ECO bench and the run of the reopening with the window binding (planned)
+     - the monitor in every directed run of the ECO bench and run ``tfaw_reopen``
    * - tFAW 0, and any value up to four times tRRD, never binds.
-     - ECO bench, tFAW 0 (planned)
+     - ECO bench run ``tfaw_zero``
    * - At the reset values the reopening's ACTs span 45 DFI cycles in place of 30 in fast mode (0.48% of tREFI, and about 0.830 sustained, estimated from the 0.8345 of the whole sign-off run of ``1d4f772``) and 24 in place of 15 in slow mode (0.58%).
-     - ECO bench, reopening with the window binding (planned), and ``workload_fast`` and ``workload_slow`` of the locked testbench on the patched RTL (to be run)
+     - ECO bench run ``tfaw_reopen`` (45 and 24 DFI cycles), and ``workload_fast`` and ``workload_slow`` of the locked testbench on the patched RTL (0.8115 to 0.8378 fast, 0.5258 to 0.5314 slow; the estimate of 0.830 did not hold at every seed)
    * - On-demand ACTs of a row-local stream do not meet the window.
-     - ECO bench, on-demand ACT stream over 16 banks (planned)
+     - ECO bench run ``tfaw_demand`` (the window binds there only when tFAW is raised to 80)
    * - The window adds 116 flops, 16 in TFAW, 16 in each of the held and DFI copies and 34 in each ring.
-     - cell counts of the ECO record (planned)
+     - the register list of the patched synthesis (116 added, none removed)
    * - Rate changes both ways put self-refresh and tRFC between the last ACT at the old rate and the first at the new rate.
-     - ECO bench, rate changes both ways (planned)
+     - ECO bench run ``tfaw_rate_change``
    * - Each reset alone. A DFI reset clears the counters, a core reset leaves them running, and an APB reset leaves the DFI copy as it is.
-     - ECO bench, DFI reset inside a window (planned), and the monitor in the bench's ``refresh_core_reset`` run (planned)
+     - ECO bench run ``tfaw_dfi_reset``, the monitor in the bench's ``refresh_core_reset`` run, and run ``tfaw_register`` for the APB reset (a DFI reset that failed to clear the counters cannot be seen at the pins)
    * - The new bits cross to the DFI domain with the held timing sets, under the existing four-phase handshake.
-     - ECO bench, tFAW written up and down mid-traffic (planned), and equivalence of the ECO netlist with the patched RTL (to be run)
+     - ECO bench run ``tfaw_write_traffic``, and sign-off ``equiv`` and ``crossings`` of the ECO database
 
-No run checks the window across an APB reset alone. The locked testbench's
-``apb_reset`` run resets the APB domain in mid-traffic, but its DRAM model
-checks no tFAW and it does not read TFAW back.
+Run ``tfaw_register`` resets the APB domain alone and checks that the next
+reopening still binds at the fast byte that the DFI copy kept. The slow byte
+kept over an APB reset is not checked.
