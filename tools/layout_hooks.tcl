@@ -37,3 +37,8 @@ proc layout_extract {rules} {
 proc layout_timing_first {} {
     set_opt_config -area_per_period 20 -close_reachable 1
 }
+
+# Place and globally route what an edit changed on a routed design; the first call opens the edit session
+proc layout_follow_edits {} {
+    return [follow_edits]
+}
