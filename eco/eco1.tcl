@@ -57,7 +57,7 @@ foreach net [$block getNets] {
 }
 
 # Open the edit session before the first edit, so that routing follows only what changes
-follow_edits
+layout_follow_edits
 
 # Apply the edit list: new nets, copied and patch cells, new flops, and the patched nets' loads
 set edits [open $::env(EDITS)]
@@ -386,7 +386,7 @@ proc unrouted_nets {} {
 # them open, although no edit reached them.
 proc route_edit {} {
     set block [ord::get_db_block]
-    set result [follow_edits]
+    set result [layout_follow_edits]
     set special {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
@@ -443,7 +443,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$round > 1} {
         release_hold_ends $hold_margin_ps
     }
-    follow_edits
+    layout_follow_edits
     repair_design
     repair_timing -setup -setup_margin $setup_margin_ps
     repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
