@@ -15,11 +15,9 @@ What was run
 
 The patched copy was made as ``make eco_src`` makes it (copy ``rtl/`` and
 ``tests/refresh/``, then ``patch -p1`` with ``eco/rtl.patch`` and
-``eco/tests.patch``), but in ``/var/cache/nakuru/eco_src``. The shared
-``build/nakuru_hcs_eco1/src`` was not used for the final runs, because
-another session was running ``make eco_layout`` in the same build folder.
-Run ``make eco_src`` again before ``--eco``: the copy in ``build/`` may hold
-an older ``tests.patch``.
+``eco/tests.patch``), but in ``/var/cache/nakuru/eco_src``, because the
+ECO layout was being rebuilt in ``build/nakuru_hcs_eco1`` at the time.
+``make eco_src`` makes the same copy in ``build/``.
 
 .. code-block:: sh
 
