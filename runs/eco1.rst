@@ -181,8 +181,19 @@ their wires.
 
 Trial 7 took the DFI reset of its new cones from the synchronizer's stage
 ahead of its scan multiplexer, whose value equals the multiplexer's output
-in the functional modes. Its eight new loads delayed the reset. In the
-hand-off's timed rate switch at the slow corner, a DFI port register then
-cleared one DFI cycle late, and two L2 reads returned wrong data. The patch
-finder now leaves the scan mode free in its patterns, so such a net no
-longer matches.
+in the functional modes, and hung eight new loads on it. The hand-off's
+timed rate switch at the slow corner then failed: a DFI command or data
+enable was still high three fast DFI edges into a DFI reset, and two L2
+reads returned wrong data. The delayed reset is the cause inferred from the
+change, not traced in the waveforms. The patch finder now leaves the scan
+mode free in its patterns, so such a net no longer matches, and gives a
+start net with four or more new loads a buffer of its own. On the database
+of trial 8 the timed rate switch passes at both corners (17,662 core cycles
+with the slow-corner delays, 17,391 with the fast-corner ones, shortest mux
+output phase 613 and 619 ps).
+
+The directed bench first read the DFI copy of TFAW by a hierarchical
+reference. The sign-off's mutant runs build every bench against a flattened
+copy of the design, where that name does not exist, so the bench did not
+build there. Its monitor now models the copy from the APB and reset pins
+(``runs/eco_directed.rst``).
