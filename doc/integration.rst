@@ -25,7 +25,9 @@ final database of ``26344d0``, appear only where a comparison helps, and are
 labelled. Every timing and power figure rests on the SRAMs' typical-only
 views and is an estimate (see the last section).
 
-.. release 1.2 figure pending: worst setup and hold slack of the ECO database, flow extraction and whole sign-off run
+Release 1.2's ECO database has a worst setup slack of +14.1 ps and a worst
+hold slack of +5.7 ps in its sign-off run, and +2.0 ps and +8.0 ps in the
+ECO's own timing (``runs/eco1.rst``, ``runs/signoff.rst``).
 
 Hand-off views
 --------------
@@ -82,7 +84,8 @@ arcs are plain. Read that way, the models agree with the block's own timing
 within 1.2 ps in all 248 figures that the read-back samples
 (``handoff/check/models.txt``).
 
-.. release 1.2 figure pending: agreement of the ECO database's timing models in the hand-off read-back
+Release 1.2's models agree with the ECO database's own timing within
+1.21 ps in the same 248 figures (``make eco_handoff_check``).
 
 Clocks
 ------
@@ -139,10 +142,12 @@ clock pins.
      - 193.3 to 309.9
 
 The ECO of release 1.2 adds 32 flops to the APB tree and 84 to the DFI
-tree, so the arrivals of those two domains are to be taken again from its
-database.
+tree.
 
-.. release 1.2 figure pending: mean clock arrivals and ranges of the ECO database
+On the ECO database the mean register arrivals at the slow corner, with the
+derates, are 343.1 ps for the core, 417.6 ps for DFI and 348.3 ps for APB,
+and the worst skew within a domain is 54.4 ps, 20.5 ps and 19.8 ps
+(``make eco_own_checks``). The APB figure rose from 3.8 ps with the new sinks.
 
 Every SRAM clock pin lies within 16.9 ps of its domain's mean at the slow
 corner and within 10.2 ps at the fast corner (same reports). The
@@ -172,7 +177,9 @@ by up to 12 ps. To keep every phase at 600 ps or more, each phase of
 49.04% to 50.96%), which leaves 1 ps over that figure. The slow clock keeps
 more than 1 ns at 45% to 55%.
 
-.. release 1.2 figure pending: shortest mux output phase in the timed rate-switch runs of the ECO database
+On the ECO netlist the shortest output phase is 613 ps with the slow-corner
+delays and 619 ps with the fast-corner ones, as on release 1.1
+(``make eco_handoff_check``).
 
 Port budgets
 ------------
@@ -305,7 +312,9 @@ The window lengthens the reopening after each REFab, which the
 specification, section "Four-activate window", derives for the reset
 values. On-demand ACTs of a row-local stream are not held back by it.
 
-.. release 1.2 figure pending: sustained read hits fast and slow of the ECO RTL over four whole tREFI
+On the patched RTL the locked testbench gives 0.8115 to 0.8378 read hits
+per core cycle fast and 0.5258 to 0.5314 slow at seeds 1 to 5 over four
+whole tREFI (``runs/sustained_hits.rst``).
 
 .. note::
 
@@ -371,7 +380,8 @@ their stated power of 3 mW for each active single-port RAM and 2 mW for each
 two-clock RAM. Release 1.0 gave 211.5 mW, 2.63% and 2.39% under the same
 workload (estimates, like the figures above).
 
-.. release 1.2 figure pending: power and IR drop of the ECO database under the sign-off power workload
+Release 1.2's ECO database gives 212.4 mW, 2.64% and 2.39% under the same
+workload (estimates).
 
 Scan
 ----
@@ -385,7 +395,9 @@ domain. The chain list is written by the flow next to the placed database
 981 scan clock cycles. The ECO of release 1.2 stitches the window's flops
 into the chains of their domains.
 
-.. release 1.2 figure pending: flops and shift cycles of the 32 chains on the ECO netlist
+On the ECO netlist the 116 new flops lie at the heads of chains 0 (APB), 29,
+30 and 31 (DFI), and all 32 chains shift in 1,015 scan clock cycles
+(``make eco_own_checks``).
 
 Estimates
 ---------

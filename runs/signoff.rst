@@ -1,6 +1,78 @@
 Sign-off runs
 =============
 
+Whole run of the release 1.2 ECO level (database of ``6067a8f``)
+-------------------------------------------------------------------
+
+``signoff run signoff/nakuru_hcs_eco1.toml -j 8 --record`` ran on the
+working tree from 21:05 to 22:54, on the ECO database built at ``6067a8f``
+(``make eco_layout eco_final eco_timing eco_gds``). It is not a clean-checkout
+``make signoff``. Timing, power and IR drop rest on the SRAMs' typical-only
+views and are estimates.
+
+Verdict::
+
+   SIGNOFF FAIL nakuru_hcs_eco1 (not signed off): 27 passed; failed: mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+- ``mutants`` could not build the directed bench of that time, which read
+  the DFI copy of TFAW by a hierarchical reference that the flattened mutant
+  copy lacks. With the pin-level bench of ``f4cc83c``, ``signoff run
+  signoff/nakuru_hcs_eco1.toml --only bench,mutants -j 4`` passed: 27 of 30
+  over all modules (90.0%), 19 of 20 in control logic (95.0%), survivors 0,
+  17, 18 and 102 as in release 1.1.
+- ``gatesim`` failed ``test=stall_errors,seed=9`` on the synthesized and the
+  final netlist from random start states 1 and 3 (22 of 24 items): "uncached
+  read behind a write hit to its location with 19 PC0 entries held: AR after
+  12 cycles, 10 when alone". Start states 4 to 11 pass on the ECO's final
+  netlist. Release 1.1's final netlist, run by the same bench from start
+  states 1 to 12, fails the same way from state 7 alone, at the same time
+  (13,986 ns). The fault predates the ECO and was not traced.
+- ``frozen`` passed: 795 cells added, none removed, resized or moved, 1,354
+  nets rerouted; ``goals`` passed all six (cells added at most 800, none
+  moved or removed, the die area and both sustained-hit figures).
+- ``equiv`` and ``rtl`` passed (``rtl``: 10 of 81,975 compare points rest on
+  20,000 random cycles, the ``u_queue0.free_count_q`` bits as in release
+  1.1), and so did ``crossings`` (26 items, the new qualified entry among
+  them).
+
+Figures (``--record`` added the level's rows to ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.1 (``d9cf112``)
+   * - worst setup slack
+     - +14.1 ps
+     - +14.2 ps
+   * - worst hold slack
+     - +5.7 ps
+     - +4.0 ps
+   * - power
+     - 212.4 mW
+     - 212.4 mW
+   * - IR drop, VDD and VSS
+     - 2.64%, 2.39%
+     - 2.64%, 2.39%
+   * - synthesized cells (size figure)
+     - 108,440
+     - 107,680
+   * - sustained read hits, fast and slow
+     - 0.8177, 0.5259
+     - 0.8345, 0.5224
+   * - rate switch on the RTL
+     - 16,558 cycles
+     - 16,558 cycles
+   * - wire length
+     - 1,337,500 um
+     - 1,321,420 um
+
+Beside it, ``make eco_own_checks`` gave ``26 met, 0 missed`` and ``make
+eco_handoff_check`` passed: the views read back, and the timed rate switch
+on the ECO netlist took 17,662 and 17,391 core cycles with the slow- and
+fast-corner delays, with shortest mux output phases of 613 and 619 ps.
+
 Whole run of release 1.1 (``d9cf112``)
 --------------------------------------
 

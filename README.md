@@ -31,8 +31,7 @@ leaves one core cycle later than the bench requires. Release 1.1's final
 netlist fails the same run in the same way from one of twelve random start
 states that were tried, so the fault predates the ECO (section "Open"). The
 same run's `mutants` could not build the directed bench of that time, and a
-run of `bench` and `mutants` alone with the pin-level bench passed. Every
-other check of the run passed. A whole clean-checkout `make signoff` of both
+run of `bench` and `mutants` alone with the pin-level bench passed. The other 27 checks that apply passed (`runs/signoff.rst`). A whole clean-checkout `make signoff` of both
 levels was not made.
 Release 1.1 stays signed off at `d9cf112` (`SIGNOFF PASS`, 28 checks, the
 figures below), and `make` rebuilds its final DEF byte for byte
@@ -47,13 +46,13 @@ release 1.1's figure (`1d4f772`) stands beside each row that moved.
 
 | target | specification | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met in sign-off (`slack` passed), +2.0 ps on the flow's extraction | +14.2 ps, +2.5 ps | `make signoff` |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: worst setup +14.1 ps in sign-off, +2.0 ps on the flow's extraction | +14.2 ps, +2.5 ps | `make signoff` |
 | DFI clock | 1250 ps fast, 2500 ps slow | met | | same |
-| hold | met at the slow and fast corners | met in sign-off (`slack` passed); +8.0 ps in every mode in the ECO's timing | +4.0 ps; +8.0 ps | same |
+| hold | met at the slow and fast corners | met: worst +5.7 ps in sign-off (fast corner); +8.0 ps in every mode in the ECO's timing | +4.0 ps; +8.0 ps | same |
 | four-activate window | at most four ACTs of a pseudo-channel in any tFAW | met: TFAW register (0x034, reset 13 fast and 7 slow DFI cycles); 16 reopening ACTs span 45 DFI cycles fast, 24 slow; the monitor of the directed bench saw no violation in 15 runs | not met: no window, 16 ACTs in 30 DFI cycles | `runs/eco_directed.rst` |
 | sustained read hits, fast | at least 0.75 per core cycle, over four whole tREFI | met: 0.8177 (seed 1); seeds 1 to 5: 0.8115 to 0.8378 | 0.8345; 0.8181 to 0.8421 | sign-off `bench`, `goals`; `runs/sustained_hits.rst` |
 | sustained read hits, slow | at least 0.4 per core cycle, over four whole tREFI | met: 0.5259 (seed 2); seeds 1 to 5: 0.5258 to 0.5314 | 0.5224; 0.5150 to 0.5333 | same |
-| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 17,662 and 17,391 on the ECO netlist with slow- and fast-corner SDF | 16,558; 17,595 and 17,391 | sign-off `bench`, `make eco_handoff_check` |
+| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 16,558 cycles on the patched RTL; 17,662 and 17,391 on the ECO netlist with slow- and fast-corner SDF | 16,558; 17,595 and 17,391 | sign-off `bench`, `make eco_handoff_check` |
 | cell count | about 80,000 (estimate) | 108,465 synthesized from the patched RTL; 137,116 in the final database without taps, fill and RAMs (795 added by the ECO) | 107,680; 136,321 | sign-off `size`, `runs/eco1.rst` |
 | DFI clock mux output phase | at least 600 ps | 613 ps shortest with the slow-corner delays, 619 ps with the fast-corner ones, on the ECO netlist | same | `make eco_handoff_check` |
 | SLVT share | at most 28% of cells | 10.5% | same | `make eco_own_checks` |
@@ -62,7 +61,7 @@ release 1.1's figure (`1d4f772`) stands beside each row that moved.
 | skew within a domain | 60 ps | core 54.4 ps, DFI 20.5 ps, APB 19.8 ps at worst | 54.2, 20.9, 3.8 ps | same |
 | SRAM macros | 25 | 25 | | sign-off `macros` |
 | die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2 (outline unchanged) | | sign-off `goals` |
-| static IR drop | at most 3% | 2.64% on VDD, 2.39% on VSS on the four-tREFI workload | 2.64% on VDD, 2.39% on VSS at 212.4 mW | sign-off `ir`, `power` |
+| static IR drop | at most 3% | 2.64% on VDD, 2.39% on VSS at 212.4 mW on the four-tREFI workload | 2.64% on VDD, 2.39% on VSS at 212.4 mW | sign-off `ir`, `power` |
 | mutants | at least 85% caught | 27 of 30 (90.0%), control logic 19 of 20 (95.0%); survivors 0, 17, 18 and 102 as in release 1.1 | 27 of 30, 19 of 20 | sign-off `mutants` |
 
 ## Release 1.2
