@@ -570,6 +570,7 @@ def main():
         if count < 4:
             continue
         isolated = new_net("isolate")
+        edits.insert(0, edits.pop())
         for index, edit in enumerate(edits):
             if edit[0] == "connect" and edit[3] == net and edit[2] not in ("Y", "QN"):
                 edits[index] = ("connect", edit[1], edit[2], isolated)
