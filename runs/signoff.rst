@@ -1,12 +1,14 @@
 Sign-off runs
 =============
 
-Whole run of the release 1.2 ECO level (database of ``6067a8f``)
+Whole run of the release 1.2 ECO level (database built with the scripts of ``97fe73f``)
 -------------------------------------------------------------------
 
 ``signoff run signoff/nakuru_hcs_eco1.toml -j 8 --record`` ran on the
-working tree from 21:05 to 22:54, on the ECO database built at ``6067a8f``
-(``make eco_layout eco_final eco_timing eco_gds``). It is not a clean-checkout
+working tree from 21:05 to 22:54, on the ECO database built with the scripts of ``97fe73f``
+(``make eco_layout eco_final eco_timing eco_gds``; the ECO script then called
+the edit session directly, which ``6628f34`` moved behind a layout hook). It
+is not a clean-checkout
 ``make signoff``. Timing, power and IR drop rest on the SRAMs' typical-only
 views and are estimates.
 

@@ -24,8 +24,8 @@ the router leaves no violation and no unrouted net, all 26 own checks pass,
 and the hand-off read-back and the timed rate switch at both corners pass on
 the ECO netlist. The locked testbench on the patched RTL gives 0.8115 to
 0.8378 fast and 0.5258 to 0.5314 slow at seeds 1 to 5. Release 1.2 is not
-signed off. In the ECO level's whole sign-off run on the database built at
-`6067a8f`, `gatesim` fails one workload run (`stall_errors`, seed 9) from
+signed off. In the ECO level's whole sign-off run on the database built with the scripts of
+`97fe73f`, `gatesim` fails one workload run (`stall_errors`, seed 9) from
 two of its four random start states: an uncached read behind a write hit
 leaves one core cycle later than the bench requires. Release 1.1's final
 netlist fails the same run in the same way from one of twelve random start
@@ -41,7 +41,7 @@ figures below), and `make` rebuilds its final DEF byte for byte
 
 Timing and power figures rest on the SRAMs' typical-only Liberty views,
 derated by 10%, and are estimates. The release 1.2 column comes from the
-ECO database built at `6067a8f` and its sign-off run of the working tree unless a row names another run;
+ECO database built with the scripts of `97fe73f` and its sign-off run of the working tree unless a row names another run;
 release 1.1's figure (`1d4f772`) stands beside each row that moved.
 
 | target | specification | release 1.2 | release 1.1 | run |
