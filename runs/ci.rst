@@ -306,3 +306,15 @@ beside its final stage has not been seen in a full run. That run took
 1,069 s alone, so it may set the end of CI when the ECO's final stage,
 timing and equivalence finish sooner. The length of CI with the release 1.2
 steps has not been measured against its 30-minute aim.
+
+Clean-clone run of ``7e59e86``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone with an empty HOME ended ``22 passed, 7
+failed`` in 1,185 s. Every release 1.1 step and the ECO level's function
+checks (``lock``, ``design``, ``bench``), ``eco_synth`` and ``eco_patch``
+passed. ``eco_layout`` stopped at once on ``eco: no net eco1_net623``:
+the patch finder of that commit listed each buffer's net after the edits
+that use it, a fix that had been made in the working tree but not committed.
+The six ECO steps after it failed for want of its database. ``97fe73f``
+commits the fix, and CI was started again on ``a81b15e``.
