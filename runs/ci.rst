@@ -318,3 +318,17 @@ the patch finder of that commit listed each buffer's net after the edits
 that use it, a fix that had been made in the working tree but not committed.
 The six ECO steps after it failed for want of its database. ``97fe73f``
 commits the fix, and CI was started again on ``a81b15e``.
+
+Clean-clone run of ``a81b15e``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone with an empty HOME ended ``29 passed, 0 failed``
+in 2,195 s (36.6 minutes, over the 30-minute aim). The ECO steps took
+``eco_layout`` 135 s, ``eco_final`` with its timing 27 s, ``eco_equivalence``
+65 s (the ECO netlist proved equal to the patched RTL), and the ECO's early
+run 960 s beside them, which with the release 1.1 flow sets the length. The
+ECO's router count was 0, its slack line read setup +2.0 ps and hold +8.0 ps
+in the three-mode session, and the floorplan and scan check passed on its
+database. The ECO's final DEF is byte-identical to the one of the sign-off
+run (SHA-256 ``95579e2767fd79a6...``), and release 1.1's to its earlier builds
+(``3a7166b8d69fb260...``).

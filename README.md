@@ -32,7 +32,9 @@ netlist fails the same run in the same way from one of twelve random start
 states that were tried, so the fault predates the ECO (section "Open"). The
 same run's `mutants` could not build the directed bench of that time, and a
 run of `bench` and `mutants` alone with the pin-level bench passed. The other 27 checks that apply passed (`runs/signoff.rst`). A whole clean-checkout `make signoff` of both
-levels was not made.
+levels was not made. CI passed on a clean clone of `a81b15e` (29 passed,
+0 failed, in 2,195 s, `runs/ci.rst`), and its ECO database is byte-identical
+to the one signed off here.
 Release 1.1 stays signed off at `d9cf112` (`SIGNOFF PASS`, 28 checks, the
 figures below), and `make` rebuilds its final DEF byte for byte
 (`runs/eco1.rst`). What stays open is listed under "Open".
@@ -170,8 +172,8 @@ queue depth set the rate.
   those faults.
 - APB clock skew rose from 3.8 to 19.8 ps with the new sinks (limit 60 ps).
   The DFI scan chains are 932 to 951 flops long against 916 to 917 before.
-- CI with the ECO steps was not run whole; its time with the ECO's layout
-  and early run is expected over the 30-minute aim (`runs/ci.rst`).
+- CI with the ECO steps took 36.6 minutes, over its 30-minute aim; the
+  ECO's early run (960 s) beside the release 1.1 flow sets its length.
 
 - Mutant survivors 0 and 102 lie in queue entry 28, which no bench run
   fills; whether the ready rule lets entry 28 (or 27 and 29) ever hold a
