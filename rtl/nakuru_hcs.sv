@@ -179,6 +179,7 @@ module nakuru_hcs
   // configuration and status
   core_config_t core_config;
   dfi_config_t  dfi_config;
+  logic [15:0]  dfi_tfaw;
   logic         rate_current;
   logic         rate_busy;
   logic [15:0]  rate_count;
@@ -207,6 +208,7 @@ module nakuru_hcs
     .apb_pslverr          (apb_pslverr),
     .core_config          (core_config),
     .dfi_config           (dfi_config),
+    .dfi_tfaw             (dfi_tfaw),
     .rate_current         (rate_current),
     .rate_busy            (rate_busy),
     .rate_count           (rate_count),
@@ -777,6 +779,7 @@ module nakuru_hcs
     .clk_dfi             (clk_dfi),
     .rst_dfi_n           (rst_dfi_n),
     .dfi_config          (dfi_config),
+    .dfi_tfaw            (dfi_tfaw),
     .rate_current        (rate_current),
     .cmd_valid           (cmd_valid[0]),
     .cmd_ready           (cmd_ready[0]),
@@ -835,6 +838,7 @@ module nakuru_hcs
     .clk_dfi             (clk_dfi),
     .rst_dfi_n           (rst_dfi_n),
     .dfi_config          (dfi_config),
+    .dfi_tfaw            (dfi_tfaw),
     .rate_current        (rate_current),
     .cmd_valid           (cmd_valid[1]),
     .cmd_ready           (cmd_ready[1]),

@@ -20,6 +20,7 @@ module nk_apb
   output logic         apb_pslverr,
   output core_config_t core_config,
   output dfi_config_t  dfi_config,
+  output logic [15:0]  dfi_tfaw,
   input  logic         rate_current,
   input  logic         rate_busy,
   input  logic [15:0]  rate_count,
@@ -39,6 +40,8 @@ module nk_apb
   localparam logic [31:0] SLOW_T1_RESET    = 32'h0205_0201;
   localparam logic [31:0] SLOW_T2_RESET    = 32'h0206_0202;
   localparam logic [31:0] SLOW_REF_RESET   = 32'h0070_0618;
+  // four-activate window: [7:0] fast, [15:8] slow, in DFI cycles of each rate
+  localparam logic [15:0] TFAW_RESET       = 16'h070D;
 
   // register word index (address bits [11:2])
   localparam logic [9:0] INDEX_CTRL       = 10'd0;
@@ -48,6 +51,8 @@ module nk_apb
   localparam logic [9:0] INDEX_FAST_T0    = 10'd4;
   localparam logic [9:0] INDEX_SLOW_T0    = 10'd8;
   localparam logic [9:0] INDEX_LAST       = 10'd11;
+  // 0x030 stays unmapped; TFAW takes the next word
+  localparam logic [9:0] INDEX_TFAW       = 10'd13;
 
   // timing set as four register words
   function automatic logic [31:0] timing_word(input timing_t timing, input logic [1:0] word);
@@ -131,6 +136,7 @@ module nk_apb
   logic [20:0] init_count;
   timing_t     fast_timing;
   timing_t     slow_timing;
+  logic [15:0] tfaw;
 
   logic [9:0]  index;
   logic        access;
@@ -145,7 +151,7 @@ module nk_apb
 
   assign index  = apb_paddr[11:2];
   assign access = apb_psel && apb_penable;
-  assign mapped = index <= INDEX_LAST;
+  assign mapped = (index <= INDEX_LAST) || (index == INDEX_TFAW);
 
   // error and wait rules
   assign write_error = !mapped || (index == INDEX_STATUS) || !apb_pprot[0];
@@ -194,6 +200,7 @@ module nk_apb
       10'd8, 10'd9, 10'd10, 10'd11: begin
         read_word = timing_word(slow_timing, index[1:0]);
       end
+      INDEX_TFAW:       read_word = {16'd0, tfaw};
       default:          read_word = 32'd0;
     endcase
   end
@@ -210,6 +217,7 @@ module nk_apb
       init_count     <= INIT_COUNT_RESET[20:0];
       fast_timing    <= FAST_RESET;
       slow_timing    <= SLOW_RESET;
+      tfaw           <= TFAW_RESET;
     end else if (write_take) begin
       case (index)
         INDEX_CTRL: begin
@@ -218,6 +226,7 @@ module nk_apb
         end
         INDEX_INIT_BASE:  init_base  <= write_word[19:0];
         INDEX_INIT_COUNT: init_count <= write_word[20:0];
+        INDEX_TFAW:       tfaw       <= write_word[15:0];
         default: begin
           if (index[3:2] == INDEX_FAST_T0[3:2]) begin
             fast_timing <= timing_update(fast_timing, index[1:0], write_word);
@@ -359,6 +368,7 @@ module nk_apb
   logic [19:0]   held_init_base;
   logic [20:0]   held_init_count;
   dfi_config_t   dfi_held;
+  logic [15:0]   dfi_held_tfaw;
 
   assign core_start = (core_state == UPDATE_IDLE) && (core_pending || core_need_sync) && !core_ack_sync;
   assign dfi_start  = (dfi_state == UPDATE_IDLE) && (dfi_pending || dfi_need_sync) && !dfi_ack_sync;
@@ -432,6 +442,7 @@ module nk_apb
       dfi_held.fast      <= fast_timing;
       dfi_held.slow      <= slow_timing;
       dfi_held.lp_wakeup <= ctrl_lp_wakeup;
+      dfi_held_tfaw      <= tfaw;
     end
   end
 
@@ -498,11 +509,13 @@ module nk_apb
       dfi_ack    <= 1'b0;
       dfi_need   <= 1'b1;
       dfi_config <= DFI_RESET;
+      dfi_tfaw   <= TFAW_RESET;
     end else begin
       dfi_ack <= dfi_request_sync;
       if (dfi_request_sync && !dfi_ack) begin
         dfi_need   <= 1'b0;
         dfi_config <= dfi_held;
+        dfi_tfaw   <= dfi_held_tfaw;
       end
     end
   end

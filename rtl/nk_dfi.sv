@@ -7,6 +7,7 @@ module nk_dfi
   input  logic             clk_dfi,
   input  logic             rst_dfi_n,
   input  dfi_config_t      dfi_config,
+  input  logic [15:0]      dfi_tfaw,
   input  logic             rate_current,
 
   // scheduler
@@ -189,6 +190,7 @@ module nk_dfi
     .clk_dfi              (clk_dfi),
     .rst_dfi_n            (rst_dfi_n),
     .dfi_config           (dfi_config),
+    .dfi_tfaw             (dfi_tfaw),
     .rate_current         (rate_current),
     .freq_request         (freq_request),
     .freq_target          (freq_target),

@@ -5,6 +5,7 @@ module nk_dfi_sequencer
   input  logic             clk_dfi,
   input  logic             rst_dfi_n,
   input  dfi_config_t      dfi_config,
+  input  logic [15:0]      dfi_tfaw,
 
   // core-domain levels
   input  logic             rate_current,
@@ -107,6 +108,7 @@ module nk_dfi_sequencer
   logic        dram_active_sync;
   logic        hold_rfc;
   timing_t     timing;
+  logic [7:0]  t_faw;
 
   logic [7:0]   rddata_valid_q;
   logic [255:0] rddata_q;
@@ -237,6 +239,7 @@ module nk_dfi_sequencer
   );
 
   assign timing = rate_sync ? dfi_config.slow : dfi_config.fast;
+  assign t_faw  = rate_sync ? dfi_tfaw[15:8] : dfi_tfaw[7:0];
 
   // input registers
   always_ff @(posedge clk_dfi) begin
@@ -331,6 +334,7 @@ module nk_dfi_sequencer
     .clk     (clk_dfi),
     .rst_n   (rst_dfi_n),
     .timing  (timing),
+    .t_faw   (t_faw),
     .bank    (cur_bank),
     .do_act  (do_act),
     .do_pre  (do_pre),

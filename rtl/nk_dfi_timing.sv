@@ -7,6 +7,7 @@ module nk_dfi_timing
   /* verilator lint_off UNUSEDSIGNAL */
   input  timing_t    timing,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0] t_faw,
   input  logic [3:0] bank,
   input  logic       do_act,
   input  logic       do_pre,
@@ -36,6 +37,10 @@ module nk_dfi_timing
   logic [3:0][7:0]  wr_wait;
   logic [7:0]       rrd_wait;
   logic [7:0]       rfc_wait;
+  // four-activate window: the last four ACTs, the pointer naming the oldest
+  logic [3:0][7:0]  faw_wait;
+  logic [1:0]       faw_pointer;
+  logic             faw_ok;
 
   logic [15:0] bank_hit;
   logic [15:0] bank_done;
@@ -127,7 +132,30 @@ module nk_dfi_timing
     end
   end
 
-  assign act_ok  = bank_done[bank] && (rrd_wait[7:1] == 7'd0) && (rfc_wait[7:1] == 7'd0);
+  // Each ACT loads tFAW into the counter at the pointer and advances it, so
+  // an ACT waits until the fourth ACT before it is tFAW cycles old. A value
+  // written later applies to later ACTs; running counters keep their load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      faw_wait    <= '0;
+      faw_pointer <= 2'd0;
+    end else begin
+      for (int w = 0; w < 4; w++) begin
+        if (do_act && (faw_pointer == 2'(w))) begin
+          faw_wait[w] <= t_faw;
+        end else begin
+          faw_wait[w] <= 8'(count_down(9'(faw_wait[w])));
+        end
+      end
+      if (do_act) begin
+        faw_pointer <= faw_pointer + 2'd1;
+      end
+    end
+  end
+
+  assign faw_ok  = (faw_wait[faw_pointer][7:1] == 7'd0);
+
+  assign act_ok  = bank_done[bank] && (rrd_wait[7:1] == 7'd0) && (rfc_wait[7:1] == 7'd0) && faw_ok;
   assign pre_ok  = pre_done[bank] && (rfc_wait[7:1] == 7'd0);
   assign rd_ok   = bank_done[bank] && (rd_wait[group][8:1] == 8'd0) && (rfc_wait[7:1] == 7'd0);
   assign wr_ok   = bank_done[bank] && (wr_wait[group][7:1] == 7'd0) && (rfc_wait[7:1] == 7'd0);

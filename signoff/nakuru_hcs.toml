@@ -116,6 +116,12 @@ from = ["u_apb.dfi_held"]
 to = ["u_apb.dfi_config"]
 reason = "The held timing sets and lp_wakeup are loaded when the DFI update starts and stay unchanged until the handshake is back in UPDATE_IDLE. dfi_config takes them on the rising edge of the synchronized request."
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.dfi_held_tfaw"]
+to = ["u_apb.dfi_tfaw"]
+reason = "The held TFAW word is loaded with the held timing sets when the DFI update starts and stays unchanged until the handshake is back in UPDATE_IDLE. dfi_tfaw takes it on the rising edge of the synchronized request, in the same cycle as dfi_config."
+
 # Core and DFI to APB, handshakes and status
 [[crossing]]
 scheme = "synchroniser"
@@ -194,7 +200,7 @@ what = "unread_input"
 names = ["apb_pprot[1]", "apb_pprot[2]"]
 reason = "Only the privilege bit apb_pprot[0] is checked. The register file makes no secure or instruction access distinction."
 
-# Directed refresh runs: the reopening after REFab
+# Directed refresh and four-activate window runs
 [[extra_bench]]
 top = "nk_refresh_tb"
 files = ["tb/nk_tb_pkg.sv", "tb/nk_tb_apb_driver.sv", "tb/nk_tb_axi_memory.sv", "tb/nk_tb_hbm.sv", "tb/nk_tb_scoreboard.sv", "tests/refresh/nk_refresh_tb.sv"]
@@ -206,4 +212,12 @@ plusargs = [
   "+test=refresh_dfi_reset +seed=24",
   "+test=refresh_core_reset +seed=25",
   "+test=stream_2048 +seed=26",
+  "+test=tfaw_register +seed=31",
+  "+test=tfaw_reopen +seed=32",
+  "+test=tfaw_demand +seed=33",
+  "+test=tfaw_write_traffic +seed=34",
+  "+test=tfaw_rate_change +seed=35",
+  "+test=tfaw_dfi_reset +seed=36",
+  "+test=tfaw_rel11_software +seed=37",
+  "+test=tfaw_zero +seed=38",
 ]
