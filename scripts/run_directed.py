@@ -43,6 +43,7 @@ def build(directory, threads, rtl_root, bench):
     files += bench["files"]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(threads),
                "-I" + os.path.join(rtl_root, "rtl"), "--top-module", top, "-Mdir", os.path.join(directory, "obj")]
+    command += ["-I" + os.path.join(ROOT, folder) for folder in bench.get("inc", [])]
     command += files
     print(f"directed: building {top} against {rtl_root} in {directory}", flush=True)
     start = time.time()

@@ -204,6 +204,7 @@ reason = "Only the privilege bit apb_pprot[0] is checked. The register file make
 [[extra_bench]]
 top = "nk_refresh_tb"
 files = ["tb/nk_tb_pkg.sv", "tb/nk_tb_apb_driver.sv", "tb/nk_tb_axi_memory.sv", "tb/nk_tb_hbm.sv", "tb/nk_tb_scoreboard.sv", "tests/refresh/nk_refresh_tb.sv"]
+inc = ["tests/refresh"]
 plusargs = [
   "+test=oldest_row_bound +seed=21",
   "+test=oldest_row_bound_fast +seed=27",

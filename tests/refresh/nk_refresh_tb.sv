@@ -138,6 +138,14 @@ module nk_refresh_tb;
   logic [1:0]  phy_last_phyupd_type [2];
   longint      phy_last_activate_ps [2];
 
+  // PHY update requests: the model's own (when enabled) or held by a test
+  logic [1:0]  phy_update_enable = '0;
+  logic [1:0]  bench_phyupd_req = '0;
+  logic [1:0]  model_phyupd_req;
+
+  assign dfi0_phyupd_req = model_phyupd_req[0] | bench_phyupd_req[0];
+  assign dfi1_phyupd_req = model_phyupd_req[1] | bench_phyupd_req[1];
+
   nk_tb_hbm #(.PC(0)) u_hbm0 (
     .dfi_clk_fast          (dfi_clk_fast),
     .dfi_clk_slow          (dfi_clk_slow),
@@ -158,7 +166,7 @@ module nk_refresh_tb;
     .init_complete         (dfi0_init_complete),
     .ctrlupd_req           (dfi0_ctrlupd_req),
     .ctrlupd_ack           (dfi0_ctrlupd_ack),
-    .phyupd_req            (dfi0_phyupd_req),
+    .phyupd_req            (model_phyupd_req[0]),
     .phyupd_type           (dfi0_phyupd_type),
     .phyupd_ack            (dfi0_phyupd_ack),
     .lp_ctrl_req           (dfi0_lp_ctrl_req),
@@ -167,7 +175,7 @@ module nk_refresh_tb;
     .dram_clk_disable      (dfi0_dram_clk_disable),
     .timing_fast           (timing_fast),
     .timing_slow           (timing_slow),
-    .phyupd_enable         (1'b0),
+    .phyupd_enable         (phy_update_enable[0]),
     .ctrlupd_ack_enable    (1'b1),
     .partial_valid_request (1'b0),
     .rate                  (phy_rate[0]),
@@ -206,7 +214,7 @@ module nk_refresh_tb;
     .init_complete         (dfi1_init_complete),
     .ctrlupd_req           (dfi1_ctrlupd_req),
     .ctrlupd_ack           (dfi1_ctrlupd_ack),
-    .phyupd_req            (dfi1_phyupd_req),
+    .phyupd_req            (model_phyupd_req[1]),
     .phyupd_type           (dfi1_phyupd_type),
     .phyupd_ack            (dfi1_phyupd_ack),
     .lp_ctrl_req           (dfi1_lp_ctrl_req),
@@ -215,7 +223,7 @@ module nk_refresh_tb;
     .dram_clk_disable      (dfi1_dram_clk_disable),
     .timing_fast           (timing_fast),
     .timing_slow           (timing_slow),
-    .phyupd_enable         (1'b0),
+    .phyupd_enable         (phy_update_enable[1]),
     .ctrlupd_ack_enable    (1'b1),
     .partial_valid_request (1'b0),
     .rate                  (phy_rate[1]),
@@ -2451,6 +2459,12 @@ module nk_refresh_tb;
     end
   end
 
+  // runs of the release 1.2 repairs
+  `include "repair_queue.svh"
+  `include "repair_dfi.svh"
+  `include "repair_rate.svh"
+  `include "repair_registers.svh"
+
   initial begin
     core_rst_n = 0;
     dfi_rst_n = 0;
@@ -2511,7 +2525,14 @@ module nk_refresh_tb;
       "tfaw_dfi_reset":        test_tfaw_dfi_reset();
       "tfaw_rel11_software":   test_tfaw_rel11_software();
       "tfaw_zero":             test_tfaw_zero();
-      default:                 report_error($sformatf("unknown test %s", test_name));
+      default: begin
+        bit known;
+        run_repair_queue(test_name, known);
+        if (!known) run_repair_dfi(test_name, known);
+        if (!known) run_repair_rate(test_name, known);
+        if (!known) run_repair_registers(test_name, known);
+        if (!known) report_error($sformatf("unknown test %s", test_name));
+      end
     endcase
     finish_run();
   end
