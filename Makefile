@@ -12,7 +12,6 @@ all: place
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 # testbench on the RTL, every run
 bench:
@@ -31,16 +30,12 @@ model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 # the flow to GDS, every sign-off check, and beside it the hand-off views and the targets that sign-off does not measure
-# Release 1.1's level first, then the release 1.2 ECO's, one sign-off run at a time
-signoff: gds final_timing eco_gds eco_timing
-	mkdir -p $(BUILD) $(ECO_BUILD)
+signoff: gds final_timing
+	mkdir -p $(BUILD)
 	status=0; signoff run $(CONFIG) -j $(THREADS) --record > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
 		$(MAKE) handoff_check || status=1; python3 scripts/own_checks.py || status=1; \
 		wait $$run || status=1; cat $(BUILD)/signoff_run.log; \
-		cp runs/signoff.csv runs/signoff.rst $(BUILD)/handoff/signoff/ || status=1; \
-		signoff run $(ECO_CONFIG) -j $(THREADS) --record > $(ECO_BUILD)/signoff_run.log 2>&1 & run=$$!; \
-		$(MAKE) eco_handoff_check || status=1; $(MAKE) eco_own_checks || status=1; \
-		wait $$run || status=1; cat $(ECO_BUILD)/signoff_run.log; exit $$status
+		cp runs/signoff.csv runs/signoff.rst $(BUILD)/handoff/signoff/ || status=1; exit $$status
 
 ci:
 	python3 scripts/ci.py

@@ -10,9 +10,6 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CONFIG = "signoff/nakuru_hcs.toml"
 PLACED = "build/nakuru_hcs/place/place.def"
-ECO_CONFIG = "signoff/nakuru_hcs_eco1.toml"
-ECO_BUILD = "build/nakuru_hcs_eco1"
-ECO_DEF = f"{ECO_BUILD}/eco/eco.def"
 
 
 def pending_keys():
@@ -83,101 +80,21 @@ def router_drc():
     return 1 if count else 0
 
 
-def eco_patch(build):
-    """Pass only when the patch finder matched the next state of every register."""
-    path = os.path.join(ROOT, build, "patch/eco_patch.log")
-    if not os.path.exists(path):
-        print(f"ci: no patch log {path}")
-        return 1
-    text = open(path).read()
-    failed = re.search(r"^eco_patch: FAIL.*$", text, re.M)
-    matched = re.search(r"^eco_patch: every one of \d+ registers has the new netlist's next state.*$", text, re.M)
-    if failed or not matched:
-        print(f"ci: {failed.group(0) if failed else 'no line of every register matched'} in {path}")
-        return 1
-    print(f"ci: {matched.group(0)}")
-    return 0
-
-
-def eco_drc(build):
-    """Fail on any violation that the router left after the ECO's edit and repair."""
-    path = os.path.join(ROOT, build, "eco/eco.log")
-    text = open(path).read() if os.path.exists(path) else ""
-    found = re.findall(r"^eco: (\d+) router violations\s*$", text, re.M)
-    if not found:
-        print(f"ci: no router violation count in {path}")
-        return 1
-    print(f"ci: {found[-1]} router violations after the ECO")
-    return 1 if int(found[-1]) else 0
-
-
-def eco_slack(build):
-    """Fail on negative setup or hold slack, and on a missing or unread line, in every mode and corner."""
-    bad = 0
-    for mode in ("fast", "slow", "shift"):
-        path = os.path.join(ROOT, build, f"final/timing_{mode}.log")
-        if not os.path.exists(path):
-            print(f"ci: no timing log {path}")
-            bad += 1
-            continue
-        seen = set()
-        for line in open(path).read().splitlines():
-            if not line.startswith("timing: "):
-                continue
-            match = re.fullmatch(r"timing: final (\S+) (\S+) worst setup (-?[\d.]+) ps, hold (-?[\d.]+) ps, TNS (-?[\d.]+) ps",
-                                 line.strip())
-            if not match or match.group(1) != mode:
-                print(f"ci: cannot read '{line.strip()}' in {path}")
-                bad += 1
-                continue
-            scene, setup, hold = match.group(2), float(match.group(3)), float(match.group(4))
-            seen.add(scene)
-            print(f"ci: ECO final {scene}: worst setup {setup:.1f} ps, hold {hold:.1f} ps")
-            if setup < 0 or hold < 0:
-                bad += 1
-        for scene in (f"{mode}_slow", f"{mode}_fast"):
-            if scene not in seen:
-                print(f"ci: no timing line for {scene} in {path}")
-                bad += 1
-    return 1 if bad else 0
-
-
-def eco_def(build):
-    """The ECO database's DEF must exist and be written after the database."""
-    database = os.path.join(ROOT, build, "eco/eco.odb")
-    path = os.path.join(ROOT, build, "eco/eco.def")
-    for name in (database, path):
-        if not os.path.exists(name):
-            print(f"ci: no {name}")
-            return 1
-
-    # Refuse a DEF that an earlier ECO run left behind
-    if os.path.getmtime(path) < os.path.getmtime(database):
-        print(f"ci: {path} is older than {database}")
-        return 1
-    print(f"ci: {path} written after {database}")
-    return 0
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", help="comma-separated steps")
     parser.add_argument("--slack", help="only check the slack of this stage (place: setup alone)")
     parser.add_argument("--drc", action="store_true", help="only check the router's violation count")
-    parser.add_argument("--eco", choices=["patch", "drc", "slack", "def"], help="only run this check of the release 1.2 ECO")
-    parser.add_argument("--build", default=ECO_BUILD, help=f"build folder of --eco (default: {ECO_BUILD})")
     args = parser.parse_args()
     if args.drc:
         return router_drc()
     if args.slack:
         return stage_slack(args.slack, hold=args.slack != "place")
-    if args.eco:
-        return {"patch": eco_patch, "drc": eco_drc, "slack": eco_slack, "def": eco_def}[args.eco](args.build)
     logs = os.path.join(ROOT, "build/ci")
     os.makedirs(logs, exist_ok=True)
     threads = os.environ.get("THREADS", "8")
     only = os.environ.get("CI_SIGNOFF_CHECKS", "lock,design,bench,coverage,mutants")
-    # The flow of each release stops after its final timing: GDS, the layout checks
+    # The flow stops after its final timing: GDS, the layout checks
     # and the netlist simulations are left to the whole sign-off runs and their own checks.
     steps = [
         ("flow_place", f"make place THREADS={threads}", False),
@@ -197,39 +114,20 @@ def main():
         ("phase_short_limit", "bash tests/phase/short_limit.sh", False),
         ("directed_bench", "make directed", False),
     ]
-    # Release 1.2, an ECO on the final database that the steps above build
-    eco_steps = [
-        ("eco_synth", f"make eco_synth THREADS={threads}", False),
-        ("eco_patch", "make eco_patch && python3 scripts/ci.py --eco patch", False),
-        ("eco_layout", f"make eco_layout THREADS={threads}", False),
-        ("eco_router_drc", "python3 scripts/ci.py --eco drc", False),
-        ("eco_final", f"make eco_final THREADS={threads} && make -j 3 eco_timing THREADS={threads}", False),
-        ("eco_slack", "python3 scripts/ci.py --eco slack", False),
-        ("eco_equivalence", f"python3 scripts/equivalence.py --build {ECO_BUILD} --netlist {ECO_BUILD}/final/final.v "
-                            f"--rtl-dir {ECO_BUILD}/src/rtl", False),
-        ("eco_floorplan_scan", f"python3 scripts/ci.py --eco def && python3 scripts/check_floorplan.py {ECO_DEF} "
-                               f"{ECO_BUILD}/eco/scan_chains.txt flow --filled "
-                               f"--start-chains build/nakuru_hcs/place/scan_chains.txt", False),
-    ]
-
     # The function checks share no files with the flow, so they run beside it,
     # and each early run starts beside them once its database is saved.
     background = ("signoff_function", f"signoff run {CONFIG} --only {only} -j {threads} --out build/signoff/ci_function", True)
     early = ("signoff_early", f"signoff run {CONFIG} --early {PLACED} -j 4 --out build/signoff/ci_early", True)
-    eco_function = ("eco_function", f"signoff run {ECO_CONFIG} --only lock,design,bench -j {threads} "
-                                    f"--out build/signoff/ci_eco_function", True)
-    eco_early = ("eco_early", f"python3 scripts/ci.py --eco def && "
-                              f"signoff run {ECO_CONFIG} --early {ECO_DEF} -j 4 --out build/signoff/ci_eco_early", True)
-    after = {"flow_place": early, "eco_layout": eco_early}
+    after = {"flow_place": early}
     wanted = args.only.split(",") if args.only else None
 
     def chosen(name):
         return wanted is None or name in wanted
 
-    known = {step[0] for step in steps + eco_steps + [background, early, eco_function, eco_early]} | {"eco_src"}
+    known = {step[0] for step in steps + [background, early]}
     if wanted and not set(wanted) <= known:
         parser.error("unknown step " + ", ".join(sorted(set(wanted) - known)))
-    steps = [step for step in steps + eco_steps if chosen(step[0])]
+    steps = [step for step in steps if chosen(step[0])]
     listed = pending_keys()
     passed = failed = 0
     missed = []
@@ -258,20 +156,6 @@ def main():
         steps.append(background)
     if chosen(early[0]):
         steps.append(early)
-
-    # Patch the RTL copy before its function checks start, since they read it
-    if chosen("eco_src") or chosen(eco_function[0]):
-        code = run("eco_src", "make eco_src", os.path.join(logs, "eco_src.log"))
-        tally("eco_src", code == 0)
-        if chosen(eco_function[0]):
-            if code == 0:
-                start(*eco_function[:2])
-                steps.append(eco_function)
-            else:
-                print(f"ci: {eco_function[0]}: not started, since the patched copy is missing")
-                tally(eco_function[0], False)
-    if chosen(eco_early[0]):
-        steps.append(eco_early)
 
     for name, command, is_signoff in steps:
         log = os.path.join(logs, f"{name}.log")
