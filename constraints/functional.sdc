@@ -50,7 +50,7 @@ set_output_delay {*}$apb_arrival -max 5500 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0    $apb_outputs
 
 # Resets
-# Every reset is asserted asynchronously and released by its synchronizer, whose release is timed as an ordinary path from the last stage. The assertion only has to reach every flop and the gated valid and ready ports within three cycles of its domain, so it keeps that bound and no hold check.
+# Every reset is asserted asynchronously and released by its synchronizer, whose release is timed as an ordinary path from the last stage. The assertion has to reach every flop within three cycles of its domain, so it keeps that bound and no hold check. The gated valid and ready ports have a tighter bound below.
 set_max_delay 30000 -ignore_clock_latency -from [get_ports apb_rst_n]
 # Asynchronous assertion has no hold relation to any clock.
 set_false_path -hold -from [get_ports apb_rst_n]
@@ -60,6 +60,15 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay [expr {3 * $dfi_period}] -ignore_clock_latency -from [get_ports dfi_rst_n]
 # Asynchronous assertion has no hold relation to any clock.
 set_false_path -hold -from [get_ports dfi_rst_n]
+
+# Reset assertion to the gated valid and ready ports
+# Time the clear arcs of the flops, since the gating terms come from the synchronizers' cleared outputs and some timers skip those arcs by default.
+set ::sta_preset_clear_arcs_enabled 1
+set core_gated [get_ports {l2_req_ready l2_rsp_valid axi_awvalid axi_arvalid axi_wvalid axi_bready axi_rready}]
+# Bound each pin by one period, so that a reset falling at a rising edge holds the ports low by the next edge. The output delay takes the port budget off the bound.
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_gated
+# The same rule for the APB port, with its 10 ns period and 5.5 ns output budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_ports apb_pready]
 
 # Scan ports, held by the tester in these modes
 set scan_arrival [at_mean_arrival scan_clk]

@@ -110,7 +110,7 @@ Limits, errors and mode changes
    * - L8
      - A transfer completes on the edge where its domain's reset takes effect.
      - minor
-     - Every valid and ready port output is gated by its domain's reset.
+     - Every valid and ready port output is gated by its domain's reset, and the path from each reset pin to these ports is timed to one period less the output budget.
      - ``core_reset``
    * - L9
      - A full queue overflows at allocation three cycles after the port.

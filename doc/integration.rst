@@ -221,9 +221,10 @@ Resets
 Each reset is asserted asynchronously and released by a two-flop
 synchronizer on its own clock, so the domain leaves reset on the second rising
 edge of that clock after the pin rises. Hold a reset for at least three cycles
-of its own clock. Every valid and ready output is low from the edge on which
-the reset is asserted until its domain has left reset, so no transfer
-completes on either side of the reset.
+of its own clock. Every valid and ready output is low from one period of
+its clock after the reset falls until its domain has left reset (interface,
+section "Clocks and resets"), so no transfer completes later than the first
+rising edge after the reset falls.
 
 .. list-table::
    :header-rows: 1

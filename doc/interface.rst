@@ -47,8 +47,12 @@ clocked by ``dfi_clk``, the output of the internal glitch-free mux, which is
 sample and drive the DFI ports on the selected clock. Each reset is
 synchronized inside the block and released on its own clock.
 
-Every valid and ready output is forced low while its domain is in reset, from
-the edge on which the reset is asserted, so no transfer completes on that edge.
+Every valid and ready output is forced low while its domain is in reset. A
+reset that falls at least one period of its clock before a rising edge (909 ps
+for ``core_rst_n``, 10 ns for ``apb_rst_n``) holds these outputs low at that
+edge within their output budget, so no transfer completes on that edge or on
+a later one while the reset is held. A transfer can still complete on the
+first rising edge after the reset falls.
 
 L2 request port
 ---------------
