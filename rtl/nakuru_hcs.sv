@@ -151,6 +151,7 @@ module nakuru_hcs
   logic clk_apb;
   logic rst_core_n;
   logic rst_dfi_n;
+  logic rst_dfi_core_n;
   logic rst_apb_n;
   logic dfi_switch;
   logic dfi_slow_active;
@@ -172,6 +173,7 @@ module nakuru_hcs
     .clk_apb           (clk_apb),
     .rst_core_n        (rst_core_n),
     .rst_dfi_n         (rst_dfi_n),
+    .rst_dfi_core_n    (rst_dfi_core_n),
     .rst_apb_n         (rst_apb_n)
   );
 
@@ -374,6 +376,7 @@ module nakuru_hcs
   logic [1:0][TQ_DEPTH-1:0]                  ready_write;
   logic [1:0][TQ_DEPTH-1:0]                  ready_merge;
   logic [1:0][TQ_DEPTH-1:0]                  ready_probe;
+  logic [1:0][TQ_DEPTH-1:0]                  row_hold;
   logic [1:0][TQ_DEPTH-1:0][SLOT_W-1:0]      ready_slot;
   logic [1:0][TQ_DEPTH-1:0][TQ_DEPTH-1:0]    older;
   logic [1:0]                                pick_valid;
@@ -399,6 +402,7 @@ module nakuru_hcs
     .ready_write          (ready_write[0]),
     .ready_merge          (ready_merge[0]),
     .ready_probe          (ready_probe[0]),
+    .row_hold             (row_hold[0]),
     .ready_slot           (ready_slot[0]),
     .entry_key            (entry_key[0]),
     .older                (older[0]),
@@ -448,6 +452,7 @@ module nakuru_hcs
     .ready_write          (ready_write[0]),
     .ready_merge          (ready_merge[0]),
     .ready_probe          (ready_probe[0]),
+    .row_hold             (row_hold[0]),
     .ready_slot           (ready_slot[0]),
     .entry_key            (entry_key[0]),
     .older                (older[0]),
@@ -486,6 +491,7 @@ module nakuru_hcs
     .ready_write          (ready_write[1]),
     .ready_merge          (ready_merge[1]),
     .ready_probe          (ready_probe[1]),
+    .row_hold             (row_hold[1]),
     .ready_slot           (ready_slot[1]),
     .entry_key            (entry_key[1]),
     .older                (older[1]),
@@ -535,6 +541,7 @@ module nakuru_hcs
     .ready_write          (ready_write[1]),
     .ready_merge          (ready_merge[1]),
     .ready_probe          (ready_probe[1]),
+    .row_hold             (row_hold[1]),
     .ready_slot           (ready_slot[1]),
     .entry_key            (entry_key[1]),
     .older                (older[1]),
@@ -753,6 +760,7 @@ module nakuru_hcs
   nk_rate u_rate (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .rst_dfi_n         (rst_dfi_core_n),
     .core_config       (core_config),
     .init_done         (init_done),
     .dfi_ready         (dfi_ready_core),

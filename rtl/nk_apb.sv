@@ -106,6 +106,44 @@ module nk_apb
     return result;
   endfunction
 
+  // place a word's strobes among the fifteen bytes of a timing set
+  function automatic logic [14:0] timing_bytes(input logic [1:0] word, input logic [3:0] strobe);
+    logic [14:0] result;
+    result = '0;
+    case (word)
+      2'd0:    result[3:0]   = strobe;
+      2'd1:    result[7:4]   = strobe;
+      2'd2:    result[11:8]  = strobe;
+      default: result[14:12] = strobe[2:0];
+    endcase
+    return result;
+  endfunction
+
+  // take the selected bytes from the new word
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old_word, input logic [31:0] new_word,
+                                              input logic [3:0] bytes);
+    logic [31:0] result;
+    for (int position = 0; position < 4; position++) begin
+      result[8 * position +: 8] = bytes[position] ? new_word[8 * position +: 8] : old_word[8 * position +: 8];
+    end
+    return result;
+  endfunction
+
+  // take the selected bytes of a timing set
+  function automatic timing_t timing_merge(input timing_t old_timing, input timing_t new_timing,
+                                           input logic [14:0] bytes);
+    timing_t     result;
+    logic [15:0] word_bytes;
+    result     = old_timing;
+    word_bytes = {1'b0, bytes};
+    for (int word = 0; word < 4; word++) begin
+      result = timing_update(result, 2'(word),
+                             merge_bytes(timing_word(old_timing, 2'(word)), timing_word(new_timing, 2'(word)),
+                                         word_bytes[4 * word +: 4]));
+    end
+    return result;
+  endfunction
+
   localparam timing_t FAST_RESET = timing_reset(FAST_T0_RESET, FAST_T1_RESET, FAST_T2_RESET, FAST_REF_RESET);
   localparam timing_t SLOW_RESET = timing_reset(SLOW_T0_RESET, SLOW_T1_RESET, SLOW_T2_RESET, SLOW_REF_RESET);
 
@@ -121,6 +159,19 @@ module nk_apb
     slow:      SLOW_RESET,
     lp_wakeup: 4'd0
   };
+
+  // bytes written, one bit for each byte of a field
+  typedef struct packed {
+    logic       rate;
+    logic [2:0] init_base;
+    logic [2:0] init_count;
+  } core_bytes_t;
+
+  typedef struct packed {
+    logic        lp_wakeup;
+    logic [14:0] fast;
+    logic [14:0] slow;
+  } dfi_bytes_t;
 
   typedef enum logic [1:0] {
     UPDATE_IDLE,
@@ -236,6 +287,55 @@ module nk_apb
           end
         end
       endcase
+    end
+  end
+
+  // Each update carries only the bytes written since the previous one, so
+  // that after an APB reset the copies keep every register not yet written.
+  // A receiver that asks for a copy after its own reset takes every byte.
+  core_bytes_t core_write_bytes;
+  dfi_bytes_t  dfi_write_bytes;
+  logic [1:0]  tfaw_write_bytes;
+  core_bytes_t core_written;
+  dfi_bytes_t  dfi_written;
+  logic [1:0]  tfaw_written;
+
+  // select the bytes of this write
+  always_comb begin
+    core_write_bytes = '0;
+    dfi_write_bytes  = '0;
+    tfaw_write_bytes = '0;
+    if (write_take) begin
+      case (index)
+        INDEX_CTRL: begin
+          core_write_bytes.rate     = apb_pstrb[0];
+          dfi_write_bytes.lp_wakeup = apb_pstrb[0];
+        end
+        INDEX_INIT_BASE:  core_write_bytes.init_base  = apb_pstrb[2:0];
+        INDEX_INIT_COUNT: core_write_bytes.init_count = apb_pstrb[2:0];
+        INDEX_TFAW:       tfaw_write_bytes            = apb_pstrb[1:0];
+        default: begin
+          if (index[3:2] == INDEX_FAST_T0[3:2]) begin
+            dfi_write_bytes.fast = timing_bytes(index[1:0], apb_pstrb);
+          end
+          if (index[3:2] == INDEX_SLOW_T0[3:2]) begin
+            dfi_write_bytes.slow = timing_bytes(index[1:0], apb_pstrb);
+          end
+        end
+      endcase
+    end
+  end
+
+  // collect them until an update starts
+  always_ff @(posedge clk_apb) begin
+    if (!rst_apb_n) begin
+      core_written <= '0;
+      dfi_written  <= '0;
+      tfaw_written <= '0;
+    end else begin
+      core_written <= (core_start ? '0 : core_written) | core_write_bytes;
+      dfi_written  <= (dfi_start ? '0 : dfi_written) | dfi_write_bytes;
+      tfaw_written <= (dfi_start ? 2'b00 : tfaw_written) | tfaw_write_bytes;
     end
   end
 
@@ -367,8 +467,11 @@ module nk_apb
   logic          held_rate;
   logic [19:0]   held_init_base;
   logic [20:0]   held_init_count;
+  core_bytes_t   held_core_bytes;
   dfi_config_t   dfi_held;
   logic [15:0]   dfi_held_tfaw;
+  dfi_bytes_t    dfi_held_bytes;
+  logic [1:0]    dfi_held_tfaw_bytes;
 
   assign core_start = (core_state == UPDATE_IDLE) && (core_pending || core_need_sync) && !core_ack_sync;
   assign dfi_start  = (dfi_state == UPDATE_IDLE) && (dfi_pending || dfi_need_sync) && !dfi_ack_sync;
@@ -437,20 +540,24 @@ module nk_apb
       held_rate       <= ctrl_rate;
       held_init_base  <= init_base;
       held_init_count <= init_count;
+      held_core_bytes <= core_written;
     end
     if (dfi_start) begin
-      dfi_held.fast      <= fast_timing;
-      dfi_held.slow      <= slow_timing;
-      dfi_held.lp_wakeup <= ctrl_lp_wakeup;
-      dfi_held_tfaw      <= tfaw;
+      dfi_held.fast       <= fast_timing;
+      dfi_held.slow       <= slow_timing;
+      dfi_held.lp_wakeup  <= ctrl_lp_wakeup;
+      dfi_held_tfaw       <= tfaw;
+      dfi_held_bytes      <= dfi_written;
+      dfi_held_tfaw_bytes <= tfaw_written;
     end
   end
 
   // ---------------------------------------------------------------
   // core receiver
-  logic core_request_sync;
-  logic core_ack;
-  logic core_need;
+  logic        core_request_sync;
+  logic        core_ack;
+  logic        core_need;
+  core_bytes_t core_take;
 
   nk_sync u_core_request_sync (
     .clk   (clk_core),
@@ -458,6 +565,9 @@ module nk_apb
     .d     (core_request),
     .q     (core_request_sync)
   );
+
+  // take every byte after a reset, else the bytes written
+  assign core_take = core_need ? '1 : held_core_bytes;
 
   // load on the rising request, ask again after every reset
   always_ff @(posedge clk_core) begin
@@ -468,11 +578,15 @@ module nk_apb
     end else begin
       core_ack <= core_request_sync;
       if (core_request_sync && !core_ack) begin
-        core_need              <= 1'b0;
-        core_config.loaded     <= 1'b1;
-        core_config.rate       <= held_rate;
-        core_config.init_base  <= held_init_base;
-        core_config.init_count <= held_init_count;
+        core_need          <= 1'b0;
+        core_config.loaded <= 1'b1;
+        if (core_take.rate) begin
+          core_config.rate <= held_rate;
+        end
+        core_config.init_base  <= 20'(merge_bytes(32'(core_config.init_base), 32'(held_init_base),
+                                                  {1'b0, core_take.init_base}));
+        core_config.init_count <= 21'(merge_bytes(32'(core_config.init_count), 32'(held_init_count),
+                                                  {1'b0, core_take.init_count}));
       end
     end
   end
@@ -493,9 +607,11 @@ module nk_apb
 
   // ---------------------------------------------------------------
   // DFI receiver
-  logic dfi_request_sync;
-  logic dfi_ack;
-  logic dfi_need;
+  logic       dfi_request_sync;
+  logic       dfi_ack;
+  logic       dfi_need;
+  dfi_bytes_t dfi_take;
+  logic [1:0] dfi_tfaw_take;
 
   nk_sync u_dfi_request_sync (
     .clk   (clk_dfi),
@@ -503,6 +619,10 @@ module nk_apb
     .d     (dfi_request),
     .q     (dfi_request_sync)
   );
+
+  // take every byte after a reset, else the bytes written
+  assign dfi_take      = dfi_need ? '1 : dfi_held_bytes;
+  assign dfi_tfaw_take = dfi_need ? 2'b11 : dfi_held_tfaw_bytes;
 
   always_ff @(posedge clk_dfi) begin
     if (!rst_dfi_n) begin
@@ -513,9 +633,13 @@ module nk_apb
     end else begin
       dfi_ack <= dfi_request_sync;
       if (dfi_request_sync && !dfi_ack) begin
-        dfi_need   <= 1'b0;
-        dfi_config <= dfi_held;
-        dfi_tfaw   <= dfi_held_tfaw;
+        dfi_need        <= 1'b0;
+        dfi_config.fast <= timing_merge(dfi_config.fast, dfi_held.fast, dfi_take.fast);
+        dfi_config.slow <= timing_merge(dfi_config.slow, dfi_held.slow, dfi_take.slow);
+        if (dfi_take.lp_wakeup) begin
+          dfi_config.lp_wakeup <= dfi_held.lp_wakeup;
+        end
+        dfi_tfaw <= 16'(merge_bytes(32'(dfi_tfaw), 32'(dfi_held_tfaw), {2'b00, dfi_tfaw_take}));
       end
     end
   end

@@ -16,6 +16,7 @@ module nk_clocks (
   output logic clk_apb,
   output logic rst_core_n,
   output logic rst_dfi_n,
+  output logic rst_dfi_core_n,
   output logic rst_apb_n
 );
 
@@ -29,12 +30,14 @@ module nk_clocks (
   // DFI clock selection
   // This flop is the mux's own control, so it keeps an asynchronous reset by
   // the DFI reset pin and stays off the chains. A core reset leaves it alone.
-  // A switch pulse selects the source that is not running, and the rate
-  // controller sends none during a DFI reset, so release needs no recovery.
+  // A switch pulse selects the source that is not running. It is taken only
+  // while the core-clock copy of the DFI reset is released, which happens on
+  // the second core edge after the pin rises, so the pin's release always
+  // meets a next state of 0 and needs no recovery.
   always_ff @(posedge clk_core or negedge dfi_rst_n) begin
     if (!dfi_rst_n) begin
       select_slow <= 1'b0;
-    end else if (dfi_switch) begin
+    end else if (dfi_switch && rst_dfi_core_n) begin
       select_slow <= !dfi_slow_active;
     end
   end
@@ -50,16 +53,18 @@ module nk_clocks (
   );
 
   // bring both enables into the core domain
+  // The enable copies and the report below are reset by the DFI reset alone,
+  // because a core reset keeps the rate and may fall in a rate change.
   nk_sync u_fast_enable_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (rst_dfi_core_n),
     .d     (enable_fast),
     .q     (fast_running)
   );
 
   nk_sync u_slow_enable_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (rst_dfi_core_n),
     .d     (enable_slow),
     .q     (slow_running)
   );
@@ -67,7 +72,7 @@ module nk_clocks (
   // The report changes only once the new source is enabled, so it holds its
   // old value while both enables are low in the middle of a switch.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_dfi_core_n) begin
       dfi_slow_active <= 1'b0;
     end else if (slow_running && !fast_running) begin
       dfi_slow_active <= 1'b1;
@@ -111,6 +116,13 @@ module nk_clocks (
     .async_rst_n (dfi_rst_n),
     .scan_mode   (scan_mode),
     .rst_n       (rst_dfi_n)
+  );
+
+  nk_reset_sync u_dfi_core_reset_sync (
+    .clk         (clk_core),
+    .async_rst_n (dfi_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (rst_dfi_core_n)
   );
 
   nk_reset_sync u_apb_reset_sync (

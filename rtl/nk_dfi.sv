@@ -93,7 +93,6 @@ module nk_dfi
 
   logic             link_hold_core;
   logic             dram_self_refresh;
-  logic             dram_active;
   logic             link_hold_dfi;
   logic             link_seen_dfi;
   logic             in_reset_dfi;
@@ -146,7 +145,6 @@ module nk_dfi
     .rf_wptr_gray        (rf_wptr_gray),
     .link_hold_core      (link_hold_core),
     .dram_self_refresh   (dram_self_refresh),
-    .dram_active         (dram_active),
     .link_hold_dfi       (link_hold_dfi),
     .link_seen_dfi       (link_seen_dfi),
     .in_reset_dfi        (in_reset_dfi),
@@ -196,7 +194,6 @@ module nk_dfi
     .freq_target          (freq_target),
     .link_hold_core       (link_hold_core),
     .dram_self_refresh    (dram_self_refresh),
-    .dram_active          (dram_active),
     .cmd_words            (cmd_words),
     .cmd_wptr_gray        (cmd_wptr_gray),
     .cmd_rptr_gray        (cmd_rptr_gray),

@@ -49,7 +49,6 @@ module nk_dfi_core_side
   // link to the DFI side
   output logic                  link_hold_core,
   output logic                  dram_self_refresh,
-  output logic                  dram_active,
   input  logic                  link_hold_dfi,
   input  logic                  link_seen_dfi,
   input  logic                  in_reset_dfi,
@@ -453,7 +452,7 @@ module nk_dfi_core_side
 
   // Self-refresh state survives a DFI reset here. It is cleared once the DFI
   // side reports an SRX, which a DFI reset right after the SRX can shorten to
-  // one DFI cycle, so the clear goes ahead of the set. The DFI side's ready
+  // two DFI cycles, so the clear goes ahead of the set. The DFI side's ready
   // level clears it as well.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -464,15 +463,6 @@ module nk_dfi_core_side
       dram_self_refresh <= 1'b1;
     end else if (ready_dfi_sync) begin
       dram_self_refresh <= 1'b0;
-    end
-  end
-
-  // DRAM in use since the core reset
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      dram_active <= 1'b0;
-    end else if (ready_dfi_sync) begin
-      dram_active <= 1'b1;
     end
   end
 

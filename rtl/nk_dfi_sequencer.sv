@@ -13,7 +13,6 @@ module nk_dfi_sequencer
   input  logic             freq_target,
   input  logic             link_hold_core,
   input  logic             dram_self_refresh,
-  input  logic             dram_active,
 
   // command FIFO
   input  logic [7:0][21:0] cmd_words,
@@ -105,8 +104,8 @@ module nk_dfi_sequencer
   logic        freq_target_sync;
   logic        hold_core_sync;
   logic        self_refresh_core_sync;
-  logic        dram_active_sync;
   logic        hold_rfc;
+  timing_t     timing_set;
   timing_t     timing;
   logic [7:0]  t_faw;
 
@@ -149,6 +148,8 @@ module nk_dfi_sequencer
   logic        do_wr;
   logic        do_sre;
   logic        do_srx;
+  logic        sre_taken;
+  logic        srx_taken;
   logic        act_ok;
   logic        pre_ok;
   logic        rd_ok;
@@ -217,13 +218,6 @@ module nk_dfi_sequencer
     .q     (self_refresh_core_sync)
   );
 
-  nk_sync u_sync_dram_active (
-    .clk   (clk_dfi),
-    .rst_n (rst_dfi_n),
-    .d     (dram_active),
-    .q     (dram_active_sync)
-  );
-
   nk_dfi_gray_sync #(.WIDTH(4)) u_sync_cmd_wptr (
     .clk    (clk_dfi),
     .rst_n  (rst_dfi_n),
@@ -238,8 +232,19 @@ module nk_dfi_sequencer
     .binary (wd_wptr_sync)
   );
 
-  assign timing = rate_sync ? dfi_config.slow : dfi_config.fast;
-  assign t_faw  = rate_sync ? dfi_tfaw[15:8] : dfi_tfaw[7:0];
+  assign timing_set = rate_sync ? dfi_config.slow : dfi_config.fast;
+  assign t_faw      = rate_sync ? dfi_tfaw[15:8] : dfi_tfaw[7:0];
+
+  // The enable registers load one cycle before the port shows them, and
+  // write data is read from the RAM one cycle before that, so tRDEN must be
+  // at least 1 and tWL at least 2. Smaller values are raised to these, and
+  // the raised tWL also counts in tWR and tWTR.
+  always_comb begin
+    timing = timing_set;
+    if (timing_set.t_wl < 8'd2) begin
+      timing.t_wl = 8'd2;
+    end
+  end
 
   // input registers
   always_ff @(posedge clk_dfi) begin
@@ -326,9 +331,10 @@ module nk_dfi_sequencer
   assign do_srx  = rst_dfi_n && ((state == ST_INIT_SRX) || (state == ST_FREQ_SRX));
 
   // The reset cleared the timing counters, while a REFab or SRX just before
-  // it may still run in the DRAM. Once the DRAM has been used since the last
-  // core reset, hold tRFC through the initialization handshake.
-  assign hold_rfc = rst_dfi_n && (state == ST_INIT) && dram_active_sync;
+  // it may still run in the DRAM. Hold tRFC through every initialization
+  // handshake, because no record of that command survives a core reset
+  // that falls inside the DFI reset.
+  assign hold_rfc = rst_dfi_n && (state == ST_INIT);
 
   nk_dfi_timing u_timing (
     .clk     (clk_dfi),
@@ -413,8 +419,11 @@ module nk_dfi_sequencer
           state_next = ST_FREQ_HALT;
         end
       end
+      // The request falls in the same core cycle in which the rate report
+      // takes the new rate, and only after the mux has enabled the new source.
+      // Both are needed before init_start may fall, since they cross apart.
       ST_FREQ_HALT: begin
-        if (!freq_request_sync) begin
+        if (!freq_request_sync && (rate_sync == target_q)) begin
           state_next = ST_FREQ_WAKE;
         end
       end
@@ -494,11 +503,9 @@ module nk_dfi_sequencer
     end
   end
 
-  // The enable registers load one cycle before the port shows them, and
-  // write data is read from the RAM one cycle before that, so tRDEN must be
-  // at least 1 and tWL at least 2. Smaller values are raised to these.
+  // raise tRDEN to 1
   assign rden_delay = (timing.t_rden == 8'd0) ? 8'd1 : timing.t_rden;
-  assign wl_delay   = (timing.t_wl < 8'd2) ? 8'd1 : timing.t_wl - 8'd1;
+  assign wl_delay   = timing.t_wl - 8'd1;
 
   nk_dfi_delay u_rden_delay (
     .clk   (clk_dfi),
@@ -609,8 +616,6 @@ module nk_dfi_sequencer
   always_ff @(posedge clk_dfi) begin
     if (!rst_dfi_n) begin
       ready_dfi         <= 1'b0;
-      self_refresh_dfi  <= 1'b0;
-      srx_done_dfi      <= 1'b0;
       freq_stopped_dfi  <= 1'b0;
       freq_done_dfi     <= 1'b0;
       phyupd_toggle_dfi <= 1'b0;
@@ -619,13 +624,6 @@ module nk_dfi_sequencer
       ready_dfi        <= ((state_next == ST_RUN) || (state_next == ST_PHYUPD))
                           && !freq_request_sync && !hold_core_sync;
       freq_stopped_dfi <= (state_next == ST_FREQ_HALT);
-      if (do_sre) begin
-        self_refresh_dfi <= 1'b1;
-        srx_done_dfi     <= 1'b0;
-      end else if (do_srx) begin
-        self_refresh_dfi <= 1'b0;
-        srx_done_dfi     <= 1'b1;
-      end
       if ((state == ST_FREQ_UPD) && (state_next == ST_RUN)) begin
         freq_done_dfi <= 1'b1;
       end else if (freq_request_sync) begin
@@ -635,6 +633,29 @@ module nk_dfi_sequencer
         phyupd_toggle_dfi <= !phyupd_toggle_dfi;
         phyupd_type_dfi   <= phyupd_type_q;
       end
+    end
+  end
+
+  // self-refresh as the PHY takes it
+  //
+  // The PHY takes SRE and SRX in the cycle after the port shows them, and
+  // takes nothing while the DFI reset is asserted. A DFI reset clears the two
+  // levels only in its second cycle (in_reset_dfi already set), so each level
+  // lasts at least two DFI cycles, and at least one core edge samples it well
+  // clear of both of its edges.
+  assign sre_taken = rst_dfi_n && (dfi_row_cmd == ROW_SRE);
+  assign srx_taken = rst_dfi_n && (dfi_row_cmd == ROW_SRX);
+
+  always_ff @(posedge clk_dfi) begin
+    if (!rst_dfi_n && in_reset_dfi) begin
+      self_refresh_dfi <= 1'b0;
+      srx_done_dfi     <= 1'b0;
+    end else if (sre_taken) begin
+      self_refresh_dfi <= 1'b1;
+      srx_done_dfi     <= 1'b0;
+    end else if (srx_taken) begin
+      self_refresh_dfi <= 1'b0;
+      srx_done_dfi     <= 1'b1;
     end
   end
 

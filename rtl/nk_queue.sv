@@ -31,6 +31,7 @@ module nk_queue
   output logic [TQ_DEPTH-1:0]               ready_write,
   output logic [TQ_DEPTH-1:0]               ready_merge,
   output logic [TQ_DEPTH-1:0]               ready_probe,
+  output logic [TQ_DEPTH-1:0]               row_hold,
   output logic [TQ_DEPTH-1:0][SLOT_W-1:0]   ready_slot,
   output logic [TQ_DEPTH-1:0][KEY_W-1:0]    entry_key,
   output logic [TQ_DEPTH-1:0][TQ_DEPTH-1:0] older,
@@ -550,22 +551,29 @@ module nk_queue
 
   // ---------------------------------------------------------------
   // replay list after a DFI reset
+  // The list is kept in issue order with its head in place 0. Every RD and
+  // WR in flight at a later reset was issued from the head after the
+  // earlier reset, so the commands that this reset reports lost go ahead of
+  // those still waiting. Each report is inserted behind the ones before it
+  // in the same reset, and a pick starts the next reset's insertion at the
+  // head again. Picks need a running link and reports come only while it is
+  // down, so no pick falls into a reset's reports.
   logic [N-1:0][IDX_W-1:0] replay_q;
-  logic [IDX_W-1:0]        replay_head_ptr_q;
-  logic [IDX_W-1:0]        replay_tail_ptr_q;
   logic [6:0]              replay_count_q;
+  logic [N-1:0]            replay_after_q;
   logic [N-1:0]            replay_head_q;
   logic                    replay_empty_q;
   logic                    replay_picked_q;
-  logic [IDX_W-1:0]        replay_head_ptr_d;
-  logic [IDX_W-1:0]        replay_tail_ptr_d;
   logic [6:0]              replay_count_d;
+  logic [N-1:0]            replay_after_d;
   logic                    replay_kept;
+  logic [IDX_W-1:0]        replay_first;
   logic [N-1:0]            replay_next;
   logic [N-1:0]            replay_head_d;
   logic                    replay_push;
   logic                    replay_pop;
   logic [N-1:0]            in_flight;
+  logic [N-1:0]            replay_insert;
   logic [N-1:0]            replay_write;
 
   assign in_flight   = read_flight_q | write_flight_q;
@@ -575,18 +583,12 @@ module nk_queue
   // off the list.
   assign replay_pop  = replay_picked_q && !replay_empty_q;
 
-  // step the pointers and the count from the registers, then select
-  logic [IDX_W-1:0] replay_head_step;
-  logic [IDX_W-1:0] replay_tail_step;
-  logic [6:0]       replay_count_up;
-  logic [6:0]       replay_count_down;
+  // count from the registers, then select
+  logic [6:0] replay_count_up;
+  logic [6:0] replay_count_down;
 
-  assign replay_head_step  = (replay_head_ptr_q == IDX_W'(N - 1)) ? '0 : replay_head_ptr_q + IDX_W'(1);
-  assign replay_tail_step  = (replay_tail_ptr_q == IDX_W'(N - 1)) ? '0 : replay_tail_ptr_q + IDX_W'(1);
   assign replay_count_up   = replay_count_q + 7'd1;
   assign replay_count_down = replay_count_q - 7'd1;
-  assign replay_head_ptr_d = replay_pop ? replay_head_step : replay_head_ptr_q;
-  assign replay_tail_ptr_d = replay_push ? replay_tail_step : replay_tail_ptr_q;
 
   always_comb begin
     if (replay_push && !replay_pop) begin
@@ -598,16 +600,34 @@ module nk_queue
     end
   end
 
-  // Bypass a push into the place that becomes the head. The late push only
-  // meets the last select, so the head is decoded from the stored index and
-  // taken from the lost event's own one-hot.
-  assign replay_write = decode(replay_push, replay_tail_ptr_q);
-  assign replay_kept  = replay_count_q > 7'd1 || (replay_count_q == 7'd1 && !replay_pop);
-  assign replay_next  = replay_kept ? decode(1'b1, replay_q[replay_head_ptr_d]) : '0;
-  assign replay_head_d = (replay_push && replay_tail_ptr_q == replay_head_ptr_d) ? lost_hit : replay_next;
+  // mark the places from the insertion point on
+  always_comb begin
+    if (pick_valid) begin
+      replay_after_d = '1;
+    end else if (replay_push) begin
+      replay_after_d = replay_after_q << 1;
+    end else begin
+      replay_after_d = replay_after_q;
+    end
+  end
+
+  assign replay_insert = replay_after_q & ~(replay_after_q << 1);
+  assign replay_write  = {N{replay_pop}} | (replay_push ? replay_after_q : '0);
+
+  // Bypass a push into place 0. The late push only meets the last select, so
+  // the head is decoded from the stored index and taken from the lost
+  // event's own one-hot.
+  assign replay_kept   = replay_count_q > 7'd1 || (replay_count_q == 7'd1 && !replay_pop);
+  assign replay_first  = replay_pop ? replay_q[1] : replay_q[0];
+  assign replay_next   = replay_kept ? decode(1'b1, replay_first) : '0;
+  assign replay_head_d = (replay_push && replay_after_q[0]) ? lost_hit : replay_next;
 
   for (genvar k = 0; k < N; k++) begin : g_replay
-    logic replay_clk;
+    logic             replay_clk;
+    logic [IDX_W-1:0] replay_r;
+    logic [IDX_W-1:0] replay_up;
+    logic [IDX_W-1:0] replay_down;
+    logic [IDX_W-1:0] replay_d;
 
     nk_clock_gate u_replay_gate (
       .clk         (clk),
@@ -616,10 +636,31 @@ module nk_queue
       .gated_clk   (replay_clk)
     );
 
-    logic [IDX_W-1:0] replay_r;
+    // neighbours for an insertion and for a pop
+    if (k == 0) begin : g_first
+      assign replay_up = '0;
+    end else begin : g_rest
+      assign replay_up = replay_pop ? replay_q[k] : replay_q[k - 1];
+    end
+
+    if (k == N - 1) begin : g_last
+      assign replay_down = '0;
+    end else begin : g_inner
+      assign replay_down = replay_q[k + 1];
+    end
+
+    always_comb begin
+      if (replay_push && replay_insert[k]) begin
+        replay_d = lost_idx;
+      end else if (replay_push && replay_after_q[k]) begin
+        replay_d = replay_up;
+      end else begin
+        replay_d = replay_down;
+      end
+    end
 
     always_ff @(posedge replay_clk) begin
-      replay_r <= lost_idx;
+      replay_r <= replay_d;
     end
 
     assign replay_q[k] = replay_r;
@@ -715,9 +756,8 @@ module nk_queue
       free_idx_a_q      <= IDX_W'(0);
       free_idx_b_q      <= IDX_W'(1);
       free_count_q      <= 7'(N);
-      replay_head_ptr_q <= '0;
-      replay_tail_ptr_q <= '0;
       replay_count_q    <= '0;
+      replay_after_q    <= '1;
       replay_head_q     <= '0;
       replay_empty_q    <= 1'b1;
       replay_picked_q   <= 1'b0;
@@ -747,9 +787,8 @@ module nk_queue
       free_idx_a_q      <= encode(free_a_next);
       free_idx_b_q      <= encode(free_b_next);
       free_count_q      <= free_count_next;
-      replay_head_ptr_q <= replay_head_ptr_d;
-      replay_tail_ptr_q <= replay_tail_ptr_d;
       replay_count_q    <= replay_count_d;
+      replay_after_q    <= replay_after_d;
       replay_head_q     <= replay_head_d;
       replay_empty_q    <= !replay_kept && !replay_push;
       replay_picked_q   <= pick_valid && !replay_empty_q && !replay_pop;
@@ -778,6 +817,18 @@ module nk_queue
 
   assign ready_cmd   = (need_read_q | need_write_q) & ~waiting_q & replay_allow;
   assign ready_write = need_write_q;
+
+  // A merge holds its row from its RD pick to its WR pick. A lost RD or WR
+  // makes the entry ready again, which holds the row as well.
+  logic [N-1:0] merge_open;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      merge_open[k] = kind_q[k] == KIND_WRITE && read_picked_q[k] && !write_picked_q[k];
+    end
+  end
+
+  assign row_hold = merge_open & replay_allow;
 
   assign free_idx_a = free_idx_a_q;
   assign free_idx_b = free_idx_b_q;

@@ -15,6 +15,7 @@ module nk_sched
   input  logic [TQ_DEPTH-1:0]               ready_write,
   input  logic [TQ_DEPTH-1:0]               ready_merge,
   input  logic [TQ_DEPTH-1:0]               ready_probe,
+  input  logic [TQ_DEPTH-1:0]               row_hold,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TQ_DEPTH-1:0][SLOT_W-1:0]   ready_slot,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -442,13 +443,16 @@ module nk_sched
   // row-hit state for the next cycle
   // Hold back every PRE while a ready entry hits an open row but cannot be
   // picked for want of a read credit or write-buffer room, so that no PRE
-  // closes the row it waits for. One flag for all banks is far smaller than
-  // a flag per bank and only delays a PRE while such a hit waits.
+  // closes the row it waits for. A merge between its RD and its WR holds its
+  // row in the same way, or a stream to another row of the bank would close
+  // it and the WR would wait for the next REFab. One flag for all banks is
+  // far smaller than a flag per bank and only delays a PRE while such a hit
+  // or merge waits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocked_q <= 1'b0;
     end else begin
-      blocked_q <= |(ready_cmd & hit_now);
+      blocked_q <= |((ready_cmd | row_hold) & hit_now);
     end
   end
 

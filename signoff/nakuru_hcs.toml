@@ -75,13 +75,13 @@ reason = "apb_rst_n is released through u_clocks.u_apb_reset_sync. The pin itsel
 scheme = "static"
 from = ["dfi_rst_n"]
 to = ["u_clocks.select_slow"]
-reason = "dfi_rst_n clears the DFI clock mux select asynchronously. At release the flop's next state equals its reset value, because the rate controller pulses dfi_switch only while neither DFI group reports reset (dfi_in_reset), so the release cannot change it."
+reason = "dfi_rst_n clears the DFI clock mux select asynchronously. The select takes a dfi_switch pulse only while u_clocks.u_dfi_core_reset_sync, the core-clock copy of dfi_rst_n, is released, and that copy stays low from the fall of the pin until the second core edge after its rise. At the release of the pin the flop's next state is therefore its reset value, so the release cannot change it. The same copy resets the rate controller's change sequence, so no pulse is pending when the copy is released."
 
 [[crossing]]
 scheme = "reset"
 from = ["dfi_rst_n"]
 modes = ["fast", "slow"]
-reason = "dfi_rst_n is released through u_clocks.u_dfi_reset_sync and also clears the first slow stage of the DFI clock mux, which is the start of that enable's own two-flop chain."
+reason = "dfi_rst_n is released through u_clocks.u_dfi_reset_sync on the DFI clock and u_clocks.u_dfi_core_reset_sync on the core clock, and also clears the first slow stage of the DFI clock mux, which is the start of that enable's own two-flop chain."
 
 # Reset levels reported in other domains
 [[crossing]]
@@ -106,21 +106,21 @@ reason = "The update request of each four-phase handshake crosses through u_core
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.held_rate", "u_apb.held_init_base", "u_apb.held_init_count"]
+from = ["u_apb.held_rate", "u_apb.held_init_base", "u_apb.held_init_count", "u_apb.held_core_bytes"]
 to = ["u_apb.core_config"]
-reason = "The held words are loaded when the core update starts and stay unchanged until the handshake is back in UPDATE_IDLE. core_config takes them on the rising edge of the synchronized request."
+reason = "The held words and their written-byte mask are loaded when the core update starts and stay unchanged until the handshake is back in UPDATE_IDLE. core_config takes the masked bytes on the rising edge of the synchronized request."
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.dfi_held"]
+from = ["u_apb.dfi_held", "u_apb.dfi_held_bytes"]
 to = ["u_apb.dfi_config"]
-reason = "The held timing sets and lp_wakeup are loaded when the DFI update starts and stay unchanged until the handshake is back in UPDATE_IDLE. dfi_config takes them on the rising edge of the synchronized request."
+reason = "The held timing sets and lp_wakeup and their written-byte mask are loaded when the DFI update starts and stay unchanged until the handshake is back in UPDATE_IDLE. dfi_config takes the masked bytes on the rising edge of the synchronized request."
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.dfi_held_tfaw"]
+from = ["u_apb.dfi_held_tfaw", "u_apb.dfi_held_tfaw_bytes"]
 to = ["u_apb.dfi_tfaw"]
-reason = "The held TFAW word is loaded with the held timing sets when the DFI update starts and stays unchanged until the handshake is back in UPDATE_IDLE. dfi_tfaw takes it on the rising edge of the synchronized request, in the same cycle as dfi_config."
+reason = "The held TFAW word and its written-byte mask are loaded with the held timing sets when the DFI update starts and stay unchanged until the handshake is back in UPDATE_IDLE. dfi_tfaw takes the masked bytes on the rising edge of the synchronized request, in the same cycle as dfi_config."
 
 # Core and DFI to APB, handshakes and status
 [[crossing]]
@@ -221,4 +221,17 @@ plusargs = [
   "+test=tfaw_dfi_reset +seed=36",
   "+test=tfaw_rel11_software +seed=37",
   "+test=tfaw_zero +seed=38",
+  "+test=replay_order_second_reset +seed=41",
+  "+test=replay_fill_after_victim +seed=42",
+  "+test=partial_write_reopen +seed=43",
+  "+test=replay_same_set_srx +seed=44",
+  "+test=sr_record_srx_cut +seed=51",
+  "+test=sr_record_sre_cut +seed=52",
+  "+test=txs_core_reset_in_dfi_reset +seed=53",
+  "+test=trfc_refab_core_then_dfi_reset +seed=54",
+  "+test=core_reset_in_rate_change +seed=61 +timeout_us=400",
+  "+test=dfi_reset_at_clock_switch +seed=62 +timeout_us=250",
+  "+test=twl_clamp_wtr_wr +seed=71",
+  "+test=apb_reset_partial_write +seed=72",
+  "+test=apb_reset_ctrl_write +seed=73",
 ]

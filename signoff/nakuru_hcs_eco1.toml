@@ -75,7 +75,7 @@ reason = "apb_rst_n is released through u_clocks.u_apb_reset_sync. The pin itsel
 scheme = "static"
 from = ["dfi_rst_n"]
 to = ["u_clocks.select_slow"]
-reason = "dfi_rst_n clears the DFI clock mux select asynchronously. At release the flop's next state equals its reset value, because the rate controller pulses dfi_switch only while neither DFI group reports reset (dfi_in_reset), so the release cannot change it."
+reason = "dfi_rst_n clears the DFI clock mux select asynchronously, and its release is not synchronized to the core clock. The rate controller stops its switch pulse only once the DFI reset has crossed into the core domain, so in this netlist a pulse registered just before the release of a short DFI reset can load the select on the core edge at which the release is seen and leave dfi_clk on dfi_clk_slow. The main configuration's netlist takes the pulse only while a core-clock copy of dfi_rst_n is released."
 
 [[crossing]]
 scheme = "reset"

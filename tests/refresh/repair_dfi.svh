@@ -1,5 +1,523 @@
 // Repair runs: dfi
 
+  // ---------------------------------------------------------------
+  // DRAM state record at the ports
+  //
+  // Commands are recorded as the PHY takes them, on the edge after the port
+  // drives them, and the record is kept through every reset because the DRAM
+  // keeps its state. The runs below turn it on before the bring-up. The tRFC
+  // check counts in time, so it holds across resets and rate changes.
+
+  bit          dram_record_on = 0;
+  bit          dram_record_self_refresh [2] = '{0, 0};
+  longint      dram_record_sre_ps [2] = '{-1, -1};
+  longint      dram_record_refresh_ps [2] = '{-1, -1};
+  longint      dram_record_rfc_ps [2] = '{0, 0};
+  string       dram_record_refresh_name [2] = '{"", ""};
+  bit          dram_record_first_due [2] = '{0, 0};
+  longint      dram_record_handshake_ps [2] = '{-1, -1};
+  int unsigned dram_record_first_count [2] = '{0, 0};
+  int unsigned dram_record_sre_count [2] = '{0, 0};
+  int unsigned dram_record_srx_count [2] = '{0, 0};
+  int unsigned dram_record_command_count [2] = '{0, 0};
+  int unsigned dram_record_errors = 0;
+  longint      dram_record_least_gap_ps [2] = '{-1, -1};
+
+  function automatic string dram_command_name(bit column, logic [2:0] command);
+    if (column) begin
+      return command == 3'd1 ? "RD" : command == 3'd2 ? "WR" : $sformatf("column command %0d", command);
+    end
+    case (command)
+      3'd1: return "ACT";
+      3'd2: return "PRE";
+      3'd3: return "PREA";
+      3'd4: return "REFab";
+      3'd5: return "SRE";
+      3'd6: return "SRX";
+      default: return $sformatf("row command %0d", command);
+    endcase
+  endfunction
+
+  function automatic void dram_record_fail(string message);
+    dram_record_errors++;
+    report_error(message);
+  endfunction
+
+  // judge one command that the PHY takes now, then update the record
+  function automatic void dram_record_take(int p, bit column, logic [2:0] command);
+    longint now;
+    longint gap;
+    string  name;
+    string  state;
+    string  expected;
+    bit     is_srx;
+    now = time_ps();
+    name = dram_command_name(column, command);
+    is_srx = !column && command == 3'd6;
+    dram_record_command_count[p]++;
+    if (dram_record_self_refresh[p]) begin
+      state = $sformatf("the PHY took SRE at %0d ps and no SRX since", dram_record_sre_ps[p]);
+      expected = "SRX";
+    end else begin
+      state = "the PHY took no SRE since the last SRX";
+      expected = "PREA";
+    end
+
+    // order after a handshake, self-refresh entry and exit
+    if (dram_record_first_due[p]) begin
+      dram_record_first_due[p] = 0;
+      dram_record_first_count[p]++;
+      if (column || command != (dram_record_self_refresh[p] ? 3'd6 : 3'd3)) begin
+        dram_record_fail($sformatf("PC%0d: first command after the initialization handshake (ended %0d ps) is %s at %0d ps, %s expected because %s",
+                                   p, dram_record_handshake_ps[p], name, now, expected, state));
+      end
+    end else if (dram_record_self_refresh[p] && !is_srx) begin
+      dram_record_fail($sformatf("PC%0d: %s at %0d ps to a DRAM in self-refresh (%s)", p, name, now, state));
+    end else if (!dram_record_self_refresh[p] && is_srx) begin
+      dram_record_fail($sformatf("PC%0d: SRX at %0d ps outside self-refresh (%s)", p, now, state));
+    end
+
+    // tRFC, and tXS taken as tRFC
+    if (dram_record_refresh_ps[p] >= 0) begin
+      gap = now - dram_record_refresh_ps[p];
+      if (dram_record_least_gap_ps[p] < 0 || gap < dram_record_least_gap_ps[p]) begin
+        dram_record_least_gap_ps[p] = gap;
+      end
+      if (gap < dram_record_rfc_ps[p]) begin
+        dram_record_fail($sformatf("PC%0d: %s at %0d ps is %0d ps after the %s taken at %0d ps, within tRFC (%0d ps)", p,
+                                   name, now, gap, dram_record_refresh_name[p], dram_record_refresh_ps[p],
+                                   dram_record_rfc_ps[p]));
+      end
+    end
+
+    // update the record
+    if (!column && command == 3'd5) begin
+      dram_record_self_refresh[p] = 1;
+      dram_record_sre_ps[p] = now;
+      dram_record_sre_count[p]++;
+    end
+    if (is_srx) begin
+      dram_record_self_refresh[p] = 0;
+      dram_record_srx_count[p]++;
+    end
+    if (is_srx || (!column && command == 3'd4)) begin
+      dram_record_refresh_ps[p] = now;
+      dram_record_refresh_name[p] = name;
+      dram_record_rfc_ps[p] = longint'(phy_rate[p] ? timing_slow.rfc : timing_fast.rfc) * dfi_period_ps(p);
+    end
+  endfunction
+
+  for (genvar p = 0; p < 2; p++) begin : g_dram_record
+    logic       phy_clock;
+    logic [2:0] row_cmd;
+    logic [1:0] col_cmd;
+    logic       init_complete;
+    logic       complete_before = 0;
+    assign phy_clock = phy_rate[p] ? dfi_clk_slow : dfi_clk_fast;
+    assign row_cmd = p == 0 ? dfi0_row_cmd : dfi1_row_cmd;
+    assign col_cmd = p == 0 ? dfi0_col_cmd : dfi1_col_cmd;
+    assign init_complete = p == 0 ? dfi0_init_complete : dfi1_init_complete;
+
+    always @(posedge phy_clock) begin
+      if (dram_record_on && dfi_rst_n) begin
+        if (init_complete && !complete_before) begin
+          dram_record_first_due[p] = 1;
+          dram_record_handshake_ps[p] = time_ps();
+        end
+        if (row_cmd != 3'd0) begin
+          dram_record_take(p, 0, row_cmd);
+        end
+        if (col_cmd != 2'd0) begin
+          dram_record_take(p, 1, {1'b0, col_cmd});
+        end
+      end
+      complete_before = init_complete && dfi_rst_n;
+    end
+  end
+
+  function automatic string dram_record_state(int p);
+    string state;
+    state = dram_record_self_refresh[p] ? "in self-refresh" : "out of self-refresh";
+    return state;
+  endfunction
+
+  // The PHY model keeps its wait for ctrlupd_req through a DFI reset, but a
+  // PHY reset with dfi_rst_n has nothing left to update. Clear that wait at
+  // each DFI reset of these runs, because their resets cut rate changes
+  // between SRX and ctrlupd_req.
+  always @(negedge dfi_rst_n) begin
+    if (dram_record_on) begin
+      u_hbm0.ctrlupd_expected = 0;
+      u_hbm1.ctrlupd_expected = 0;
+    end
+  end
+
+  function automatic void dram_record_summary();
+    for (int p = 0; p < 2; p++) begin
+      $display("DRAM record: PC%0d %0d commands taken, %0d SRE, %0d SRX, %0d first commands after a handshake judged, least gap after a REFab or SRX %0d ps, %s",
+               p, dram_record_command_count[p], dram_record_sre_count[p], dram_record_srx_count[p],
+               dram_record_first_count[p], dram_record_least_gap_ps[p], dram_record_state(p));
+    end
+    $display("DRAM record: %0d errors", dram_record_errors);
+  endfunction
+
+  // Stop a sweep after a failed round. The DRAM state is then wrong, and
+  // every later command would repeat the same error.
+  function automatic void dram_record_stop(int round);
+    $display("[%0.2f us] round %0d failed, the sweep stops here and the DRAM record is no longer checked", now_us(),
+             round);
+    dram_record_summary();
+    dram_record_on = 0;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // helpers of the runs below
+
+  // Wait until the block runs at the rate asked for, with the tag
+  // initializer done, both groups initialized and no reset or change left.
+  task automatic dram_record_settle(bit target, string label);
+    logic [31:0] status;
+    longint      start;
+    start = core_cycle;
+    do begin
+      #200ns;
+      status_read(status);
+    end while ((status[0] != target || status[1] || status[6:2] != 5'b00111 || phy_rate != {2{target}})
+               && core_cycle - start < 40000);
+    if (status[0] != target || status[1] || status[6:2] != 5'b00111 || phy_rate != {2{target}}) begin
+      report_error($sformatf("%s: block not settled at the %s rate: STATUS %h, PHY rate %b", label,
+                             target ? "slow" : "fast", status, phy_rate));
+    end
+  endtask
+
+  // wait until both groups have taken their first command after a handshake
+  task automatic dram_record_wait_first(int unsigned first_before [2], string label);
+    longint start;
+    start = time_ps();
+    while ((dram_record_first_count[0] == first_before[0] || dram_record_first_count[1] == first_before[1])
+           && time_ps() - start < 64'd5000000) begin
+      @(posedge core_clk);
+    end
+    if (dram_record_first_count[0] == first_before[0] || dram_record_first_count[1] == first_before[1]) begin
+      report_error($sformatf("%s: no first command after the initialization handshake in 5 us (PC0 %0d, PC1 %0d judged)",
+                             label, dram_record_first_count[0], dram_record_first_count[1]));
+    end
+  endtask
+
+  // eight sectors on row 3, four banks of each pseudo-channel
+  function automatic void dram_record_pool(ref logic [42:0] pool [$]);
+    pool.delete();
+    for (int pc = 0; pc < 2; pc++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        pool.push_back(sector_at(pc, bank, bank, 3, 2 * bank + pc));
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // sr_record_srx_cut, sr_record_sre_cut: a DFI reset cuts the SRX or the
+  // SRE of a rate change on dfi1_row_cmd. Rounds 0 to 7 assert dfi_rst_n
+  // after the DFI edge that drives the command and before the edge on which
+  // the PHY would take it, at offsets spread over that cycle. Rounds 8 to 11
+  // assert it within one core cycle after the PHY has taken the command.
+  // The rate alternates, so each command is cut at both rates.
+
+  localparam int CUT_BEFORE_ROUNDS = 8;
+  localparam int CUT_AFTER_ROUNDS  = 4;
+
+  task automatic test_sr_record_cut(bit cut_srx);
+    logic [42:0] pool [$];
+    logic [2:0]  code;
+    string       command;
+    string       moment;
+    bit          target;
+    bit          taken_expected;
+    bit          taken;
+    int          rounds;
+    int          errors_before;
+    int unsigned first_before [2];
+    int unsigned count_before;
+    longint      period;
+    longint      driven_ps;
+    longint      offset_ps;
+    longint      start;
+
+    code = cut_srx ? 3'd6 : 3'd5;
+    command = cut_srx ? "SRX" : "SRE";
+    rounds = CUT_BEFORE_ROUNDS + CUT_AFTER_ROUNDS;
+    dram_record_on = 1;
+    axi_latency_min = 8;
+    axi_latency_max = 24;
+    axi_ready_percent = 100;
+    bring_up();
+    dram_record_pool(pool);
+    warm(pool);
+    target = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      target = !target;
+      errors_before = error_count;
+
+      // write the pool, so that the read-back shows the DRAM kept it
+      foreach (pool[i]) begin
+        send(make_request(1, pool[i], random_mask()));
+      end
+      wait_drain();
+
+      // ask for the change and find the command on the port
+      count_before = cut_srx ? dram_record_srx_count[1] : dram_record_sre_count[1];
+      u_apb.write(REG_CTRL, {31'h0, target});
+      start = time_ps();
+      while (dfi1_row_cmd != code && time_ps() - start < 64'd10000000) begin
+        @(dfi1_row_cmd or posedge core_clk);
+      end
+      if (dfi1_row_cmd != code) begin
+        report_error($sformatf("round %0d: no %s on dfi1_row_cmd within 10 us of the rate change to %s", round,
+                               command, target ? "slow" : "fast"));
+        break;
+      end
+      driven_ps = time_ps();
+      period = dfi_period_ps(1);
+
+      // assert dfi_rst_n before the PHY takes it, or just after
+      if (round < CUT_BEFORE_ROUNDS) begin
+        offset_ps = period * (2 * round + 1) / 16 + longint'($urandom_range(0, 30)) - 15;
+        taken_expected = 0;
+      end else begin
+        offset_ps = period + 30 + 220 * (round - CUT_BEFORE_ROUNDS) + longint'($urandom_range(0, 150));
+        taken_expected = 1;
+      end
+      #(offset_ps * 1ps);
+      dfi_rst_n = 0;
+      moment = taken_expected ? "after" : "before";
+      $display("[%0.2f us] round %0d: %s to %s driven on dfi1_row_cmd at %0d ps, DFI reset %0d ps later, %s the PHY takes it (DFI period %0d ps)",
+               now_us(), round, command, target ? "slow" : "fast", driven_ps, offset_ps, moment, period);
+      #((5000 + $urandom_range(0, 1000)) * 1ps);
+      dfi_rst_n = 1;
+      taken = (cut_srx ? dram_record_srx_count[1] : dram_record_sre_count[1]) != count_before;
+      if (taken != taken_expected) begin
+        report_error($sformatf("round %0d: the PHY %s the %s, against the aim of the round", round,
+                               taken ? "took" : "did not take", command));
+      end
+
+      // judge the first command after the handshake, then let the change finish
+      first_before = dram_record_first_count;
+      dram_record_wait_first(first_before, $sformatf("round %0d", round));
+      $display("[%0.2f us] round %0d: first commands after the handshake judged, DRAM record PC0 %s, PC1 %s", now_us(),
+               round, dram_record_state(0), dram_record_state(1));
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      dram_record_settle(target, $sformatf("round %0d", round));
+
+      // read the pool back through the DRAM
+      foreach (pool[i]) begin
+        send_read(pool[i]);
+      end
+      wait_drain();
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      $display("[%0.2f us] round %0d passed, pool read back at the %s rate", now_us(), round,
+               target ? "slow" : "fast");
+    end
+    if (dram_record_on) begin
+      dram_record_summary();
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // txs_core_reset_in_dfi_reset: a rate change completes with SRX, dfi_rst_n
+  // falls 20 to 80 ns after the PHY takes it on dfi1_row_cmd, core_rst_n
+  // falls 4 to 14 core cycles later and rises while dfi_rst_n is still low.
+  // The first command after the handshake must not come within tRFC (tXS)
+  // of the SRX.
+
+  localparam int TXS_ROUNDS = 6;
+
+  task automatic test_txs_core_reset_in_dfi_reset();
+    logic [42:0] pool [$];
+    bit          target;
+    int          errors_before;
+    int          core_delay;
+    int          core_hold;
+    int unsigned first_before [2];
+    int unsigned count_before;
+    longint      srx_taken_ps;
+    longint      dfi_offset_ps;
+    longint      start;
+
+    dram_record_on = 1;
+    axi_latency_min = 8;
+    axi_latency_max = 24;
+    axi_ready_percent = 100;
+    bring_up();
+    dram_record_pool(pool);
+    warm(pool);
+    target = 0;
+
+    for (int round = 0; round < TXS_ROUNDS; round++) begin
+      target = !target;
+      errors_before = error_count;
+
+      // change the rate and wait for the PHY to take PC1's SRX
+      count_before = dram_record_srx_count[1];
+      u_apb.write(REG_CTRL, {31'h0, target});
+      start = time_ps();
+      while (dram_record_srx_count[1] == count_before && time_ps() - start < 64'd10000000) begin
+        @(posedge core_clk);
+      end
+      if (dram_record_srx_count[1] == count_before) begin
+        report_error($sformatf("round %0d: PC1 took no SRX within 10 us of the rate change", round));
+        break;
+      end
+      srx_taken_ps = dram_record_refresh_ps[1];
+
+      // DFI reset 20 to 80 ns after the SRX, core reset inside it
+      dfi_offset_ps = 20000 + 60000 * round / (TXS_ROUNDS - 1) + longint'($urandom_range(0, 900));
+      core_delay = 4 + 2 * round;
+      core_hold = 3 + $urandom_range(0, 2);
+      #((srx_taken_ps + dfi_offset_ps - time_ps()) * 1ps);
+      dfi_rst_n = 0;
+      repeat (core_delay) @(posedge core_clk);
+      #($urandom_range(100, 800) * 1ps);
+      core_rst_n = 0;
+      repeat (core_hold) @(posedge core_clk);
+      #($urandom_range(100, 800) * 1ps);
+      core_rst_n = 1;
+      #($urandom_range(1000, 4000) * 1ps);
+      dfi_rst_n = 1;
+      $display("[%0.2f us] round %0d: rate change to %s, PC1 SRX taken at %0d ps, DFI reset %0d ps after it, core reset %0d core cycles into it for %0d cycles",
+               now_us(), round, target ? "slow" : "fast", srx_taken_ps, dfi_offset_ps, core_delay, core_hold);
+
+      // judge the first command after the handshake
+      first_before = dram_record_first_count;
+      dram_record_wait_first(first_before, $sformatf("round %0d", round));
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      dram_record_settle(target, $sformatf("round %0d", round));
+      wait_ready();
+
+      // read the pool through the DRAM again
+      foreach (pool[i]) begin
+        send_read(pool[i]);
+      end
+      wait_drain();
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      $display("[%0.2f us] round %0d passed, PC0 first command %0d ps and PC1 %0d ps after its last REFab or SRX at the least",
+               now_us(), round, dram_record_least_gap_ps[0], dram_record_least_gap_ps[1]);
+    end
+    if (dram_record_on) begin
+      dram_record_summary();
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // trfc_refab_core_then_dfi_reset: the PHY takes a REFab on dfi0_row_cmd,
+  // core_rst_n falls 0.2 to 5 ns later, and dfi_rst_n falls 20 to 200 ns
+  // after the REFab, within its tRFC. In even rounds the core reset ends
+  // before the DFI reset starts, in odd rounds it ends inside it.
+
+  localparam int REFAB_ROUNDS = 6;
+
+  task automatic test_trfc_refab_core_then_dfi_reset();
+    logic [42:0] pool [$];
+    bit          overlap;
+    int          errors_before;
+    int unsigned first_before [2];
+    longint      taken_ps;
+    longint      core_offset_ps;
+    longint      dfi_offset_ps;
+    longint      start;
+
+    dram_record_on = 1;
+    axi_latency_min = 8;
+    axi_latency_max = 24;
+    axi_ready_percent = 100;
+    bring_up();
+    dram_record_pool(pool);
+    warm(pool);
+
+    for (int round = 0; round < REFAB_ROUNDS; round++) begin
+      errors_before = error_count;
+      overlap = round % 2;
+
+      // find the next REFab driven on dfi0_row_cmd
+      start = time_ps();
+      @(posedge core_clk);
+      while (dfi0_row_cmd != 3'd4 && time_ps() - start < 2 * refresh_interval_ps()) begin
+        @(dfi0_row_cmd or posedge core_clk);
+      end
+      if (dfi0_row_cmd != 3'd4) begin
+        report_error($sformatf("round %0d: no REFab on dfi0_row_cmd within two tREFI", round));
+        break;
+      end
+      taken_ps = time_ps() + dfi_period_ps(0);
+
+      // core reset just after the PHY takes it, DFI reset within its tRFC
+      core_offset_ps = 200 + longint'($urandom_range(0, 4800));
+      dfi_offset_ps = 20000 + 36000 * round + longint'($urandom_range(0, 900));
+      #((taken_ps + core_offset_ps - time_ps()) * 1ps);
+      core_rst_n = 0;
+      if (!overlap) begin
+        repeat (4 + $urandom_range(0, 2)) @(posedge core_clk);
+        core_rst_n = 1;
+      end
+      #((taken_ps + dfi_offset_ps - time_ps()) * 1ps);
+      dfi_rst_n = 0;
+      if (overlap) begin
+        repeat (3 + $urandom_range(0, 2)) @(posedge core_clk);
+        core_rst_n = 1;
+      end
+      #((5000 + $urandom_range(0, 1000)) * 1ps);
+      dfi_rst_n = 1;
+      $display("[%0.2f us] round %0d: PC0 REFab taken at %0d ps, core reset %0d ps and DFI reset %0d ps after it, core reset %s",
+               now_us(), round, taken_ps, core_offset_ps, dfi_offset_ps,
+               overlap ? "released inside the DFI reset" : "released before the DFI reset");
+      if (refab_ps[0].size() == 0 || refab_ps[0][$] != taken_ps) begin
+        report_error($sformatf("round %0d: the PHY did not take the REFab at %0d ps", round, taken_ps));
+      end
+
+      // judge the first command after the handshake
+      first_before = dram_record_first_count;
+      dram_record_wait_first(first_before, $sformatf("round %0d", round));
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      dram_record_settle(0, $sformatf("round %0d", round));
+      wait_ready();
+
+      // read the pool through the DRAM again
+      foreach (pool[i]) begin
+        send_read(pool[i]);
+      end
+      wait_drain();
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      $display("[%0.2f us] round %0d passed", now_us(), round);
+    end
+    if (dram_record_on) begin
+      dram_record_summary();
+    end
+  endtask
+
   task automatic run_repair_dfi(string name, output bit known);
-    known = 0;
+    known = 1;
+    case (name)
+      "sr_record_srx_cut":              test_sr_record_cut(1);
+      "sr_record_sre_cut":              test_sr_record_cut(0);
+      "txs_core_reset_in_dfi_reset":    test_txs_core_reset_in_dfi_reset();
+      "trfc_refab_core_then_dfi_reset": test_trfc_refab_core_then_dfi_reset();
+      default:                          known = 0;
+    endcase
   endtask
