@@ -11,8 +11,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Keep repair off flops without a scan twin and off the weakest cells
 set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7*}
 
-# Place globally before the chains exist
-global_placement -density 0.68 -pad_left 1 -pad_right 1
+# Place globally before the chains exist, weighting the nets of late paths
+# Without the weights the first placement missed the core clock by 127 ps on 370 endpoints.
+global_placement -timing_driven -density 0.68 -pad_left 1 -pad_right 1
 write_db $::env(STAGE_DIR)/global.odb
 
 # Take the DFI output registers to their pins
