@@ -228,8 +228,8 @@ longer workload runs after release 1.0.
    * - C3
      - A DFI reset within about 20 DFI cycles after an SRX makes the controller send SRX again and break tRFC.
      - serious
-     - The DFI side reports each SRX on a level of its own, which clears the core side's self-refresh record; tRFC is held through the initialization handshake once the DRAM has been used.
-     - ``srx_reset``
+     - The DFI side reports each SRX on a level of its own, which clears the core side's self-refresh record; tRFC is held through every initialization handshake, power-up included.
+     - ``srx_reset``; directed ``sr_record_srx_cut``, ``txs_core_reset_in_dfi_reset`` and ``trfc_refab_core_then_dfi_reset``
    * - C4
      - A write could overtake an older read of its location that a DFI reset makes be replayed, and no check would see it.
      - moderate

@@ -47,6 +47,16 @@ clocked by ``dfi_clk``, the output of the internal glitch-free mux, which is
 sample and drive the DFI ports on the selected clock. Each reset is
 synchronized inside the block and released on its own clock.
 
+The DFI outputs take their reset values on rising edges of ``dfi_clk``, so
+they are undefined at power-up until the mux gives its first edge. In fast
+mode a DFI reset sets them on the next rising edge of ``dfi_clk_fast``. In
+slow mode the reset returns the mux to ``dfi_clk_fast``: the slow source is
+cut at its next falling edge, and the outputs take their reset values on the
+rising edge of ``dfi_clk_slow`` before that falling edge, if there is one, or
+at the latest on the fourth rising edge of ``dfi_clk_fast`` after it. At
+power-up the same steps follow once both DFI clocks run. The PHY must be held
+in reset until the outputs have taken their reset values.
+
 Every valid and ready output is forced low while its domain is in reset. A
 reset that falls at least one period of its clock before a rising edge (909 ps
 for ``core_rst_n``, 10 ns for ``apb_rst_n``) holds these outputs low at that
@@ -98,7 +108,8 @@ L2 request port
      - byte mask of a write, bit k for byte k
 
 The opcode, ID, address and attributes form the 80-bit request. Write data and
-mask are ignored for a read.
+mask are ignored for a read. While ``l2_req_ready`` is low, ``l2_req_valid``
+may fall and the request may change.
 
 .. list-table:: Request attributes
    :header-rows: 1
@@ -153,7 +164,7 @@ L2 response port
    * - ``l2_rsp_status``
      - 2
      - out
-     - 0 OKAY; otherwise the AXI4 response code (2 SLVERR, 3 DECERR) of the transfer that served the request
+     - 0 OKAY; otherwise the AXI4 response code (2 SLVERR, 3 DECERR) of the transfer that served the request. For a read miss that evicts a dirty victim it is the R code of the fill, and an error in the eviction's B response is not reported
 
 Every accepted request gets exactly one response. A response holds its
 values while ``l2_rsp_valid`` is high and ``l2_rsp_ready`` is low.
@@ -345,7 +356,7 @@ group of PC0.
    * - ``dfi0_wrdata``
      - 256
      - out
-     - one 32-byte burst; byte lane j carries sector bits [64j+63:64j] over the eight beats
+     - one 32-byte burst, port bit i carrying sector bit i. Byte lane j carries bits [64j+63:64j], and its beat k (phase k) carries bits [64j+8k+7:64j+8k]
    * - ``dfi0_rddata_en``
      - 8
      - out
@@ -357,7 +368,7 @@ group of PC0.
    * - ``dfi0_rddata``
      - 256
      - in
-     - one 32-byte burst, same lane order as the write data
+     - one 32-byte burst, in the bit order of the write data
    * - ``dfi0_init_start``
      - 1
      - out
@@ -445,7 +456,7 @@ counted in DFI cycles:
    * - tRFC
      - REFab to any command
    * - tREFI
-     - mean interval of REFab; one is sent at least every tREFI cycles while not in self-refresh
+     - interval of the refresh requests, which a free-running count makes while not in self-refresh. Each REFab is sent once PREA and tRP allow, so the mean interval is exact and single intervals are not
    * - tWL
      - WR to the cycle of ``wrdata_en``
    * - tRDEN
@@ -459,12 +470,28 @@ REFab up to 16 of them follow one another (specification, section
 "Reopening after refresh").
 
 REFab is sent with all banks precharged: the controller sends PREA first
-where a bank is open. tWL must be at least 2 and tRDEN at least 1; smaller
-values are taken as these. After SRX the controller waits tRFC before the
-next command. The PHY must return read data in the order of the
-reads, with all eight ``rddata_valid`` bits set in the cycle that carries a
-burst. A cycle in which only some bits are set sets a sticky status bit and
-is taken as no data.
+where a bank is open. The PREA waits for the commands already queued ahead
+of it and for its own timing, and REFab follows it by tRP. In the testbench
+runs ``random_mixed``, ``same_address``, ``stall_errors`` and ``soak``
+(seeds 3, 4, 9 and 10, fast mode at the reset values, traced with
+``+dfi_trace``), each REFab came 18 to 98 DFI cycles after its request, and
+single intervals ran from 3,040 to 3,149 cycles. No bound is derived,
+because a WR ahead of the PREA waits for its write data and a PHY update
+stops the command stream.
+
+tWL must be at least 2 and tRDEN at least 1. Smaller values are taken as
+these, and tWR and tWTR then count from the end of the write data at a tWL
+of 2. After SRX the controller waits tRFC before the next command.
+
+The PHY must return read data in the order of the reads, with all eight
+``rddata_valid`` bits set in the cycle that carries a burst. A cycle in which
+only some bits are set sets a sticky status bit and is taken as no data.
+The sustained read targets of the specification are met with read data
+returned 8 DFI cycles after ``rddata_en``, the latency of the testbench's
+PHY. By the throughput model (``python3 model/throughput.py --release 1.2
+--phy-latency N``, an estimate) the fast target holds up to a latency of 11
+cycles (0.761 hits per core cycle, 0.728 at 12) and the slow target up to 17
+(0.401, 0.391 at 18).
 
 A WR to one location (bank, row and column) is sent only after the data of
 every earlier RD of that location has returned. After a DFI reset that
@@ -483,7 +510,7 @@ A rate change runs on both groups together:
 
 #. The schedulers stop issuing, and every outstanding command and read completes.
 #. Each group sends PREA and then SRE, and raises ``lp_ctrl_req`` and ``dram_clk_disable``.
-#. The controller raises ``init_start`` with ``frequency`` at the new rate.
+#. The controller raises ``init_start`` with ``frequency`` at the new rate, three DFI cycles after the PHY raises ``lp_ctrl_ack``, or 17 cycles after ``lp_ctrl_req`` rose if no acknowledge came earlier.
 #. The PHY lowers ``init_complete``.
 #. The controller switches ``dfi_clk`` to the other source while ``init_complete`` is low, then lowers ``init_start``.
 #. The PHY raises ``init_complete`` on the new clock.
@@ -532,7 +559,9 @@ Reads take no wait state. A write takes wait states while the previous
 register update is still being copied into the core and DFI domains. An
 access to an unmapped address, a write to a read-only register, and a write
 with ``apb_pprot`` [0] low (unprivileged) complete with ``apb_pslverr`` high
-and change nothing. ``apb_pstrb`` selects the bytes written.
+and change nothing. ``apb_pstrb`` selects the bytes written. ``apb_paddr``
+[1:0] are ignored. Bits outside the fields of a register read as 0, and
+writes to them are ignored.
 
 All timing fields count DFI cycles of their own rate.
 
@@ -545,15 +574,15 @@ All timing fields count DFI cycles of their own rate.
      - reset value
    * - 0x000
      - CTRL
-     - [0] rate: 0 fast, 1 slow. Writing a value other than the current rate requests a change. [7:4] lp_wakeup: ``lp_ctrl_wakeup`` code
+     - [0] rate: 0 fast, 1 slow. Writing a value other than the current rate requests a change. A change that has left its drain (step 1 of a rate change) completes, also across a core reset, and only a DFI reset ends it. If CTRL.rate then differs from the new rate, another change follows. A core reset during the drain drops the change, which starts again after the reset if CTRL.rate still differs. [7:4] lp_wakeup: ``lp_ctrl_wakeup`` code
      - 0x00000000
    * - 0x004
      - STATUS (read only)
-     - [0] current rate, [1] rate change pending or running, [2] tag initializer done, [3] PC0 init complete, [4] PC1 init complete, [5] core reset active, [6] DFI reset active, [9:8] PC0 last phyupd_type, [11:10] PC1 last phyupd_type, [12] PC0 partial rddata_valid seen (sticky), [13] PC1 likewise, [31:16] rate changes completed
+     - [0] current rate, [1] rate change pending or running, [2] tag initializer done, [3] PC0 init complete, [4] PC1 init complete, [5] core reset active, [6] DFI reset active, [9:8] PC0 last phyupd_type, [11:10] PC1 last phyupd_type, [12] PC0 partial rddata_valid seen (sticky until a DFI reset), [13] PC1 likewise, [31:16] rate changes completed since the last core reset (a change that a DFI reset cuts is not counted)
      - 0x00000000 apart from live bits
    * - 0x008
      - INIT_BASE
-     - [19:0] first tag-burst index that the initializer clears
+     - [19:0] first tag-burst index that the initializer clears. The index wraps from 0xFFFFF to 0
      - 0x00000000
    * - 0x00C
      - INIT_COUNT
@@ -596,6 +625,18 @@ All timing fields count DFI cycles of their own rate.
      - [7:0] tFAW fast, [15:8] tFAW slow. [31:16] read as 0, and writes to them are ignored
      - 0x0000070D
 
+STATUS [5] and [6] come from the reset synchronizers. Every other bit
+passes through the core domain, and all but [0] read 0 during a core reset.
+Bit [0] keeps the rate, which only a DFI reset returns to fast. A live bit
+follows its source through a two-flop synchronizer on ``apb_clk``: a read
+shows a change once its setup phase begins on the second rising edge of
+``apb_clk`` after the change at the core-domain source, or later. Bits
+[9:8], [11:10] and [31:16] are taken only when two samples agree, which adds
+two APB cycles. After a CTRL write that asks for a change, bit [1] reads 1
+in every read whose setup phase begins on the third APB edge after the edge
+that completes the write, or later. A read that begins earlier can still
+read 0.
+
 Every other address, 0x030 among them, is unmapped. In release 1.1, 0x034 is
 unmapped too, and an access to it completes with ``apb_pslverr`` high.
 FAST_REF and SLOW_REF are the same as in release 1.1, so software that
@@ -625,8 +666,10 @@ either. Program the tFAW of your device.
      - 7 (6.4 rounded up)
 
 A written register reaches the core and DFI domains by a four-phase request
-and acknowledge, so every receiver takes whole values. A receiver that leaves
-its own reset asks for a fresh copy of every register.
+and acknowledge, so every receiver takes whole values. Each update carries
+the bytes written since the update before it, and a receiver changes only
+those bytes of its copy. A receiver that leaves its own reset asks for a
+fresh copy and takes every register in full.
 
 Resets of one domain
 --------------------
@@ -649,13 +692,14 @@ is lost and the L2 port stays usable, although it may stall.
 
 The DRAM keeps its state through a DFI reset, which you may assert at any
 time. The controller sends SRX after the reset only if no SRX was taken by
-the PHY since the last SRE, and its first command after the reset waits tRFC
-from the end of the initialization handshake, unless no command was sent
-since the last core reset.
+the PHY since the last SRE, and it keeps tRFC across the reset as the
+specification, section "DRAM state across a DFI reset", gives.
 
 ``apb_rst_n`` returns the APB registers to their reset values. The copies in
-the core and DFI domains keep their values until the next write, so traffic
-continues.
+the core and DFI domains keep their values, so traffic continues, and a
+write after the reset changes only the bytes of the copies that it writes.
+Note that a register read after the reset shows the reset value, not the
+copy in use, until it is written.
 
 A rate change request is held, not dropped, while any domain is in reset, the
 initialization handshake has not completed, or the tag initializer runs.

@@ -221,7 +221,7 @@ the victim tag. The work that follows:
      - fill landed
    * - READ, MISS_DIRTY, allocate
      - WR fill
-     - AW and W eviction from the landed victim, then AR fill after W is sent
+     - AW and W eviction from the landed victim, then AR fill once the eviction's W data has left the write buffer, which may be before the W handshake
      - fill landed
    * - READ, miss, allocate = 0
      -
@@ -321,6 +321,12 @@ cycle it picks one command for its pseudo-channel:
 #. else the oldest ready entry that needs an ACT (bank closed) or a PRE
    (bank open on another row, and no ready entry hits the open row).
 
+A WRITE entry whose merge RD has been picked and whose WR has not holds its
+row in the same way: no PRE closes the open row while such an entry hits
+it. Without this, a stream of row hits to another row of the bank could
+close the row between the two commands, and the WR would wait for the next
+REFab.
+
 Ready means: valid, hazard row empty, next command known, a command-FIFO
 place free, and for an RD a read-data credit. Each pseudo-channel has 64
 read-data credits, one per place in its read FIFO; eight are reserved for
@@ -330,9 +336,10 @@ hazard column is cleared in the same cycle when the rule above says so.
 The DFI sequencer sends each command in the first DFI cycle that all its
 timing rules allow. When no other command of the pseudo-channel waits and
 the four-activate window does not hold the ACT, an ACT follows the PRE of its
-bank by exactly tRP, and the RD or WR follows its ACT by exactly tRCD. At the
-reset values tRP is longer than tFAW, so the window cannot hold an ACT when
-no other ACT is sent between it and the PRE of its bank.
+bank by exactly tRP, and the RD or WR follows its ACT by exactly tRCD. An
+ACT with no ACT between it and the PRE of its bank comes at least tRP + 1
+cycles after the ACT before it. At the reset values tRP + 1 is at least
+tFAW, so the window cannot hold such an ACT.
 
 Refresh is asked for by the DFI sequencer. The scheduler then stops picking,
 puts PREA and REFab into the command FIFO and marks every bank closed.
@@ -423,14 +430,13 @@ sent. For example, with tFAW at 0 and ACTs sent in cycles 0, 2, 4 and 6, a
 value of 13 that arrives in cycle 7 does not hold back a fifth ACT in cycle
 8.
 
-A DFI reset clears the counters. The first command after the reset waits
-tRFC in the cases that section "DRAM state across a DFI reset" gives, and
-tRFC is far longer than tFAW at the reset values, so the window also holds
-for ACTs on either side of such a reset. The case that section leaves
-uncovered is not covered for tFAW either. The counters hold while the DFI
-clock is stopped, and a core reset alone leaves them running. A rate change
-puts self-refresh and tRFC between the last ACT at the old rate and the
-first ACT at the new rate, so no window spans a switch.
+A DFI reset clears the counters. Every ACT after the reset comes at least tRFC
+after the initialization handshake (section "DRAM state across a DFI reset"),
+and tRFC is far longer than tFAW at the reset values, so the window also holds
+for ACTs on either side of such a reset. The counters hold while the DFI clock
+is stopped, and a core reset alone leaves them running. A rate change puts
+self-refresh and tRFC between the last ACT at the old rate and the first ACT
+at the new rate, so no window spans a switch.
 
 The reset values are tRRD of 2 and tFAW of 13 DFI cycles in fast mode, and 1
 and 7 in slow mode. At these values the 16 reopening ACTs after a REFab span
@@ -690,8 +696,9 @@ such hold, a core reset alone included, the sequencer sends PREA before any
 other command and asks for one refresh, to make up for an interval that fell
 due during the reset. After a DFI reset the core side marks every bank closed,
 and every RD and WR that was in flight is reported lost in issue order and
-issued again in that order. Write data offered to the DFI path while it is
-held is dropped, since its write is issued again.
+issued again in that order. Commands reported lost in a later DFI reset go
+back ahead of those still waiting from an earlier one. Write data offered to
+the DFI path while it is held is dropped, since its write is issued again.
 
 A rate change starts when the rate controller, with both schedulers held,
 has seen both schedulers and both DFI paths idle in four core cycles in a
@@ -715,9 +722,22 @@ idle, the PHY samples the PREA no sooner than the fourth DFI edge after the
 first DFI edge that follows the write's APB edge by one APB cycle and seven
 core cycles.
 
+A core reset during the drain drops the change, which starts again after
+the reset if CTRL.rate still differs from the current rate. Once the
+controller has raised the frequency request, a core reset no longer ends the
+change. The change completes with the clock switched, the schedulers stay
+held until then, and only a DFI reset ends it. A sequencer leaves the
+frequency halt only once the request has fallen and the new rate is
+reported. The rate change counter (STATUS [31:16]) is reset by a core reset,
+so a change that completes after one is counted from 0.
+
 The DFI clock selection is held in a register of its own, reset only by
-``dfi_rst_n``. A core reset alone keeps the rate; a DFI reset returns it to
-fast.
+``dfi_rst_n``. A core-clock synchronizer of ``dfi_rst_n``
+(``u_clocks.u_dfi_core_reset_sync``) resets the rate controller's change
+sequence, the core copies of the mux enables and the rate report. The
+selection takes a switch pulse only while that synchronizer is released, so
+``dfi_clk`` is ``dfi_clk_fast`` after every DFI reset. A core reset alone
+keeps the rate.
 
 DRAM state across a DFI reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,18 +747,27 @@ its state through a DFI reset, and the SoC may assert ``dfi_rst_n`` at any
 time, also in the cycles right after a rate change. A command counts as
 taken by the PHY in the cycle after the port drives it. The DRAM counts as in
 self-refresh from the taking of an SRE to the taking of the next SRX, and
-``dfi_rst_n`` does not clear this record. After the initialization handshake
-the sequencer sends SRX only if the record shows self-refresh.
+``dfi_rst_n`` does not clear this record. The DFI side reports each taking
+on a level of its own, set in the cycle in which the PHY takes the command.
+A DFI reset clears these levels only in its second DFI cycle, so each level
+lasts at least two DFI cycles and the core side samples it. After the
+initialization handshake the sequencer sends SRX only if the record shows
+self-refresh.
 
-The sequencer loses its timing counters in the reset. Once the DFI side has
-been ready since the last core reset, its first command after the handshake
-(SRX or PREA) therefore waits tRFC of the fast set, counted in cycles of
-``dfi_clk_fast`` from the end of the handshake. No command is sent while the
-reset is asserted, so every REFab and SRX before it lies at least that far
-back. At power-up, and after a core reset, no wait is added, because the DFI
-side holds its commands from the start of the core reset on; a DFI reset
-within tRFC of a REFab that was sent just before a core reset is not
-covered. This also covers an SRX at the slow rate, as long as the
-fast set's tRFC is no shorter in time than the slow set's, which holds for the
-reset values and for two sets written for one device. The exit time from
-self-refresh (tXS) is taken as tRFC.
+The sequencer loses its timing counters in the reset, so it holds tRFC
+through every initialization handshake, power-up included. Where the record
+shows self-refresh, SRX is driven in the DFI cycle after ``init_start``
+falls, and the PREA after it waits the exit time from self-refresh (tXS),
+which is taken as tRFC. Otherwise PREA is the first command, and it waits
+tRFC from the fall of ``init_start``. Both waits are tRFC of the fast set,
+counted in cycles of ``dfi_clk_fast``. No command is sent while the reset is
+asserted, so every REFab and SRX before it lies at least that far back. This
+also covers an SRX at the slow rate, as long as the fast set's tRFC is no
+shorter in time than the slow set's, which holds for the reset values and
+for two sets written for one device.
+
+The core side's record is cleared by a core reset. A core reset together
+with a DFI reset while the DRAM is in self-refresh, which happens only
+during a rate change, therefore loses the record, and the sequencer sends
+PREA to a DRAM in self-refresh instead of SRX. This is a known limit, found
+by reasoning and not mended.

@@ -240,3 +240,63 @@ that is not yet picked. In a cycle without one, the scheduler sends the PRE
 of the other row at once, and the read of row 1 never waits for a REFab. The
 two oldest-row runs therefore slow the stream down, one by the slow rate and
 one by a longer tCCDL.
+
+Repair runs
+~~~~~~~~~~~
+
+The same bench holds thirteen runs for the repairs of release 1.2. Each run
+checks a rule of the interface document or the specification at the ports,
+beside the scoreboard and the DRAM models. Each fails on the RTL of release
+1.2 (``d23ec24``) and passes on the current RTL. Run one of them with:
+
+.. code-block:: sh
+
+   python3 scripts/run_directed.py --build build/directed --runs "+test=replay_order_second_reset +seed=41"
+
+Add ``--rtl DIR`` to build the RTL of another tree against the same bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run drives
+     - what it checks
+   * - ``+test=replay_order_second_reset +seed=41``
+     - In six rounds, four full-mask write hits in four bank groups, each with a read of its sector behind it, held in PC0's command FIFO by a PHY update. A DFI reset drops them, and a second one falls 15 to 240 ns after the recovery's REFab, while the commands issued again wait for tRFC.
+     - At each location the WR takes effect before the RD of its read, and the read returns the written data.
+   * - ``+test=replay_fill_after_victim +seed=42``
+     - In six rounds and in each of four sets, a full-mask write that leaves the set dirty and a read miss of another sector behind it, held in the command FIFO and hit by two or three DFI resets close together.
+     - Per set the victim's WR, the miss's RD and the fill take effect in that order, the fill AR follows the AW and the W of the eviction, and the victims read back from the pool.
+   * - ``+test=partial_write_reopen +seed=43``
+     - A stream of row hits to row 2 of one PC0 bank in fast mode, with three partial write hits to row 5 of the bank behind it (one at a random point of the refresh interval, two 100 and 125 ns before a REFab is due). Then the same with tCCDL at 4 DFI cycles.
+     - Every write is answered within one tREFI plus its round trip (merge RD, merge, WR and answer), the bound that the run prints for each timing set.
+   * - ``+test=replay_same_set_srx +seed=44``
+     - In seven rounds, a read miss that allocates sector A and a younger full-mask write of sector B to the same set, both picked after the SRX of a rate change to slow, with 3 to 9 reads of the row beside them. A DFI reset falls 50 to 80 DFI cycles after each of two SRX.
+     - A's fill and then B's WR take effect at the set's location, and B reads back, also from the pool once the next round has evicted it.
+   * - ``+test=sr_record_srx_cut +seed=51``
+     - A DFI reset that cuts the SRX of a rate change on ``dfi1_row_cmd``: in eight rounds between the edge that drives the SRX and the edge on which the PHY would take it, in four rounds within one core cycle after the PHY has taken it. The rate alternates.
+     - A record of the DRAM state at the ports, kept through every reset: the first command after each handshake, no SRX to a DRAM that is not in self-refresh, no other command to one that is, and tRFC after each REFab and SRX, counted in time.
+   * - ``+test=sr_record_sre_cut +seed=52``
+     - The same rounds for the SRE of a rate change.
+     - As above.
+   * - ``+test=txs_core_reset_in_dfi_reset +seed=53``
+     - A rate change ends with SRX. ``dfi_rst_n`` falls 20 to 80 ns after the PHY takes it, and ``core_rst_n`` falls 4 to 14 core cycles later and rises while ``dfi_rst_n`` is still low.
+     - The first command after the initialization handshake comes no sooner than tRFC (tXS) after the SRX, as the record above judges.
+   * - ``+test=trfc_refab_core_then_dfi_reset +seed=54``
+     - The PHY takes a REFab on ``dfi0_row_cmd``, ``core_rst_n`` falls 0.2 to 5 ns later and ``dfi_rst_n`` 20 to 200 ns after the REFab. The core reset ends before the DFI reset in even rounds and inside it in odd rounds.
+     - No command comes within tRFC of the REFab.
+   * - ``+test=core_reset_in_rate_change +seed=61 +timeout_us=400``
+     - 64 rate changes under traffic, alternately to slow and fast, each with a core reset of 4 to 24 core cycles that falls 0 to 400 DFI cycles after the CTRL write, swept in strata.
+     - Every change ends on the rate of CTRL with both handshakes finished, ``dfi_clk`` changes source only inside a change and the DFI outputs then move on the clock of that rate, and some reset of each direction fell with both groups inside the change.
+   * - ``+test=dfi_reset_at_clock_switch +seed=62 +timeout_us=250``
+     - Changes from fast to slow, each cut by a DFI reset of three fast periods whose fall is swept over 2.47 to 2.87 ns after the later fall of ``init_complete``, around the edge on which that group stops for the clock switch. Every eighth round lets the block change to slow by itself after the reset.
+     - After every DFI reset the initialization runs on ``dfi_clk_fast`` at frequency 0, and the rate then settles as CTRL asks.
+   * - ``+test=twl_clamp_wtr_wr +seed=71``
+     - tWL written as 0 and as 1 in fast mode and as 0 in slow mode, with tWR 10 and tWTR 7, and write hits each followed by a read of another bank and a read of another row of the written bank, with random traffic between.
+     - Every RD comes at least tWTR and every PRE or PREA of the written bank at least tWR after the end of the write data, counted at a tWL of 2, and each rule binds at least once.
+   * - ``+test=apb_reset_partial_write +seed=72``
+     - A fast set with tRCD 17, tWL 9 and tRDEN 5, then three APB resets under traffic, each followed by a write of TFAW alone. Then writes to FAST_T0 with no byte strobed and with byte 3 alone, and to FAST_T2 with byte 2 alone, with zeros in the bytes not strobed.
+     - The APB registers read their reset values after each reset and the written bytes after the writes, while the DRAM models check every rule against the programmed set with only the strobed bytes changed.
+   * - ``+test=apb_reset_ctrl_write +seed=73``
+     - tRRD 4 at both rates, CTRL at slow with an lp_wakeup code, an APB reset, a write of INIT_COUNT alone, CTRL rewritten at slow with another code, then CTRL at fast.
+     - No frequency change after the reset or after the INIT_COUNT write, the rate and ``lp_ctrl_wakeup`` as written, and ACTs never closer than tRRD 4, with at least one pair exactly 4 apart in each phase of the run.
