@@ -1158,6 +1158,7 @@ module nk_refresh_tb;
     longint      since_ps;
     longint      rfc_ps;
     int          longest;
+    logic [42:0] full_pool [$];
 
     axi_latency_min = 8;
     axi_latency_max = 40;
@@ -1218,7 +1219,14 @@ module nk_refresh_tb;
     end
 
     // Run the traffic across one more PC0 REFab, so that a reopening after
-    // the last event is sent in full and its banks are used.
+    // the last event is sent in full and its banks are used. Offer PC0
+    // sectors only: a nearly full PC1 queue holds the port for both
+    // pseudo-channels, and PC0 can then reach its REF with no entry waiting
+    // and reopen nothing. Which queue is fuller there depends on the refresh
+    // phase against the traffic.
+    full_pool = traffic_pool;
+    traffic_pool = traffic_pool.find(s) with (s[0] == 1'b0);
+    $display("[%0.2f us] PC0 traffic only, %0d sectors, until one more PC0 REFab", now_us(), traffic_pool.size());
     traffic_on = 1;
     since_ps = time_ps();
     fork
@@ -1239,6 +1247,7 @@ module nk_refresh_tb;
     end
 
     // read the pool back
+    traffic_pool = full_pool;
     warm(traffic_pool);
     status_read(status);
     if (status[6:2] != 5'b00111) begin
