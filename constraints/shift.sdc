@@ -40,3 +40,7 @@ set_false_path -hold -from [get_ports dfi_rst_n] -to [get_clocks {dfi_clk_fast d
 set_max_delay 21000 -ignore_clock_latency -from [get_ports {core_rst_n dfi_rst_n apb_rst_n}] -to [all_outputs]
 # Asynchronous assertion has no hold relation to the scan clock.
 set_false_path -hold -from [get_ports {core_rst_n dfi_rst_n apb_rst_n}] -to [all_outputs]
+
+# Reset synchronizers
+# Case analysis on scan_mode selects each reset pin at its synchronizer's mux, so the synchronizer flops drive nothing in shift and their removal against scan_clk is not checked. Hold buffers for that check would sit on the pin ahead of the synchronizer, in the functional path to the gated valid and ready ports.
+set_false_path -hold -from [get_ports {core_rst_n dfi_rst_n apb_rst_n}] -to [get_pins {u_clocks.u_*reset_sync.stage*/RESETN}]

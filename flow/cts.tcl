@@ -81,6 +81,38 @@ source $::env(LAYOUT_HOOKS)
 layout_timing_first
 repair_timing -setup -setup_margin 0
 report_scene_slack setup
+# Give the scan bypass of the core and APB reset synchronizers a net of its own
+# In shift a reset pin reaches the flops through the bypass input (B1) of its synchronizer's mux and needs hold
+# delay, while in the functional modes the same pin must reach the gated valid and ready ports through the
+# synchronizer within one period. Left alone, hold repair put four buffers (about 120 ps) on core_rst_n ahead of
+# the synchronizer, and l2_rsp_valid then missed its bound by 33 ps on the final database. The hold buffers go
+# on the new net, and the pin's nets up to it are kept from repair.
+proc reset_trunk_nets {pin} {
+    set nets {}
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        lappend nets $net
+        set drivers [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            break
+        }
+        set driver [get_cells -of_objects $drivers]
+        if {![regexp {^(BUF|INV)} [get_property [get_lib_cells -of_objects $driver] name]]} {
+            error "cts: [get_full_name $pin] is driven by [get_full_name $driver], not by a buffer chain from its port"
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+    return $nets
+}
+foreach sync {u_core_reset_sync u_apb_reset_sync} {
+    set bypass [get_pins u_clocks.$sync.u_mux/B1]
+    set trunk [reset_trunk_nets $bypass]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $bypass -buffer_name ${sync}_bypass_buffer -net_name ${sync}_bypass
+    foreach net $trunk {
+        set_dont_touch $net
+    }
+    puts "cts: $sync bypass on a net of its own, [llength $trunk] trunk nets kept from repair"
+}
 repair_timing -hold -hold_margin 10
 report_scene_slack hold
 detailed_placement
