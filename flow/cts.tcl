@@ -17,14 +17,6 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 60
 set_propagated_clock [all_clocks]
-
-# Even out the trees to the skew bound
-# After the timing-driven placement the core tree's registers spread over 91 ps (364.6 to 455.6 ps) against the 60 ps target.
-if {![info exists ::env(LAYOUT_HOOKS)]} {
-    error "cts: no layout hooks given"
-}
-source $::env(LAYOUT_HOOKS)
-layout_even_tree 60
 write_db $::env(STAGE_DIR)/tree.odb
 
 # Take the port budgets from the built tree
