@@ -42,8 +42,3 @@ proc layout_timing_first {} {
 proc layout_follow_edits {} {
     return [follow_edits]
 }
-
-# Even out the built clock trees to a skew bound, keeping the data paths' worst slack
-proc layout_even_tree {max_skew} {
-    repair_clock_tree -max_skew $max_skew
-}
