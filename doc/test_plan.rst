@@ -184,10 +184,12 @@ Directed refresh runs
 ---------------------
 
 A second testbench, ``nk_refresh_tb`` (``tests/refresh/nk_refresh_tb.sv``),
-tests the reopening of the banks after each REFab. It holds the same models
-as ``nakuru_tb`` and drives the block at its ports only. The sign-off lists
-it as an extra bench, so its runs count for coverage and mutants but not for
-the bench check of a release. Build it and run all seven runs with:
+tests the reopening of the banks after each REFab, the four-activate window
+and the repaired cases of resets, rate changes and register writes. It holds
+the same models as ``nakuru_tb`` and drives the block at its ports only. The
+sign-off lists it as an extra bench with its 28 runs, so they count for
+coverage and mutants but not for the bench check of a release. Build it and
+run every run with:
 
 .. code-block:: sh
 
