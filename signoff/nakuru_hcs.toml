@@ -137,7 +137,7 @@ reason = "STATUS bits, one two-flop synchronizer each. The rate change count is 
 # Core to DFI, per group
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rate.freq_request", "u_rate.freq_target", "u_rate.rate_current", "u_dfi0.u_core_side.dram_self_refresh", "u_dfi1.u_core_side.dram_self_refresh", "u_dfi0.u_core_side.dram_active", "u_dfi1.u_core_side.dram_active", "u_dfi0.u_core_side.link_state[1]", "u_dfi1.u_core_side.link_state[1]"]
+from = ["u_rate.freq_request", "u_rate.freq_target", "u_rate.rate_current", "u_dfi0.u_core_side.dram_self_refresh", "u_dfi1.u_core_side.dram_self_refresh", "u_dfi0.u_core_side.link_state[1]", "u_dfi1.u_core_side.link_state[1]"]
 reason = "Rate change request, target and current rate, the self-refresh request and the FIFO link hold, each a level through its own two-flop synchronizer in the DFI domain."
 
 [[crossing]]
