@@ -74,9 +74,15 @@ dict for {clock ports} $samples {
             set_output_delay 0 -clock $clock $port
             set side -to
         }
+
+        # Time outputs from their launching clock alone, as the model's clock-to-output arcs are
+        # A reset pin's bound to a gated valid or ready port is a path group of its own, which report_checks prints first.
+        # DFI outputs are launched by dfi_clk, the mux output.
+        set launch [expr {[string match dfi_clk_* $clock] ? "dfi_clk" : $clock}]
+        set from_clock [expr {$direction eq "input" ? {} : [list -from [get_clocks $launch]]}]
         set figures {}
         foreach delay {max min} {
-            with_output_to_variable path {report_checks $side $port -path_delay $delay -digits 2}
+            with_output_to_variable path {report_checks {*}$from_clock $side $port -path_delay $delay -digits 2}
             if {![regexp {([-\d.]+)\s+data arrival time} $path -> arrival] || ![regexp {([-\d.]+)\s+slack} $path -> slack]} {
                 error "timing_model: no $delay path $side $port_name"
             }
