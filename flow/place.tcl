@@ -32,6 +32,15 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$scan_mode_term getNet] getN
     -location [list [expr {([$scan_mode_box xMin] + [$scan_mode_box xMax]) / 2.0 / $dbu}] \
                     [expr {([$scan_mode_box yMin] + [$scan_mode_box yMax]) / 2.0 / $dbu}]]
 
+# Keep the buffer of every data port through the repairs
+# Setup repair removed the buffers of axi_rvalid and two l2_req_wstrb bits, which then met logic directly.
+set clock_ports {core_clk dfi_clk_fast dfi_clk_slow apb_clk scan_clk}
+foreach port [get_ports *] {
+    if {[lsearch -exact $clock_ports [get_full_name $port]] < 0} {
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
+
 # Repair drive and fanout, scan_en included, then legalize
 estimate_parasitics -placement
 repair_design
