@@ -34,11 +34,13 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$scan_mode_term getNet] getN
 
 # Keep the buffer of every data port through the repairs
 # Setup repair removed the buffers of axi_rvalid and two l2_req_wstrb bits, which then met logic directly.
+# The supply nets stay free, since global_connect ties no cell to a net that is kept from changes.
 set clock_ports {core_clk dfi_clk_fast dfi_clk_slow apb_clk scan_clk}
-foreach port [get_ports *] {
-    if {[lsearch -exact $clock_ports [get_full_name $port]] < 0} {
-        set_dont_touch [get_nets -of_objects $port]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+        continue
     }
+    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
 }
 
 # Repair drive and fanout, scan_en included, then legalize
