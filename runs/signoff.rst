@@ -1,6 +1,60 @@
 Sign-off runs
 =============
 
+Release 1.2.1, clean checkouts
+------------------------------
+
+Each run is ``make signoff`` (``THREADS=8``) on a fresh clone with an empty
+``build/`` and ``HOME``: the flow from synthesis to GDS and final timing, then
+``signoff run signoff/nakuru_hcs.toml -j 8 --record`` with the hand-off
+read-back and the own checks beside it. Timing, power and IR drop rest on the
+SRAMs' typical-only views and are estimates.
+
+``fbc9009`` (19:33 to 21:15, stopped in the run's later checks so that the
+next run could start):
+
+.. code-block:: text
+
+   FAIL  crossings    25 of 26 items passed, 409 s
+           fail synchroniser/u_rate.freq_request: u_dfi0.u_core_side.dram_active, u_dfi1.u_core_side.dram_active: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   18 of 19 items passed, 2246 s
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: axi_rvalid, l2_req_wstrb[24], l2_req_wstrb[26]
+   PASS  slack        84 of 84 items passed, 2257 s
+   PASS  mutants      2 of 2 items passed, 3167 s
+   handoff-check: FAIL, 16 mismatches, 150 s
+   own_checks: 26 met, 0 missed
+
+Its gate-level simulation had passed all 96 runs (12 runs from four start
+states on the synthesized and final netlists, ``stall_errors`` seed 9
+among them) when the run was stopped. The crossing entry was mended in
+``bf5c3e2``, the port buffers in ``eb63551``, the read-back in ``4978957``
+(``runs/repairs.rst``).
+
+``eb63551`` (started 20:47; the flow ended at 21:15):
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 103 s
+           fail pins: 695284 supply pins are on no net of their kind (global_connect ties cells that were added late): FILLER_0_1000/VDD, ...
+   PASS  equiv        6 of 6 items passed, 305 s
+   PASS  crossings    26 of 26 items passed, 411 s
+   PASS  lvs          7 of 7 items passed, 511 s
+   PASS  bench        19 of 19 items passed, 1100 s
+   PASS  coverage     3 of 3 items passed, 1561 s
+   PASS  gatesim      24 of 24 items passed, 2098 s
+   PASS  macros       19 of 19 items passed, 2098 s
+   PASS  rtl          7 of 7 items passed, 2106 s
+   handoff-check: PASS, lef, models, sdc, 165 s
+   own_checks: 26 met, 0 missed
+
+Lock, size, placement, structure and design passed too. The checks not
+listed had not reported when this record was written. Placement had kept
+VDD and VSS from changes together with the port nets, so the final
+``global_connect`` tied no fill cell to them; ``f904c8c`` leaves the supply
+nets free, with a placed netlist byte-identical to this one. The clean
+checkout of ``f904c8c`` was started at 21:35, and its result is not in this
+record.
+
 Whole run of the release 1.2 ECO level (database built with the scripts of ``97fe73f``)
 -------------------------------------------------------------------
 

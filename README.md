@@ -9,101 +9,91 @@ L2 slice talks to it over one valid/ready request port and one response port.
 The block is implemented flat in ASAP7 at a 1.1 GHz core clock, with 25 SRAM
 macros, in three modes on one layout: fast, slow and shift.
 
-![Final database of release 1.2, the ECO's cells marked](runs/eco_layout.png)
+![Final database of release 1.2.1, cells coloured by unit](runs/layout.png)
 
-The picture shows the final database of release 1.2 against release 1.1's:
-start cells grey, SRAMs dark grey, the ECO's 116 new flops blue, its copied
-cones and patch gates red and its repair buffers orange
-(`scripts/eco_picture.py`, `runs/eco1.rst`). `runs/layout.png` shows release
-1.1's database with its units coloured.
+The picture shows the final database of release 1.2.1 with its cells
+coloured by unit (`scripts/layout_picture.py`, made by `make handoff`).
+`runs/eco_layout.png` shows release 1.2's ECO database.
 
-**Status.** Release 1.2 adds the four-activate window (tFAW) as a functional
-ECO on release 1.1's routed database (section "Release 1.2"). Its ECO
-database meets the flow's timing (setup +2.0 ps, hold +8.0 ps in every mode),
-the router leaves no violation and no unrouted net, all 26 own checks pass,
-and the hand-off read-back and the timed rate switch at both corners pass on
-the ECO netlist. The locked testbench on the patched RTL gives 0.8115 to
-0.8378 fast and 0.5258 to 0.5314 slow at seeds 1 to 5. Release 1.2 is not
-signed off. In the ECO level's whole sign-off run on the database built with the scripts of
-`97fe73f`, `gatesim` fails one workload run (`stall_errors`, seed 9) from
-two of its four random start states: an uncached read behind a write hit
-leaves one core cycle later than the bench requires. Release 1.1's final
-netlist fails the same run in the same way from one of twelve random start
-states that were tried, so the fault predates the ECO (section "Open"). The
-same run's `mutants` could not build the directed bench of that time, and a
-run of `bench` and `mutants` alone with the pin-level bench passed. The other 27 checks that apply passed (`runs/signoff.rst`). A whole clean-checkout `make signoff` of both
-levels was not made. CI passed on a clean clone of `a81b15e` (29 passed,
-0 failed, in 2,195 s, `runs/ci.rst`), and its ECO database is byte-identical
-to the one signed off here.
-Release 1.1 stays signed off at `d9cf112` (`SIGNOFF PASS`, 28 checks, the
-figures below), and `make` rebuilds its final DEF byte for byte
-(`runs/eco1.rst`). What stays open is listed under "Open".
+**Status.** Release 1.2.1 is release 1.2 with nine faults mended, laid out
+again from the RTL (section "Release 1.2.1"). It is not signed off yet. The clean-checkout `make signoff` of `eb63551` built the final database, met the flow's timing (setup +2.5 ps, hold +7.7 ps), left no router violation, passed all 26 own checks and the hand-off read-back, and its sign-off run passed every check that had reported when this was written (lock, size, placement, structure, design, equiv, crossings, lvs, bench, coverage, gatesim, macros, rtl) but `grid`: 695,284 supply pins of the fill and late cells were on no net, because placement had kept VDD and VSS from changes together with the port nets. `f904c8c` mends that without changing the placed netlist, and its clean-checkout `make signoff` was started; its result is not in this record (`runs/signoff.rst`, `runs/repairs.rst`). CI was not run on a clean clone of release 1.2.1.
 
 ## Targets and results
 
 Timing and power figures rest on the SRAMs' typical-only Liberty views,
-derated by 10%, and are estimates. The release 1.2 column comes from the
-ECO database built with the scripts of `97fe73f` and its sign-off run of the working tree unless a row names another run;
-release 1.1's figure (`1d4f772`) stands beside each row that moved.
+derated by 10%, and are estimates. The release 1.2.1 column comes from the
+clean-checkout `make signoff` of `eb63551` (`runs/signoff.rst`); release
+1.2's figure (its ECO database, `97fe73f`) stands beside each row that moved.
 
-| target | specification | release 1.2 | release 1.1 | run |
+| target | specification | release 1.2.1 | release 1.2 | run |
 |---|---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: worst setup +14.1 ps in sign-off, +2.0 ps on the flow's extraction | +14.2 ps, +2.5 ps | `make signoff` |
-| DFI clock | 1250 ps fast, 2500 ps slow | met | | same |
-| hold | met at the slow and fast corners | met: worst +5.7 ps in sign-off (fast corner); +8.0 ps in every mode in the ECO's timing | +4.0 ps; +8.0 ps | same |
-| four-activate window | at most four ACTs of a pseudo-channel in any tFAW | met: TFAW register (0x034, reset 13 fast and 7 slow DFI cycles); 16 reopening ACTs span 45 DFI cycles fast, 24 slow; the monitor of the directed bench saw no violation in 15 runs | not met: no window, 16 ACTs in 30 DFI cycles | `runs/eco_directed.rst` |
-| sustained read hits, fast | at least 0.75 per core cycle, over four whole tREFI | met: 0.8177 (seed 1); seeds 1 to 5: 0.8115 to 0.8378 | 0.8345; 0.8181 to 0.8421 | sign-off `bench`, `goals`; `runs/sustained_hits.rst` |
-| sustained read hits, slow | at least 0.4 per core cycle, over four whole tREFI | met: 0.5259 (seed 2); seeds 1 to 5: 0.5258 to 0.5314 | 0.5224; 0.5150 to 0.5333 | same |
-| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 16,558 cycles on the patched RTL; 17,662 and 17,391 on the ECO netlist with slow- and fast-corner SDF | 16,558; 17,595 and 17,391 | sign-off `bench`, `make eco_handoff_check` |
-| cell count | about 80,000 (estimate) | 108,465 synthesized from the patched RTL; 137,116 in the final database without taps, fill and RAMs (795 added by the ECO) | 107,680; 136,321 | sign-off `size`, `runs/eco1.rst` |
-| DFI clock mux output phase | at least 600 ps | 613 ps shortest with the slow-corner delays, 619 ps with the fast-corner ones, on the ECO netlist | same | `make eco_handoff_check` |
-| SLVT share | at most 28% of cells | 10.5% | same | `make eco_own_checks` |
-| starting utilization | 62%, outline about 5:2 | 63.5% of the patched RTL's synthesis in release 1.1's outline, held to at most 65% | 63.3% | same |
-| insertion delay | 380 ps core and APB, 450 ps DFI | core 343.1 ps, DFI 417.6 ps, APB 348.3 ps (slow corner, derates on) | 343.1, 415.6, 345.7 ps | same |
-| skew within a domain | 60 ps | core 54.4 ps, DFI 20.5 ps, APB 19.8 ps at worst | 54.2, 20.9, 3.8 ps | same |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met on the flow's extraction: worst setup +2.5 ps; sign-off `slack`: not reported when this was written | +14.1 ps in sign-off, +2.0 ps on the flow's extraction | `make signoff` |
+| DFI clock | 1250 ps fast, 2500 ps slow | met on the flow's extraction | met | same |
+| hold | met at the slow and fast corners | met on the flow's extraction: worst +7.7 ps (shift, fast corner), +8.3 ps fast mode | +5.7 ps in sign-off, +8.0 ps in the ECO's timing | same |
+| reset to the gated ports | low at the first edge one period after the reset falls | `core_rst_n` to `l2_rsp_valid` and the other core ports within 454 ps (499 ps at AXI4), `apb_rst_n` to `apb_pready` within 4.5 ns, timed in every run of the flow; met on the flow's extraction of `eb63551`: `l2_rsp_valid` has 48.3 ps left (405.7 ps against 454 ps), `l2_req_ready` 54.7 ps, `axi_arvalid` 59.0 ps | not timed (three-cycle bound) | same |
+| four-activate window | at most four ACTs of a pseudo-channel in any tFAW | met: TFAW register, the directed bench's monitor saw no violation in its 28 runs | met (ECO) | `make directed` |
+| sustained read hits, fast | at least 0.75 per core cycle, over four whole tREFI | met: 0.8231 (seed 1) | 0.8177 | sign-off `bench` |
+| sustained read hits, slow | at least 0.4 per core cycle, over four whole tREFI | met: 0.5257 (seed 2) | 0.5259 | same |
+| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 15,992 cycles | 16,558 | same |
+| cell count | about 80,000 (estimate) | 110,970 synthesized; 143,046 in the final database with taps and fill | 108,465; 137,116 | sign-off `size`, own checks |
+| DFI clock mux output phase | at least 600 ps | met on the RTL and the final netlist (own checks `mux_phase`, `mux_phase_netlist`) | 613 ps | own checks |
+| SLVT share | at most 28% of cells | 9.3% | 10.5% | own checks |
+| starting utilization | 62%, outline about 5:2 | 64.2% in release 1.1's outline, held to at most 65% | 63.5% | same |
+| insertion delay | 380 ps core and APB, 450 ps DFI | core 341.2 ps, DFI 425.6 ps, APB 345.4 ps (slow corner, derates on) | 343.1, 417.6, 348.3 ps | same |
+| skew within a domain | 60 ps | core 55.5 ps, DFI 26.9 ps, APB 7.9 ps at worst (final, derates on) | 54.4, 20.5, 19.8 ps | same |
 | SRAM macros | 25 | 25 | | sign-off `macros` |
-| die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2 (outline unchanged) | | sign-off `goals` |
-| static IR drop | at most 3% | 2.64% on VDD, 2.39% on VSS at 212.4 mW on the four-tREFI workload | 2.64% on VDD, 2.39% on VSS at 212.4 mW | sign-off `ir`, `power` |
-| mutants | at least 85% caught | 27 of 30 (90.0%), control logic 19 of 20 (95.0%); survivors 0, 17, 18 and 102 as in release 1.1 | 27 of 30, 19 of 20 | sign-off `mutants` |
+| die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2 (outline unchanged) | same | sign-off `goals` |
+| static IR drop | at most 3% | not reported when this was written | 2.64% on VDD, 2.39% on VSS | sign-off `ir`, `power` |
+| mutants | at least 85% caught | not reported when this was written | 27 of 30, 19 of 20 | sign-off `mutants` |
+
+## Release 1.2.1
+
+Release 1.2 lost or corrupted data, and broke DRAM and DFI rules, in nine
+cases with inputs that the interface allows. Each is mended in the RTL or the
+constraints, and each has a directed run that fails on release 1.2's RTL
+(`d23ec24`) and passes on release 1.2.1 (`runs/repairs.rst`).
+
+| case | mend | directed run (seed) |
+|---|---|---|
+| commands lost in a second DFI reset issued again out of order | the replay list is ordered, and commands lost again go back ahead of those still waiting | `replay_order_second_reset` (41), `replay_fill_after_victim` (42), `replay_same_set_srx` (44) |
+| partial-mask write hit starved behind a stream of row hits | a write between its merge RD and its WR holds its row against PRE | `partial_write_reopen` (43) |
+| self-refresh record taken from the port | the record follows the PHY's taking of SRE and SRX, and each level lasts two DFI cycles | `sr_record_srx_cut` (51), `sr_record_sre_cut` (52) |
+| commands within tXS of an SRX when a core reset falls inside a DFI reset | tRFC is held through every initialization handshake, power-up included | `txs_core_reset_in_dfi_reset` (53), `trfc_refab_core_then_dfi_reset` (54) |
+| tWL below 2 counted as programmed in tWR and tWTR | tWL is raised to 2 once, for the data delay and both counts | `twl_clamp_wtr_wr` (71) |
+| core reset during a rate change | once the frequency request is up, the change completes with the clock switched, and a sequencer leaves the halt only after the switch | `core_reset_in_rate_change` (61) |
+| minimum-length DFI reset at the clock switch | the clock select takes a switch pulse only while a core-clock synchronizer of `dfi_rst_n` is released | `dfi_reset_at_clock_switch` (62) |
+| register write after an APB reset sent every register's reset value | each update carries the mask of the bytes written | `apb_reset_partial_write` (72), `apb_reset_ctrl_write` (73) |
+| reset assertion to the gated valid and ready ports timed to three cycles | each reset pin is bounded to its gated ports by one period less the output budget, and a reset that falls one period before an edge holds them low at that edge (interface, section "Clocks and resets") | the flow's timing of `eb63551`: met, `l2_rsp_valid` with 48.3 ps left |
+
+The layout is new from synthesis, in release 1.1's outline and pin order. The
+layout changes that it needed, each with its run, are in `runs/repairs.rst`:
+timing-driven global placement (the repaired RTL placed at -127.1 ps
+without it), a net of its own for each reset synchronizer's scan bypass and
+no removal check of the synchronizer flops in shift (hold repair had put
+120 ps on `core_rst_n` ahead of the synchronizer), the port nets kept from
+repair so that every data port keeps its buffer, and the hand-off model's
+read-back timing each output from its launching clock. The documents were
+brought in line with the repaired behaviour and close the interface and
+specification's false statements and gaps on tREFI, tXS, STATUS, the data
+bit order, the read latency of the targets and the rest (interface,
+specification, test plan).
 
 ## Release 1.2
 
-Release 1.2 adds the four-activate window that release 1.1 lacked. After
-every REFab, release 1.1 sends up to 16 reopening ACTs 2 DFI cycles apart,
-and an HBM3 device allows four ACTs of a pseudo-channel in any tFAW. The
-change is made as a functional ECO on release 1.1's routed database, whose
-layout the chip floorplan already takes.
+Release 1.2 added the four-activate window that release 1.1 lacked: each
+pseudo-channel's DFI timing unit keeps the last four ACTs in a ring of four
+counters, and TFAW (0x034) holds the window in DFI cycles of each rate, reset
+to 13 fast and 7 slow (specification, section "Four-activate window"). It was
+made as a functional ECO on release 1.1's routed database. The window is now
+part of the RTL (`eco/rtl.patch` and `eco/tests.patch` applied), and release
+1.2.1 is laid out from it.
 
-- **Rule.** Each pseudo-channel's DFI timing unit keeps the last four ACTs
-  in a ring of four counters, and an ACT waits until the fourth ACT before it
-  is tFAW old. TFAW (0x034) holds the window in DFI cycles of each rate, reset
-  to 13 fast and 7 slow. FAST_REF and SLOW_REF stay as in release 1.1, and
-  every register of release 1.1 keeps its name and bits (specification,
-  section "Four-activate window"; design review rows F1 to F5).
-- **Patch.** `eco/rtl.patch` and `eco/tests.patch` are applied by `make` to
-  a copy under `build/`. The locked RTL, constraints, flow scripts and
-  directed bench of release 1.1 stay as they are.
-- **ECO.** `scripts/eco_patch.py` finds the patch by comparing release 1.1's
-  final netlist with the synthesis of the patched copy. It copies the cones
-  of the 116 new registers and patches the tRRD zero term of each ACT
-  decision, the unmapped-address decode and the 16 TFAW read-data bits with
-  one gate each. `eco/eco1.tcl` places the cells beside their logic with
-  every start cell locked, hangs the new flops on their clock leaves, stitches
-  them ahead of four chains of their own domains, repairs setup and hold with
-  release 1.1's margins and routes what changed. 795 cells are added, no
-  start cell is moved, removed or resized, and no router violation is left
-  (`runs/eco1.rst`).
-- **Verification.** The directed bench gains a monitor on the DFI command
-  pins that checks t(n) - t(n-4) against the tFAW held when ACT n-4 was sent,
-  in every run, and eight runs of the window (`runs/eco_directed.rst`). The
-  locked testbench passes on the patched RTL (`runs/sustained_hits.rst`). The
-  throughput model estimates 0.833 fast and 0.517 slow with the window
-  (`doc/throughput.rst`).
-
-Release 1.2 has its own sign-off configuration, `signoff/nakuru_hcs_eco1.toml`,
-with the same limits, the ECO's targets as goals and a `[frozen]` table that
-keeps ports, pins, pin order, outline, placement and clock tree of release
-1.1's final database.
+The scripts and patches of that ECO stay in the tree and are not part of the
+build or CI: `eco/` (patches, ECO script, its design file and run list),
+`scripts/eco_patch.py`, `scripts/eco_picture.py` and the configuration
+`signoff/nakuru_hcs_eco1.toml`. They run at commit `26a50fe`, whose `make
+signoff` builds release 1.1's database and the ECO on it (`runs/eco1.rst`,
+`runs/eco_directed.rst`).
 
 ## Release 1.1
 
@@ -145,55 +135,46 @@ queue depth set the rate.
   margin, which the sign-off run's own extraction needed
   (`runs/placement_depth30.rst`, `runs/runs.rst`).
 
+
 ## Open
 
-- Release 1.2 has no whole clean-checkout `make signoff` of both levels
-  yet, and the ECO level is not signed off: `gatesim` fails `stall_errors`
-  (seed 9) from random start states 1 and 3 on the synthesized and final
-  netlists of the ECO. Start states 4 to 11 pass on the ECO's final netlist,
-  and release 1.1's final netlist fails from start state 7 of 1 to 12 with
-  the same message at the same time (13,986 ns): "uncached read behind a
-  write hit to its location with 19 PC0 entries held: AR after 12 cycles, 10
-  when alone". A state that reset does not set moves the read by one core
-  cycle; which one was not traced.
-- The flow's one-mode timing report of the ECO database reads shift-mode
-  hold +3.2 ps on the DFI read-data inputs, whose launch follows the mean
-  clock arrival, against +8.0 ps in the ECO's three-mode session
-  (`runs/eco1.rst`).
+- Release 1.2.1 is not signed off (Status). The sign-off run of `eb63551` also gave `rtl` 9 of 82,305 compare points on 20,000 random cycles rather than a proof (the `u_queue0.free_count_q` bits, as in release 1.1).
+- A core reset together with a DFI reset while the DRAM is in self-refresh
+  (during a rate change) loses the core side's self-refresh record, so the
+  controller may send PREA to a DRAM in self-refresh. It was found by reading
+  the RTL, is not mended and has no run (specification, section "DRAM state
+  across a DFI reset").
+- The directed runs leave gaps that `runs/repairs.rst` lists: the fill AR
+  without its victim's eviction was not reproduced on release 1.2 (its check
+  was seen to fail only on a constructed input), case 7 fails on release 1.2
+  only with tCCDL 4, a self-refresh level cut less than a core cycle after it
+  rose cannot be told apart at the ports in zero-delay simulation, and the
+  clock-switch run hits the fault in 4 of its 64 resets.
+- STATUS [31:16] counts from 0 again after a core reset, also for a change
+  that completes after it.
+- The locked testbench's DRAM model reads a location never written as
+  `memory.exists(k) ? memory[k] : '0`, which the simulator of the sign-off
+  run gives random data for under a random start state; the workload
+  `stall_errors` (seed 9) then sees random tag bursts and can miss its exact
+  AR cycle. With a private copy of the model that returns 0 there, 24 random
+  start states gave output byte-identical to the zero start, so no start
+  value of the RTL matters. The testbench is locked and was not changed.
 - The directed bench cannot see a DFI reset that fails to clear the window:
   the first command after the reset waits longer than any window. Its
   monitor takes the DFI copy of TFAW as uncertain for 200 ns after each
-  register write, a bound that no pin confirms; the copy latency and the
-  slow byte kept over an APB reset are no longer checked, and the mutant
-  "running windows take the newest value" was not run again on the
-  pin-level bench (`runs/eco_directed.rst`).
+  register write, a bound that no pin confirms.
 - The reset X check passes with the window's ring left unreset, and the
   phase bench passes with the mux interlock removed: neither bench reaches
   those faults.
-- APB clock skew rose from 3.8 to 19.8 ps with the new sinks (limit 60 ps).
-  The DFI scan chains are 932 to 951 flops long against 916 to 917 before.
-- CI with the ECO steps took 36.6 minutes, over its 30-minute aim; the
-  ECO's early run (960 s) beside the release 1.1 flow sets its length.
-
-- Mutant survivors 0 and 102 lie in queue entry 28, which no bench run
-  fills; whether the ready rule lets entry 28 (or 27 and 29) ever hold a
-  request is not decided. Survivors 17 and 18 of release 1.0 stay
-  (`runs/mutants.rst`).
-- A REFab reopens nothing when no entry waits at its start (5 of 40 REFabs
-  fast, 20 of 40 slow in the directed runs); the next access then pays an
-  ACT on demand.
-- Release 1.1 has no four-activate window; release 1.2 adds it.
-- The workload runs took 56 s in release 1.1's run and 47 s in release
-  1.2's, over the sign-off's 40 s aim for the bench.
-- The seeds spread more than in release 1.0 (fast 0.8181 to 0.8421); the
-  sign-off takes each figure at one seed.
-- On the flow's extraction hold has +8.0 ps, in sign-off +4.0 ps: the two
-  extractions differ by about 4 ps on the core-to-DFI synchronizer paths.
-- The sign-off `rtl` check proved 25,611 of 25,621 registers equal to the
-  RTL; the other 10 rest on 64 random runs of 20,000 cycles, which showed no
-  difference.
-- Synthesis warns of reads past entry 30 of two arrays (`replay_q`,
-  `entry_victim_tag`); they were read and not changed.
+- A REFab reopens nothing when no entry waits at its start; the next access
+  then pays an ACT on demand. The three refresh-window runs offer PC0 sectors
+  alone after their last round so that PC0 has entries waiting there.
+- The workload runs of the locked testbench take 49 s in all,
+  over the sign-off's 40 s aim for the bench.
+- The seeds spread (fast 0.8115 to 0.8378 at seeds 1 to 5 in release 1.2);
+  the sign-off takes each figure at one seed.
+- Synthesis warns of a read past the last entry of `entry_victim_tag`; it was
+  read and not changed.
 - Known weaknesses of release 1.0 remain as listed in
   `runs/functional_weaknesses.rst`.
 
@@ -235,22 +216,18 @@ their versions and the step each one runs.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, ending in `N passed, N failed` (`runs/ci.rst`) |
-| `make signoff` | release 1.1's flow to GDS and the ECO of release 1.2, then both levels' sign-off runs one after the other, each with its hand-off read-back and own checks |
+| `make signoff` | the flow to GDS and its final timing, then the sign-off run with the hand-off read-back and the own checks beside it |
 | `make bench`, `make phase` | the testbench runs and the DFI clock mux phase test on the RTL |
-| `make directed` | the directed refresh bench on the RTL, seven runs of the reopening after REFab and the 2,048-sector stream (test plan, section "Directed refresh runs") |
+| `make directed` | the directed bench on the RTL, its 28 runs of the reopening after REFab, the four-activate window and the repaired cases (test plan, section "Directed refresh runs") |
 | `make synth` ... `make gds`, `make final_timing` | the flow up to a stage, and its timing |
 | `make handoff`, `make handoff_check`, `make cells` | the hand-off views, their read-back, and the cells by stage |
-| `make eco_synth`, `eco_patch`, `eco_layout`, `eco_final`, `eco_timing`, `eco_gds` | release 1.2: the patched copy's synthesis, the patch, the ECO on release 1.1's final database and its final stage |
-| `make eco_own_checks`, `eco_handoff_check` | the own checks and the hand-off read-back on the ECO database |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed. A
 stage reruns when the content of one of its source files changes. Every
 layout stage runs at `THREADS` threads (8 by default), and the figures above
 come from 8 threads.
 
-Release 1.1 is built from the same checkout: `make gds final_timing`
-rebuilds its final database from the locked files, and `signoff run
-signoff/nakuru_hcs.toml` signs it off; release 1.2 starts from that database.
-Release 1.0 stays buildable: check out `26344d0` and run `make signoff` (or
-`make gds`) there. Its RTL has `TQ_DEPTH` 28 and no reopening after refresh;
-its README gives that release's figures.
+Release 1.1 and the ECO of release 1.2 are built at `26a50fe` with `make
+signoff` there. Release 1.0 stays buildable: check out `26344d0` and run
+`make signoff` (or `make gds`) there. Its RTL has `TQ_DEPTH` 28 and no
+reopening after refresh; its README gives that release's figures.
