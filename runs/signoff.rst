@@ -159,8 +159,7 @@ Verdict::
     SIGNOFF PASS nakuru_hcs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The clone lay in a folder with no locked folder beside it, so the ``lock``
-check said "there is no ../shared/lock, so nothing was compared" and was not
-applicable. It was run on its own on the working copy of ``d9cf112``, whose
+check found no locked folder to compare and was not applicable. It was run on its own on the working copy of ``d9cf112``, whose
 testbench, vectors and configuration are those of ``1d4f772``
 (``signoff run ... --only lock``: ``PASS lock 3 of 3 items passed``). A second
 whole run, with the locked folder beside the clone, is recorded below if it
