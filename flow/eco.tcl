@@ -66,7 +66,9 @@ report_scene_slack routed
 # Sign-off's timing of the release 1.1 database read shift-mode hold 4.2 ps below the flow's (-1.4 against
 # +2.8 ps at the fast corner, on the core to DFI synchronizer paths, which share scan_clk in shift), so hold
 # is repaired to 8 ps.
-set setup_margin_ps 2
+# Sign-off's timing of the clean checkout of eb63551 read -6.2 ps on an ingress clock-gate enable that the flow's
+# extraction gave +2.5 ps, so setup is repaired to 12 ps.
+set setup_margin_ps 12
 set hold_margin_ps 8
 set misses 0
 foreach scene [sta::scenes] {
