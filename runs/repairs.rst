@@ -141,9 +141,12 @@ on the SRAMs' typical-only views, so they are estimates.
      - final +2.6 ps setup, +7.3 ps hold (shift, fast corner), 3,604 cells added by the routed repair, no router violation; own checks 26 of 26; sign-off failed ``crossings`` (an entry still named the removed ``dram_active``) and ``electrical`` (no buffer at ``axi_rvalid``, ``l2_req_wstrb[24]`` and ``[26]``), and the hand-off read-back failed on 16 model figures
    * - clean checkout of ``eb63551``
      - the entry mended, every data port's net kept from repair, the model read-back timed from the launching clock
-     - final +2.5 ps setup, +7.7 ps hold, 2,895 cells added by the routed repair, no router violation, ``l2_rsp_valid`` 48.3 ps inside its reset bound; own checks 26 of 26, hand-off read-back passed; sign-off failed ``grid`` (VDD and VSS had been kept from changes with the port nets, so the fill took no supply) and passed every other check that had reported when this was written
+     - final +2.5 ps setup, +7.7 ps hold, 2,895 cells added by the routed repair, no router violation, ``l2_rsp_valid`` 48.3 ps inside its reset bound; own checks 26 of 26, hand-off read-back passed; sign-off failed ``grid`` (VDD and VSS had been kept from changes with the port nets, so the fill took no supply) and ``slack`` (-6.2 ps on ``l2_req_valid`` to an ingress clock-gate enable, +2.5 ps on the flow's extraction), and passed every other check that had reported when this was written
    * - clean checkout of ``f904c8c``
      - the supply nets left free; the placed netlist is byte-identical to that of ``eb63551``
+     - stopped in the routed repair, since it would rebuild the same database
+   * - clean checkout of ``62a8a5d``
+     - the routed repair keeps 12 ps of setup in place of 2
      - started; its result is not in this record
 
 Case 9: reset assertion to the gated ports

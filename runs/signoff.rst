@@ -44,6 +44,14 @@ among them) when the run was stopped. The crossing entry was mended in
    PASS  gatesim      24 of 24 items passed, 2098 s
    PASS  macros       19 of 19 items passed, 2098 s
    PASS  rtl          7 of 7 items passed, 2106 s
+   FAIL  slack        82 of 84 items passed, 2222 s
+           fail setup/fast/SS: -0.006224 ns (at least 0), l2_req_valid to u_ingress.g_entry[3].u_gate.u_icg/ENA; 2 of 80672 endpoints miss, by 0.008564 ns in all
+           fail setup/slow/SS: -0.006224 ns (at least 0), l2_req_valid to u_ingress.g_entry[3].u_gate.u_icg/ENA; 2 of 80672 endpoints miss, by 0.008564 ns in all
+   PASS  electrical   19 of 19 items passed, 2215 s
+   PASS  corners      14 of 14 items passed, 2220 s
+   PASS  routing      6 of 6 items passed, 2284 s
+   PASS  power        7 of 7 items passed, 2321 s
+   PASS  drc          3 of 3 items passed, 2421 s
    handoff-check: PASS, lef, models, sdc, 165 s
    own_checks: 26 met, 0 missed
 
@@ -51,9 +59,12 @@ Lock, size, placement, structure and design passed too. The checks not
 listed had not reported when this record was written. Placement had kept
 VDD and VSS from changes together with the port nets, so the final
 ``global_connect`` tied no fill cell to them; ``f904c8c`` leaves the supply
-nets free, with a placed netlist byte-identical to this one. The clean
-checkout of ``f904c8c`` was started at 21:35, and its result is not in this
-record.
+nets free, with a placed netlist byte-identical to this one. The flow's
+extraction gave the clock-gate enable +2.5 ps, against sign-off's -6.2 ps,
+so ``62a8a5d`` has the routed repair keep 12 ps of setup. The clean checkout
+of ``f904c8c`` was stopped in its routed repair, since it would have
+rebuilt the same database. The clean checkout of ``62a8a5d`` was started at
+21:58, and its result is not in this record.
 
 Whole run of the release 1.2 ECO level (database built with the scripts of ``97fe73f``)
 -------------------------------------------------------------------
