@@ -147,7 +147,7 @@ on the SRAMs' typical-only views, so they are estimates.
      - stopped in the routed repair, since it would rebuild the same database
    * - clean checkout of ``62a8a5d``
      - the routed repair keeps 12 ps of setup in place of 2
-     - started; its result is not in this record
+     - the repair ended at +2.8 ps; sign-off ``slack`` -7.0 ps on the same two clock-gate enables, ``grid`` and every other check that reported passed
 
 Case 9: reset assertion to the gated ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

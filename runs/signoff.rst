@@ -63,8 +63,29 @@ nets free, with a placed netlist byte-identical to this one. The flow's
 extraction gave the clock-gate enable +2.5 ps, against sign-off's -6.2 ps,
 so ``62a8a5d`` has the routed repair keep 12 ps of setup. The clean checkout
 of ``f904c8c`` was stopped in its routed repair, since it would have
-rebuilt the same database. The clean checkout of ``62a8a5d`` was started at
-21:58, and its result is not in this record.
+rebuilt the same database.
+
+``62a8a5d`` (started 21:58; the flow ended at about 22:30). The routed repair
+reached +2.8 ps, short of its 12 ps margin:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    26 of 26 items passed
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        82 of 84 items passed, 2202 s
+           fail setup/fast/SS: -0.007029 ns (at least 0), l2_req_valid to u_ingress.g_entry[3].u_gate.u_icg/ENA; 2 of 80672 endpoints miss, by 0.01096 ns in all
+           fail setup/slow/SS: -0.007029 ns (at least 0), l2_req_valid to u_ingress.g_entry[3].u_gate.u_icg/ENA; 2 of 80672 endpoints miss, by 0.01096 ns in all
+   PASS  gatesim      24 of 24 items passed, 2311 s
+   PASS  ir           2 of 2 items passed, 2409 s
+   PASS  drc          3 of 3 items passed, 2499 s
+   handoff-check: PASS, lef, models, sdc, 178 s
+   own_checks: 26 met, 0 missed
+
+Lock, size, placement, structure, design, equiv, lvs, bench, rtl, coverage,
+parasitics, corners, power and macros passed too; static IR drop 2.64% on
+VDD and 2.39% on VSS. The checks not listed had not reported when this
+record was written. The two slack items stand in ``signoff/pending``.
 
 Whole run of the release 1.2 ECO level (database built with the scripts of ``97fe73f``)
 -------------------------------------------------------------------

@@ -16,20 +16,20 @@ coloured by unit (`scripts/layout_picture.py`, made by `make handoff`).
 `runs/eco_layout.png` shows release 1.2's ECO database.
 
 **Status.** Release 1.2.1 is release 1.2 with nine faults mended, laid out
-again from the RTL (section "Release 1.2.1"). It is not signed off yet. The clean-checkout `make signoff` of `eb63551` built the final database, met the flow's timing (setup +2.5 ps, hold +7.7 ps), left no router violation, and passed all 26 own checks and the hand-off read-back. Its sign-off run failed two checks: `slack` missed setup by 6.2 ps at the slow corner in fast and slow mode on `l2_req_valid` to an ingress clock-gate enable (2 of 80,672 endpoints), which the flow's extraction gave +2.5 ps, and `grid` found 695,284 supply pins of the fill and late cells on no net, because placement had kept VDD and VSS from changes together with the port nets. Every other check that reported passed (lock, size, placement, structure, design, equiv, crossings, lvs, bench, coverage, gatesim, macros, rtl, parasitics, electrical, corners, routing, power, drc). `f904c8c` leaves the supply nets free without changing the placed netlist, and `62a8a5d` has the routed repair keep 12 ps of setup in place of 2. The clean-checkout `make signoff` of `62a8a5d` was started; its result is not in this record (`runs/signoff.rst`, `runs/repairs.rst`). CI was not run on a clean clone of release 1.2.1.
+again from the RTL (section "Release 1.2.1"). It is not signed off. The last clean-checkout `make signoff`, of `62a8a5d`, built the final database, met the flow's timing (setup +2.8 ps, hold +5.5 ps), left no router violation, and passed all 26 own checks and the hand-off read-back. Its sign-off run missed setup by 7.0 ps at the slow corner in fast and slow mode on `l2_req_valid` to the ingress clock-gate enables (2 of 80,672 endpoints), which the flow's extraction gives +2.8 ps; the routed repair ended there, short of the 12 ps margin it aimed at. These two items stand in `signoff/pending`. Every other check that reported passed (lock, size, placement, structure, grid, design, equiv, crossings, lvs, bench, rtl, coverage, parasitics, electrical, corners, power, gatesim, macros, ir, drc); the run's last checks had not reported when this was written. The run before it (`eb63551`) failed the same slack items by 6.2 ps and `grid`, which `f904c8c` mends (`runs/signoff.rst`, `runs/repairs.rst`). CI was not run on a clean clone of release 1.2.1.
 
 ## Targets and results
 
 Timing and power figures rest on the SRAMs' typical-only Liberty views,
 derated by 10%, and are estimates. The release 1.2.1 column comes from the
-clean-checkout `make signoff` of `eb63551` (`runs/signoff.rst`); release
+clean-checkout `make signoff` of `62a8a5d` (the flow figures of `eb63551` where a row says so) (`runs/signoff.rst`); release
 1.2's figure (its ECO database, `97fe73f`) stands beside each row that moved.
 
 | target | specification | release 1.2.1 | release 1.2 | run |
 |---|---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | not met: sign-off `slack` -6.2 ps (`l2_req_valid` to an ingress clock-gate enable, 2 endpoints); +2.5 ps on the flow's extraction | +14.1 ps in sign-off, +2.0 ps on the flow's extraction | `make signoff` |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | not met: sign-off `slack` -7.0 ps (`l2_req_valid` to the ingress clock-gate enables, 2 endpoints, `signoff/pending`); +2.8 ps on the flow's extraction | +14.1 ps in sign-off, +2.0 ps on the flow's extraction | `make signoff` |
 | DFI clock | 1250 ps fast, 2500 ps slow | met on the flow's extraction | met | same |
-| hold | met at the slow and fast corners | met on the flow's extraction: worst +7.7 ps (shift, fast corner), +8.3 ps fast mode | +5.7 ps in sign-off, +8.0 ps in the ECO's timing | same |
+| hold | met at the slow and fast corners | met on the flow's extraction: worst +5.5 ps (shift, fast corner), +8.3 ps fast mode; sign-off `slack` met every hold item | +5.7 ps in sign-off, +8.0 ps in the ECO's timing | same |
 | reset to the gated ports | low at the first edge one period after the reset falls | `core_rst_n` to `l2_rsp_valid` and the other core ports within 454 ps (499 ps at AXI4), `apb_rst_n` to `apb_pready` within 4.5 ns, timed in every run of the flow; met on the flow's extraction of `eb63551`: `l2_rsp_valid` has 48.3 ps left (405.7 ps against 454 ps), `l2_req_ready` 54.7 ps, `axi_arvalid` 59.0 ps | not timed (three-cycle bound) | same |
 | four-activate window | at most four ACTs of a pseudo-channel in any tFAW | met: TFAW register, the directed bench's monitor saw no violation in its 28 runs | met (ECO) | `make directed` |
 | sustained read hits, fast | at least 0.75 per core cycle, over four whole tREFI | met: 0.8231 (seed 1) | 0.8177 | sign-off `bench` |
@@ -43,7 +43,7 @@ clean-checkout `make signoff` of `eb63551` (`runs/signoff.rst`); release
 | skew within a domain | 60 ps | core 55.5 ps, DFI 26.9 ps, APB 7.9 ps at worst (final, derates on) | 54.4, 20.5, 19.8 ps | same |
 | SRAM macros | 25 | 25 | | sign-off `macros` |
 | die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2 (outline unchanged) | same | sign-off `goals` |
-| static IR drop | at most 3% | not reported by the run when this was written | 2.64% on VDD, 2.39% on VSS | sign-off `ir`, `power` |
+| static IR drop | at most 3% | 2.64% on VDD, 2.39% on VSS (sign-off `ir` passed) | 2.64% on VDD, 2.39% on VSS | sign-off `ir`, `power` |
 | mutants | at least 85% caught | not run in the sign-off of `eb63551` when this was written; 27 of 30 with control logic passing in the run of `fbc9009` (survivors 0, 16 and 19) | 27 of 30, 19 of 20 | sign-off `mutants` |
 
 ## Release 1.2.1
@@ -138,7 +138,7 @@ queue depth set the rate.
 
 ## Open
 
-- Release 1.2.1 is not signed off (Status): sign-off setup on `eb63551` missed by 6.2 ps, and its grid check failed. The sign-off run of `eb63551` also gave `rtl` 9 of 82,305 compare points on 20,000 random cycles rather than a proof (the `u_queue0.free_count_q` bits, as in release 1.1).
+- Release 1.2.1 is not signed off (Status): sign-off setup on `62a8a5d` misses by 7.0 ps on two ingress clock-gate enables (`signoff/pending`). Sign-off's extraction reads this path 9.8 ps slower than the flow's, and the routed repair cannot take it past +2.8 ps; cloning each ingress clock gate so that it drives a shallower subtree (it sits about 185 ps ahead of its registers in the tree) was not tried. The sign-off run of `eb63551` also gave `rtl` 9 of 82,305 compare points on 20,000 random cycles rather than a proof (the `u_queue0.free_count_q` bits, as in release 1.1).
 - A core reset together with a DFI reset while the DRAM is in self-refresh
   (during a rate change) loses the core side's self-refresh record, so the
   controller may send PREA to a DRAM in self-refresh. It was found by reading
