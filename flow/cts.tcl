@@ -7,7 +7,8 @@ read_modes fast
 source $platform/setRC.tcl
 
 # Keep repair off flops without a scan twin and off the weakest cells
-set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7*}
+# The DC clock gates need 58 to 72 ps of enable setup at the slow corner, against 34 to 45 ps for ICGx1 to ICGx5
+set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7* ICG*DC_ASAP7*}
 
 # Price clock wires on M5, where the tree is routed, instead of the platform's signal value
 set_wire_rc -clock -layer M5

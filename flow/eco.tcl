@@ -37,14 +37,18 @@ for {set level 0} {$level < 3} {incr level} {
     }
     set nets $next
 }
-if {$swapped != 3} {
-    error "eco: $swapped core clock tree cells swapped at the first three levels, not 3"
+# The count follows the tree that the builder made (three cells on the database of 62a8a5d); none would leave the
+# insertion delay as routed.
+if {$swapped == 0} {
+    error "eco: no core clock tree cell swapped at the first three levels"
 }
+puts "eco: $swapped core clock tree cells swapped at the first three levels"
 
 set ::clock_tree_built 1
 read_modes {fast slow shift}
 source $platform/setRC.tcl
-set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7*}
+# The DC clock gates need 58 to 72 ps of enable setup at the slow corner, against 34 to 45 ps for ICGx1 to ICGx5
+set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7* ICG*DC_ASAP7*}
 set_routing_margins
 if {![info exists ::env(LAYOUT_HOOKS)]} {
     error "eco: no layout hooks given; the ECO needs the layout tool's mending and routed repair steps"

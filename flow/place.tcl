@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Keep repair off flops without a scan twin and off the weakest cells
-set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7*}
+# The DC clock gates need 58 to 72 ps of enable setup at the slow corner, against 34 to 45 ps for ICGx1 to ICGx5
+set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7* ICG*DC_ASAP7*}
 
 # Place globally before the chains exist, weighting the nets of late paths
 # Without the weights the first placement missed the core clock by 127 ps on 370 endpoints.

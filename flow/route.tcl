@@ -6,7 +6,8 @@ read_db $::env(CLOCKED)
 set ::clock_tree_built 1
 read_modes {fast slow shift}
 source $platform/setRC.tcl
-set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7*}
+# The DC clock gates need 58 to 72 ps of enable setup at the slow corner, against 34 to 45 ps for ICGx1 to ICGx5
+set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *xp*_ASAP7* ICG*DC_ASAP7*}
 
 # Route signals on M2 to M7 and clocks on M4 to M7, with a wider margin on the low layers
 set_routing_margins
