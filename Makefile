@@ -1,7 +1,7 @@
 # Nakuru-HCS build
 TOP        ?= nakuru_hcs
 TQ_DEPTH   ?= 30
-THREADS    ?= 8
+THREADS    ?= 7
 BUILD      ?= build/$(TOP)
 CONFIG     := signoff/$(TOP).toml
 

@@ -2,7 +2,7 @@
 
 DESIGN    ?= nakuru_hcs
 BUILD     ?= build/$(DESIGN)
-THREADS   ?= 8
+THREADS   ?= 7
 TQ_DEPTH  ?= 30
 RTL_FILES ?= rtl/nk_pkg.sv $(filter-out rtl/nk_pkg.sv rtl/$(DESIGN).sv,$(wildcard rtl/*.sv)) rtl/$(DESIGN).sv
 SDC_FILES := $(wildcard constraints/*.sdc)

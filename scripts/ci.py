@@ -92,7 +92,7 @@ def main():
         return stage_slack(args.slack, hold=args.slack != "place")
     logs = os.path.join(ROOT, "build/ci")
     os.makedirs(logs, exist_ok=True)
-    threads = os.environ.get("THREADS", "8")
+    threads = os.environ.get("THREADS", "7")
     only = os.environ.get("CI_SIGNOFF_CHECKS", "lock,design,bench,coverage,mutants")
     # The flow stops after its final timing: GDS, the layout checks
     # and the netlist simulations are left to the whole sign-off runs and their own checks.

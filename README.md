@@ -224,8 +224,8 @@ their versions and the step each one runs.
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed. A
 stage reruns when the content of one of its source files changes. Every
-layout stage runs at `THREADS` threads (8 by default), and the figures above
-come from 8 threads.
+layout stage runs at `THREADS` threads (7 by default), and the figures above
+come from 7 threads; release 1.2.1's earlier runs named in `runs/` used 8.
 
 Release 1.1 and the ECO of release 1.2 are built at `26a50fe` with `make
 signoff` there. Release 1.0 stays buildable: check out `26344d0` and run
