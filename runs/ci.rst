@@ -332,3 +332,25 @@ in the three-mode session, and the floorplan and scan check passed on its
 database. The ECO's final DEF is byte-identical to the one of the sign-off
 run (SHA-256 ``95579e2767fd79a6...``), and release 1.1's to its earlier builds
 (``3a7166b8d69fb260...``).
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is laid out from the RTL again, and CI runs its flow, the
+function checks and the early run as under Steps; it no longer runs the ECO
+steps of release 1.2.
+
+Clean-clone run of ``d682fad``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone with an empty HOME, from 03:04 to 03:48 on
+2026-12-24, ended ``18 passed, 0 failed`` in about 2,670 s (44.5 minutes,
+over the 30-minute aim). It ran at the default 7 threads beside the later
+checks of the clean-checkout ``make signoff`` of the same commit (the SDC
+audit on three cores). The function checks (``lock``, ``design``,
+``bench``, ``coverage``, ``mutants``) took 2,665 s and the early run on the
+placed design 2,546 s, both in the background; the clock tree stage took
+1,449 s under that load, routing 95 s and the final stage with its timing
+232 s. The router count was 0, the final slack step and the equivalence
+proof (51 s) passed, and so did the directed bench (28 runs, 447 s) and the
+clock, scan, reset and phase steps.

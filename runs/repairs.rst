@@ -148,6 +148,18 @@ on the SRAMs' typical-only views, so they are estimates.
    * - clean checkout of ``62a8a5d``
      - the routed repair keeps 12 ps of setup in place of 2
      - the repair ended at +2.8 ps; sign-off ``slack`` -7.0 ps on the same two clock-gate enables, ``grid`` and every other check that reported passed
+   * - copies of clock gates, tree stage alone on the placed database of ``62a8a5d``
+     - the tree builder's ``-clone_clock_gates``
+     - -86.3 ps before the tree stage's repair, against -83.0 ps without; not taken
+   * - write-data FIFO of five places (RTL, not committed), with the DC clock gates barred
+     - each place loads whenever ``ready`` is high, so the gate enables come from registers alone; bench 12 of 12 and directed bench 28 of 28 passed on it
+     - after the tree -13.5 ps (a write-buffer RAM address); final -0.4 ps on the same path, where the routed repair stopped; not taken
+   * - ``fdc9611`` from the placed netlist of ``62a8a5d``, at 7 threads
+     - the DC clock gates barred in placement, the tree, routing and the ECO: ICGx8DC needs 67 ps of enable setup at the slow corner, ICGx3 and ICGx4 41 to 45 ps, and the tree builder had sized the ingress gates to ICGx8DC
+     - after the tree -24.1 ps (against -41.7 ps); final +12.6 ps setup, +7.7 ps hold on the flow's extraction; sign-off's ``slack`` check alone on that database: +13.0 ps setup at SS (a write-buffer RAM address; the gate enables +14.0 ps), +6.4 ps hold at FF, failing only on the two pending rows, which were then removed
+   * - clean checkout of ``d682fad``
+     - ``fdc9611`` with the pending rows removed and 7 threads by default (``e2f19db``)
+     - the same placed database and flow figures as the run above; ``SIGNOFF PASS`` (28 checks), hand-off read-back passed, own checks 26 of 26 (``runs/signoff.rst``)
 
 Case 9: reset assertion to the gated ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

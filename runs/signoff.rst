@@ -4,11 +4,68 @@ Sign-off runs
 Release 1.2.1, clean checkouts
 ------------------------------
 
-Each run is ``make signoff`` (``THREADS=8``) on a fresh clone with an empty
-``build/`` and ``HOME``: the flow from synthesis to GDS and final timing, then
-``signoff run signoff/nakuru_hcs.toml -j 8 --record`` with the hand-off
-read-back and the own checks beside it. Timing, power and IR drop rest on the
-SRAMs' typical-only views and are estimates.
+Each run is ``make signoff`` on a fresh clone with an empty ``build/`` and
+``HOME``: the flow from synthesis to GDS and final timing, then ``signoff run
+signoff/nakuru_hcs.toml -j THREADS --record`` with the hand-off read-back and
+the own checks beside it. ``THREADS`` was 8 up to ``62a8a5d`` and 7 (the
+default since ``e2f19db``) for ``d682fad``. Timing, power and IR drop rest on
+the SRAMs' typical-only views and are estimates.
+
+``d682fad`` (01:19 to 03:54 on 2026-12-24; CI ran beside its later checks
+from 03:04 to 03:48). The flow gave the same placed database (byte-identical
+DEF) as the work-tree run that tried the flow changes of ``fdc9611``, and ended at +12.6 ps setup
+and +7.7 ps hold (shift, fast corner) on its own extraction, with no router
+violation. Verdict:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 92 s
+   PASS  design       14 of 14 items passed, 143 s
+   PASS  placement    4 of 4 items passed, 151 s
+   PASS  grid         7 of 7 items passed, 273 s
+   PASS  bench        19 of 19 items passed, 341 s
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   PASS  lvs          7 of 7 items passed, 370 s
+   PASS  equiv        6 of 6 items passed, 586 s
+   PASS  crossings    26 of 26 items passed, 695 s
+   PASS  coverage     3 of 3 items passed, 1318 s
+   PASS  rtl          7 of 7 items passed, 1744 s
+           note: not a full proof: 10 of 82305 compare points rest on 20000 random cycles (u_queue0.free_count_q[0], u_queue0.free_count_q[1], u_queue0.free_count_q[2] and 7 more)
+   PASS  power        7 of 7 items passed, 1782 s
+   PASS  macros       19 of 19 items passed, 1806 s
+   PASS  electrical   19 of 19 items passed, 1852 s
+   PASS  parasitics   3 of 3 items passed, 1858 s
+   PASS  ir           2 of 2 items passed, 1864 s
+   PASS  slack        84 of 84 items passed, 1873 s
+   PASS  corners      14 of 14 items passed, 1873 s
+   PASS  gatesim      24 of 24 items passed, 2178 s
+   PASS  drc          3 of 3 items passed, 2204 s
+   PASS  mutants      2 of 2 items passed, 3218 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   PASS  exceptions   3 of 3 items passed, 6893 s
+   PASS  clocks       27 of 27 items passed, 6894 s
+   PASS  constrained  26 of 26 items passed, 6895 s
+   PASS  sdc          33 of 33 items passed, 6900 s
+   PASS  routing      6 of 6 items passed, 6965 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_hits_per_cycle_fast=0.8231 bench_hits_per_cycle_slow=0.5257 bench_rate_switch_cycles=15992 synth_cells=1.1094e+05 die_area_um2=43961 core_area_um2=41983 cell_area_um2=20989 wire_length_um=1.377e+06 power_mw=213.71 period_ns=0.909 setup_slack_ns=0.013001 hold_slack_ns=0.006426 timed_endpoints=2.4625e+05 exceptions=39 excepted_endpoints=92312 max_delays_ns=79.636
+   SIGNOFF PASS nakuru_hcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   handoff-check: PASS, lef, models, sdc, 133 s
+   own_checks: 26 met, 0 missed
+
+The excerpt leaves out most notes and the lines of the checks that do not
+apply. Worst setup is +13.0 ps at SS in fast and slow mode, on a write-buffer
+RAM address (an estimate, since the RAMs have typical views only); the
+ingress clock-gate enables that failed before have +14.0 ps. Worst hold is
++6.4 ps at FF (``u_ingress.skid_request[61]``). The reset bounds have 76.0 ps
+left at ``axi_wvalid`` (499 ps) and 86.0 ps at ``l2_rsp_valid`` (454 ps).
+Static IR drop is 2.63% on VDD and 2.39% on VSS. The mutant survivors are 0,
+16 and 19 (all) and 101 (control), as in the run of ``eb63551``. The audit of
+the SDC took most of the run (about 80 minutes from 02:21, on one core per
+mode).
 
 ``fbc9009`` (19:33 to 21:15, stopped in the run's later checks so that the
 next run could start):

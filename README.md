@@ -11,40 +11,39 @@ macros, in three modes on one layout: fast, slow and shift.
 
 ![Final database of release 1.2.1, cells coloured by unit](runs/layout.png)
 
-The picture shows the final database of release 1.2.1 with its cells
+The picture shows the final database of release 1.2.1 (`d682fad`) with its cells
 coloured by unit (`scripts/layout_picture.py`, made by `make handoff`).
 `runs/eco_layout.png` shows release 1.2's ECO database.
 
-**Status.** Release 1.2.1 is release 1.2 with nine faults mended, laid out
-again from the RTL (section "Release 1.2.1"). It is not signed off. The last clean-checkout `make signoff`, of `62a8a5d`, built the final database, met the flow's timing (setup +2.8 ps, hold +5.5 ps), left no router violation, and passed all 26 own checks and the hand-off read-back. Its sign-off run missed setup by 7.0 ps at the slow corner in fast and slow mode on `l2_req_valid` to the ingress clock-gate enables (2 of 80,672 endpoints), which the flow's extraction gives +2.8 ps; the routed repair ended there, short of the 12 ps margin it aimed at. These two items stand in `signoff/pending`. Every other check that reported passed (lock, size, placement, structure, grid, design, equiv, crossings, lvs, bench, rtl, coverage, parasitics, electrical, corners, power, gatesim, macros, ir, drc); the run's last checks had not reported when this was written. The run before it (`eb63551`) failed the same slack items by 6.2 ps and `grid`, which `f904c8c` mends (`runs/signoff.rst`, `runs/repairs.rst`). CI was not run on a clean clone of release 1.2.1.
+**Status.** Release 1.2.1 is release 1.2 with nine faults mended, laid out again from the RTL (section "Release 1.2.1"), and signed off: the clean-checkout `make signoff` of `d682fad` gave `SIGNOFF PASS` (28 checks passed, none pending), the hand-off read-back passed and all 26 own checks were met (`runs/signoff.rst`). CI passed on a clean clone of the same commit, `18 passed, 0 failed`, in 44.5 minutes (`runs/ci.rst`). The figures below come from that run unless a row names another.
 
 ## Targets and results
 
 Timing and power figures rest on the SRAMs' typical-only Liberty views,
 derated by 10%, and are estimates. The release 1.2.1 column comes from the
-clean-checkout `make signoff` of `62a8a5d` (the flow figures of `eb63551` where a row says so) (`runs/signoff.rst`); release
+clean-checkout `make signoff` of `d682fad` (`runs/signoff.rst`); release
 1.2's figure (its ECO database, `97fe73f`) stands beside each row that moved.
 
 | target | specification | release 1.2.1 | release 1.2 | run |
 |---|---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | not met: sign-off `slack` -7.0 ps (`l2_req_valid` to the ingress clock-gate enables, 2 endpoints, `signoff/pending`); +2.8 ps on the flow's extraction | +14.1 ps in sign-off, +2.0 ps on the flow's extraction | `make signoff` |
-| DFI clock | 1250 ps fast, 2500 ps slow | met on the flow's extraction | met | same |
-| hold | met at the slow and fast corners | met on the flow's extraction: worst +5.5 ps (shift, fast corner), +8.3 ps fast mode; sign-off `slack` met every hold item | +5.7 ps in sign-off, +8.0 ps in the ECO's timing | same |
-| reset to the gated ports | low at the first edge one period after the reset falls | `core_rst_n` to `l2_rsp_valid` and the other core ports within 454 ps (499 ps at AXI4), `apb_rst_n` to `apb_pready` within 4.5 ns, timed in every run of the flow; met on the flow's extraction of `eb63551`: `l2_rsp_valid` has 48.3 ps left (405.7 ps against 454 ps), `l2_req_ready` 54.7 ps, `axi_arvalid` 59.0 ps | not timed (three-cycle bound) | same |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: sign-off `slack` +13.0 ps at SS in fast and slow mode (a write-buffer RAM address); the ingress clock-gate enables +14.0 ps; +12.6 ps on the flow's extraction | +14.1 ps in sign-off, +2.0 ps on the flow's extraction | `make signoff` |
+| DFI clock | 1250 ps fast, 2500 ps slow | met (sign-off `slack`, 84 of 84 items) | met | same |
+| hold | met at the slow and fast corners | met: sign-off +6.4 ps at FF (fast, slow and shift mode); +7.7 ps on the flow's extraction (shift, fast corner) | +5.7 ps in sign-off, +8.0 ps in the ECO's timing | same |
+| reset to the gated ports | low at the first edge one period after the reset falls | met in sign-off: `core_rst_n` to `axi_wvalid` 76.0 ps left of 499 ps, to `l2_rsp_valid` 86.0 ps of 454 ps, to `l2_req_ready` 88.4 ps; `apb_rst_n` to `apb_pready` within its 4.5 ns | not timed (three-cycle bound) | same |
 | four-activate window | at most four ACTs of a pseudo-channel in any tFAW | met: TFAW register, the directed bench's monitor saw no violation in its 28 runs | met (ECO) | `make directed` |
 | sustained read hits, fast | at least 0.75 per core cycle, over four whole tREFI | met: 0.8231 (seed 1) | 0.8177 | sign-off `bench` |
 | sustained read hits, slow | at least 0.4 per core cycle, over four whole tREFI | met: 0.5257 (seed 2) | 0.5259 | same |
 | rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 15,992 cycles | 16,558 | same |
-| cell count | about 80,000 (estimate) | 110,970 synthesized; 143,046 in the final database with taps and fill | 108,465; 137,116 | sign-off `size`, own checks |
+| cell count | about 80,000 (estimate) | 110,970 synthesized (sign-off `size` counts 110,945); 144,834 standard cells in the final database beside 8,523 taps and 318,427 fill cells | 108,465; 137,116 | sign-off `size`, final DEF |
 | DFI clock mux output phase | at least 600 ps | met on the RTL and the final netlist (own checks `mux_phase`, `mux_phase_netlist`) | 613 ps | own checks |
-| SLVT share | at most 28% of cells | 9.3% | 10.5% | own checks |
+| SLVT share | at most 28% of cells | 11.2% of the final database's cells | 10.5% | own checks |
 | starting utilization | 62%, outline about 5:2 | 64.2% in release 1.1's outline, held to at most 65% | 63.5% | same |
-| insertion delay | 380 ps core and APB, 450 ps DFI | core 341.2 ps, DFI 425.6 ps, APB 345.4 ps (slow corner, derates on) | 343.1, 417.6, 348.3 ps | same |
-| skew within a domain | 60 ps | core 55.5 ps, DFI 26.9 ps, APB 7.9 ps at worst (final, derates on) | 54.4, 20.5, 19.8 ps | same |
+| insertion delay | 380 ps core and APB, 450 ps DFI | core 357.4 ps, DFI 411.6 ps, APB 344.8 ps (slow corner, derates on) | 343.1, 417.6, 348.3 ps | same |
+| skew within a domain | 60 ps | core 50.8 ps, DFI 24.6 ps, APB 6.5 ps at worst (final, derates on) | 54.4, 20.5, 19.8 ps | same |
 | SRAM macros | 25 | 25 | | sign-off `macros` |
 | die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2 (outline unchanged) | same | sign-off `goals` |
-| static IR drop | at most 3% | 2.64% on VDD, 2.39% on VSS (sign-off `ir` passed) | 2.64% on VDD, 2.39% on VSS | sign-off `ir`, `power` |
-| mutants | at least 85% caught | not run in the sign-off of `eb63551` when this was written; 27 of 30 with control logic passing in the run of `fbc9009` (survivors 0, 16 and 19) | 27 of 30, 19 of 20 | sign-off `mutants` |
+| static IR drop | at most 3% | 2.63% on VDD, 2.39% on VSS | 2.64% on VDD, 2.39% on VSS | sign-off `ir`, `power` |
+| mutants | at least 85% caught | 27 of 30 (90%), control logic 90% (survivors 0, 16 and 19; control 101) | 27 of 30, 19 of 20 | sign-off `mutants` |
 
 ## Release 1.2.1
 
@@ -63,7 +62,7 @@ constraints, and each has a directed run that fails on release 1.2's RTL
 | core reset during a rate change | once the frequency request is up, the change completes with the clock switched, and a sequencer leaves the halt only after the switch | `core_reset_in_rate_change` (61) |
 | minimum-length DFI reset at the clock switch | the clock select takes a switch pulse only while a core-clock synchronizer of `dfi_rst_n` is released | `dfi_reset_at_clock_switch` (62) |
 | register write after an APB reset sent every register's reset value | each update carries the mask of the bytes written | `apb_reset_partial_write` (72), `apb_reset_ctrl_write` (73) |
-| reset assertion to the gated valid and ready ports timed to three cycles | each reset pin is bounded to its gated ports by one period less the output budget, and a reset that falls one period before an edge holds them low at that edge (interface, section "Clocks and resets") | the flow's timing of `eb63551`: met, `l2_rsp_valid` with 48.3 ps left |
+| reset assertion to the gated valid and ready ports timed to three cycles | each reset pin is bounded to its gated ports by one period less the output budget, and a reset that falls one period before an edge holds them low at that edge (interface, section "Clocks and resets") | sign-off `slack` of `d682fad`: met, `l2_rsp_valid` with 86.0 ps left |
 
 The layout is new from synthesis, in release 1.1's outline and pin order. The
 layout changes that it needed, each with its run, are in `runs/repairs.rst`:
@@ -71,8 +70,13 @@ timing-driven global placement (the repaired RTL placed at -127.1 ps
 without it), a net of its own for each reset synchronizer's scan bypass and
 no removal check of the synchronizer flops in shift (hold repair had put
 120 ps on `core_rst_n` ahead of the synchronizer), the port nets kept from
-repair so that every data port keeps its buffer, and the hand-off model's
-read-back timing each output from its launching clock. The documents were
+repair so that every data port keeps its buffer, the hand-off model's
+read-back timing each output from its launching clock, and the DC clock
+gates barred from every stage (the tree builder had sized the ingress
+write-data gates to ICGx8DC, whose 67 ps of enable setup made
+`l2_req_valid` miss sign-off by 7.0 ps; with ICGx3 and ICGx4 the path has
++14.0 ps). The layout runs at 7 threads by default, the count at which the
+signed-off database was built. The documents were
 brought in line with the repaired behaviour and close the interface and
 specification's false statements and gaps on tREFI, tXS, STATUS, the data
 bit order, the read latency of the targets and the rest (interface,
@@ -138,7 +142,7 @@ queue depth set the rate.
 
 ## Open
 
-- Release 1.2.1 is not signed off (Status): sign-off setup on `62a8a5d` misses by 7.0 ps on two ingress clock-gate enables (`signoff/pending`). Sign-off's extraction reads this path 9.8 ps slower than the flow's, and the routed repair cannot take it past +2.8 ps; cloning each ingress clock gate so that it drives a shallower subtree (it sits about 185 ps ahead of its registers in the tree) was not tried. The sign-off run of `eb63551` also gave `rtl` 9 of 82,305 compare points on 20,000 random cycles rather than a proof (the `u_queue0.free_count_q` bits, as in release 1.1).
+- The `rtl` check of `d682fad` rests 10 of 82,305 compare points on 20,000 random cycles rather than a proof (the `u_queue0.free_count_q` bits; 9 in release 1.1 and in the run of `eb63551`). The worst setup path (+13.0 ps) and the IR and power figures touch the SRAMs, whose views are typical only, so they are estimates.
 - A core reset together with a DFI reset while the DRAM is in self-refresh
   (during a rate change) loses the core side's self-refresh record, so the
   controller may send PREA to a DRAM in self-refresh. It was found by reading
@@ -169,8 +173,8 @@ queue depth set the rate.
 - A REFab reopens nothing when no entry waits at its start; the next access
   then pays an ACT on demand. The three refresh-window runs offer PC0 sectors
   alone after their last round so that PC0 has entries waiting there.
-- The workload runs of the locked testbench take 49 s in all,
-  over the sign-off's 40 s aim for the bench.
+- The workload runs of the locked testbench took 43 s in all in the run of
+  `d682fad`, over the sign-off's 40 s aim for the bench.
 - The seeds spread (fast 0.8115 to 0.8378 at seeds 1 to 5 in release 1.2);
   the sign-off takes each figure at one seed.
 - Synthesis warns of a read past the last entry of `entry_victim_tag`; it was
