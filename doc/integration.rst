@@ -242,10 +242,13 @@ rising edge after the reset falls.
      - the APB registers
      - the core and DFI copies keep their values, so traffic continues. An APB access right after the reset reads the reset values.
 
-At power-up, release ``apb_rst_n`` first, then ``dfi_rst_n``, then
-``core_rst_n``, the order in which the testbench brings the block up. Later,
-each reset may be asserted and released alone, also in mid-traffic, which
-the testbench covers for each of the three. Reset the AXI4 subordinate port of the
+At power-up, assert all three resets together, then release ``apb_rst_n``
+first, then ``dfi_rst_n``, then ``core_rst_n``, the order in which the
+testbench brings the block up. The block takes the time at which all three
+are asserted together as a power-up, and the DRAM must not be in
+self-refresh then. Later, each reset may be asserted and released alone, also
+in mid-traffic, which the testbench covers for each of the three, and any two
+may overlap. Reset the AXI4 subordinate port of the
 fabric with ``core_rst_n``, as AXI4 requires of the two ends of one
 interface. A core reset discards the cache, so dirty data held in HBM is
 lost: flush the partition through the L2 before you assert it. Assert

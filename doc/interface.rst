@@ -693,7 +693,15 @@ is lost and the L2 port stays usable, although it may stall.
 The DRAM keeps its state through a DFI reset, which you may assert at any
 time. The controller sends SRX after the reset only if no SRX was taken by
 the PHY since the last SRE, and it keeps tRFC across the reset as the
-specification, section "DRAM state across a DFI reset", gives.
+specification, section "DRAM state across a DFI reset", gives. A core reset
+may overlap the DFI reset in either order, also while the DRAM is in the
+self-refresh of a rate change.
+
+The block takes every time at which ``core_rst_n``, ``dfi_rst_n`` and
+``apb_rst_n`` are all asserted together as a power-up, and then clears its
+record of the DRAM's self-refresh. The DRAM must not be in self-refresh while
+all three are asserted. Any two of them may overlap while the third is
+released.
 
 ``apb_rst_n`` returns the APB registers to their reset values. The copies in
 the core and DFI domains keep their values, so traffic continues, and a

@@ -766,8 +766,10 @@ also covers an SRX at the slow rate, as long as the fast set's tRFC is no
 shorter in time than the slow set's, which holds for the reset values and
 for two sets written for one device.
 
-The core side's record is cleared by a core reset. A core reset together
-with a DFI reset while the DRAM is in self-refresh, which happens only
-during a rate change, therefore loses the record, and the sequencer sends
-PREA to a DRAM in self-refresh instead of SRX. This is a known limit, found
-by reasoning and not mended.
+The record is held in the core domain, and ``core_rst_n`` does not clear it
+either. It follows the takings during a core reset as well, so it is right
+after a core reset, a DFI reset and any overlap of the two, in either order.
+Only a power-up clears it. The block takes as a power-up every time at which
+``core_rst_n``, ``dfi_rst_n`` and ``apb_rst_n`` are all asserted together, as
+seen on the core clock, so the DRAM must not be in self-refresh then. Any two
+of the three resets may overlap at any time.

@@ -153,6 +153,7 @@ module nakuru_hcs
   logic rst_dfi_n;
   logic rst_dfi_core_n;
   logic rst_apb_n;
+  logic rst_power_up_n;
   logic dfi_switch;
   logic dfi_slow_active;
 
@@ -174,7 +175,8 @@ module nakuru_hcs
     .rst_core_n        (rst_core_n),
     .rst_dfi_n         (rst_dfi_n),
     .rst_dfi_core_n    (rst_dfi_core_n),
-    .rst_apb_n         (rst_apb_n)
+    .rst_apb_n         (rst_apb_n),
+    .rst_power_up_n    (rst_power_up_n)
   );
 
   // ---------------------------------------------------------------
@@ -784,6 +786,7 @@ module nakuru_hcs
   nk_dfi u_dfi0 (
     .clk_core            (clk_core),
     .rst_core_n          (rst_core_n),
+    .rst_power_up_n      (rst_power_up_n),
     .clk_dfi             (clk_dfi),
     .rst_dfi_n           (rst_dfi_n),
     .dfi_config          (dfi_config),
@@ -843,6 +846,7 @@ module nakuru_hcs
   nk_dfi u_dfi1 (
     .clk_core            (clk_core),
     .rst_core_n          (rst_core_n),
+    .rst_power_up_n      (rst_power_up_n),
     .clk_dfi             (clk_dfi),
     .rst_dfi_n           (rst_dfi_n),
     .dfi_config          (dfi_config),

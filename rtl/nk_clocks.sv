@@ -17,7 +17,8 @@ module nk_clocks (
   output logic rst_core_n,
   output logic rst_dfi_n,
   output logic rst_dfi_core_n,
-  output logic rst_apb_n
+  output logic rst_apb_n,
+  output logic rst_power_up_n
 );
 
   logic select_slow;
@@ -26,6 +27,7 @@ module nk_clocks (
   logic dfi_clk_muxed;
   logic fast_running;
   logic slow_running;
+  logic rst_apb_core_n;
 
   // DFI clock selection
   // This flop is the mux's own control, so it keeps an asynchronous reset by
@@ -131,5 +133,15 @@ module nk_clocks (
     .scan_mode   (scan_mode),
     .rst_n       (rst_apb_n)
   );
+
+  nk_reset_sync u_apb_core_reset_sync (
+    .clk         (clk_core),
+    .async_rst_n (apb_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (rst_apb_core_n)
+  );
+
+  // power-up: all three resets asserted together, seen on the core clock
+  assign rst_power_up_n = rst_core_n || rst_dfi_core_n || rst_apb_core_n;
 
 endmodule

@@ -4,6 +4,7 @@ module nk_dfi
 (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             rst_power_up_n,
   input  logic             clk_dfi,
   input  logic             rst_dfi_n,
   input  dfi_config_t      dfi_config,
@@ -110,6 +111,7 @@ module nk_dfi
   nk_dfi_core_side u_core_side (
     .clk_core            (clk_core),
     .rst_core_n          (rst_core_n),
+    .rst_power_up_n      (rst_power_up_n),
     .cmd_valid           (cmd_valid),
     .cmd_ready           (cmd_ready),
     .cmd                 (cmd),

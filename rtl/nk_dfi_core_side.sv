@@ -4,6 +4,7 @@ module nk_dfi_core_side
 (
   input  logic                  clk_core,
   input  logic                  rst_core_n,
+  input  logic                  rst_power_up_n,
 
   // scheduler, write buffer and response
   input  logic                  cmd_valid,
@@ -164,14 +165,14 @@ module nk_dfi_core_side
 
   nk_sync u_sync_self_refresh (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (rst_power_up_n),
     .d     (self_refresh_dfi),
     .q     (self_refresh_sync)
   );
 
   nk_sync u_sync_srx_done (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (rst_power_up_n),
     .d     (srx_done_dfi),
     .q     (srx_done_sync)
   );
@@ -450,12 +451,13 @@ module nk_dfi_core_side
     end
   end
 
-  // Self-refresh state survives a DFI reset here. It is cleared once the DFI
-  // side reports an SRX, which a DFI reset right after the SRX can shorten to
-  // two DFI cycles, so the clear goes ahead of the set. The DFI side's ready
-  // level clears it as well.
+  // Self-refresh record of the DRAM. Only a power-up clears it, so that it
+  // holds through core and DFI resets in any overlap, and it follows the DFI
+  // side's takings during a core reset too. An SRX level can be cut to two
+  // DFI cycles by a DFI reset right after it, so the clear goes ahead of the
+  // set. The DFI side's ready level clears it as well.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_power_up_n) begin
       dram_self_refresh <= 1'b0;
     end else if (srx_done_sync) begin
       dram_self_refresh <= 1'b0;

@@ -69,7 +69,7 @@ reason = "core_rst_n is released through u_clocks.u_core_reset_sync. The pin its
 scheme = "reset"
 from = ["apb_rst_n"]
 modes = ["fast", "slow"]
-reason = "apb_rst_n is released through u_clocks.u_apb_reset_sync. The pin itself reaches the APB domain only through the synchronizer's test mux, which passes it when scan_mode is 1."
+reason = "apb_rst_n is released through u_clocks.u_apb_reset_sync on the APB clock and u_clocks.u_apb_core_reset_sync on the core clock. The pin itself reaches these domains only through the synchronizers' test muxes, which pass it when scan_mode is 1."
 
 [[crossing]]
 scheme = "static"
