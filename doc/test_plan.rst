@@ -287,6 +287,12 @@ Add ``--rtl DIR`` to build the RTL of another tree against the same bench.
    * - ``+test=trfc_refab_core_then_dfi_reset +seed=54``
      - The PHY takes a REFab on ``dfi0_row_cmd``, ``core_rst_n`` falls 0.2 to 5 ns later and ``dfi_rst_n`` 20 to 200 ns after the REFab. The core reset ends before the DFI reset in even rounds and inside it in odd rounds.
      - No command comes within tRFC of the REFab.
+   * - ``+test=sr_record_dfi_then_core_reset +seed=55``
+     - In six rounds, a rate change from fast to slow under traffic. While both DRAMs are in its self-refresh (8 to 14 ns after both SREs, or 3 to 7 ns or 30 to 45 ns after the clock switch), ``dfi_rst_n`` falls, and ``core_rst_n`` falls 4 to 6 ns later and rises inside the DFI reset. The block then changes to slow by itself, traffic runs, a pool is written and read back, and CTRL returns the block to fast.
+     - After each handshake both groups drive SRX in the DFI cycle after ``init_start`` falls and then PREA no sooner than tXS, no other command reaches a DRAM in self-refresh, and every answer is checked.
+   * - ``+test=sr_record_core_then_dfi_reset +seed=56``
+     - The same rounds with ``core_rst_n`` falling first and ``dfi_rst_n`` falling 4 to 6 ns later and rising inside the core reset.
+     - As above.
    * - ``+test=core_reset_in_rate_change +seed=61 +timeout_us=400``
      - 64 rate changes under traffic, alternately to slow and fast, each with a core reset of 4 to 24 core cycles that falls 0 to 400 DFI cycles after the CTRL write, swept in strata.
      - Every change ends on the rate of CTRL with both handshakes finished, ``dfi_clk`` changes source only inside a change and the DFI outputs then move on the clock of that rate, and some reset of each direction fell with both groups inside the change.

@@ -511,6 +511,351 @@
     end
   endtask
 
+  // ---------------------------------------------------------------
+  // Exit from self-refresh after a DFI reset, at the ports
+  //
+  // Each DFI reset arms this check for both groups. When the record shows the
+  // DRAM in self-refresh as init_start falls after the handshake, SRX must be
+  // driven in the next DFI cycle, so the PHY takes it on the second edge on
+  // which it sees init_start low. The next command must be PREA, no sooner
+  // than tXS after the SRX (tRFC of the fast set in dfi_clk_fast cycles).
+
+  localparam int EXIT_IDLE = 0;
+  localparam int EXIT_INIT = 1;
+  localparam int EXIT_SRX  = 2;
+  localparam int EXIT_NEXT = 3;
+
+  bit          exit_check_on = 0;
+  int          exit_stage [2] = '{EXIT_IDLE, EXIT_IDLE};
+  logic        exit_start_before [2] = '{1'b0, 1'b0};
+  longint      exit_fall_ps [2] = '{-1, -1};
+  longint      exit_srx_ps [2] = '{-1, -1};
+  int unsigned exit_srx_count [2] = '{0, 0};
+  int unsigned exit_prea_count [2] = '{0, 0};
+  longint      exit_least_gap_ps [2] = '{-1, -1};
+  longint      exit_last_gap_ps [2] = '{-1, -1};
+
+  function automatic longint exit_txs_ps();
+    return longint'(timing_fast.rfc) * 64'd1250;
+  endfunction
+
+  // judge one edge of a group as the PHY samples it
+  function automatic void exit_sample(int p, logic init_start, logic [2:0] row_cmd, logic [1:0] col_cmd);
+    longint now;
+    longint gap;
+    string  name;
+    bit     busy;
+    now = time_ps();
+    busy = row_cmd != 3'd0 || col_cmd != 2'd0;
+    name = row_cmd != 3'd0 ? dram_command_name(0, row_cmd) : dram_command_name(1, {1'b0, col_cmd});
+    case (exit_stage[p])
+      EXIT_INIT: begin
+        if (busy) begin
+          dram_record_fail($sformatf("PC%0d: %s taken at %0d ps after the DFI reset, before the DFI cycle after init_start fell",
+                                     p, name, now));
+        end
+        if (exit_start_before[p] && !init_start) begin
+          exit_fall_ps[p] = now - dfi_period_ps(p);
+          exit_stage[p] = dram_record_self_refresh[p] ? EXIT_SRX : EXIT_IDLE;
+        end
+      end
+      EXIT_SRX: begin
+        exit_stage[p] = EXIT_IDLE;
+        if (row_cmd != 3'd6) begin
+          dram_record_fail($sformatf("PC%0d: no SRX in the DFI cycle after init_start fell at %0d ps, the PHY takes %s at %0d ps from a DRAM in self-refresh since the SRE taken at %0d ps",
+                                     p, exit_fall_ps[p], busy ? name : "no command", now, dram_record_sre_ps[p]));
+        end else begin
+          exit_srx_ps[p] = now;
+          exit_srx_count[p]++;
+          exit_stage[p] = EXIT_NEXT;
+        end
+      end
+      EXIT_NEXT: begin
+        if (busy) begin
+          exit_stage[p] = EXIT_IDLE;
+          gap = now - exit_srx_ps[p];
+          exit_last_gap_ps[p] = gap;
+          if (exit_least_gap_ps[p] < 0 || gap < exit_least_gap_ps[p]) begin
+            exit_least_gap_ps[p] = gap;
+          end
+          if (row_cmd != 3'd3 || col_cmd != 2'd0) begin
+            dram_record_fail($sformatf("PC%0d: %s at %0d ps is the first command after the SRX taken at %0d ps, PREA expected",
+                                       p, name, now, exit_srx_ps[p]));
+          end else begin
+            exit_prea_count[p]++;
+          end
+          if (gap < exit_txs_ps()) begin
+            dram_record_fail($sformatf("PC%0d: %s at %0d ps is %0d ps after the SRX taken at %0d ps, within tXS (%0d ps)",
+                                       p, name, now, gap, exit_srx_ps[p], exit_txs_ps()));
+          end
+        end
+      end
+      default: ;
+    endcase
+    exit_start_before[p] = init_start;
+  endfunction
+
+  always @(negedge dfi_rst_n) begin
+    if (exit_check_on) begin
+      exit_stage = '{EXIT_INIT, EXIT_INIT};
+      exit_start_before = '{1'b0, 1'b0};
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_exit_order
+    logic       phy_clock;
+    logic [2:0] row_cmd;
+    logic [1:0] col_cmd;
+    logic       init_start;
+    assign phy_clock = phy_rate[p] ? dfi_clk_slow : dfi_clk_fast;
+    assign row_cmd = p == 0 ? dfi0_row_cmd : dfi1_row_cmd;
+    assign col_cmd = p == 0 ? dfi0_col_cmd : dfi1_col_cmd;
+    assign init_start = p == 0 ? dfi0_init_start : dfi1_init_start;
+
+    always @(posedge phy_clock) begin
+      if (exit_check_on && dfi_rst_n) begin
+        exit_sample(p, init_start, row_cmd, col_cmd);
+      end
+    end
+  end
+
+  function automatic void exit_summary();
+    for (int p = 0; p < 2; p++) begin
+      $display("exit order: PC%0d %0d SRX in the cycle after init_start fell, %0d PREA after them, least gap %0d ps, tXS %0d ps",
+               p, exit_srx_count[p], exit_prea_count[p], exit_least_gap_ps[p], exit_txs_ps());
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // sr_record_dfi_then_core_reset, sr_record_core_then_dfi_reset: a change
+  // from fast to slow under traffic, and while both DRAMs are in its
+  // self-refresh a DFI reset and a core reset overlap. With the DFI reset
+  // first, core_rst_n falls 4 to 6 ns into it and rises inside it. With the
+  // core reset first, dfi_rst_n falls 4 to 6 ns into it and rises before it.
+  // The first reset falls 8 to 14 ns after both SREs are taken, 3 to 7 ns
+  // after the clock switch, or 30 to 45 ns after it, in turn. Once CTRL has
+  // brought the block to slow by itself, traffic runs and CTRL returns it to
+  // fast for the next round.
+
+  localparam int OVERLAP_ROUNDS = 6;
+
+  // Hold a DFI reset that falls after the clock switch until 2.5 to 15 ns
+  // past the end of the PHY model's 24-cycle initialization at the slow rate.
+  // The model looks at dfi_rst_n only when that wait ends, and would take a
+  // shorter reset for a completed change.
+  localparam longint MODEL_INIT_PS = 24 * 2500;
+
+  // wait until both groups show a level on init_start, false on time-out
+  task automatic overlap_wait_start(logic level, longint limit_ps, output bit seen);
+    longint start;
+    start = time_ps();
+    while ((dfi0_init_start !== level || dfi1_init_start !== level) && time_ps() - start < limit_ps) begin
+      @(dfi0_init_start or dfi1_init_start or posedge core_clk);
+    end
+    seen = dfi0_init_start === level && dfi1_init_start === level;
+  endtask
+
+  // both records in self-refresh and no SRX on either port
+  function automatic bit overlap_in_self_refresh();
+    return dram_record_self_refresh[0] && dram_record_self_refresh[1] && dfi0_row_cmd != 3'd6
+           && dfi1_row_cmd != 3'd6;
+  endfunction
+
+  function automatic void overlap_aim(int round, string what);
+    if (!overlap_in_self_refresh()) begin
+      report_error($sformatf("round %0d: %s at %0d ps outside the self-refresh of the change (PC0 %s, PC1 %s, row commands %0d and %0d)",
+                             round, what, time_ps(), dram_record_state(0), dram_record_state(1), dfi0_row_cmd,
+                             dfi1_row_cmd));
+    end
+  endfunction
+
+  task automatic test_sr_record_overlap(bit dfi_first);
+    logic [42:0] pool [$];
+    string       anchor;
+    string       first_reset;
+    string       second_reset;
+    bit          seen;
+    int          errors_before;
+    int          hold_cycles;
+    int unsigned first_before [2];
+    int unsigned srx_before [2];
+    int unsigned sre_before [2];
+    longint      anchor_ps;
+    longint      offset_ps;
+    longint      gap_ps;
+    longint      fall_ps;
+    longint      dfi_release_ps;
+    longint      core_release_ps;
+    longint      dfi_hold_until_ps;
+    longint      start;
+
+    dram_record_on = 1;
+    exit_check_on = 1;
+    axi_latency_min = 8;
+    axi_latency_max = 24;
+    axi_ready_percent = 100;
+    bring_up();
+    make_pool(1);
+    warm(traffic_pool);
+    dram_record_pool(pool);
+    traffic_write_percent = 50;
+    if (dfi_first) begin
+      first_reset = "DFI reset";
+      second_reset = "core reset";
+    end else begin
+      first_reset = "core reset";
+      second_reset = "DFI reset";
+    end
+    $display("[%0.2f us] warm-up done, %0d sectors, %s first, %s inside it", now_us(), traffic_pool.size(),
+             first_reset, second_reset);
+
+    for (int round = 0; round < OVERLAP_ROUNDS; round++) begin
+      errors_before = error_count;
+
+      // ask for slow under traffic
+      traffic_on = 1;
+      fork
+        run_traffic();
+      join_none
+      #($urandom_range(300, 600) * 1ns);
+      sre_before = dram_record_sre_count;
+      u_apb.write(REG_CTRL, 32'h1);
+
+      // wait for both SREs, then for the clock switch where the round needs it
+      start = time_ps();
+      while ((dram_record_sre_count[0] == sre_before[0] || dram_record_sre_count[1] == sre_before[1])
+             && time_ps() - start < 64'd10000000) begin
+        @(posedge core_clk);
+      end
+      if (dram_record_sre_count[0] == sre_before[0] || dram_record_sre_count[1] == sre_before[1]) begin
+        report_error($sformatf("round %0d: both PHYs did not take SRE within 10 us of the change to slow", round));
+        break;
+      end
+      anchor_ps = dram_record_sre_ps[0] > dram_record_sre_ps[1] ? dram_record_sre_ps[0] : dram_record_sre_ps[1];
+      anchor = "both SREs taken";
+      case (round % 3)
+        0: offset_ps = 8000 + longint'($urandom_range(0, 6000));
+        1: offset_ps = 3000 + longint'($urandom_range(0, 4000));
+        default: offset_ps = 30000 + longint'($urandom_range(0, 15000));
+      endcase
+      if (round % 3 != 0) begin
+        overlap_wait_start(1'b1, 64'd1000000, seen);
+        if (seen) begin
+          overlap_wait_start(1'b0, 64'd1000000, seen);
+        end
+        if (!seen) begin
+          report_error($sformatf("round %0d: init_start of both groups did not rise and fall within 1 us of the SREs",
+                                 round));
+          break;
+        end
+        anchor_ps = time_ps();
+        anchor = "the clock switch";
+      end
+      #((anchor_ps + offset_ps - time_ps()) * 1ps);
+
+      // overlap the two resets while both DRAMs are in self-refresh
+      first_before = dram_record_first_count;
+      srx_before = exit_srx_count;
+      fall_ps = time_ps();
+      gap_ps = 4000 + longint'($urandom_range(0, 2000));
+      hold_cycles = 4 + $urandom_range(0, 3);
+      dfi_hold_until_ps = 0;
+      if (round % 3 != 0) begin
+        dfi_hold_until_ps = anchor_ps + MODEL_INIT_PS + longint'($urandom_range(2500, 15000));
+      end
+      overlap_aim(round, first_reset);
+      if (dfi_first) begin
+        dfi_rst_n = 0;
+        #(gap_ps * 1ps);
+        overlap_aim(round, second_reset);
+        core_rst_n = 0;
+        stop_traffic(1);
+        repeat (hold_cycles) @(posedge core_clk);
+        #($urandom_range(100, 800) * 1ps);
+        core_rst_n = 1;
+        core_release_ps = time_ps();
+        #($urandom_range(8000, 20000) * 1ps);
+        if (dfi_hold_until_ps > time_ps()) begin
+          #((dfi_hold_until_ps - time_ps()) * 1ps);
+        end
+        dfi_rst_n = 1;
+        dfi_release_ps = time_ps();
+      end else begin
+        core_rst_n = 0;
+        stop_traffic(1);
+        #(gap_ps * 1ps);
+        overlap_aim(round, second_reset);
+        dfi_rst_n = 0;
+        #($urandom_range(10000, 20000) * 1ps);
+        if (dfi_hold_until_ps > time_ps()) begin
+          #((dfi_hold_until_ps - time_ps()) * 1ps);
+        end
+        dfi_rst_n = 1;
+        dfi_release_ps = time_ps();
+        repeat (hold_cycles) @(posedge core_clk);
+        #($urandom_range(100, 800) * 1ps);
+        core_rst_n = 1;
+        core_release_ps = time_ps();
+      end
+      $display("[%0.2f us] round %0d: %s fell %0d ps after %s and the other %0d ps later, core reset released at %0d ps, DFI reset at %0d ps",
+               now_us(), round, first_reset, fall_ps - anchor_ps, anchor, gap_ps,
+               core_release_ps, dfi_release_ps);
+
+      // judge the first commands after the handshake
+      dram_record_wait_first(first_before, $sformatf("round %0d", round));
+      start = time_ps();
+      while ((exit_stage[0] != EXIT_IDLE || exit_stage[1] != EXIT_IDLE) && time_ps() - start < 64'd2000000) begin
+        @(posedge core_clk);
+      end
+      if (exit_srx_count[0] == srx_before[0] || exit_srx_count[1] == srx_before[1]) begin
+        report_error($sformatf("round %0d: SRX not taken first by both groups after the handshake (PC0 %0d, PC1 %0d)",
+                               round, exit_srx_count[0] - srx_before[0], exit_srx_count[1] - srx_before[1]));
+      end
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      $display("[%0.2f us] round %0d: both groups sent SRX first, then PREA %0d ps and %0d ps after it", now_us(),
+               round, exit_last_gap_ps[0], exit_last_gap_ps[1]);
+
+      // CTRL still asks for slow, so the block changes by itself
+      dram_record_settle(1, $sformatf("round %0d", round));
+      wait_ready();
+      traffic_on = 1;
+      fork
+        run_traffic();
+      join_none
+      #($urandom_range(500, 900) * 1ns);
+      stop_traffic(0);
+      wait_drain();
+      foreach (pool[i]) begin
+        send(make_request(1, pool[i], random_mask()));
+      end
+      foreach (pool[i]) begin
+        send_read(pool[i]);
+      end
+      wait_drain();
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+
+      // back to fast for the next round
+      u_apb.write(REG_CTRL, 32'h0);
+      dram_record_settle(0, $sformatf("round %0d back to fast", round));
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      $display("[%0.2f us] round %0d passed, traffic answered at the slow rate and the block back at the fast rate",
+               now_us(), round);
+    end
+    exit_summary();
+    if (dram_record_on) begin
+      dram_record_summary();
+    end
+  endtask
+
   task automatic run_repair_dfi(string name, output bit known);
     known = 1;
     case (name)
@@ -518,6 +863,8 @@
       "sr_record_sre_cut":              test_sr_record_cut(0);
       "txs_core_reset_in_dfi_reset":    test_txs_core_reset_in_dfi_reset();
       "trfc_refab_core_then_dfi_reset": test_trfc_refab_core_then_dfi_reset();
+      "sr_record_dfi_then_core_reset":  test_sr_record_overlap(1);
+      "sr_record_core_then_dfi_reset":  test_sr_record_overlap(0);
       default:                          known = 0;
     endcase
   endtask
