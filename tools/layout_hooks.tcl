@@ -42,3 +42,30 @@ proc layout_timing_first {} {
 proc layout_follow_edits {} {
     return [follow_edits]
 }
+
+# Route globally, keeping the router's own summary; returns the count of gcell edges short of tracks.
+# Edges over their margin alone still have tracks; the summary is the only place that tells the two apart.
+proc layout_route_global {congestion_report} {
+    tee -variable summary [list global_route -allow_congestion -congestion_report_file $congestion_report -verbose]
+    set last ""
+    set total ""
+    foreach line [split $summary "\n"] {
+        if {[regexp {GRT-9010|GRT-9038} $line]} {
+            set last $line
+        }
+        regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)} $line - total
+    }
+    if {[regexp {GRT-9010} $last]} {
+        if {[regexp {all have free tracks} $last]} {
+            return 0
+        }
+        if {[regexp {(\d+)[^;]*short of tracks} [lindex [split $last ";"] end] - short]} {
+            return $short
+        }
+    } elseif {[regexp {GRT-9038.* (\d+) edges short of tracks} $last - short]} {
+        return $short
+    } elseif {$last eq "" && $total eq "0"} {
+        return 0
+    }
+    error "layout_route_global: cannot read the edges short of tracks from the router's summary (last line: '$last', total overflow '$total')"
+}
