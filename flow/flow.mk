@@ -66,7 +66,7 @@ $(BUILD)/cts/cts.odb: $(PLACED) $(call stamped,$(SDC_FILES) flow/setup.tcl flow/
 $(BUILD)/cts/timing_%.rpt: $(BUILD)/cts/cts.odb $(call stamped,flow/report_timing.tcl tools/layout_hooks.tcl)
 	$(call layout,flow/report_timing.tcl,$(@D),timing_$*,MODE=$* STAGE=cts)
 
-$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamped,$(SDC_FILES) flow/setup.tcl flow/route.tcl)
+$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamped,$(SDC_FILES) flow/setup.tcl flow/route.tcl tools/layout_hooks.tcl)
 	mkdir -p $(@D)
 	$(call layout,flow/route.tcl,$(@D),route,CLOCKED=$(BUILD)/cts/cts.odb)
 
