@@ -231,6 +231,8 @@ plusargs = [
   "+test=trfc_refab_core_then_dfi_reset +seed=54",
   "+test=sr_record_dfi_then_core_reset +seed=55",
   "+test=sr_record_core_then_dfi_reset +seed=56",
+  "+test=srx_in_core_reset_then_dfi_reset +seed=57 +timeout_us=400",
+  "+test=sr_record_apb_reset_overlap +seed=58 +timeout_us=400",
   "+test=core_reset_in_rate_change +seed=61 +timeout_us=400",
   "+test=dfi_reset_at_clock_switch +seed=62 +timeout_us=250",
   "+test=twl_clamp_wtr_wr +seed=71",

@@ -519,11 +519,14 @@
   // driven in the next DFI cycle, so the PHY takes it on the second edge on
   // which it sees init_start low. The next command must be PREA, no sooner
   // than tXS after the SRX (tRFC of the fast set in dfi_clk_fast cycles).
+  // Otherwise the first command must be PREA, no sooner than tRFC after the
+  // edge that drove init_start low.
 
   localparam int EXIT_IDLE = 0;
   localparam int EXIT_INIT = 1;
   localparam int EXIT_SRX  = 2;
   localparam int EXIT_NEXT = 3;
+  localparam int EXIT_PREA = 4;
 
   bit          exit_check_on = 0;
   int          exit_stage [2] = '{EXIT_IDLE, EXIT_IDLE};
@@ -534,6 +537,9 @@
   int unsigned exit_prea_count [2] = '{0, 0};
   longint      exit_least_gap_ps [2] = '{-1, -1};
   longint      exit_last_gap_ps [2] = '{-1, -1};
+  int unsigned exit_direct_count [2] = '{0, 0};
+  longint      exit_least_wait_ps [2] = '{-1, -1};
+  longint      exit_last_wait_ps [2] = '{-1, -1};
 
   function automatic longint exit_txs_ps();
     return longint'(timing_fast.rfc) * 64'd1250;
@@ -556,7 +562,7 @@
         end
         if (exit_start_before[p] && !init_start) begin
           exit_fall_ps[p] = now - dfi_period_ps(p);
-          exit_stage[p] = dram_record_self_refresh[p] ? EXIT_SRX : EXIT_IDLE;
+          exit_stage[p] = dram_record_self_refresh[p] ? EXIT_SRX : EXIT_PREA;
         end
       end
       EXIT_SRX: begin
@@ -587,6 +593,26 @@
           if (gap < exit_txs_ps()) begin
             dram_record_fail($sformatf("PC%0d: %s at %0d ps is %0d ps after the SRX taken at %0d ps, within tXS (%0d ps)",
                                        p, name, now, gap, exit_srx_ps[p], exit_txs_ps()));
+          end
+        end
+      end
+      EXIT_PREA: begin
+        if (busy) begin
+          exit_stage[p] = EXIT_IDLE;
+          gap = now - exit_fall_ps[p];
+          exit_last_wait_ps[p] = gap;
+          if (exit_least_wait_ps[p] < 0 || gap < exit_least_wait_ps[p]) begin
+            exit_least_wait_ps[p] = gap;
+          end
+          if (row_cmd != 3'd3 || col_cmd != 2'd0) begin
+            dram_record_fail($sformatf("PC%0d: %s at %0d ps is the first command after init_start fell at %0d ps out of self-refresh, PREA expected",
+                                       p, name, now, exit_fall_ps[p]));
+          end else begin
+            exit_direct_count[p]++;
+          end
+          if (gap < exit_txs_ps()) begin
+            dram_record_fail($sformatf("PC%0d: %s at %0d ps is %0d ps after init_start fell at %0d ps, within tRFC (%0d ps)",
+                                       p, name, now, gap, exit_fall_ps[p], exit_txs_ps()));
           end
         end
       end
@@ -623,6 +649,8 @@
     for (int p = 0; p < 2; p++) begin
       $display("exit order: PC%0d %0d SRX in the cycle after init_start fell, %0d PREA after them, least gap %0d ps, tXS %0d ps",
                p, exit_srx_count[p], exit_prea_count[p], exit_least_gap_ps[p], exit_txs_ps());
+      $display("exit order: PC%0d %0d PREA first out of self-refresh, least wait after init_start fell %0d ps, tRFC %0d ps",
+               p, exit_direct_count[p], exit_least_wait_ps[p], exit_txs_ps());
     end
   endfunction
 
@@ -856,6 +884,467 @@
     end
   endtask
 
+  // ---------------------------------------------------------------
+  // Helpers of the runs below
+
+  // wait until no rate change, reset or initialization is left, at either rate
+  task automatic apb_overlap_settle_any(string label, output bit slow);
+    logic [31:0] status;
+    longint      start;
+    start = core_cycle;
+    do begin
+      #200ns;
+      status_read(status);
+    end while ((status[1] || status[6:2] != 5'b00111 || phy_rate != {2{status[0]}}) && core_cycle - start < 40000);
+    if (status[1] || status[6:2] != 5'b00111 || phy_rate != {2{status[0]}}) begin
+      report_error($sformatf("%s: block not settled: STATUS %h, PHY rate %b", label, status, phy_rate));
+    end
+    slow = status[0];
+  endtask
+
+  // wait until both groups have left the exit check after a handshake
+  task automatic exit_wait_idle(string label);
+    longint start;
+    start = time_ps();
+    while ((exit_stage[0] != EXIT_IDLE || exit_stage[1] != EXIT_IDLE) && time_ps() - start < 64'd2000000) begin
+      @(posedge core_clk);
+    end
+    if (exit_stage[0] != EXIT_IDLE || exit_stage[1] != EXIT_IDLE) begin
+      report_error($sformatf("%s: exit check not finished 2 us after the first commands (stages %0d and %0d)", label,
+                             exit_stage[0], exit_stage[1]));
+    end
+  endtask
+
+  // wait for both SREs of a change, false on time-out
+  task automatic wait_both_sre(int unsigned sre_before [2], output bit seen);
+    longint start;
+    start = time_ps();
+    while ((dram_record_sre_count[0] == sre_before[0] || dram_record_sre_count[1] == sre_before[1])
+           && time_ps() - start < 64'd10000000) begin
+      @(posedge core_clk);
+    end
+    seen = dram_record_sre_count[0] != sre_before[0] && dram_record_sre_count[1] != sre_before[1];
+  endtask
+
+  // traffic, then the pool written and read back at the current rate
+  task automatic exercise_pool(logic [42:0] pool [$]);
+    wait_ready();
+    traffic_on = 1;
+    fork
+      run_traffic();
+    join_none
+    #($urandom_range(500, 900) * 1ns);
+    stop_traffic(0);
+    wait_drain();
+    foreach (pool[i]) begin
+      send(make_request(1, pool[i], random_mask()));
+    end
+    foreach (pool[i]) begin
+      send_read(pool[i]);
+    end
+    wait_drain();
+  endtask
+
+  // ---------------------------------------------------------------
+  // srx_in_core_reset_then_dfi_reset: a rate change, to slow and to fast in
+  // turn, under traffic. core_rst_n falls 2 to 20 ns after the clock switch
+  // and stays low until the PHY has taken SRX on both groups. Still inside
+  // the core reset, dfi_rst_n falls 0.3 to 3 ns, 10 to 30 ns or 40 to 80 ns
+  // after the later SRX, in turn, and is held 4 to 7 DFI cycles. The first
+  // command of each group after the handshake must be PREA.
+
+  localparam int SRX_CORE_ROUNDS = 6;
+
+  task automatic test_srx_in_core_reset_then_dfi_reset();
+    logic [42:0] pool [$];
+    bit          target;
+    bit          seen;
+    int          errors_before;
+    int          hold_cycles;
+    int unsigned first_before [2];
+    int unsigned direct_before [2];
+    int unsigned sre_before [2];
+    int unsigned srx_before [2];
+    longint      srx_ps;
+    longint      offset_ps;
+    longint      dfi_hold_ps;
+    longint      core_fall_ps;
+    longint      start;
+
+    dram_record_on = 1;
+    exit_check_on = 1;
+    axi_latency_min = 8;
+    axi_latency_max = 24;
+    axi_ready_percent = 100;
+    bring_up();
+    make_pool(1);
+    warm(traffic_pool);
+    dram_record_pool(pool);
+    traffic_write_percent = 50;
+    target = 0;
+    $display("[%0.2f us] warm-up done, %0d sectors, SRX taken inside a core reset, DFI reset after it", now_us(),
+             traffic_pool.size());
+
+    for (int round = 0; round < SRX_CORE_ROUNDS; round++) begin
+      target = !target;
+      errors_before = error_count;
+
+      // ask for the change under traffic
+      traffic_on = 1;
+      fork
+        run_traffic();
+      join_none
+      #($urandom_range(300, 600) * 1ns);
+      sre_before = dram_record_sre_count;
+      srx_before = dram_record_srx_count;
+      u_apb.write(REG_CTRL, {31'h0, target});
+      wait_both_sre(sre_before, seen);
+      if (!seen) begin
+        report_error($sformatf("round %0d: both PHYs did not take SRE within 10 us of the change to %s", round,
+                               target ? "slow" : "fast"));
+        break;
+      end
+
+      // Assert the core reset after the clock switch. The change waits for
+      // the core side's report of the stop, which a core reset holds low, so
+      // an earlier core reset would keep the SRX until its release.
+      overlap_wait_start(1'b1, 64'd1000000, seen);
+      if (seen) begin
+        overlap_wait_start(1'b0, 64'd1000000, seen);
+      end
+      if (!seen) begin
+        report_error($sformatf("round %0d: init_start of both groups did not rise and fall within 1 us of the SREs",
+                               round));
+        break;
+      end
+      #($urandom_range(2000, 20000) * 1ps);
+      overlap_aim(round, "core reset");
+      core_rst_n = 0;
+      core_fall_ps = time_ps();
+      stop_traffic(1);
+
+      // the change completes inside the core reset
+      start = time_ps();
+      while ((dram_record_srx_count[0] == srx_before[0] || dram_record_srx_count[1] == srx_before[1])
+             && time_ps() - start < 64'd10000000) begin
+        @(posedge core_clk);
+      end
+      if (dram_record_srx_count[0] == srx_before[0] || dram_record_srx_count[1] == srx_before[1]) begin
+        report_error($sformatf("round %0d: both PHYs did not take SRX within 10 us of the core reset", round));
+        break;
+      end
+      srx_ps = dram_record_refresh_ps[0] > dram_record_refresh_ps[1] ? dram_record_refresh_ps[0] :
+               dram_record_refresh_ps[1];
+
+      // DFI reset inside the core reset, after both SRXs
+      case (round % 3)
+        0: offset_ps = 300 + longint'($urandom_range(0, 2700));
+        1: offset_ps = 10000 + longint'($urandom_range(0, 20000));
+        default: offset_ps = 40000 + longint'($urandom_range(0, 40000));
+      endcase
+      #((srx_ps + offset_ps - time_ps()) * 1ps);
+      first_before = dram_record_first_count;
+      direct_before = exit_direct_count;
+      dfi_rst_n = 0;
+      dfi_hold_ps = (4 + $urandom_range(0, 3)) * dfi_period_ps(0) + longint'($urandom_range(0, 500));
+      #(dfi_hold_ps * 1ps);
+      dfi_rst_n = 1;
+      hold_cycles = 4 + $urandom_range(0, 3);
+      repeat (hold_cycles) @(posedge core_clk);
+      #($urandom_range(100, 800) * 1ps);
+      core_rst_n = 1;
+      $display("[%0.2f us] round %0d: change to %s, core reset at %0d ps, both SRXs taken in it by %0d ps, DFI reset %0d ps later for %0d ps, core reset released at %0d ps",
+               now_us(), round, target ? "slow" : "fast", core_fall_ps, srx_ps, offset_ps, dfi_hold_ps, time_ps());
+
+      // judge the first commands after the handshake
+      dram_record_wait_first(first_before, $sformatf("round %0d", round));
+      exit_wait_idle($sformatf("round %0d", round));
+      if (exit_direct_count[0] == direct_before[0] || exit_direct_count[1] == direct_before[1]) begin
+        report_error($sformatf("round %0d: PREA not taken first by both groups after the handshake (PC0 %0d, PC1 %0d)",
+                               round, exit_direct_count[0] - direct_before[0], exit_direct_count[1] - direct_before[1]));
+      end
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      $display("[%0.2f us] round %0d: both groups sent PREA first, %0d ps and %0d ps after init_start fell", now_us(),
+               round, exit_last_wait_ps[0], exit_last_wait_ps[1]);
+
+      // the DFI reset returned the clock to fast, so a change to slow follows
+      dram_record_settle(target, $sformatf("round %0d", round));
+      exercise_pool(pool);
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      $display("[%0.2f us] round %0d passed, traffic answered at the %s rate", now_us(), round,
+               target ? "slow" : "fast");
+    end
+    exit_summary();
+    if (dram_record_on) begin
+      dram_record_summary();
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // sr_record_apb_reset_overlap: a change from fast to slow under traffic,
+  // and 8 to 14 ns after both SREs are taken two resets overlap while the
+  // third stays released.
+  //   round 0: apb_rst_n, then dfi_rst_n inside it
+  //   round 1: apb_rst_n, then core_rst_n over its end once the clock has
+  //            switched, then dfi_rst_n inside the core reset
+  //   round 2: dfi_rst_n, then apb_rst_n inside it
+  //   round 3: core_rst_n, then dfi_rst_n inside it, then apb_rst_n over the
+  //            end of the core reset
+  // SRX must come first after each handshake. In the last round all three
+  // resets are asserted together once traffic at the fast rate has drained,
+  // out of self-refresh, and PREA must come first.
+
+  localparam int APB_OVERLAP_ROUNDS = 4;
+
+  // Leave this many core cycles between the release of one reset and the
+  // assertion of another, so that the synchronized copies on the core clock
+  // never show all three asserted together.
+  localparam int RESET_SYNC_MARGIN = 10;
+
+  // fall of dfi_rst_n in the rounds that need the clock switch time
+  longint apb_overlap_switch_ps;
+
+  task automatic apb_overlap_watch_switch();
+    bit seen;
+    apb_overlap_switch_ps = -1;
+    overlap_wait_start(1'b1, 64'd1000000, seen);
+    if (seen) begin
+      overlap_wait_start(1'b0, 64'd1000000, seen);
+    end
+    if (seen) begin
+      apb_overlap_switch_ps = time_ps();
+    end
+  endtask
+
+  task automatic test_sr_record_apb_reset_overlap();
+    logic [42:0] pool [$];
+    string       order;
+    bit          seen;
+    bit          slow;
+    int          errors_before;
+    int unsigned first_before [2];
+    int unsigned srx_before [2];
+    int unsigned direct_before [2];
+    int unsigned sre_before [2];
+    longint      anchor_ps;
+    longint      apb_fall_ps;
+    longint      first_fall_ps;
+    longint      hold_until_ps;
+
+    dram_record_on = 1;
+    exit_check_on = 1;
+    axi_latency_min = 8;
+    axi_latency_max = 24;
+    axi_ready_percent = 100;
+    bring_up();
+    make_pool(1);
+    warm(traffic_pool);
+    dram_record_pool(pool);
+    traffic_write_percent = 50;
+    $display("[%0.2f us] warm-up done, %0d sectors, APB reset overlapping the others", now_us(),
+             traffic_pool.size());
+
+    for (int round = 0; round < APB_OVERLAP_ROUNDS; round++) begin
+      errors_before = error_count;
+
+      // ask for slow under traffic and wait for both SREs
+      traffic_on = 1;
+      fork
+        run_traffic();
+      join_none
+      #($urandom_range(300, 600) * 1ns);
+      sre_before = dram_record_sre_count;
+      u_apb.write(REG_CTRL, 32'h1);
+      wait_both_sre(sre_before, seen);
+      if (!seen) begin
+        report_error($sformatf("round %0d: both PHYs did not take SRE within 10 us of the change to slow", round));
+        break;
+      end
+      anchor_ps = dram_record_sre_ps[0] > dram_record_sre_ps[1] ? dram_record_sre_ps[0] : dram_record_sre_ps[1];
+      fork
+        apb_overlap_watch_switch();
+      join_none
+      hold_until_ps = anchor_ps + 8000 + longint'($urandom_range(0, 6000));
+      #((hold_until_ps - time_ps()) * 1ps);
+
+      // overlap two resets while both DRAMs are in self-refresh
+      first_before = dram_record_first_count;
+      srx_before = exit_srx_count;
+      apb_fall_ps = -1;
+      first_fall_ps = time_ps();
+      overlap_aim(round, "first reset");
+      case (round)
+        0: begin
+          order = "APB reset, DFI reset inside it";
+          apb_rst_n = 0;
+          apb_fall_ps = time_ps();
+          #($urandom_range(4000, 6000) * 1ps);
+          overlap_aim(round, "DFI reset");
+          dfi_rst_n = 0;
+          #($urandom_range(32000, 40000) * 1ps);
+          apb_rst_n = 1;
+          #($urandom_range(3000, 8000) * 1ps);
+          dfi_rst_n = 1;
+        end
+        1: begin
+          order = "APB reset, core reset over its end, DFI reset inside the core reset after the APB reset";
+          apb_rst_n = 0;
+          apb_fall_ps = time_ps();
+
+          // Assert the core reset only after the clock switch. The change
+          // waits for the core side's report of the stop, which a core reset
+          // holds low, so an earlier one would hold the switch back.
+          hold_until_ps = time_ps() + 64'd1000000;
+          while ((apb_overlap_switch_ps < 0 || time_ps() - apb_fall_ps < 28000) && time_ps() < hold_until_ps) begin
+            @(posedge core_clk);
+          end
+          if (apb_overlap_switch_ps < 0) begin
+            report_error($sformatf("round %0d: no clock switch within 1 us of the APB reset", round));
+            break;
+          end
+          overlap_aim(round, "core reset");
+          core_rst_n = 0;
+          stop_traffic(1);
+          #($urandom_range(5000, 8000) * 1ps);
+          apb_rst_n = 1;
+          repeat (RESET_SYNC_MARGIN) @(posedge core_clk);
+
+          // Hold the DFI reset past the PHY model's initialization at the
+          // slow rate, as in the runs above, since it falls after the switch.
+          #($urandom_range(3000, 7000) * 1ps);
+          overlap_aim(round, "DFI reset");
+          dfi_rst_n = 0;
+          hold_until_ps = apb_overlap_switch_ps + MODEL_INIT_PS + longint'($urandom_range(2500, 15000));
+          #((hold_until_ps - time_ps()) * 1ps);
+          dfi_rst_n = 1;
+          repeat (4 + $urandom_range(0, 3)) @(posedge core_clk);
+          core_rst_n = 1;
+        end
+        2: begin
+          order = "DFI reset, APB reset inside it";
+          dfi_rst_n = 0;
+          #($urandom_range(4000, 6000) * 1ps);
+          apb_rst_n = 0;
+          apb_fall_ps = time_ps();
+          #($urandom_range(10000, 20000) * 1ps);
+          dfi_rst_n = 1;
+          #($urandom_range(22000, 30000) * 1ps);
+          apb_rst_n = 1;
+        end
+        default: begin
+          order = "core reset, DFI reset inside it, APB reset over the end of the core reset";
+          core_rst_n = 0;
+          stop_traffic(1);
+          #($urandom_range(4000, 6000) * 1ps);
+          overlap_aim(round, "DFI reset");
+          dfi_rst_n = 0;
+          #($urandom_range(10000, 20000) * 1ps);
+          dfi_rst_n = 1;
+          repeat (RESET_SYNC_MARGIN) @(posedge core_clk);
+          apb_rst_n = 0;
+          apb_fall_ps = time_ps();
+          #($urandom_range(4000, 6000) * 1ps);
+          core_rst_n = 1;
+          #($urandom_range(28000, 36000) * 1ps);
+          apb_rst_n = 1;
+        end
+      endcase
+      $display("[%0.2f us] round %0d: %s, first reset %0d ps after both SREs, APB reset at %0d ps, last release by %0d ps, clock switch at %0d ps",
+               now_us(), round, order, first_fall_ps - anchor_ps, apb_fall_ps, time_ps(), apb_overlap_switch_ps);
+
+      // judge the first commands after the handshake
+      dram_record_wait_first(first_before, $sformatf("round %0d", round));
+      exit_wait_idle($sformatf("round %0d", round));
+      if (exit_srx_count[0] == srx_before[0] || exit_srx_count[1] == srx_before[1]) begin
+        report_error($sformatf("round %0d: SRX not taken first by both groups after the handshake (PC0 %0d, PC1 %0d)",
+                               round, exit_srx_count[0] - srx_before[0], exit_srx_count[1] - srx_before[1]));
+      end
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      $display("[%0.2f us] round %0d: both groups sent SRX first, then PREA %0d ps and %0d ps after it", now_us(),
+               round, exit_last_gap_ps[0], exit_last_gap_ps[1]);
+
+      // CTRL reads fast after the APB reset, while the copies may still ask for slow
+      #1us;
+      apb_overlap_settle_any($sformatf("round %0d", round), slow);
+      $display("[%0.2f us] round %0d: block settled at the %s rate after the resets", now_us(), round,
+               slow ? "slow" : "fast");
+      if (slow) begin
+        u_apb.write(REG_CTRL, 32'h0);
+      end
+      dram_record_settle(0, $sformatf("round %0d back to fast", round));
+      exercise_pool(pool);
+      if (error_count != errors_before) begin
+        dram_record_stop(round);
+        break;
+      end
+      $display("[%0.2f us] round %0d passed, traffic answered at the fast rate", now_us(), round);
+    end
+
+    // power-up in mid-operation, out of self-refresh
+    if (dram_record_on) begin
+      errors_before = error_count;
+      traffic_on = 1;
+      fork
+        run_traffic();
+      join_none
+      #($urandom_range(300, 600) * 1ns);
+      if (dram_record_self_refresh[0] || dram_record_self_refresh[1]) begin
+        report_error($sformatf("power-up round: DRAM record in self-refresh before the power-up (PC0 %s, PC1 %s)",
+                               dram_record_state(0), dram_record_state(1)));
+      end
+      // Let the traffic drain first. The DRAM model expects every RD that a
+      // DFI reset drops to be sent again, which a core reset in the same
+      // power-up rightly never does.
+      stop_traffic(0);
+      wait_drain();
+      first_before = dram_record_first_count;
+      direct_before = exit_direct_count;
+      core_rst_n = 0;
+      #($urandom_range(1000, 3000) * 1ps);
+      dfi_rst_n = 0;
+      #($urandom_range(1000, 3000) * 1ps);
+      apb_rst_n = 0;
+      #($urandom_range(40000, 60000) * 1ps);
+      apb_rst_n = 1;
+      #($urandom_range(100, 900) * 1ps);
+      dfi_rst_n = 1;
+      #($urandom_range(1000, 9000) * 1ps);
+      core_rst_n = 1;
+      $display("[%0.2f us] power-up round: all three resets asserted together after traffic at the fast rate",
+               now_us());
+      dram_record_wait_first(first_before, "power-up round");
+      exit_wait_idle("power-up round");
+      if (exit_direct_count[0] == direct_before[0] || exit_direct_count[1] == direct_before[1]) begin
+        report_error($sformatf("power-up round: PREA not taken first by both groups after the handshake (PC0 %0d, PC1 %0d)",
+                               exit_direct_count[0] - direct_before[0], exit_direct_count[1] - direct_before[1]));
+      end
+      if (error_count == errors_before) begin
+        $display("[%0.2f us] power-up round: both groups sent PREA first, %0d ps and %0d ps after init_start fell",
+                 now_us(), exit_last_wait_ps[0], exit_last_wait_ps[1]);
+        dram_record_settle(0, "power-up round");
+        exercise_pool(pool);
+      end
+      if (error_count != errors_before) begin
+        dram_record_stop(APB_OVERLAP_ROUNDS);
+      end else begin
+        $display("[%0.2f us] power-up round passed, traffic answered at the fast rate", now_us());
+      end
+    end
+    exit_summary();
+    if (dram_record_on) begin
+      dram_record_summary();
+    end
+  endtask
+
   task automatic run_repair_dfi(string name, output bit known);
     known = 1;
     case (name)
@@ -865,6 +1354,8 @@
       "trfc_refab_core_then_dfi_reset": test_trfc_refab_core_then_dfi_reset();
       "sr_record_dfi_then_core_reset":  test_sr_record_overlap(1);
       "sr_record_core_then_dfi_reset":  test_sr_record_overlap(0);
+      "srx_in_core_reset_then_dfi_reset": test_srx_in_core_reset_then_dfi_reset();
+      "sr_record_apb_reset_overlap":    test_sr_record_apb_reset_overlap();
       default:                          known = 0;
     endcase
   endtask
