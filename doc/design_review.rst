@@ -380,3 +380,45 @@ them.
 Run ``tfaw_register`` resets the APB domain alone and checks that the next
 reopening still binds at the fast byte that the DFI copy kept. The slow byte
 kept over an APB reset is not checked.
+
+Release 1.2.2
+-------------
+
+The self-refresh record was worked through for every order of the three
+resets before the RTL change, against the specification's section "DRAM
+state across a DFI reset", which carries the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A DFI reset falls while both DRAMs are in the self-refresh of a rate change, and a core reset falls and rises inside it. The core reset cleared the core side's record and the DFI reset cleared the DFI side's level, so PREA and then traffic went to a DRAM in self-refresh.
+     - serious
+     - Only a power-up clears the record. The block takes as a power-up every time at which all three resets are asserted together, as the core clock sees them (``rst_power_up_n``), and the interface forbids self-refresh then.
+     - directed ``sr_record_dfi_then_core_reset``
+   * - S2
+     - The same with the core reset first and the DFI reset inside it.
+     - serious
+     - As S1.
+     - directed ``sr_record_core_then_dfi_reset``
+   * - S3
+     - A record that a core reset no longer clears but that ignores the DFI side during a core reset misses the SRX that a rate change sends while a long core reset is asserted. A DFI reset inside the same core reset then clears the DFI level, and SRX would go to a DRAM that has left self-refresh.
+     - serious
+     - The synchronizers of the SRE and SRX levels and the record keep running through a core reset. Only ``rst_power_up_n`` resets them.
+     - directed ``srx_in_core_reset_then_dfi_reset``
+   * - S4
+     - The block has no power-on reset, and the record needs a defined value at power-up.
+     - moderate
+     - ``rst_power_up_n`` comes from a third core-clock reset synchronizer, of ``apb_rst_n``, beside those of ``core_rst_n`` and ``dfi_rst_n``. The power-up order of the integration notes asserts all three together.
+     - every testbench run (bring-up), reset X check
+   * - S5
+     - An APB reset that overlaps a core or a DFI reset, or both one after the other, while the DRAMs are in self-refresh, must not count as a power-up.
+     - moderate
+     - A power-up needs all three core-clock synchronizers asserted at once, so the record holds.
+     - directed ``sr_record_apb_reset_overlap``, whose last round asserts all three resets together outside self-refresh and checks PREA first
