@@ -354,3 +354,20 @@ placed design 2,546 s, both in the background; the clock tree stage took
 232 s. The router count was 0, the final slack step and the equivalence
 proof (51 s) passed, and so did the directed bench (28 runs, 447 s) and the
 clock, scan, reset and phase steps.
+
+Release 1.2.2
+-------------
+
+Clean-clone run of ``43eb184``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone with an empty HOME, from 08:26 to 09:03 on
+2026-12-24, ended ``18 passed, 0 failed`` in 2,209 s (36.8 minutes, over the
+30-minute aim). It ran at the default 7 threads beside the checks of the
+clean-checkout ``make signoff`` of the same commit. The function checks took
+2,206 s and the early run on the placed design 2,087 s, both in the
+background; placement took 119 s, the clock tree stage 559 s, routing 214 s
+and the final stage with its timing 477 s. The router count after the ECO
+was 0, the final slack step and the equivalence proof (51 s) passed, and so
+did the directed bench (32 runs, 521 s) and the clock, scan, reset and phase
+steps, including the phase check seen failing at a 700 ps limit.

@@ -1,6 +1,63 @@
 Sign-off runs
 =============
 
+Release 1.2.2, clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of ``43eb184`` with an empty ``build/`` and
+``HOME``, at the default 7 threads (08:14 to 11:10 on 2026-12-24; CI ran on
+another clean clone beside it from 08:26 to 09:03). The flow placed the same
+DEF as the work-tree run of the mended RTL, left 20 router violations after
+detailed routing and none after the ECO, and ended at +12.5 ps setup and
++7.2 ps hold (shift, fast corner) on its own extraction. The hand-off
+read-back passed (models within 1.05 ps) and the own checks were 26 of 26.
+Verdict:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 55 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 99 s
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  grid         7 of 7 items passed, 144 s
+   PASS  lvs          7 of 7 items passed, 442 s
+   PASS  crossings    26 of 26 items passed, 471 s
+   PASS  equiv        6 of 6 items passed, 890 s
+   PASS  bench        19 of 19 items passed, 1103 s
+   PASS  coverage     3 of 3 items passed, 1483 s
+   PASS  macros       19 of 19 items passed, 1695 s
+   PASS  rtl          7 of 7 items passed, 1793 s
+   PASS  parasitics   3 of 3 items passed, 2054 s
+   PASS  electrical   19 of 19 items passed, 2054 s
+   PASS  slack        84 of 84 items passed, 2064 s
+   PASS  corners      14 of 14 items passed, 2064 s
+   PASS  power        7 of 7 items passed, 2314 s
+   PASS  drc          3 of 3 items passed, 2506 s
+   PASS  ir           2 of 2 items passed, 2543 s
+   PASS  gatesim      24 of 24 items passed, 2581 s
+   PASS  mutants      2 of 2 items passed, 3816 s
+   PASS  routing      6 of 6 items passed, 9052 s
+   PASS  exceptions   3 of 3 items passed, 9133 s
+   PASS  clocks       27 of 27 items passed, 9135 s
+   PASS  constrained  26 of 26 items passed, 9136 s
+   PASS  sdc          33 of 33 items passed, 9146 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nakuru_hcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures from ``--record``: setup +19.4 ps, hold +6.1 ps, power 213.49 mW,
+synthesized cells 110,521 as the ``size`` check counts them, bench 0.8231
+fast, 0.5257 slow, rate switch 15,992 cycles. Mutant survivors 0, 16 and 19
+(all) and 101 (control); the ``rtl`` check rests 10 of 82,311 compare points
+on random cycles. Timing, power and IR drop rest on the SRAMs' typical-only
+views and are estimates.
+
 Release 1.2.1, clean checkouts
 ------------------------------
 

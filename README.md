@@ -9,41 +9,61 @@ L2 slice talks to it over one valid/ready request port and one response port.
 The block is implemented flat in ASAP7 at a 1.1 GHz core clock, with 25 SRAM
 macros, in three modes on one layout: fast, slow and shift.
 
-![Final database of release 1.2.1, cells coloured by unit](runs/layout.png)
+![Final database of release 1.2.2, cells coloured by unit](runs/layout.png)
 
-The picture shows the final database of release 1.2.1 (`d682fad`) with its cells
+The picture shows the final database of release 1.2.2 (`43eb184`) with its cells
 coloured by unit (`scripts/layout_picture.py`, made by `make handoff`).
 `runs/eco_layout.png` shows release 1.2's ECO database.
 
-**Status.** Release 1.2.1 is release 1.2 with nine faults mended, laid out again from the RTL (section "Release 1.2.1"), and signed off: the clean-checkout `make signoff` of `d682fad` gave `SIGNOFF PASS` (28 checks passed, none pending), the hand-off read-back passed and all 26 own checks were met (`runs/signoff.rst`). CI passed on a clean clone of the same commit, `18 passed, 0 failed`, in 44.5 minutes (`runs/ci.rst`). The figures below come from that run unless a row names another.
+**Status.** Release 1.2.2 is release 1.2.1 with the self-refresh record kept through overlapping core and DFI resets, laid out again from the RTL (section "Release 1.2.2"), and signed off: the clean-checkout `make signoff` of `43eb184` gave `SIGNOFF PASS` (28 checks passed, none pending), the hand-off read-back passed and all 26 own checks were met (`runs/signoff.rst`). CI passed on a clean clone of the same commit, `18 passed, 0 failed`, in 36.8 minutes (`runs/ci.rst`). The figures below come from that run unless a row names another.
 
 ## Targets and results
 
 Timing and power figures rest on the SRAMs' typical-only Liberty views,
-derated by 10%, and are estimates. The release 1.2.1 column comes from the
-clean-checkout `make signoff` of `d682fad` (`runs/signoff.rst`); release
-1.2's figure (its ECO database, `97fe73f`) stands beside each row that moved.
+derated by 10%, and are estimates. The release 1.2.2 column comes from the
+clean-checkout `make signoff` of `43eb184` (`runs/signoff.rst`); release
+1.2.1's figure (clean-checkout `make signoff` of `d682fad`) stands beside each
+row that moved.
 
-| target | specification | release 1.2.1 | release 1.2 | run |
+| target | specification | release 1.2.2 | release 1.2.1 | run |
 |---|---|---|---|---|
-| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: sign-off `slack` +13.0 ps at SS in fast and slow mode (a write-buffer RAM address); the ingress clock-gate enables +14.0 ps; +12.6 ps on the flow's extraction | +14.1 ps in sign-off, +2.0 ps on the flow's extraction | `make signoff` |
+| core clock | 909 ps (1.1 GHz), slow corner, 5% OCV | met: sign-off `slack` +19.4 ps at SS; +12.5 ps on the flow's extraction | +13.0 ps | `make signoff` |
 | DFI clock | 1250 ps fast, 2500 ps slow | met (sign-off `slack`, 84 of 84 items) | met | same |
-| hold | met at the slow and fast corners | met: sign-off +6.4 ps at FF (fast, slow and shift mode); +7.7 ps on the flow's extraction (shift, fast corner) | +5.7 ps in sign-off, +8.0 ps in the ECO's timing | same |
-| reset to the gated ports | low at the first edge one period after the reset falls | met in sign-off: `core_rst_n` to `axi_wvalid` 76.0 ps left of 499 ps, to `l2_rsp_valid` 86.0 ps of 454 ps, to `l2_req_ready` 88.4 ps; `apb_rst_n` to `apb_pready` within its 4.5 ns | not timed (three-cycle bound) | same |
-| four-activate window | at most four ACTs of a pseudo-channel in any tFAW | met: TFAW register, the directed bench's monitor saw no violation in its 28 runs | met (ECO) | `make directed` |
-| sustained read hits, fast | at least 0.75 per core cycle, over four whole tREFI | met: 0.8231 (seed 1) | 0.8177 | sign-off `bench` |
-| sustained read hits, slow | at least 0.4 per core cycle, over four whole tREFI | met: 0.5257 (seed 2) | 0.5259 | same |
-| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 15,992 cycles | 16,558 | same |
-| cell count | about 80,000 (estimate) | 110,970 synthesized (sign-off `size` counts 110,945); 144,834 standard cells in the final database beside 8,523 taps and 318,427 fill cells | 108,465; 137,116 | sign-off `size`, final DEF |
+| hold | met at the slow and fast corners | met: sign-off +6.1 ps; +7.2 ps on the flow's extraction (shift, fast corner) | +6.4 ps | same |
+| reset to the gated ports | low at the first edge one period after the reset falls | met in sign-off `slack` (84 of 84 items) | met | same |
+| four-activate window | at most four ACTs of a pseudo-channel in any tFAW | met: TFAW register, the directed bench's monitor saw no violation in its 32 runs | met in 28 runs | `make directed` |
+| sustained read hits, fast | at least 0.75 per core cycle, over four whole tREFI | met: 0.8231 (seed 1) | 0.8231 | sign-off `bench` |
+| sustained read hits, slow | at least 0.4 per core cycle, over four whole tREFI | met: 0.5257 (seed 2) | 0.5257 | same |
+| rate switch | 8 switches each way under traffic within 40,000 core cycles, no loss or reorder | 15,992 cycles | 15,992 | same |
+| cell count | about 80,000 (estimate) | 110,546 synthesized (sign-off `size` counts 110,521); 142,549 cells in the final database as the own SLVT check counts them | 110,970 | sign-off `size`, own checks |
 | DFI clock mux output phase | at least 600 ps | met on the RTL and the final netlist (own checks `mux_phase`, `mux_phase_netlist`) | 613 ps | own checks |
-| SLVT share | at most 28% of cells | 11.2% of the final database's cells | 10.5% | own checks |
+| SLVT share | at most 28% of cells | 8.7% of the final database's cells | 11.2% | own checks |
 | starting utilization | 62%, outline about 5:2 | 64.2% in release 1.1's outline, held to at most 65% | 63.5% | same |
-| insertion delay | 380 ps core and APB, 450 ps DFI | core 357.4 ps, DFI 411.6 ps, APB 344.8 ps (slow corner, derates on) | 343.1, 417.6, 348.3 ps | same |
-| skew within a domain | 60 ps | core 50.8 ps, DFI 24.6 ps, APB 6.5 ps at worst (final, derates on) | 54.4, 20.5, 19.8 ps | same |
+| insertion delay | 380 ps core and APB, 450 ps DFI | core 366.7 ps, DFI 432.9 ps, APB 363.4 ps (slow corner, derates on) | 357.4, 411.6, 344.8 ps | same |
+| skew within a domain | 60 ps | core 58.3 ps, DFI 35.2 ps, APB 8.2 ps at worst (final, derates on) | 50.8, 24.6, 6.5 ps | same |
 | SRAM macros | 25 | 25 | | sign-off `macros` |
 | die area | at most 44,000 um2 | die 328.3 x 133.9 um, 43,961 um2 (outline unchanged) | same | sign-off `goals` |
-| static IR drop | at most 3% | 2.63% on VDD, 2.39% on VSS | 2.64% on VDD, 2.39% on VSS | sign-off `ir`, `power` |
-| mutants | at least 85% caught | 27 of 30 (90%), control logic 90% (survivors 0, 16 and 19; control 101) | 27 of 30, 19 of 20 | sign-off `mutants` |
+| static IR drop | at most 3% | met (sign-off `ir`, 2 of 2 items); power 213.5 mW | 2.63% on VDD, 2.39% on VSS; 213.7 mW | sign-off `ir`, `power` |
+| mutants | at least 85% caught | 27 of 30 (90%), control logic 90% (survivors 0, 16 and 19; control 101) | same | sign-off `mutants` |
+
+## Release 1.2.2
+
+Release 1.2.1 lost the record that the DRAMs were in self-refresh when a core
+reset and a DFI reset overlapped during the self-refresh of a rate change, so
+it sent PREA and then traffic to a DRAM in self-refresh. The record is now
+cleared only at power-up, which the block takes to be any time at which
+`core_rst_n`, `dfi_rst_n` and `apb_rst_n` are asserted together, and it
+follows the PHY's takings of SRE and SRX through a core reset (specification,
+section "DRAM state across a DFI reset"; interface, section "Resets of one
+domain"). The directed runs `sr_record_dfi_then_core_reset` (55) and
+`sr_record_core_then_dfi_reset` (56) overlap the two resets in either order
+and fail on release 1.2.1 (`d42a59e`) and pass on release 1.2.2
+(`runs/sr_record.rst`). Run `srx_in_core_reset_then_dfi_reset` (57) checks
+that the record follows an SRX sent during a core reset, and
+`sr_record_apb_reset_overlap` (58) that overlaps with the APB reset keep the
+record and that all three resets together clear it. The layout is new from synthesis, in the same outline
+and pin order, and the route stage now stops only on gcell edges short of
+tracks.
 
 ## Release 1.2.1
 
@@ -142,12 +162,17 @@ queue depth set the rate.
 
 ## Open
 
-- The `rtl` check of `d682fad` rests 10 of 82,305 compare points on 20,000 random cycles rather than a proof (the `u_queue0.free_count_q` bits; 9 in release 1.1 and in the run of `eb63551`). The worst setup path (+13.0 ps) and the IR and power figures touch the SRAMs, whose views are typical only, so they are estimates.
-- A core reset together with a DFI reset while the DRAM is in self-refresh
-  (during a rate change) loses the core side's self-refresh record, so the
-  controller may send PREA to a DRAM in self-refresh. It was found by reading
-  the RTL, is not mended and has no run (specification, section "DRAM state
-  across a DFI reset").
+- The `rtl` check of `43eb184` rests 10 of 82,311 compare points on 20,000 random cycles rather than a proof (the `u_queue0.free_count_q` bits; 9 in release 1.1 and in the run of `eb63551`). The worst setup path (+19.4 ps) and the IR and power figures touch the SRAMs, whose views are typical only, so they are estimates.
+- The locked PHY model samples `dfi_rst_n` only when its initialization
+  after the clock switch ends, so the overlap runs 55 and 56 hold the DFI
+  reset until 62.5 to 75 ns after the switch in their rounds after it; an
+  overlap that ends sooner is run only before the switch. A mutant that skips
+  the sequencer's PREA state after the SRX gave those runs the same port
+  sequence and was not caught (`runs/sr_record.rst`).
+- The route stage lets gcell edges over their margins go on to detailed
+  routing while the router reports none short of tracks; the release
+  placement had 77 such edges, and its 20 router violations were cleared by
+  the ECO (`runs/sr_record.rst`).
 - The directed runs leave gaps that `runs/repairs.rst` lists: the fill AR
   without its victim's eviction was not reproduced on release 1.2 (its check
   was seen to fail only on a constructed input), case 7 fails on release 1.2
@@ -156,6 +181,13 @@ queue depth set the rate.
   clock-switch run hits the fault in 4 of its 64 resets.
 - STATUS [31:16] counts from 0 again after a core reset, also for a change
   that completes after it.
+- A core reset that falls after the frequency request is up but before the
+  clock switch holds the change until the reset ends, because the core
+  side's synchronizer of the DFI side's stop level is reset by it. The change
+  then completes after the core reset, which the interface's "completes, also
+  across a core reset" allows but does not say. Runs 57 and 58 assert the
+  core reset after the switch. It was found while writing those runs and was
+  not changed.
 - The locked testbench's DRAM model reads a location never written as
   `memory.exists(k) ? memory[k] : '0`, which the simulator of the sign-off
   run gives random data for under a random start state; the workload
@@ -173,8 +205,8 @@ queue depth set the rate.
 - A REFab reopens nothing when no entry waits at its start; the next access
   then pays an ACT on demand. The three refresh-window runs offer PC0 sectors
   alone after their last round so that PC0 has entries waiting there.
-- The workload runs of the locked testbench took 43 s in all in the run of
-  `d682fad`, over the sign-off's 40 s aim for the bench.
+- The workload runs of the locked testbench took 44 s in all in the run of
+  `43eb184`, over the sign-off's 40 s aim for the bench.
 - The seeds spread (fast 0.8115 to 0.8378 at seeds 1 to 5 in release 1.2);
   the sign-off takes each figure at one seed.
 - Synthesis warns of a read past the last entry of `entry_victim_tag`; it was
@@ -222,7 +254,7 @@ their versions and the step each one runs.
 | `make ci` | the test command, ending in `N passed, N failed` (`runs/ci.rst`) |
 | `make signoff` | the flow to GDS and its final timing, then the sign-off run with the hand-off read-back and the own checks beside it |
 | `make bench`, `make phase` | the testbench runs and the DFI clock mux phase test on the RTL |
-| `make directed` | the directed bench on the RTL, its 28 runs of the reopening after REFab, the four-activate window and the repaired cases (test plan, section "Directed refresh runs") |
+| `make directed` | the directed bench on the RTL, its 32 runs of the reopening after REFab, the four-activate window and the repaired cases (test plan, section "Directed refresh runs") |
 | `make synth` ... `make gds`, `make final_timing` | the flow up to a stage, and its timing |
 | `make handoff`, `make handoff_check`, `make cells` | the hand-off views, their read-back, and the cells by stage |
 
