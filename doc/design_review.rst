@@ -420,5 +420,5 @@ state across a DFI reset", which carries the rule.
    * - S5
      - An APB reset that overlaps a core or a DFI reset, or both one after the other, while the DRAMs are in self-refresh, must not count as a power-up.
      - moderate
-     - A power-up needs all three core-clock synchronizers asserted at once, so the record holds.
+     - A power-up needs all three core-clock synchronizers asserted at once, so the record holds as long as the second overlap begins once the first reset is no longer counted. Each synchronizer counts its reset until the second rising edge of ``core_clk`` after the pin rises (interface, section "Resets of one domain").
      - directed ``sr_record_apb_reset_overlap``, whose last round asserts all three resets together outside self-refresh and checks PREA first

@@ -244,11 +244,13 @@ rising edge after the reset falls.
 
 At power-up, assert all three resets together, then release ``apb_rst_n``
 first, then ``dfi_rst_n``, then ``core_rst_n``, the order in which the
-testbench brings the block up. The block takes the time at which all three
-are asserted together as a power-up, and the DRAM must not be in
-self-refresh then. Later, each reset may be asserted and released alone, also
-in mid-traffic, which the testbench covers for each of the three, and any two
-may overlap. Reset the AXI4 subordinate port of the
+testbench brings the block up. The block takes every time at which all
+three are asserted together, each counted until the second rising edge of
+``core_clk`` after its pin rises, as a power-up, and the DRAM must not be in
+self-refresh then (interface, section "Resets of one domain"). Later, each
+reset may be asserted and released alone, also in mid-traffic, which the
+testbench covers for each of the three, and any two may overlap while the
+third is no longer counted. Reset the AXI4 subordinate port of the
 fabric with ``core_rst_n``, as AXI4 requires of the two ends of one
 interface. A core reset discards the cache, so dirty data held in HBM is
 lost: flush the partition through the L2 before you assert it. Assert
@@ -256,6 +258,11 @@ lost: flush the partition through the L2 before you assert it. Assert
 the initialization handshake at the fast frequency afterwards. If CTRL.rate
 asks for slow, the block changes the rate by itself once initialization has
 completed.
+
+For the tag initializer to clear the range that you wrote, write INIT_BASE
+and INIT_COUNT before you release ``core_rst_n``, and keep ``apb_rst_n``
+released until the core domain has taken its copy of them (interface,
+section "APB4 port").
 
 Rate changes
 ------------

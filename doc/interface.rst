@@ -669,7 +669,11 @@ A written register reaches the core and DFI domains by a four-phase request
 and acknowledge, so every receiver takes whole values. Each update carries
 the bytes written since the update before it, and a receiver changes only
 those bytes of its copy. A receiver that leaves its own reset asks for a
-fresh copy and takes every register in full.
+fresh copy and takes every register in full. It has taken that copy within
+seven cycles of ``apb_clk`` after its reset pin rises. The copy holds the
+APB registers as they stand when the APB side serves the request, so if
+``apb_rst_n`` is asserted before the receiver has taken its copy, the
+receiver can take the reset values instead of those written.
 
 Resets of one domain
 --------------------
@@ -697,17 +701,23 @@ specification, section "DRAM state across a DFI reset", gives. A core reset
 may overlap the DFI reset in either order, also while the DRAM is in the
 self-refresh of a rate change.
 
-The block takes every time at which ``core_rst_n``, ``dfi_rst_n`` and
-``apb_rst_n`` are all asserted together as a power-up, and then clears its
-record of the DRAM's self-refresh. The DRAM must not be in self-refresh while
-all three are asserted. Any two of them may overlap while the third is
-released.
+The block takes every rising edge of ``core_clk`` at which ``core_rst_n``,
+``dfi_rst_n`` and ``apb_rst_n`` are all asserted together, each counted as
+asserted until the second rising edge of ``core_clk`` after its pin rises,
+that edge included, as a power-up, and then clears its record of the DRAM's
+self-refresh. Two overlaps in a row can therefore make a power-up although
+the three pins are never low at once. A pin that rises within the recovery
+time of its synchronizer before an edge of ``core_clk`` can be counted one
+edge longer. The DRAM must not be in self-refresh while all three are
+counted as asserted. Any two of them may overlap while the third is released
+and no longer counted.
 
 ``apb_rst_n`` returns the APB registers to their reset values. The copies in
 the core and DFI domains keep their values, so traffic continues, and a
 write after the reset changes only the bytes of the copies that it writes.
-Note that a register read after the reset shows the reset value, not the
-copy in use, until it is written.
+A receiver that has not yet taken its fresh copy after its own reset can
+take the reset values, as given above. Note that a register read after the
+reset shows the reset value, not the copy in use, until it is written.
 
 A rate change request is held, not dropped, while any domain is in reset, the
 initialization handshake has not completed, or the tag initializer runs.

@@ -769,7 +769,12 @@ for two sets written for one device.
 The record is held in the core domain, and ``core_rst_n`` does not clear it
 either. It follows the takings during a core reset as well, so it is right
 after a core reset, a DFI reset and any overlap of the two, in either order.
-Only a power-up clears it. The block takes as a power-up every time at which
-``core_rst_n``, ``dfi_rst_n`` and ``apb_rst_n`` are all asserted together, as
-seen on the core clock, so the DRAM must not be in self-refresh then. Any two
-of the three resets may overlap at any time.
+Only a power-up clears it. The block takes as a power-up every rising edge
+of ``core_clk`` at which ``core_rst_n``, ``dfi_rst_n`` and ``apb_rst_n`` are
+all asserted together as seen on the core clock (``rst_power_up_n`` low).
+Each reset's core-clock synchronizer keeps it asserted until the second
+rising edge of ``core_clk`` after its pin rises, that edge included, so two
+overlaps in a row can clear the record although the three pins are never
+low at once. The DRAM must not be in self-refresh while all three are
+counted as asserted. Any two of the three resets may overlap at any time
+while the third is no longer counted.

@@ -297,7 +297,7 @@ Add ``--rtl DIR`` to build the RTL of another tree against the same bench.
      - Six rate changes under traffic, to slow and to fast in turn. ``core_rst_n`` falls 2 to 20 ns after the clock switch and stays low until the PHY has taken SRX on both groups, and inside it ``dfi_rst_n`` falls 0.3 to 3, 10 to 30 or 40 to 80 ns after the later SRX for 4 to 7 DFI cycles.
      - The first command of each group after the handshake is PREA, no sooner than tRFC after ``init_start`` fell, and never SRX. Traffic at the settled rate is checked in every round.
    * - ``+test=sr_record_apb_reset_overlap +seed=58 +timeout_us=400``
-     - Four changes to slow, each with two or three resets overlapping in pairs while both DRAMs are in self-refresh, never all three at once (APB then DFI, APB then core with DFI inside, DFI then APB, core with DFI inside then APB). A last round drains the traffic and asserts all three resets together outside self-refresh.
+     - Four changes to slow, each with two or three resets overlapping in pairs while both DRAMs are in self-refresh, never all three counted as asserted at once (APB then DFI, APB then core with DFI inside, DFI then APB, core with DFI inside then APB). A last round drains the traffic and asserts all three resets together outside self-refresh.
      - SRX first after each handshake of the first four rounds and PREA after tXS, and PREA first after the power-up round, no sooner than tRFC after ``init_start`` fell.
    * - ``+test=core_reset_in_rate_change +seed=61 +timeout_us=400``
      - 64 rate changes under traffic, alternately to slow and fast, each with a core reset of 4 to 24 core cycles that falls 0 to 400 DFI cycles after the CTRL write, swept in strata.
