@@ -15,7 +15,7 @@ The picture shows the final database of release 1.2.2 (`43eb184`) with its cells
 coloured by unit (`scripts/layout_picture.py`, made by `make handoff`).
 `runs/eco_layout.png` shows release 1.2's ECO database.
 
-**Status.** Release 1.2.2 is release 1.2.1 with the self-refresh record kept through overlapping core and DFI resets, laid out again from the RTL (section "Release 1.2.2"), and signed off: the clean-checkout `make signoff` of `43eb184` gave `SIGNOFF PASS` (28 checks passed, none pending), the hand-off read-back passed and all 26 own checks were met (`runs/signoff.rst`). CI passed on a clean clone of the same commit, `18 passed, 0 failed`, in 36.8 minutes (`runs/ci.rst`). The figures below come from that run unless a row names another.
+**Status.** Release 1.2.2 is release 1.2.1 with the self-refresh record kept through overlapping core and DFI resets, laid out again from the RTL (section "Release 1.2.2"), and signed off: the clean-checkout `make signoff` of `43eb184` gave `SIGNOFF PASS` (28 checks passed, none pending), the hand-off read-back passed and all 26 own checks were met (`runs/signoff.rst`). CI passed on a clean clone of the same commit, `18 passed, 0 failed`, in 36.8 minutes (`runs/ci.rst`). The figures below come from that run unless a row names another. The documents of `main` also state two reset limits that release 1.2.2 did not give, with the RTL, constraints and layout unchanged, so the figures stand (section "Release 1.2.2").
 
 ## Targets and results
 
@@ -51,8 +51,10 @@ row that moved.
 Release 1.2.1 lost the record that the DRAMs were in self-refresh when a core
 reset and a DFI reset overlapped during the self-refresh of a rate change, so
 it sent PREA and then traffic to a DRAM in self-refresh. The record is now
-cleared only at power-up, which the block takes to be any time at which
-`core_rst_n`, `dfi_rst_n` and `apb_rst_n` are asserted together, and it
+cleared only at power-up, which the block takes to be any rising edge of
+`core_clk` at which `core_rst_n`, `dfi_rst_n` and `apb_rst_n` are asserted
+together, each counted until the second rising edge of `core_clk` after its
+pin rises, and it
 follows the PHY's takings of SRE and SRX through a core reset (specification,
 section "DRAM state across a DFI reset"; interface, section "Resets of one
 domain"). The directed runs `sr_record_dfi_then_core_reset` (55) and
@@ -64,6 +66,16 @@ that the record follows an SRX sent during a core reset, and
 record and that all three resets together clear it. The layout is new from synthesis, in the same outline
 and pin order, and the route stage now stops only on gcell edges short of
 tracks.
+
+After the sign-off of `43eb184`, the interface, the specification and the
+integration notes were brought to what the block does in two cases
+(`runs/reset_limits.rst`). Two overlapping pairs of resets in a row count as
+a power-up when the second begins within two core cycles of the first one's
+rise, because each reset counts until its core-clock synchronizer releases
+it. A receiver of the register copies takes its fresh copy within seven
+cycles of `apb_clk` after its own reset rises, and an APB reset before then
+can give it the reset values, so the tag initializer would clear the reset
+range. No run checks either limit at the ports.
 
 ## Release 1.2.1
 
@@ -179,6 +191,11 @@ queue depth set the rate.
   only with tCCDL 4, a self-refresh level cut less than a core cycle after it
   rose cannot be told apart at the ports in zero-delay simulation, and the
   clock-switch run hits the fault in 4 of its 64 resets.
+- No run checks the two reset limits that the documents state after the
+  sign-off of `43eb184`: the power-up counted on the core-clock copies of the
+  resets, and the seven `apb_clk` cycles within which a receiver takes its
+  fresh register copy, a bound that rests on reading the RTL
+  (`runs/reset_limits.rst`).
 - STATUS [31:16] counts from 0 again after a core reset, also for a change
   that completes after it.
 - A core reset that falls after the frequency request is up but before the
