@@ -700,6 +700,14 @@ issued again in that order. Commands reported lost in a later DFI reset go
 back ahead of those still waiting from an earlier one. Write data offered to
 the DFI path while it is held is dropped, since its write is issued again.
 
+A register receiver in the core or DFI domain asks for a fresh copy from its
+first edge in reset on (``core_need``, ``dfi_need``). The APB side loads its
+held words from the registers as they stand when it serves that request, and
+the receiver takes them in full once it has left reset. An APB reset that
+ends the request before the receiver has seen it makes the APB side serve
+the request again after the reset, from the reset values. The interface
+document, section "APB4 port", gives the bound in APB cycles.
+
 A rate change starts when the rate controller, with both schedulers held,
 has seen both schedulers and both DFI paths idle in four core cycles in a
 row. Idle means no refresh in progress, nothing in the push register or the

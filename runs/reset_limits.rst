@@ -108,6 +108,9 @@ Documents
    * - integration notes, "Resets"
      - the time at which all three are asserted together
      - the same rule, and a line to write INIT_BASE and INIT_COUNT before ``core_rst_n`` is released and to keep ``apb_rst_n`` released until the core domain has taken its copy
+   * - specification, "Clocks, resets and modes", the register receivers
+     - nothing on the fresh copy
+     - the receiver asks from its first edge in reset, the APB side serves the request from the registers as they stand, and an APB reset that ends the request before the receiver has seen it serves it again from the reset values
    * - interface, "APB4 port", the fresh copy
      - takes every register in full
      - within seven cycles of ``apb_clk`` after its reset pin rises, from the registers as they stand when the APB side serves the request, and an APB reset before then can give the reset values
